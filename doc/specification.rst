@@ -1,0 +1,213 @@
+Specification
+=============
+
+The strip hit reconstructor serves one side of a silicon strip sensor: 384 strips read by three front-end
+chips, each sending six shaper samples per strip for every trigger. It subtracts pedestals and common mode,
+keeps strips with a pulse, fits each pulse against a table of templates for amplitude and time, merges adjacent
+strips into clusters, and sends one 64-bit record per cluster. It is hardened flat as one level, ``shr``, on
+IHP SG13G2, and closes at 117.5 MHz at the slow corner (1.08 V, 125 C). Ports, registers and record layouts
+are in the interface page.
+
+Processing
+----------
+
+All results are bit-exact against the reference model in ``tb/shr_model.sv``. Below, ``sat10(v)`` clamps
+``v`` to [-512, 511], ``>>`` is an arithmetic shift (rounding toward minus infinity), and ``/`` truncates
+toward zero. For strip ``i`` in sample ``s``, with pedestal ``p``, noise ``n`` and mask ``m`` from its table
+word and ADC code ``a``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Definition
+   * - Pedestal
+     - ``x(i,s) = sat10(a - p)``
+   * - Zero-suppression threshold
+     - ``T(i) = min(511, (zs_k * n) >> 2)``
+   * - Common-mode threshold
+     - ``C(i) = min(511, (cm_k * n) >> 2)``
+   * - Group
+     - ``c = i / 32`` (12 groups)
+   * - Common mode
+     - over the strips of group ``c`` with ``m = 0`` and ``x(i,s) <= C(i)``: ``cm(c,s) = sum / count``,
+       and 0 when ``count`` is 0
+   * - Corrected sample
+     - ``y(i,s) = 0`` for a masked strip, else ``sat10(x(i,s) - cm(c,s))``
+   * - Zero suppression
+     - strip ``i`` is a hit when ``y(i,s) > T(i)`` for three consecutive samples ``s, s+1, s+2`` (``s`` from
+       0 to 3), and the peak, the first ``s`` at which ``y(i,s)`` is largest, is 1, 2, 3 or 4
+   * - Dot product
+     - ``D(h) = sum over s of y(i,s) * t(S,h,s)``, for the 64 hypotheses ``h`` of template set ``S``, the
+       set of the strip's chip in ``TEMPLATE_SET``
+   * - Best hypothesis
+     - ``h*`` gives the largest ``D(h)``; of equal values the lowest ``h`` wins
+   * - Amplitude
+     - ``A = min(4095, max(0, (D(h*) + 64) >> 7))``
+   * - Time
+     - ``t = h*``, in 1/16 sample
+   * - Chi-square
+     - ``X = min(65535, max(0, Q2 - (D(h*)^2 >> 14)))`` with ``Q2 = sum over s of y(i,s)^2``
+   * - Clustering
+     - hits of one event, in strip order, join the open cluster when the strip is the last strip + 1 and the
+       cluster has fewer than 16 strips; otherwise the open cluster closes and a new one opens
+   * - Cluster sums
+     - first strip ``f``, size, ``Q = sum A``, ``W = sum A * (strip - f)``, ``U = sum A * t``, largest ``X``
+   * - Position
+     - ``16 * f + 16 * W / Q``, and ``16 * f`` when ``Q`` is 0
+   * - Time
+     - ``U / Q``, and 0 when ``Q`` is 0
+   * - Window
+     - a cluster is sent when ``window_low <= time <= window_high``, else dropped and counted
+
+The pedestal-subtracted value saturates before the common mode is taken, and the common-mode subtraction
+saturates again. A masked strip is left out of the group mean and forced to zero after the subtraction, so a
+dead strip never comes back as minus the common mode.
+
+Units
+-----
+
+The pipeline runs west to east. Every unit is in the ``clk_core`` domain except the APB slave.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Job
+   * - ``shr_input``
+     - AXI4-Stream slave, beat counter, framing flags, event tags, ``s_axis_tready``
+   * - ``shr_pedestal``
+     - reads the strip's table word, subtracts the pedestal, computes both thresholds
+   * - ``shr_common_mode``
+     - sums each group without masked and over-threshold strips, divides once the group is complete
+   * - ``shr_ct_write``
+     - packs six strips of one sample into a bank word, writes samples, thresholds and common mode, builds the
+       candidate map, hands full banks to the reader
+   * - ``shr_ct_read``
+     - reads the candidate columns of a full bank through a 6x6 transposing register, subtracts the common
+       mode, releases the bank
+   * - ``shr_zero_suppress``
+     - applies the hit rule to the six strips of a column, pushes hits in strip order, counts them
+   * - ``shr_hit_queue``
+     - 8-entry FIFO of hits
+   * - ``shr_fit_lane``
+     - one per lane (``LANES`` = 4): scores one hypothesis a cycle, keeps the best
+   * - ``shr_fit_result``
+     - schedules the lanes, picks the best lane, computes amplitude and chi-square, holds a 4-entry result
+       buffer, measures the fit latency
+   * - ``shr_cluster``
+     - merges hits, divides for position and time, applies the window, writes records and trailers
+   * - ``shr_output``
+     - 4-entry record FIFO and the AXI4-Stream master
+   * - ``shr_apb``
+     - APB3 slave on ``pclk``, request and acknowledge handshake to the core
+   * - ``shr_regs``
+     - core side of the handshake, registers, counters, table access
+   * - ``shr_sram_512x32``, ``shr_sram_512x64``, ``shr_sram_256x48``
+     - macro wrappers with their own clock gate and read capture register
+   * - ``shr_clock_gate``, ``shr_sync``, ``shr_reset_sync``
+     - kit clock gate, two-flop synchronizer, reset synchronizer
+
+Corner-turn bank
+~~~~~~~~~~~~~~~~
+
+Each bank holds one event. Field ``j`` of a word is bits [10j+9:10j], and bits [63:60] are zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Contents
+   * - ``64*s + g`` (0 to 383)
+     - ``x(6g+j, s)`` for ``j`` = 0 to 5
+   * - ``384 + g`` (384 to 447)
+     - ``{m, T}`` of strip ``6g+j`` (mask in bit 9, threshold in bits [8:0])
+   * - ``448 + c`` (448 to 459)
+     - ``cm(c, s)`` in field ``s``, written one field at a time with the bit mask
+
+The six strips of a column ``g`` are strips ``6g`` to ``6g+5``. Because 32 is not a multiple of 6, a column
+can straddle two groups, and each of its strips takes the common mode of its own group.
+
+Candidate map
+~~~~~~~~~~~~~
+
+The reader reads only the columns that can hold a hit. While a bank is filled, the writer keeps, for each
+column ``g``, group ``c`` and sample ``s``, the largest excess ``E(g,c,s)`` of ``x(i,s) - T(i)`` over the
+unmasked strips of column ``g`` in group ``c``. Once ``cm(c,s)`` is known, the column is a candidate in sample
+``s`` when ``E(g,c,s) > cm(c,s)`` for any of its groups. Its map bit is set when it is a candidate in three
+consecutive samples. A hit in strip ``i`` needs ``x(i,s) - cm(c,s) > T(i)`` in three consecutive samples, so
+its column's bit is always set and skipping a column never loses a hit. A single noisy sample sets no bit.
+
+Internal interfaces
+-------------------
+
+Each interface is a valid-ready pair unless it is marked as a pulse. A memory request from a unit is zero on
+every output (select, write, address, data, mask) while its select is low, so the top level joins the users of
+one macro with an OR. A read requested in cycle ``t`` returns its data from the wrapper's capture register in
+cycle ``t + 2``, and the data stays there until the next read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - Signals
+   * - ``shr_input`` to ``shr_pedestal``
+     - pulse ``beat_valid``; ``beat_strip[8:0]``, ``beat_sample[2:0]``, ``beat_adc[9:0]``, ``beat_first``,
+       ``beat_last``, ``beat_tag[5:0]``, ``beat_flags[3:0]`` (the event's flags so far, this beat included)
+   * - ``shr_pedestal`` to ``shr_common_mode`` and ``shr_ct_write``
+     - pulse ``px_valid``; ``px_strip``, ``px_sample``, ``px_value[9:0]`` (``x``), ``px_mask``, ``px_over``
+       (``x > C``), ``px_threshold[8:0]`` (``T``), ``px_first``, ``px_last``, ``px_tag``, ``px_flags``
+   * - ``shr_common_mode`` to ``shr_ct_write``
+     - pulse ``cm_valid``; ``cm_group[3:0]``, ``cm_sample[2:0]``, ``cm_value[9:0]``, ``cm_last`` (group 11 of
+       sample 5)
+   * - ``shr_ct_write`` to ``shr_input``
+     - ``bank_free``: a bank can take the next event
+   * - ``shr_ct_write`` to ``shr_ct_read``
+     - pulse ``bank_full``; ``full_bank``, ``full_map[63:0]``, ``full_tag[5:0]``, ``full_flags[3:0]``
+   * - ``shr_ct_read`` to ``shr_ct_write``
+     - pulse ``bank_release``; ``release_bank``
+   * - ``shr_ct_read`` to ``shr_zero_suppress``
+     - ``column_valid``, ``column_ready``; ``column_end`` (an end token, no data), ``column_index[5:0]``,
+       ``column_samples[359:0]`` (strip ``j``, sample ``s`` in bits [60j+10s+9:60j+10s]),
+       ``column_threshold[53:0]`` (strip ``j`` in [9j+8:9j]), ``column_tag``, ``column_flags``
+   * - ``shr_zero_suppress`` to ``shr_hit_queue``
+     - ``hit_valid``, ``hit_ready``; ``hit_tag[5:0]``, ``hit_strip[8:0]``, ``hit_samples[59:0]`` (sample
+       ``s`` in [10s+9:10s])
+   * - ``shr_zero_suppress`` to ``shr_cluster``
+     - ``end_valid``, ``end_ready``; ``end_tag``, ``end_hits[8:0]``, ``end_flags[3:0]``
+   * - ``shr_hit_queue`` to ``shr_fit_result`` and lanes
+     - ``queue_valid``, pulse ``queue_pop``; the head entry
+   * - ``shr_fit_result`` to lanes
+     - pulse ``fit_start`` (with ``queue_pop``), ``fit_set[3:0]``
+   * - lane ``k`` to ``shr_fit_result``
+     - pulse ``lane_done``; ``lane_score[20:0]`` (best ``D``), ``lane_index[3:0]`` (``j`` of ``h = 4j + k``)
+   * - ``shr_fit_result`` to ``shr_cluster``
+     - ``result_valid``, ``result_ready``; ``result_tag``, ``result_strip``, ``result_amplitude[11:0]``,
+       ``result_time[5:0]``, ``result_chi2[15:0]``
+   * - ``shr_cluster`` to ``shr_output``
+     - ``record_valid``, ``record_ready``; ``record_data[63:0]``, ``record_last``
+   * - ``shr_apb`` to ``shr_regs``
+     - ``apb_request`` (level, crosses through ``shr_sync``), ``apb_address[15:0]``, ``apb_write_data[31:0]``,
+       ``apb_write``; back: ``core_ack`` (level), ``core_read_data[31:0]``, ``core_error``
+   * - ``shr_regs`` to table users
+     - per memory a select, and shared ``table_write``, ``table_address[8:0]``, ``table_write_data[47:0]``,
+       ``table_write_mask[47:0]``; read data from each wrapper
+
+Bank hand-over
+~~~~~~~~~~~~~~
+
+The writer fills the banks in turn. When the last common-mode field of an event is written, it pulses
+``bank_full`` with the bank's map, tag and flags, and the bank belongs to the reader. The reader reads the full
+banks in order, sends an end token after the bank's last candidate column (also when the map is empty), and
+pulses ``bank_release`` once zero suppression has taken the end token. ``bank_free`` is high when the bank
+that the next event goes to is released. The writer may still write the last common-mode fields of one bank
+while the first beats of the next event go to the other bank.
+
+Fit schedule
+~~~~~~~~~~~~
+
+Lane ``k`` scores hypothesis ``h = 4j + k`` in step ``j`` = 0 to 15, reading word ``16*S + j`` of its
+template memory. A hit is popped when the lanes can start it and the result buffer has a free place counting
+the hits already in the lanes, so a lane never stalls after a pop and a blocked output never loses a result.
+The lanes start a new hit in the cycle after the last step of the previous one. Fit latency is counted from
+the pop cycle to the cycle in which ``result_valid`` first shows the result, at most 26 cycles.
