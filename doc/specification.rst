@@ -211,3 +211,62 @@ template memory. A hit is popped when the lanes can start it and the result buff
 the hits already in the lanes, so a lane never stalls after a pop and a blocked output never loses a result.
 The lanes start a new hit in the cycle after the last step of the previous one. Fit latency is counted from
 the pop cycle to the cycle in which ``result_valid`` first shows the result, at most 26 cycles.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Domain
+   * - ``clk_core``
+     - 8.51 ns
+     - 40 ns
+     - the datapath, the registers and the core side of the APB handshake
+   * - ``pclk``
+     - 40 ns
+     - 40 ns
+     - the APB slave
+
+The two clocks are asynchronous. An APB access crosses into the core as a four-phase request and acknowledge
+handshake, each level through a two-flop ``shr_sync``. Address, write data and the write flag sit in ``pclk``
+registers without reset, loaded when a request starts and held until the acknowledge has been seen low, so a
+``presetn`` pulse can never change what the core writes. Read data and the error flag sit in a core register
+without reset and are held while the acknowledge is high. These are qualified crossings: their data is stable
+for at least two cycles of the receiving clock before it is used. They are timed with
+``set_max_delay -ignore_clock_latency`` of one ``clk_core`` period and ``set_false_path -hold``.
+
+A reset of one side alone must not break the handshake:
+
+- ``presetn`` resets the request flop, so the core sees the request fall and drops its acknowledge. A new
+  request starts only after the acknowledge has been seen low.
+- While the core is in reset, the APB side answers every access at once with PSLVERR. It learns this from a
+  core-ready flag: a ``shr_reset_sync`` on ``pclk`` whose asynchronous reset is ``core_rst_n``, followed by a
+  ``shr_sync`` on ``pclk``. We resynchronize the flag once more because its assertion is asynchronous to
+  ``pclk``, and the APB state machine must never see it change between two of its own flops (a split
+  could leave the master waiting forever, or give PREADY without PSLVERR). A short core reset is still
+  seen, because the flag stays low for two ``pclk`` edges after release.
+- After its own reset, the core takes a request only once it has seen the request low, so a request that was
+  already served is never carried out twice.
+
+Both resets are active low, asserted asynchronously and released through ``shr_reset_sync``. In
+``scan_mode`` the synchronized reset is replaced by the reset port, so the tester controls it.
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 25 MHz, ``scan_mode`` and ``scan_en`` are
+1, and the eight chains shift: seven on ``clk_core`` and one on ``pclk``, so no chain crosses a domain and no
+lockup latch is needed. No chain ends on the first stage of a synchronizer. Each capture pulses one clock
+only, so the crossings need no hold check between the domains in capture (a capture on both clocks at once
+could race a ``pclk`` request into the first synchronizer stage before the later ``clk_core`` edge).
+
+Clock gating
+~~~~~~~~~~~~
+
+Synthesis infers the fine clock gates from the registers' load enables, and every pipeline register loads
+on a valid or an enable, so that at least 90% of the flops sit behind a gate. Each macro has its own gate in
+its wrapper, enabled by its select, which is the OR of all the macro's users (a bank's writer and reader, a
+table's unit and the APB table port). Every gate is ``sg13g2_slgcp_1`` with its test enable on ``scan_en``.
+There are at most two gate levels between the clock port and any flop, because every level costs 0.35 to
+0.65 ns of the 2.7 ns insertion budget.
