@@ -1,0 +1,131 @@
+// APB3 slave on pclk. An access raises a level request into the core domain and completes when the
+// synchronized acknowledge comes back; the request drops with the response, and the next one waits until the
+// acknowledge is seen low. Address and write data sit in registers without reset, so a presetn pulse never
+// changes what the core uses, and a core-ready flag turns every access into PSLVERR while the core is in reset.
+
+module shr_apb (
+  input  logic        pclk,
+  input  logic        presetn,
+  input  logic        core_rst_n,
+  input  logic        scan_mode,
+
+  input  logic [15:0] apb_paddr,
+  input  logic        apb_psel,
+  input  logic        apb_penable,
+  input  logic        apb_pwrite,
+  input  logic [31:0] apb_pwdata,
+  output logic [31:0] apb_prdata,
+  output logic        apb_pready,
+  output logic        apb_pslverr,
+
+  output logic        apb_request,
+  output logic [15:0] apb_address,
+  output logic [31:0] apb_write_data,
+  output logic        apb_write,
+  input  logic        core_ack,
+  input  logic [31:0] core_read_data,
+  input  logic        core_error
+);
+
+  logic apb_rst_n;
+  logic core_released;
+  logic core_ready;
+  logic ack_seen;
+  logic [1:0] warm_stage;
+
+  logic access;
+  logic new_access;
+  logic can_start;
+  logic start;
+  logic refuse;
+  logic finish;
+
+  // Resets and synchronizers
+  shr_reset_sync u_reset_sync (
+    .clk       (pclk),
+    .rst_n     (presetn),
+    .scan_mode (scan_mode),
+    .rst_n_out (apb_rst_n)
+  );
+
+  // The core reset clears this synchronizer at once and its release is seen two edges later. The second
+  // synchronizer makes the flag change only on pclk in both directions, because a flag cleared
+  // asynchronously could reach the state register and PREADY on different sides of one edge.
+  shr_reset_sync u_core_reset_sync (
+    .clk       (pclk),
+    .rst_n     (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (core_released)
+  );
+
+  shr_sync u_core_ready_sync (
+    .clk   (pclk),
+    .rst_n (apb_rst_n),
+    .d     (core_released),
+    .q     (core_ready)
+  );
+
+  shr_sync u_ack_sync (
+    .clk   (pclk),
+    .rst_n (apb_rst_n),
+    .d     (core_ack),
+    .q     (ack_seen)
+  );
+
+  // After presetn the synchronizers show their reset value for two edges, so nothing starts before they
+  // hold real samples. Without this the first access could be refused, or start while the core still
+  // acknowledges an access from before the reset.
+  always_ff @(posedge pclk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      warm_stage <= '0;
+    end else if (!warm_stage[1]) begin
+      warm_stage <= {warm_stage[0], 1'b1};
+    end
+  end
+
+  // Access control
+  assign access = apb_psel && apb_penable && !apb_pready;
+  assign new_access = access && !apb_request && warm_stage[1];
+  assign can_start = new_access && !ack_seen;
+  assign start = can_start && core_ready;
+  assign refuse = (new_access || apb_request) && !core_ready;
+  assign finish = apb_request && core_ready && ack_seen;
+
+  always_ff @(posedge pclk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      apb_request <= 1'b0;
+    end else if (start) begin
+      apb_request <= 1'b1;
+    end else if (refuse || finish) begin
+      apb_request <= 1'b0;
+    end
+  end
+
+  // Held request
+  always_ff @(posedge pclk) begin
+    if (start) begin
+      apb_address <= apb_paddr;
+      apb_write_data <= apb_pwdata;
+      apb_write <= apb_pwrite;
+    end
+  end
+
+  // Response
+  always_ff @(posedge pclk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      apb_pready <= 1'b0;
+      apb_pslverr <= 1'b0;
+    end else begin
+      apb_pready <= refuse || finish;
+      apb_pslverr <= refuse || (finish && core_error);
+    end
+  end
+
+  // Read data and error are held by the core while the acknowledge is high
+  always_ff @(posedge pclk) begin
+    if (refuse || finish) begin
+      apb_prdata <= finish ? core_read_data : 32'd0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,110 @@
+// Record FIFO and AXI4-Stream master. The FIFO holds four records: the output register, which drives the
+// east ports straight from flops for their short budget, and a three-entry buffer behind it. A record goes
+// straight into the output register when that is free and the buffer is empty.
+
+module shr_output (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        record_valid,
+  output logic        record_ready,
+  input  logic [63:0] record_data,
+  input  logic        record_last,
+
+  output logic [63:0] m_axis_tdata,
+  output logic        m_axis_tlast,
+  output logic        m_axis_tvalid,
+  input  logic        m_axis_tready,
+
+  output logic        output_blocked,
+  output logic        idle
+);
+
+  localparam int DEPTH = 3;
+
+  logic [63:0] entry_data [DEPTH];
+  logic        entry_last [DEPTH];
+
+  logic [1:0] write_pointer;
+  logic [1:0] read_pointer;
+  logic [1:0] count;
+
+  logic push;
+  logic out_free;
+  logic out_load;
+  logic from_buffer;
+  logic buffer_write;
+
+  assign record_ready = !(m_axis_tvalid && count == 2'(DEPTH));
+  assign output_blocked = !record_ready;
+  assign idle = !m_axis_tvalid && count == 2'd0;
+
+  assign push = record_valid && record_ready;
+  assign out_free = !m_axis_tvalid || m_axis_tready;
+  assign from_buffer = count != 2'd0;
+  assign out_load = out_free && (from_buffer || push);
+  assign buffer_write = push && !(out_free && !from_buffer);
+
+  // Buffer
+  always_ff @(posedge clk) begin
+    if (buffer_write) begin
+      entry_data[write_pointer] <= record_data;
+      entry_last[write_pointer] <= record_last;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+    end else if (buffer_write) begin
+      write_pointer <= write_pointer == 2'(DEPTH - 1) ? 2'd0 : write_pointer + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+    end else if (out_load && from_buffer) begin
+      read_pointer <= read_pointer == 2'(DEPTH - 1) ? 2'd0 : read_pointer + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else if (buffer_write && !(out_load && from_buffer)) begin
+      count <= count + 2'd1;
+    end else if (out_load && from_buffer && !buffer_write) begin
+      count <= count - 2'd1;
+    end
+  end
+
+  // Output register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axis_tvalid <= 1'b0;
+    end else if (out_free) begin
+      m_axis_tvalid <= from_buffer || push;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axis_tlast <= 1'b0;
+    end else if (out_load) begin
+      m_axis_tlast <= from_buffer ? entry_last[read_pointer] : record_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      m_axis_tdata <= from_buffer ? entry_data[read_pointer] : record_data;
+    end
+  end
+
+  // Checks
+  record_held: assert property (@(posedge clk) disable iff (!rst_n)
+    m_axis_tvalid && !m_axis_tready |=> m_axis_tvalid && $stable(m_axis_tdata) && $stable(m_axis_tlast))
+    else $error("output record changed before it was accepted");
+
+endmodule
