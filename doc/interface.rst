@@ -165,7 +165,9 @@ the trailer, and never restart the count.
 
 ``s_axis_tready`` is low while the core is in reset, while ``CTRL.run`` is 0 at an event boundary, and before
 the first beat of an event until one of the two corner-turn banks is free. Once the first beat of an event is
-accepted, ``s_axis_tready`` stays high until its last beat is accepted, whatever ``CTRL.run`` does. The block
+accepted, ``s_axis_tready`` stays high until its last beat is accepted, whatever ``CTRL.run`` does. A change of
+``CTRL.run`` reaches the input one cycle after the register changes, so a first beat can still be accepted in
+that cycle. Software sees no difference, because an APB write has no fixed cycle relation to the stream. The block
 never drops a beat that it accepted.
 
 Event tags count accepted events from 0 after a core reset, modulo 64.
@@ -239,7 +241,8 @@ Throughput and latency
 With ``m_axis_tready`` held high the block accepts back-to-back events of up to 144 hits each without lowering
 ``s_axis_tready`` (2,304 cycles per event). Each hit costs 16 cycles of the four fit lanes. The latency from a
 hit's pop off the hit queue to its fit result is at most 26 cycles, and ``FIT_LATENCY`` keeps the largest value
-seen. Under the same conditions the trailer of an event leaves at most 3,456 cycles (1.5 event periods) after
+seen. It is counted to the cycle in which the result is ready in the result buffer, so output backpressure does
+not add to it. Under the same conditions the trailer of an event leaves at most 3,456 cycles (1.5 event periods) after
 the event's last beat was accepted. With more hits, or with ``m_axis_tready`` held low, the block slows down
 without loss: the record FIFO fills, clustering and fitting stop taking new hits, the hit queue fills, the bank
 being read is held, and ``s_axis_tready`` stays low before the first beat of the next event.

@@ -210,7 +210,8 @@ Lane ``k`` scores hypothesis ``h = 4j + k`` in step ``j`` = 0 to 15, reading wor
 template memory. A hit is popped when the lanes can start it and the result buffer has a free place counting
 the hits already in the lanes, so a lane never stalls after a pop and a blocked output never loses a result.
 The lanes start a new hit in the cycle after the last step of the previous one. Fit latency is counted from
-the pop cycle to the cycle in which ``result_valid`` first shows the result, at most 26 cycles.
+the pop cycle to the first cycle in which the result stands in the result buffer, ready for clustering, and is
+at most 26 cycles. Output backpressure holds results in the buffer but never adds to this count.
 
 Clocks, resets and modes
 ------------------------

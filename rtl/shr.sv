@@ -163,6 +163,18 @@ module shr (
   logic [31:0] core_read_data;
   logic        core_error;
 
+  // Unit clocks behind the coarse gates
+  logic        clk_pedestal;
+  logic        clk_common_mode;
+  logic        clk_ct_write;
+  logic        clk_ct_read;
+  logic        clk_zero_suppress;
+  logic        clk_hit_queue;
+  logic [LANES-1:0] clk_fit_lane;
+  logic        clk_fit_result;
+  logic        clk_cluster;
+  logic        clk_output;
+
   // Memory users
   logic        ped_select;
   logic [8:0]  ped_address;
@@ -198,6 +210,101 @@ module shr (
     .rst_n_out (rst_n)
   );
 
+  // Coarse clock gates
+  // Each unit's clock runs while the unit holds work or while its input offers some. A unit only changes
+  // state on such a cycle, so gating it elsewhere saves the tree below the unit's fine gates at idle and
+  // partial load.
+  shr_clock_gate u_gate_pedestal (
+    .clk         (clk_core),
+    .enable      (beat_valid | ~unit_idle[1]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_pedestal)
+  );
+
+  shr_clock_gate u_gate_common_mode (
+    .clk         (clk_core),
+    .enable      (px_valid | ~unit_idle[2]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_common_mode)
+  );
+
+  shr_clock_gate u_gate_ct_write (
+    .clk         (clk_core),
+    .enable      (px_valid | cm_valid | bank_release | ~unit_idle[3]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_ct_write)
+  );
+
+  shr_clock_gate u_gate_ct_read (
+    .clk         (clk_core),
+    .enable      (bank_full | ~unit_idle[4]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_ct_read)
+  );
+
+  shr_clock_gate u_gate_zero_suppress (
+    .clk         (clk_core),
+    .enable      (column_valid | ~unit_idle[5]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_zero_suppress)
+  );
+
+  shr_clock_gate u_gate_hit_queue (
+    .clk         (clk_core),
+    .enable      (hit_valid | ~unit_idle[6]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_hit_queue)
+  );
+
+  shr_clock_gate u_gate_fit_lane0 (
+    .clk         (clk_core),
+    .enable      (fit_start | ~unit_idle[10]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_fit_lane[0])
+  );
+
+  shr_clock_gate u_gate_fit_lane1 (
+    .clk         (clk_core),
+    .enable      (fit_start | ~unit_idle[11]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_fit_lane[1])
+  );
+
+  shr_clock_gate u_gate_fit_lane2 (
+    .clk         (clk_core),
+    .enable      (fit_start | ~unit_idle[12]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_fit_lane[2])
+  );
+
+  shr_clock_gate u_gate_fit_lane3 (
+    .clk         (clk_core),
+    .enable      (fit_start | ~unit_idle[13]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_fit_lane[3])
+  );
+
+  shr_clock_gate u_gate_fit_result (
+    .clk         (clk_core),
+    .enable      (queue_valid | counters_clear | count_hit | ~unit_idle[7]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_fit_result)
+  );
+
+  shr_clock_gate u_gate_cluster (
+    .clk         (clk_core),
+    .enable      (result_valid | end_valid | ~unit_idle[8]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_cluster)
+  );
+
+  shr_clock_gate u_gate_output (
+    .clk         (clk_core),
+    .enable      (record_valid | ~unit_idle[9]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_output)
+  );
+
   // Input
   shr_input u_input (
     .clk           (clk_core),
@@ -226,7 +333,7 @@ module shr (
 
   // Pedestal
   shr_pedestal u_pedestal (
-    .clk           (clk_core),
+    .clk           (clk_pedestal),
     .rst_n         (rst_n),
     .zs_k          (zs_k),
     .cm_k          (cm_k),
@@ -257,7 +364,7 @@ module shr (
 
   // Common mode
   shr_common_mode u_common_mode (
-    .clk       (clk_core),
+    .clk       (clk_common_mode),
     .rst_n     (rst_n),
     .px_valid  (px_valid),
     .px_strip  (px_strip),
@@ -275,7 +382,7 @@ module shr (
 
   // Corner-turn writer
   shr_ct_write u_ct_write (
-    .clk                 (clk_core),
+    .clk                 (clk_ct_write),
     .rst_n               (rst_n),
     .px_valid            (px_valid),
     .px_strip            (px_strip),
@@ -313,7 +420,7 @@ module shr (
 
   // Corner-turn reader
   shr_ct_read u_ct_read (
-    .clk                (clk_core),
+    .clk                (clk_ct_read),
     .rst_n              (rst_n),
     .bank_full          (bank_full),
     .full_bank          (full_bank),
@@ -341,7 +448,7 @@ module shr (
 
   // Zero suppression
   shr_zero_suppress u_zero_suppress (
-    .clk              (clk_core),
+    .clk              (clk_zero_suppress),
     .rst_n            (rst_n),
     .column_valid     (column_valid),
     .column_ready     (column_ready),
@@ -366,7 +473,7 @@ module shr (
 
   // Hit queue
   shr_hit_queue u_hit_queue (
-    .clk           (clk_core),
+    .clk           (clk_hit_queue),
     .rst_n         (rst_n),
     .hit_valid     (hit_valid),
     .hit_ready     (hit_ready),
@@ -385,7 +492,7 @@ module shr (
   shr_fit_lane #(
     .LANE (0)
   ) u_fit_lane0 (
-    .clk                (clk_core),
+    .clk                (clk_fit_lane[0]),
     .rst_n              (rst_n),
     .fit_start          (fit_start),
     .fit_set            (fit_set),
@@ -402,7 +509,7 @@ module shr (
   shr_fit_lane #(
     .LANE (1)
   ) u_fit_lane1 (
-    .clk                (clk_core),
+    .clk                (clk_fit_lane[1]),
     .rst_n              (rst_n),
     .fit_start          (fit_start),
     .fit_set            (fit_set),
@@ -419,7 +526,7 @@ module shr (
   shr_fit_lane #(
     .LANE (2)
   ) u_fit_lane2 (
-    .clk                (clk_core),
+    .clk                (clk_fit_lane[2]),
     .rst_n              (rst_n),
     .fit_start          (fit_start),
     .fit_set            (fit_set),
@@ -436,7 +543,7 @@ module shr (
   shr_fit_lane #(
     .LANE (3)
   ) u_fit_lane3 (
-    .clk                (clk_core),
+    .clk                (clk_fit_lane[3]),
     .rst_n              (rst_n),
     .fit_start          (fit_start),
     .fit_set            (fit_set),
@@ -452,7 +559,7 @@ module shr (
 
   // Fit result
   shr_fit_result u_fit_result (
-    .clk              (clk_core),
+    .clk              (clk_fit_result),
     .rst_n            (rst_n),
     .template_set     (template_set),
     .queue_valid      (queue_valid),
@@ -480,7 +587,7 @@ module shr (
 
   // Clustering
   shr_cluster u_cluster (
-    .clk              (clk_core),
+    .clk              (clk_cluster),
     .rst_n            (rst_n),
     .window_low       (window_low),
     .window_high      (window_high),
@@ -507,7 +614,7 @@ module shr (
 
   // Output
   shr_output u_output (
-    .clk            (clk_core),
+    .clk            (clk_output),
     .rst_n          (rst_n),
     .record_valid   (record_valid),
     .record_ready   (record_ready),

@@ -1,7 +1,8 @@
 // APB3 slave on pclk. An access raises a level request into the core domain and completes when the
 // synchronized acknowledge comes back; the request drops with the response, and the next one waits until the
 // acknowledge is seen low. Address and write data sit in registers without reset, so a presetn pulse never
-// changes what the core uses, and a core-ready flag turns every access into PSLVERR while the core is in reset.
+// changes what the core uses. A core-ready flag turns every access into PSLVERR while the core is in reset,
+// and the request is hidden from the core from the start of a core reset until that flag has caught up.
 
 module shr_apb (
   input  logic        pclk,
@@ -28,6 +29,9 @@ module shr_apb (
 );
 
   logic apb_rst_n;
+  logic request_active;
+  logic core_lost;
+  logic core_lost_rst_n;
   logic core_released;
   logic core_ready;
   logic ack_seen;
@@ -85,21 +89,43 @@ module shr_apb (
 
   // Access control
   assign access = apb_psel && apb_penable && !apb_pready;
-  assign new_access = access && !apb_request && warm_stage[1];
+  assign new_access = access && !request_active && warm_stage[1];
   assign can_start = new_access && !ack_seen;
   assign start = can_start && core_ready;
-  assign refuse = (new_access || apb_request) && !core_ready;
-  assign finish = apb_request && core_ready && ack_seen;
+  assign refuse = (new_access || request_active) && !core_ready;
+  assign finish = request_active && core_ready && ack_seen;
 
   always_ff @(posedge pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
-      apb_request <= 1'b0;
+      request_active <= 1'b0;
     end else if (start) begin
-      apb_request <= 1'b1;
+      request_active <= 1'b1;
     end else if (refuse || finish) begin
-      apb_request <= 1'b0;
+      request_active <= 1'b0;
     end
   end
+
+  // Request mask
+  // The ready flag learns of a core reset two edges late, so a request started in that time could reach a
+  // core that has already left reset, be done there, and still end with PSLVERR. This flag is set at once by
+  // the core reset and stays until the access has been refused and the flag is seen low, and the request
+  // that the core sees is masked with it. It feeds no other register, so it cannot split a decision here.
+  shr_reset_sync u_core_lost_sync (
+    .clk       (pclk),
+    .rst_n     (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (core_lost_rst_n)
+  );
+
+  always_ff @(posedge pclk or negedge core_lost_rst_n) begin
+    if (!core_lost_rst_n) begin
+      core_lost <= 1'b1;
+    end else if (!core_ready && !request_active) begin
+      core_lost <= 1'b0;
+    end
+  end
+
+  assign apb_request = request_active && !core_lost;
 
   // Held request
   always_ff @(posedge pclk) begin

@@ -62,6 +62,7 @@ module shr_cluster (
   // Input register
   logic        result_take;
   logic        in_valid;
+  logic [1:0]  weigh_step;
   logic        in_weighed;
   logic        in_join;
   logic [3:0]  in_offset;
@@ -71,6 +72,7 @@ module shr_cluster (
   logic [11:0] in_amplitude;
   logic [15:0] in_chi2;
   logic [15:0] in_weight;
+  logic [14:0] time_weight_high;
   logic [17:0] in_time_weight;
 
   // Open cluster
@@ -177,7 +179,7 @@ module shr_cluster (
 
   // Input register
   // The open cluster cannot change while this register is empty, so the join test and the strip offset are
-  // taken on the way in. The weights take the next cycle on their own.
+  // taken on the way in. The weights take the next two cycles.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
@@ -190,13 +192,15 @@ module shr_cluster (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_weighed <= 1'b0;
+      weigh_step <= '0;
     end else if (result_process) begin
-      in_weighed <= 1'b0;
-    end else if (in_valid) begin
-      in_weighed <= 1'b1;
+      weigh_step <= '0;
+    end else if (in_valid && !in_weighed) begin
+      weigh_step <= weigh_step + 2'd1;
     end
   end
+
+  assign in_weighed = weigh_step == 2'd2;
 
   always_ff @(posedge clk) begin
     if (result_take) begin
@@ -210,10 +214,21 @@ module shr_cluster (
     end
   end
 
+  // Weights
+  // The time weight is built from two 12 x 3 products over two cycles, to keep the multiplier out of a
+  // single cycle.
   always_ff @(posedge clk) begin
-    if (in_valid && !in_weighed) begin
+    if (in_valid && weigh_step == 2'd0) begin
       in_weight <= in_amplitude * in_offset;
-      in_time_weight <= in_amplitude * in_time;
+      time_weight_high <= in_amplitude * in_time[5:3];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid && weigh_step == 2'd0) begin
+      in_time_weight <= 18'(in_amplitude * in_time[2:0]);
+    end else if (in_valid && weigh_step == 2'd1) begin
+      in_time_weight <= in_time_weight + {time_weight_high, 3'b000};
     end
   end
 

@@ -43,16 +43,22 @@ module shr_ct_read (
     localparam logic [3:0] STEP_CM_HIGH     = 4'd9;
 
     logic [1:0]   bank_owned;
-    logic [1:0]   bank_waiting;
-    logic [63:0]  map0;
-    logic [63:0]  map1;
+    logic         scan_valid;
+    logic         scan_bank;
+    logic [63:0]  scan_map;
+    logic         wait_valid;
+    logic         wait_bank;
+    logic [63:0]  wait_map;
+    logic         full_to_scan;
+    logic         promote;
     logic [5:0]   tag0;
     logic [5:0]   tag1;
     logic [3:0]   flags0;
     logic [3:0]   flags1;
-    logic         scan_bank;
 
-    logic [63:0]  remaining;
+    logic [7:0]   group_any;
+    logic [7:0]   first_group;
+    logic [7:0]   group_lowest [8];
     logic [63:0]  lowest;
     logic [5:0]   lowest_index;
     logic         pick;
@@ -82,6 +88,7 @@ module shr_ct_read (
     logic [8:0]   issue_address;
     logic         issue;
     logic         issue_read;
+    logic         column_start;
     logic         current_done;
     logic         column_load;
     logic [1:0]   outstanding;
@@ -144,25 +151,42 @@ module shr_ct_read (
     logic         accept;
     logic         release_now;
 
-    // Full banks
+    // Full banks, scanned in the order they arrive. A waiting bank moves up in
+    // the cycle after the end token of the bank before it was picked, which keeps
+    // the map's zero detect off the load enables of both maps.
+    assign full_to_scan = bank_full & ~scan_valid & ~wait_valid;
+    assign promote = ~scan_valid & wait_valid;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bank_owned <= 2'b00;
-            bank_waiting <= 2'b00;
+            scan_valid <= 1'b0;
             scan_bank <= 1'b0;
+            wait_valid <= 1'b0;
+            wait_bank <= 1'b0;
         end else begin
             if (bank_full)
                 bank_owned[full_bank] <= 1'b1;
             if (release_now)
                 bank_owned[out_bank] <= 1'b0;
 
-            if (bank_full)
-                bank_waiting[full_bank] <= 1'b1;
-            if (pick & pick_end)
-                bank_waiting[scan_bank] <= 1'b0;
+            if (full_to_scan | promote)
+                scan_valid <= 1'b1;
+            else if (pick & pick_end)
+                scan_valid <= 1'b0;
 
-            if (pick & pick_end)
-                scan_bank <= ~scan_bank;
+            if (full_to_scan)
+                scan_bank <= full_bank;
+            else if (promote)
+                scan_bank <= wait_bank;
+
+            if (bank_full & ~full_to_scan)
+                wait_valid <= 1'b1;
+            else if (promote)
+                wait_valid <= 1'b0;
+
+            if (bank_full & ~full_to_scan)
+                wait_bank <= full_bank;
         end
     end
 
@@ -177,24 +201,33 @@ module shr_ct_read (
         end
     end
 
-    // The map of the bank being scanned loses its lowest bit at every pick.
+    // The map being scanned loses its lowest bit at every pick.
     always_ff @(posedge clk) begin
-        if (bank_full & ~full_bank)
-            map0 <= full_map;
-        else if (pick & ~scan_bank)
-            map0 <= remaining & ~lowest;
+        if (full_to_scan)
+            scan_map <= full_map;
+        else if (promote)
+            scan_map <= wait_map;
+        else if (pick)
+            scan_map <= scan_map & ~lowest;
 
-        if (bank_full & full_bank)
-            map1 <= full_map;
-        else if (pick & scan_bank)
-            map1 <= remaining & ~lowest;
+        if (bank_full & ~full_to_scan)
+            wait_map <= full_map;
     end
 
-    // Find first set
-    assign remaining = scan_bank ? map1 : map0;
-    assign lowest = remaining & (~remaining + 64'd1);
-    assign pick_end = remaining == 64'd0;
-    assign pick = bank_waiting[scan_bank] & (~next_valid | column_load);
+    // Find first set, in eight groups of eight columns
+    assign pick_end = scan_map == 64'd0;
+    assign pick = scan_valid & (~next_valid | column_load);
+
+    always_comb begin
+        for (int k = 0; k < 8; k++) begin
+            group_any[k] = scan_map[8*k +: 8] != 8'd0;
+            group_lowest[k] = scan_map[8*k +: 8] & (~scan_map[8*k +: 8] + 8'd1);
+        end
+        first_group = group_any & (~group_any + 8'd1);
+        for (int k = 0; k < 8; k++) begin
+            lowest[8*k +: 8] = group_lowest[k] & {8{first_group[k]}};
+        end
+    end
 
     always_comb begin
         lowest_index = 6'd0;
@@ -236,6 +269,7 @@ module shr_ct_read (
     // Current column
     assign issue = current_valid & (current_started | (outstanding != 2'd2));
     assign issue_read = issue & ~current_end;
+    assign column_start = issue & ~current_started;
     assign current_done = issue & (current_end | (step == STEP_LAST_SAMPLE));
     assign column_load = next_valid & (~current_valid | current_done);
 
@@ -302,13 +336,15 @@ module shr_ct_read (
         endcase
     end
 
-    // Columns and end tokens between their first read and zero suppression
+    // Columns and end tokens between their first read and zero suppression.
+    // A column starts only while fewer than two are counted, because the one
+    // being filled must never overwrite one that still waits for the output.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             outstanding <= 2'd0;
-        else if ((issue & ~current_started) & ~accept)
+        else if (column_start & ~accept)
             outstanding <= outstanding + 2'd1;
-        else if (~(issue & ~current_started) & accept)
+        else if (~column_start & accept)
             outstanding <= outstanding - 2'd1;
     end
 
@@ -382,7 +418,9 @@ module shr_ct_read (
         end
     end
 
-    // Common-mode cache, one entry per group parity
+    // Common-mode cache, one entry per group parity. Columns ascend, so a
+    // group's word is read once per bank, and the next column's words arrive
+    // only after the last row of this one has taken its common mode.
     assign read_data = c_bank ? bank1_read_data : bank0_read_data;
 
     always_ff @(posedge clk) begin
@@ -479,19 +517,24 @@ module shr_ct_read (
 
     // Column held for zero suppression
     always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
+        if (!rst_n) begin
             out_valid <= 1'b0;
-        else if (transfer)
-            out_valid <= 1'b1;
-        else if (accept)
-            out_valid <= 1'b0;
+            out_end <= 1'b0;
+            out_bank <= 1'b0;
+        end else begin
+            if (transfer)
+                out_valid <= 1'b1;
+            else if (accept)
+                out_valid <= 1'b0;
+
+            if (transfer) begin
+                out_end <= fill_end;
+                out_bank <= fill_bank;
+            end
+        end
     end
 
     always_ff @(posedge clk) begin
-        if (transfer) begin
-            out_end <= fill_end;
-            out_bank <= fill_bank;
-        end
         if (transfer & ~fill_end) begin
             out_index <= fill_index;
             out_samples <= fill_samples;
@@ -526,7 +569,7 @@ module shr_ct_read (
     // Checks
     bank0_read_while_full: assert property (@(posedge clk) disable iff (!rst_n) bank0_read_select |-> bank_owned[0]);
     bank1_read_while_full: assert property (@(posedge clk) disable iff (!rst_n) bank1_read_select |-> bank_owned[1]);
-    full_bank_was_free: assert property (@(posedge clk) disable iff (!rst_n) bank_full |-> ~bank_owned[full_bank]);
+    full_bank_was_free: assert property (@(posedge clk) disable iff (!rst_n) bank_full |-> ~bank_owned[full_bank] & ~wait_valid);
     fill_not_overwritten: assert property (@(posedge clk) disable iff (!rst_n) (c_valid & ~c_cm) |-> ~fill_complete | transfer);
 
 endmodule

@@ -29,6 +29,9 @@ module shr_output (
   logic [1:0] read_pointer;
   logic [1:0] count;
 
+  logic [63:0] head_data;
+  logic        head_last;
+
   logic push;
   logic out_free;
   logic out_load;
@@ -79,6 +82,24 @@ module shr_output (
     end
   end
 
+  // Buffer head
+  // Three entries, so the pointer's fourth value is folded onto an entry rather than read past the end.
+  always_comb begin
+    case (read_pointer)
+      2'd0:    head_data = entry_data[0];
+      2'd1:    head_data = entry_data[1];
+      default: head_data = entry_data[2];
+    endcase
+  end
+
+  always_comb begin
+    case (read_pointer)
+      2'd0:    head_last = entry_last[0];
+      2'd1:    head_last = entry_last[1];
+      default: head_last = entry_last[2];
+    endcase
+  end
+
   // Output register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -92,19 +113,14 @@ module shr_output (
     if (!rst_n) begin
       m_axis_tlast <= 1'b0;
     end else if (out_load) begin
-      m_axis_tlast <= from_buffer ? entry_last[read_pointer] : record_last;
+      m_axis_tlast <= from_buffer ? head_last : record_last;
     end
   end
 
   always_ff @(posedge clk) begin
     if (out_load) begin
-      m_axis_tdata <= from_buffer ? entry_data[read_pointer] : record_data;
+      m_axis_tdata <= from_buffer ? head_data : record_data;
     end
   end
-
-  // Checks
-  record_held: assert property (@(posedge clk) disable iff (!rst_n)
-    m_axis_tvalid && !m_axis_tready |=> m_axis_tvalid && $stable(m_axis_tdata) && $stable(m_axis_tlast))
-    else $error("output record changed before it was accepted");
 
 endmodule

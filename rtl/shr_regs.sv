@@ -175,8 +175,8 @@ module shr_regs #(
   always_comb begin
     case (state)
       IDLE:          next_state = accept ? EXECUTE : IDLE;
-      EXECUTE:       next_state = table_allowed && !write ? TABLE_ACCESS : ACKNOWLEDGE;
-      TABLE_ACCESS:  next_state = TABLE_WAIT;
+      EXECUTE:       next_state = table_allowed ? TABLE_ACCESS : ACKNOWLEDGE;
+      TABLE_ACCESS:  next_state = write ? ACKNOWLEDGE : TABLE_WAIT;
       TABLE_WAIT:    next_state = TABLE_CAPTURE;
       TABLE_CAPTURE: next_state = ACKNOWLEDGE;
       default:       next_state = request_seen ? ACKNOWLEDGE : IDLE;
@@ -191,7 +191,8 @@ module shr_regs #(
     end
   end
 
-  // The acknowledge crosses into pclk, so it comes straight from a flop
+  // The acknowledge crosses into pclk, so it comes straight from a flop. It rises at the edge that completes
+  // the access, also for a table write, so a core reset can never cut a write whose acknowledge was seen.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_ack <= 1'b0;
