@@ -108,8 +108,8 @@ module shr_apb (
   // Request mask
   // The ready flag learns of a core reset two edges late, so a request started in that time could reach a
   // core that has already left reset, be done there, and still end with PSLVERR. This flag is set at once by
-  // the core reset and stays until the access has been refused and the flag is seen low, and the request
-  // that the core sees is masked with it. It feeds no other register, so it cannot split a decision here.
+  // the core reset and stays until the access has been refused and the flag is seen low, and it clears the
+  // request that the core sees. It feeds no other decision here, so it cannot split one.
   shr_reset_sync u_core_lost_sync (
     .clk       (pclk),
     .rst_n     (core_rst_n),
@@ -125,7 +125,19 @@ module shr_apb (
     end
   end
 
-  assign apb_request = request_active && !core_lost;
+  // The request leaves from a register of its own, because a synchronizer must sample one flop and never
+  // the output of a gate.
+  always_ff @(posedge pclk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      apb_request <= 1'b0;
+    end else if (core_lost) begin
+      apb_request <= 1'b0;
+    end else if (start) begin
+      apb_request <= 1'b1;
+    end else if (refuse || finish) begin
+      apb_request <= 1'b0;
+    end
+  end
 
   // Held request
   always_ff @(posedge pclk) begin
