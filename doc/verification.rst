@@ -1,0 +1,209 @@
+Verification
+============
+
+The strip hit reconstructor is verified at its ports by one self-checking testbench, ``shr_tb``
+(``tb/shr_tb.sv``), against the reference model in ``tb/shr_model.sv``. The model follows the specification,
+section Processing, step by step, and the bench was written from the specification and the interface page
+alone. Every record that leaves the block is compared, bit for bit and in order, with the model's list for
+its event, and every register read is compared with the value that the interface page gives. A run is chosen
+with ``+test=NAME`` and ends with ``BENCH PASS``, or with ``BENCH FAIL`` and the reason on the line before
+the simulator stops.
+
+How the bench works
+-------------------
+
+The bench instantiates ``shr`` once, as ``dut``, and reaches it only through its ports. ``clk_core`` runs at
+``+period_ns`` (8.51 ns by default) and ``pclk`` at 40 ns, with a phase that drifts against ``clk_core``.
+``scan_en``, ``scan_mode`` and ``scan_in`` are held at 0.
+
+Stimulus comes from a small model of the sensor. Each strip gets a pedestal (150 to 600 counts) and a noise
+value (3 to 5 counts in the standard set-up), and a few strips are marked dead. The three front-end chips
+use template sets 0, 1 and 2, each built from a CR-RC shaper pulse with its own shaping time (0.90, 0.95 and
+1.00 samples). Hypothesis ``h`` starts the pulse at ``h/16`` sample, and the six coefficients are scaled to a
+sum of squares of 16,384 and rounded. An event is the sum of the pedestals, a common-mode offset per group
+and sample, uniform noise of a few counts, and pulses of a chosen height and start on chosen strips, clamped
+to 10 bits. The bench never decides what a hit is: it asks the model, and it rebuilds an event until the
+model finds exactly the number of hit strips that the run needs (144 at full load, 19 at partial load).
+
+Three processes talk to the block:
+
+- The source sends the beats of one event on request and takes the next event back-to-back when it is
+  ready. The model runs on an event when its first beat is accepted, with the next event tag, and its records
+  join the expected queue.
+- The sink drives ``m_axis_tready`` (always high, held low, or high with a given probability) and compares
+  each accepted record with the head of the expected queue.
+- The APB master makes one access at a time. It tolerates PSLVERR where a test expects it, and keeps the
+  model's copy of the settings and tables up to date with every write that was answered OKAY.
+
+The bench drives every input and samples every output on the falling edge of its clock, and samples
+``apb_pready`` 10 ns before the rising edge, since an APB slave may derive it from ``apb_penable``. Inputs
+that change on the rising edge race the flops that sample them in Verilator's scheduling, and a bench
+written that way sees its data one beat early. The bench draws its random numbers from its own generators,
+so that every simulator gets the same stimulus.
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Rule
+   * - Records
+     - Each record and its ``m_axis_tlast`` equal the model's, in order. A record with none expected fails.
+   * - Output stability
+     - While ``m_axis_tvalid`` is high and ``m_axis_tready`` low, ``m_axis_tvalid``, ``m_axis_tdata`` and
+       ``m_axis_tlast`` do not change, except through a core reset.
+   * - Input ready
+     - Once an event's first beat is accepted, ``s_axis_tready`` stays high until its last beat. At an event
+       boundary it is low while ``CTRL.run`` is 0 (from the answer to the write that cleared it, and after
+       every core reset until run is written again).
+   * - Core reset
+     - While ``core_rst_n`` is low, ``s_axis_tready`` and ``m_axis_tvalid`` are low.
+   * - Unknown values
+     - ``s_axis_tready``, ``m_axis_tvalid``, ``apb_pready`` in an access and ``apb_pslverr`` with ``apb_pready``
+       are never X or Z once the reset has acted (this matters in four-state simulation).
+   * - Trailer
+     - An event's trailer leaves after its last beat. Where the output is always ready, it leaves at most
+       3,456 cycles after the last beat.
+   * - Counters
+     - At the end of a run, with all records drained: ``EVENTS``, ``HITS``, ``CLUSTERS`` and ``ERRORS`` equal
+       the bench's counts since the last core reset or clear, ``FIT_LATENCY`` is at most 26 (and not 0 once
+       a hit was fitted), and ``STATUS`` reads 0x1.
+   * - Watchdog
+     - A run that has not finished after 5 ms of simulated time fails.
+
+Runs
+----
+
+Each run starts with both resets low, releases ``core_rst_n`` and then ``presetn``, and loads the pedestal
+words of the 384 strips and the template sets that it uses while the block is stopped and idle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Run
+     - Drives and checks
+     - Covers
+   * - ``workload``
+     - Eight back-to-back events of exactly 144 hit strips, with the output always ready: four with the hits
+       spread at random, two in strips 0 to 143 and two in 240 to 383. Four events also carry single samples
+       200 counts over the pedestal in several groups away from the band. Checks every trailer against the
+       3,456-cycle bound and the rate against 2,304 cycles per event, and prints the figures below.
+     - Throughput and latency on the interface page. Review rows R1 and S2.
+   * - ``idle``
+     - Set up and running, no events, for 12,000 cycles. Checks that no record leaves and that ``STATUS`` is
+       0x1.
+     - Idle power run. Review row R2 (nothing waits for a next event).
+   * - ``partial``
+     - Five events of 19 hit strips, one every 3,917 cycles (30 kHz). Checks that each trailer leaves before
+       the next event's first beat, and within 1,613 cycles of its own last beat.
+     - Partial-load power run. Review rows R2 and R3.
+   * - ``registers``
+     - Reset value and access type of every register. Writes to read-only registers and reads and writes at
+       unmapped addresses end with PSLVERR, change nothing, and refused reads return 0. Settings keep their
+       fields only, and address bits [1:0] are ignored. Every seventh pedestal word (spare bits and unused
+       words included) and 24 template words, both halves, are written and read back; the upper half of a
+       template word ignores bits [31:16] and reads 0 there. Settings and table accesses are refused while
+       running, while stopped in the middle of an event, and while stopped with a full bank waiting behind a
+       blocked output; the records of that bank still follow the old settings. ``STATUS`` in the middle of an
+       event and with the output blocked. Counter clear alone and with run.
+     - Registers and table words on the interface page. Review rows R3 and S4.
+   * - ``core_reset``
+     - A core reset in the middle of an event, with one read and one write while the core is in reset, and
+       another while records wait at a blocked output. After each: registers back at reset values, tables
+       kept, PSLVERR for at most five ``pclk`` cycles after release and then normal service, and a clean
+       event after run is set (the first one starting in the middle of the lost event, so its markers are
+       misplaced, with tags restarting at 0). Then a sweep of 44 steps, 11.37 ns apart, of a core reset
+       pulse (6 ns or 87 ns wide) placed from the start of an access to past the fall of its acknowledge, for
+       a write of ``THRESHOLD``, a write of ``CTRL.run``, a read of ``THRESHOLD`` and a table read. Last, a
+       write and an offered beat in the first cycle after release.
+     - Resets on the interface page. Review row R7: a read never ends OKAY with other data than before the
+       reset, a write never survives the reset or is carried out again after it (``THRESHOLD`` reads its
+       reset value, and ``CTRL.run`` stays 0, so ``s_axis_tready`` stays low).
+   * - ``apb_reset``
+     - A sweep of 44 ``presetn`` pulses across a write of ``THRESHOLD`` and of a pedestal word while
+       stopped, each followed by an access in the first cycle after release. Then six events with 24 more
+       pulses across writes of ``CTRL.run`` while the datapath runs.
+     - Review row R6: each write lands whole or not at all, no other register or word changes, the first
+       access after release is served, and run is never written as 0. Records keep being checked.
+   * - ``framing``
+     - Nine events of 20 hit strips: one clean, one per kind of marker error (start missing, extra start,
+       early ``s_axis_tlast``, missing ``s_axis_tlast``, wrong chip, bit 15 set in ``s_axis_tdata``), one
+       with four errors at once, and one clean. Checks the trailer flags and ``ERRORS`` = 7.
+     - Framing flags on the interface page. The count never restarts on a marker.
+   * - ``backpressure``
+     - Six events of 144 hit strips, with ``m_axis_tready`` held low for 500 and then 5,000 cycles, then high
+       with a probability of 50%, 5% and 80%. Checks that nothing is lost or reordered, ``s_axis_tready``
+       only falls between events, ``STATUS`` shows the blocked output and the waiting event, and ``STALLS``
+       equals the bench's count of stalled cycles.
+     - Slowing down without loss on the interface page. Review row S3.
+   * - ``common_mode``
+     - Directed events with noise switched off: a dead group (count 0), a group full of hits (count 0 in the
+       pulse samples), a group with one strip left (count 1), a group at -512 and one at +511 with count 32,
+       a column across two groups with common modes of +40 and -40, a dead strip with a pulse in a group
+       whose common mode is -100, saturated strips, a hit whose every dot product is negative (amplitude 0,
+       so position ``16 * f`` and time 0), a flat-topped saturated pulse whose chi-square saturates, an
+       event without hits, runs of 40, 16, 17 and 33 adjacent hits, and 24 two-strip clusters spread in
+       time with a window of 20 to 40.
+     - Review rows R4 and R5. The 16-strip limit, the window and the divisions by zero.
+   * - ``random``
+     - With ``+seed=N``: random shaping times and template sets per chip (half of them random bytes), random
+       pedestal words with 3% dead strips, and two rounds of three events with random thresholds, window
+       (wide in the first round), noise, 0 to 200 pulses, wild single samples, gaps in
+       ``s_axis_tvalid`` and random output readiness.
+     - Everything above at corners that the directed runs do not reach.
+
+The bench's runs are ``workload``, ``idle``, ``partial``, ``registers``, ``core_reset``, ``apb_reset``, ``framing``,
+``backpressure``, ``common_mode`` and ``random`` with seeds 1 and 2. Together they take about 5 s in
+Verilator on the RTL, against a budget of 40 s.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Figure
+     - Runs
+     - Meaning
+   * - ``cycles_per_event``
+     - workload
+     - Cycles from the first accepted beat of the first event to the last accepted beat of the last, plus
+       one, divided by the number of events and rounded up. The specification's limit is 2,304.
+   * - ``fit_latency_cycles``
+     - workload
+     - ``FIT_LATENCY`` read at the end of the run. The limit is 26.
+   * - ``load_start_ns``, ``load_end_ns``
+     - workload, idle, partial
+     - The stretch of the run that carries the load, after the tables are loaded, for the power window.
+
+Proving the checks
+------------------
+
+Every check has been seen to fail once. Copies of the bench and the model, each with one fault put in by
+hand, were run against the RTL: a changed rounding, tie rule, count-0 rule, 16-strip limit, masking rule, framing bit
+and chi-square limit in the model; and in the bench a tighter trailer bound, fit latency bound and event rate,
+a wrong reset value, wrong expected ``HITS``, ``ERRORS`` and ``STALLS``, a wrong expected value after a
+reset in the core reset and APB reset sweeps, a refused write expected to pass, wrong ``STATUS`` values, an
+inverted run rule, an inverted reset rule and a trigger period too short for the trailer to leave before the
+next event. A behavioural stand-in of the block, with three faults of its own (one record bit flipped, one
+record dropped, ``s_axis_tready`` dropped in an event), failed as well. Each fault ended with ``BENCH FAIL``
+at the check that it was aimed at.
+
+Not covered
+-----------
+
+- Event tags wrapping from 63 to 0, and the 32-bit counters wrapping. No run has 64 events.
+- A counter clear in the same cycle as an increment (the increment is lost). The bench clears counters only
+  while the block is idle.
+- ``TEMPLATE`` addresses with ``paddr[11]`` set, which the interface page leaves undefined.
+- An amplitude over 4,095. A 10-bit sample and an 8-bit coefficient cannot reach it over six samples, so the
+  upper limit of the amplitude cannot be seen at the ports.
+- The core-ready flag crossing inside the APB slave (review row S1). A simulation cannot show a flop pair
+  that captures one asynchronous edge differently, so the crossing check at sign-off covers it.
+- Scan shift and capture (review row R8), which their own simulation covers.
+- Timing: the bench runs without delays, and gate-level runs repeat it on the netlists.
