@@ -1,0 +1,187 @@
+# Strip hit reconstructor, level shr: synthesis, layout and checks
+#
+# Each layout stage runs the router on flow/STAGE.tcl from the project root. The script takes its inputs
+# from the environment (RESULTS_DIR, NETLIST, SDC_FILE, PLATFORM_DIR, SRAM_DIR, TECH_LEF, SC_LEF,
+# MACRO_LEFS, SLOW_LIB_FILES, FAST_LIB_FILES, NUM_CORES), reads the previous stage's checkpoint
+# $(RESULTS_DIR)/PREVIOUS.odb and writes its own $(RESULTS_DIR)/STAGE.odb, with a DEF beside it where a
+# check reads one. The stages read the functional constraints with SDC_SCAN_FREE=1.
+#
+# A step is redone when the content of its sources changes, not their dates. It depends on a stamp file
+# that holds the sha256 of its sources and is rewritten only when that sum changes.
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+DESIGN := shr
+RESULTS_DIR := build/$(DESIGN)
+STAMPS := $(RESULTS_DIR)/stamps
+SYNTH_DIR := $(RESULTS_DIR)/synth
+NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+SDC_FUNC := constraints/shr_func.sdc
+SDC_SHIFT := constraints/shr_shift.sdc
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+design = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
+RTL_FILES := $(call design," ".join(d["files"]))
+BENCH_TOP := $(call design,d["bench"]["top"])
+BENCH_FILES := $(call design," ".join(d["bench"]["files"]))
+PERIOD_NS := $(call design,d["clocks"][0]["period_ns"])
+
+# Kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+MACRO_LEFS := $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+MACRO_GDS := $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+SLOW_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+FAST_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+
+LAYOUT_ENV = RESULTS_DIR=$(RESULTS_DIR) NETLIST=$(NETLIST) SDC_FILE=$(SDC_FUNC) SDC_SCAN_FREE=1 \
+  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+  TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
+  NUM_CORES=$(THREADS)
+
+.PHONY: all synth scan stitch equiv equiv-layout bench early check-floorplan ci signoff gds picture clean FORCE
+FORCE:
+
+all: synth
+
+# Content stamps
+# $(call stamp_rule,NAME,SOURCES,ORDER) rewrites $(STAMPS)/NAME.sha256 only when the sum of SOURCES changes.
+# ORDER names built files that must be up to date before their sum is taken.
+define stamp_rule
+$(STAMPS)/$(1).sha256: $(3) FORCE
+	@mkdir -p $(STAMPS); sum=$$$$(sha256sum $(2) 2>&1 | sha256sum | cut -c1-64); \
+	  [ -f $$@ ] && [ "$$$$(cat $$@)" = "$$$$sum" ] || echo "$$$$sum" > $$@
+endef
+
+# Synthesis
+synth: $(NETLIST)
+
+$(eval $(call stamp_rule,synth,design.json $(RTL_FILES) $(SDC_FUNC) tools/tools.mk tools/synth.tcl tools/gate_test_enable.py))
+
+$(NETLIST): $(STAMPS)/synth.sha256
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH) $(SYNTH_DIR) $(SDC_FUNC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(SYNTH_FIX) $(SYNTH_DIR)/mapped.v $@
+	@grep -E "FLOW-040|SEQ-011" $(SYNTH_DIR)/synth.log; cat $(SYNTH_DIR)/units.txt
+
+# Layout stages
+# $(call layout_stage,STAGE,INPUT,OUTPUT) runs flow/STAGE.tcl, which writes $(RESULTS_DIR)/OUTPUT.odb.
+define layout_stage
+$(eval $(call stamp_rule,$(1),flow/$(1).tcl $(FLOW_SHARED) $(SDC_FUNC) tools/tools.mk))
+.PHONY: $(1)
+$(1): $(RESULTS_DIR)/$(3).odb
+$(RESULTS_DIR)/$(3).odb: $(2) $(STAMPS)/$(1).sha256
+	@echo "$(1): flow/$(1).tcl, log in $(RESULTS_DIR)/$(1).log"
+	@$$(LAYOUT_ENV) $$(PNR) flow/$(1).tcl < /dev/null > $(RESULTS_DIR)/$(1).log 2>&1 \
+	  || { tail -30 $(RESULTS_DIR)/$(1).log; exit 1; }
+	@grep -E "^(Error|\[ERROR)" $(RESULTS_DIR)/$(1).log && exit 1 || true
+endef
+
+LAYOUT_STAGES := floorplan scan_swap pdn place scan_stitch cts route finish
+# Files that the stage scripts source count for every stage
+FLOW_SHARED := $(filter-out $(patsubst %,flow/%.tcl,$(LAYOUT_STAGES)),$(filter $(wildcard flow/*.tcl), \
+  $(addprefix flow/,$(shell cat $(wildcard $(patsubst %,flow/%.tcl,$(LAYOUT_STAGES))) | grep -o '[a-z_]*\.tcl' | sort -u))))
+
+$(eval $(call layout_stage,floorplan,$(NETLIST),floorplan))
+$(eval $(call layout_stage,scan_swap,$(RESULTS_DIR)/floorplan.odb,scan_swap))
+$(eval $(call layout_stage,pdn,$(RESULTS_DIR)/scan_swap.odb,pdn))
+$(eval $(call layout_stage,place,$(RESULTS_DIR)/pdn.odb,place))
+$(eval $(call layout_stage,scan_stitch,$(RESULTS_DIR)/place.odb,scan_stitch))
+$(eval $(call layout_stage,cts,$(RESULTS_DIR)/scan_stitch.odb,cts))
+$(eval $(call layout_stage,route,$(RESULTS_DIR)/cts.odb,route))
+$(eval $(call layout_stage,finish,$(RESULTS_DIR)/route.odb,final))
+
+scan: scan_swap
+stitch: scan_stitch
+
+# GDS and picture
+gds: $(RESULTS_DIR)/final.gds
+
+$(eval $(call stamp_rule,gds,flow/gds.py))
+
+$(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.odb $(STAMPS)/gds.sha256
+	$(LAYOUT_ENV) ADDITIONAL_LEFS="$(MACRO_LEFS)" ADDITIONAL_GDS="$(MACRO_GDS)" \
+	  $(PYTHON_EXE) flow/gds.py > $(RESULTS_DIR)/gds.log 2>&1 || { tail -30 $(RESULTS_DIR)/gds.log; exit 1; }
+
+picture: $(RESULTS_DIR)/final.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS_DIR)/final.def IMAGE=$(RESULTS_DIR)/$(DESIGN).png \
+	  openroad -exit -no_splash flow/picture.tcl < /dev/null > $(RESULTS_DIR)/picture.log 2>&1
+
+# Equivalence with the RTL
+equiv: $(RESULTS_DIR)/equiv/passed
+
+$(eval $(call stamp_rule,equiv,design.json $(RTL_FILES) tools/tools.mk tools/equiv.sh tools/equiv.yaml.in))
+
+$(RESULTS_DIR)/equiv/passed: $(NETLIST) $(STAMPS)/equiv.sha256
+	rm -f $@
+	HINTS=$(SYNTH_DIR)/hints $(EQUIV) $(NETLIST) $(RESULTS_DIR)/equiv $(RTL_FILES)
+	touch $@
+
+# The placed and stitched database against the RTL
+equiv-layout: $(RESULTS_DIR)/scan_stitch.odb
+	SCAN=1 HINTS=$(SYNTH_DIR)/hints $(EQUIV) $(RESULTS_DIR)/scan_stitch.odb $(RESULTS_DIR)/equiv-layout $(RTL_FILES)
+
+# Testbench in Verilator, every run of design.json
+# A run passes when its last line, Verilator's own report aside, is BENCH PASS.
+# Verilator can't run the kit's model of the clock gate, whose inputs reach it only through timing checks,
+# so the build gets this plain one.
+BENCH_DIR := $(RESULTS_DIR)/bench
+BENCH_BIN := $(BENCH_DIR)/obj/$(BENCH_TOP)
+CLOCK_GATE_MODEL := module sg13g2_slgcp_1 (output GCLK, input GATE, input CLK, input SCE); \
+  logic enable; always_latch if (!CLK) enable = GATE | SCE; assign GCLK = CLK & enable; endmodule
+SRAM_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v)
+
+$(eval $(call stamp_rule,bench,design.json $(RTL_FILES) $(BENCH_FILES)))
+
+$(BENCH_BIN): $(STAMPS)/bench.sha256
+	@mkdir -p $(BENCH_DIR)
+	echo '$(CLOCK_GATE_MODEL)' > $(BENCH_DIR)/clock_gate.sv
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
+	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) \
+	  $(BENCH_DIR)/clock_gate.sv $(SRAM_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || { grep -m 20 %Error $(BENCH_DIR)/build.log; exit 1; }
+
+bench: $(BENCH_BIN)
+	@failed=0; \
+	while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
+	  $(BENCH_BIN) $$plusargs +period_ns=$(PERIOD_NS) < /dev/null > $(BENCH_DIR)/$$name.log 2>&1; \
+	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$name.log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BENCH_DIR)/$$name.log; \
+	  then echo "pass  $$name"; \
+	  else echo "FAIL  $$name: $$(grep -m 1 -E 'BENCH FAIL|Error' $(BENCH_DIR)/$$name.log || echo "$$last")"; failed=1; fi; \
+	done < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'); \
+	exit $$failed
+
+# Sign-off
+# Constraints and taps on the placed and stitched design
+early: $(RESULTS_DIR)/scan_stitch.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/scan_stitch.def -j $(THREADS) --out $(RESULTS_DIR)/signoff-early
+
+# The placed design and the flow's settings against the floorplan and scan targets
+check-floorplan: $(RESULTS_DIR)/scan_stitch.odb
+	$(LAYOUT_ENV) DEF=$(RESULTS_DIR)/scan_stitch.def openroad -exit -no_splash scripts/check_floorplan.tcl < /dev/null
+
+# CI: sources and bench, then the flow through placement and scan stitching, with its constraints,
+# equivalence and floorplan check
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(RESULTS_DIR)/signoff-ci
+	$(MAKE) stitch
+	$(MAKE) early
+	$(MAKE) equiv-layout
+	$(MAKE) check-floorplan
+
+signoff: $(RESULTS_DIR)/final.gds equiv
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+clean:
+	rm -rf $(RESULTS_DIR)

@@ -1,0 +1,374 @@
+Floorplan
+=========
+
+``shr`` is laid out flat as one rectangle, 3:2 wide, with its seven SRAM macros on the north and south edges
+and down the east side. The data flows west to east, as in the specification (section Units): the input
+stream enters on the west edge below the pedestal table, the corner-turn banks sit in the north-west and
+south-west corners, the four template macros face each other in two pairs on the east side, and the cluster
+records leave on the east edge between the two pairs. The APB pins are on the north edge and the clock and
+scan pins on the south edge, each in the gap that the macros of that edge leave.
+
+.. code-block:: text
+
+                     north: pclk, presetn, apb_*
+     +--------------------+----------------+--------------+
+     | u_ct_bank0 (R0)    | APB slave and  | u_template0  |
+     |                    | registers      | (R0)         |
+     +--------------------+                +--------------+
+     |  corner-turn writer                   lanes 0, 1   |
+     +-------------+                       +--------------+
+     | u_ped_table |  reader               | u_template1  |
+     | (R0)        |  zero suppression     | (MX)         |
+     +-------------+  hit queue            +--------------+
+     |  input                    fit result, clustering,  |
+   west: s_axis_*                output       east: m_axis_*
+     |  pedestal, common mode              +--------------+
+     |                                     | u_template3  |
+     +--------------------+                | (R0)         |
+     |                    |                +--------------+
+     | u_ct_bank1 (MX)    |                  lanes 2, 3   |
+     |                    |                +--------------+
+     |                    | clock and scan | u_template2  |
+     |                    |                | (MX)         |
+     +--------------------+----------------+--------------+
+                     south: clk_core, core_rst_n, scan_*
+
+Every macro has its pins on one long edge, and every one is turned so that this edge faces the logic that
+uses it. The north macros are R0 and the south ones MX, so both face the core. ``u_template1`` (MX) faces
+``u_template0`` and ``u_template3`` (R0) faces ``u_template2``, and each pair shares the lane region between
+its pin edges. ``u_ped_table`` (R0) stands alone against the west edge, its pins facing south over the front
+end. Only R0 and MX are used.
+
+Outline
+-------
+
+The outline comes from the synthesized netlist until the RTL is frozen. The floorplan script adds the growth
+of every flop into its scan twin and an allowance of 18% for the clock tree, repair and hold buffers, adds the
+macros and divides by the planned utilization of 52%. It then rounds the height to whole rows and the width
+to whole sites, keeping the die at 3:2. At RTL freeze the die size is written into the settings and no longer
+follows the netlist.
+
+.. list-table:: Core from the synthesized netlist (29,330 cells, 6,006 flops)
+   :header-rows: 1
+
+   * - Item
+     - Area
+   * - Standard cells after synthesis
+     - 540,969 um2
+   * - Scan twins of the flops (about 14.5 um2 each)
+     - 87,178 um2
+   * - Tree, repair and hold allowance, 18%
+     - 113,066 um2
+   * - Planned standard cells
+     - 741,214 um2
+   * - Macros (2 x 512x64, 1 x 512x32, 4 x 256x48)
+     - 663,324 um2
+   * - Core at 52%
+     - 2,701,035 um2
+   * - Core as laid out, 355 rows of 4,209 sites
+     - 2,020.32 x 1,341.90 um (2,711,067 um2, 51.8%)
+   * - Die, with 7.68 um beside and 7.56 um above and below the core
+     - 2,035.68 x 1,357.02 um
+
+The margin between die and core is 16 sites and two rows, so the core's corner lies on the routing tracks.
+We draw the tracks of Metal1 to Metal5 on the cells' pin grid, 0.48 um in x and 0.42 um in y, because the
+platform's tracks miss that grid and slow the router down. IHP needs no tap cells.
+
+Macro rows and columns
+----------------------
+
+Each macro edge of the core must hold its macros, their 20 um halos and the gap that its pins need. The pins
+get 2 um of edge each, and a gap is never narrower than the 40 um channel. The floorplan script computes
+these spans before it places anything and stops with an error if one does not fit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Span
+     - What it holds
+     - Needed
+     - Available
+   * - North row
+     - ``u_ct_bank0`` 784.48, two halos, 87 APB pins (174), ``u_template0`` 596.48
+     - 1,594.96 um
+     - 2,020.32 um
+   * - South row
+     - ``u_ct_bank1`` 784.48, two halos, 20 clock and scan pins (a 40 um channel), ``u_template2`` 596.48
+     - 1,460.96 um
+     - 2,020.32 um
+   * - West column
+     - two banks and the pedestal table (3 x 191.34), four halos, 22 stream pins (44), a 40 um channel
+     - 738.02 um
+     - 1,341.90 um
+   * - East column
+     - four template macros (4 x 118.78), two lane regions of 300, two halos, 67 output pins (134)
+     - 1,249.12 um
+     - 1,341.90 um
+   * - West half
+     - the pedestal table and a halo
+     - 436.64 um
+     - 1,010.16 um
+
+The east column is the tightest, with 93 um to spare. It needs a core at least 1,250 um high, which at 3:2 and
+52% means at least about 0.55 mm2 of planned standard cells. A netlist much smaller than planned would have to
+give up part of the lane regions, and the script says so rather than overlapping the macros. Putting the
+pedestal table on the south edge would need 784.48 + 416.64 + 596.48 um plus three gaps in one row, which is
+why it stands alone in the west.
+
+Each macro has a hard placement blockage over its 20 um halo, and the rows under the macros and their halos
+are cut, so no cell sits under or beside a macro's edge. The narrowest channel between two macros is the
+lane region between ``u_template2`` and ``u_template3`` (297 um between the pin edges).
+
+Lane regions
+------------
+
+Each lane scores one hypothesis a cycle from its own template macro, and lane ``k`` owns ``u_template<k>``.
+The two lanes of a pair share the region between the pair's pin edges, 300 um high and 616 um wide with one
+halo, of which 160,000 um2 lies between the halos. Two lanes are 78,000 um2 of cells after synthesis and
+86,000 um2 with their scan flops, 54% of the region if they sat in it alone. The region may also reach west
+of the pair.
+
+The lanes are not fenced. We tried an inclusive region for each pair's lanes, the lane region reaching 200 um
+west of the pair. Placement then ended at -1.23 ns (TNS -62 ns) with 47% more wire, and global routing
+overflowed on 2% of the die, because the hit queue's samples and the lanes' scores must then cross the core
+to and from the east edge. Left free, the lanes settle west of their macros (see Placement below).
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Stretch of the edge
+     - Layers
+   * - West
+     - ``s_axis_*`` (22)
+     - from the top halo of ``u_ct_bank1`` to the bottom halo of ``u_ped_table``, beside the front end
+     - Metal3
+   * - East
+     - ``m_axis_*`` (67)
+     - between the halos of ``u_template3`` and ``u_template1``, beside the output unit
+     - Metal3
+   * - North
+     - ``pclk``, ``presetn``, ``apb_*`` (87)
+     - between the halos of ``u_ct_bank0`` and ``u_template0``
+     - Metal2, Metal4
+   * - South
+     - ``clk_core``, ``core_rst_n``, ``scan_*`` (20)
+     - between the halos of ``u_ct_bank1`` and ``u_template2``
+     - Metal2, Metal4
+
+Within its stretch the pin placer puts each pin where its net is shortest. Every port must match one edge's
+pattern, or the floorplan script stops. The supply pins are the TopMetal1 straps of the grid below.
+
+Power grid
+----------
+
+The grid has three layers and no ring:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch
+     - Role
+   * - Metal1
+     - horizontal
+     - 0.44 um
+     - every row
+     - rails along the cell rows
+   * - TopMetal1
+     - vertical
+     - 2.2 um
+     - 75.6 um per net
+     - straps over the whole core, joined to every rail by a via stack, and the block's supply pins
+   * - Metal5
+     - horizontal
+     - 1.6 um
+     - 16 um per net pair, over each macro
+     - cross the macros' upright Metal4 pins (``VDD!`` and ``VDDARRAY!`` to VDD, ``VSS!`` to VSS) and
+       join the TopMetal1 straps
+
+TopMetal2 belongs to the chip and carries nothing of the block. We put Metal5 straps only over the macros.
+Over the standard cells they would run parallel to the rails and reach them only through the TopMetal1 via
+stacks that already exist, so they would take Metal5 tracks and lower no drop. The Metal5 strap offset of
+3.7 um keeps every strap edge at least 1.4 um away from the ends of the macros' Metal4 pins in both
+orientations, so every crossing gets a full via array.
+
+The static drop budget is 3% of the 1.08 V supply, 32 mV per rail. The chip's own grid above TopMetal1 adds
+its drop to ours, so we keep half, 16 mV, for the block. The current comes from these estimates:
+
+- Standard cells: a vectorless estimate at 20% input activity on the placed netlist gave 42 mW at the typical
+  corner, before the clock tree. We design for 70 mW over the 1.9 mm2 of core outside the macros and their
+  halos, with a local hot spot twice the mean, so 68 mA/mm2 at 1.08 V (J = 6.8e-8 A/um2).
+- Macros: from the Liberty energies at full load, the four template macros read every cycle (about 38 pJ, so
+  3.7 mA each), the pedestal table reads in every input cycle (4.2 mW) and the two banks together take
+  3.7 mW. The macros take about 26 mW in all.
+
+.. list-table:: Worst static drop per rail, from these currents
+   :header-rows: 1
+
+   * - Path
+     - Model
+     - Drop
+   * - Metal1 rail between two straps of its net
+     - 0.307 ohm/um, fed at both ends 75.6 um apart, 3.78 um of cells per rail
+     - 0.05 mV
+   * - Via stack from a rail to a strap
+     - 5 cuts on each of Via1 to Via4 at 20 ohm, 2 TopVia1 cuts at 4 ohm (18 ohm), 19.5 uA
+     - 0.35 mV
+   * - TopMetal1 strap, fed only at its two ends
+     - 9.5 mohm/um, 1,342 um long, carrying 75.6 um of hot-spot cells along its whole length
+     - 11.1 mV
+   * - Metal5 strap over a template macro
+     - 64 mohm/um, 75.6 um between TopMetal1 crossings, 3.7 mA shared by 7 straps
+     - 0.04 mV
+   * - Total
+     -
+     - 11.5 mV (36% of the 32 mV budget)
+
+The strap figure is the only large one, and it is a bound, because the chip feeds the TopMetal1 straps from its
+TopMetal2 straps along their length and not only at the block's edges. For a drop of 16 mV the strap pitch over
+width may reach 0.128 / (J x 0.021 x L^2) = 50, so a 2.2 um strap could stand 110 um apart. We keep 75.6 um for
+margin and to give the chip enough landing points. Current density stays far below the technology's limits.
+A rail carries at most 10 uA (0.44 mA allowed), a strap at most 3.5 mA (33 mA allowed) and a Via1 cut under
+4 uA (0.4 mA allowed).
+
+Each via stack takes about five Metal2 and Metal4 tracks under a TopMetal1 strap, so the two straps of a pitch
+take about 6% of those layers' vertical tracks.
+
+Clock plan
+----------
+
+``clk_core`` enters on the south edge near the middle of its gap (x = 1,000 um). The farthest registers are in
+the two northern corners, about 2,360 um (north-west) and 2,390 um (north-east) of Manhattan wire away. The
+insertion delay must stay at or below 2.7 ns at the slow corner, to match the deserializer and the framer. We
+budget it as follows.
+
+.. list-table:: Insertion delay to the farthest register behind two gates, slow corner
+   :header-rows: 1
+
+   * - Stage
+     - Delay
+   * - Buffered trunk from the port to the far corner
+     - 0.90 ns
+   * - Coarse gate (``shr_clock_gate``), at most 39 fF
+     - 0.35 ns
+   * - Fine gate from synthesis, at most 39 fF
+     - 0.35 ns
+   * - Two levels of leaf buffers (fanout 8)
+     - 0.60 ns
+   * - Total
+     - 2.20 ns, 0.5 ns under the budget
+
+``sg13g2_slgcp_1`` costs 0.35 ns at 39 fF and 0.65 ns at 108 fF. A flop's clock pin is 2.75 fF and a short
+leaf wire about 0.17 fF/um, so 39 fF is about ten flops close together. A gate that drives more should get a
+buffer behind it, which costs about 0.15 ns where the extra load would cost 0.3 ns. Two gates at 108 fF would
+add 0.6 ns and break the budget. Each macro's wrapper gate drives one 3.8 fF clock pin. The macros' address,
+data and enables have several nanoseconds to spare, so their clocks may come from earlier in the tree than
+their capture registers. Liberty limits every clock net to a fanout of 8, so the leaves are clustered by
+eight at most.
+
+``pclk`` enters on the north edge with the APB pins and clocks about a hundred flops of the APB slave, all
+close to it. No insertion delay is set for it.
+
+Scan
+----
+
+After the floorplan every flop is replaced by its scan twin, found in Liberty as the test cell with the
+flop's own pins plus a scan data and a scan enable pin (``sg13g2_dfrbpq_1`` becomes ``sg13g2_sdfrbpq_1``).
+The replacement keeps the instance name and every net. Every scan enable and every clock gate's test pin go to
+``scan_en``, including the gates that synthesis inferred with a constant test pin, and a tie cell left without
+a load is removed.
+
+The chains are stitched by location once the cells are placed. The flops of each domain are sorted west to
+east and cut into strips of equal count, seven for ``clk_core`` and one for ``pclk``. A chain runs up the west
+half of its strip and back down the east half in bands of 40 um, because its ``scan_in`` and ``scan_out``
+pins are both on the south edge. The last flop of a chain is never the first stage of a synchronizer (a flop
+that samples another domain or a constant), and the last ``Q`` reaches ``scan_out`` through a buffer in place
+of the tie cell that held it low.
+
+.. list-table:: Chains on the current netlist
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Flops each
+   * - 0 to 6
+     - ``clk_core``
+     - 844 or 845
+   * - 7
+     - ``pclk``
+     - 94
+
+Placement
+---------
+
+Placement is timing driven at the slow corner with the functional SDC, which carries the 5% OCV derates and
+the 255 ps setup uncertainty, with ideal clocks. It is followed by design repair and legal placement. On the
+synthesized netlist it gave the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Utilization (cells, scan, repair and macros over the core)
+     - 49.1%
+   * - Worst setup slack, slow corner
+     - +0.97 ns (``scan_mode`` through the reset bypass to the writer's reset pins)
+   * - Worst setup slack between ``clk_core`` registers
+     - +1.16 ns (the read capture of a corner-turn bank)
+   * - Total negative slack
+     - 0 ns
+   * - Global route overflow (estimate, not kept)
+     - none, 16.8% of the tracks used, one 29 um square at 105% of what detailed routing can fill
+   * - Lane region density
+     - 28% (upper pair) and 21% (lower pair)
+
+The placement follows the data flow. The front end sits between the pedestal table and ``u_ct_bank1``, the
+reader and zero suppression south of the middle, the hit queue and the fit result in the middle, and
+clustering and output between the two template pairs beside the east pins. Lanes 0, 1 and 2 sit at the west
+ends of their own macros. Lane 3 sits north of ``u_template3``, between the fit result and clustering, so its
+template data come round the macro's west end from the capture register at the pins, with a whole cycle for
+the trip. The one crowded spot is in the fit result just west of ``u_template3``, where the four lanes' scores
+meet. The cells take about 60% of the area around the middle of the core and leave the corners beside the
+macros nearly empty, which is room for the clock tree and the hold buffers.
+
+Running the stages
+------------------
+
+Each stage is one script in ``flow/``, run in order by the place-and-route tool that ``tools/`` sets up. Each
+reads the previous stage's checkpoint from ``$RESULTS_DIR`` and writes its own, so a change restarts from the
+stage that it touches. ``make scan_stitch`` runs them all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Reads
+     - Writes
+   * - ``floorplan.tcl``
+     - ``$NETLIST``, ``$SDC_FILE``
+     - ``floorplan.odb``, ``floorplan.def``, ``floorplan_units.rpt``
+   * - ``scan_swap.tcl``
+     - ``floorplan.odb``
+     - ``scan_swap.odb``
+   * - ``pdn.tcl``
+     - ``scan_swap.odb``
+     - ``pdn.odb``, ``pdn.def``
+   * - ``place.tcl``
+     - ``pdn.odb``, ``$SDC_FILE``
+     - ``place.odb``, ``place.def`` and the reports ``place_*.rpt``
+   * - ``scan_stitch.tcl``
+     - ``place.odb``, ``$SDC_FILE``
+     - ``scan_stitch.odb``, ``scan_stitch.def``, ``scan_chains.txt``
+
+``flow/settings.tcl`` holds the settings by stage, and takes the platform's paths from ``PLATFORM_DIR``,
+``TECH_LEF``, ``SC_LEF``, ``MACRO_LEFS`` and ``SLOW_LIB_FILES`` where they are set. ``flow/picture.tcl`` draws
+a DEF named by ``DEF`` into ``IMAGE`` in OpenROAD. ``scripts/check_floorplan.tcl`` holds a placed DEF, named
+by ``DEF``, and these settings to the floorplan and scan targets, and exits non-zero on any failure.

@@ -1,0 +1,234 @@
+# Clock trees, macro clocks and timing repair on the placed and stitched design
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
+read_db $results_dir/scan_stitch.odb
+read_sdc $sdc_file
+source $rc_script
+set_dont_use $dont_use_cells
+source_hook PRE_CTS_TCL
+
+# Tree
+# The kit's fanout limit of 8 binds clock nets too, so no cluster holds more than 8 sinks.
+# CTS_ARGS adds options of the tree builder, such as a bound on skew.
+set tree_options {
+  -root_buf sg13g2_buf_16
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  -sink_clustering_size 8
+  -sink_clustering_max_diameter 100
+}
+lappend tree_options {*}[env_or CTS_ARGS {}]
+clock_tree_synthesis {*}$tree_options
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Clock ports
+# A clock of ten registers or fewer can be left without a tree, and every switching port needs a buffer.
+foreach clock [all_clocks] {
+  foreach port [get_ports -quiet [get_full_name [get_property $clock sources]]] {
+    set net [get_nets -of_objects $port]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] == 1 && [get_property [get_cells -of_objects $loads] is_buffer]} {
+      continue
+    }
+    set name [get_full_name $port]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -buffer_name ${name}_root -net_name ${name}_root
+    puts "Clock port $name: buffer added for [llength $loads] loads"
+  }
+}
+
+# Macro clocks
+# The macros' read access (6.4 to 6.6 ns at the slow corner) binds, while their address and data have
+# nanoseconds to spare. So each macro clock is hung about macro_advance ahead of the registers' mean, on
+# the nearest early net of its own tree, through a branch buffer where the tap is far. This also spares
+# most hold buffers at the macro inputs, whose hold time is 0.34 ns at the fast corner.
+set macro_advance [env_or MACRO_CLOCK_ADVANCE 0.5]
+set block [ord::get_db_block]
+set target [expr {[clock_register_mean clk_core slow] - $macro_advance}]
+puts "Macro clocks: aim at $target ns, $macro_advance ns ahead of the registers' mean at the slow corner"
+
+# A tap may be macro_window earlier than the aim. A branch buffer and its wire take about branch_delay,
+# and taps within branch_reach (um) of the macro need none.
+set macro_window 0.3
+set branch_delay 0.15
+set branch_reach 150
+
+# Nets driven by buffers below a net, that net included
+proc buffer_tree_nets {net} {
+  set nets [list $net]
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    if {[get_property $cell is_buffer]} {
+      lappend nets {*}[buffer_tree_nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+    }
+  }
+  return $nets
+}
+
+proc pin_location {pin} {
+  set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+  lassign [$iterm getAvgXY] found x y
+  return [list $x $y]
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [$inst getName]
+  }
+}
+if {$macro_advance <= 0} {
+  set macros {}
+}
+foreach name $macros {
+  set macro_pin ""
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+    if {[get_property $pin is_register_clock]} {
+      set macro_pin $pin
+    }
+  }
+  if {$macro_pin eq ""} {
+    continue
+  }
+  set before [clock_pin_arrival $macro_pin slow]
+
+  # Buffers that serve this macro alone
+  set chain {}
+  set driver [clock_pin_driver $macro_pin]
+  while {$driver ne ""} {
+    set cell [get_cells -of_objects $driver]
+    set fanout [llength [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]]
+    if {![get_property $cell is_buffer] || $fanout > 1} {
+      break
+    }
+    lappend chain $cell
+    set driver [clock_pin_driver [get_pins -of_objects $cell -filter "direction == input"]]
+  }
+
+  # The wrapper's gate goes with the macro when it drives nothing else
+  set entry $macro_pin
+  set dropped {}
+  set cell [get_cells -quiet -of_objects $driver]
+  if {$cell ne "" && [get_property $cell is_clock_gate]
+      && [llength [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]] == 1} {
+    set entry [clock_gate_input $cell]
+    if {[llength $chain] > 0} {
+      set dropped [get_nets -of_objects $macro_pin]
+      disconnect_pin $dropped $macro_pin
+      connect_pin [get_nets -of_objects $driver] $macro_pin
+    }
+  }
+  set offset [expr {$before - [clock_pin_arrival $entry slow]}]
+
+  # Top of the buffer tree that feeds the entry
+  set top [get_nets -of_objects $entry]
+  set above [clock_pin_driver $entry]
+  while {$above ne "" && [get_property [get_cells -of_objects $above] is_buffer]} {
+    set input [get_pins -of_objects [get_cells -of_objects $above] -filter "direction == input"]
+    set top [get_nets -of_objects $input]
+    set above [clock_pin_driver $input]
+  }
+
+  # Nearest net of that tree that is early enough, within macro_window of the aim if one is
+  set old [get_nets -of_objects $entry]
+  lassign [pin_location $entry] entry_x entry_y
+  set tap ""
+  set best ""
+  foreach net [buffer_tree_nets $top] {
+    set net_driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$net_driver eq "" || ![get_property [get_cells -of_objects $net_driver] is_buffer]} {
+      continue
+    }
+    set loads [llength [get_pins -of_objects $net -filter "direction == input"]]
+    if {[get_full_name $net] ne [get_full_name $old] && $loads >= 8} {
+      continue
+    }
+    lassign [pin_location $net_driver] x y
+    set distance [expr {abs($x - $entry_x) + abs($y - $entry_y)}]
+    set arrival [expr {[clock_pin_arrival $net_driver slow] + $offset}]
+    if {$distance > $branch_reach * 1000} {
+      set arrival [expr {$arrival + $branch_delay}]
+    }
+    if {$arrival > $target} {
+      continue
+    }
+    set rank [list [expr {$arrival < $target - $macro_window}] $distance]
+    if {$best eq "" || [lindex $rank 0] < [lindex $best 0]
+        || [lindex $rank 0] == [lindex $best 0] && [lindex $rank 1] < [lindex $best 1]} {
+      set best $rank
+      set tap $net
+    }
+  }
+  set distance [lindex $best 1]
+  if {$tap ne "" && [get_full_name $tap] ne [get_full_name $old]} {
+    disconnect_pin $old $entry
+    connect_pin $tap $entry
+    if {$distance > $branch_reach * 1000} {
+      set tap_driver [get_pins -of_objects $tap -filter "direction == output"]
+      lassign [pin_location $tap_driver] x y
+      set stem [string map {. _ / _} $name]
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $entry] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name ${stem}_clock -net_name ${stem}_clock
+    }
+  }
+
+  # Buffers left without loads go
+  set removed 0
+  foreach net [concat $old $dropped] {
+    while {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+      set cell [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == output"]]
+      if {$cell eq "" || ![get_property $cell is_buffer]} {
+        break
+      }
+      set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+      delete_instance $cell
+      incr removed
+    }
+  }
+  if {$tap eq ""} {
+    puts [format "Macro %s: clock %.3f ns, no earlier net within reach" $name $before]
+  } else {
+    puts [format "Macro %s: clock %.3f ns, %s on %s at %.0f um, %d buffers removed" \
+      $name $before [get_full_name $entry] [get_full_name $tap] [expr {$distance / 1000.0}] $removed]
+  }
+}
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+
+# Port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+
+# Repair
+set setup_margin [env_or SETUP_SLACK_MARGIN 0.05]
+set hold_margin [env_or HOLD_SLACK_MARGIN 0.1]
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+source_hook POST_CTS_TCL
+estimate_parasitics -placement
+
+# Reports
+report_clock_insertion clk_core {slow fast} 2.7
+report_clock_insertion pclk {slow fast}
+report_clock_gates slow
+report_cts
+foreach corner {slow fast} {
+  report_clock_skew -scenes $corner -digits 3
+  foreach side {max min} {
+    report_checks -path_delay $side -scenes $corner -format slack_only -digits 3
+  }
+}
+report_checks -path_delay max -scenes slow -fields {slew capacitance fanout} -digits 3
+report_checks -path_delay min -scenes fast -fields {slew capacitance fanout} -digits 3
+report_tns -max -digits 3
+report_tns -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+write_db $results_dir/cts.odb

@@ -1,0 +1,117 @@
+# Layout settings of shr, by stage
+
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# Inputs
+set design_name shr
+set results_dir [env_or RESULTS_DIR build/layout]
+set netlist [env_or NETLIST build/shr/synth/shr.v]
+set sdc_file [env_or SDC_FILE constraints/shr_func.sdc]
+# With this set, the functional SDC leaves scan_en and scan_mode free and times them,
+# so that shift paths get hold repair from the same file
+set ::env(SDC_SCAN_FREE) 1
+set threads [env_or NUM_CORES 4]
+set platform_dir [env_or PLATFORM_DIR $::env(FLOW_HOME)/platforms/ihp-sg13g2]
+set sram_dir [env_or SRAM_DIR $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram]
+set tech_lef [env_or TECH_LEF $platform_dir/lef/sg13g2_tech.lef]
+set cell_lef [env_or SC_LEF $platform_dir/lef/sg13g2_stdcell.lef]
+set macro_masters {
+  RM_IHPSG13_1P_512x32_c2_bm_bist
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_1P_256x48_c2_bm_bist
+}
+set macro_lefs {}
+set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach master $macro_masters {
+  lappend macro_lefs $sram_dir/lef/$master.lef
+  lappend slow_libs $sram_dir/lib/${master}_slow_1p08V_125C.lib
+}
+set macro_lefs [env_or MACRO_LEFS $macro_lefs]
+set slow_libs [env_or SLOW_LIB_FILES $slow_libs]
+set rc_script $platform_dir/setRC.tcl
+
+# Floorplan
+set core_utilization 0.52
+set core_aspect 1.5
+# Clock tree, repair and hold buffers on top of the scanned netlist
+set cell_allowance 0.18
+# Frozen die {width height} in um; empty until RTL freeze, so the outline follows the netlist
+set die_size {}
+set core_margin {7.68 7.56}
+set site_name CoreSite
+set macro_halo 20.0
+set macro_channel 40.0
+set lane_height 300.0
+set pin_pitch 2.0
+set middle_min_height 120.0
+set lane_pairs {
+  upper {u_fit_lane0 u_fit_lane1}
+  lower {u_fit_lane2 u_fit_lane3}
+}
+
+# Wrapper instance, orientation and edge of each macro
+set macro_plan {
+  u_ct_bank0  {R0 north}
+  u_template0 {R0 north}
+  u_ct_bank1  {MX south}
+  u_template2 {MX south}
+  u_template1 {MX east}
+  u_template3 {R0 east}
+  u_ped_table {R0 west}
+}
+
+# Ports by edge, as glob patterns
+set pin_plan {
+  west  {s_axis_*}
+  east  {m_axis_*}
+  north {pclk presetn apb_*}
+  south {clk_core core_rst_n scan_*}
+}
+set pin_layers_horizontal {Metal3}
+set pin_layers_vertical {Metal2 Metal4}
+
+# Tracks on the cells' pin grid, not the platform's
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Routing
+set signal_layers Metal2-Metal5
+set top_signal_layer Metal5
+set chip_layers {TopMetal2}
+
+# Power grid
+set supply_power VDD
+set supply_ground VSS
+set rail_width 0.44
+set top_strap_width 2.2
+set top_strap_pitch 75.6
+set top_strap_offset 18.9
+set macro_strap_width 1.6
+set macro_strap_pitch 16.0
+set macro_strap_offset 3.7
+
+# Scan
+set scan_enable scan_en
+set scan_chains {
+  clk_core {0 1 2 3 4 5 6}
+  pclk     {7}
+}
+
+# Placement
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
+set place_density 0.60
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Scan stitching
+set scan_out_buffer sg13g2_buf_2
+set scan_band_height 40.0
+
+# Pictures
+set picture_width 1600
+set picture_hidden {Layers/Metal1 Layers/Metal5 Layers/TopMetal1 Misc/Instances/Pins}

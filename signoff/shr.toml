@@ -1,0 +1,138 @@
+include = "signoff/shr.limits.toml"
+design = "design.json"
+
+# The flow's results folder; another run's with -D results=FOLDER
+[vars]
+results = "build/shr"
+
+[files]
+synth = "$results/synth/shr.v"
+def = "$results/final.def"
+gds = "$results/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/shr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shr_shift.sdc"]
+
+# Macros
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps in scan flops and stitches the chains after placement"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.apb_request", "u_regs.core_ack"]
+reason = "the APB request and its acknowledge are levels, each through a two-flop shr_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.apb_address", "u_apb.apb_write_data", "u_apb.apb_write"]
+reason = "held in pclk registers from the start of a request until its acknowledge is seen low, and taken by the core on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_read_data", "u_regs.core_error"]
+reason = "held in core registers while the acknowledge is high, and taken by the APB side on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "presetn"]
+modes = ["func"]
+reason = "asserted asynchronously and released through shr_reset_sync in each domain that it clears"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "presetn"]
+modes = ["shift"]
+reason = "scan mode bypasses the reset synchronizers, so the tester drives every clear from the port and holds it steady around each capture"
+
+# Ports that the specification's limits leave open
+# Both resets are asynchronous and bounded by set_max_delay, so they take a driver alone.
+[[timing.port]]
+name = "core_rst_n"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "presetn"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "scan_mode"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 4.3]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 4.3]
+load_ff = 20
+
+# Shift at 25 MHz: the test port's figures, and the functional ones for capture
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 16.0]
+load_ff = 20
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 4.3]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 4.3]
+output_ns = [0.0, 4.3]
+driver = "sg13g2_buf_2"
+load_ff = 50
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 18.0]
+output_ns = [0.0, 18.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# Power from the sustained workload
+[power]
+workload = "test=workload"
