@@ -13,5 +13,10 @@ PNR = laypnr -exit -no_splash -threads $(THREADS)
 # Equivalence: $(EQUIV) NETLIST_OR_ODB WORK_DIR RTL_FILES..
 EQUIV = THREADS=$(THREADS) tools/equiv.sh
 
-# Four-state simulation: $(SIM) sim -f FILE_LIST --top TOP
+# Four-state simulation: $(SIM) sim -f FILE_LIST --top TOP, and a netlist with the kit's cell models
 SIM = poppy
+NETLIST_SIM = poppy sim -nospecify --threads $(THREADS)
+
+# Clock tree options that only the router takes: bounds on skew and on clock slew, so that the tree builder
+# does not trade skew for setup slack
+CTS_ARGS = -max_skew 0.2 -max_slew 0.15
