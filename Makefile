@@ -20,7 +20,6 @@ STAMPS := $(RESULTS_DIR)/stamps
 SYNTH_DIR := $(RESULTS_DIR)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 SDC_FUNC := constraints/shr_func.sdc
-SDC_SHIFT := constraints/shr_shift.sdc
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 design = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
@@ -40,22 +39,23 @@ SLOW_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 FAST_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 
-LAYOUT_ENV = RESULTS_DIR=$(RESULTS_DIR) NETLIST=$(NETLIST) SDC_FILE=$(SDC_FUNC) SDC_SCAN_FREE=1 \
-  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+KIT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
   TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
   NUM_CORES=$(THREADS)
+LAYOUT_ENV = $(KIT_ENV) RESULTS_DIR=$(RESULTS_DIR) NETLIST=$(NETLIST) SDC_FILE=$(SDC_FUNC) SDC_SCAN_FREE=1 \
+  CTS_ARGS="$(CTS_ARGS)"
+CHECK_ENV = $(KIT_ENV) RESULTS_DIR=$(RESULTS_DIR) SDC_FILE=$(SDC_FUNC) PNR="$(PNR)" NETLIST_SIM="$(NETLIST_SIM)"
 
-.PHONY: all synth scan stitch equiv equiv-layout bench early check-floorplan ci signoff gds picture clean FORCE
+.PHONY: all synth scan stitch equiv equiv-layout bench early check-floorplan ci checks signoff gds picture clean FORCE
 FORCE:
 
 all: synth
 
 # Content stamps
-# $(call stamp_rule,NAME,SOURCES,ORDER) rewrites $(STAMPS)/NAME.sha256 only when the sum of SOURCES changes.
-# ORDER names built files that must be up to date before their sum is taken.
+# $(call stamp_rule,NAME,SOURCES) rewrites $(STAMPS)/NAME.sha256 only when the sum of SOURCES changes.
 define stamp_rule
-$(STAMPS)/$(1).sha256: $(3) FORCE
+$(STAMPS)/$(1).sha256: FORCE
 	@mkdir -p $(STAMPS); sum=$$$$(sha256sum $(2) 2>&1 | sha256sum | cut -c1-64); \
 	  [ -f $$@ ] && [ "$$$$(cat $$@)" = "$$$$sum" ] || echo "$$$$sum" > $$@
 endef
@@ -180,8 +180,30 @@ ci:
 	$(MAKE) equiv-layout
 	$(MAKE) check-floorplan
 
+# The project's own checks on the final layout: utilization, gated flops, insertion delay, control outputs
+# after reset, scan shift through every chain, and the power ratios of the idle and partial loads
+CHECKS_DIR := $(RESULTS_DIR)/checks
+FINAL_DB := DESIGN_FILE=$(RESULTS_DIR)/final.odb SPEF_FILE=$(RESULTS_DIR)/final.spef
+OWN_CHECKS := utilization gated_flops insertion_delay reset_xcheck scan_shift power_ratio
+.PHONY: $(addprefix check-,$(OWN_CHECKS))
+
+checks: $(addprefix check-,$(OWN_CHECKS))
+
+check-utilization check-gated_flops check-insertion_delay: check-%: $(RESULTS_DIR)/final.odb
+	$(CHECK_ENV) $(FINAL_DB) $(PNR) scripts/$*.tcl < /dev/null
+
+check-reset_xcheck: $(RESULTS_DIR)/final.odb
+	$(CHECK_ENV) python3 scripts/reset_xcheck.py $(RESULTS_DIR)/final.v $(CHECKS_DIR)/reset_xcheck
+
+check-scan_shift: $(RESULTS_DIR)/final.odb
+	$(CHECK_ENV) python3 scripts/scan_shift.py $(RESULTS_DIR)/final.v $(RESULTS_DIR)/scan_chains.txt $(CHECKS_DIR)/scan_shift
+
+check-power_ratio: $(RESULTS_DIR)/final.odb
+	$(CHECK_ENV) python3 scripts/power_ratio.py $(RESULTS_DIR)/final.v $(RESULTS_DIR)/final.spef $(CHECKS_DIR)/power
+
+# Sign-off and every own check, each run to its end
 signoff: $(RESULTS_DIR)/final.gds equiv
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	status=0; signoff run $(SIGNOFF_CONFIG) -D results=$(RESULTS_DIR) -j $(THREADS) || status=1; $(MAKE) -k checks || status=1; exit $$status
 
 clean:
 	rm -rf $(RESULTS_DIR)

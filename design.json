@@ -24,14 +24,35 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 8.51, "target_ns": 8.51},
-    {"port": "pclk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk_core",
+      "period_ns": 8.51,
+      "target_ns": 8.51
+    },
+    {
+      "port": "pclk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "shr_tb",
-    "files": ["tb/shr_model.sv", "tb/shr_tb.sv"],
+    "files": [
+      "tb/shr_model.sv",
+      "tb/shr_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -45,7 +66,8 @@
       "+test=framing",
       "+test=backpressure",
       "+test=common_mode",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
@@ -56,7 +78,18 @@
     "RM_IHPSG13_1P_256x48_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/shr_func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_event", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/shr_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_event",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -38,6 +38,8 @@ set_load 0.020 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 set_load 0.020 [get_ports scan_out*]
 
 # Electrical limits
+# The kit's fanout limit, and a slew limit well inside the kit's 2.5 ns, since slow edges at the slow corner
+# cost more delay on the next cell than the buffer that sharpens them
 set_max_fanout 8 [current_design]
 set_max_transition 1.0 [current_design]
 
@@ -93,7 +95,9 @@ if {[info exists ::env(SDC_SCAN_FREE)]} {
 
 # Resets
 # Both resets are asserted asynchronously and released through synchronizers, and in scan mode they reach
-# every clear directly. Their paths are held to one core period, so that a domain enters reset within a cycle.
+# every clear directly.
+
+# A reset must reach every clear of its domain within one core period
 set_max_delay 8.51 -ignore_clock_latency -from [get_ports {core_rst_n presetn}]
 # An asynchronous input has no hold check against a clock
 set_false_path -hold -from [get_ports {core_rst_n presetn}]

@@ -34,6 +34,8 @@ set_load 0.020 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 set_load 0.020 [get_ports scan_out*]
 
 # Electrical limits
+# The kit's fanout limit, and a slew limit well inside the kit's 2.5 ns, since slow edges at the slow corner
+# cost more delay on the next cell than the buffer that sharpens them
 set_max_fanout 8 [current_design]
 set_max_transition 1.0 [current_design]
 
@@ -86,8 +88,9 @@ set_input_delay {*}$apb_clock -max 16.0 -add_delay [get_ports scan_en]
 set_input_delay {*}$apb_clock -min 0.0 -add_delay [get_ports scan_en]
 
 # Resets
-# In scan mode both resets reach every clear directly. Their paths are held to one core period, as in the
-# functional mode, so that a domain enters reset within a cycle.
+# In scan mode both resets reach every clear directly.
+
+# A reset must reach every clear of its domain within one core period
 set_max_delay 8.51 -ignore_clock_latency -from [get_ports {core_rst_n presetn}]
 # An asynchronous input has no hold check against a clock
 set_false_path -hold -from [get_ports {core_rst_n presetn}]
@@ -102,3 +105,11 @@ set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cl
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 # Likewise on the way back
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
+
+# Shift enable
+# scan_en is timed against each clock for the flops of its own domain. Its copy timed against the other
+# clock is the same tester edge seen from the wrong domain, not a crossing, so it must not take the crossing
+# bound above.
+set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks pclk]
+# The same for the pclk copy on its way into the clk_core domain
+set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk_core]

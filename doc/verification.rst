@@ -32,14 +32,18 @@ Three processes talk to the block:
   join the expected queue.
 - The sink drives ``m_axis_tready`` (always high, held low, or high with a given probability) and compares
   each accepted record with the head of the expected queue.
-- The APB master makes one access at a time. It tolerates PSLVERR where a test expects it, and keeps the
-  model's copy of the settings and tables up to date with every write that was answered OKAY.
+- The APB master makes one access at a time, in the order that the tests queue them, and checks each
+  response as the test asked: OKAY, PSLVERR (a refused read must return 0), or either, with the read data
+  compared where a value is expected. It keeps the model's copy of the settings and tables up to date with
+  every write that was answered OKAY. A test waits for the queue only where it needs to: after setting run,
+  before it reads the model's copy, before releasing a blocked output, and before it passes.
 
 The bench drives every input and samples every output on the falling edge of its clock, and samples
-``apb_pready`` 10 ns before the rising edge, since an APB slave may derive it from ``apb_penable``. Inputs
-that change on the rising edge race the flops that sample them in Verilator's scheduling, and a bench
-written that way sees its data one beat early. The bench draws its random numbers from its own generators,
-so that every simulator gets the same stimulus.
+``apb_pready`` 10 ns before the rising edge, since an APB slave may derive it from ``apb_penable``. In
+Verilator's scheduling an input changed at a rising edge can reach the flops at that same edge, so each beat
+would be taken one cycle early. The bench draws its random numbers from its own generators,
+one per process, and makes every draw in a statement of its own, because the order in which a simulator
+evaluates two calls in one expression is not defined. Every simulator then gets the same stimulus.
 
 Checks in every run
 -------------------
@@ -60,10 +64,10 @@ Checks in every run
        boundary it is low while ``CTRL.run`` is 0 (from the answer to the write that cleared it, and after
        every core reset until run is written again).
    * - Core reset
-     - While ``core_rst_n`` is low, ``s_axis_tready`` and ``m_axis_tvalid`` are low.
+     - While ``core_rst_n`` is low after the power-on reset, ``s_axis_tready`` and ``m_axis_tvalid`` are low.
    * - Unknown values
      - ``s_axis_tready``, ``m_axis_tvalid``, ``apb_pready`` in an access and ``apb_pslverr`` with ``apb_pready``
-       are never X or Z once the reset has acted (this matters in four-state simulation).
+       are never X or Z once the power-on reset is released (this matters in four-state simulation).
    * - Trailer
      - An event's trailer leaves after its last beat. Where the output is always ready, it leaves at most
        3,456 cycles after the last beat.
@@ -77,8 +81,10 @@ Checks in every run
 Runs
 ----
 
-Each run starts with both resets low, releases ``core_rst_n`` and then ``presetn``, and loads the pedestal
-words of the 384 strips and the template sets that it uses while the block is stopped and idle.
+Each run starts with a power-on reset: both resets fall 1 ns into the run, so that every flop with an
+asynchronous reset sees an edge whatever value it starts with, and ``core_rst_n`` and then ``presetn`` are
+released. Port rules are judged from that release on. The run then loads the pedestal words of the 384 strips
+and the template sets that it uses while the block is stopped and idle.
 
 .. list-table::
    :header-rows: 1

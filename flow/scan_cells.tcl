@@ -153,23 +153,41 @@ proc first_stage {inst cells domains} {
 }
 
 # A flop whose asynchronous reset pin is driven by logic, not by a tie cell
+# Repair can put buffers and inverters between a tie cell and the pin, so the trace walks back through
+# single-input cells.
 proc has_reset {inst cells} {
   set iterm [$inst findITerm RESET_B]
   if {$iterm eq "NULL"} {
     return 0
   }
   set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  foreach driver_iterm [$net getITerms] {
-    if {![$driver_iterm isOutputSignal]} {
-      continue
+  for {set depth 0} {$depth < 16} {incr depth} {
+    if {$net eq "NULL"} {
+      return 0
     }
-    set driver_master [[[$driver_iterm getInst] getMaster] getName]
+    set driver ""
+    foreach net_iterm [$net getITerms] {
+      if {[$net_iterm isOutputSignal]} {
+        set driver [$net_iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 1
+    }
+    set driver_master [[$driver getMaster] getName]
     if {[dict exists $cells $driver_master] && [dict get $cells $driver_master tie]} {
       return 0
     }
+    set inputs {}
+    foreach driver_iterm [$driver getITerms] {
+      if {[$driver_iterm isInputSignal]} {
+        lappend inputs $driver_iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return 1
+    }
+    set net [[lindex $inputs 0] getNet]
   }
   return 1
 }

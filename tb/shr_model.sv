@@ -1,4 +1,5 @@
 // Reference model of the strip hit reconstructor's processing, one event at a time
+`timescale 1ns/1ps
 
 package shr_model_pkg;
 

@@ -118,17 +118,27 @@ package shr_detector_pkg;
       end
     endfunction
 
+    // Two draws in one expression come in an order that each simulator picks, so every draw
+    // below has a statement of its own
     function void random_templates(int set);
-      for (int h = 0; h < 64; h++)
-        model.template_word[h % 4][16 * set + h / 4] = {random.word(), random.word()} & 48'hFFFF_FFFF_FFFF;
+      bit [47:0] word;
+      for (int h = 0; h < 64; h++) begin
+        word[47:32] = 16'(random.word());
+        word[31:0] = random.word();
+        model.template_word[h % 4][16 * set + h / 4] = word;
+      end
     endfunction
 
     function void build_pedestals(int masked_percent, int noise_low, int noise_high);
+      bit [31:0] word;
       for (int i = 0; i < 512; i++) begin
-        model.pedestal_word[i] = {1'b0, 13'(random.word()), 8'(random.range(noise_low, noise_high)),
-                                  10'(random.range(150, 600))};
+        word[31] = 1'b0;
+        word[30:18] = 13'(random.word());
+        word[17:10] = 8'(random.range(noise_low, noise_high));
+        word[9:0] = 10'(random.range(150, 600));
         if (i < STRIPS && random.percent(masked_percent))
-          model.pedestal_word[i][31] = 1'b1;
+          word[31] = 1'b1;
+        model.pedestal_word[i] = word;
       end
     endfunction
 
@@ -231,6 +241,7 @@ package shr_detector_pkg;
 
     // An event of exactly hits hit strips; spikes adds lone noisy samples away from the band
     function bit make_event(int hits, pattern_t pattern, int spikes);
+      int height;
       int strip;
       int placed;
       int group;
@@ -243,7 +254,8 @@ package shr_detector_pkg;
           if (pattern == SPREAD)
             strip = random.range(0, STRIPS - 1);
           if (!model.pedestal_word[strip][31] && pulse_height[strip] == 0) begin
-            place_pulse(strip, random.range(100, 400), real'(random.range(2, 36)) / 16.0);
+            height = random.range(100, 400);
+            place_pulse(strip, height, real'(random.range(2, 36)) / 16.0);
             placed++;
           end
           if (pattern == LOW_BAND)
@@ -412,6 +424,7 @@ module shr_tb;
   bit trailer_before_next = 1'b0;
   int largest_trailer_latency = 0;
 
+  bit powered = 1'b0;
   int beats_in_event = 0;
   bit run_stopped = 1'b1;
   bit run_enabled = 1'b0;
@@ -492,7 +505,7 @@ module shr_tb;
       SINK_HOLD:   m_axis_tready = 1'b0;
       default:     m_axis_tready = sink_random.percent(sink_ready_percent);
     endcase
-    if (core_rst_n === 1'b1 && sink_resets == core_resets && cycle > 3) begin
+    if (core_rst_n === 1'b1 && sink_resets == core_resets && powered) begin
       if (output_held && (m_axis_tvalid !== 1'b1 || {m_axis_tlast, m_axis_tdata} !== held_record))
         fail("m_axis changed before the record was accepted");
       if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1)
@@ -509,13 +522,13 @@ module shr_tb;
     sink_resets = core_resets;
 
     // port rules
-    if (core_rst_n === 1'b0 && cycle > 3) begin
+    if (core_rst_n === 1'b0 && powered) begin
       if (s_axis_tready !== 1'b0)
         fail("s_axis_tready not low in core reset");
       if (m_axis_tvalid !== 1'b0)
         fail("m_axis_tvalid not low in core reset");
     end
-    if (core_rst_n === 1'b1 && cycle > 3) begin
+    if (core_rst_n === 1'b1 && powered) begin
       if (s_axis_tready !== 1'b0 && s_axis_tready !== 1'b1)
         fail("s_axis_tready unknown");
       if (beats_in_event > 0 && s_axis_tready !== 1'b1)
@@ -852,11 +865,17 @@ module shr_tb;
       fail($sformatf("could not build an event of %0d hits", hits));
   endtask
 
+  // Both resets fall at 1 ns, so that a flop with an asynchronous reset sees an edge whatever
+  // value it started with. Outputs are judged from the release on.
   task automatic power_on();
+    core_rst_n = 1'b1;
+    presetn = 1'b1;
+    #1.0;
     core_rst_n = 1'b0;
     presetn = 1'b0;
-    #(10.0 * period_ns + 0.37);
+    #(10.0 * period_ns);
     core_rst_n = 1'b1;
+    powered = 1'b1;
     #41.3;
     presetn = 1'b1;
     repeat (8) @(posedge pclk);
@@ -1069,7 +1088,8 @@ module shr_tb;
     per_memory = 6;
     for (int k = 0; k < 4 * per_memory; k++) begin
       index = (k % per_memory == 0) ? 255 : detector.random.range(0, 254);
-      word = {detector.random.word(), detector.random.word()} & 48'hFFFF_FFFF_FFFF;
+      word[47:32] = 16'(detector.random.word());
+      word[31:0] = detector.random.word();
       apb_write(template_address(k / per_memory, index, 0), word[31:0]);
       apb_write(template_address(k / per_memory, index, 1), {16'(detector.random.word()), word[47:32]});
       apb_expect(template_address(k / per_memory, index, 0), word[31:0], "template word, bits [31:0]");
@@ -1404,6 +1424,7 @@ module shr_tb;
 
     standard_setup(32'h0A0C);
     apb_write(ADDRESS_THRESHOLD, 32'h0000_1F11);
+    apb_sync();
     landed = 0;
 
     // stopped and idle: a write cut by presetn lands whole or not at all
@@ -1483,7 +1504,7 @@ module shr_tb;
           if (error || aborted || data !== 32'h1)
             fail($sformatf("CTRL read %h, PSLVERR %b, after presetn while running, step %0d", data, error,
                            step));
-          wait_cycles(detector.random.range(50, 400));
+          wait_cycles(50 + 37 * (step % 10));
         end
       end
     join
@@ -1722,6 +1743,9 @@ module shr_tb;
 
   task automatic test_random();
     int hits;
+    int strip;
+    int height;
+    int sample;
     int low;
     int high;
     bit [31:0] threshold;
@@ -1744,7 +1768,9 @@ module shr_tb;
       // a wide window first, then any window, a single time step included
       low = (round == 0) ? detector.random.range(0, 12) : detector.random.range(0, 40);
       high = (round == 0) ? detector.random.range(40, 63) : detector.random.range(low, 63);
-      threshold = {18'b0, 6'(detector.random.range(2, 30)), 2'b0, 6'(detector.random.range(4, 24))};
+      threshold = 32'b0;
+      threshold[13:8] = 6'(detector.random.range(2, 30));
+      threshold[5:0] = 6'(detector.random.range(4, 24));
       window = {18'b0, 6'(high), 2'b0, 6'(low)};
       set_run(1'b0);
       configure(threshold, window);
@@ -1757,12 +1783,16 @@ module shr_tb;
         hits = detector.random.range(0, 200);
         detector.clear_event();
         detector.random_offsets(detector.random.range(0, 40));
-        for (int k = 0; k < hits; k++)
-          detector.place_pulse(detector.random.range(0, STRIPS - 1), detector.random.range(20, 600),
-                               real'(detector.random.range(0, 48)) / 16.0);
-        for (int k = 0; k < 4; k++)
-          detector.forced_adc[detector.random.range(0, STRIPS - 1)][detector.random.range(0, 5)] =
-            detector.random.range(0, 1023);
+        for (int k = 0; k < hits; k++) begin
+          strip = detector.random.range(0, STRIPS - 1);
+          height = detector.random.range(20, 600);
+          detector.place_pulse(strip, height, real'(detector.random.range(0, 48)) / 16.0);
+        end
+        for (int k = 0; k < 4; k++) begin
+          strip = detector.random.range(0, STRIPS - 1);
+          sample = detector.random.range(0, 5);
+          detector.forced_adc[strip][sample] = detector.random.range(0, 1023);
+        end
         detector.render();
         send_event_checked();
         if (detector.random.percent(50)) begin
