@@ -174,7 +174,7 @@ check-floorplan: $(RESULTS_DIR)/scan_stitch.odb
 # CI: sources and bench, then the flow through placement and scan stitching, with its constraints,
 # equivalence and floorplan check
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(RESULTS_DIR)/signoff-ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(RESULTS_DIR)/signoff-ci
 	$(MAKE) stitch
 	$(MAKE) early
 	$(MAKE) equiv-layout

@@ -92,16 +92,14 @@ dict for {domain indices} $scan_chains {
     set order [concat [serpentine [lrange $members 0 [expr {$half - 1}]] $band 0] \
       [serpentine [lrange $members $half end] $band 1]]
 
-    # End the chain on a flop with a reset that is no synchronizer stage
-    # scan_out then has a known value as soon as the reset is applied, as a control output must.
+    # Move the last flop that is no synchronizer stage to the end
     for {set position [expr {[llength $order] - 1}]} {$position >= 0} {incr position -1} {
-      set candidate [lindex $order $position]
-      if {![first_stage $candidate $cells $domains] && [has_reset $candidate $cells]} {
+      if {![first_stage [lindex $order $position] $cells $domains]} {
         break
       }
     }
     if {$position < 0} {
-      puts stderr "Error: chain of $domain has no flop with a reset outside the synchronizers"
+      puts stderr "Error: chain of $domain has only synchronizer stages"
       exit 1
     }
     set tail [lindex $order $position]
@@ -111,9 +109,20 @@ dict for {domain indices} $scan_chains {
 }
 
 # Stitching: scan_in to the first scan data pin, each Q to the next, the last Q through
-# a buffer to scan_out, whose net loses the tie that held it low
-set buffer_master [$db findMaster $scan_out_buffer]
+# a gate to scan_out, whose net loses the tie that held it low
 set report [open $results_dir/scan_chains.txt w]
+
+# scan_mode as the logic sees it, behind the port's own input buffer
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
+foreach iterm [$scan_mode_net getITerms] {
+  if {[$iterm isInputSignal] && [string match *buf* [[[$iterm getInst] getMaster] getName]]} {
+    foreach out [[$iterm getInst] getITerms] {
+      if {[$out isOutputSignal]} {
+        set scan_mode_net [$out getNet]
+      }
+    }
+  }
+}
 dict for {index chain} [lsort -integer -stride 2 -index 0 $chains] {
   lassign $chain domain order
   set scan_in_port [$block findBTerm "scan_in\[$index\]"]
@@ -161,17 +170,16 @@ dict for {index chain} [lsort -integer -stride 2 -index 0 $chains] {
       }
     }
   }
-  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+  # The chain's last Q reaches scan_out through an AND with scan_mode. Most chain tails are datapath flops
+  # without a reset, so in functional mode the port is held at 0 instead of showing an unknown value after
+  # reset and toggling with the data.
+  set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate] "scan_out_gate_$index"]
   lassign [centre [lindex $order end]] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm connect $net
-    } elseif {[$iterm isOutputSignal]} {
-      $iterm connect $out_net
-    }
-  }
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_mode_net
+  [$gate findITerm X] connect $out_net
   puts $report "  scan_out\[$index\]"
 }
 close $report

@@ -40,8 +40,9 @@ set core_utilization 0.52
 set core_aspect 1.5
 # Clock tree, repair and hold buffers on top of the scanned netlist
 set cell_allowance 0.18
-# Frozen die {width height} in um; empty until RTL freeze, so the outline follows the netlist
-set die_size {}
+# Die {width height} in um, frozen at RTL freeze from the placed and routed cell area (specification,
+# section Outline); empty would make the outline follow the netlist again
+set die_size {2012.64 1341.90}
 set core_margin {7.68 7.56}
 set site_name CoreSite
 set macro_halo 20.0
@@ -109,7 +110,7 @@ set place_density 0.60
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # Scan stitching
-set scan_out_buffer sg13g2_buf_2
+set scan_out_gate sg13g2_and2_1
 set scan_band_height 40.0
 
 # Pictures

@@ -304,6 +304,7 @@ proc scan_sinks {net cells} {
         lappend found [list flop $inst]
         continue
       }
+      # Buffers, inverters and the stitching's scan_out gate (its other input is scan_mode) pass the chain on
       set inputs 0
       set output ""
       foreach other [$inst getITerms] {
@@ -312,6 +313,9 @@ proc scan_sinks {net cells} {
         } elseif {[$other isOutputSignal]} {
           set output $other
         }
+      }
+      if {[string match scan_out_gate_* [$inst getName]] && [$iterm getMTerm] eq [[$inst getMaster] findMTerm A]} {
+        set inputs 1
       }
       if {$inputs == 1 && $output ne "" && [$output getNet] ne "NULL" && ![[$inst getMaster] isBlock]} {
         lappend nets [$output getNet]
