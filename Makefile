@@ -47,7 +47,7 @@ LAYOUT_ENV = $(KIT_ENV) RESULTS_DIR=$(RESULTS_DIR) NETLIST=$(NETLIST) SDC_FILE=$
   CTS_ARGS="$(CTS_ARGS)"
 CHECK_ENV = $(KIT_ENV) RESULTS_DIR=$(RESULTS_DIR) SDC_FILE=$(SDC_FUNC) PNR="$(PNR)" NETLIST_SIM="$(NETLIST_SIM)"
 
-.PHONY: all synth scan stitch equiv equiv-layout bench early check-floorplan ci checks signoff gds picture clean FORCE
+.PHONY: all synth scan stitch equiv equiv-layout bench early check-floorplan ci checks signoff gds picture views eco clean FORCE
 FORCE:
 
 all: synth
@@ -114,6 +114,74 @@ $(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.odb $(STAMPS)/gds.sha256
 picture: $(RESULTS_DIR)/final.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS_DIR)/final.def IMAGE=$(RESULTS_DIR)/$(DESIGN).png \
 	  openroad -exit -no_splash flow/picture.tcl < /dev/null > $(RESULTS_DIR)/picture.log 2>&1
+
+# Hand-off views
+# The abstract, netlist, parasitics and slow model come from one session and the fast model from a second,
+# since a session with both corners loaded gives the fast model the slow clock-to-output delays.
+# VIEWS_FROM=eco hands off the ECO database instead of the final one.
+VIEWS_FROM ?= final
+VIEWS_DIR := $(RESULTS_DIR)/views
+VIEWS_DB := $(RESULTS_DIR)/$(VIEWS_FROM).odb
+VIEWS_SDC := $(RESULTS_DIR)/views_func.sdc
+VIEWS_ENV = $(KIT_ENV) RESULTS_DIR=$(RESULTS_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) SDC_FILE=$(VIEWS_SDC)
+VIEWS_SLOW := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .v .spef _slow_1p08V_125C.lib)
+VIEWS_FAST := $(VIEWS_DIR)/$(DESIGN)_fast_1p32V_m40C.lib
+
+views: $(VIEWS_SLOW) $(VIEWS_FAST) $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds _func.sdc _shift.sdc)
+
+$(eval $(call stamp_rule,views,flow/views.tcl flow/settings.tcl $(SDC_FUNC) tools/tools.mk))
+
+# The models are written without set_driving_cell, since the model would count the clock port's driver
+# into every arc, and the level above times the drivers of its own.
+$(VIEWS_SDC): $(STAMPS)/views.sha256
+	grep -v '^set_driving_cell' $(SDC_FUNC) > $@
+
+$(VIEWS_SLOW) &: $(VIEWS_DB) $(VIEWS_SDC) $(STAMPS)/views.sha256
+	@mkdir -p $(VIEWS_DIR)
+	@echo "views: slow corner, log in $(RESULTS_DIR)/views_slow.log"
+	@$(VIEWS_ENV) VIEW_CORNER=slow $(PNR) flow/views.tcl < /dev/null > $(RESULTS_DIR)/views_slow.log 2>&1 \
+	  || { tail -30 $(RESULTS_DIR)/views_slow.log; exit 1; }
+	@grep -E "^(Error|\[ERROR)" $(RESULTS_DIR)/views_slow.log && exit 1 || true
+
+$(VIEWS_FAST): $(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_DB) $(VIEWS_SDC) $(STAMPS)/views.sha256
+	@echo "views: fast corner, log in $(RESULTS_DIR)/views_fast.log"
+	@$(VIEWS_ENV) VIEW_CORNER=fast $(PNR) flow/views.tcl < /dev/null > $(RESULTS_DIR)/views_fast.log 2>&1 \
+	  || { tail -30 $(RESULTS_DIR)/views_fast.log; exit 1; }
+	@grep -E "^(Error|\[ERROR)" $(RESULTS_DIR)/views_fast.log && exit 1 || true
+
+$(VIEWS_DIR)/$(DESIGN).gds: $(RESULTS_DIR)/$(VIEWS_FROM).gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/%.sdc: constraints/%.sdc
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# Timing ECO on the final database
+# Sign-off's parasitics of each corner are read when they are newer than the database, so that repair
+# starts from sign-off's slack, and the flow extracts its own otherwise. ECO_EDITS names a script of
+# edits to run ahead of the repair.
+ECO_EDITS ?=
+SIGNOFF_PARASITICS := $(RESULTS_DIR)/signoff/parasitics
+
+eco: $(RESULTS_DIR)/eco.gds
+
+$(eval $(call stamp_rule,eco,flow/eco.tcl $(FLOW_SHARED) $(SDC_FUNC) tools/tools.mk $(ECO_EDITS)))
+
+$(RESULTS_DIR)/eco.odb: $(RESULTS_DIR)/final.odb $(STAMPS)/eco.sha256
+	@slow=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef; fast=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef; \
+	if [ $$slow -nt $< ] && [ $$fast -nt $< ]; then \
+	  export ECO_SPEF_SLOW=$$slow ECO_SPEF_FAST=$$fast; echo "eco: parasitics from $(SIGNOFF_PARASITICS)"; \
+	else echo "eco: no parasitics of sign-off newer than $<, so they are extracted"; fi; \
+	echo "eco: flow/eco.tcl, log in $(RESULTS_DIR)/eco.log"; \
+	$(LAYOUT_ENV) ECO_EDITS=$(ECO_EDITS) $(PNR) flow/eco.tcl < /dev/null > $(RESULTS_DIR)/eco.log 2>&1 \
+	  || { tail -30 $(RESULTS_DIR)/eco.log; exit 1; }
+	@grep -E "^(Error|\[ERROR)" $(RESULTS_DIR)/eco.log && exit 1 || true
+	@grep -E "^ECO:" $(RESULTS_DIR)/eco.log
+
+$(RESULTS_DIR)/eco.gds: $(RESULTS_DIR)/eco.odb $(STAMPS)/gds.sha256
+	$(LAYOUT_ENV) DEF_FILE=$(RESULTS_DIR)/eco.def GDS_FILE=$@ \
+	  $(PYTHON_EXE) flow/gds.py > $(RESULTS_DIR)/eco_gds.log 2>&1 || { tail -30 $(RESULTS_DIR)/eco_gds.log; exit 1; }
 
 # Equivalence with the RTL
 equiv: $(RESULTS_DIR)/equiv/passed

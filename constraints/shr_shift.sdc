@@ -81,10 +81,11 @@ set_input_delay {*}$apb_clock -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$apb_clock -max 16.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_clock -min 0.0 [get_ports {scan_out[7]}]
 
-# The shift enable comes from the same test port and reaches both domains
-set_input_delay {*}$core_clock -max 16.0 [get_ports scan_en]
+# The shift enable reaches both domains. Timed against one clock, it crosses into the other under the
+# crossing bound of one core period below, so it takes the stream figure instead of the scan ports' 16 ns.
+set_input_delay {*}$core_clock -max 4.3 [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
-set_input_delay {*}$apb_clock -max 16.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_clock -max 4.3 -add_delay [get_ports scan_en]
 set_input_delay {*}$apb_clock -min 0.0 -add_delay [get_ports scan_en]
 
 # Resets
@@ -106,10 +107,3 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 # Likewise on the way back
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 
-# Shift enable
-# scan_en is timed against each clock for the flops of its own domain. Its copy timed against the other
-# clock is the same tester edge seen from the wrong domain, not a crossing, so it must not take the crossing
-# bound above.
-set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks pclk]
-# The same for the pclk copy on its way into the clk_core domain
-set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk_core]

@@ -46,7 +46,7 @@ Ports
      - out
      - 8
      - south
-     - Scan chain outputs (driven low before scan insertion)
+     - Scan chain outputs; 0 while ``scan_mode`` is 0
    * - ``s_axis_tdata``
      - in
      - 16
@@ -337,7 +337,8 @@ written at any time.
      - RW, stopped
      - none
      - Template memory ``m`` = ``paddr[13:12]``, word ``w`` = ``paddr[10:3]``; ``paddr[2]`` = 0 gives
-       word bits [31:0], 1 gives bits [47:32] in [15:0] (writes ignore [31:16], reads return 0 there)
+       word bits [31:0], 1 gives bits [47:32] in [15:0] (writes ignore [31:16], reads return 0 there);
+       ``paddr[11]`` is ignored, so each memory appears twice in its 4 KB window
 
 Counters are 32 bits and wrap. A write of 1 to ``CTRL[1]`` clears them and ``FIT_LATENCY``; an increment in the
 same cycle is lost. ``STATUS.idle`` is 1 when no event is in the input, no bank is full, and the hit queue, the
@@ -383,6 +384,11 @@ core reset is beat 0 of an event, whatever its markers say.
 ``presetn`` resets the APB slave alone. The datapath, the registers and the counters carry on. An access that
 had already crossed into the core may still complete there (a write takes effect), but its response is lost.
 The first access after ``presetn`` rises is served normally, after the core has finished any access in flight.
+
+A core reset can cut an access that the core has already carried out but not yet acknowledged. The access
+then ends with ``apb_pslverr`` although the write took effect, and software should read back what it wrote
+after any core reset. An access that starts while the core is in reset, or in the two ``pclk`` cycles in
+which the APB side learns of it, never reaches the core.
 
 A reset of either domain may arrive at any time. No port accepts a transfer while the logic behind it is in
 reset.

@@ -43,7 +43,8 @@ word and ADC code ``a``:
    * - Best hypothesis
      - ``h*`` gives the largest ``D(h)``; of equal values the lowest ``h`` wins
    * - Amplitude
-     - ``A = min(4095, max(0, (D(h*) + 64) >> 7))``
+     - ``A = min(4095, max(0, (D(h*) + 64) >> 7))``; with the sample and coefficient ranges the upper
+       clamp is never reached (the largest ``D`` is 393,216, which gives 3,072)
    * - Time
      - ``t = h*``, in 1/16 sample
    * - Chi-square
@@ -252,15 +253,49 @@ A reset of one side alone must not break the handshake:
   seen, because the flag stays low for two ``pclk`` edges after release.
 - After its own reset, the core takes a request only once it has seen the request low, so a request that was
   already served is never carried out twice.
+- The ready flag learns of a core reset two ``pclk`` edges late, and a request started in that time could
+  reach a core that has already left a short reset. A second flag, set at once by ``core_rst_n`` through its
+  own reset synchronizer, clears the request register that the core samples and holds it clear until the
+  access has been refused and the ready flag is seen low. The request leaves that register directly, so the
+  core's synchronizer samples one flop.
 
 Both resets are active low, asserted asynchronously and released through ``shr_reset_sync``. In
 ``scan_mode`` the synchronized reset is replaced by the reset port, so the tester controls it.
 
-The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 25 MHz, ``scan_mode`` and ``scan_en`` are
-1, and the eight chains shift: seven on ``clk_core`` and one on ``pclk``, so no chain crosses a domain and no
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 25 MHz, ``scan_mode`` is 1, ``scan_en`` is
+1 while the chains shift and 0 for a capture, and the eight chains shift: seven on ``clk_core`` and one on ``pclk``, so no chain crosses a domain and no
 lockup latch is needed. No chain ends on the first stage of a synchronizer. Each capture pulses one clock
 only, so the crossings need no hold check between the domains in capture (a capture on both clocks at once
 could race a ``pclk`` request into the first synchronizer stage before the later ``clk_core`` edge).
+
+The chains are stitched by location after placement. Each chain's last flop reaches its ``scan_out`` through an
+AND with ``scan_mode``, because most chain tails are datapath flops without a reset: the port is then 0 in
+functional mode instead of unknown after reset. The test port's timing in ``shift`` is set here.
+
+.. list-table:: Scan port timing, from the mean clock arrival at the registers
+   :header-rows: 1
+
+   * - Port
+     - Mode
+     - Input or output delay
+     - Reason
+   * - ``scan_in``, ``scan_out``
+     - ``shift``
+     - 16 ns of the 40 ns period
+     - leaves 40% of the period on each side for the tester's skew, the pads and the chip's route to the
+       south edge
+   * - ``scan_en``
+     - ``shift``
+     - 4.3 ns, as the stream ports
+     - it reaches both domains, and the copy timed against the other clock falls under the crossing bound of
+       one core period
+   * - ``scan_in``, ``scan_out``
+     - ``func``
+     - 4.3 ns, as the stream ports
+     - keeps the chain ends short in the flow, which times the chains at the core period
+
+``scan_en`` is timed in ``shift`` against each clock for the flops of its own domain, so its network to every
+scan-enable pin and clock-gate test pin is timed. ``scan_mode`` is static in every mode.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -271,3 +306,29 @@ its wrapper, enabled by its select, which is the OR of all the macro's users (a 
 table's unit and the APB table port). Every gate is ``sg13g2_slgcp_1`` with its test enable on ``scan_en``.
 There are at most two gate levels between the clock port and any flop, because every level costs 0.35 to
 0.65 ns of the 2.7 ns insertion budget.
+
+Outline
+-------
+
+The outline was fixed at RTL freeze from the routed design, as the 52% utilization target asks. The routed
+layout of the frozen RTL holds 707,304 um2 of standard cells (scan flops, clock tree, repair and hold buffers
+included, fill left out) and 663,324 um2 of macros. At 52% that needs a core of 2,635,823 um2, which at 3:2 is
+1,988 x 1,326 um. On whole rows of 3.78 um and sites of 0.48 um this gives the frozen outline below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 2,012.64 x 1,341.90 um (3:2)
+   * - Core
+     - 1,997.28 x 1,326.78 um, 351 rows of 4,161 sites (2,649,977 um2)
+   * - Margin between die and core
+     - 7.68 um at the sides, 7.56 um at the top and bottom
+   * - Utilization of the routed design on this outline
+     - 51.8% (own utilization script)
+
+The floorplan, macro rows, pins and power grid are described in the floorplan page. The design is hardened
+flat as one level, so its sign-off timing is its flat timing: there is no partition whose budgets would have
+to be checked against the top.

@@ -112,6 +112,9 @@ dict for {domain indices} $scan_chains {
 # a gate to scan_out, whose net loses the tie that held it low
 set report [open $results_dir/scan_chains.txt w]
 
+set scan_port_buffer_master [$db findMaster $scan_port_buffer]
+set port_buffer_offset [expr {int(10.0 * $dbu)}]
+
 # scan_mode as the logic sees it, behind the port's own input buffer
 set scan_mode_net [[$block findBTerm scan_mode] getNet]
 foreach iterm [$scan_mode_net getITerms] {
@@ -132,6 +135,18 @@ dict for {index chain} [lsort -integer -stride 2 -index 0 $chains] {
     $scan_in_port connect $net
   }
   puts $report "chain $index $domain [llength $order] scan_in\[$index\]"
+
+  # Port buffers
+  # Every port that switches gets a cell of its own beside its pin, so scan_in and scan_out get a buffer too.
+  set port_box [$scan_in_port getBBox]
+  set buffered [odb::dbNet_create $block "scan_in_buffered_$index"]
+  set buffer [odb::dbInst_create $block $scan_port_buffer_master "scan_in_buffer_$index"]
+  $buffer setLocation [$port_box xMin] [expr {[$port_box yMax] + $port_buffer_offset}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  set net $buffered
+
   set position 0
   foreach inst $order {
     set master_name [[$inst getMaster] getName]
@@ -179,7 +194,14 @@ dict for {index chain} [lsort -integer -stride 2 -index 0 $chains] {
   $gate setPlacementStatus PLACED
   [$gate findITerm A] connect $net
   [$gate findITerm B] connect $scan_mode_net
-  [$gate findITerm X] connect $out_net
+  set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+  [$gate findITerm X] connect $gated
+  set port_box [$scan_out_port getBBox]
+  set buffer [odb::dbInst_create $block $scan_port_buffer_master "scan_out_buffer_$index"]
+  $buffer setLocation [$port_box xMin] [expr {[$port_box yMax] + $port_buffer_offset}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm X] connect $out_net
   puts $report "  scan_out\[$index\]"
 }
 close $report

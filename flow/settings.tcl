@@ -111,6 +111,7 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # Scan stitching
 set scan_out_gate sg13g2_and2_1
+set scan_port_buffer sg13g2_buf_2
 set scan_band_height 40.0
 
 # Pictures
