@@ -271,7 +271,7 @@ check-power_ratio: $(RESULTS_DIR)/final.odb
 
 # Sign-off and every own check, each run to its end
 signoff: $(RESULTS_DIR)/final.gds equiv
-	status=0; signoff run $(SIGNOFF_CONFIG) -D results=$(RESULTS_DIR) -j $(THREADS) || status=1; $(MAKE) -k checks || status=1; exit $$status
+	status=0; signoff run $(SIGNOFF_CONFIG) -D results=$(RESULTS_DIR) -j $(THREADS) --out $(RESULTS_DIR)/signoff || status=1; $(MAKE) -k checks || status=1; exit $$status
 
 clean:
 	rm -rf $(RESULTS_DIR)

@@ -66,7 +66,7 @@ or run that covers each row, and says so where that test or run does not exist y
        synchronizer stage.
      - medium
      - Each capture pulses one clock only.
-     - Scan shift simulation (not written yet)
+     - Scan shift simulation of the stitched netlist, which pulses one clock per capture
    * - R9
      - Pedestal table, bank and template on one edge need 1,798 um plus gaps and halos, more than the core
        width.
@@ -82,34 +82,35 @@ or run that covers each row, and says so where that test or run does not exist y
      - The cell estimate was 17% below the planned 32,000 cells, so the core was drawn too small.
      - medium
      - The outline is planned from 32,000 cells and fixed from the real count at RTL freeze.
-     - First synthesis record with cells per unit
+     - First synthesis record with cells per unit (29,345 cells at four lanes)
    * - R12
      - One clock gate level costs up to 0.65 ns, so two levels take 1.3 ns of the 2.7 ns insertion budget.
      - medium
      - Gates drive small loads, coarse gates only where the power targets need them, insertion measured by a
        script.
-     - Insertion-delay script on the first clock tree (not written yet)
+     - Insertion-delay script on every routed layout (1.61 ns largest, run4)
    * - S1
      - The core-ready flag is cleared asynchronously to ``pclk`` but steers the APB state machine, whose flops
        can capture it differently, so the master hangs or sees PREADY without PSLVERR. Simulation cannot show
        it.
      - high
      - The flag passes through a ``shr_sync`` on ``pclk`` before the state machine uses it.
-     - Structure of ``shr_apb``, crossing check at sign-off
+     - Structure of ``shr_apb`` and sign-off's crossing check, which found the request leaving through a gate
+       and passed once it left a register
    * - S2
      - One noisy sample over threshold in each of groups 0 to 6 sets every group's map bit, so a band of hits
        at strips 240 to 383 costs about 136 idle lane cycles per event.
      - high
      - One map bit per six-strip column, set only when the column is a candidate in three consecutive
        samples.
-     - ``+test=workload`` (noisy single samples outside the band)
+     - ``+test=workload`` (noisy single samples outside the band): 2,304 cycles per event
    * - S3
      - The output is blocked for 500 cycles while hits are fitted. Clustering cannot take results, and
        nothing stops the lanes, so results are overwritten and the event's trailer never leaves.
      - high
      - A hit is popped only when the result buffer has a place for it, counting the hits in the lanes. The
        lanes never stall after a pop.
-     - ``+test=backpressure``
+     - ``+test=backpressure``, with the output held low for 500 and 5,000 cycles
    * - S4
      - The zero-suppression threshold is lowered between the filling and the reading of a bank. The map
        built with the old threshold skips a column that now holds a hit, and the result matches neither
@@ -118,3 +119,12 @@ or run that covers each row, and says so where that test or run does not exist y
      - Settings, like tables, can be written only while the block is stopped and idle. Other writes end
        with PSLVERR.
      - ``+test=registers`` (refused writes while running)
+   * - S5
+     - A core reset shorter than two ``pclk`` cycles ends before the APB side's ready flag has fallen. A
+       request started in that window reaches a core that is already running, the write is done, and the
+       access still ends with PSLVERR.
+     - high
+     - A second flag, set at once by the core reset, clears the request register that the core samples until
+       the access has been refused. Found by the testbench's core reset sweep, not by a review, and not yet
+       reviewed by anyone outside its design.
+     - ``+test=core_reset`` (core reset at each phase of a read and a write)
