@@ -46,7 +46,9 @@ The outline comes from the synthesized netlist until the RTL is frozen. The floo
 of every flop into its scan twin and an allowance of 18% for the clock tree, repair and hold buffers, adds the
 macros and divides by the planned utilization of 52%. It then rounds the height to whole rows and the width
 to whole sites, keeping the die at 3:2. At RTL freeze the die size is written into the settings and no longer
-follows the netlist.
+follows the netlist. The table below is the first computation, before freeze. The frozen outline,
+2,012.64 x 1,341.90 um, comes from the routed cell area instead and is derived in the specification (section
+Outline). The routed design measures 51.7% on it.
 
 .. list-table:: Core from the synthesized netlist (29,330 cells, 6,006 flops)
    :header-rows: 1
@@ -77,8 +79,8 @@ platform's tracks miss that grid and slow the router down. IHP needs no tap cell
 Macro rows and columns
 ----------------------
 
-Each macro edge of the core must hold its macros, their 20 um halos and the gap that its pins need. The pins
-get 2 um of edge each, and a gap is never narrower than the 40 um channel. The floorplan script computes
+The figures are for the frozen core of 1,997.28 x 1,326.78 um. Each macro edge of the core must hold its
+macros, their 20 um halos and the gap that its pins need. The pins get 2 um of edge each, and a gap is never narrower than the 40 um channel. The floorplan script computes
 these spans before it places anything and stops with an error if one does not fit.
 
 .. list-table::
@@ -91,23 +93,23 @@ these spans before it places anything and stops with an error if one does not fi
    * - North row
      - ``u_ct_bank0`` 784.48, two halos, 87 APB pins (174), ``u_template0`` 596.48
      - 1,594.96 um
-     - 2,020.32 um
+     - 1,997.28 um
    * - South row
      - ``u_ct_bank1`` 784.48, two halos, 20 clock and scan pins (a 40 um channel), ``u_template2`` 596.48
      - 1,460.96 um
-     - 2,020.32 um
+     - 1,997.28 um
    * - West column
      - two banks and the pedestal table (3 x 191.34), four halos, 22 stream pins (44), a 40 um channel
      - 738.02 um
-     - 1,341.90 um
+     - 1,326.78 um
    * - East column
      - four template macros (4 x 118.78), two lane regions of 300, two halos, 67 output pins (134)
      - 1,249.12 um
-     - 1,341.90 um
+     - 1,326.78 um
    * - West half
      - the pedestal table and a halo
      - 436.64 um
-     - 1,010.16 um
+     - 998.64 um
 
 The east column is the tightest, with 93 um to spare. It needs a core at least 1,250 um high, which at 3:2 and
 52% means at least about 0.55 mm2 of planned standard cells. A netlist much smaller than planned would have to
@@ -289,10 +291,12 @@ The chains are stitched by location once the cells are placed. The flops of each
 east and cut into strips of equal count, seven for ``clk_core`` and one for ``pclk``. A chain runs up the west
 half of its strip and back down the east half in bands of 40 um, because its ``scan_in`` and ``scan_out``
 pins are both on the south edge. The last flop of a chain is never the first stage of a synchronizer (a flop
-that samples another domain or a constant), and the last ``Q`` reaches ``scan_out`` through a buffer in place
-of the tie cell that held it low.
+that samples another domain or a constant). Each ``scan_in`` enters through a buffer beside its pin, and the
+last ``Q`` reaches ``scan_out`` through an AND with ``scan_mode`` and a buffer beside the pin, in place of the
+tie cell that held the port low. The AND holds the port at 0 in functional mode, because most chain tails are
+datapath flops without a reset.
 
-.. list-table:: Chains on the current netlist
+.. list-table:: Chains of the signed-off layout (run5)
    :header-rows: 1
 
    * - Chains
@@ -300,17 +304,18 @@ of the tie cell that held it low.
      - Flops each
    * - 0 to 6
      - ``clk_core``
-     - 844 or 845
+     - 846 or 847
    * - 7
      - ``pclk``
-     - 94
+     - 98
 
 Placement
 ---------
 
 Placement is timing driven at the slow corner with the functional SDC, which carries the 5% OCV derates and
 the 255 ps setup uncertainty, with ideal clocks. It is followed by design repair and legal placement. On the
-synthesized netlist it gave the figures below.
+synthesized netlist, before the outline was frozen, it gave the figures below. On the frozen outline (run5)
+the worst setup slack after placement is +1.05 ns, and the routed design measures 51.7%.
 
 .. list-table::
    :header-rows: 1
