@@ -206,7 +206,8 @@ Not covered
 - Event tags wrapping from 63 to 0, and the 32-bit counters wrapping. No run has 64 events.
 - A counter clear in the same cycle as an increment (the increment is lost). The bench clears counters only
   while the block is idle.
-- ``TEMPLATE`` addresses with ``paddr[11]`` set, which the interface page leaves undefined.
+- ``TEMPLATE`` addresses with ``paddr[11]`` set, which the interface page says are ignored, so that each memory
+  appears twice in its window. No run reads a template word through its second address.
 - An amplitude over 4,095. A 10-bit sample and an 8-bit coefficient cannot reach it over six samples, so the
   upper limit of the amplitude cannot be seen at the ports.
 - The core-ready flag crossing inside the APB slave (review row S1). A simulation cannot show a flop pair
