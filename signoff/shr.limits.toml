@@ -82,3 +82,9 @@ max = 2304
 [[goal]]
 figure = "bench_fit_latency_cycles"
 max = 26
+
+# Outline fixed at RTL freeze: 2,012.64 x 1,341.90 um, 3:2, from 52% utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+min = 2700700
+max = 2700800
