@@ -329,6 +329,36 @@ included, fill left out) and 663,324 um2 of macros. At 52% that needs a core of 
    * - Utilization of the routed design on this outline
      - 51.8% (own utilization script)
 
+Power feed from the chip
+------------------------
+
+The block's supply pins are its TopMetal1 straps (vertical, 2.2 um wide, one ``VDD`` and one ``VSS`` strap
+every 75.6 um), and TopMetal2 belongs to the chip. The chip's grid reaches the block only where its TopMetal2
+straps cross ours, so the top level must provide the following over each instance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Requirement on the top level
+   * - TopMetal2 straps over the block
+     - horizontal, at least 10 um wide, one ``VDD`` and one ``VSS`` strap every 150 um
+   * - Placement
+     - ``VDD`` strap centres 75 um + k x 150 um and ``VSS`` strap centres k x 150 um from the block's south
+       edge (a shift of the whole pattern by up to 75 um changes the drop by little)
+   * - Vias
+     - a full TopVia2 array at every crossing with a TopMetal1 strap of the same net
+   * - Drop above the block
+     - at most 1.5% per rail from the pads to the crossings, since the block keeps its own drop below the
+       other half of the 3% budget
+
+We chose 150 um because it is the pitch of a chip grid that carries its current on TopMetal2 with about 13% of
+that layer (two 10 um straps every 150 um) and leaves the rest for the chip's long signals. Each TopMetal1
+strap is then fed every 150 um, so no point of it is more than 75 um from a feed. Sign-off feeds the static
+drop analysis at exactly these crossings (one point on the TopMetal1 strap at each crossing's centre), which
+is the block's share of the drop. The feed points are generated from the flow's grid settings by
+``flow/chip_grid.py``.
+
 The floorplan, macro rows, pins and power grid are described in the floorplan page. The design is hardened
 flat as one level, so its sign-off timing is its flat timing: there is no partition whose budgets would have
 to be checked against the top.

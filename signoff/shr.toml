@@ -1,4 +1,4 @@
-include = "signoff/shr.limits.toml"
+include = ["signoff/shr.limits.toml", "signoff/shr.sources.toml"]
 design = "design.json"
 
 # The flow's results folder; another run's with -D results=FOLDER
@@ -133,6 +133,14 @@ output_ns = [0.0, 18.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
-# Power from the sustained workload
+# Power at full load: the sustained workload between the bench's load_start_ns and load_end_ns figures.
+# The feed points are the crossings of the chip's TopMetal2 straps with the block's TopMetal1 straps.
 [power]
 workload = "test=workload"
+from_ns = 206482
+to_ns = 383601
+
+# Hand-off views
+
+# Faults
+
