@@ -306,7 +306,7 @@ written at any time.
      - EVENTS
      - RO
      - 0
-     - Trailers sent
+     - Trailers written to the record FIFO
    * - 0x0020
      - HITS
      - RO
@@ -316,7 +316,7 @@ written at any time.
      - CLUSTERS
      - RO
      - 0
-     - Cluster records sent
+     - Cluster records written to the record FIFO
    * - 0x0028
      - STALLS
      - RO
@@ -341,8 +341,10 @@ written at any time.
        ``paddr[11]`` is ignored, so each memory appears twice in its 4 KB window
 
 Counters are 32 bits and wrap. A write of 1 to ``CTRL[1]`` clears them and ``FIT_LATENCY``; an increment in the
-same cycle is lost. ``STATUS.idle`` is 1 when no event is in the input, no bank is full, and the hit queue, the
-fit lanes, the result buffer, clustering and the record FIFO are all empty.
+same cycle is lost. ``EVENTS`` and ``CLUSTERS`` count a record when clustering writes it into the record FIFO, not
+when it leaves the port, so records that wait in the FIFO behind a blocked output at a clear are not counted again.
+``STATUS.idle`` is 1 when no event is in the input, no bank is full, and the hit queue, the fit lanes, the result
+buffer, clustering and the record FIFO are all empty.
 
 Table words
 -----------

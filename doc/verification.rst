@@ -115,8 +115,12 @@ and the template sets that it uses while the block is stopped and idle.
        template word ignores bits [31:16] and reads 0 there. Settings and table accesses are refused while
        running, while stopped in the middle of an event, and while stopped with a full bank waiting behind a
        blocked output; the records of that bank still follow the old settings. ``STATUS`` in the middle of an
-       event and with the output blocked. Counter clear alone and with run.
-     - Registers and table words on the interface page. Review rows R3 and S4.
+       event and with the output blocked. Counter clear alone and with run. Template words written at the
+       second address of their window (``paddr[11]`` set) read back at the first and the reverse, in each
+       memory, and a template set written only at the second addresses, over junk at the first, then fits
+       chip 1's hits. Last, counter clears during an unbroken input stall (described below).
+     - Registers and table words on the interface page, the template window's second address, and a
+       counter clear in the same cycle as an increment. Review rows R3 and S4.
    * - ``core_reset``
      - A core reset in the middle of an event, with one read and one write while the core is in reset, and
        another while records wait at a blocked output. After each: registers back at reset values, tables
@@ -138,8 +142,11 @@ and the template sets that it uses while the block is stopped and idle.
    * - ``framing``
      - Nine events of 20 hit strips: one clean, one per kind of marker error (start missing, extra start,
        early ``s_axis_tlast``, missing ``s_axis_tlast``, wrong chip, bit 15 set in ``s_axis_tdata``), one
-       with four errors at once, and one clean. Checks the trailer flags and ``ERRORS`` = 7.
-     - Framing flags on the interface page. The count never restarts on a marker.
+       with four errors at once, and one clean. Then 61 clean events of 0 or 2 hit strips back-to-back,
+       70 in all. Checks the trailer flags, ``ERRORS`` = 7, and that the trailer of event ``n`` carries tag
+       ``n mod 64``.
+     - Framing flags on the interface page. The count never restarts on a marker. Event tags wrapping
+       from 63 to 0, in records and trailers.
    * - ``backpressure``
      - Six events of 144 hit strips, with ``m_axis_tready`` held low for 500 and then 5,000 cycles, then high
        with a probability of 50%, 5% and 80%. Checks that nothing is lost or reordered, ``s_axis_tready``
@@ -163,8 +170,33 @@ and the template sets that it uses while the block is stopped and idle.
      - Everything above at corners that the directed runs do not reach.
 
 The bench's runs are ``workload``, ``idle``, ``partial``, ``registers``, ``core_reset``, ``apb_reset``, ``framing``,
-``backpressure``, ``common_mode`` and ``random`` with seeds 1 and 2. Together they take about 5 s in
+``backpressure``, ``common_mode`` and ``random`` with seeds 1 and 2. Together they take about 7 s in
 Verilator on the RTL, against a budget of 40 s.
+
+Counter clear against an increment
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clear crosses from ``pclk`` into the core, so its core cycle is not known to the bench, and the bench
+may not look inside the block. The ``registers`` run therefore clears during an input stall. With the output
+held low it sends events without hits until the input stalls at an event boundary (the 13th event waits).
+From then on every cycle has ``s_axis_tvalid`` high, ``s_axis_tready`` low and run set, so every cycle adds
+one to ``STALLS``, and a clear lands in a cycle with an increment wherever the crossing puts it. The bench
+checks at the ports that the stall is unbroken from before the first clear to after the last read.
+
+- Eight writes of ``CTRL`` = 0x3 (clear, run kept), each started at a ``pclk`` edge after a wait one
+  ``clk_core`` cycle longer than the last, so that the crossing sees a new phase each time. ``STALLS``
+  read just after must lie between the cycles from the end of the write to the start of the read and those
+  from the start of the write to the end of the read (it reads 26 or 27 in a window of 0 to 57).
+  ``EVENTS``, ``HITS``, ``CLUSTERS``, ``ERRORS`` and ``FIT_LATENCY`` read 0.
+- Four writes of ``CTRL`` = 0x2 (stop and clear), each followed by a write of run. Stop and clear come
+  from one write, so the clear is no earlier than the last cycle with run set. Every stall cycle then either
+  precedes the clear or shares its cycle, and nothing is counted once run is 0, so ``STALLS`` must read
+  exactly 0, both at once and 40 cycles later. A faulty copy of the counter register, in which the increment
+  wins over a clear in the same cycle, reads 1 here.
+
+The first kind proves that the clear meets an increment but cannot tell the lost increment from a clear one
+cycle earlier. The second gives the outcome exactly. After the output is released, ``STALLS`` must equal the
+bench's count of stall cycles since the last write of run, plus at most the length of that write.
 
 Figures
 -------
@@ -196,18 +228,29 @@ and chi-square limit in the model; and in the bench a tighter trailer bound, fit
 a wrong reset value, wrong expected ``HITS``, ``ERRORS`` and ``STALLS``, a wrong expected value after a
 reset in the core reset and APB reset sweeps, a refused write expected to pass, wrong ``STATUS`` values, an
 inverted run rule, an inverted reset rule and a trigger period too short for the trailer to leave before the
-next event. A behavioural stand-in of the block, with three faults of its own (one record bit flipped, one
+next event. So did the checks of the tag wrap, the second template address and the counter clear, with a tag
+that stops at 63 and a wrong expected tag (``framing``), a wrong read-back at a template word's second
+address, a template set not written at the second addresses, and two faulty copies of the counter register,
+one in which an increment wins over a clear in the same cycle and one whose clear misses ``STALLS``
+(``registers``). A behavioural stand-in of the block, with three faults of its own (one record bit flipped, one
 record dropped, ``s_axis_tready`` dropped in an event), failed as well. Each fault ended with ``BENCH FAIL``
 at the check that it was aimed at.
 
 Not covered
 -----------
 
-- Event tags wrapping from 63 to 0, and the 32-bit counters wrapping. No run has 64 events.
-- A counter clear in the same cycle as an increment (the increment is lost). The bench clears counters only
-  while the block is idle.
-- ``TEMPLATE`` addresses with ``paddr[11]`` set, which the interface page says are ignored, so that each memory
-  appears twice in its window. No run reads a template word through its second address.
+- The 32-bit counters wrapping. No run does it. ``STALLS``, the fastest counter, gains one a cycle, so a wrap
+  takes 2^32 cycles (36.5 s of ``clk_core``), about ten hours of this simulator, and no register lets software
+  preload a counter. It could be covered by a formal proof on the counter register (from any value, an
+  increment gives the value plus one modulo 2^32), which no flow here runs yet, so it stays open.
+- The lost increment of a clear with run kept, in the exact cycle. The ports do not show the clear's core
+  cycle, so only the stop-and-clear case above checks the outcome exactly.
+- Where ``EVENTS`` and ``CLUSTERS`` count a record. The interface page calls them trailers and cluster records
+  sent, without saying whether a record counts when clustering writes it or when it leaves the port. The two
+  differ only for a clear while records wait at a blocked output. A copy of the ``registers`` run that read
+  ``EVENTS`` after such a clear found 10 where 14 trailers left the port after the clear, four short, as many
+  as the record FIFO holds. The bench checks these two counters only after clears with the output empty,
+  until the page says which.
 - An amplitude over 4,095. A 10-bit sample and an 8-bit coefficient cannot reach it over six samples, so the
   upper limit of the amplitude cannot be seen at the ports.
 - The core-ready flag crossing inside the APB slave (review row S1). A simulation cannot show a flop pair

@@ -299,6 +299,7 @@ module shr_tb;
   localparam bit [15:0] ADDRESS_ERRORS = 16'h002C;
   localparam bit [15:0] PEDESTAL_BASE = 16'h1000;
   localparam bit [15:0] TEMPLATE_BASE = 16'h8000;
+  localparam bit [15:0] ALIAS_BIT = 16'h0800;
   localparam bit [31:0] ID_VALUE = 32'h5348_5201;
 
   // Limits of the specification
@@ -410,6 +411,7 @@ module shr_tb;
   int first_beat_cycle [MAX_EVENTS];
   int last_beat_cycle [MAX_EVENTS];
   int trailer_cycle [MAX_EVENTS];
+  bit [5:0] trailer_tag [MAX_EVENTS];
   bit last_beat_seen [MAX_EVENTS];
 
   // Expected counter values since the last core reset or clear
@@ -484,6 +486,7 @@ module shr_tb;
     end
     count_events++;
     trailer_cycle[index] = cycle + 1;
+    trailer_tag[index] = got.data[61:56];
     if (!last_beat_seen[index])
       fail($sformatf("trailer of event %0d left before its last beat", index));
     latency = cycle + 1 - last_beat_cycle[index];
@@ -535,6 +538,19 @@ module shr_tb;
         fail($sformatf("s_axis_tready fell after beat %0d of an event", beats_in_event));
       if (run_stopped && beats_in_event == 0 && s_axis_tready === 1'b1)
         fail("s_axis_tready high at an event boundary while CTRL.run is 0");
+    end
+  end
+
+  // First cycle of the current unbroken stall at the input, -1 while there is none
+  int stall_since = -1;
+
+  always @(negedge clk_core) begin
+    #0.1;
+    if (core_rst_n === 1'b1 && s_axis_tvalid === 1'b1 && s_axis_tready === 1'b0) begin
+      if (stall_since < 0)
+        stall_since = cycle;
+    end else begin
+      stall_since = -1;
     end
   end
 
@@ -1033,12 +1049,102 @@ module shr_tb;
     apb_read_refused(template_address(3, 1, 0));
   endtask
 
+  // Counter clears in a stall
+  // Every cycle of an unbroken stall with run set is a STALLS increment, so a clear written during
+  // the stall shares its core cycle with one, whichever cycle the crossing gives it. The ports do
+  // not show that cycle, so with run kept STALLS is only held to the cycles between the clear's
+  // access and the read's. Stop and clear in one write give an exact value: the clear is no earlier
+  // than the last cycle with run set, so each stall cycle precedes it or shares its cycle and is lost,
+  // and none is counted once run is 0.
+  int clear_steps = 8;
+  int stop_steps = 4;
+  int stall_events = 14;
+
+  task automatic clear_in_stall(output int run_start, output int run_end);
+    bit [31:0] data;
+    bit error;
+    bit aborted;
+    int start;
+    int stall_start;
+    int write_start;
+    int write_end;
+    int read_start;
+    int read_end;
+    int low;
+    int high;
+
+    start = cycle;
+    while (stall_since < 0 || beats_in_event != 0 || cycle - stall_since < 100) begin
+      @(posedge clk_core);
+      if (cycle - start > stall_events * TRAILER_BOUND)
+        fail($sformatf("the input never stalled behind the blocked output, %0d events in", events_started));
+    end
+    stall_start = stall_since;
+    $display("input stalled before event %0d", events_started);
+
+    // clear with run kept, at a new phase against pclk each time
+    for (int step = 0; step < clear_steps; step++) begin
+      wait_cycles(step);
+      @(negedge pclk);
+      write_start = cycle;
+      apb_transfer(1'b1, ADDRESS_CTRL, 32'h3, 1'b1, data, error, aborted);
+      write_end = cycle;
+      if (error || aborted)
+        fail($sformatf("counter clear in a stall refused, step %0d", step));
+      read_start = cycle;
+      apb_transfer(1'b0, ADDRESS_STALLS, 32'b0, 1'b1, data, error, aborted);
+      read_end = cycle;
+      if (error || aborted)
+        fail($sformatf("STALLS read in a stall refused, step %0d", step));
+      if (stall_since != stall_start)
+        fail($sformatf("the stall broke during a counter clear, step %0d", step));
+      low = read_start - write_end;
+      high = read_end - write_start;
+      if (int'(data) < low || int'(data) > high)
+        fail($sformatf("STALLS %0d after a clear in a stall, expected %0d to %0d, step %0d", data, low, high,
+                       step));
+      $display("clear in a stall, step %0d: STALLS %0d, window %0d to %0d", step, data, low, high);
+      apb_expect(ADDRESS_EVENTS, 32'h0, "EVENTS after a clear in a stall");
+      apb_expect(ADDRESS_HITS, 32'h0, "HITS after a clear in a stall");
+      apb_expect(ADDRESS_CLUSTERS, 32'h0, "CLUSTERS after a clear in a stall");
+      apb_expect(ADDRESS_ERRORS, 32'h0, "ERRORS after a clear in a stall");
+      apb_expect(ADDRESS_FIT_LATENCY, 32'h0, "FIT_LATENCY after a clear in a stall");
+      apb_sync();
+    end
+
+    // stop and clear in one write, then run again
+    for (int step = 0; step < stop_steps; step++) begin
+      wait_cycles(3 * step);
+      @(negedge pclk);
+      apb_transfer(1'b1, ADDRESS_CTRL, 32'h2, 1'b1, data, error, aborted);
+      if (error || aborted)
+        fail($sformatf("stop and clear in a stall refused, step %0d", step));
+      apb_expect(ADDRESS_STALLS, 32'h0, $sformatf("STALLS after stop and clear in a stall, step %0d", step));
+      wait_cycles(40);
+      apb_expect(ADDRESS_STALLS, 32'h0, $sformatf("STALLS while stopped in a stall, step %0d", step));
+      apb_sync();
+      if (stall_since != stall_start)
+        fail($sformatf("the stall broke while stopped, step %0d", step));
+      run_start = cycle;
+      apb_transfer(1'b1, ADDRESS_CTRL, 32'h1, 1'b1, data, error, aborted);
+      run_end = cycle;
+      if (error || aborted)
+        fail($sformatf("run refused in a stall, step %0d", step));
+      wait_cycles(30);
+    end
+  endtask
+
+  localparam int ALIAS_SET = 5;
+
   task automatic test_registers();
     bit [31:0] data;
     bit [47:0] word;
     int index;
     int stride;
     int per_memory;
+    int hits;
+    int run_start;
+    int run_end;
 
     check_reset_values("after reset");
 
@@ -1095,6 +1201,29 @@ module shr_tb;
       apb_expect(template_address(k / per_memory, index, 0), word[31:0], "template word, bits [31:0]");
       apb_expect(template_address(k / per_memory, index, 1), {16'b0, word[47:32]},
                  "template word, bits [47:32]");
+    end
+
+    // paddr[11] is ignored, so each template word also answers 2 KB higher: a word written at one
+    // address reads back at the other, in every memory
+    for (int memory = 0; memory < 4; memory++) begin
+      index = 50 * memory + detector.random.range(0, 49);
+      word[47:32] = 16'(detector.random.word());
+      word[31:0] = detector.random.word();
+      apb_write(template_address(memory, index, 0) | ALIAS_BIT, word[31:0]);
+      apb_write(template_address(memory, index, 1) | ALIAS_BIT, {16'(detector.random.word()), word[47:32]});
+      apb_expect(template_address(memory, index, 0), word[31:0],
+                 "template word written at its second address");
+      apb_expect(template_address(memory, index, 1), {16'b0, word[47:32]},
+                 "template word written at its second address, bits [47:32]");
+      index = 200 + 14 * memory + detector.random.range(0, 13);
+      word[47:32] = 16'(detector.random.word());
+      word[31:0] = detector.random.word();
+      apb_write(template_address(memory, index, 0), word[31:0]);
+      apb_write(template_address(memory, index, 1), {16'b0, word[47:32]});
+      apb_expect(template_address(memory, index, 0) | ALIAS_BIT, word[31:0],
+                 "template word read at its second address");
+      apb_expect(template_address(memory, index, 1) | ALIAS_BIT, {16'b0, word[47:32]},
+                 "template word read at its second address, bits [47:32]");
     end
 
     standard_setup(32'h0C0C);
@@ -1159,6 +1288,70 @@ module shr_tb;
     send_event_checked();
     source_idle();
     wait_drained(TRAILER_BOUND);
+    set_run(1'b0);
+    check_counters();
+
+    // a template set written only at the second addresses, over junk at the first, fits chip 1
+    for (int memory = 0; memory < 4; memory++) begin
+      for (int j = 0; j < 16; j++) begin
+        apb_write(template_address(memory, 16 * ALIAS_SET + j, 0), detector.random.word());
+        apb_write(template_address(memory, 16 * ALIAS_SET + j, 1), detector.random.word());
+      end
+    end
+    apb_sync();
+    detector.build_templates(ALIAS_SET);
+    detector.template_writes(ALIAS_SET, 1'b0, table_writes);
+    foreach (table_writes[k])
+      table_writes[k].address |= ALIAS_BIT;
+    apb_write_list(table_writes);
+    detector.chip_set[1] = ALIAS_SET;
+    configure(32'h0C0C, 32'h3F00);
+    set_run(1'b1);
+    make_event(60, SPREAD, 0);
+    hits = 0;
+    for (int i = 128; i < 256; i++)
+      hits += model.is_hit[i];
+    if (hits == 0)
+      fail("no hit in chip 1 to fit with the set loaded at the second addresses");
+    send_event_checked();
+    source_idle();
+    wait_drained(2 * TRAILER_BOUND);
+    check_counters();
+
+    // counter clears while the input stalls behind a blocked output, with events of no hits
+    sink_mode = SINK_HOLD;
+    fork
+      begin
+        for (int e = 0; e < stall_events; e++) begin
+          make_event(0, SPREAD, 0);
+          send_event_checked();
+        end
+        source_idle();
+      end
+      begin
+        clear_in_stall(run_start, run_end);
+        sink_mode = SINK_READY;
+      end
+    join
+    wait_drained(4 * TRAILER_BOUND);
+
+    // STALLS restarted from 0 at the last clear and counts again from the write of run. The interface
+    // page does not say whether EVENTS and CLUSTERS count a record as clustering writes it or as it
+    // leaves the port, which differ for records waiting at a clear, so those two are checked only
+    // after a clear with the output empty.
+    apb_read(ADDRESS_STALLS, data);
+    if (int'(data) < count_stalls || int'(data) > count_stalls + run_end - run_start)
+      fail($sformatf("STALLS %0d after the stall, expected %0d to %0d", data, count_stalls,
+                     count_stalls + run_end - run_start));
+    apb_expect(ADDRESS_HITS, 32'h0, "HITS after events without hits");
+    apb_expect(ADDRESS_ERRORS, 32'h0, "ERRORS after clean events");
+    apb_write(ADDRESS_CTRL, 32'h2);
+    apb_sync();
+    make_event(30, SPREAD, 0);
+    set_run(1'b1);
+    send_event_checked();
+    source_idle();
+    wait_drained(2 * TRAILER_BOUND);
     set_run(1'b0);
     check_counters();
   endtask
@@ -1513,7 +1706,9 @@ module shr_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // Framing flags, one kind per event
+  // Framing flags, one kind per event, then enough clean events for the tags to wrap
+
+  int wrap_events = 70;
 
   task automatic test_framing();
     standard_setup(32'h0C0C);
@@ -1542,10 +1737,21 @@ module shr_tb;
         wait_cycles(detector.random.range(1, 300));
       end
     end
+
+    // tags wrap from 63 to 0 after 64 events
+    for (int e = 9; e < wrap_events; e++) begin
+      make_event((e % 5 == 0) ? 0 : 2, SPREAD, 0);
+      send_event_checked();
+    end
     source_idle();
     wait_drained(2 * TRAILER_BOUND);
     if (count_errors != 7)
       fail($sformatf("%0d events with flags made, expected 7", count_errors));
+    if (events_started != wrap_events)
+      fail($sformatf("%0d events sent, expected %0d", events_started, wrap_events));
+    for (int e = 0; e < wrap_events; e++)
+      if (trailer_tag[e] != 6'(e % 64))
+        fail($sformatf("trailer of event %0d carries tag %0d, expected %0d", e, trailer_tag[e], e % 64));
     check_counters();
   endtask
 
