@@ -47,7 +47,7 @@ LAYOUT_ENV = $(KIT_ENV) RESULTS_DIR=$(RESULTS_DIR) NETLIST=$(NETLIST) SDC_FILE=$
   CTS_ARGS="$(CTS_ARGS)"
 CHECK_ENV = $(KIT_ENV) RESULTS_DIR=$(RESULTS_DIR) SDC_FILE=$(SDC_FUNC) PNR="$(PNR)" NETLIST_SIM="$(NETLIST_SIM)"
 
-.PHONY: all synth scan stitch equiv equiv-layout bench early check-floorplan ci checks signoff gds picture views eco clean FORCE
+.PHONY: all synth scan stitch equiv equiv-layout bench early check-floorplan ci checks signoff gds picture views eco paths clean FORCE
 FORCE:
 
 all: synth
@@ -275,3 +275,12 @@ signoff: $(RESULTS_DIR)/final.gds equiv
 
 clean:
 	rm -rf $(RESULTS_DIR)
+
+# Worst paths of each mode at the slow and fast corners, from sign-off's parasitics
+PATHS_DIR := $(RESULTS_DIR)/paths
+
+paths: $(RESULTS_DIR)/final.odb
+	@mkdir -p $(PATHS_DIR)
+	for mode in func shift; do for corner in slow fast; do \
+	  $(KIT_ENV) RESULTS_DIR=$(RESULTS_DIR) TIMING_CORNER=$$corner SDC_FILE=constraints/shr_$$mode.sdc \
+	    $(PNR) scripts/path_report.tcl < /dev/null > $(PATHS_DIR)/$${mode}_$$corner.txt || exit 1; done; done
