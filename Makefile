@@ -158,30 +158,48 @@ $(VIEWS_DIR)/%.sdc: constraints/%.sdc
 	cp $< $@
 
 # Timing ECO on the final database
-# Sign-off's parasitics of each corner are read when they are newer than the database, so that repair
-# starts from sign-off's slack, and the flow extracts its own otherwise. ECO_EDITS names a script of
-# edits to run ahead of the repair.
+# The round reads sign-off's parasitics of both corners, which must be newer than the database, and repairs
+# only what fails with them at the constraints' own margins. When nothing fails it writes no database.
+# ECO_EDITS names a script of edits to run ahead of the repair. A copy of a results folder that holds only
+# the final views needs make -o RESULTS_DIR/final.odb, because the earlier checkpoints are missing.
 ECO_EDITS ?=
-SIGNOFF_PARASITICS := $(RESULTS_DIR)/signoff/parasitics
+SIGNOFF_PARASITICS ?= $(RESULTS_DIR)/signoff/parasitics
 
 eco: $(RESULTS_DIR)/eco.gds
 
 $(eval $(call stamp_rule,eco,flow/eco.tcl $(FLOW_SHARED) $(SDC_FUNC) tools/tools.mk $(ECO_EDITS)))
 
-$(RESULTS_DIR)/eco.odb: $(RESULTS_DIR)/final.odb $(STAMPS)/eco.sha256
+$(RESULTS_DIR)/eco_slack.rpt: $(RESULTS_DIR)/final.odb $(STAMPS)/eco.sha256
 	@slow=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef; fast=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef; \
-	if [ $$slow -nt $< ] && [ $$fast -nt $< ]; then \
-	  export ECO_SPEF_SLOW=$$slow ECO_SPEF_FAST=$$fast; echo "eco: parasitics from $(SIGNOFF_PARASITICS)"; \
-	else echo "eco: no parasitics of sign-off newer than $<, so they are extracted"; fi; \
-	echo "eco: flow/eco.tcl, log in $(RESULTS_DIR)/eco.log"; \
-	$(LAYOUT_ENV) ECO_EDITS=$(ECO_EDITS) $(PNR) flow/eco.tcl < /dev/null > $(RESULTS_DIR)/eco.log 2>&1 \
-	  || { tail -30 $(RESULTS_DIR)/eco.log; exit 1; }
+	if ! [ $$slow -nt $< ] || ! [ $$fast -nt $< ]; then \
+	  echo "eco: no parasitics of sign-off newer than $< in $(SIGNOFF_PARASITICS)"; exit 1; fi; \
+	rm -f $(addprefix $(RESULTS_DIR)/eco,.odb .def .v .gds _changes.rpt _routed.spef); \
+	echo "eco: flow/eco.tcl on parasitics from $(SIGNOFF_PARASITICS), log in $(RESULTS_DIR)/eco.log"; \
+	$(LAYOUT_ENV) ECO_EDITS=$(ECO_EDITS) ECO_SPEF_SLOW=$$slow ECO_SPEF_FAST=$$fast $(PNR) flow/eco.tcl \
+	  < /dev/null > $(RESULTS_DIR)/eco.log 2>&1 || { tail -30 $(RESULTS_DIR)/eco.log; exit 1; }
 	@grep -E "^(Error|\[ERROR)" $(RESULTS_DIR)/eco.log && exit 1 || true
 	@grep -E "^ECO:" $(RESULTS_DIR)/eco.log
 
-$(RESULTS_DIR)/eco.gds: $(RESULTS_DIR)/eco.odb $(STAMPS)/gds.sha256
+$(RESULTS_DIR)/eco.odb $(RESULTS_DIR)/eco.def: $(RESULTS_DIR)/eco_slack.rpt
+	@test -f $@ || { echo "eco: the round repaired nothing, so there is no $@"; exit 1; }
+
+$(RESULTS_DIR)/eco.gds: $(RESULTS_DIR)/eco_slack.rpt $(STAMPS)/gds.sha256
+	@if [ ! -f $(RESULTS_DIR)/eco.def ]; then echo "eco: the round repaired nothing, so there is no GDS to write"; exit 0; fi; \
 	$(LAYOUT_ENV) DEF_FILE=$(RESULTS_DIR)/eco.def GDS_FILE=$@ \
 	  $(PYTHON_EXE) flow/gds.py > $(RESULTS_DIR)/eco_gds.log 2>&1 || { tail -30 $(RESULTS_DIR)/eco_gds.log; exit 1; }
+
+# Hold-miss case for the round: the final database of RESULTS_DIR with one hold buffer taken out, written with
+# its DEF to ECO_CASE_DIR as that folder's final database
+ECO_CASE_DIR ?= $(RESULTS_DIR)/hold-miss
+.PHONY: eco-case
+
+eco-case: $(RESULTS_DIR)/final.odb
+	@mkdir -p $(ECO_CASE_DIR)
+	@echo "eco-case: tests/cases/eco_hold_miss.tcl, log in $(ECO_CASE_DIR)/case.log"
+	@$(LAYOUT_ENV) CASE_DIR=$(ECO_CASE_DIR) $(PNR) tests/cases/eco_hold_miss.tcl < /dev/null > $(ECO_CASE_DIR)/case.log 2>&1 \
+	  || { tail -30 $(ECO_CASE_DIR)/case.log; exit 1; }
+	@grep -E "^(Error|\[ERROR)" $(ECO_CASE_DIR)/case.log && exit 1 || true
+	@grep -E "^(Taking out|Case:)" $(ECO_CASE_DIR)/case.log
 
 # Equivalence with the RTL
 equiv: $(RESULTS_DIR)/equiv/passed

@@ -9,22 +9,69 @@ source $rc_script
 set_dont_use $dont_use_cells
 
 # Parasitics
-# Sign-off's own extraction of each corner is read where it exists, so that repair starts from its slack.
+# Both corners come from sign-off's own extraction, so that the round sees the slack that sign-off sees.
+# The margins are those of the SDC alone (its uncertainties and derates), and the repair adds none.
 set slow_spef [env_or ECO_SPEF_SLOW {}]
 set fast_spef [env_or ECO_SPEF_FAST {}]
-if {$slow_spef ne "" && $fast_spef ne ""} {
-  read_spef -corner slow $slow_spef
-  read_spef -corner fast $fast_spef
-} else {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $results_dir/eco_before.spef
-  read_spef $results_dir/eco_before.spef
+if {$slow_spef eq "" || $fast_spef eq ""} {
+  puts "Error: the ECO needs sign-off's parasitics of both corners in ECO_SPEF_SLOW and ECO_SPEF_FAST"
+  exit 1
 }
-puts "Before the ECO:"
-foreach corner {slow fast} {
-  foreach side {max min} {
-    report_checks -path_delay $side -scenes $corner -format slack_only -digits 3
+read_spef -corner slow $slow_spef
+read_spef -corner fast $fast_spef
+
+# Slack and failing ends
+set slack_report [open $results_dir/eco_slack.rpt w]
+
+proc note {line} {
+  puts "ECO: $line"
+  puts $::slack_report $line
+}
+
+proc report_slack {label} {
+  foreach corner {slow fast} {
+    note [format "%s, %s corner: worst setup slack %+.3f ns, worst hold slack %+.3f ns" \
+      $label $corner [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
   }
+}
+
+proc failing_ends {side} {
+  set ends {}
+  foreach end [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] {
+    if {[get_property $end slack] < 0} {
+      lappend ends $end
+    }
+  }
+  return $ends
+}
+
+proc limit_violations {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
+}
+
+proc report_failing {label} {
+  set setup_count [llength [failing_ends max]]
+  set hold_count [llength [failing_ends min]]
+  set limit_count [limit_violations]
+  note "$label, failing: $setup_count setup and $hold_count hold endpoints, $limit_count slew, capacitance or fanout limits"
+  return [expr {$setup_count + $hold_count + $limit_count}]
+}
+
+# Before the ECO
+# Both corners share one session, which gives sign-off's slack here because no clock is generated or divided.
+report_slack "before"
+set failing [report_failing "before"]
+set watched_ends {}
+foreach side {max min} {
+  foreach end [failing_ends $side] {
+    lappend watched_ends [list $side [get_property $end endpoint] [get_property $end slack]]
+  }
+}
+set edits [env_or ECO_EDITS {}]
+if {$failing == 0 && $edits eq ""} {
+  note "nothing fails at either corner, so nothing is repaired and no database is written"
+  close $slack_report
+  exit 0
 }
 
 # Net signatures
@@ -52,32 +99,98 @@ remove_fillers
 set block [ord::get_db_block]
 set before [net_signatures]
 set masters {}
+set locations {}
 foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set locations [$inst getName] [$inst getLocation]
   if {[$inst getPlacementStatus] eq "PLACED"} {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
     $inst setPlacementStatus LOCKED
   }
 }
 global_route -start_incremental
-set edits [env_or ECO_EDITS {}]
 if {$edits ne ""} {
   source $edits
 }
-set hold_margin [env_or HOLD_SLACK_MARGIN 0.05]
-repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
-set changed 0
+
+# Slew, capacitance and fanout
+if {[limit_violations] > 0} {
+  repair_design
+}
+
+# Scope of the repair
+# Every cell and net off the failing paths is held with set_dont_touch, because the repair would otherwise
+# also pad ends that meet hold narrowly and resize cells on paths that meet setup. Registers and macros at
+# the ends of a path stay held too.
+set setup_ends [failing_ends max]
+set hold_ends [failing_ends min]
+set free_cells {}
+set free_nets {}
+foreach end [concat $setup_ends $hold_ends] {
+  foreach point [get_property $end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_clock]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      lappend free_nets [get_full_name $net]
+    }
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {![get_property $cell is_sequential] && ![get_property $cell is_macro] && ![get_property $cell is_memory]} {
+      lappend free_cells [get_full_name $cell]
+    }
+  }
+}
+set free_cells [lsort -unique $free_cells]
+set free_nets [lsort -unique $free_nets]
+set held_cells {}
+foreach cell [get_cells *] {
+  if {[lsearch -sorted -exact $free_cells [get_full_name $cell]] < 0} {
+    lappend held_cells $cell
+  }
+}
+set held_nets {}
+foreach net [get_nets *] {
+  if {[lsearch -sorted -exact $free_nets [get_full_name $net]] < 0} {
+    lappend held_nets $net
+  }
+}
+set end_count "[llength $setup_ends] setup and [llength $hold_ends] hold endpoints"
+note "repair of $end_count, free: [llength $free_cells] cells and [llength $free_nets] nets"
+set_dont_touch $held_cells
+set_dont_touch $held_nets
+
+# Repair
+if {[llength $setup_ends]} {
+  repair_timing -setup -setup_margin 0
+}
+if {[llength $hold_ends]} {
+  repair_timing -hold -hold_margin 0
+}
+unset_dont_touch $held_cells
+unset_dont_touch $held_nets
+report_slack "after repair, new wires estimated"
+if {[report_failing "after repair"] > 0} {
+  puts "Error: the repair left failing endpoints or limit violations, so no database is written"
+  exit 1
+}
+
+# Legalization
+set added {}
+set resized {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name]} {
     if {[$inst getPlacementStatus] ne "FIRM"} {
       $inst setPlacementStatus PLACED
     }
-    incr changed
+    lappend added $name
   } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
     $inst setPlacementStatus PLACED
-    incr changed
+    lappend resized $name
   }
 }
 detailed_placement
@@ -87,23 +200,46 @@ foreach name [dict keys $masters] {
     $inst setPlacementStatus PLACED
   }
 }
-puts "ECO: $changed new or resized cells"
 
-# Wires of changed nets
-set after [net_signatures]
-set rerouted 0
-dict for {name pins} $after {
+# Changes
+set changes [open $results_dir/eco_changes.rpt w]
+foreach name $added {
+  set inst [$block findInst $name]
+  puts $changes "added    $name [[$inst getMaster] getName] at [$inst getLocation]"
+}
+foreach name $resized {
+  puts $changes "resized  $name [dict get $masters $name] to [[[$block findInst $name] getMaster] getName]"
+}
+set moved 0
+set removed 0
+dict for {name location} $locations {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    puts $changes "removed  $name [dict get $masters $name]"
+    incr removed
+  } elseif {[$inst getLocation] ne $location} {
+    puts $changes "moved    $name from $location to [$inst getLocation]"
+    incr moved
+  }
+}
+set routed_nets {}
+dict for {name pins} [net_signatures] {
   if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
     continue
   }
+  puts $changes "rerouted $name"
   set net [$block findNet $name]
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  incr rerouted
+  lappend routed_nets $name
 }
-puts "ECO: $rerouted nets routed again"
+close $changes
+set routed_count [llength $routed_nets]
+note "cells added [llength $added], resized [llength $resized], removed $removed, moved $moved, nets rerouted $routed_count"
+
+# Routing
 set top_layer [lindex [split $signal_layers -] end]
 global_route -end_incremental -congestion_report_file $results_dir/eco_congestion.rpt
 detailed_route -output_drc $results_dir/eco_route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $top_layer
@@ -134,14 +270,25 @@ write_def $results_dir/eco.def
 write_verilog -remove_cells $fillers $results_dir/eco.v
 
 # Timing after the ECO
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/eco.spef
-read_spef $results_dir/eco.spef
-puts "After the ECO:"
-foreach corner {slow fast} {
-  foreach side {max min} {
-    report_checks -path_delay $side -scenes $corner -format slack_only -digits 3
-  }
+# The nets routed again take the flow's own extraction, and every other net keeps sign-off's parasitics.
+# Sign-off's slack check on eco.def gives the figures that count.
+if {[llength $routed_nets]} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef -nets $routed_nets $results_dir/eco_routed.spef
+  read_spef -corner slow $results_dir/eco_routed.spef
+  read_spef -corner fast $results_dir/eco_routed.spef
+}
+report_slack "after routing"
+set failing [report_failing "after routing"]
+foreach watched $watched_ends {
+  lassign $watched side pin before_slack
+  set end [lindex [find_timing_paths -path_delay $side -to $pin] 0]
+  note [format "%s, %s slack %+.3f ns before and %+.3f ns after routing" [get_full_name $pin] \
+    [dict get {max setup min hold} $side] $before_slack [get_property $end slack]]
+}
+close $slack_report
+if {$failing > 0} {
+  puts "Error: endpoints or limits fail after routing, as eco_slack.rpt shows"
 }
 report_clock_insertion clk_core {slow fast} 2.7
 report_check_types -max_slew -max_capacitance -max_fanout -violators
