@@ -287,6 +287,16 @@ check-scan_shift: $(RESULTS_DIR)/final.odb
 check-power_ratio: $(RESULTS_DIR)/final.odb
 	$(CHECK_ENV) python3 scripts/power_ratio.py $(RESULTS_DIR)/final.v $(RESULTS_DIR)/final.spef $(CHECKS_DIR)/power
 
+# Power reports of the three loads for the top level
+# Each load's activity is dumped once and timed at both corners. The run fails, after writing the
+# reports, where a ratio misses its target at either corner.
+POWER_CORNERS := typ_1p20V_25C slow_1p08V_125C
+.PHONY: power
+
+power: $(CHECKED_LAYOUT)
+	$(CHECK_ENV) python3 scripts/power_ratio.py --corners $(POWER_CORNERS) --views $(VIEWS_DIR)/power \
+	  $(RESULTS_DIR)/final.v $(RESULTS_DIR)/final.spef $(RESULTS_DIR)/power
+
 # Sign-off and every own check, each run to its end
 signoff: $(RESULTS_DIR)/final.gds equiv
 	status=0; signoff run $(SIGNOFF_CONFIG) -D results=$(RESULTS_DIR) -j $(THREADS) --out $(RESULTS_DIR)/signoff || status=1; $(MAKE) -k checks || status=1; exit $$status
