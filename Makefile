@@ -254,7 +254,7 @@ early: $(RESULTS_DIR)/scan_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/scan_stitch.def -j $(THREADS) --out $(RESULTS_DIR)/signoff-early
 
 # The placed design and the flow's settings against the floorplan and scan targets
-check-floorplan: $(RESULTS_DIR)/scan_stitch.odb
+check-floorplan: $(if $(NO_REBUILD),,$(RESULTS_DIR)/scan_stitch.odb)
 	$(LAYOUT_ENV) DEF=$(RESULTS_DIR)/scan_stitch.def openroad -exit -no_splash scripts/check_floorplan.tcl < /dev/null
 
 # CI: sources and bench, then the flow through placement and scan stitching, with its constraints,
@@ -268,24 +268,32 @@ ci:
 
 # The project's own checks on the final layout: utilization, gated flops, insertion delay, control outputs
 # after reset, scan shift through every chain, and the power ratios of the idle and partial loads
+# With NO_REBUILD=1 they read the results folder as it stands and never start the layout, which the planted
+# faults of the sign-off configuration need, since their copy of the folder holds only the files they read.
 CHECKS_DIR := $(RESULTS_DIR)/checks
 FINAL_DB := DESIGN_FILE=$(RESULTS_DIR)/final.odb SPEF_FILE=$(RESULTS_DIR)/final.spef
+CHECKED_LAYOUT := $(if $(NO_REBUILD),,$(RESULTS_DIR)/final.odb)
 OWN_CHECKS := utilization gated_flops insertion_delay reset_xcheck scan_shift power_ratio
-.PHONY: $(addprefix check-,$(OWN_CHECKS))
+.PHONY: $(addprefix check-,$(OWN_CHECKS)) plant-fault
 
 checks: $(addprefix check-,$(OWN_CHECKS))
 
-check-utilization check-gated_flops check-insertion_delay: check-%: $(RESULTS_DIR)/final.odb
+check-utilization check-gated_flops check-insertion_delay: check-%: $(CHECKED_LAYOUT)
 	$(CHECK_ENV) $(FINAL_DB) $(PNR) scripts/$*.tcl < /dev/null
 
-check-reset_xcheck: $(RESULTS_DIR)/final.odb
+check-reset_xcheck: $(CHECKED_LAYOUT)
 	$(CHECK_ENV) python3 scripts/reset_xcheck.py $(RESULTS_DIR)/final.v $(CHECKS_DIR)/reset_xcheck
 
-check-scan_shift: $(RESULTS_DIR)/final.odb
+check-scan_shift: $(CHECKED_LAYOUT)
 	$(CHECK_ENV) python3 scripts/scan_shift.py $(RESULTS_DIR)/final.v $(RESULTS_DIR)/scan_chains.txt $(CHECKS_DIR)/scan_shift
 
-check-power_ratio: $(RESULTS_DIR)/final.odb
+check-power_ratio: $(CHECKED_LAYOUT)
 	$(CHECK_ENV) python3 scripts/power_ratio.py $(RESULTS_DIR)/final.v $(RESULTS_DIR)/final.spef $(CHECKS_DIR)/power
+
+# A planted fault: FAULT_SCRIPT edits the final database of the results folder in place
+plant-fault:
+	@test -n "$(FAULT_SCRIPT)" || { echo "FAULT_SCRIPT names no script"; exit 1; }
+	$(CHECK_ENV) $(FINAL_DB) $(PNR) $(FAULT_SCRIPT) < /dev/null
 
 # Power reports of the three loads for the top level
 # Each load's activity is dumped once and timed at both corners. The run fails, after writing the

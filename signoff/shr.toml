@@ -143,4 +143,59 @@ to_ns = 383601
 # Hand-off views
 
 # Faults
+# Each fault damages the copy of a finished results folder, and its check runs there without rebuilding the layout.
+[[fault]]
+name = "outline_grown"
+build = "make -s plant-fault FAULT_SCRIPT=tests/faults/grow_outline.tcl RESULTS_DIR=$results THREADS=1"
+command = "make -s check-utilization NO_REBUILD=1 RESULTS_DIR=$results THREADS=1"
+says = "FAIL  utilization: 42."
+needs = ["$results/final.odb"]
 
+[[fault]]
+name = "hit_queue_gates_bypassed"
+build = "make -s plant-fault FAULT_SCRIPT=tests/faults/bypass_unit_gates.tcl RESULTS_DIR=$results THREADS=1"
+command = "make -s check-gated_flops NO_REBUILD=1 RESULTS_DIR=$results THREADS=1"
+says = "behind a gate, at least 90% wanted"
+needs = ["$results/final.odb"]
+
+[[fault]]
+name = "clock_branch_buffered"
+build = "make -s plant-fault FAULT_SCRIPT=tests/faults/slow_clock_branch.tcl RESULTS_DIR=$results THREADS=1"
+command = "make -s check-insertion_delay NO_REBUILD=1 RESULTS_DIR=$results THREADS=1"
+says = "is over 2.70 ns"
+needs = ["$results/final.odb", "$results/final.spef"]
+
+[[fault]]
+name = "tvalid_without_reset"
+build = "python3 tests/faults/untie_reset.py $results/final.v"
+command = "make -s check-reset_xcheck NO_REBUILD=1 RESULTS_DIR=$results THREADS=1"
+says = "control output bits unknown after reset (m_axis_tvalid)"
+needs = ["$results/final.v"]
+
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/cut_scan_chain.py $results/final.v $results/scan_chains.txt"
+command = "make -s check-scan_shift NO_REBUILD=1 RESULTS_DIR=$results THREADS=1"
+says = "1 of 8 chains do not shift end to end"
+needs = ["$results/final.v"]
+
+[[fault]]
+name = "ct_read_gate_stuck_on"
+build = "python3 tests/faults/stick_gate_enable.py $results/final.v"
+command = "make -s check-power_ratio NO_REBUILD=1 RESULTS_DIR=$results THREADS=1"
+says = "over 15%"
+needs = ["$results/final.v", "$results/final.spef"]
+
+[[fault]]
+name = "template_macro_turned"
+build = "python3 tests/faults/turn_macro.py $results/scan_stitch.def"
+command = "make -s check-floorplan NO_REBUILD=1 RESULTS_DIR=$results THREADS=1"
+says = "FAIL  u_template1 orientation"
+needs = ["$results/scan_stitch.def"]
+
+[[fault]]
+name = "apb_pin_on_south_edge"
+build = "python3 tests/faults/move_pin.py $results/scan_stitch.def"
+command = "make -s check-floorplan NO_REBUILD=1 RESULTS_DIR=$results THREADS=1"
+says = "apb_pready (planned north)"
+needs = ["$results/scan_stitch.def"]
