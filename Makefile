@@ -116,46 +116,107 @@ picture: $(RESULTS_DIR)/final.odb
 	  openroad -exit -no_splash flow/picture.tcl < /dev/null > $(RESULTS_DIR)/picture.log 2>&1
 
 # Hand-off views
-# The abstract, netlist, parasitics and slow model come from one session and the fast model from a second,
-# since a session with both corners loaded gives the fast model the slow clock-to-output delays.
-# VIEWS_FROM=eco hands off the ECO database instead of the final one.
+# Each corner's parasitics are extracted by OpenROAD from the DEF, with the kit's rules and the capacitance
+# scaled as sign-off scales it, because the router's own extraction put the models' port times up to 55 ps
+# off sign-off's. Each model is written from its own corner's parasitics in a session of its own, since a
+# session with both corners loaded gives the fast model the slow clock-to-output delays. VIEWS_FROM=eco hands
+# off the ECO database instead of the final one. A results folder that holds only the final layout needs
+# make -o RESULTS_DIR/final.odb -o RESULTS_DIR/final.gds, because the earlier checkpoints are missing.
 VIEWS_FROM ?= final
 VIEWS_DIR := $(RESULTS_DIR)/views
 VIEWS_DB := $(RESULTS_DIR)/$(VIEWS_FROM).odb
-VIEWS_SDC := $(RESULTS_DIR)/views_func.sdc
-VIEWS_ENV = $(KIT_ENV) RESULTS_DIR=$(RESULTS_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) SDC_FILE=$(VIEWS_SDC)
-VIEWS_SLOW := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .v .spef _slow_1p08V_125C.lib)
-VIEWS_FAST := $(VIEWS_DIR)/$(DESIGN)_fast_1p32V_m40C.lib
+VIEWS_ENV = $(KIT_ENV) RESULTS_DIR=$(RESULTS_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) \
+  VIEWS_DEF=$(RESULTS_DIR)/$(VIEWS_FROM).def
+VIEW_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+VIEW_MODES := func shift
+# The functional models keep their earlier names, and the shift models carry the mode
+view_model = $(VIEWS_DIR)/$(DESIGN)_$(if $(filter func,$(1)),,$(1)_)$(2).lib
+VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_model,$(mode),$(corner))))
+VIEW_PARASITICS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
+VIEW_CONSTRAINTS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
+VIEWS_RELEASED := $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_MODELS) $(VIEW_CONSTRAINTS)
+.PHONY: views-release views-compare
 
-views: $(VIEWS_SLOW) $(VIEWS_FAST) $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds _func.sdc _shift.sdc)
+views: $(VIEWS_RELEASED) $(VIEW_PARASITICS) $(addprefix $(VIEWS_DIR)/$(DESIGN),.v .gds) power
 
-$(eval $(call stamp_rule,views,flow/views.tcl flow/settings.tcl $(SDC_FUNC) tools/tools.mk))
+$(eval $(call stamp_rule,views,flow/views.tcl flow/views_abstract.tcl flow/views_extract.tcl flow/views_sdc.tcl \
+  flow/settings.tcl $(foreach mode,$(VIEW_MODES),constraints/$(DESIGN)_$(mode).sdc) tools/tools.mk))
 
-# The models are written without set_driving_cell, since the model would count the clock port's driver
-# into every arc, and the level above times the drivers of its own.
-$(VIEWS_SDC): $(STAMPS)/views.sha256
-	grep -v '^set_driving_cell' $(SDC_FUNC) > $@
-
-$(VIEWS_SLOW) &: $(VIEWS_DB) $(VIEWS_SDC) $(STAMPS)/views.sha256
+# $(call view_session,NAME,COMMAND) runs one session, with its log in RESULTS_DIR/views_NAME.log
+define view_session
 	@mkdir -p $(VIEWS_DIR)
-	@echo "views: slow corner, log in $(RESULTS_DIR)/views_slow.log"
-	@$(VIEWS_ENV) VIEW_CORNER=slow $(PNR) flow/views.tcl < /dev/null > $(RESULTS_DIR)/views_slow.log 2>&1 \
-	  || { tail -30 $(RESULTS_DIR)/views_slow.log; exit 1; }
-	@grep -E "^(Error|\[ERROR)" $(RESULTS_DIR)/views_slow.log && exit 1 || true
+	@echo "views: $(1), log in $(RESULTS_DIR)/views_$(1).log"
+	@$(VIEWS_ENV) $(2) < /dev/null > $(RESULTS_DIR)/views_$(1).log 2>&1 || { tail -30 $(RESULTS_DIR)/views_$(1).log; exit 1; }
+	@grep -E "^(Error|\[ERROR)" $(RESULTS_DIR)/views_$(1).log && exit 1 || true
+endef
 
-$(VIEWS_FAST): $(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_DB) $(VIEWS_SDC) $(STAMPS)/views.sha256
-	@echo "views: fast corner, log in $(RESULTS_DIR)/views_fast.log"
-	@$(VIEWS_ENV) VIEW_CORNER=fast $(PNR) flow/views.tcl < /dev/null > $(RESULTS_DIR)/views_fast.log 2>&1 \
-	  || { tail -30 $(RESULTS_DIR)/views_fast.log; exit 1; }
-	@grep -E "^(Error|\[ERROR)" $(RESULTS_DIR)/views_fast.log && exit 1 || true
+$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v &: $(VIEWS_DB) $(STAMPS)/views.sha256
+	$(call view_session,abstract,$(PNR) flow/views_abstract.tcl)
+
+$(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEWS_DB) $(STAMPS)/views.sha256
+	$(call view_session,extract_$*,VIEW_CORNER=$* openroad -exit -no_splash flow/views_extract.tcl)
+
+# The models are written without set_driving_cell, since a model could count the clock port's driver into
+# every arc, and the level above times the drivers of its own.
+$(RESULTS_DIR)/views_%.sdc: constraints/$(DESIGN)_%.sdc $(STAMPS)/views.sha256
+	grep -v '^set_driving_cell' $< > $@
+
+define view_model_rule
+$(call view_model,$(1),$(2)): $(VIEWS_DIR)/$(DESIGN)_$(2).spef $(RESULTS_DIR)/views_$(1).sdc $(VIEWS_DB) $(STAMPS)/views.sha256
+	$$(call view_session,$(1)_$(2),VIEW_MODE=$(1) VIEW_CORNER=$(2) SDC_FILE=$(RESULTS_DIR)/views_$(1).sdc $$(PNR) flow/views.tcl)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model_rule,$(mode),$(corner)))))
+
+# Hand-off constraints, with the port budgets counted from the layout's clock arrival at both corners
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(VIEW_PARASITICS) $(VIEWS_DB) $(STAMPS)/views.sha256
+	$(call view_session,sdc_$*,VIEW_MODE=$* $(PNR) flow/views_sdc.tcl)
 
 $(VIEWS_DIR)/$(DESIGN).gds: $(RESULTS_DIR)/$(VIEWS_FROM).gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/%.sdc: constraints/%.sdc
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+# The released views, copied into views/ for a commit; sign-off compares them with a rebuild
+views-release: $(VIEWS_RELEASED)
+	cp $^ views/
+
+# Port timing of each model against the flat layout with sign-off's parasitics, and of the layout under the
+# hand-off constraints against the committed ones as sign-off reads them. Each session takes one thread, so
+# make -j can run as many as THREADS allows.
+VIEWS_SIGNOFF_PARASITICS ?= $(RESULTS_DIR)/signoff/parasitics
+VIEWS_LIMIT_NS ?= 0.020
+VIEWS_COMPARE_DIR := $(VIEWS_DIR)/compare
+
+# $(call view_compare,NAME,MODE,CORNER,COMMAND) writes VIEWS_COMPARE_DIR/NAME.tsv
+define view_compare
+	@mkdir -p $(VIEWS_COMPARE_DIR)
+	@$(KIT_ENV) NUM_CORES=1 VIEW_MODE=$(2) VIEW_CORNER=$(3) COMPARE_OUT=$(VIEWS_COMPARE_DIR)/$(1).tsv $(4) \
+	  flow/views_compare.tcl < /dev/null > $(VIEWS_COMPARE_DIR)/$(1).log 2>&1 || { tail -30 $(VIEWS_COMPARE_DIR)/$(1).log; exit 1; }
+	@tail -1 $(VIEWS_COMPARE_DIR)/$(1).log
+endef
+flat_timing = COMPARE_DEF=$(RESULTS_DIR)/$(VIEWS_FROM).def COMPARE_SPEF=$(VIEWS_SIGNOFF_PARASITICS)/$(1).spef
+
+define view_compare_rules
+$(VIEWS_COMPARE_DIR)/flat_$(1)_$(2).tsv: $(VIEWS_DB) flow/views_compare.tcl
+	$$(call view_compare,flat_$(1)_$(2),$(1),$(2),$$(call flat_timing,$(2)) openroad -exit -no_splash)
+$(VIEWS_COMPARE_DIR)/signoff_$(1)_$(2).tsv: $(VIEWS_DB) flow/views_compare.tcl
+	$$(call view_compare,signoff_$(1)_$(2),$(1),$(2),COMPARE_TREE=1 $$(call flat_timing,$(2)) openroad -exit -no_splash)
+$(VIEWS_COMPARE_DIR)/handoff_$(1)_$(2).tsv: $(VIEWS_DIR)/$(DESIGN)_$(1).sdc flow/views_compare.tcl
+	$$(call view_compare,handoff_$(1)_$(2),$(1),$(2),COMPARE_SDC=$$< $$(call flat_timing,$(2)) openroad -exit -no_splash)
+$(VIEWS_COMPARE_DIR)/model_$(1)_$(2).tsv: $(call view_model,$(1),$(2)) flow/views_compare.tcl
+	$$(call view_compare,model_$(1)_$(2),$(1),$(2),COMPARE_MODEL=$$< sta -exit -no_splash)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_compare_rules,$(mode),$(corner)))))
+
+views-compare: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(foreach side,flat model signoff handoff,\
+  $(VIEWS_COMPARE_DIR)/$(side)_$(mode)_$(corner).tsv)))
+	@status=0; for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  echo "$$mode at $$corner, model against the flat layout:"; \
+	  tclsh flow/views_table.tcl $(VIEWS_COMPARE_DIR)/flat_$${mode}_$$corner.tsv \
+	    $(VIEWS_COMPARE_DIR)/model_$${mode}_$$corner.tsv times $(VIEWS_LIMIT_NS) || status=1; \
+	  echo "$$mode at $$corner, hand-off constraints against sign-off's reading:"; \
+	  tclsh flow/views_table.tcl $(VIEWS_COMPARE_DIR)/signoff_$${mode}_$$corner.tsv \
+	    $(VIEWS_COMPARE_DIR)/handoff_$${mode}_$$corner.tsv slacks $(VIEWS_LIMIT_NS) || status=1; \
+	done; done; exit $$status
 
 # Timing ECO on the final database
 # The round reads sign-off's parasitics of both corners, which must be newer than the database, and repairs
@@ -305,8 +366,9 @@ power: $(CHECKED_LAYOUT)
 	$(CHECK_ENV) python3 scripts/power_ratio.py --corners $(POWER_CORNERS) --views $(VIEWS_DIR)/power \
 	  $(RESULTS_DIR)/final.v $(RESULTS_DIR)/final.spef $(RESULTS_DIR)/power
 
-# Sign-off and every own check, each run to its end
-signoff: $(RESULTS_DIR)/final.gds equiv
+# Sign-off and every own check, each run to its end. The views come first, since sign-off compares the
+# committed ones with them.
+signoff: $(RESULTS_DIR)/final.gds equiv views
 	status=0; signoff run $(SIGNOFF_CONFIG) -D results=$(RESULTS_DIR) -j $(THREADS) --out $(RESULTS_DIR)/signoff || status=1; $(MAKE) -k checks || status=1; exit $$status
 
 clean:

@@ -141,6 +141,18 @@ from_ns = 206482
 to_ns = 383601
 
 # Hand-off views
+# The views released under views/ against those that make views rebuilds from the same layout
+[[rebuilt]]
+committed = "views/shr.lef"
+built = "$results/views/shr.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "$results/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "$results/views/*.sdc"
 
 # Faults
 # Each fault damages the copy of a finished results folder, and its check runs there without rebuilding the layout.

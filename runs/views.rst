@@ -1,0 +1,227 @@
+Hand-off views of run5
+======================
+
+The top level receives ``shr`` as an abstract, a timing model per mode and corner, the netlist, the
+parasitics and the hand-off constraints. This run, ``views-run5``, rebuilt them from the signed-off layout of
+``run5`` (commit f9cb102). ``build/views-run5`` holds links to that run's ``final.odb``, ``final.def``,
+``final.v`` and ``final.gds``, so nothing of ``run5`` was written. The command was::
+
+    make views RESULTS_DIR=build/views-run5 -o build/views-run5/final.odb -o build/views-run5/final.gds
+
+It takes under two minutes. The abstract, the four models and the two constraint files are released in
+``views/`` by ``make views-release``, and sign-off compares them with every rebuild.
+
+Cause and fix
+-------------
+
+The views that ``make views`` wrote until now had three faults. Both models came from one extraction with
+the router's own extractor, at nominal capacitance, while sign-off scales the capacitance by 1.12 at the slow
+corner and by 0.88 at the fast one. The hand-off constraints were plain copies of ``constraints/``, which
+source a helper by an absolute path on the sign-off machine and so can't be read by the top level's tools.
+And the ``shift`` mode had no view at all.
+
+Each corner is now extracted as sign-off extracts it: OpenROAD's extractor on the DEF, the kit's
+``IHP_rcx_patterns.rules`` (its only model), the via resistances of the technology LEF, which are the ones
+that sign-off sets, and the capacitance scaled per corner. Every net of the two files has the same total
+capacitance as in sign-off's own parasitics of ``run5``, to within 0.001 fF. The router's own extractor,
+with the same rules and scaling, was tried first. It gave 2.8% more capacitance than sign-off in total and
+put the slow model's input setup up to 55 ps off, so it was not kept. Each model is then written from its
+own corner's file, in a session of its own.
+
+Models against the flat layout
+------------------------------
+
+``make views-compare`` times the flat layout in OpenROAD with sign-off's parasitics of each corner and the
+committed SDC, and times one instance of each model under a top with the same ports and the same SDC in
+OpenSTA. Both read the SDC as before the clock tree, so every budget counts from the clock's edge at its
+port. For each port it takes the setup and hold time that data needs at the port against the capturing
+edge at the clock port (the largest over every register that the port reaches, without the clock
+uncertainty), and the latest and earliest clock-to-output. The table gives the worst of each port group in
+``func`` and the largest difference of a single port (model minus flat), from ``views-run5``.
+
+.. list-table:: ``func``, ns, with differences in ps
+   :header-rows: 1
+
+   * - Group
+     - Figure
+     - Slow, flat
+     - Slow, model
+     - Diff.
+     - Fast, flat
+     - Fast, model
+     - Diff.
+   * - ``s_axis_`` in
+     - setup / hold
+     - 1.096 / 0.989
+     - 1.095 / 1.001
+     - -12.1 / +13.6
+     - 0.389 / 0.458
+     - 0.388 / 0.466
+     - -7.8 / +9.0
+   * - ``s_axis_tready``
+     - latest / earliest
+     - 2.684 / 2.385
+     - 2.699 / 2.397
+     - +14.6 / +12.5
+     - 1.080 / 0.961
+     - 1.090 / 0.969
+     - +9.2 / +7.5
+   * - ``m_axis_`` out
+     - latest / earliest
+     - 2.549 / 1.987
+     - 2.564 / 2.000
+     - +17.6 / +13.1
+     - 1.051 / 0.833
+     - 1.060 / 0.840
+     - +9.0 / +7.1
+   * - ``m_axis_tready``
+     - setup / hold
+     - 0.410 / 0.869
+     - 0.399 / 0.883
+     - -11.8 / +13.5
+     - 0.115 / 0.387
+     - 0.108 / 0.395
+     - -7.4 / +8.1
+   * - ``apb_`` in
+     - setup / hold
+     - 2.591 / 0.136
+     - 2.602 / 0.141
+     - +12.1 / +7.6
+     - 0.970 / 0.068
+     - 0.981 / 0.071
+     - +11.2 / +3.4
+   * - ``apb_`` out
+     - latest / earliest
+     - 1.478 / 1.143
+     - 1.484 / 1.148
+     - +6.6 / +5.2
+     - 0.591 / 0.469
+     - 0.595 / 0.471
+     - +3.8 / +2.9
+   * - ``scan_in``
+     - setup / hold
+     - 0.397 / 0.970
+     - 0.398 / 0.984
+     - -13.2 / +14.4
+     - 0.118 / 0.454
+     - 0.118 / 0.462
+     - -8.0 / +8.9
+   * - resets
+     - setup
+     - 2.051
+     - 2.047
+     - -4.0
+     - 0.788
+     - 0.785
+     - -2.7
+
+In ``shift`` the same groups differ by 17.6 ps at most as well. Its own figures are those of the scan
+ports. At the slow corner ``scan_en`` needs 0.958 ns of setup (model 0.947), ``scan_in`` at most 0.970 ns
+of hold (model 0.984), and ``scan_out`` arrives between 1.913 and 3.312 ns (model 1.917 and 3.329). No
+difference in either mode passes 20 ps.
+
+The remainder has one pattern. At every group the model's clock reaches the registers about 13 ps later than
+in the flat layout at the slow corner and about 8 ps later at the fast one, so the model is that much
+pessimistic on clock-to-output and input hold, and that much optimistic on input setup and on the earliest
+output. The cause was not found. The model came out with the same bytes whether its SDC had the driving
+cells or not and whether the clock ports had a 0.09 ns slew or none.
+
+Before and after, with the models that the earlier ``make views`` wrote from the same database, as the
+largest difference of a single port in ``func``:
+
+.. list-table:: Model minus flat, ps
+   :header-rows: 1
+
+   * - Figure
+     - Slow, before
+     - Slow, after
+     - Fast, before
+     - Fast, after
+   * - Input setup
+     - -64.2 (``apb_psel``)
+     - -13.2
+     - +62.4 (``apb_psel``)
+     - +11.2
+   * - Input hold
+     - -68.7 (``scan_in[2]``)
+     - +14.4
+     - -39.6 (``scan_in[0]``)
+     - +9.0
+   * - Latest output
+     - -118.0 (``s_axis_tready``)
+     - +17.6
+     - -11.8
+     - +9.2
+   * - Earliest output
+     - -103.0 (``s_axis_tready``)
+     - +13.1
+     - -11.6
+     - +7.5
+
+The old slow model gave ``s_axis_tready`` at 2.566 ns against 2.684 ns flat, 4.4% early. The comparison
+fails above 20 ps, and it failed on both old models.
+
+Hand-off constraints
+--------------------
+
+``views/shr_func.sdc`` and ``views/shr_shift.sdc`` are the committed SDC files with the helper resolved.
+The committed constraints count each budget from the register nearest the mean arrival of its clock, and
+the timer takes that register's late arrival for ``-max`` and its early one for ``-min``. The copies state
+both at each corner, as measured on the layout with the parasitics above, and add them to the input budgets
+or take them off the output budgets. The variable ``shr_corner`` picks the corner, and the slow one is
+taken where it is not set. Clocks are propagated without condition.
+
+.. list-table:: Clock arrival at the reference register, early and late, ns
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Fast
+   * - ``clk_core``
+     - 1.440 / 1.592
+     - 0.615 / 0.680
+   * - ``pclk``
+     - 0.568 / 0.627
+     - 0.245 / 0.271
+
+Their midpoints agree to within 2 ps with the mean arrivals in sign-off's timing reports of ``run5``
+(1.517 and 0.647 ns for ``clk_core``, 0.596 and 0.256 ns for ``pclk``). The flat layout timed with each
+copy gives every port the slack that it has with the committed SDC as sign-off reads it, to within 2.0 ps,
+in both modes and at both corners. That
+reading in turn was compared once with sign-off's own report of ``run5`` and agreed to 0.1 ps at every port.
+A first version counted both sides from the midpoint and was 76 ps off at the slow corner (32 ps at the fast
+one), which the same comparison caught. The generator stops if the committed SDC takes its budgets in any
+other form than the one that it resolves, and it was seen to stop on a copy with the helper's call written
+inline.
+
+Shift mode
+----------
+
+The ``shift`` mode gets its own models at both corners, rather than figures for the top level to apply by
+hand. In the functional models ``scan_en`` and ``scan_out`` have no arcs at all, because ``scan_en`` is held
+at 0 and the scan outputs are gated by ``scan_mode``. The top level times scan shift through exactly those
+ports, and ``scan_en`` reaches both clock domains and the test enable of every clock gate. With
+``scan_mode`` at 1 the resets also reach every clear directly, which changes their arcs (``core_rst_n``
+needs 4.495 ns in ``shift`` against 2.051 ns in ``func`` at the slow corner). A model is one more session of
+a few seconds on the same parasitics, and it is compared with the flat layout like the functional ones.
+
+Caveats
+-------
+
+A model can't carry the resets' own bound, one core period from the port without clock latency, because
+its recovery arcs count from the clock port with the clock latency inside them. Under that bound the model
+reads more slack than the flat layout (``core_rst_n`` 3.972 against 2.574 ns in ``shift`` at the slow
+corner). At the top level the resets must be timed against a clock through the models, or with the
+hand-off constraints on the netlist and parasitics. The crossing bounds between the clocks are given with
+``-to``, which the model writer leaves out, and they only touch paths inside the block.
+
+What was checked and what was not
+---------------------------------
+
+A second ``make views`` from an empty views folder gave the same bytes in all ten files. Sign-off's
+``rebuilt`` check (``signoff run signoff/shr.toml -D results=build/views-run5 --only rebuilt``) passed 7 of 7
+items, and needed no other file. ``signoff validate`` passed.
+
+Not checked: the abstract against the GDS or in a top-level floorplan, the netlist in a simulation, the
+parasitics read at a top level, the models in any timer but OpenSTA, and a typical-corner model, which was
+not asked for. The models carry no power figures.
