@@ -2,66 +2,251 @@ Integration
 ===========
 
 The strip hit reconstructor is delivered as one hardened block, ``shr``, for the two instances of the readout
-concentrator (one per sensor side). This page says what the top level needs to place, connect, time and power
-it. Ports and registers are in the interface page.
+concentrator (one per sensor side). This page is what the top level needs to place, connect, power, clock,
+time and test it. Ports and registers are in the interface page, and the figures below come from layout run5
+and its sign-off and own-check runs unless a row says otherwise.
 
 Views
 -----
 
-``make views`` writes the hand-off views of a layout run into ``build/shr/views/``. None of them is kept in the
-repository, since they are rebuilt from it.
+``make views`` rebuilds every view of a layout run into ``build/shr/views/``. The abstract, the timing models
+and the hand-off constraints are also released in ``views/``, and sign-off checks at every run that the
+released files equal a rebuild from the same layout.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-   * - Layout
-     - ``shr.gds`` (SRAM macros and standard cells merged)
+     - Kept in ``views/``
+   * - Layout, SRAM macros and standard cells merged
+     - ``shr.gds``
+     - no
    * - Abstract
      - ``shr.lef``
-   * - Timing models
+     - yes
+   * - Timing models, ``func``
      - ``shr_slow_1p08V_125C.lib``, ``shr_fast_1p32V_m40C.lib``
-   * - Netlist
-     - ``shr.v``, with scan chains
-   * - Parasitics
-     - ``shr.spef``
-   * - Constraints
+     - yes
+   * - Timing models, ``shift``
+     - ``shr_shift_slow_1p08V_125C.lib``, ``shr_shift_fast_1p32V_m40C.lib``
+     - yes
+   * - Hand-off constraints
      - ``shr_func.sdc``, ``shr_shift.sdc``
+     - yes
+   * - Netlist, with scan chains
+     - ``shr.v``
+     - no
+   * - Parasitics, one file per corner
+     - ``shr_slow_1p08V_125C.spef``, ``shr_fast_1p32V_m40C.spef``
+     - no
+   * - Power at the three loads, typical and slow corners
+     - ``power/``
+     - no
+
+Each model is written from its own corner's extraction, in a session with only that corner loaded. Its port
+arcs lie within 18 ps of sign-off's flat timing of the same layout at both corners (run record of the views).
 
 Placement and pins
 ------------------
 
-The block is a rectangle of 2,012.64 x 1,341.90 um. Its pins sit on the edge that faces their neighbour: the
-input stream on the west edge, where the deserializer abuts, the cluster stream on the east edge, facing the
-spine and the framer, APB on the north edge and clock, reset and scan on the south edge. The block may be
-mirrored about its vertical axis for the second sensor side only if the stream neighbours swap sides as well.
+The block is a rectangle of 2,012.64 x 1,341.90 um, origin at its south-west corner. Its pins sit on the edge
+that faces their neighbour. The LEF gives every pin; the groups are below (run5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Layer
+     - Span along the edge (um)
+   * - ``s_axis_tdata[15:0]``, ``s_axis_tuser[2:0]``, ``s_axis_tlast``, ``s_axis_tvalid``, ``s_axis_tready``
+     - west
+     - Metal3
+     - y 604.38 to 648.48
+   * - ``m_axis_tdata[63:0]``, ``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tready``
+     - east
+     - Metal3
+     - y 574.98 to 766.08
+   * - ``apb_*``, ``pclk``, ``presetn``
+     - north
+     - Metal2 and Metal4
+     - x 1,110.72 to 1,245.12
+   * - ``clk_core``, ``core_rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - south
+     - Metal2 and Metal4
+     - x 813.12 to 1,149.12
+
+Within a group the pin order follows the placement of the logic behind it, not the bit order, so the top
+level should route from the LEF's pin positions. The stream pins sit near the middle of the west and east
+edges, so the deserializer and the framer see the same pin heights in both instances.
+
+Both instances should be placed in the same orientation, R0. The second instance may be mirrored about its
+vertical axis (MY) only if its deserializer and framer swap sides with it, because the input stream must
+stay on the deserializer's side. MY leaves the power feed below unchanged, since the chip's TopMetal2 straps
+run east to west. A turn that moves the north edge (MX, R180, R90) puts APB and the clock pins on the wrong
+side and is not supported.
+
+Routing over the block
+----------------------
+
+The abstract obstructs Metal1 to TopMetal1 over the whole block, and the block routes its signals on Metal2 to
+Metal5 and its grid on Metal1, Metal5 and TopMetal1. TopMetal2 is left to the chip, for its power grid and for
+signals that cross the block. Pins are reached from outside the block edge on their own layer.
 
 Supplies
 --------
 
-The supply pins are the TopMetal1 straps, ``VDD`` and ``VSS``, which run across the whole block. TopMetal2 is
-left free for the chip's grid, which should drop onto every TopMetal1 strap. The block's own static drop is held
-below 3% per rail at the full-load power, so the chip's grid must keep its own share of the drop within what the
-chip's budget leaves for it, because the two add.
+The supply pins are the TopMetal1 straps, ``VDD`` and ``VSS``, vertical, 2.2 um wide and one of each net every
+75.6 um. The specification (section Power feed from the chip) requires the top level to run horizontal
+TopMetal2 straps at least 10 um wide over each instance, one ``VDD`` and one ``VSS`` strap every 150 um
+(``VDD`` centres at 75 um + k x 150 um and ``VSS`` centres at k x 150 um from the block's south edge), with a
+full TopVia2 array at every crossing with a TopMetal1 strap of the same net.
+
+Sign-off feeds the static drop analysis at exactly those crossings. At the full-load power of 38.77 mW
+(typical corner, macros included) the block's own drop is 1.01 mV on ``VDD`` and 0.91 mV on ``VSS``, under
+0.1% of the supply. Fed only at the north and south ends of its straps, as if no TopMetal2 crossed the
+block, it is 3.47 mV (0.29%). The block keeps its drop within 1.5% of the supply, so the chip's grid may
+take the other 1.5% of the 3% budget from the pads to the crossings (run record of the static drop).
 
 Clocks and timing
 -----------------
 
-``clk_core`` (117.5 MHz) reaches the block's registers after an insertion delay of about 1.6 ns at the slow
-corner, within the 2.7 ns that matches the deserializer and framer, and ``pclk`` after about 0.6 ns. The port
-budgets count from the mean clock arrival at the registers, so the top level balances its clock to that
-arrival. The budgets are 3.4 ns on the west inputs, 4.3 ns on ``s_axis_tready`` and on every east port, and
-18 ns on the APB ports, against a ``sg13g2_buf_2`` driver with 20 fF (west and north) or 50 fF (east) of load.
+The arrival of each clock at the registers, from its port, is given below for the register nearest each clock's
+mean arrival (the reference point of the port budgets) and for the latest register.
 
-The block is timed flat at both corners with 5% on-chip variation. The resets are asynchronous inputs, bounded
-to one core period. Scan shift runs both clocks at 25 MHz with 16 ns on the scan ports, and each capture pulses
-one clock only.
+.. list-table:: Clock arrival at the registers, ns, early / late with the 5% derate (views run of run5)
+   :header-rows: 1
+
+   * - Clock
+     - Slow corner, mean register
+     - Fast corner, mean register
+     - Largest insertion, slow corner
+   * - ``clk_core``
+     - 1.440 / 1.592
+     - 0.615 / 0.680
+     - 1.637 to a flop, 1.024 to a macro clock pin
+   * - ``pclk``
+     - 0.568 / 0.627
+     - 0.245 / 0.271
+     -
+
+The deserializer and the framer expect ``clk_core`` to reach the block's registers up to 2.7 ns after their
+common clock point. ``shr`` takes 1.64 ns at most at the slow corner, so the top level should delay the
+block's ``clk_core`` branch by about 1.1 ns against the neighbours' registers at the slow corner, or balance
+its tree to the mean arrival above. The SRAM macros are clocked about 0.5 ns ahead of the registers on purpose
+(their read path binds), and that advance is inside the block.
+
+The hand-off constraints ``views/shr_func.sdc`` and ``views/shr_shift.sdc`` stand alone. They hold the
+periods, uncertainties, derates, drivers, loads and port budgets of the specification, with the budgets
+counted from the clock arrivals above. The top level sets ``shr_corner`` to ``slow_1p08V_125C`` or
+``fast_1p32V_m40C`` before it reads them, times the block flat from ``shr.v`` and the SPEF of the same corner,
+and so checks its own paths to the block against the same budgets that the block was signed off with. With the
+Liberty models instead, the port arcs come from the models, and the constraints serve only to check that the
+top level's own budgets are no looser.
+
+The port budgets are 3.4 ns on the west inputs, 4.3 ns on ``s_axis_tready`` and on every east port, and 18 ns
+on the APB ports, against a ``sg13g2_buf_2`` driver with 20 fF (west and north) or 50 fF (east) of load. The
+resets are asynchronous inputs bounded to one core period (8.51 ns) from the port without clock latency. A
+Liberty model cannot carry that bound, so the top level must time the reset nets against a clock, or time the
+block flat with the hand-off constraints.
+
+Resets
+------
+
+``core_rst_n`` and ``presetn`` are active low, asserted asynchronously and released through a reset
+synchronizer in each domain. Either may arrive at any time, and they may be released in either order.
+
+- ``core_rst_n`` alone resets the whole ``clk_core`` domain: settings, ``CTRL.run`` and the counters. Every
+  event in flight is lost and the tables keep their contents. While it is low, ``s_axis_tready`` and
+  ``m_axis_tvalid`` are low and every APB access ends at once with ``apb_pslverr``, and this goes on for up to
+  four ``pclk`` cycles after release.
+- ``presetn`` alone resets the APB slave. The datapath, the registers and the counters carry on, and an
+  access that had already crossed into the core may still complete there without a response.
+
+At power-up both are held low until both clocks run, then released, ``presetn`` and ``core_rst_n`` in any
+order. Software waits four ``pclk`` cycles after ``core_rst_n`` rises, loads the tables and settings, and sets
+``CTRL.run``. After a core reset alone it must read back any write that ended with ``apb_pslverr``.
 
 Test
 ----
 
 Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``: seven on ``clk_core`` with 846 or 847 flops each
-and one on ``pclk`` with 98. ``scan_en`` is also the test enable of every clock gate. ``scan_mode`` bypasses the
-reset synchronizers and opens the scan outputs, which are held at 0 in functional mode. The SRAM macros' BIST
-pins are tied inactive, so the memories are tested through the functional paths.
+and one on ``pclk`` with 98, so no chain crosses a domain and none needs a lockup latch.
+
+- Shift: ``scan_mode`` = 1, ``scan_en`` = 1, both clocks at up to 25 MHz. ``scan_in`` has 16 ns of input delay
+  and ``scan_out`` 16 ns of output delay in the 40 ns period, counted from the clock arrivals above.
+  ``scan_en`` reaches the flops and every clock gate's test pin, and has 4.3 ns.
+- Capture: ``scan_en`` = 0 and one pulse of one clock only, ``clk_core`` or ``pclk``, never both at once.
+- ``scan_mode`` replaces the synchronized resets with the reset ports, so the tester holds ``core_rst_n`` and
+  ``presetn`` steady around each capture, and opens the scan outputs, which are 0 in functional operation.
+
+The SRAM macros' BIST pins (``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``,
+address, data and mask) are tied to 0 inside the block, and ``A_DLY`` is tied to 1 as the macro's datasheet
+asks. The block has no BIST ports: the pedestal and template memories are tested through their APB windows,
+and the corner-turn banks through the datapath.
+
+Power
+-----
+
+Power of run5 at the three loads of the testbench (``make power``), each over its load window, with
+standard cells and macros apart. Macro figures are estimates, because the timer weights each access energy by
+the product of the enable duty cycles.
+
+.. list-table:: Power in mW
+   :header-rows: 1
+
+   * - Corner
+     - Load
+     - Standard cells
+     - Macros
+     - Total
+     - Share of full load (standard cells)
+   * - Typical (1.2 V, 25 C)
+     - full (``workload``)
+     - 19.59
+     - 16.01
+     - 35.60
+     -
+   * - Typical
+     - idle
+     - 1.80
+     - 0.00
+     - 1.80
+     - 9.2% (target 15%)
+   * - Typical
+     - partial
+     - 5.46
+     - 1.28
+     - 6.74
+     - 27.8% (target 40%)
+   * - Slow (1.08 V, 125 C)
+     - full
+     - 15.67
+     - 13.40
+     - 29.07
+     -
+   * - Slow
+     - idle
+     - 1.43
+     - 0.01
+     - 1.44
+     - 9.1%
+   * - Slow
+     - partial
+     - 4.38
+     - 1.02
+     - 5.39
+     - 27.9%
+
+Sign-off's own power at full load is 38.77 mW (22.77 mW standard cells), from the same window. The 3.2 mW
+between the two standard-cell figures lies in the flops and comes from the two timers' reading of the scan
+flop's internal power, as the power run record explains. For the grid, use sign-off's figure.
+
+Open items
+----------
+
+- The resets' one-period bound is not in the Liberty models (see above).
+- Nothing in the views was checked at a top level: the abstract was not compared with the GDS by a separate
+  tool, the netlist was not simulated from the views folder, and the SPEF was not read by a top-level timer.
+- There is no typical-corner timing model.
