@@ -67,5 +67,25 @@ without fill, and utilization adds the macros (663,324 um2) over the core.
      - +0.075 (sign-off, fast)
      - 0
      - 0 (kit deck)
-     - 51.7% utilization, 29,331 cells after synthesis
+     - 51.7% utilization, 30,709 cells after synthesis
      - signoff_frozen.rst
+   * - eco-run5
+     - 4c3c90b
+     - ECO round on a copy of run5
+     - +1.421 (round's reading, slow)
+     - 0
+     - +0.075 (round's reading, fast)
+     - not routed
+     - not routed
+     - unchanged, nothing written
+     - eco.rst
+   * - hold-miss
+     - 4c3c90b
+     - ECO round on a copy of run5 with a planted hold miss, routed, sign-off slack check
+     - +1.413 (sign-off, slow)
+     - 0
+     - -0.025 planted, +0.075 after (sign-off, fast)
+     - 0
+     - 0 (router)
+     - one delay cell added
+     - eco.rst
