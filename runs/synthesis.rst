@@ -66,5 +66,9 @@ The synthesis estimate missed the clock by 1.18 ns on the chi-square square in `
 built as a ripple adder with time to spare elsewhere. Timing without wire estimates met by 1.87 ns on the same
 path, and every placement since has met it (see the run table).
 
-The frozen RTL (commit f294ac5) synthesizes to 29,331 cells and 6,025 flops, 98.3% of them gated, after the
-coarse gate of each unit was added.
+The frozen RTL (its ``rtl/`` unchanged since commit 279bd9e) synthesizes, in run5, to 30,709 standard cells
+and 6,026 flops, 98.3% of them gated, after the coarse gate of each unit was added. That is the count of the
+netlist that the layout reads, and sign-off's ``synth_cells`` figure. The synthesis report ``units.txt``
+gives 30,731, because it also counts the seven SRAM macros and the 15 tie cells that the clock gates' test
+pins leave without a load when they move onto ``scan_en``. The figure of 29,331 that the README and the run
+table gave before was not the count of run5's netlist, and we could not trace which netlist it came from.
