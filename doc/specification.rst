@@ -256,7 +256,12 @@ A reset of one side alone must not break the handshake:
 - The ready flag learns of a core reset two ``pclk`` edges late, and a request started in that time could
   reach a core that has already left a short reset. A second flag, set at once by ``core_rst_n`` through its
   own reset synchronizer, clears the request register that the core samples and holds it clear until the
-  access has been refused and the ready flag is seen low. The request leaves that register directly, so the
+  ready flag is seen low, at which edge any access in flight is refused. The mask clears on the ready flag
+  alone, because after a reset pulse shorter than the ready flag's first stage can see, the flag is low for
+  one edge only, and a mask that also waited for the refusal would stay set and hang every later access. The
+  request register clears at the first ``pclk`` edge after ``core_rst_n`` falls, so for up to one ``pclk``
+  period the core can still see the old request high. The core ignores it, because after its own reset it
+  takes a request only once it has seen the request low. The request leaves that register directly, so the
   core's synchronizer samples one flop.
 
 Both resets are active low, asserted asynchronously and released through ``shr_reset_sync``. In

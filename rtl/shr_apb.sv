@@ -108,8 +108,10 @@ module shr_apb (
   // Request mask
   // The ready flag learns of a core reset two edges late, so a request started in that time could reach a
   // core that has already left reset, be done there, and still end with PSLVERR. This flag is set at once by
-  // the core reset and stays until the access has been refused and the flag is seen low, and it clears the
-  // request that the core sees. It feeds no other decision here, so it cannot split one.
+  // the core reset and clears the request that the core sees until the ready flag is seen low, at which edge
+  // any access in flight is refused. It must not also wait for that refusal: after a reset pulse too short
+  // for the ready flag's first stage, the flag is low for one edge only, and the mask would then stay set
+  // and hang every later access. It feeds no other decision here, so it cannot split one.
   shr_reset_sync u_core_lost_sync (
     .clk       (pclk),
     .rst_n     (core_rst_n),
@@ -120,7 +122,7 @@ module shr_apb (
   always_ff @(posedge pclk or negedge core_lost_rst_n) begin
     if (!core_lost_rst_n) begin
       core_lost <= 1'b1;
-    end else if (!core_ready && !request_active) begin
+    end else if (!core_ready) begin
       core_lost <= 1'b0;
     end
   end
