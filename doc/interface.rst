@@ -250,9 +250,11 @@ being read is held, and ``s_axis_tready`` stays low before the first beat of the
 APB
 ---
 
-Accesses have at least two wait states while the request crosses into the core clock domain. An access to an
-unmapped address, a write to a read-only register, and a refused write (below) end with ``apb_pslverr`` high and
-change nothing. A refused or unmapped read returns 0.
+An access that the core serves has between two and eight wait states while the request crosses into the core clock
+domain and the acknowledge crosses back (four to seven at the specified clocks). An access to an unmapped address,
+a write to a read-only register, and a refused write (below) end with ``apb_pslverr`` high and change nothing. A
+refused or unmapped read returns 0. An access refused because the core is in reset (see Resets) has one wait state,
+or two when it starts in the two ``pclk`` cycles in which the APB side learns of the reset.
 
 The configuration registers and the tables may be written only while the block is stopped and idle
 (``CTRL.run`` = 0 and ``STATUS.idle`` = 1); tables may be read only then too. Otherwise the access ends with
@@ -375,22 +377,27 @@ of set ``S`` (0 to 15) and hypothesis ``h`` (0 to 63) is word ``16*S + h / 4`` o
 Resets
 ------
 
-``core_rst_n`` resets the whole ``clk_core`` domain: settings return to their reset values, ``CTRL.run``
-to 0, counters to 0, and every event in flight is lost. The tables keep their contents. While the core is in
-reset, ``s_axis_tready`` and ``m_axis_tvalid`` are low (a record being offered is withdrawn) and every APB
-access ends at once with ``apb_pslverr``. After ``core_rst_n`` rises, APB accesses go on ending with
-``apb_pslverr`` for up to four ``pclk`` cycles, until the APB side has seen the core out of reset, and then
-complete normally. ``s_axis_tready`` stays low until software sets ``CTRL.run``. The first accepted beat after a
-core reset is beat 0 of an event, whatever its markers say.
+``core_rst_n`` resets the whole ``clk_core`` domain: settings return to their reset values, ``CTRL.run`` to 0,
+counters to 0, and every event in flight is lost. The tables keep their contents. While the core is in reset,
+``s_axis_tready`` and ``m_axis_tvalid`` are low (a record being offered is withdrawn) and every APB access ends
+with ``apb_pslverr``. After ``core_rst_n`` rises, counting ``pclk`` rising edges from the rise, an access whose
+access phase begins at edge 4 or earlier ends with ``apb_pslverr``, as may one that begins at edge 5 when the rise
+falls within the first synchronizer stage's sampling window. From edge 6 on every access completes normally.
+``s_axis_tready`` stays low until software sets ``CTRL.run``. The first accepted beat after a core reset is beat 0
+of an event, whatever its markers say.
 
 ``presetn`` resets the APB slave alone. The datapath, the registers and the counters carry on. An access that
 had already crossed into the core may still complete there (a write takes effect), but its response is lost.
 The first access after ``presetn`` rises is served normally, after the core has finished any access in flight.
 
-A core reset can cut an access that the core has already carried out but not yet acknowledged. The access
-then ends with ``apb_pslverr`` although the write took effect, and software should read back what it wrote
-after any core reset. An access that starts while the core is in reset, or in the two ``pclk`` cycles in
-which the APB side learns of it, never reaches the core.
+A core reset that arrives within one ``pclk`` period after the core has carried out an access may end that access
+with ``apb_pslverr`` or normally. A write has taken effect either way: a table word keeps it, while a setting is
+then cleared by the reset itself. Software should read back what it wrote after any core reset. An access that
+starts while the core is in reset, or in the two ``pclk`` cycles in which the APB side learns of it, never reaches
+the core.
 
-A reset of either domain may arrive at any time. No port accepts a transfer while the logic behind it is in
-reset.
+A reset of either domain may arrive at any time. A reset held low for at least two cycles of its domain's clock
+clears the whole domain as described above. A shorter pulse, down to a glitch, may leave part of the domain as it
+was, but every APB access still ends, with ``apb_pslverr`` or normally, and none hangs. If the APB master keeps an
+access across a ``presetn`` pulse, the slave serves it again after the reset, so a write can be carried out twice.
+No port accepts a transfer while the logic behind it is in reset.
