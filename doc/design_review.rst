@@ -4,7 +4,11 @@ Design review
 The plan was reviewed before design work by working concrete cases through it: full-load event streams,
 resets of each domain, scan capture, row widths and cell areas against the outline, and the clock gate
 delays against the insertion budget. Each fault below was shown with a failing case, and the plan was
-changed. A second pass over the plan (rows S1 to S4) added four more cases. The last column names the test
+changed. A second pass over the plan (rows S1 to S4) added four more cases. The request mask of row S5 changed the
+crossing design after that, so it was reviewed the same way, by working each phase of a read and a write
+against core reset pulses down to a glitch, ``presetn`` during a core reset, both resets together, and an
+access in the first cycle after each release, in a unit harness with synchronizers that may resolve either
+way (rows S6 to S10). The last column names the test
 or run that covers each row, and says so where that test or run does not exist yet.
 
 .. list-table::
@@ -125,6 +129,51 @@ or run that covers each row, and says so where that test or run does not exist y
        access still ends with PSLVERR.
      - high
      - A second flag, set at once by the core reset, clears the request register that the core samples until
-       the access has been refused. Found by the testbench's core reset sweep, not by a review, and not yet
-       reviewed by anyone outside its design.
+       the ready flag is seen low. Found by the testbench's core reset sweep, and reviewed afterwards as
+       rows S6 to S10 record.
      - ``+test=core_reset`` (core reset at each phase of a read and a write)
+   * - S6
+     - ``core_rst_n`` low for 0.4 ns, ending 0.7 ns before a ``pclk`` edge. Both reset synchronizers of the
+       APB side see the release at that edge, but the ready flag's first stage still takes the old value, so
+       the flag is low for one edge only. An access refused at that edge leaves the request mask set for
+       good, because it waited for the access to end, and every later access hangs.
+     - medium
+     - The mask clears on the ready flag alone (commit 70deaff). At any edge where the flag is low, the
+       refusal already ends the access in flight and nothing can start.
+     - ``make apb-crossing`` (unit harness with a synchronizer model whose first stage may take the old
+       value), in CI
+   * - S7
+     - A pedestal write is carried out and acknowledged by the core, and a one-cycle core reset follows with
+       no ``pclk`` edge in between. The access ends with PSLVERR and the word is written, while the interface
+       page said only an access not yet acknowledged could end so.
+     - low
+     - The interface page (section Resets) says that a core reset within one ``pclk`` period after an access
+       is carried out may end it with PSLVERR or normally, and the write has taken effect either way.
+     - ``+test=core_reset`` (write followed by a one-cycle core reset)
+   * - S8
+     - ``core_rst_n`` rises and an access starts its access phase at the fourth ``pclk`` edge after it. It
+       ends with PSLVERR about five cycles after the rise, beyond the "up to four cycles" of the interface
+       page.
+     - low
+     - The interface page counts ``pclk`` edges from the rise: edge 4 or earlier refused, edge 5 either way,
+       every access from edge 6 served.
+     - ``+test=core_reset`` (access at each edge 0 to 10 after the release)
+   * - S9
+     - A core reset 2 ns after the edge that starts a write. The request register clears only at the next
+       ``pclk`` edge, so the core, already out of reset, sees the old request high for two of its cycles.
+     - low
+     - None in the RTL: the core takes a request only after seeing it low after its own reset. The
+       specification now says so.
+     - ``+test=core_reset`` (core reset just after the start of a write)
+   * - S10
+     - The interface page gave no minimum reset pulse width, no largest number of wait states, and did not
+       say that a write kept by the master across a ``presetn`` pulse is carried out twice.
+     - low
+     - The interface page gives two cycles of a domain's clock for a full reset, 2 to 8 wait states for a
+       served access and one or two for a refused one, and the repeat after ``presetn``.
+     - wait-state bounds in the bench's APB master; ``make apb-crossing`` (random reset pulses)
+
+The review of the request mask did not look at a core reset that lands in the cycle of a table write (the write
+enable and select flops reset asynchronously and drive the macro and its clock gate), at scan mode, at
+refusals while ``CTRL.run`` is set, or at the counters, and it did not cover physical timing or
+metastability beyond the synchronizer model. These stay open.
