@@ -47,8 +47,8 @@ if {![info exists shr_corner]} {
     set shr_corner slow_1p08V_125C
 }
 set clock_arrival [dict get {
-    slow_1p08V_125C { clk_core {1.440 1.592} pclk {0.568 0.627} }
-    fast_1p32V_m40C { clk_core {0.615 0.680} pclk {0.245 0.271} }
+    slow_1p08V_125C { clk_core {1.467 1.622} pclk {0.550 0.608} }
+    fast_1p32V_m40C { clk_core {0.633 0.700} pclk {0.233 0.257} }
 } $shr_corner]
 lassign [dict get $clock_arrival clk_core] core_early core_late
 lassign [dict get $clock_arrival pclk] apb_early apb_late
