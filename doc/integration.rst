@@ -3,8 +3,8 @@ Integration
 
 The strip hit reconstructor is delivered as one hardened block, ``shr``, for the two instances of the readout
 concentrator (one per sensor side). This page is what the top level needs to place, connect, power, clock,
-time and test it. Ports and registers are in the interface page, and the figures below come from layout run5
-and its sign-off and own-check runs unless a row says otherwise.
+time and test it. Ports and registers are in the interface page, and the figures below come from layout run6
+(commit 70deaff) and its sign-off and own-check runs unless a row says otherwise.
 
 Views
 -----
@@ -51,7 +51,7 @@ Placement and pins
 ------------------
 
 The block is a rectangle of 2,012.64 x 1,341.90 um, origin at its south-west corner. Its pins sit on the edge
-that faces their neighbour. The LEF gives every pin; the groups are below (run5).
+that faces their neighbour. The LEF gives every pin; the groups are below (run6).
 
 .. list-table::
    :header-rows: 1
@@ -67,15 +67,15 @@ that faces their neighbour. The LEF gives every pin; the groups are below (run5)
    * - ``m_axis_tdata[63:0]``, ``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tready``
      - east
      - Metal3
-     - y 574.98 to 766.08
+     - y 579.18 to 768.18
    * - ``apb_*``, ``pclk``, ``presetn``
      - north
      - Metal2 and Metal4
-     - x 1,110.72 to 1,245.12
+     - x 1,283.52 to 1,386.72
    * - ``clk_core``, ``core_rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - south
      - Metal2 and Metal4
-     - x 813.12 to 1,149.12
+     - x 813.12 to 1,317.12
 
 Within a group the pin order follows the placement of the logic behind it, not the bit order, so the top
 level should route from the LEF's pin positions. The stream pins sit near the middle of the west and east
@@ -103,10 +103,10 @@ TopMetal2 straps at least 10 um wide over each instance, one ``VDD`` and one ``V
 (``VDD`` centres at 75 um + k x 150 um and ``VSS`` centres at k x 150 um from the block's south edge), with a
 full TopVia2 array at every crossing with a TopMetal1 strap of the same net.
 
-Sign-off feeds the static drop analysis at exactly those crossings. At the full-load power of 38.77 mW
-(typical corner, macros included) the block's own drop is 1.01 mV on ``VDD`` and 0.91 mV on ``VSS``, under
-0.1% of the supply. Fed only at the north and south ends of its straps, as if no TopMetal2 crossed the
-block, it is 3.47 mV (0.29%). The block keeps its drop within 1.5% of the supply, so the chip's grid may
+Sign-off feeds the static drop analysis at exactly those crossings. At the full-load power of 39.04 mW
+(typical corner, macros included) the block's own drop is 1.10 mV on ``VDD`` and 0.82 mV on ``VSS``, under
+0.1% of the supply (run6). Fed only at the north and south ends of its straps, as if no TopMetal2 crossed the
+block, it was 3.47 mV (0.29%) on run5. The block keeps its drop within 1.5% of the supply, so the chip's grid may
 take the other 1.5% of the 3% budget from the pads to the crossings (run record of the static drop).
 
 Clocks and timing
@@ -115,7 +115,7 @@ Clocks and timing
 The arrival of each clock at the registers, from its port, is given below for the register nearest each clock's
 mean arrival (the reference point of the port budgets) and for the latest register.
 
-.. list-table:: Clock arrival at the registers, ns, early / late with the 5% derate (views run of run5)
+.. list-table:: Clock arrival at the registers, ns, early / late with the 5% derate (views of run6)
    :header-rows: 1
 
    * - Clock
@@ -123,16 +123,16 @@ mean arrival (the reference point of the port budgets) and for the latest regist
      - Fast corner, mean register
      - Largest insertion, slow corner
    * - ``clk_core``
-     - 1.440 / 1.592
-     - 0.615 / 0.680
-     - 1.637 to a flop, 1.024 to a macro clock pin
+     - 1.467 / 1.622
+     - 0.633 / 0.700
+     - 1.646 to a flop, 1.128 to a macro clock pin
    * - ``pclk``
-     - 0.568 / 0.627
-     - 0.245 / 0.271
+     - 0.550 / 0.608
+     - 0.233 / 0.257
      -
 
 The deserializer and the framer expect ``clk_core`` to reach the block's registers up to 2.7 ns after their
-common clock point. ``shr`` takes 1.64 ns at most at the slow corner, so the top level should delay the
+common clock point. ``shr`` takes 1.65 ns at most at the slow corner, so the top level should delay the
 block's ``clk_core`` branch by about 1.1 ns against the neighbours' registers at the slow corner, or balance
 its tree to the mean arrival above. The SRAM macros are clocked about 0.5 ns ahead of the registers on purpose
 (their read path binds), and that advance is inside the block.
@@ -189,7 +189,7 @@ and the corner-turn banks through the datapath.
 Power
 -----
 
-Power of run5 at the three loads of the testbench (``make power``), each over its load window, with
+Power of run6 at the three loads of the testbench (``make power``), each over its load window, with
 standard cells and macros apart. Macro figures are estimates, because the timer weights each access energy by
 the product of the enable duty cycles.
 
@@ -204,42 +204,42 @@ the product of the enable duty cycles.
      - Share of full load (standard cells)
    * - Typical (1.2 V, 25 C)
      - full (``workload``)
-     - 19.59
-     - 16.01
-     - 35.60
+     - 19.83
+     - 16.04
+     - 35.87
      -
    * - Typical
      - idle
-     - 1.80
+     - 2.06
      - 0.00
-     - 1.80
-     - 9.2% (target 15%)
+     - 2.06
+     - 10.4% (target 15%)
    * - Typical
      - partial
-     - 5.46
+     - 5.72
      - 1.28
-     - 6.74
-     - 27.8% (target 40%)
+     - 7.01
+     - 28.9% (target 40%)
    * - Slow (1.08 V, 125 C)
      - full
-     - 15.67
-     - 13.40
-     - 29.07
+     - 15.86
+     - 13.42
+     - 29.28
      -
    * - Slow
      - idle
-     - 1.43
+     - 1.64
      - 0.01
-     - 1.44
-     - 9.1%
+     - 1.65
+     - 10.3%
    * - Slow
      - partial
-     - 4.38
+     - 4.59
      - 1.02
-     - 5.39
-     - 27.9%
+     - 5.61
+     - 28.9%
 
-Sign-off's own power at full load is 38.77 mW (22.77 mW standard cells), from the same window. The 3.2 mW
+Sign-off's own power at full load is 39.04 mW (23.01 mW standard cells), from the same window. The 3.2 mW
 between the two standard-cell figures lies in the flops and comes from the two timers' reading of the scan
 flop's internal power, as the power run record explains. For the grid, use sign-off's figure.
 

@@ -126,3 +126,19 @@ Not checked
 - The routing of the planted case also took a Metal1 piece of about 1 um off four clock nets far from the
   bypassed net (``clknet_0_u_ct_read__0187_`` lost 0.13 fF in sign-off's fast extraction). The round itself
   changed the wires of ``_1640_`` alone, but a round on ``run5`` may tidy the same pieces.
+
+Signed-off database of commit 70deaff (``run6``)
+-----------------------------------------------
+
+The layout that is signed off changed after the fix of review row S6, so the round ran again on it, in the
+clean checkout of that commit, with the parasitics of its sign-off run of the timing and layout checks::
+
+    make -o build/shr/final.odb eco SIGNOFF_PARASITICS=build/shr/signoff-pre/parasitics THREADS=4
+
+    ECO: before, slow corner: worst setup slack +0.698 ns, worst hold slack +0.169 ns
+    ECO: before, fast corner: worst setup slack +2.661 ns, worst hold slack +0.050 ns
+    ECO: before, failing: 0 setup and 0 hold endpoints, 0 slew, capacitance or fanout limits
+    ECO: nothing fails at either corner, so nothing is repaired and no database is written
+
+Sign-off's figures on the same layout are +0.659 ns setup (``shift``, slow, under the crossing bound, which
+the round times at the core period with the scan controls free) and +0.050 ns hold (fast).
