@@ -309,6 +309,35 @@ bench: $(BENCH_BIN)
 	done < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'); \
 	exit $$failed
 
+# APB crossing harness in Verilator: the APB slave and the register file, with synchronizers whose first stage
+# may keep the old value when the input moved within 1.5 ns of the edge. A run passes when its last line,
+# Verilator's own report aside, is APB CROSSING PASS. APB_SOURCE may name another copy of the slave.
+APB_SOURCE := rtl/shr_apb.sv
+APB_CROSSING_DIR := $(RESULTS_DIR)/apb_crossing
+APB_CROSSING_FILES := tests/cases/apb_crossing/shr_sync_model.sv rtl/shr_reset_sync.sv $(APB_SOURCE) rtl/shr_regs.sv \
+  tests/cases/apb_crossing/apb_crossing_tb.sv
+APB_CROSSING_RUNS := "+test=glitch +resolve=old" "+test=random +seed=1" "+test=random +seed=2" "+test=random +seed=3"
+.PHONY: apb-crossing
+
+apb-crossing:
+	@mkdir -p $(APB_CROSSING_DIR)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O1 --timescale 1ps/1ps \
+	  --top-module apb_crossing_tb -Mdir $(APB_CROSSING_DIR)/obj -o apb_crossing_tb \
+	  $(APB_CROSSING_FILES) > $(APB_CROSSING_DIR)/build.log 2>&1 \
+	  || { grep -m 20 %Error $(APB_CROSSING_DIR)/build.log; exit 1; }
+	@failed=0; \
+	for plusargs in $(APB_CROSSING_RUNS); do \
+	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
+	  log=$(APB_CROSSING_DIR)/$$name.log; \
+	  $(APB_CROSSING_DIR)/obj/apb_crossing_tb $$plusargs +window_ps=1500 < /dev/null > $$log 2>&1; \
+	  status=$$?; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "APB CROSSING PASS" ] && ! grep -q "APB CROSSING FAIL" $$log; \
+	  then echo "pass  $$name"; \
+	  else echo "FAIL  $$name: $$(grep -m 1 -E 'APB CROSSING FAIL|Error' $$log || echo "$$last")"; failed=1; fi; \
+	done; \
+	exit $$failed
+
 # Sign-off
 # Constraints and taps on the placed and stitched design
 early: $(RESULTS_DIR)/scan_stitch.odb
@@ -318,10 +347,11 @@ early: $(RESULTS_DIR)/scan_stitch.odb
 check-floorplan: $(if $(NO_REBUILD),,$(RESULTS_DIR)/scan_stitch.odb)
 	$(LAYOUT_ENV) DEF=$(RESULTS_DIR)/scan_stitch.def openroad -exit -no_splash scripts/check_floorplan.tcl < /dev/null
 
-# CI: sources and bench, then the flow through placement and scan stitching, with its constraints,
-# equivalence and floorplan check
+# CI: sources, bench and the APB crossing harness, then the flow through placement and scan stitching, with
+# its constraints, equivalence and floorplan check
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(RESULTS_DIR)/signoff-ci
+	$(MAKE) apb-crossing
 	$(MAKE) stitch
 	$(MAKE) early
 	$(MAKE) equiv-layout

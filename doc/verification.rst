@@ -75,6 +75,16 @@ Checks in every run
      - At the end of a run, with all records drained: ``EVENTS``, ``HITS``, ``CLUSTERS`` and ``ERRORS`` equal
        the bench's counts since the last core reset or clear, ``FIT_LATENCY`` is at most 26 (and not 0 once
        a hit was fitted), and ``STATUS`` reads 0x1.
+   * - Wait states
+     - Counted from the first edge at which ``apb_penable`` is high (see Core reset against one access). An
+       access that ends OKAY, or with PSLVERR and no core reset near it, has 2 to 8. For a PSLVERR with
+       ``core_rst_n`` low at some time from five edges before the access phase, an access that started after
+       the fall has one wait state, or at most two when it started before the second ``pclk`` rising edge
+       after the fall, and an access in flight at the fall has at most 8. An access within six edges of a
+       ``presetn`` pulse is held to the lower bound only (see Not covered).
+   * - Reset history
+     - The bench keeps the times of every edge of both resets for the rules above. Falls and rises must
+       alternate, and at the end of the run the history must agree with the ports.
    * - Watchdog
      - A run that has not finished after 5 ms of simulated time fails.
 
@@ -128,15 +138,21 @@ and the template sets that it uses while the block is stopped and idle.
        event after run is set (the first one starting in the middle of the lost event, so its markers are
        misplaced, with tags restarting at 0). Then a sweep of 44 steps, 11.37 ns apart, of a core reset
        pulse (6 ns or 87 ns wide) placed from the start of an access to past the fall of its acknowledge, for
-       a write of ``THRESHOLD``, a write of ``CTRL.run``, a read of ``THRESHOLD`` and a table read. Last, a
-       write and an offered beat in the first cycle after release.
+       a write of ``THRESHOLD``, a write of ``CTRL.run``, a read of ``THRESHOLD`` and a table read. Then
+       three cases of one access against a core reset, described below: an ``ID`` read whose access phase
+       begins at each edge from 0 to 10 after a release, a pedestal write with a core reset 2 ns into its
+       access phase, and a one-cycle core reset swept across a pedestal write. Last, a write and an offered
+       beat in the first cycle after release.
      - Resets on the interface page. Review row R7: a read never ends OKAY with other data than before the
        reset, a write never survives the reset or is carried out again after it (``THRESHOLD`` reads its
-       reset value, and ``CTRL.run`` stays 0, so ``s_axis_tready`` stays low).
+       reset value, and ``CTRL.run`` stays 0, so ``s_axis_tready`` stays low). The edge from which accesses
+       complete after a release, the old request that the core must ignore after a fall, and a core reset
+       just after a write is carried out.
    * - ``apb_reset``
      - A sweep of 44 ``presetn`` pulses across a write of ``THRESHOLD`` and of a pedestal word while
        stopped, each followed by an access in the first cycle after release. Then six events with 24 more
-       pulses across writes of ``CTRL.run`` while the datapath runs.
+       pulses across writes of ``CTRL.run`` while the datapath runs. Prints the largest number of wait states
+       of an access near a pulse.
      - Review row R6: each write lands whole or not at all, no other register or word changes, the first
        access after release is served, and run is never written as 0. Records keep being checked.
    * - ``framing``
@@ -170,8 +186,8 @@ and the template sets that it uses while the block is stopped and idle.
      - Everything above at corners that the directed runs do not reach.
 
 The bench's runs are ``workload``, ``idle``, ``partial``, ``registers``, ``core_reset``, ``apb_reset``, ``framing``,
-``backpressure``, ``common_mode`` and ``random`` with seeds 1 and 2. Together they take about 7 s in
-Verilator on the RTL, against a budget of 40 s.
+``backpressure``, ``common_mode`` and ``random`` with seeds 1 and 2. Together they take about 8 s in
+Verilator on the RTL (7.6 s of run time in ``make bench``), against a budget of 40 s.
 
 Counter clear against an increment
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -197,6 +213,163 @@ checks at the ports that the stall is unbroken from before the first clear to af
 The first kind proves that the clear meets an increment but cannot tell the lost increment from a clear one
 cycle earlier. The second gives the outcome exactly. After the output is released, ``STALLS`` must equal the
 bench's count of stall cycles since the last write of run, plus at most the length of that write.
+
+Core reset against one access
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface page counts ``pclk`` rising edges from a reset. The bench reads it this way. Edge 1 is the first
+rising edge after ``core_rst_n`` rises (or falls), an access starts when ``apb_psel`` rises, and its access
+phase begins at the first rising edge at which ``apb_penable`` is high. The bench raises ``apb_penable`` at the
+falling edge before that one. Read the other way, with the access phase beginning at the edge after which
+``apb_penable`` rises, the boundary after a release would sit one edge earlier, and the access at edge 4 is
+served in the RTL.
+
+The release sweep holds ``core_rst_n`` low for 166 ns and releases it 13.7 ns after edge 0, then for 192 ns
+with the release 0.3 ns before edge 1. For each edge from 0 to 10 an ``ID`` read is started so that its access phase
+begins at that edge, and the bench checks from the master's own timing that it did. Reads up to edge 4 must
+end with PSLVERR and return 0, reads from edge 6 on must return the ``ID``, and edge 5 may do either. In the
+``core_reset`` run of ``make bench`` the read at edge 5 was served for both release times, as expected of a
+simulation in which no synchronizer stage goes metastable.
+
+A core reset 2 ns after the first edge of a write's access phase (one ``clk_core`` cycle or 87 ns wide,
+four times) catches the request on its way to the core. The request register clears only at the next
+``pclk`` edge, so after the one-cycle pulse the core has left reset while the old request is still high. The
+write must end with PSLVERR, and the pedestal word (an unused word, 400 to 403) must still read its old value
+after the reset.
+
+The last case sweeps a one-cycle core reset across a pedestal write (word 420) in 1 ns steps, from 40 ns to
+110 ns after ``apb_penable`` rises. The bench cannot see when the core writes the word, so it fixes the phase
+instead. Each write starts at a ``pclk`` falling edge that lies 1.0 ns, and in a second sweep 5.0 ns, after a
+``clk_core`` rising edge (to within 0.5 ns). Tables keep their contents through a core reset and nothing else
+writes the word, so a step that reads back the new value had its reset after the core wrote it. Each step
+must read back the old or the new value, a step answered OKAY must read back the new one, and once a step has
+kept the new value every later step must too. A step that ends with PSLVERR and still keeps the new value
+had its reset between the write and the acknowledge's first sampling edge, which is the case on the interface
+page. The run fails unless each sweep has at least one such step. A step with its reset more than one
+``pclk`` period after the first step that kept the word must end normally.
+
+.. list-table:: Pedestal write with a one-cycle core reset (``core_reset`` run of ``make bench``)
+   :header-rows: 1
+
+   * - ``clk_core`` edge before the falling edge
+     - Not written, PSLVERR
+     - Written, PSLVERR
+     - Written, OKAY
+   * - 1.0 ns
+     - 22 (40 to 61 ns)
+     - 38 (62 to 99 ns)
+     - 11 (100 to 110 ns)
+   * - 5.0 ns
+     - 18 (40 to 57 ns)
+     - 2 (58 and 59 ns)
+     - 51 (60 to 110 ns)
+
+The first phase makes the core write the word just after a ``pclk`` edge, so the acknowledge waits almost a
+whole period for its first sampling edge and most resets in that period cut the access. In the second the
+write lands 3 ns before an edge, and only two steps fall in the gap.
+
+APB crossing harness
+--------------------
+
+Some faults of the crossing show only when a synchronizer's first stage resolves late, which a two-flop model
+never does. The unit harness in ``tests/cases/apb_crossing`` therefore runs ``shr_apb``, ``shr_regs`` and the
+core's ``shr_reset_sync`` with a model of ``shr_sync`` of its own, and a stub of the pedestal table that
+returns read data two cycles after the select, as the macro's capture register does. When the input of the
+model's first stage moved within ``+window_ps`` before the clock edge, the stage takes the value from before
+the window or the new one, at random from ``+seed`` (``+resolve=old`` always keeps the old one). The window is
+1.5 ns, far wider than a real flop's, so that late resolution happens often. ``shr_reset_sync`` runs
+unchanged, so its release is never late in the harness. Unlike the top-level bench, the harness sits on the
+signals between the slave and the register file.
+
+``make apb-crossing`` builds it in Verilator and runs two kinds of test. Each run must end with
+``APB CROSSING PASS``, and ``make ci`` runs the target after the sign-off checks.
+
+- ``glitch``: ``core_rst_n`` falls for 0.4 ns and rises 0.7 ns before ``pclk`` edge E, and the ready flag's
+  first stage keeps its old value at E while both reset synchronizers take the release. The ready flag is
+  then low at edge E + 3 alone. A write whose access phase begins at E + 2 starts, is masked and is refused at
+  E + 3 after two wait states (the run fails if it sees another timeline), and every later access must be
+  served within eight wait states.
+- ``random`` with seeds 1 to 3: 2 ms each of random reads and writes of ``ID``, ``THRESHOLD`` and pedestal
+  words, with a reset scenario every 0.2 to 3 us. The eight scenarios are a core glitch of 0.1 to 1.5 ns, a
+  core pulse of one ``clk_core`` cycle (within 1 ns), a core pulse of up to three ``pclk`` periods, a core
+  reset of 0.1 to 1 us, a ``presetn`` pulse of 0.1 to 300 ns, two short core pulses close together, a
+  ``presetn`` pulse inside a core reset, and both resets together, released in either order. The master
+  drops its access when ``presetn`` falls.
+
+.. list-table:: Harness checks
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Rule
+   * - No hang
+     - Every access ends within 40 wait states. A served access has 2 to 8, and a refused one at most 8,
+       unless it lies within six edges of a ``presetn`` pulse.
+   * - Refusals
+     - PSLVERR only with ``core_rst_n`` low at some time from five edges before the access phase. An access
+       that finds the ready flag low at its first edge is refused there (one wait state) and raises no
+       request. One that started after the fall has at most two wait states.
+   * - Requests
+     - ``apb_request`` rises only in an access phase, carries that access's address, data and direction, never
+       rises while ``core_rst_n`` is low, is low one ``pclk`` edge after a fall, and never comes from an
+       access that started while the core was in reset or in the two ``pclk`` cycles after the fall.
+   * - Taken once
+     - ``core_ack`` rises at most once per request, and never for a request raised before a core reset that
+       came before the acknowledge. A table write is carried out at most once, with the request's word and
+       data, and a setting changes only to the value of the last write request.
+   * - Data
+     - An OKAY read returns the data that the core held at its acknowledge, which equals the register or
+       word. An OKAY write was carried out. A refused read returns 0. A write carried out and refused had a
+       core reset within one ``pclk`` period of its acknowledge.
+   * - Monitor
+     - Rises of ``apb_request`` and ``core_ack`` that the edge monitors missed, and input changes that the
+       synchronizer model missed, fail the run.
+
+.. list-table:: ``make apb-crossing`` on the RTL
+   :header-rows: 1
+
+   * - Run
+     - Accesses
+     - OKAY
+     - PSLVERR
+     - Dropped by ``presetn``
+     - Core resets
+     - Wait states, served (near ``presetn``)
+   * - ``glitch``
+     - 7
+     - 6
+     - 1
+     - 0
+     - 2
+     - 4 to 5
+   * - ``random``, seed 1
+     - 6,665
+     - 5,138
+     - 1,225
+     - 302
+     - 1,137
+     - 4 to 5 (4 to 7)
+   * - ``random``, seed 2
+     - 6,614
+     - 5,155
+     - 1,135
+     - 324
+     - 1,113
+     - 4 to 5 (4 to 8)
+   * - ``random``, seed 3
+     - 6,590
+     - 5,169
+     - 1,123
+     - 298
+     - 1,144
+     - 4 to 5 (4 to 8)
+
+The harness was run on the slave before the request mask was fixed (``APB_SOURCE`` names the copy). The
+``glitch`` run hangs at the read after the glitch, exactly as the failing case predicts, and seeds 1 and 2
+fail as well (a hang, and a read refused after 27 wait states once a later reset freed the mask), while
+seed 3 passes. With the window set to 0 the same copy passed 40 random seeds out of 40, so the two-flop
+model alone would not have found the fault. With a window of 1.5 ns, 45 of the first 100 seeds fail on it,
+and the fixed slave passes all 100.
 
 Figures
 -------
@@ -236,6 +409,44 @@ one in which an increment wins over a clear in the same cycle and one whose clea
 record dropped, ``s_axis_tready`` dropped in an event), failed as well. Each fault ended with ``BENCH FAIL``
 at the check that it was aimed at.
 
+The checks of wait states and of one access against a core reset were proved the same way, with faulty copies
+of the slave, the register file and the bench, each built and run outside the project tree. Where an older
+check of the run caught a fault first, the copy of the bench left that check out (the 44-step sweep and the
+one-wait-state check of the read in reset), and for the ready flag two edges late the wait-state rule too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Fault
+     - Failure
+   * - Served bound lowered to 4 (bench)
+     - ``registers``: a pedestal write served with 5 wait states
+   * - Refusal answered one edge late (slave)
+     - ``core_reset``: a write refused 191 ns after a core reset fell, with 2 wait states
+   * - Ready flag one edge late (slave)
+     - ``core_reset``: a write started 33 ns after a core reset fell, refused after 3 wait states
+   * - Ready flag two edges late (slave)
+     - ``core_reset``: the read at edge 6 after a release refused
+   * - Ready flag one edge early (slave)
+     - ``core_reset``: the read at edge 4 after a release served
+   * - Core takes a request without seeing it low after its reset (register file)
+     - ``core_reset``: the write 2 ns into its access phase carried out; harness: a request taken twice
+   * - Late-cut sweep cut short at 55 ns (bench)
+     - ``core_reset``: no reset between a pedestal write and its acknowledge
+   * - One ``pclk`` period taken as 20 ns in the late-cut check (bench)
+     - ``core_reset``: a write refused with its reset 83 ns in
+   * - A fall left out of the reset history (bench)
+     - ``core_reset``: the history missed an edge
+   * - Slave before the request mask was fixed
+     - harness: an access hangs
+   * - Read data taken at the start of the access (slave)
+     - harness: a read returned other data than the core read
+   * - PSLVERR on every access (slave)
+     - harness: PSLVERR without a core reset near it
+   * - Request mask never set (slave)
+     - harness: a request from an access started after a fall, and ``apb_request`` high one edge after a fall
+
 Not covered
 -----------
 
@@ -254,6 +465,19 @@ Not covered
 - An amplitude over 4,095. A 10-bit sample and an 8-bit coefficient cannot reach it over six samples, so the
   upper limit of the amplitude cannot be seen at the ports.
 - The core-ready flag crossing inside the APB slave (review row S1). A simulation cannot show a flop pair
-  that captures one asynchronous edge differently, so the crossing check at sign-off covers it.
+  that captures one asynchronous edge differently, so the crossing check at sign-off covers it. The APB
+  crossing harness lets the first stage of every ``shr_sync`` resolve late, but never the release of a
+  ``shr_reset_sync``, so the access at edge 5 that the interface page allows to end with PSLVERR is reached
+  by no run.
+- The wait states of an access near a ``presetn`` pulse. The interface page bounds a served access to 2 to 8
+  wait states, but the first access after ``presetn`` rises also waits for the slave's warm-up and for the
+  core to finish the access that the reset cut, and the page gives no bound for that. The ``apb_reset`` run
+  of ``make bench`` saw 9 (a pedestal read right after a pulse across a pedestal write). Both benches hold
+  such an access to the lower bound and the hang limit only, until the page gives its bound.
+- An access that starts while the core is in reset and within the slave's warm-up after ``presetn``. The
+  interface page says that an access started while the core is in reset never reaches the core, but the
+  slave holds such an access until its warm-up ends and serves it if the core has left reset by then. The
+  harness exempts accesses that start within six edges of a ``presetn`` pulse from that rule. Random seed 2
+  of ``make apb-crossing`` meets the case once (at 780.5 us), and 96 times in seeds 1 to 100.
 - Scan shift and capture (review row R8), which their own simulation covers.
 - Timing: the bench runs without delays, and gate-level runs repeat it on the netlists.

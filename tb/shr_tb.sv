@@ -308,6 +308,9 @@ module shr_tb;
   localparam int FIT_LATENCY_BOUND = 26;
   localparam int TRIGGER_PERIOD = 3917;
   localparam int MAX_EVENTS = 256;
+  localparam real PCLK_PERIOD = 40.0;
+  localparam int SERVED_WAITS_LOW = 2;
+  localparam int SERVED_WAITS_HIGH = 8;
 
   // Clocks, resets and ports
   real period_ns = 8.51;
@@ -436,6 +439,66 @@ module shr_tb;
   sink_mode_t sink_mode = SINK_READY;
   int sink_ready_percent = 100;
 
+  // Reset history, for the rules that count pclk edges from a reset
+  realtime core_falls [$];
+  realtime core_rises [$];
+  realtime apb_reset_falls [$];
+  realtime apb_reset_rises [$];
+  realtime pclk_edge_time = 0.0;
+
+  // The history starts at the first fall, so the start value of a port does not matter. Falls and rises
+  // alternate, and the run ends with the ports in the state that the history gives, so an edge that the
+  // history misses fails the run instead of loosening the rules below.
+  always @(negedge presetn) begin
+    if (apb_reset_falls.size() != apb_reset_rises.size())
+      fail("APB reset history missed an edge");
+    apb_reset_falls.push_back($realtime);
+  end
+
+  always @(posedge presetn) begin
+    if (apb_reset_falls.size() != 0) begin
+      if (apb_reset_rises.size() != apb_reset_falls.size() - 1)
+        fail("APB reset history missed an edge");
+      apb_reset_rises.push_back($realtime);
+    end
+  end
+
+  always @(posedge pclk)
+    pclk_edge_time = $realtime;
+
+  task automatic check_reset_history();
+    if (core_falls.size() != core_rises.size() + (core_rst_n === 1'b0 ? 1 : 0)
+        || apb_reset_falls.size() != apb_reset_rises.size() + (presetn === 1'b0 ? 1 : 0))
+      fail("reset history differs from the reset ports");
+  endtask
+
+  function automatic realtime last_at_or_before(ref realtime times [$], input realtime t);
+    realtime found;
+    found = -1.0;
+    foreach (times[i])
+      if (times[i] <= t)
+        found = times[i];
+    return found;
+  endfunction
+
+  // A reset low at some time from low to high
+  function automatic bit low_between(ref realtime falls [$], ref realtime rises [$], input realtime low,
+                                     input realtime high);
+    realtime fall;
+    realtime rise;
+    foreach (falls[i])
+      if (falls[i] >= low && falls[i] <= high)
+        return 1'b1;
+    fall = last_at_or_before(falls, low);
+    rise = last_at_or_before(rises, low);
+    return fall >= 0.0 && fall >= rise;
+  endfunction
+
+  // pclk runs at a fixed 40 ns, so any edge follows from the last one seen
+  function automatic realtime pclk_edge_at_or_after(realtime t);
+    return pclk_edge_time + PCLK_PERIOD * $ceil((t - pclk_edge_time) / PCLK_PERIOD - 1.0e-6);
+  endfunction
+
   function automatic void clear_counts();
     count_events = 0;
     count_hits = 0;
@@ -446,6 +509,9 @@ module shr_tb;
 
   // A core reset loses every event in flight and restarts the tags
   always @(negedge core_rst_n) begin
+    if (core_falls.size() != core_rises.size())
+      fail("core reset history missed an edge");
+    core_falls.push_back($realtime);
     core_resets++;
     expected.delete();
     expected_event.delete();
@@ -663,6 +729,9 @@ module shr_tb;
   bit apb_response_aborted;
   bit apb_abort = 1'b0;
   int apb_waits = 0;
+  realtime apb_setup_time;
+  realtime apb_first_edge;
+  realtime apb_end_time;
 
   // Keeps the model's copy of the settings and tables
   function automatic void mirror_write(bit [15:0] address, bit [31:0] data);
@@ -714,6 +783,7 @@ module shr_tb;
         control_written(1'b1, apb_command.data);
       if (!apb_command.now && $realtime != finish_time)
         @(negedge pclk);
+      apb_setup_time = $realtime;
       apb_psel = 1'b1;
       apb_penable = 1'b0;
       apb_pwrite = apb_command.write;
@@ -723,6 +793,7 @@ module shr_tb;
       apb_waits = 0;
       if (!apb_abort) begin
         apb_penable = 1'b1;
+        apb_first_edge = pclk_edge_at_or_after($realtime);
 
         // pready may follow penable through logic, so it is sampled 10 ns before the rising edge
         forever begin
@@ -746,6 +817,8 @@ module shr_tb;
           fail("apb_pslverr unknown");
         apb_response_data = apb_prdata;
         apb_response_error = apb_pslverr;
+        apb_end_time = pclk_edge_at_or_after($realtime);
+        check_wait_states();
         @(negedge pclk);
         if (apb_abort) begin
           apb_response_aborted = 1'b1;
@@ -777,6 +850,53 @@ module shr_tb;
       apb_pending--;
     end
   end
+
+  // Wait states
+  // Counted from the first edge at which apb_penable is high, so an access refused there has one. The core
+  // reset rules apply to a PSLVERR with core_rst_n low at some time from five edges before that edge on:
+  // an access started after the fall has one wait state, or two when it started before the second pclk edge
+  // after the fall, and an access in flight at the fall ends within the served bound. The first access after
+  // presetn also waits for the slave's warm-up and for the core to finish the access cut by the reset, and
+  // the interface page gives no bound for that wait, so such an access is held to the served bound's lower
+  // end alone and its largest count is printed.
+  int apb_reset_waits_largest = 0;
+
+  task automatic check_wait_states();
+    string what;
+    realtime fall;
+    realtime learned;
+    bit near_apb_reset;
+    what = $sformatf("APB %s of %h at %h", apb_command.write ? "write" : "read", apb_command.data,
+                     apb_command.address);
+    near_apb_reset = low_between(apb_reset_falls, apb_reset_rises, apb_first_edge - 6.0 * PCLK_PERIOD,
+                                 apb_end_time);
+    if (near_apb_reset) begin
+      if (!apb_response_error && apb_waits < SERVED_WAITS_LOW)
+        fail($sformatf("%s served with %0d wait states", what, apb_waits));
+      if (apb_waits > apb_reset_waits_largest)
+        apb_reset_waits_largest = apb_waits;
+      return;
+    end
+    if (!apb_response_error
+        || !low_between(core_falls, core_rises, apb_first_edge - 5.0 * PCLK_PERIOD, apb_end_time)) begin
+      if (apb_waits < SERVED_WAITS_LOW || apb_waits > SERVED_WAITS_HIGH)
+        fail($sformatf("%s served with %0d wait states", what, apb_waits));
+      return;
+    end
+    fall = last_at_or_before(core_falls, apb_end_time);
+    learned = pclk_edge_at_or_after(fall) + PCLK_PERIOD;
+    if (apb_setup_time <= fall) begin
+      if (apb_waits > SERVED_WAITS_HIGH)
+        fail($sformatf("%s refused after %0d wait states", what, apb_waits));
+    end else if (apb_setup_time <= learned) begin
+      if (apb_waits > 2)
+        fail($sformatf("%s started %0.2f ns after a core reset, refused after %0d wait states", what,
+                       apb_setup_time - fall, apb_waits));
+    end else if (apb_waits != 1) begin
+      fail($sformatf("%s refused %0.2f ns after a core reset with %0d wait states", what, apb_setup_time - fall,
+                     apb_waits));
+    end
+  endtask
 
   task automatic apb_sync();
     wait (apb_pending == 0);
@@ -1371,8 +1491,14 @@ module shr_tb;
   // starts five cycles after the release must be served.
   realtime core_release_time = 0.0;
 
-  always @(posedge core_rst_n)
+  always @(posedge core_rst_n) begin
     core_release_time = $realtime;
+    if (core_falls.size() != 0) begin
+      if (core_rises.size() != core_falls.size() - 1)
+        fail("core reset history missed an edge");
+      core_rises.push_back($realtime);
+    end
+  end
 
   task automatic recover_after_core_reset(string when);
     bit [31:0] data;
@@ -1397,6 +1523,159 @@ module shr_tb;
   endtask
 
   int sweep_steps = 44;
+
+  // Core reset against one access
+  // A pclk falling edge at a chosen offset after a clk_core rising edge, to within 0.5 ns, fixes where the
+  // core samples a request. pclk drifts by 5.96 ns of the core period every cycle, so one comes soon.
+  realtime core_edge_time = 0.0;
+
+  always @(posedge clk_core)
+    core_edge_time = $realtime;
+
+  task automatic align_to_core(real offset);
+    real distance;
+    for (int k = 0; k < 100; k++) begin
+      @(negedge pclk);
+      distance = $realtime - core_edge_time - offset;
+      if (distance < 0.5 && distance > -0.5)
+        return;
+    end
+    fail($sformatf("no pclk falling edge %0.1f ns after a clk_core rising edge", offset));
+  endtask
+
+  // Access phase at edge 0 to 10 after the release, edge 1 being the first pclk rising edge after
+  // core_rst_n rises: PSLVERR up to edge 4, either at edge 5, and OKAY from edge 6 on
+  task automatic release_sweep(real release_offset, ref int edge5_refused);
+    bit [31:0] data;
+    bit error;
+    bit aborted;
+    realtime edge_zero;
+    int edge_number;
+    for (int target = 0; target <= 10; target++) begin
+      apb_sync();
+      wait_cycles(20);
+      @(posedge pclk);
+      edge_zero = $realtime + 4.0 * PCLK_PERIOD;
+      #7.3;
+      core_rst_n = 1'b0;
+
+      // apb_psel rises 1 ns after a falling edge and apb_penable at the next one, 20 ns before the edge
+      fork
+        begin
+          #(edge_zero + release_offset - $realtime);
+          core_rst_n = 1'b1;
+        end
+        begin
+          #(edge_zero + PCLK_PERIOD * real'(target) - 59.0 - $realtime);
+          apb_transfer(1'b0, ADDRESS_ID, 32'b0, 1'b1, data, error, aborted);
+        end
+      join
+      edge_number = $rtoi((apb_first_edge - edge_zero) / PCLK_PERIOD + 0.5);
+      if (edge_number != target)
+        fail($sformatf("release sweep: access phase at edge %0d, meant for edge %0d", edge_number, target));
+      if (error && data !== 32'b0)
+        fail($sformatf("ID read at edge %0d after a release refused with data %h", target, data));
+      if (!error && data !== ID_VALUE)
+        fail($sformatf("ID read at edge %0d after a release returned %h", target, data));
+      if (target <= 4 && !error)
+        fail($sformatf("ID read at edge %0d after a release served", target));
+      if (target >= 6 && error)
+        fail($sformatf("ID read at edge %0d after a release refused", target));
+      if (target == 5 && error)
+        edge5_refused++;
+    end
+    model.threshold = 32'h0C0C;
+  endtask
+
+  // A core reset 2 ns after the first edge of a write's access phase. The request stays high until the next
+  // pclk edge, after the core may have left a one-cycle reset, and the core must ignore it.
+  task automatic early_cut(int step);
+    bit [31:0] data;
+    bit error;
+    bit aborted;
+    bit [15:0] address;
+    address = PEDESTAL_BASE + 16'(4 * (400 + step));
+    apb_write(address, 32'h0A5A_0000 | 32'(step));
+    apb_sync();
+    fork
+      apb_transfer(1'b1, address, 32'h0C3C_0000 | 32'(step), 1'b0, data, error, aborted);
+      begin
+        wait (apb_penable === 1'b1);
+        pulse_core_reset(PCLK_PERIOD / 2.0 + 2.0, (step % 2 == 0) ? period_ns : 87.0);
+      end
+    join
+    if (!error)
+      fail($sformatf("write with a core reset 2 ns into its access phase answered OKAY, step %0d", step));
+    wait_cycles(4);
+    recover_after_core_reset($sformatf("reset 2 ns into a write, step %0d", step));
+    apb_expect(address, 32'h0A5A_0000 | 32'(step),
+               $sformatf("pedestal word after a reset 2 ns into its write, step %0d", step));
+    apb_sync();
+  endtask
+
+  // A one-cycle core reset swept across a pedestal write, in 1 ns steps from the start of the access phase.
+  // The word keeps the new value once a reset comes after the core has carried out the write, and the
+  // access may still end with PSLVERR. Ending with PSLVERR while the word kept the value shows that the
+  // reset fell between the write and the acknowledge's first sampling edge. A reset more than one pclk period
+  // after the first step that kept the value must let the access end normally.
+  task automatic late_cut_sweep(real core_offset);
+    bit [31:0] data;
+    bit [31:0] kept;
+    bit error;
+    bit aborted;
+    bit [15:0] address;
+    real first_kept;
+    int lost;
+    int refused_kept;
+    int served;
+    address = PEDESTAL_BASE + 16'(4 * 420);
+    first_kept = -1.0;
+    lost = 0;
+    refused_kept = 0;
+    served = 0;
+    for (int step = 0; step <= 70; step++) begin
+      real delay;
+      delay = 40.0 + real'(step);
+      apb_write(address, 32'h5A5A_0000 | 32'(step));
+      apb_sync();
+      align_to_core(core_offset);
+      fork
+        apb_transfer(1'b1, address, 32'hC3C3_0000 | 32'(step), 1'b1, data, error, aborted);
+        begin
+          wait (apb_penable === 1'b1);
+          pulse_core_reset(delay, period_ns);
+        end
+      join
+      wait_cycles(4);
+      recover_after_core_reset($sformatf("reset %0.1f ns into a pedestal write", delay));
+      apb_read(address, kept);
+      if (kept !== (32'h5A5A_0000 | 32'(step)) && kept !== (32'hC3C3_0000 | 32'(step)))
+        fail($sformatf("pedestal word %h after a reset %0.1f ns into its write", kept, delay));
+      if (kept[31:16] == 16'hC3C3) begin
+        if (first_kept < 0.0)
+          first_kept = delay;
+        if (error)
+          refused_kept++;
+        else
+          served++;
+        if (error && delay > first_kept + PCLK_PERIOD)
+          fail($sformatf("write refused with a reset %0.1f ns into it, over one pclk period after it was done",
+                         delay));
+      end else begin
+        lost++;
+        if (!error)
+          fail($sformatf("write answered OKAY with a reset %0.1f ns into it, but not done", delay));
+        if (first_kept >= 0.0)
+          fail($sformatf("write undone by a reset %0.1f ns into it, later than one that kept it", delay));
+      end
+    end
+    $display("core reset across a pedestal write, clk_core %0.1f ns ahead: %0d not done, %0d done with PSLVERR, %0d with OKAY",
+             core_offset, lost, refused_kept, served);
+    if (refused_kept == 0)
+      fail($sformatf("no reset fell between a pedestal write and its acknowledge (offset %0.1f ns)", core_offset));
+    apb_write(address, 32'h0);
+    apb_sync();
+  endtask
 
   task automatic test_core_reset();
     bit aborted;
@@ -1557,6 +1836,16 @@ module shr_tb;
 
     $display("core reset across a read: %0d refused, %0d served", refused, served);
 
+    // accesses after the release, a reset just after a write starts, and one just after it is done
+    refused = 0;
+    release_sweep(13.7, refused);
+    release_sweep(39.7, refused);
+    $display("access phase at edge 5 after a release: %0d of 2 refused", refused);
+    for (int step = 0; step < 4; step++)
+      early_cut(step);
+    late_cut_sweep(1.0);
+    late_cut_sweep(5.0);
+
     // a write in the first pclk cycle after release lands whole or not at all
     core_rst_n = 1'b0;
     #33.3;
@@ -1669,6 +1958,7 @@ module shr_tb;
       apb_expect(PEDESTAL_BASE, model.pedestal_word[0], "pedestal word 0 after presetn");
     end
     $display("presetn across a write: %0d of %0d landed", landed, sweep_steps);
+    $display("accesses near a presetn pulse: at most %0d wait states", apb_reset_waits_largest);
     apb_write(ADDRESS_THRESHOLD, 32'h0A0C);
 
     // running: the datapath carries on through presetn pulses, and run is never written as 0
@@ -2041,6 +2331,7 @@ module shr_tb;
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     apb_sync();
+    check_reset_history();
     if (!finished) begin
       finished = 1'b1;
       $display("%0d events and %0d records checked", events_started, records_received);
