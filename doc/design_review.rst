@@ -170,7 +170,8 @@ or run that covers each row, and says so where that test or run does not exist y
        say that a write kept by the master across a ``presetn`` pulse is carried out twice.
      - low
      - The interface page gives two cycles of a domain's clock for a full reset, 2 to 8 wait states for a
-       served access and one or two for a refused one, and the repeat after ``presetn``.
+       served access (up to 10 for the first after ``presetn``) and one or two for a refused one, and the
+       repeat after ``presetn``.
      - wait-state bounds in the bench's APB master; ``make apb-crossing`` (random reset pulses)
 
 The review of the request mask did not look at a core reset that lands in the cycle of a table write (the write

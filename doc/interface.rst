@@ -251,10 +251,11 @@ APB
 ---
 
 An access that the core serves has between two and eight wait states while the request crosses into the core clock
-domain and the acknowledge crosses back (four to seven at the specified clocks). An access to an unmapped address,
-a write to a read-only register, and a refused write (below) end with ``apb_pslverr`` high and change nothing. A
-refused or unmapped read returns 0. An access refused because the core is in reset (see Resets) has one wait state,
-or two when it starts in the two ``pclk`` cycles in which the APB side learns of the reset.
+domain and the acknowledge crosses back (four to seven at the specified clocks). The first access after ``presetn``
+rises can take two more, up to ten, while the slave's synchronizers fill. An access to an unmapped address, a write
+to a read-only register, and a refused write (below) end with ``apb_pslverr`` high and change nothing. A refused or
+unmapped read returns 0. An access refused because the core is in reset (see Resets) has one wait state, or two
+when it starts in the two ``pclk`` cycles in which the APB side learns of the reset.
 
 The configuration registers and the tables may be written only while the block is stopped and idle
 (``CTRL.run`` = 0 and ``STATUS.idle`` = 1); tables may be read only then too. Otherwise the access ends with
@@ -380,11 +381,12 @@ Resets
 ``core_rst_n`` resets the whole ``clk_core`` domain: settings return to their reset values, ``CTRL.run`` to 0,
 counters to 0, and every event in flight is lost. The tables keep their contents. While the core is in reset,
 ``s_axis_tready`` and ``m_axis_tvalid`` are low (a record being offered is withdrawn) and every APB access ends
-with ``apb_pslverr``. After ``core_rst_n`` rises, counting ``pclk`` rising edges from the rise, an access whose
-access phase begins at edge 4 or earlier ends with ``apb_pslverr``, as may one that begins at edge 5 when the rise
-falls within the first synchronizer stage's sampling window. From edge 6 on every access completes normally.
-``s_axis_tready`` stays low until software sets ``CTRL.run``. The first accepted beat after a core reset is beat 0
-of an event, whatever its markers say.
+with ``apb_pslverr``. After ``core_rst_n`` rises, counting ``pclk`` rising edges from the rise (an access phase
+begins at the edge at which the slave first samples ``apb_penable`` high), an access whose access phase begins at
+edge 4 or earlier ends with ``apb_pslverr``, as may one that begins at edge 5 when the rise falls within the first
+synchronizer stage's sampling window. From edge 6 on every access completes normally. ``s_axis_tready`` stays low
+until software sets ``CTRL.run``. The first accepted beat after a core reset is beat 0 of an event, whatever its
+markers say.
 
 ``presetn`` resets the APB slave alone. The datapath, the registers and the counters carry on. An access that
 had already crossed into the core may still complete there (a write takes effect), but its response is lost.
@@ -394,7 +396,8 @@ A core reset that arrives within one ``pclk`` period after the core has carried 
 with ``apb_pslverr`` or normally. A write has taken effect either way: a table word keeps it, while a setting is
 then cleared by the reset itself. Software should read back what it wrote after any core reset. An access that
 starts while the core is in reset, or in the two ``pclk`` cycles in which the APB side learns of it, never reaches
-the core.
+the core, unless ``presetn`` rose within the last six ``pclk`` edges. The slave then holds such an access through
+its own warm-up and serves it once the core is out of reset.
 
 A reset of either domain may arrive at any time. A reset held low for at least two cycles of its domain's clock
 clears the whole domain as described above. A shorter pulse, down to a glitch, may leave part of the domain as it
