@@ -89,3 +89,23 @@ without fill, and utilization adds the macros (663,324 um2) over the core.
      - 0 (router)
      - one delay cell added
      - eco.rst
+   * - run6
+     - 70deaff
+     - sign-off of the timing, power and layout checks (``--only``), record renewed
+     - +0.795 ``func``, +0.659 ``shift`` (sign-off, slow)
+     - 0
+     - +0.050 (sign-off, fast)
+     - 0
+     - 0 (router)
+     - 51.7% utilization, 30,702 cells after synthesis
+     - paths.rst
+   * - run7
+     - 6d0ca52
+     - SIGNOFF PASS, own checks pass; equal to run6
+     - +0.795 ``func``, +0.659 ``shift`` (sign-off, slow)
+     - 0
+     - +0.050 (sign-off, fast)
+     - 0
+     - 0 (kit deck)
+     - 51.7% utilization, 30,702 cells after synthesis
+     - signoff_release.rst
