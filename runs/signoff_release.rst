@@ -76,3 +76,20 @@ Two of the mutants survived every testbench run while the mutant check passed it
 buffer's entry age with ``queue_pop`` stuck at 1, and ``u_cluster.record_valid`` without its reset. Neither has
 a killing test in this release. The ``rtl`` check rests 554 of its 19,752 compare points on random cycles
 rather than a proof, and DRC did not check density.
+
+Release run
+-----------
+
+``signoff run signoff/shr.toml --release -D results=build/shr`` then ran on a clean checkout of the release commit
+80cdf9c (tag ``v1.0``), on run7's results folder. It took 35 minutes and passed, last lines::
+
+    PASS  drc          3 of 3 items passed, 1393 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       8 of 8 items passed, 679 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS shr: 32 passed; not applicable: frozen, levels
+
+The release run leaves out the DRC deck's extra rules at this size. The ``make signoff`` run of run7 ran them,
+and they passed.
