@@ -136,7 +136,8 @@ and the template sets that it uses while the block is stopped and idle.
        another while records wait at a blocked output. After each: registers back at reset values, tables
        kept, PSLVERR for at most five ``pclk`` cycles after release and then normal service, and a clean
        event after run is set (the first one starting in the middle of the lost event, so its markers are
-       misplaced, with tags restarting at 0). Then a sweep of 44 steps, 11.37 ns apart, of a core reset
+       misplaced, with tags restarting at 0). Then 20 core resets across the writing of one event's records
+       behind a blocked output (described below). Then a sweep of 44 steps, 11.37 ns apart, of a core reset
        pulse (6 ns or 87 ns wide) placed from the start of an access to past the fall of its acknowledge, for
        a write of ``THRESHOLD``, a write of ``CTRL.run``, a read of ``THRESHOLD`` and a table read. Then
        three cases of one access against a core reset, described below: an ``ID`` read whose access phase
@@ -147,7 +148,7 @@ and the template sets that it uses while the block is stopped and idle.
        reset, a write never survives the reset or is carried out again after it (``THRESHOLD`` reads its
        reset value, and ``CTRL.run`` stays 0, so ``s_axis_tready`` stays low). The edge from which accesses
        complete after a release, the old request that the core must ignore after a fall, and a core reset
-       just after a write is carried out.
+       just after a write is carried out. Records that clustering holds at a core reset are lost.
    * - ``apb_reset``
      - A sweep of 44 ``presetn`` pulses across a write of ``THRESHOLD`` and of a pedestal word while
        stopped, each followed by an access in the first cycle after release. Then six events with 24 more
@@ -186,8 +187,8 @@ and the template sets that it uses while the block is stopped and idle.
      - Everything above at corners that the directed runs do not reach.
 
 The bench's runs are ``workload``, ``idle``, ``partial``, ``registers``, ``core_reset``, ``apb_reset``, ``framing``,
-``backpressure``, ``common_mode`` and ``random`` with seeds 1 and 2. Together they take about 8 s in
-Verilator on the RTL (7.6 s of run time in ``make bench``), against a budget of 40 s.
+``backpressure``, ``common_mode`` and ``random`` with seeds 1 and 2. Together they take 6.8 s of run time in
+``make bench`` on the RTL, 1.5 s of it in ``core_reset``, against a budget of 40 s.
 
 Counter clear against an increment
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -267,6 +268,26 @@ page. The run fails unless each sweep has at least one such step. A step with it
 The first phase makes the core write the word just after a ``pclk`` edge, so the acknowledge waits almost a
 whole period for its first sampling edge and most resets in that period cut the access. In the second the
 write lands 3 ns before an edge, and only two steps fall in the gap.
+
+Core reset across record writing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every event in flight is lost on a core reset, and that includes records that clustering has written into
+the record FIFO or still holds. The ``core_reset`` run therefore places 20 resets across the writing of one
+event's records. The event has 40 hit strips spread at random, and ``m_axis_tready`` is held low while it
+runs, so the record FIFO fills after four records and clustering keeps the fifth. A reference pass finds the
+first record offered 92 cycles after the event's last beat (``core_reset`` run of ``make bench``), and its
+records are then released and checked.
+
+Step ``k`` (0 to 19) sends the same event again and asserts ``core_rst_n`` just after the ``clk_core`` rising
+edge that comes ``7k - 20`` cycles after the edge at which the first record was offered, so the resets run
+from 20 cycles before the first record until the block has backed up. The step of seven cycles meets a new
+phase of the 16-cycle fit rhythm each time. The reset falls 0.4 to 6.9 ns after the rising edge and lasts
+three or twelve cycles, and the output is released while it is low. In every step the bench checks that the
+first record was offered exactly where the reference pass saw it, or not yet for the three steps before that
+point, so that the sweep really spans the writes. After the release no record of the lost event may leave. Run
+is set again and the same event is sent once more, and it must come out whole with tag 0, with the counters
+agreeing.
 
 APB crossing harness
 --------------------
@@ -446,6 +467,45 @@ one-wait-state check of the read in reset), and for the ready flag two edges lat
      - harness: PSLVERR without a core reset near it
    * - Request mask never set (slave)
      - harness: a request from an access started after a fall, and ``apb_request`` high one edge after a fall
+   * - Last beat left driven after each event of the record sweep (bench)
+     - ``core_reset``: the first record offered 1 cycle after the last beat, where the reference pass saw 93
+   * - Clustering's divider busy flag without its reset (RTL), with the record sweep alone (bench)
+     - ``core_reset``: a cluster record with tag 1 left after a reset of the record sweep
+
+The same copy of the bench also failed on clustering's divider done flag, weight step, open-cluster flag and
+input register flag without their resets, with a wrong record after the reset for the first two and a
+refused write of ``THRESHOLD`` for the others (the block was not idle). The full ``core_reset`` run catches
+all five before it reaches the sweep.
+
+Surviving mutants
+-----------------
+
+The sign-off mutant check of this version, run with the design and bench checks alone, caught 29 of 30
+mutants and 19 of 20 control mutants. The two that survive every run, mutants 5 and 106, change no transfer
+at the ports, so no check that the interface page supports can kill them.
+
+Mutant 5 holds ``queue_pop`` at 1 where ``shr_fit_result`` restarts the age of a result buffer place
+(``entry_age``). The place that ``alloc_pointer`` names then has its age restarted in every cycle, but that
+place is never in flight. A pop loads a 16-cycle step count, so pops are at least 16 cycles apart. The lanes
+and the result stage never stall, so each result is written a fixed time after its pop (``FIT_LATENCY``
+reads 25 in the ``workload`` run). At most two places are in flight, and ``alloc_pointer`` comes back to a
+place only after three more pops, at least 48 cycles after the place was taken and long after its result was
+written. The next pop of the place sets its age anyway, so ``FIT_LATENCY``, the only register that reads the
+ages, stays the same.
+
+Mutant 106 takes the reset off the record register of ``shr_cluster`` (``record_valid``). The core reset
+lasts at least until the second ``clk_core`` edge after ``core_rst_n`` rises. During the reset the record
+FIFO is empty, so ``record_ready`` is high and clustering has nothing to load, and the first edge in reset
+clears the held record in the mutant too. All that is left is the output register taking the held record's
+data at that edge with ``m_axis_tvalid`` low. The interface page, like AXI4-Stream, leaves ``m_axis_tdata``
+free while ``m_axis_tvalid`` is low, so the bench does not check it.
+
+A copy of the bench with probes, built outside the project tree, compared the ports of the RTL and of each
+mutant in every cycle of all eleven runs. For mutant 5 they were identical, at most two places were in flight,
+and in no cycle without a pop did ``alloc_pointer`` name a place in flight. For mutant 106 they differed only
+in ``m_axis_tdata`` with ``m_axis_tvalid`` low, at the six resets of the ``core_reset`` run at which
+clustering held a record (one in the blocked-output case and five in the record sweep). The record sweep
+above was written for mutant 106 and passes on it.
 
 Not covered
 -----------

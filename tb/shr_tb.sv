@@ -1677,6 +1677,76 @@ module shr_tb;
     apb_sync();
   endtask
 
+  // Core reset while clustering writes an event's records
+  // The output is held, so the record FIFO fills after four records and clustering then keeps the fifth. Steps
+  // of seven cycles meet each phase of the 16-cycle fit rhythm. The first record is taken as the anchor, so
+  // the bench checks in every step that it was offered where the reference pass saw it.
+  int record_sweep_steps = 20;
+
+  task automatic record_reset_sweep();
+    int last;
+    int offer_delay;
+    int first_offer;
+    int offset;
+    int target;
+    int offered_steps;
+
+    // reference pass
+    make_event(40, SPREAD, 0);
+    sink_mode = SINK_HOLD;
+    send_event_checked();
+    source_idle();
+    last = last_beat_cycle[events_started - 1];
+    while (m_axis_tvalid !== 1'b1) begin
+      @(negedge clk_core);
+      if (cycle - last > TRAILER_BOUND)
+        fail("no record offered in the core reset sweep's reference pass");
+    end
+    offer_delay = cycle - last;
+    sink_mode = SINK_READY;
+    wait_drained(2 * TRAILER_BOUND);
+
+    offered_steps = 0;
+    for (int step = 0; step < record_sweep_steps; step++) begin
+      offset = 7 * step - 20;
+      sink_mode = SINK_HOLD;
+      send_event_checked();
+      source_idle();
+      last = last_beat_cycle[events_started - 1];
+      target = last + offer_delay + offset - 1;
+      first_offer = -1;
+      while (cycle < target) begin
+        @(negedge clk_core);
+        if (first_offer < 0 && m_axis_tvalid === 1'b1)
+          first_offer = cycle - last;
+      end
+      if (offset < 0 ? first_offer >= 0 : first_offer != offer_delay)
+        fail($sformatf("first record offered %0d cycles after the last beat, the reference pass saw %0d (step %0d)",
+                       first_offer, offer_delay, step));
+      if (first_offer >= 0)
+        offered_steps++;
+
+      // reset just after the edge offset cycles past the first record, three or twelve cycles long
+      @(posedge clk_core);
+      #(0.4 + 1.3 * real'(step % 6));
+      core_rst_n = 1'b0;
+      wait_cycles((step % 2 == 0) ? 3 : 12);
+      sink_mode = SINK_READY;
+      #0.9;
+      core_rst_n = 1'b1;
+      recover_after_core_reset($sformatf("record sweep, step %0d", step));
+
+      // nothing of the lost event may follow, and the same event then runs clean
+      restart_after_core_reset();
+      send_event_checked();
+      source_idle();
+      wait_drained(2 * TRAILER_BOUND);
+      check_counters();
+    end
+    $display("core reset across record writing: first record %0d cycles after the last beat, resets from %0d to %0d cycles after it, %0d with a record offered",
+             offer_delay, -20, 7 * (record_sweep_steps - 1) - 20, offered_steps);
+  endtask
+
   task automatic test_core_reset();
     bit aborted;
     bit [31:0] data;
@@ -1759,6 +1829,7 @@ module shr_tb;
     source_idle();
     wait_drained(2 * TRAILER_BOUND);
     check_counters();
+    record_reset_sweep();
     set_run(1'b0);
 
     // reset at each phase of a write and of a read handshake, from the setup phase to the
