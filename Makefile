@@ -1,10 +1,13 @@
 # Strip hit reconstructor, level shr: synthesis, layout and checks
 #
 # Each layout stage runs the router on flow/STAGE.tcl from the project root. The script takes its inputs
-# from the environment (RESULTS_DIR, NETLIST, SDC_FILE, PLATFORM_DIR, SRAM_DIR, TECH_LEF, SC_LEF,
+# from the environment (GRADE, RESULTS_DIR, NETLIST, SDC_FILE, PLATFORM_DIR, SRAM_DIR, TECH_LEF, SC_LEF,
 # MACRO_LEFS, SLOW_LIB_FILES, FAST_LIB_FILES, NUM_CORES), reads the previous stage's checkpoint
 # $(RESULTS_DIR)/PREVIOUS.odb and writes its own $(RESULTS_DIR)/STAGE.odb, with a DEF beside it where a
-# check reads one. The stages read the functional constraints with SDC_SCAN_FREE=1.
+# check reads one. The stages read the functional constraints with the layout's additions.
+#
+# GRADE=117 (the default) builds the 117.5 MHz grade in build/shr, and GRADE=135 the 135 MHz grade in
+# build/shr_135. The grades share the RTL and differ in their core period, flow settings and layout.
 #
 # A step is redone when the content of its sources changes, not their dates. It depends on a stamp file
 # that holds the sha256 of its sources and is rewritten only when that sum changes.
@@ -15,14 +18,36 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 DESIGN := shr
-RESULTS_DIR := build/$(DESIGN)
+GRADE ?= 117
+GRADES := 117 135
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE=$(GRADE) is none of $(GRADES))
+endif
+GRADE_NAME := $(if $(filter 117,$(GRADE)),$(DESIGN),$(DESIGN)_$(GRADE))
+RESULTS_DIR := build/$(GRADE_NAME)
 STAMPS := $(RESULTS_DIR)/stamps
 SYNTH_DIR := $(RESULTS_DIR)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
-SDC_FUNC := constraints/shr_func.sdc
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
+DESIGN_JSON := $(if $(filter 117,$(GRADE)),design.json,designs/$(GRADE_NAME).json)
 
-design = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
+# Constraints of the grade
+# Each mode's file is read after the grade's core period. The build folder holds both joined, as sign-off
+# reads them, and the layout's reading adds its own lines to the functional one.
+GRADE_SDC := constraints/grade_$(GRADE).sdc
+SDC_DIR := $(RESULTS_DIR)/constraints
+SDC_FUNC := $(SDC_DIR)/$(DESIGN)_func.sdc
+SDC_LAYOUT := $(SDC_DIR)/$(DESIGN)_layout.sdc
+SDC_SOURCES := $(GRADE_SDC) constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_layout.sdc
+
+$(SDC_DIR)/$(DESIGN)_layout.sdc: $(SDC_FUNC) constraints/$(DESIGN)_layout.sdc
+	cat $^ > $@
+
+$(SDC_DIR)/$(DESIGN)_%.sdc: $(GRADE_SDC) constraints/$(DESIGN)_%.sdc
+	@mkdir -p $(SDC_DIR)
+	cat $^ > $@
+
+design = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print($(1))')
 RTL_FILES := $(call design," ".join(d["files"]))
 BENCH_TOP := $(call design,d["bench"]["top"])
 BENCH_FILES := $(call design," ".join(d["bench"]["files"]))
@@ -43,7 +68,7 @@ KIT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
   TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
   NUM_CORES=$(THREADS)
-LAYOUT_ENV = $(KIT_ENV) RESULTS_DIR=$(RESULTS_DIR) NETLIST=$(NETLIST) SDC_FILE=$(SDC_FUNC) SDC_SCAN_FREE=1 \
+LAYOUT_ENV = $(KIT_ENV) GRADE=$(GRADE) RESULTS_DIR=$(RESULTS_DIR) NETLIST=$(NETLIST) SDC_FILE=$(SDC_LAYOUT) \
   CTS_ARGS="$(CTS_ARGS)"
 CHECK_ENV = $(KIT_ENV) RESULTS_DIR=$(RESULTS_DIR) SDC_FILE=$(SDC_FUNC) PNR="$(PNR)" NETLIST_SIM="$(NETLIST_SIM)"
 
@@ -63,9 +88,9 @@ endef
 # Synthesis
 synth: $(NETLIST)
 
-$(eval $(call stamp_rule,synth,design.json $(RTL_FILES) $(SDC_FUNC) tools/tools.mk tools/synth.tcl tools/gate_test_enable.py))
+$(eval $(call stamp_rule,synth,$(DESIGN_JSON) $(RTL_FILES) $(GRADE_SDC) constraints/$(DESIGN)_func.sdc tools/tools.mk tools/synth.tcl tools/gate_test_enable.py))
 
-$(NETLIST): $(STAMPS)/synth.sha256
+$(NETLIST): $(STAMPS)/synth.sha256 | $(SDC_FUNC)
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTH) $(SYNTH_DIR) $(SDC_FUNC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -75,10 +100,10 @@ $(NETLIST): $(STAMPS)/synth.sha256
 # Layout stages
 # $(call layout_stage,STAGE,INPUT,OUTPUT) runs flow/STAGE.tcl, which writes $(RESULTS_DIR)/OUTPUT.odb.
 define layout_stage
-$(eval $(call stamp_rule,$(1),flow/$(1).tcl $(FLOW_SHARED) $(SDC_FUNC) tools/tools.mk))
+$(eval $(call stamp_rule,$(1),flow/$(1).tcl $(FLOW_SHARED) $(SDC_SOURCES) tools/tools.mk))
 .PHONY: $(1)
 $(1): $(RESULTS_DIR)/$(3).odb
-$(RESULTS_DIR)/$(3).odb: $(2) $(STAMPS)/$(1).sha256
+$(RESULTS_DIR)/$(3).odb: $(2) $(STAMPS)/$(1).sha256 | $(SDC_LAYOUT)
 	@echo "$(1): flow/$(1).tcl, log in $(RESULTS_DIR)/$(1).log"
 	@$$(LAYOUT_ENV) $$(PNR) flow/$(1).tcl < /dev/null > $(RESULTS_DIR)/$(1).log 2>&1 \
 	  || { tail -30 $(RESULTS_DIR)/$(1).log; exit 1; }
@@ -140,7 +165,7 @@ VIEWS_RELEASED := $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_MODELS) $(VIEW_CONSTRAINTS)
 views: $(VIEWS_RELEASED) $(VIEW_PARASITICS) $(addprefix $(VIEWS_DIR)/$(DESIGN),.v .gds) power
 
 $(eval $(call stamp_rule,views,flow/views.tcl flow/views_abstract.tcl flow/views_extract.tcl flow/views_sdc.tcl \
-  flow/settings.tcl $(foreach mode,$(VIEW_MODES),constraints/$(DESIGN)_$(mode).sdc) tools/tools.mk))
+  flow/settings.tcl $(GRADE_SDC) $(foreach mode,$(VIEW_MODES),constraints/$(DESIGN)_$(mode).sdc) tools/tools.mk))
 
 # $(call view_session,NAME,COMMAND) runs one session, with its log in RESULTS_DIR/views_NAME.log
 define view_session
@@ -158,7 +183,7 @@ $(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEWS_DB) $(STAMPS)/views.sha256
 
 # The models are written without set_driving_cell, since a model could count the clock port's driver into
 # every arc, and the level above times the drivers of its own.
-$(RESULTS_DIR)/views_%.sdc: constraints/$(DESIGN)_%.sdc $(STAMPS)/views.sha256
+$(RESULTS_DIR)/views_%.sdc: $(SDC_DIR)/$(DESIGN)_%.sdc $(STAMPS)/views.sha256
 	grep -v '^set_driving_cell' $< > $@
 
 define view_model_rule
@@ -168,16 +193,20 @@ endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model_rule,$(mode),$(corner)))))
 
 # Hand-off constraints, with the port budgets counted from the layout's clock arrival at both corners
-$(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(VIEW_PARASITICS) $(VIEWS_DB) $(STAMPS)/views.sha256
-	$(call view_session,sdc_$*,VIEW_MODE=$* $(PNR) flow/views_sdc.tcl)
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(SDC_DIR)/$(DESIGN)_%.sdc $(VIEW_PARASITICS) $(VIEWS_DB) $(STAMPS)/views.sha256
+	$(call view_session,sdc_$*,VIEW_MODE=$* VIEW_SDC=$< VIEW_SOURCES="$(GRADE_SDC) constraints/$(DESIGN)_$*.sdc" $(PNR) flow/views_sdc.tcl)
 
 $(VIEWS_DIR)/$(DESIGN).gds: $(RESULTS_DIR)/$(VIEWS_FROM).gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-# The released views, copied into views/ for a commit; sign-off compares them with a rebuild
+# The released views, copied into views/ (the 135 MHz grade's into views/shr_135/) for a commit; sign-off
+# compares them with a rebuild
+VIEWS_RELEASE_DIR := views$(if $(filter 117,$(GRADE)),,/$(GRADE_NAME))
+
 views-release: $(VIEWS_RELEASED)
-	cp $^ views/
+	@mkdir -p $(VIEWS_RELEASE_DIR)
+	cp $^ $(VIEWS_RELEASE_DIR)/
 
 # Port timing of each model against the flat layout with sign-off's parasitics, and of the layout under the
 # hand-off constraints against the committed ones as sign-off reads them. Each session takes one thread, so
@@ -189,7 +218,7 @@ VIEWS_COMPARE_DIR := $(VIEWS_DIR)/compare
 # $(call view_compare,NAME,MODE,CORNER,COMMAND) writes VIEWS_COMPARE_DIR/NAME.tsv
 define view_compare
 	@mkdir -p $(VIEWS_COMPARE_DIR)
-	@$(KIT_ENV) NUM_CORES=1 VIEW_MODE=$(2) VIEW_CORNER=$(3) COMPARE_OUT=$(VIEWS_COMPARE_DIR)/$(1).tsv $(4) \
+	@$(KIT_ENV) RESULTS_DIR=$(RESULTS_DIR) NUM_CORES=1 VIEW_MODE=$(2) VIEW_CORNER=$(3) COMPARE_OUT=$(VIEWS_COMPARE_DIR)/$(1).tsv $(4) \
 	  flow/views_compare.tcl < /dev/null > $(VIEWS_COMPARE_DIR)/$(1).log 2>&1 || { tail -30 $(VIEWS_COMPARE_DIR)/$(1).log; exit 1; }
 	@tail -1 $(VIEWS_COMPARE_DIR)/$(1).log
 endef
@@ -347,15 +376,15 @@ early: $(RESULTS_DIR)/scan_stitch.odb
 check-floorplan: $(if $(NO_REBUILD),,$(RESULTS_DIR)/scan_stitch.odb)
 	$(LAYOUT_ENV) DEF=$(RESULTS_DIR)/scan_stitch.def openroad -exit -no_splash scripts/check_floorplan.tcl < /dev/null
 
-# CI: sources, bench and the APB crossing harness, then the flow through placement and scan stitching, with
-# its constraints, equivalence and floorplan check
+# CI: the grades' design descriptions, sources, bench and the APB crossing harness once, then for each grade
+# the flow through placement and scan stitching, with its constraints, equivalence and floorplan check
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(RESULTS_DIR)/signoff-ci
+	python3 scripts/grade_design.py --check $(foreach grade,$(filter-out 117,$(GRADES)),designs/$(DESIGN)_$(grade).json)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-ci
 	$(MAKE) apb-crossing
-	$(MAKE) stitch
-	$(MAKE) early
-	$(MAKE) equiv-layout
-	$(MAKE) check-floorplan
+	for grade in $(GRADES); do \
+	  $(MAKE) stitch early equiv-layout check-floorplan GRADE=$$grade || exit 1; \
+	done
 
 # The project's own checks on the final layout: utilization, gated flops, insertion delay, control outputs
 # after reset, scan shift through every chain, and the power ratios of the idle and partial loads
@@ -404,11 +433,21 @@ signoff: $(RESULTS_DIR)/final.gds equiv views
 clean:
 	rm -rf $(RESULTS_DIR)
 
+# The 135 MHz grade: sign-off and every own check in build/shr_135, and its abstract against the released
+# one of views/, which must keep the outline and every pin's name, layer and place
+.PHONY: signoff-135 lef-compare
+
+signoff-135:
+	status=0; $(MAKE) signoff GRADE=135 || status=1; $(MAKE) lef-compare GRADE=135 || status=1; exit $$status
+
+lef-compare: $(VIEWS_DIR)/$(DESIGN).lef
+	python3 scripts/lef_compare.py views/$(DESIGN).lef $<
+
 # Worst paths of each mode at the slow and fast corners, from sign-off's parasitics
 PATHS_DIR := $(RESULTS_DIR)/paths
 
-paths: $(RESULTS_DIR)/final.odb
+paths: $(RESULTS_DIR)/final.odb $(SDC_DIR)/shr_func.sdc $(SDC_DIR)/shr_shift.sdc
 	@mkdir -p $(PATHS_DIR)
 	for mode in func shift; do for corner in slow fast; do \
-	  $(KIT_ENV) RESULTS_DIR=$(RESULTS_DIR) TIMING_CORNER=$$corner SDC_FILE=constraints/shr_$$mode.sdc \
+	  $(KIT_ENV) RESULTS_DIR=$(RESULTS_DIR) TIMING_CORNER=$$corner SDC_FILE=$(SDC_DIR)/shr_$$mode.sdc \
 	    $(PNR) scripts/path_report.tcl < /dev/null > $(PATHS_DIR)/$${mode}_$$corner.txt || exit 1; done; done

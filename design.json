@@ -81,6 +81,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
+      "constraints/grade_117.sdc",
       "constraints/shr_func.sdc"
     ]
   },

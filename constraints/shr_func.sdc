@@ -1,7 +1,11 @@
-# shr, functional mode
+# shr, functional mode, read after a grade's core period (constraints/grade_*.sdc)
+
+if {![info exists ::shr_core_period]} {
+    error "shr_func.sdc: no core period; read constraints/grade_117.sdc or grade_135.sdc first"
+}
 
 # Clocks
-create_clock -name clk_core -period 8.51 [get_ports clk_core]
+create_clock -name clk_core -period $::shr_core_period [get_ports clk_core]
 create_clock -name pclk -period 40.0 [get_ports pclk]
 set_clock_uncertainty -setup 0.255 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -17,14 +21,10 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Test controls
-# The layout flow reads this file with SDC_SCAN_FREE set, which leaves both controls free and times the
-# shift enable below, so that shift paths get hold repair from the same file. Sign-off reads it without.
-if {![info exists ::env(SDC_SCAN_FREE)]} {
-    # Scan mode is off in functional operation, so the synchronized resets reach the flops
-    set_case_analysis 0 [get_ports scan_mode]
-    # Scan shift is off in functional operation, so every flop loads its functional input
-    set_case_analysis 0 [get_ports scan_en]
-}
+# Scan mode is off in functional operation, so the synchronized resets reach the flops
+set_case_analysis 0 [get_ports scan_mode]
+# Scan shift is off in functional operation, so every flop loads its functional input
+set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk_core pclk}]
@@ -84,21 +84,12 @@ set_input_delay {*}$apb_clock -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$apb_clock -max 4.3 [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_clock -min 0.0 [get_ports {scan_out[7]}]
 
-# With the controls free, the shift enable takes the same figure. scan_mode is static in every mode and
-# stays untimed.
-if {[info exists ::env(SDC_SCAN_FREE)]} {
-    set_input_delay {*}$core_clock -max 4.3 [get_ports scan_en]
-    set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
-    set_input_delay {*}$apb_clock -max 4.3 -add_delay [get_ports scan_en]
-    set_input_delay {*}$apb_clock -min 0.0 -add_delay [get_ports scan_en]
-}
-
 # Resets
 # Both resets are asserted asynchronously and released through synchronizers, and in scan mode they reach
 # every clear directly.
 
 # A reset must reach every clear of its domain within one core period
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports {core_rst_n presetn}]
+set_max_delay $::shr_core_period -ignore_clock_latency -from [get_ports {core_rst_n presetn}]
 # An asynchronous input has no hold check against a clock
 set_false_path -hold -from [get_ports {core_rst_n presetn}]
 
@@ -106,9 +97,9 @@ set_false_path -hold -from [get_ports {core_rst_n presetn}]
 # APB requests cross by a four-phase handshake through two-flop synchronizers, with the address, write data
 # and read data held stable while the request is up. Every path between the domains must arrive within one
 # core period, before the synchronized request or acknowledge can be seen.
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
+set_max_delay $::shr_core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
 # The same bound for the acknowledge and the read data on their way back
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
+set_max_delay $::shr_core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
 # The two clocks have no phase relation, so a hold check between them has no meaning
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 # Likewise on the way back

@@ -1,4 +1,8 @@
-# shr, scan shift mode
+# shr, scan shift mode, read after a grade's core period (constraints/grade_*.sdc)
+
+if {![info exists ::shr_core_period]} {
+    error "shr_shift.sdc: no core period; read constraints/grade_117.sdc or grade_135.sdc first"
+}
 
 # Clocks
 # The tester runs both clocks at 25 MHz while the chains shift and capture
@@ -92,16 +96,16 @@ set_input_delay {*}$apb_clock -min 0.0 -add_delay [get_ports scan_en]
 # In scan mode both resets reach every clear directly.
 
 # A reset must reach every clear of its domain within one core period
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports {core_rst_n presetn}]
+set_max_delay $::shr_core_period -ignore_clock_latency -from [get_ports {core_rst_n presetn}]
 # An asynchronous input has no hold check against a clock
 set_false_path -hold -from [get_ports {core_rst_n presetn}]
 
 # Crossings between clk_core and pclk
 # No chain crosses a domain and each capture pulses one clock only, so the crossings keep their functional
 # bound of one core period.
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
+set_max_delay $::shr_core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
 # The same bound for the acknowledge and the read data on their way back
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
+set_max_delay $::shr_core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
 # The two clocks are never pulsed together in capture, so a hold check between them has no meaning
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 # Likewise on the way back

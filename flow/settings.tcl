@@ -11,10 +11,9 @@ proc env_or {name default} {
 set design_name shr
 set results_dir [env_or RESULTS_DIR build/layout]
 set netlist [env_or NETLIST build/shr/synth/shr.v]
-set sdc_file [env_or SDC_FILE constraints/shr_func.sdc]
-# With this set, the functional SDC leaves scan_en and scan_mode free and times them,
-# so that shift paths get hold repair from the same file
-set ::env(SDC_SCAN_FREE) 1
+# The grade's functional constraints with the layout's additions, joined by make
+set sdc_file [env_or SDC_FILE build/shr/constraints/shr_layout.sdc]
+set grade [env_or GRADE 117]
 set threads [env_or NUM_CORES 4]
 set platform_dir [env_or PLATFORM_DIR $::env(FLOW_HOME)/platforms/ihp-sg13g2]
 set sram_dir [env_or SRAM_DIR $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram]

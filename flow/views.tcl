@@ -3,10 +3,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 
-# The models stand for each mode as sign-off times it, so the scan-free reading that the layout stages use
-# is turned off again.
-unset -nocomplain ::env(SDC_SCAN_FREE)
-
 # Corner
 # One corner a session. With both corners loaded, the fast model would take the slow corner's
 # clock-to-output delays, which hides hold misses at the top level.

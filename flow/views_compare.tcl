@@ -4,7 +4,6 @@ source [file join [file dirname [info script]] settings.tcl]
 if {[info commands set_thread_count] ne ""} {
   set_thread_count $threads
 }
-unset -nocomplain ::env(SDC_SCAN_FREE)
 
 proc input_file {path what} {
   if {$path eq "" || ![file isfile $path]} {
@@ -73,7 +72,7 @@ if {$model eq ""} {
 # By default the committed SDC is read as before the clock tree, so that every port budget counts from the
 # clock's edge at the clock port on both sides alike. COMPARE_TREE=1 reads it as sign-off does, and
 # COMPARE_SDC names another file, such as a hand-off copy, which is read for this corner.
-set sdc [env_or COMPARE_SDC constraints/${design_name}_$mode.sdc]
+set sdc [env_or COMPARE_SDC $results_dir/constraints/${design_name}_$mode.sdc]
 set shr_corner $corner
 if {[env_or COMPARE_TREE 0]} {
   set ::clock_tree_built 1

@@ -2,7 +2,7 @@
 
 set results_dir $::env(RESULTS_DIR)
 set corner [expr {[info exists ::env(TIMING_CORNER)] ? $::env(TIMING_CORNER) : "slow"}]
-set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/shr_func.sdc"}]
+set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "build/shr/constraints/shr_func.sdc"}]
 
 # Layout
 # Only the Liberty files of this corner are read, so that every delay comes from its own tables.
@@ -14,7 +14,6 @@ read_db $results_dir/final.odb
 # Parasitics and constraints
 # Sign-off's parasitics go in ahead of the constraints, so that the port budgets count from the extracted
 # clock arrival, and again after them, because a load set by the constraints misses a net already reduced.
-# The layout flow's scan-free reading of the constraints would leave both test controls free.
 set found [glob -nocomplain $results_dir/signoff/parasitics/${corner}_*.spef]
 if {[llength $found] != 1} {
   puts "Error: no single parasitics file of corner $corner in $results_dir/signoff/parasitics"
@@ -22,7 +21,6 @@ if {[llength $found] != 1} {
 }
 set spef [lindex $found 0]
 read_spef $spef
-unset -nocomplain ::env(SDC_SCAN_FREE)
 set ::clock_tree_built 1
 read_sdc $sdc_file
 read_spef $spef

@@ -1,0 +1,2 @@
+# shr, 135 MHz grade: the core period, which sets the clock and every bound that follows it
+set ::shr_core_period 7.40

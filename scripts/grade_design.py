@@ -1,0 +1,51 @@
+#!/usr/bin/env python3
+"""Design description of a grade: design.json with the grade's core period and constraints."""
+
+import json
+import re
+import sys
+
+
+def core_period(grade):
+    path = f"constraints/grade_{grade}.sdc"
+    with open(path) as file:
+        found = re.findall(r"^set ::shr_core_period ([0-9.]+)$", file.read(), re.M)
+    if len(found) != 1:
+        sys.exit(f"grade_design: no single core period in {path}")
+    return float(found[0])
+
+
+def grade_design(grade):
+    with open("design.json") as file:
+        design = json.load(file)
+    period = core_period(grade)
+    design["clocks"][0].update(period_ns=period, target_ns=period)
+    design["flow"]["sdc"] = [f"constraints/grade_{grade}.sdc", "constraints/shr_func.sdc"]
+    return json.dumps(design, indent=2) + "\n"
+
+
+# With --check, each output must already hold what this script writes, and design.json must be the
+# 117.5 MHz grade's own description.
+if __name__ == "__main__":
+    check = "--check" in sys.argv[1:]
+    outputs = [argument for argument in sys.argv[1:] if argument != "--check"]
+    if not outputs:
+        sys.exit("usage: grade_design.py [--check] designs/shr_GRADE.json ...")
+    failed = False
+    for output in [*outputs, "design.json"] if check else outputs:
+        match = re.fullmatch(r"(?:designs/shr_(\d+)|design)\.json", output)
+        if not match:
+            sys.exit(f"grade_design: can't tell the grade of {output}")
+        grade = match.group(1) or "117"
+        text = grade_design(grade)
+        if check:
+            with open(output) as file:
+                if file.read() != text:
+                    print(f"FAIL  {output} is not what scripts/grade_design.py writes for grade {grade}")
+                    failed = True
+                    continue
+            print(f"pass  {output} (grade {grade}, core period {core_period(grade)} ns)")
+        else:
+            with open(output, "w") as file:
+                file.write(text)
+    sys.exit(1 if failed else 0)
