@@ -203,8 +203,6 @@ read_sdc $sdc_file
 estimate_parasitics -placement
 
 # Repair
-set setup_margin [env_or SETUP_SLACK_MARGIN 0.05]
-set hold_margin [env_or HOLD_SLACK_MARGIN 0.1]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

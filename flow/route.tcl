@@ -18,8 +18,6 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -congestion_report_file $results_dir/route_congestion.rpt -verbose
 
 # Repair on global routes
-set setup_margin [env_or SETUP_SLACK_MARGIN 0.05]
-set hold_margin [env_or HOLD_SLACK_MARGIN 0.1]
 estimate_parasitics -global_routing
 foreach side {max min} {
   report_checks -path_delay $side -format slack_only -digits 3

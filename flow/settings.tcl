@@ -103,6 +103,13 @@ set scan_chains {
   pclk     {7}
 }
 
+# Timing repair after the tree and on global routes
+# Setup repair works only on ends under its margin. With 0.05 ns it found none on the run6 netlist, whose every
+# path had 0.3 ns in hand by the flow's estimate, and took back each trial move. The margin keeps it at work
+# on the paths that sign-off, after routing, finds within a few tenths of the period.
+set setup_margin [env_or SETUP_SLACK_MARGIN [dict get {117 0.6 135 0.6} $grade]]
+set hold_margin [env_or HOLD_SLACK_MARGIN 0.1]
+
 # Placement
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 set place_density 0.60
