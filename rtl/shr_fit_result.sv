@@ -91,7 +91,13 @@ module shr_fit_result (
 
   logic               chi_valid;
   logic        [26:0] square_scaled;
-  logic signed [27:0] difference;
+  logic        [20:0] fill_metric;
+  logic        [16:0] low_difference;
+  logic               borrow;
+  logic               high_greater;
+  logic               high_equal;
+  logic               high_one_more;
+  logic               in_range;
   logic        [15:0] chi2;
 
   logic [5:0]         entry_age [ENTRIES];
@@ -316,15 +322,32 @@ module shr_fit_result (
   end
 
   // Chi-square
-  assign difference = signed'({7'd0, entry_metric[fill_pointer]}) - signed'({1'b0, square_scaled});
+  // The entry's sum of squares is taken a cycle ahead of the subtraction, to keep the buffer's read
+  // multiplexer off its path. Nothing writes the place in between, because it stays reserved until its result
+  // is taken.
+  always_ff @(posedge clk) begin
+    if (partial_valid) begin
+      fill_metric <= entry_metric[fill_pointer];
+    end
+  end
+
+  // We subtract only the low 16 bits and compare the high parts of the operands alongside. The result is in
+  // range when the high parts differ by the borrow out of the low bits, and above range when the sum of
+  // squares has the larger high part. The saturation then waits for a 16-bit carry chain instead of 28 bits.
+  assign low_difference = {1'b0, fill_metric[15:0]} - {1'b0, square_scaled[15:0]};
+  assign borrow = low_difference[16];
+  assign high_greater = 11'(fill_metric[20:16]) > square_scaled[26:16];
+  assign high_equal = 11'(fill_metric[20:16]) == square_scaled[26:16];
+  assign high_one_more = 12'(fill_metric[20:16]) == 12'(square_scaled[26:16]) + 12'd1;
+  assign in_range = borrow ? high_one_more : high_equal;
 
   always_comb begin
-    if (difference < 0) begin
-      chi2 = '0;
-    end else if (difference > 28'sd65535) begin
+    if (in_range) begin
+      chi2 = low_difference[15:0];
+    end else if (high_greater) begin
       chi2 = 16'hFFFF;
     end else begin
-      chi2 = difference[15:0];
+      chi2 = '0;
     end
   end
 
@@ -428,7 +451,7 @@ module shr_fit_result (
     else $error("result written over a finished entry");
 
   square_before_chi: assert property (@(posedge clk) disable iff (!rst_n)
-                                      !chi_valid || square_count == 3'd0 || square_entry != fill_pointer)
+                                      !partial_valid || square_count == 3'd0 || square_entry != fill_pointer)
     else $error("chi-square taken before the sum of squares");
 
   pop_after_square: assert property (@(posedge clk) disable iff (!rst_n) !queue_pop || square_count == 3'd0)
