@@ -205,6 +205,8 @@ dict for {index chain} [lsort -integer -stride 2 -index 0 $chains] {
   puts $report "  scan_out\[$index\]"
 }
 close $report
+
+source [file join [file dirname [info script]] scan_enable.tcl]
 global_connect
 
 estimate_parasitics -placement
