@@ -151,3 +151,39 @@ proc report_clock_gates {corner} {
     puts [format "  %.3f ns at %.1f fF  %s" $delay [expr {$load * 1000.0}] $name]
   }
 }
+
+# Lead of a macro's clock over the registers' mean, in ns
+proc macro_clock_pin {name} {
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+    if {[get_property $pin is_register_clock]} {
+      return $pin
+    }
+  }
+  error "macro $name has no clock pin"
+}
+
+proc macro_clock_lead {name corner} {
+  return [expr {[clock_register_mean clk_core $corner] - [clock_pin_arrival [macro_clock_pin $name] $corner]}]
+}
+
+# Aim of each macro against its delivered lead at both corners
+proc macro_lead {name} {
+  global macro_clock_lead grade
+  set wrapper [lindex [split $name .] 0]
+  return [dict get $macro_clock_lead $grade $wrapper]
+}
+
+proc report_macro_clock_leads {names} {
+  global macro_tolerance
+  set within 0
+  puts [format "Macro clock leads (aim within %.3f ns at slow)" $macro_tolerance]
+  foreach name $names {
+    set aim [macro_lead $name]
+    set slow [macro_clock_lead $name slow]
+    set fast [macro_clock_lead $name fast]
+    set ok [expr {abs($slow - $aim) <= $macro_tolerance}]
+    incr within $ok
+    puts [format "  %-22s aim %.3f  slow %.3f  fast %.3f  %s" $name $aim $slow $fast [expr {$ok ? "within" : "OUTSIDE"}]]
+  }
+  puts "Macro clock leads: $within of [llength $names] within the tolerance"
+}

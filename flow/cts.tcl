@@ -38,14 +38,13 @@ foreach clock [all_clocks] {
 }
 
 # Macro clocks
-# The macros' read access (6.4 to 6.6 ns at the slow corner) binds, while their address and data have
-# nanoseconds to spare. So each macro clock is hung about macro_advance ahead of the registers' mean, on
-# the nearest early net of its own tree, through a branch buffer where the tap is far. This also spares
-# most hold buffers at the macro inputs, whose hold time is 0.34 ns at the fast corner.
-set macro_advance [env_or MACRO_CLOCK_ADVANCE 0.5]
+# The macros' read access (6.4 to 6.8 ns at the slow corner) binds, while their address and data have
+# nanoseconds to spare. So each macro clock is hung its own lead (macro_clock_lead in flow/settings.tcl)
+# ahead of the registers' mean, on the nearest early net of its own tree, through a branch buffer where the
+# tap is far. The tap is chosen a little early, and delay cells trim it after legalisation.
 set block [ord::get_db_block]
-set target [expr {[clock_register_mean clk_core slow] - $macro_advance}]
-puts "Macro clocks: aim at $target ns, $macro_advance ns ahead of the registers' mean at the slow corner"
+set register_mean [clock_register_mean clk_core slow]
+puts [format "Macro clocks: registers' mean %.3f ns at the slow corner" $register_mean]
 
 # A tap may be macro_window earlier than the aim. A branch buffer and its wire take about branch_delay,
 # and taps within branch_reach (um) of the macro need none.
@@ -72,15 +71,15 @@ proc pin_location {pin} {
 }
 
 set macros {}
+set macro_entries {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macros [$inst getName]
   }
 }
-if {$macro_advance <= 0} {
-  set macros {}
-}
 foreach name $macros {
+  set lead [macro_lead $name]
+  set target [expr {$register_mean - $lead - $macro_tap_early}]
   set macro_pin ""
   foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
     if {[get_property $pin is_register_clock]} {
@@ -186,6 +185,7 @@ foreach name $macros {
       incr removed
     }
   }
+  dict set macro_entries $name $entry
   if {$tap eq ""} {
     puts [format "Macro %s: clock %.3f ns, no earlier net within reach" $name $before]
   } else {
@@ -202,6 +202,48 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
 
+# Macro clock trim
+# A macro clock that leads by more than its aim and the tolerance gets a delay cell ahead of its entry, the
+# largest of trim_cells that keeps the lead within the tolerance of the aim, and so on while one fits.
+set trim_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
+foreach name [dict keys $macro_entries] {
+  set aim [macro_lead $name]
+  set entry [dict get $macro_entries $name]
+  set stem [string map {. _ / _} $name]
+  for {set step 0} {$step < 6} {incr step} {
+    set lead [macro_clock_lead $name slow]
+    if {$lead <= $aim + $macro_tolerance} {
+      break
+    }
+    set trimmed 0
+    foreach cell $trim_cells {
+      set input_net [get_nets -of_objects $entry]
+      insert_buffer -buffer_cell $cell -load_pins [list $entry] \
+        -buffer_name ${stem}_clock_trim$step -net_name ${stem}_clock_trim$step
+      estimate_parasitics -placement
+      if {[macro_clock_lead $name slow] >= $aim - $macro_tolerance} {
+        set trimmed 1
+        break
+      }
+
+      # Too much delay: the cell goes again, and the next smaller one is tried
+      set trim_net [get_nets -of_objects $entry]
+      set trim_cell [get_cells -of_objects [get_pins -of_objects $trim_net -filter "direction == output"]]
+      disconnect_pin $trim_net $entry
+      connect_pin $input_net $entry
+      delete_instance $trim_cell
+      odb::dbNet_destroy [$block findNet [get_full_name $trim_net]]
+      estimate_parasitics -placement
+    }
+    if {!$trimmed} {
+      break
+    }
+  }
+  puts [format "Macro %s: lead %.3f ns at slow after trimming, aim %.3f ns" $name [macro_clock_lead $name slow] $aim]
+}
+detailed_placement
+estimate_parasitics -placement
+
 # Repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin
@@ -213,6 +255,7 @@ estimate_parasitics -placement
 
 # Reports
 report_clock_insertion clk_core {slow fast} 2.7
+report_macro_clock_leads [dict keys $macro_entries]
 report_clock_insertion pclk {slow fast}
 report_clock_gates slow
 report_cts

@@ -103,6 +103,18 @@ set scan_chains {
   pclk     {7}
 }
 
+# Macro clocks
+# Lead of each macro clock over the registers' mean at the slow corner, in ns, by grade and wrapper. The
+# read access binds the banks and the pedestal table at 7.40 ns, while every write keeps over 2 ns.
+set macro_clock_lead {
+  117 {u_ct_bank0 0.8 u_ct_bank1 0.8 u_ped_table 0.7 u_template0 0.5 u_template1 0.5 u_template2 0.5 u_template3 0.5}
+  135 {u_ct_bank0 0.8 u_ct_bank1 0.8 u_ped_table 0.7 u_template0 0.5 u_template1 0.5 u_template2 0.5 u_template3 0.5}
+}
+# Leads are held within macro_tolerance at the slow corner. Taps are chosen macro_tap_early ahead of the aim,
+# since a tap's estimate came out up to 0.07 ns late once the branch was legalised.
+set macro_tolerance 0.1
+set macro_tap_early 0.05
+
 # Timing repair after the tree and on global routes
 # Setup repair works only on ends under its margin. With 0.05 ns it found none on the run6 netlist, whose every
 # path had 0.3 ns in hand by the flow's estimate, and took back each trial move. The margin keeps it at work
