@@ -70,7 +70,8 @@ KIT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
   NUM_CORES=$(THREADS)
 LAYOUT_ENV = $(KIT_ENV) GRADE=$(GRADE) RESULTS_DIR=$(RESULTS_DIR) NETLIST=$(NETLIST) SDC_FILE=$(SDC_LAYOUT) \
   CTS_ARGS="$(CTS_ARGS)"
-CHECK_ENV = $(KIT_ENV) RESULTS_DIR=$(RESULTS_DIR) SDC_FILE=$(SDC_FUNC) PNR="$(PNR)" NETLIST_SIM="$(NETLIST_SIM)"
+CHECK_ENV = $(KIT_ENV) RESULTS_DIR=$(RESULTS_DIR) SDC_FILE=$(SDC_FUNC) DESIGN_JSON=$(DESIGN_JSON) PNR="$(PNR)" \
+  NETLIST_SIM="$(NETLIST_SIM)"
 
 .PHONY: all synth scan stitch equiv equiv-layout bench early check-floorplan ci checks signoff gds picture views eco paths clean FORCE
 FORCE:
@@ -398,7 +399,7 @@ OWN_CHECKS := utilization gated_flops insertion_delay reset_xcheck scan_shift po
 
 checks: $(addprefix check-,$(OWN_CHECKS))
 
-check-utilization check-gated_flops check-insertion_delay: check-%: $(CHECKED_LAYOUT)
+check-utilization check-gated_flops check-insertion_delay: check-%: $(CHECKED_LAYOUT) | $(SDC_FUNC)
 	$(CHECK_ENV) $(FINAL_DB) $(PNR) scripts/$*.tcl < /dev/null
 
 check-reset_xcheck: $(CHECKED_LAYOUT)
@@ -407,11 +408,11 @@ check-reset_xcheck: $(CHECKED_LAYOUT)
 check-scan_shift: $(CHECKED_LAYOUT)
 	$(CHECK_ENV) python3 scripts/scan_shift.py $(RESULTS_DIR)/final.v $(RESULTS_DIR)/scan_chains.txt $(CHECKS_DIR)/scan_shift
 
-check-power_ratio: $(CHECKED_LAYOUT)
+check-power_ratio: $(CHECKED_LAYOUT) | $(SDC_FUNC)
 	$(CHECK_ENV) python3 scripts/power_ratio.py $(RESULTS_DIR)/final.v $(RESULTS_DIR)/final.spef $(CHECKS_DIR)/power
 
 # A planted fault: FAULT_SCRIPT edits the final database of the results folder in place
-plant-fault:
+plant-fault: | $(SDC_FUNC)
 	@test -n "$(FAULT_SCRIPT)" || { echo "FAULT_SCRIPT names no script"; exit 1; }
 	$(CHECK_ENV) $(FINAL_DB) $(PNR) $(FAULT_SCRIPT) < /dev/null
 
@@ -421,7 +422,7 @@ plant-fault:
 POWER_CORNERS := typ_1p20V_25C slow_1p08V_125C
 .PHONY: power
 
-power: $(CHECKED_LAYOUT)
+power: $(CHECKED_LAYOUT) | $(SDC_FUNC)
 	$(CHECK_ENV) python3 scripts/power_ratio.py --corners $(POWER_CORNERS) --views $(VIEWS_DIR)/power \
 	  $(RESULTS_DIR)/final.v $(RESULTS_DIR)/final.spef $(RESULTS_DIR)/power
 

@@ -248,11 +248,13 @@ def main():
     parser.add_argument("--views", help="folder for one report per load and corner and a summary")
     options = parser.parse_args()
 
-    for name in (options.netlist, options.spef, "design.json"):
+    # The grade's design description gives the bench and the core period
+    design_file = os.environ.get("DESIGN_JSON", "design.json")
+    for name in (options.netlist, options.spef, design_file):
         if not os.path.isfile(name):
             netlist_sim.fail(CHECK, f"no file {name}")
     os.makedirs(options.work, exist_ok=True)
-    with open("design.json") as stream:
+    with open(design_file) as stream:
         design = json.load(stream)
     bench = design["bench"]
     period = design["clocks"][0]["period_ns"]

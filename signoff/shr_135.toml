@@ -24,8 +24,8 @@ sdc = ["constraints/grade_135.sdc", "constraints/shr_shift.sdc"]
 # The feed points are the crossings of the chip's TopMetal2 straps with the block's TopMetal1 straps.
 [power]
 workload = "test=workload"
-from_ns = 0
-to_ns = 0
+from_ns = 185795
+to_ns = 339811
 
 # Hand-off views
 # The views released under views/shr_135/ against those that make views rebuilds from the same layout
