@@ -5,8 +5,9 @@ The strip hit reconstructor serves one side of a silicon strip sensor: 384 strip
 chips, each sending six shaper samples per strip for every trigger. It subtracts pedestals and common mode,
 keeps strips with a pulse, fits each pulse against a table of templates for amplitude and time, merges adjacent
 strips into clusters, and sends one 64-bit record per cluster. It is hardened flat as one level, ``shr``, on
-IHP SG13G2, and closes at 117.5 MHz at the slow corner (1.08 V, 125 C). Ports, registers and record layouts
-are in the interface page.
+IHP SG13G2, and closes at 117.5 MHz at the slow corner (1.08 V, 125 C). A second grade closes the same RTL at
+135 MHz in the same outline, with the same pins and power feed (section Grades). Ports, registers and record
+layouts are in the interface page.
 
 Processing
 ----------
@@ -225,7 +226,7 @@ Clocks, resets and modes
      - Period in ``shift``
      - Domain
    * - ``clk_core``
-     - 8.51 ns
+     - 8.51 ns (7.40 ns in the 135 MHz grade)
      - 40 ns
      - the datapath, the registers and the core side of the APB handshake
    * - ``pclk``
@@ -311,6 +312,22 @@ its wrapper, enabled by its select, which is the OR of all the macro's users (a 
 table's unit and the APB table port). Every gate is ``sg13g2_slgcp_1`` with its test enable on ``scan_en``.
 There are at most two gate levels between the clock port and any flop, because every level costs 0.35 to
 0.65 ns of the 2.7 ns insertion budget.
+
+Grades
+------
+
+The block comes in two grades that the top level can exchange. The 117.5 MHz grade runs ``clk_core`` at
+8.51 ns and the 135 MHz grade at 7.40 ns. Both are built from one RTL, and both keep the outline, every pin's
+name, layer and position, the power grid and the feed from the chip described below, so one abstract serves
+both. They differ in their constraints, the settings of the layout flow and the layout itself, and each has
+its own timing models and hand-off constraints.
+
+Each grade's core period is one figure, in ``constraints/grade_117.sdc`` or ``constraints/grade_135.sdc``,
+which the mode constraints read first. Every bound that follows the period comes from it: the crossing bound
+between the clocks and the bound on both resets are one core period in each grade. The port budgets stay in
+nanoseconds, and ``shift`` runs at 25 MHz on both clocks in both grades. The cycle goals (2,304 cycles per event
+at full load, a fit latency of at most 26 cycles) are the same, so the 135 MHz grade moves 15% more events
+per second.
 
 Outline
 -------
