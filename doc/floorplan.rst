@@ -278,6 +278,40 @@ eight at most.
 ``pclk`` enters on the north edge with the APB pins and clocks about a hundred flops of the APB slave, all
 close to it. No insertion delay is set for it.
 
+Macro clocks
+~~~~~~~~~~~~
+
+An SRAM read binds the period. The macro's clock-to-output takes 6.4 to 6.8 ns at the slow corner with the
+derate, and its data must then reach the wrapper's capture register, which is clocked at about the registers'
+mean. A write, on the other hand, leaves over 2 ns of setup at 7.40 ns. So each macro clock is taken from an
+earlier point of the tree than its registers, by a lead that we choose per macro from its read and write
+paths. An earlier macro clock also moves the write's hold check earlier, so the lead helps the hold of the
+address and data pins at the fast corner, where the macros' hold time is long. It costs write setup, and the
+read's hold at the capture register, which keeps over 1.5 ns at the fast corner.
+
+.. list-table:: Macro clock leads over the registers' mean, slow corner, both grades
+   :header-rows: 1
+
+   * - Macros
+     - Lead
+     - Reason
+   * - ``u_ct_bank0``, ``u_ct_bank1`` (512x64)
+     - 0.8 ns
+     - the slowest read, 0.05 ns short of 7.40 ns with the earlier lead of about 0.42 ns
+   * - ``u_ped_table`` (512x32)
+     - 0.7 ns
+     - its read kept only +0.25 ns at 7.40 ns with the earlier lead
+   * - ``u_template0`` to ``u_template3`` (256x48)
+     - 0.5 ns
+     - the reads keep about 0.9 ns at 7.40 ns, so the lead stays where it was
+
+The leads stand in ``flow/settings.tcl`` for each grade. After the tree is built, each macro's wrapper gate
+is moved to the nearest net of the tree whose arrival is 0.05 ns ahead of the aim, through a branch buffer
+where that net is far. Once the cells are legal, a lead that is still more than 0.1 ns over its aim is trimmed
+with a delay cell ahead of the gate, the largest that keeps it within 0.1 ns. The tree stage reports every
+lead at both corners against its aim, and the path record of each grade gives the leads that sign-off's
+parasitics show.
+
 Scan
 ----
 
