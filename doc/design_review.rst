@@ -8,7 +8,7 @@ changed. A second pass over the plan (rows S1 to S4) added four more cases. The 
 crossing design after that, so it was reviewed the same way, by working each phase of a read and a write
 against core reset pulses down to a glitch, ``presetn`` during a core reset, both resets together, and an
 access in the first cycle after each release, in a unit harness with synchronizers that may resolve either
-way (rows S6 to S10). The last column names the test
+way (rows S6 to S10). Row S11 came from the second grade's testbench runs. The last column names the test
 or run that covers each row, and says so where that test or run does not exist yet.
 
 .. list-table::
@@ -173,6 +173,18 @@ or run that covers each row, and says so where that test or run does not exist y
        served access (up to 10 for the first after ``presetn``) and one or two for a refused one, and the
        repeat after ``presetn``.
      - wait-state bounds in the bench's APB master; ``make apb-crossing`` (random reset pulses)
+   * - S11
+     - A core reset pulse of 17.5 ns falls at a ``pclk`` edge, and an access's setup phase starts as it rises.
+       At the next edge the ready flag still shows the state from before the reset, so the access starts,
+       but the mask hides its request from the core. Nothing ends it until the flag falls two edges later,
+       and it is refused after three wait states, one more than the interface page allows. Found by the
+       bench's ``core_reset`` run at a core period of 7.40 ns, where the bench's reset pulses are shorter
+       than at 8.51 ns.
+     - low
+     - An access whose start the mask hid is refused at the next edge (flag ``request_started`` and the
+       request register), so it ends after two wait states. The slave and the core's synchronizer act on the
+       same flop.
+     - ``+test=core_reset`` at 7.40 ns (the 135 MHz grade's bench run), and at 7.0 to 9.6 ns by hand
 
 The review of the request mask did not look at a core reset that lands in the cycle of a table write (the write
 enable and select flops reset asynchronously and drive the macro and its clock gate), at scan mode, at

@@ -36,11 +36,13 @@ module shr_apb (
   logic core_ready;
   logic ack_seen;
   logic [1:0] warm_stage;
+  logic request_started;
 
   logic access;
   logic new_access;
   logic can_start;
   logic start;
+  logic hidden;
   logic refuse;
   logic finish;
 
@@ -92,7 +94,8 @@ module shr_apb (
   assign new_access = access && !request_active && warm_stage[1];
   assign can_start = new_access && !ack_seen;
   assign start = can_start && core_ready;
-  assign refuse = (new_access || request_active) && !core_ready;
+  assign hidden = request_started && !apb_request;
+  assign refuse = ((new_access || request_active) && !core_ready) || hidden;
   assign finish = request_active && core_ready && ack_seen;
 
   always_ff @(posedge pclk or negedge apb_rst_n) begin
@@ -124,6 +127,19 @@ module shr_apb (
       core_lost <= 1'b1;
     end else if (!core_ready) begin
       core_lost <= 1'b0;
+    end
+  end
+
+  // Hidden start
+  // An access can start while the mask is set, because the ready flag shows the state from before the reset
+  // for two more edges. Its request never reaches the core, so we refuse it at the next edge instead of
+  // waiting a further cycle for the flag. The refusal looks at the request register and not at the mask, so
+  // the slave and the core's synchronizer act on one flop when the reset falls right at the start edge.
+  always_ff @(posedge pclk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      request_started <= 1'b0;
+    end else begin
+      request_started <= start;
     end
   end
 
