@@ -541,3 +541,14 @@ Not covered
   of ``make apb-crossing`` meets the case once (at 780.5 us), and 96 times in seeds 1 to 100.
 - Scan shift and capture (review row R8), which their own simulation covers.
 - Timing: the bench runs without delays, and gate-level runs repeat it on the netlists.
+- The ``core_reset`` run at core periods other than the two grades' 8.51 and 7.40 ns. The bench's resets and
+  accesses are placed by the core period, so each period meets other phases of ``pclk``. A sweep of
+  ``+test=core_reset`` from 7.0 to 9.6 ns in steps of 0.1 ns, run by hand on the RTL of review row S11, passed
+  at both grades' periods and failed at these: 7.5, 8.0 and 9.6 ns on the bench's own phase search ("no
+  ``pclk`` falling edge 1.0 ns after a ``clk_core`` rising edge"), 8.4 and 8.8 ns on the check that
+  ``s_axis_tready`` is low in core reset, which runs in the same time step as a reset that falls 0.1 ns
+  after a ``clk_core`` falling edge, before the reset has reached the flop, 8.7 and 9.3 ns on the write
+  sweep's order rule ("write undone by a reset later than one that kept it"), and 9.5 ns on the write sweep's
+  search for a reset between a write and its acknowledge. The first two kinds are limits of the bench. The
+  last two were not looked into, and may belong to the open review item on a core reset in a table-write
+  cycle.
