@@ -82,7 +82,7 @@ $port_buffer setPlacementStatus PLACED
 
 # Branches by clock and by kind of pin
 # Clock-gate test pins get branches of their own, because a gate's clock arrives up to 1.2 ns ahead of its
-# registers' and leaves the enable that much less time.
+# registers' and leaves the enable that much less time. The crossing clocks have few pins, which share a branch.
 set branches {}
 foreach iterm $sinks {
   set inst [$iterm getInst]
@@ -93,6 +93,9 @@ foreach iterm $sinks {
     exit 1
   }
   set kind [expr {[[$iterm getMTerm] getName] eq [dict get $cells $master_name gate_test] ? "gates" : "registers"}]
+  if {$clock in $scan_enable_crossing_clocks} {
+    set kind pins
+  }
   dict lappend branches [list $clock $kind] [list {*}[centre $inst] $iterm]
 }
 
@@ -122,16 +125,15 @@ proc centroid {points} {
   return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
 }
 
-# A cell with its centre at x y, inside the core. A buffer is sized later for the given effort (0 for the
-# largest), and a repeater keeps its master.
+# A cell with its centre at x y, inside the core. A buffer or inverter is sized later for the given effort (0
+# for the largest), and a repeater keeps its master.
 set core [$block getCoreArea]
 set tree_cells {}
 set tree_nets [list $root_net]
 proc tree_buffer {name x y effort {master_name ""}} {
-  upvar #0 block block db db core core tree_cells tree_cells tree_nets tree_nets scan_enable_buffers buffers
-  upvar #0 efforts efforts
+  upvar #0 block block db db core core tree_cells tree_cells tree_nets tree_nets efforts efforts
   if {$master_name eq ""} {
-    set master_name [lindex $buffers 0]
+    set master_name [lindex $::scan_enable_buffers 0]
   }
   set master [$db findMaster $master_name]
   set inst [odb::dbInst_create $block $master $name]
@@ -183,9 +185,11 @@ proc link {driver loads} {
   }
 }
 
-# A subtree of the given level (1 drives pins) over its points, with its buffer at the centroid of its loads
+# A subtree of the given level (1 drives pins) over its points, with its cell at the centroid of its loads
+# Every level is an inverter, for the same reason as the repeaters. A branch of an odd number of levels gets a
+# buffer at its top, so that every pin sees scan_en upright.
 array set level_count {}
-proc subtree {points level effort} {
+proc subtree {points level top effort} {
   upvar #0 scan_enable_fanout fanout level_count level_count
   if {$level == 1} {
     set loads $points
@@ -193,12 +197,13 @@ proc subtree {points level effort} {
     set count [expr {int(ceil(double([llength $points]) / $fanout ** ($level - 1)))}]
     set loads {}
     foreach group [split_groups $points $count] {
-      set child [subtree $group [expr {$level - 1}] $effort]
+      set child [subtree $group [expr {$level - 1}] $top $effort]
       lappend loads [list {*}[centre $child] $child]
     }
   }
   lassign [centroid $loads] x y
-  set inst [tree_buffer "scan_enable_level${level}_[incr level_count($level)]" $x $y $effort]
+  set master [lindex [expr {$level == $top && $top % 2 ? $::scan_enable_buffers : $::scan_enable_inverters}] 0]
+  set inst [tree_buffer "scan_enable_level${level}_[incr level_count($level)]" $x $y $effort $master]
   set net [output_net $inst]
   foreach load $loads {
     set load [lindex $load 2]
@@ -212,14 +217,12 @@ proc subtree {points level effort} {
   return $inst
 }
 
-# Top groups of every branch
+# Top groups of every branch, each reached from the port buffer by its own repeaters
 # Pins on the crossing clocks are timed under the crossing bound of one core period from the mean clk_core
-# arrival, which leaves them the least time. The port buffer drives their branches and one second buffer
-# beside it, which drives every other branch. Crossing and clock-gate branches take the largest buffer.
+# arrival, which leaves them the least time, and their branch takes the largest cells. Every other register
+# is held by the same bound from the pclk reading of the port, so no branch has a stage to spare.
 set efforts {}
 set port_loads {}
-set hub [tree_buffer scan_enable_hub {*}[centre $port_buffer] 0]
-set hub_loads {}
 dict for {branch points} $branches {
   lassign $branch clock kind
   set level 1
@@ -228,28 +231,24 @@ dict for {branch points} $branches {
   }
   set count [expr {int(ceil(double([llength $points]) / $scan_enable_fanout ** ($level - 1)))}]
   set crossing [expr {$clock in $scan_enable_crossing_clocks}]
-  set effort [expr {$crossing || $kind eq "gates" ? 0 : $scan_enable_effort}]
+  set effort [expr {$crossing ? 0 : $scan_enable_effort}]
   set tops {}
   foreach group [split_groups $points $count] {
-    lappend tops [subtree $group [expr {$level - 1}] $effort]
+    lappend tops [subtree $group [expr {$level - 1}] [expr {$level - 1}] $effort]
   }
   if {$crossing} {
     lappend port_loads $tops
   } else {
-    lappend hub_loads {*}$tops
+    lappend port_loads {*}[lmap top $tops {list $top}]
   }
   puts "Scan enable: [llength $points] $kind of $clock under $count groups of [expr {$level - 1}] levels"
 }
-if {[llength $port_loads] + 1 > $scan_enable_fanout || [llength $hub_loads] > $scan_enable_fanout} {
-  puts stderr "Error: the port buffer of $scan_enable and the buffer beside it would drive over $scan_enable_fanout groups"
+if {[llength $port_loads] > $scan_enable_fanout} {
+  puts stderr "Error: the port buffer of $scan_enable would drive [llength $port_loads] branches, over $scan_enable_fanout"
   exit 1
 }
-[$hub findITerm A] connect $root_net
 foreach tops $port_loads {
   link $port_buffer $tops
-}
-foreach top $hub_loads {
-  link $hub [list $top]
 }
 
 # Sizes from the leaves up, each for the pins and star wire that it drives
@@ -263,7 +262,7 @@ proc pin_capacitance {iterm} {
 }
 set pin_capacitances {}
 proc size_tree {driver} {
-  upvar #0 db db dbu dbu scan_enable_buffers buffers efforts efforts scan_enable_wire_capacitance wire
+  upvar #0 db db dbu dbu efforts efforts scan_enable_wire_capacitance wire
   set net [output_net $driver]
   lassign [centre $driver] x y
   set load 0.0
@@ -283,7 +282,8 @@ proc size_tree {driver} {
   if {$effort < 0} {
     return
   }
-  foreach name $buffers {
+  set sizes [expr {[[$driver getMaster] getName] in $::scan_enable_inverters ? $::scan_enable_inverters : $::scan_enable_buffers}]
+  foreach name $sizes {
     set master [$db findMaster $name]
     if {$load <= $effort * [get_property [get_lib_pins $name/A] capacitance]} {
       break
@@ -294,19 +294,20 @@ proc size_tree {driver} {
 size_tree $port_buffer
 
 # With scan_enable_fixed set, repair leaves the tree as sized, and hold is met by its depth at the fast corner.
-# Otherwise timing repair may size its cells and buffer its nets further.
+# Otherwise timing repair may size its cells and buffer its nets further. The port's own net is held too,
+# since setup repair otherwise puts inverters between the pin and the port buffer.
 if {$scan_enable_fixed} {
   foreach inst [concat $port_buffer $tree_cells] {
     $inst setDoNotTouch 1
   }
-  foreach net $tree_nets {
+  foreach net [concat $port_net $tree_nets] {
     $net setDoNotTouch 1
   }
 }
 
 set masters {}
 foreach inst [concat $port_buffer $tree_cells] {
-  regexp {^scan_enable_(level\d+|repeater|hub)} [$inst getName] -> group
+  regexp {^scan_enable_(level\d+|repeater)} [$inst getName] -> group
   if {$inst eq $port_buffer} {
     set group port
   }

@@ -134,17 +134,18 @@ set scan_band_height 40.0
 
 # Scan enable
 set scan_enable_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set scan_enable_inverters {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 set scan_enable_fanout 8
 # Longest wire between two repeaters, in um, and their cell
 set scan_enable_segment 450.0
 set scan_enable_repeater sg13g2_inv_16
-# Largest load of a register branch's buffer, as a multiple of its own input capacitance
-set scan_enable_effort 10.0
+# Largest load of a level's cell, as a multiple of its own input capacitance, outside the crossing branch
+set scan_enable_effort 6.0
 # Clocks whose scan enable pins are timed under the crossing bound
 set scan_enable_crossing_clocks {pclk}
 # The platform's estimate for signal wires, in pF per um
 set scan_enable_wire_capacitance 1.73e-4
-set scan_enable_fixed 0
+set scan_enable_fixed 1
 
 # Pictures
 set picture_width 1600
