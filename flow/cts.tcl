@@ -46,10 +46,12 @@ set block [ord::get_db_block]
 set register_mean [clock_register_mean clk_core slow]
 puts [format "Macro clocks: registers' mean %.3f ns at the slow corner" $register_mean]
 
-# A tap may be macro_window earlier than the aim. A branch buffer and its wire take about branch_delay,
-# and taps within branch_reach (um) of the macro need none.
+# A tap may be macro_window earlier than the aim. A branch buffer and its wire take about branch_delay and
+# branch_delay_per_mm of its length, and taps within branch_reach (um) of the macro need none. A flat 0.15 ns
+# put a branch of 1,573 um 0.28 ns later than its estimate.
 set macro_window 0.3
-set branch_delay 0.15
+set branch_delay 0.1
+set branch_delay_per_mm 0.2
 set branch_reach 150
 
 # Nets driven by buffers below a net, that net included
@@ -146,7 +148,7 @@ foreach name $macros {
     set distance [expr {abs($x - $entry_x) + abs($y - $entry_y)}]
     set arrival [expr {[clock_pin_arrival $net_driver slow] + $offset}]
     if {$distance > $branch_reach * 1000} {
-      set arrival [expr {$arrival + $branch_delay}]
+      set arrival [expr {$arrival + $branch_delay + $branch_delay_per_mm * $distance / 1e6}]
     }
     if {$arrival > $target} {
       continue
@@ -248,6 +250,8 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+buffer_bare_ports
+size_tie_trees
 detailed_placement
 check_placement
 source_hook POST_CTS_TCL

@@ -239,10 +239,11 @@ close $changes
 set routed_count [llength $routed_nets]
 note "cells added [llength $added], resized [llength $resized], removed $removed, moved $moved, nets rerouted $routed_count"
 
-# Routing
+# Routing, with signal wires from Metal2 up as in the route stage
+set bottom_layer [lindex [split $signal_layers -] 0]
 set top_layer [lindex [split $signal_layers -] end]
 global_route -end_incremental -congestion_report_file $results_dir/eco_congestion.rpt
-detailed_route -output_drc $results_dir/eco_route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $top_layer
+detailed_route -output_drc $results_dir/eco_route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 
 # Antennas
 # Long nets routed again can break antenna rules again.
@@ -252,7 +253,7 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
   repair_antennas sg13g2_antennanp -ratio_margin 20
-  detailed_route -output_drc $results_dir/eco_route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $top_layer
+  detailed_route -output_drc $results_dir/eco_route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 }
 
 # Fill and checks

@@ -37,3 +37,50 @@ proc drc_marker_count {file} {
   close $report
   return $count
 }
+
+# Ports that repair left without a buffer get one again, because sign-off wants a cell at every port
+proc buffer_bare_ports {} {
+  set added 0
+  foreach port [get_ports -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq ""} {
+      continue
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] == 0 || [llength $loads] == 1 && [get_property [get_cells -of_objects $loads] is_buffer]} {
+      continue
+    }
+    set name [string map {[ _ ] _} [get_full_name $port]]
+    insert_buffer -buffer_cell sg13g2_buf_2 -net $net -buffer_name ${name}_port -net_name ${name}_port
+    incr added
+  }
+  puts "Port buffers added again: $added"
+}
+
+# Buffers and inverters behind tie cells get at least drive 4. The repair builds such trees for fan-out and
+# for crosstalk on nets into reset pins, and leaves them at drive 1 or 2 because the flow's timer sees a
+# constant there, while sign-off times their slew (up to 1.19 ns at the reset pins against its 1.0 ns limit).
+proc size_tie_trees {} {
+  set resized 0
+  set nets {}
+  foreach cell [get_cells -quiet -filter "ref_name =~ sg13g2_tie*"] {
+    lappend nets {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
+        continue
+      }
+      set master [get_property $cell ref_name]
+      if {[regexp {^(sg13g2_(buf|inv))_(1|2)$} $master -> stem]} {
+        replace_cell $cell ${stem}_4
+        incr resized
+      }
+      lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    }
+  }
+  puts "Cells behind tie cells sized up: $resized"
+}
