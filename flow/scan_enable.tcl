@@ -141,7 +141,7 @@ proc tree_buffer {name x y effort {master_name ""}} {
   set y [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
       $iterm connect $net
