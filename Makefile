@@ -114,7 +114,8 @@ endef
 LAYOUT_STAGES := floorplan scan_swap pdn place scan_stitch cts route finish
 # Files that the stage scripts source count for every stage
 FLOW_SHARED := $(filter-out $(patsubst %,flow/%.tcl,$(LAYOUT_STAGES)),$(filter $(wildcard flow/*.tcl), \
-  $(addprefix flow/,$(shell cat $(wildcard $(patsubst %,flow/%.tcl,$(LAYOUT_STAGES))) | grep -o '[a-z_]*\.tcl' | sort -u))))
+  $(addprefix flow/,$(shell cat $(wildcard $(patsubst %,flow/%.tcl,$(LAYOUT_STAGES))) | grep -o '[a-z_]*\.tcl' | sort -u)))) \
+  flow/pins.tcl
 
 $(eval $(call layout_stage,floorplan,$(NETLIST),floorplan))
 $(eval $(call layout_stage,scan_swap,$(RESULTS_DIR)/floorplan.odb,scan_swap))

@@ -242,7 +242,14 @@ set_io_pin_constraint -pin_names [edge_ports $block [dict get $pin_plan north]] 
 set_io_pin_constraint -pin_names [edge_ports $block [dict get $pin_plan south]] -region bottom:$south_range
 set_io_pin_constraint -pin_names [edge_ports $block [dict get $pin_plan west]] -region left:$west_range
 set_io_pin_constraint -pin_names [edge_ports $block [dict get $pin_plan east]] -region right:$east_range
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance $pin_pitch
+
+# Both grades keep release 1.0's pins, so that the top level can exchange them. Without a position file the
+# pin placer puts each pin where its net is shortest, within its edge's span.
+if {$pin_positions ne ""} {
+  source $pin_positions
+} else {
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance $pin_pitch
+}
 
 write_db $results_dir/floorplan.odb
 write_def $results_dir/floorplan.def

@@ -72,6 +72,8 @@ set pin_plan {
   north {pclk presetn apb_*}
   south {clk_core core_rst_n scan_*}
 }
+# Fixed pin positions, from release 1.0's abstract (scripts/pin_plan.py)
+set pin_positions flow/pins.tcl
 set pin_layers_horizontal {Metal3}
 set pin_layers_vertical {Metal2 Metal4}
 
