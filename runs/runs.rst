@@ -109,3 +109,65 @@ without fill, and utilization adds the macros (663,324 um2) over the core.
      - 0 (kit deck)
      - 51.7% utilization, 30,702 cells after synthesis
      - signoff_release.rst
+   * - repair-a
+     - 34c825a
+     - run6's commit with the repair margin at 0.6 ns, GDS, sign-off slack and electrical (``--only``)
+     - +1.262 ``func``, +1.350 ``shift`` (sign-off, slow)
+     - 0
+     - +0.057 (sign-off, fast)
+     - 0
+     - 0 (router)
+     - 3,718 cells resized by the repair after the tree
+     - repair.rst
+   * - g135-a
+     - 328e055 and work
+     - 135 MHz, first trial with the working repair, sign-off slack, electrical and clocks (``--only``)
+     - +0.480 (sign-off, slow)
+     - 0
+     - +0.077 (sign-off, fast)
+     - 0
+     - 0 (router)
+     - slew 1.25 ns at reset pins behind a repair buffer before the layout's 0.8 ns slew aim
+     - repair.rst
+   * - g-ties
+     - a21ed15 and work
+     - both grades, one tie cell per load, sign-off slack, electrical and clocks (``--only``)
+     - +1.133 (117.5 MHz), +0.078 (135 MHz)
+     - 0
+     - +0.066, +0.039
+     - 0
+     - 0 (router)
+     - 6,355 tie cells, utilization 53.9% of the 52% +- 2 allowed; dropped
+     - this table
+   * - g-trim
+     - 217bf62 less two fixes
+     - both grades, tie trees sized, sign-off slack, electrical and clocks (``--only``)
+     - +1.341 (117.5 MHz), -0.012 (135 MHz, ``u_ct_bank1`` read)
+     - -0.043 (135 MHz)
+     - +0.066, +0.027
+     - 0
+     - 0 (router)
+     - 117.5 MHz: 1.1 ns slew on a net routed 580 um along Metal1; 135 MHz: no tap for ``u_ct_bank1`` within
+       800 um, lead 0.17 ns
+     - this table
+   * - run8
+     - a30019c
+     - 117.5 MHz grade, release pins, ``--record`` of bench, placement, constraint, timing, routing, power
+       and size checks
+     - +1.148 (sign-off, slow)
+     - 0
+     - +0.059 (sign-off, fast)
+     - 0
+     - 0 (router)
+     - 718,448 um2 of cells, 29,249 cells after synthesis
+     - paths_grades.rst
+   * - run135-1
+     - a30019c
+     - 135 MHz grade, release pins, the same ``--record`` checks
+     - +0.190 (sign-off, slow, ``shift``)
+     - 0
+     - +0.069 (sign-off, fast)
+     - 0
+     - 0 (router)
+     - 716,693 um2 of cells, 29,186 cells after synthesis
+     - paths_grades.rst
