@@ -162,8 +162,12 @@ Pins
      - between the halos of ``u_ct_bank1`` and ``u_template2``
      - Metal2, Metal4
 
-Within its stretch the pin placer puts each pin where its net is shortest. Every port must match one edge's
-pattern, or the floorplan script stops. The supply pins are the TopMetal1 straps of the grid below.
+For release 1.0 the pin placer put each pin within its stretch where its net was shortest. Since then both
+grades place every pin exactly where release 1.0's abstract has it (``flow/pins.tcl``, written from that
+abstract by ``scripts/pin_plan.py``), because a new netlist would otherwise move pins and the top level could no
+longer exchange the grades. ``make lef-compare`` holds each grade's abstract to release 1.0's. Every port must
+still match one edge's pattern, or the floorplan script stops. The supply pins are the TopMetal1 straps of the
+grid below.
 
 Power grid
 ----------
@@ -329,6 +333,17 @@ that samples another domain or a constant). Each ``scan_in`` enters through a bu
 last ``Q`` reaches ``scan_out`` through an AND with ``scan_mode`` and a buffer beside the pin, in place of the
 tie cell that held the port low. The AND holds the port at 0 in functional mode, because most chain tails are
 datapath flops without a reset.
+
+``scan_en`` enters on the south edge and must reach 7,259 pins: the scan enables of 5,949 ``clk_core`` and 98
+``pclk`` flops and the test pins of 1,202 and 10 clock gates. Right after stitching, ``flow/scan_enable.tcl``
+replaces whatever buffers placement left on it with a planned tree, which the later stages hold unchanged. A
+``buf_16`` beside the pin drives repeater chains of ``inv_16`` pairs, one every 450 um at most, to the tops of
+four branches: ``clk_core`` flops, ``clk_core`` gates, and one shared branch for the ``pclk`` flops and gates.
+Each branch halves its pins across the longer side down to groups of eight, with one inverter per group at the
+centroid of its loads. The ``pclk`` branch is the tightest, because its copy of ``scan_en`` is timed against
+``clk_core`` under the crossing bound and its flops sit at the north edge, 1,450 um from the pin. It takes the
+largest cells and two levels. The gates get branches of their own because a gate's clock arrives up to 1.2 ns
+ahead of its flops', which leaves its enable that much less time.
 
 .. list-table:: Chains of the signed-off layout (run5)
    :header-rows: 1
