@@ -10,10 +10,10 @@ path = sys.argv[1]
 with open(path) as stream:
     text = stream.read()
 pattern = re.compile(r"(^\s*- apb_pready \+ NET apb_pready .*?\+ LAYER \w+ \( -?\d+ (-?\d+) \) \( -?\d+ -?\d+ \)\s*"
-                     r"\+ PLACED \( (-?\d+) )(-?\d+)( \) \w+ ;)", re.M | re.S)
+                     r"\+ (?:PLACED|FIXED) \( (-?\d+) )(-?\d+)( \) \w+ ;)", re.M | re.S)
 match = pattern.search(text)
 if not match:
-    print(f"Error: no placed pin apb_pready in {path}")
+    print(f"Error: no placed or fixed pin apb_pready in {path}")
     sys.exit(1)
 
 # The shape's lower edge goes onto the die's lower edge at y = 0
