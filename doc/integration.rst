@@ -2,16 +2,21 @@ Integration
 ===========
 
 The strip hit reconstructor is delivered as one hardened block, ``shr``, for the two instances of the readout
-concentrator (one per sensor side). This page is what the top level needs to place, connect, power, clock,
-time and test it. Ports and registers are in the interface page, and the figures below come from layout run6
-(commit 70deaff) and its sign-off and own-check runs unless a row says otherwise.
+concentrator (one per sensor side), in two grades: 117.5 MHz (``clk_core`` at 8.51 ns) and 135 MHz (7.40 ns).
+The grades share the RTL, the outline, every pin and the power grid, so either can be placed where the other
+was planned. They differ in their timing models, hand-off constraints and power. This page is what the top level
+needs to place, connect, power, clock, time and test the block. Ports and registers are in the interface page,
+and the figures below come from layouts run8 (117.5 MHz) and run135-1 (135 MHz) of commit a30019c and their
+sign-off runs unless a row says otherwise.
 
 Views
 -----
 
-``make views`` rebuilds every view of a layout run into ``build/shr/views/``. The abstract, the timing models
-and the hand-off constraints are also released in ``views/``, and sign-off checks at every run that the
-released files equal a rebuild from the same layout.
+``make views`` rebuilds every view of a layout run into ``build/shr/views/``, and ``make views GRADE=135``
+into ``build/shr_135/views/``. The abstract, the timing models and the hand-off constraints are also released,
+in ``views/`` for the 117.5 MHz grade and in ``views/shr_135/`` for the 135 MHz grade, and sign-off checks at
+every run that the released files equal a rebuild from the same layout. The two abstracts carry the same
+outline and pins (``make lef-compare GRADE=135`` compares them, pin by pin, with release 1.0's).
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +56,8 @@ Placement and pins
 ------------------
 
 The block is a rectangle of 2,012.64 x 1,341.90 um, origin at its south-west corner. Its pins sit on the edge
-that faces their neighbour. The LEF gives every pin; the groups are below (run6).
+that faces their neighbour. The LEF gives every pin; the groups are below. Both grades place every pin where
+release 1.0's abstract has it (``flow/pins.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +83,7 @@ that faces their neighbour. The LEF gives every pin; the groups are below (run6)
      - Metal2 and Metal4
      - x 813.12 to 1,317.12
 
-Within a group the pin order follows the placement of the logic behind it, not the bit order, so the top
+Within a group the pin order follows the placement of release 1.0's logic, not the bit order, so the top
 level should route from the LEF's pin positions. The stream pins sit near the middle of the west and east
 edges, so the deserializer and the framer see the same pin heights in both instances.
 
@@ -103,11 +109,11 @@ TopMetal2 straps at least 10 um wide over each instance, one ``VDD`` and one ``V
 (``VDD`` centres at 75 um + k x 150 um and ``VSS`` centres at k x 150 um from the block's south edge), with a
 full TopVia2 array at every crossing with a TopMetal1 strap of the same net.
 
-Sign-off feeds the static drop analysis at exactly those crossings. At the full-load power of 39.04 mW
-(typical corner, macros included) the block's own drop is 1.10 mV on ``VDD`` and 0.82 mV on ``VSS``, under
-0.1% of the supply (run6). Fed only at the north and south ends of its straps, as if no TopMetal2 crossed the
-block, it was 3.47 mV (0.29%) on run5. The block keeps its drop within 1.5% of the supply, so the chip's grid may
-take the other 1.5% of the 3% budget from the pads to the crossings (run record of the static drop).
+Sign-off feeds the static drop analysis at exactly those crossings. At full load (typical corner, macros
+included) the block's own drop is 1.27 mV on ``VDD`` and 0.87 mV on ``VSS`` (0.11% and 0.07% of the supply) at 39.14 mW at 117.5 MHz and 1.72 mV and 1.19 mV (0.14% and 0.10%) at 44.93 mW at 135 MHz. Fed only at the north and south
+ends of its straps, as if no TopMetal2 crossed the block, it was 3.47 mV (0.29%) on run5. The block keeps its
+drop within 1.5% of the supply, so the chip's grid may take the other 1.5% of the 3% budget from the pads to the
+crossings (run record of the static drop).
 
 Clocks and timing
 -----------------
@@ -115,29 +121,44 @@ Clocks and timing
 The arrival of each clock at the registers, from its port, is given below for the register nearest each clock's
 mean arrival (the reference point of the port budgets) and for the latest register.
 
-.. list-table:: Clock arrival at the registers, ns, early / late with the 5% derate (views of run6)
+.. list-table:: Clock arrival at the registers, ns, early / late with the 5% derate (views of run8 and run135-1)
    :header-rows: 1
 
-   * - Clock
+   * - Grade
+     - Clock
      - Slow corner, mean register
      - Fast corner, mean register
      - Largest insertion, slow corner
-   * - ``clk_core``
-     - 1.467 / 1.622
-     - 0.633 / 0.700
-     - 1.646 to a flop, 1.128 to a macro clock pin
-   * - ``pclk``
-     - 0.550 / 0.608
-     - 0.233 / 0.257
+   * - 117.5 MHz
+     - ``clk_core``
+     - 1.715 / 1.896
+     - 0.743 / 0.822
+     - 1.936 to a flop (own insertion-delay script)
+   * - 117.5 MHz
+     - ``pclk``
+     - 0.556 / 0.615
+     - 0.238 / 0.263
+     -
+   * - 135 MHz
+     - ``clk_core``
+     - 1.544 / 1.706
+     - 0.673 / 0.744
+     - 1.714 to a flop (own insertion-delay script)
+   * - 135 MHz
+     - ``pclk``
+     - 0.546 / 0.604
+     - 0.236 / 0.261
      -
 
 The deserializer and the framer expect ``clk_core`` to reach the block's registers up to 2.7 ns after their
-common clock point. ``shr`` takes 1.65 ns at most at the slow corner, so the top level should delay the
-block's ``clk_core`` branch by about 1.1 ns against the neighbours' registers at the slow corner, or balance
-its tree to the mean arrival above. The SRAM macros are clocked about 0.5 ns ahead of the registers on purpose
-(their read path binds), and that advance is inside the block.
+common clock point. ``shr`` takes less at the slow corner in both grades, so the top level should delay the
+block's ``clk_core`` branch by the difference against the neighbours' registers, or balance its tree to the mean
+arrival above, for the grade that it places. The SRAM macros are clocked 0.4 to 0.96 ns ahead of the registers
+on purpose (their read path binds, floorplan page, section Macro clocks), and that lead is inside the block.
 
-The hand-off constraints ``views/shr_func.sdc`` and ``views/shr_shift.sdc`` stand alone. They hold the
+The hand-off constraints ``shr_func.sdc`` and ``shr_shift.sdc`` of each grade (``views/`` and
+``views/shr_135/``) stand alone and hold only what the top level applies. They begin with the grade's core
+period. They hold the
 periods, uncertainties, derates, drivers, loads and port budgets of the specification, with the budgets
 counted from the clock arrivals above. The top level sets ``shr_corner`` to ``slow_1p08V_125C`` or
 ``fast_1p32V_m40C`` before it reads them, times the block flat from ``shr.v`` and the SPEF of the same corner,
@@ -147,7 +168,7 @@ top level's own budgets are no looser.
 
 The port budgets are 3.4 ns on the west inputs, 4.3 ns on ``s_axis_tready`` and on every east port, and 18 ns
 on the APB ports, against a ``sg13g2_buf_2`` driver with 20 fF (west and north) or 50 fF (east) of load. The
-resets are asynchronous inputs bounded to one core period (8.51 ns) from the port without clock latency. A
+resets are asynchronous inputs bounded to one core period (8.51 or 7.40 ns) from the port without clock latency. A
 Liberty model cannot carry that bound, so the top level must time the reset nets against a clock, or time the
 block flat with the hand-off constraints.
 
@@ -176,7 +197,8 @@ and one on ``pclk`` with 98, so no chain crosses a domain and none needs a locku
 
 - Shift: ``scan_mode`` = 1, ``scan_en`` = 1, both clocks at up to 25 MHz. ``scan_in`` has 16 ns of input delay
   and ``scan_out`` 16 ns of output delay in the 40 ns period, counted from the clock arrivals above.
-  ``scan_en`` reaches the flops and every clock gate's test pin, and has 4.3 ns.
+  ``scan_en`` reaches the flops and every clock gate's test pin through the block's own tree from the south
+  pin, and has 4.3 ns in both grades.
 - Capture: ``scan_en`` = 0 and one pulse of one clock only, ``clk_core`` or ``pclk``, never both at once.
 - ``scan_mode`` replaces the synchronized resets with the reset ports, so the tester holds ``core_rst_n`` and
   ``presetn`` steady around each capture, and opens the scan outputs, which are 0 in functional operation.
@@ -189,59 +211,95 @@ and the corner-turn banks through the datapath.
 Power
 -----
 
-Power of run6 at the three loads of the testbench (``make power``), each over its load window, with
-standard cells and macros apart. Macro figures are estimates, because the timer weights each access energy by
-the product of the enable duty cycles.
+Power of run8 and run135-1 at the three loads of the testbench (``make power``), each over its load window at
+the grade's clock, with standard cells and macros apart. Macro figures are estimates, because the timer weights
+each access energy by the product of the enable duty cycles.
 
 .. list-table:: Power in mW
    :header-rows: 1
 
-   * - Corner
+   * - Grade
+     - Corner
      - Load
      - Standard cells
      - Macros
      - Total
      - Share of full load (standard cells)
-   * - Typical (1.2 V, 25 C)
+   * - 117.5 MHz
+     - typical (1.2 V, 25 C)
      - full (``workload``)
-     - 19.83
-     - 16.04
-     - 35.87
+     - 19.97
+     - 16.01
+     - 35.98
      -
-   * - Typical
+   * - 117.5 MHz
+     - typical
      - idle
-     - 2.06
+     - 2.21
      - 0.00
-     - 2.06
-     - 10.4% (target 15%)
-   * - Typical
+     - 2.22
+     - 11.1% (target 15%)
+   * - 117.5 MHz
+     - typical
      - partial
-     - 5.72
+     - 5.86
      - 1.28
-     - 7.01
-     - 28.9% (target 40%)
-   * - Slow (1.08 V, 125 C)
+     - 7.15
+     - 29.4% (target 40%)
+   * - 117.5 MHz
+     - slow (1.08 V, 125 C)
      - full
-     - 15.86
-     - 13.42
-     - 29.28
+     - 15.98
+     - 13.40
+     - 29.38
      -
-   * - Slow
+   * - 117.5 MHz
+     - slow
+     - idle / partial
+     - 1.76 / 4.70
+     - 0.01 / 1.02
+     - 1.77 / 5.72
+     - 11.0% / 29.4%
+   * - 135 MHz
+     - typical
+     - full
+     - 22.87
+     - 18.42
+     - 41.29
+     -
+   * - 135 MHz
+     - typical
      - idle
-     - 1.64
-     - 0.01
-     - 1.65
-     - 10.3%
-   * - Slow
+     - 2.42
+     - 0.00
+     - 2.42
+     - 10.6% (target 15%)
+   * - 135 MHz
+     - typical
      - partial
-     - 4.59
-     - 1.02
-     - 5.61
-     - 28.9%
+     - 6.65
+     - 1.47
+     - 8.12
+     - 29.1% (target 40%)
+   * - 135 MHz
+     - slow
+     - full
+     - 18.29
+     - 15.41
+     - 33.71
+     -
+   * - 135 MHz
+     - slow
+     - idle / partial
+     - 1.92 / 5.32
+     - 0.01 / 1.17
+     - 1.93 / 6.49
+     - 10.5% / 29.1%
 
-Sign-off's own power at full load is 39.04 mW (23.01 mW standard cells), from the same window. The 3.2 mW
-between the two standard-cell figures lies in the flops and comes from the two timers' reading of the scan
-flop's internal power, as the power run record explains. For the grid, use sign-off's figure.
+Sign-off's own power at full load is 39.14 mW at 117.5 MHz and 44.93 mW at 135 MHz (typical corner, macros
+included), from the same windows. The difference to the standard-cell figures above lies in the flops and comes
+from the two timers' reading of the scan flop's internal power, as the power run record explains. For the
+grid, use sign-off's figure.
 
 Open items
 ----------
