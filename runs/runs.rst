@@ -171,3 +171,24 @@ without fill, and utilization adds the macros (663,324 um2) over the core.
      - 0 (router)
      - 716,693 um2 of cells, 29,186 cells after synthesis
      - paths_grades.rst
+   * - run8 (whole)
+     - 97cb69f
+     - ``make signoff`` on a clean checkout: 31 passed, faults failed on two stale fault entries; every own
+       check passed; faults 8 of 8 after the entries were fixed (5062a74, ``--only faults``)
+     - +1.151 ``func``, +1.148 ``shift`` (sign-off, slow)
+     - 0
+     - +0.059 (sign-off, fast)
+     - 0
+     - 0 (kit deck)
+     - 52.1% utilization, equal to run8
+     - signoff_grades.rst
+   * - run135-1 (whole)
+     - 5062a74
+     - ``make signoff-135`` on a clean checkout: SIGNOFF PASS ``shr_135``, own checks pass, LEF MATCH
+     - +0.576 ``func``, +0.190 ``shift`` (sign-off, slow)
+     - 0
+     - +0.069 (sign-off, fast)
+     - 0
+     - 0 (kit deck)
+     - 52.1% utilization, equal to run135-1
+     - signoff_grades.rst
