@@ -41,8 +41,8 @@ Runs
 The first tree (commit 6dd4bad) left repair free to resize it. At 135 MHz the repair after the tree rebuilt
 most of it: of about 1,100 cells some 270 were left, many sized down to ``inv_1`` and ``buf_2``, and the worst
 path became the port buffer and four repair inverters. Sign-off passed, but the plan was lost. The tree was
-then reworked as above and held. Trial layouts of commit a21ed15 with the held tree, with sign-off's slack,
-electrical and clocks checks (``--only``) on each:
+then reworked as above and held. Trial layouts of the working tree after commit 6dd4bad with the held tree,
+each in a results folder of its own, with sign-off's slack, electrical and clocks checks (``--only``):
 
 .. list-table:: ``scan_en`` in ``shift`` at the slow corner, worst setup slack by kind of pin, ns
    :header-rows: 1
@@ -72,7 +72,11 @@ electrical and clocks checks (``--only``) on each:
      - +0.793
      - +0.243
 
-In both grades all 1,123 and 1,127 tree cells reached the final layout with their names and masters, and every
+On the released layouts (path record of both grades, sign-off's parasitics) ``scan_en`` keeps, in ``shift`` at
+the slow corner, +0.191 ns to the ``pclk`` registers, +0.341 ns to the clock gates and +0.681 ns to the
+``clk_core`` registers at 135 MHz (run135-1), and +1.148, +1.300 and +1.469 ns at 117.5 MHz (run8).
+
+In the trial layouts all 1,123 and 1,127 tree cells reached the final layout with their names and masters, and every
 tree net kept its pins. With the clock at 7.40 ns the tree stage's own estimate still showed ``scan_en`` at
 -0.251 ns through long level-2 and level-1 wires, and +0.373 ns on global routes, so the extracted layout
 comes out better than the estimate after the tree. The figures of the released layouts are in the path
