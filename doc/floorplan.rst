@@ -345,7 +345,7 @@ centroid of its loads. The ``pclk`` branch is the tightest, because its copy of 
 largest cells and two levels. The gates get branches of their own because a gate's clock arrives up to 1.2 ns
 ahead of its flops', which leaves its enable that much less time.
 
-.. list-table:: Chains of the signed-off layout (run5)
+.. list-table:: Chains of the released layouts (run8 and run135-1)
    :header-rows: 1
 
    * - Chains
@@ -353,10 +353,10 @@ ahead of its flops', which leaves its enable that much less time.
      - Flops each
    * - 0 to 6
      - ``clk_core``
-     - 846 or 847
+     - 849 or 850
    * - 7
      - ``pclk``
-     - 98
+     - 99
 
 Placement
 ---------

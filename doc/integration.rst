@@ -192,8 +192,8 @@ order. Software waits four ``pclk`` cycles after ``core_rst_n`` rises, loads the
 Test
 ----
 
-Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``: seven on ``clk_core`` with 846 or 847 flops each
-and one on ``pclk`` with 98, so no chain crosses a domain and none needs a lockup latch.
+Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``: seven on ``clk_core`` with 849 or 850 flops each
+and one on ``pclk`` with 99 (both grades), so no chain crosses a domain and none needs a lockup latch.
 
 - Shift: ``scan_mode`` = 1, ``scan_en`` = 1, both clocks at up to 25 MHz. ``scan_in`` has 16 ns of input delay
   and ``scan_out`` 16 ns of output delay in the 40 ns period, counted from the clock arrivals above.
