@@ -8,8 +8,9 @@ changed. A second pass over the plan (rows S1 to S4) added four more cases. The 
 crossing design after that, so it was reviewed the same way, by working each phase of a read and a write
 against core reset pulses down to a glitch, ``presetn`` during a core reset, both resets together, and an
 access in the first cycle after each release, in a unit harness with synchronizers that may resolve either
-way (rows S6 to S10). Row S11 came from the second grade's testbench runs. The last column names the test
-or run that covers each row, and says so where that test or run does not exist yet.
+way (rows S6 to S10). Row S11 came from the second grade's testbench runs. Rows S12 and S13 came from a
+reading of ``shr_apb`` and ``shr_regs`` for three cases that the review of the request mask had left open. The
+last column names the test or run that covers each row, and says so where that test or run does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -185,8 +186,41 @@ or run that covers each row, and says so where that test or run does not exist y
        request register), so it ends after two wait states. The slave and the core's synchronizer act on the
        same flop.
      - ``+test=core_reset`` at 7.40 ns (the 135 MHz grade's bench run), and at 7.0 to 9.6 ns by hand
+   * - S12
+     - A core reset falls within about a nanosecond of the ``clk_core`` edge at which a pedestal or template
+       word is written. The reset clears the table port's select and write flops at once, and with them the
+       macro's address, data and mask, which those flops gate. Just after the edge the macro's inputs change
+       inside its hold time (up to about 0.9 ns in the slow-corner model), and just before it the clock gate's
+       latch can cut the macro clock short. The word, or a word whose address differs in the falling bits, can
+       then hold other data, while the interface page (section Resets) says that the tables keep their
+       contents and that the write has taken effect. The ``core_reset`` run at a core period of 8.7 ns meets
+       this phase with a reset 0.15 ns after the write edge.
+     - medium
+     - Open. The fix takes the asynchronous reset off the table request flops and drives the macro's address,
+       data and mask from the held copy of the request, gated by those flops. Every macro input and gate enable
+       then changes only at a ``clk_core`` edge, and a write is either not started or done whole. Until then
+       the interface page tells software to write a table again after a core reset that may have met a table
+       write.
+     - Nothing. A simulation without delays writes the word whole, and the reset's assertion has no timing
+       relation to ``clk_core`` that a timing check could bound.
+   * - S13
+     - With ``scan_mode`` high the reset synchronizers are bypassed. A core reset pulse that falls and rises
+       between two ``pclk`` rising edges while an access waits for its acknowledge sets the request mask at
+       once, but the ready flag never sees the pulse. The mask holds the request low, the core was reset and
+       never acknowledges, and nothing refuses the access, so it hangs. The mask stays set, and every later
+       access is refused after two wait states until a core reset spans a ``pclk`` edge.
+     - low
+     - None in the RTL. ``scan_mode`` is static and is high only in ``shift``, where each capture pulses one
+       clock, so no access can complete there in any case. The interface page now says that its APB and reset
+       rules hold with ``scan_mode`` low.
+     - Nothing. No run drives ``scan_mode`` high with APB traffic.
 
-The review of the request mask did not look at a core reset that lands in the cycle of a table write (the write
-enable and select flops reset asynchronously and drive the macro and its clock gate), at scan mode, at
-refusals while ``CTRL.run`` is set, or at the counters, and it did not cover physical timing or
-metastability beyond the synchronizer model. These stay open.
+A register write in the same cycle as a core reset is safe, because the setting's asynchronous clear wins over
+the clock, and the interface page already says that the reset clears it. Refusals while ``CTRL.run`` is set come
+from the register file alone. The core decides them in its execute cycle and answers through the normal
+handshake with 2 to 8 wait states. It writes no setting, starts no table access and returns 0 for a read, and
+the slave's own refusal and the mask stay idle while the core runs. That reading covered ``shr_apb``,
+``shr_regs``, the reset synchronizers and the table macros' wrapper in full, and ``shr`` and ``shr_pedestal`` in
+part. It did not include the input unit or the idle flags, nor whether a table read cut by a core reset can
+disturb what the macro stores. The review did not look at the counters, and it did not cover physical timing
+or metastability beyond the synchronizer model. These stay open.

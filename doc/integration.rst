@@ -188,6 +188,8 @@ synchronizer in each domain. Either may arrive at any time, and they may be rele
 At power-up both are held low until both clocks run, then released, ``presetn`` and ``core_rst_n`` in any
 order. Software waits four ``pclk`` cycles after ``core_rst_n`` rises, loads the tables and settings, and sets
 ``CTRL.run``. After a core reset alone it must read back any write that ended with ``apb_pslverr``.
+A core reset that lands within about a nanosecond of a table write can corrupt a word of that table (design
+review row S12, open), so after a core reset that may have met a table write, software writes that table again.
 
 Test
 ----

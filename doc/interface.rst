@@ -404,3 +404,11 @@ clears the whole domain as described above. A shorter pulse, down to a glitch, m
 was, but every APB access still ends, with ``apb_pslverr`` or normally, and none hangs. If the APB master keeps an
 access across a ``presetn`` pulse, the slave serves it again after the reset, so a write can be carried out twice.
 No port accepts a transfer while the logic behind it is in reset.
+
+These rules hold with ``scan_mode`` low. In scan mode the reset synchronizers are bypassed, and an access that
+meets a short core reset can hang (design review row S13).
+
+A core reset asserted within about a nanosecond of the ``clk_core`` edge at which the core writes a table word
+can leave a word of that table holding other data, and not always the word being written (design review row
+S12, open). Until the table port is changed, software that resets the core while a table write may be in
+progress should write that table again.

@@ -261,13 +261,13 @@ page. The run fails unless each sweep has at least one such step. A step with it
      - 38 (62 to 99 ns)
      - 11 (100 to 110 ns)
    * - 5.0 ns
-     - 18 (40 to 57 ns)
-     - 2 (58 and 59 ns)
+     - 17 (40 to 56 ns)
+     - 3 (57 to 59 ns)
      - 51 (60 to 110 ns)
 
 The first phase makes the core write the word just after a ``pclk`` edge, so the acknowledge waits almost a
 whole period for its first sampling edge and most resets in that period cut the access. In the second the
-write lands 3 ns before an edge, and only two steps fall in the gap.
+write lands 2.4 to 3.2 ns before an edge, and only three steps fall in the gap.
 
 Core reset across record writing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -544,11 +544,32 @@ Not covered
 - The ``core_reset`` run at core periods other than the two grades' 8.51 and 7.40 ns. The bench's resets and
   accesses are placed by the core period, so each period meets other phases of ``pclk``. A sweep of
   ``+test=core_reset`` from 7.0 to 9.6 ns in steps of 0.1 ns, run by hand on the RTL of review row S11, passed
-  at both grades' periods and failed at these: 7.5, 8.0 and 9.6 ns on the bench's own phase search ("no
-  ``pclk`` falling edge 1.0 ns after a ``clk_core`` rising edge"), 8.4 and 8.8 ns on the check that
-  ``s_axis_tready`` is low in core reset, which runs in the same time step as a reset that falls 0.1 ns
-  after a ``clk_core`` falling edge, before the reset has reached the flop, 8.7 and 9.3 ns on the write
-  sweep's order rule ("write undone by a reset later than one that kept it"), and 9.5 ns on the write sweep's
-  search for a reset between a write and its acknowledge. The first two kinds are limits of the bench. The
-  last two were not looked into, and may belong to the open review item on a core reset in a table-write
-  cycle.
+  at both grades' periods and failed at 7.5, 8.0, 8.4, 8.7, 8.8, 9.3, 9.5 and 9.6 ns. Every failure is a limit
+  of the bench, and in none of them does the block break a rule of the interface page. At 7.5, 8.0 and 9.6 ns
+  the bench's own phase search finds no ``pclk`` falling edge 1.0 ns after a ``clk_core`` rising edge. At 8.4
+  and 8.8 ns the check that ``s_axis_tready`` is low in core reset runs in the same time step as a reset that
+  falls 0.1 ns after a ``clk_core`` falling edge, before the reset has reached the flop.
+- At 8.7 and 9.3 ns the pedestal write sweep (section Core reset against one access) fails on its order rule,
+  which expects every step after one that kept the word to keep it too. The rule holds only while the core
+  takes the request in the same cycle in every step, and the alignment to within 0.5 ns does not fix that
+  cycle when a ``clk_core`` rising edge lies within 0.5 ns of the ``pclk`` rising edge that raises
+  ``apb_request``. At 8.7 ns with the 1.0 ns phase the steps alternate between offsets of 0.85 and 1.45 ns. At
+  0.85 ns the request synchronizer takes the request 0.05 ns after it rises and the word is written 54.85 ns
+  after ``apb_penable`` rises, so the reset at 55 ns keeps it. At 1.45 ns the core edge comes 0.55 ns before
+  the request, the write moves one core cycle later (62.95 ns), and the reset at 56 ns clears the table
+  request first. At 9.3 ns the 5.0 ns sweep does the same between offsets of 4.95 ns (written at 57.35 ns,
+  kept by the reset at 59 ns) and 5.25 ns (due at 66.35 ns, cut by the reset at 60 ns). Each outcome is one
+  that the interface page allows (section Resets). At 7.2, 7.6 and 8.1 ns a core edge also lies in that band,
+  but the offsets that those runs meet stay on one side of it, and they pass.
+- At 9.5 ns the 5.0 ns sweep finds no step that ends with PSLVERR and keeps the word. Every step meets the
+  offset 4.95 ns, so the core writes the word 59.55 ns after ``apb_penable`` rises and the acknowledge is
+  first sampled 0.45 ns later, at a ``pclk`` rising edge. The sweep's resets fall at whole nanoseconds after a
+  ``pclk`` falling edge, so the only step in that gap is the one at 60 ns, which lies on the sampling edge
+  itself. Verilator runs the edge first in that time step, the synchronizer takes the acknowledge, and the
+  write ends normally, which the interface page allows. Note that the steps at 60 and 100 ns always fall on a
+  ``pclk`` rising edge, where the outcome depends on the simulator's order within one time step. The times
+  above came from a copy of the RTL with print statements, built in the build folder and not kept.
+- A core reset within about a nanosecond of the ``clk_core`` edge at which a table word is written (review row
+  S12). A simulation without delays writes the word whole or not at all (the 8.7 ns sweep has a reset 0.15 ns
+  after the write edge and keeps the word), so no run can show the fault.
+- APB accesses with ``scan_mode`` high (review row S13). No run drives ``scan_mode`` high with APB traffic.
