@@ -192,3 +192,23 @@ without fill, and utilization adds the macros (663,324 um2) over the core.
      - 0 (kit deck)
      - 52.1% utilization, equal to run135-1
      - signoff_grades.rst
+   * - run8 (final)
+     - 47fb6d6
+     - ``make signoff`` on a clean checkout: SIGNOFF PASS ``shr``, own checks pass
+     - +1.151 ``func``, +1.148 ``shift`` (sign-off, slow)
+     - 0
+     - +0.059 (sign-off, fast)
+     - 0
+     - 0 (kit deck)
+     - 52.1% utilization, equal to run8
+     - signoff_grades.rst
+   * - run135-1 (final)
+     - 47fb6d6
+     - ``make signoff-135`` on the same checkout: SIGNOFF PASS ``shr_135``, own checks pass, LEF MATCH
+     - +0.576 ``func``, +0.190 ``shift`` (sign-off, slow)
+     - 0
+     - +0.069 (sign-off, fast)
+     - 0
+     - 0 (kit deck)
+     - 52.1% utilization, equal to run135-1
+     - signoff_grades.rst

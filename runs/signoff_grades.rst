@@ -1,16 +1,37 @@
 Sign-off of release 1.1
 =======================
 
-Both grades were built from clean checkouts by their make targets at eight threads, each in an empty results
-folder, one whole sign-off at a time. The layouts equal run8 and run135-1 of commit a30019c, whose ``--record``
-runs wrote the grades' rows of ``runs/signoff.csv``. Every record check compared the whole run with those rows.
+Both grades were built from one clean checkout of commit 47fb6d6 by their make targets at eight threads, each
+in an empty results folder, one whole sign-off after the other. Both passed, with every own check. The layouts
+equal run8 and run135-1 of commit a30019c, whose ``--record`` runs wrote the grades' rows of
+``runs/signoff.csv``, and every record check compared the whole run with those rows. The commits after 47fb6d6
+change only documents and run records.
 
 117.5 MHz grade
 ---------------
 
-``make signoff THREADS=8`` on a clean checkout of commit 97cb69f took 82 minutes, 56 of them in the DRC deck.
-All 31 checks that apply passed except faults, which failed on two of the project's own fault definitions,
-and every own check passed::
+``make signoff THREADS=8`` on a clean checkout of commit 47fb6d6 took 73 minutes, 50 of them in the DRC deck::
+
+    PASS  drc          3 of 3 items passed, 2988 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       8 of 8 items passed, 641 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS shr: 32 passed; not applicable: frozen, levels
+
+    PASS  utilization: 52.1% in build/shr/final.odb, 52% +- 2.0 wanted
+    PASS  gated_flops: 5942 of 6048 flops (98.2%) behind a gate in build/shr/final.odb
+    PASS  insertion_delay: largest 1.936 ns, at most 2.70 ns
+    PASS  reset_xcheck: 13 control output bits known in 95 samples through reset
+    PASS  scan_shift: 8 of 8 chains shift end to end, 6048 flops, captures on one clock each
+    PASS  power_ratio: idle 11.1%, partial 29.4% of full load (at most 15% and 40%)
+
+Its report gives the same main figures as the earlier run below: +1.151 ns of setup slack in ``func`` and
++1.148 ns in ``shift`` at the slow corner, +0.059 ns of hold at the fast corner, 39.14 mW, 1.27 mV of drop on
+``VDD`` and 29,249 cells after synthesis.
+
+The earlier whole run, on a clean checkout of commit 97cb69f, took 82 minutes. All 31 checks that apply passed
+except faults, which failed on two of the project's own fault definitions, and every own check passed::
 
     PASS  drc          3 of 3 items passed, 3342 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
@@ -37,8 +58,7 @@ on a clean checkout of that commit, with the same results folder, then passed::
 
     PASS  faults       8 of 8 items passed, 700 s
 
-So every check of the 117.5 MHz grade has passed on this layout, but in two runs. No whole run on the final
-commit has printed ``SIGNOFF PASS shr``, because a second whole run would not have ended within the session.
+The run on 47fb6d6 above is the one whole run with these entries.
 
 .. list-table:: run7 (release 1.0) against run8 (release 1.1), 117.5 MHz
    :header-rows: 1
@@ -80,13 +100,14 @@ The largest insertion delay grew by 0.29 ns, and the mean register arrival at sl
 135 MHz grade
 -------------
 
-``make signoff-135 THREADS=8`` on a clean checkout of commit 5062a74 took 76 minutes, 51 of them in the DRC
-deck. Sign-off passed, every own check passed, and the abstract equals release 1.0's in every pin::
+``make signoff-135 THREADS=8`` on the same checkout of commit 47fb6d6, after the 117.5 MHz run, took 71 minutes,
+47 of them in the DRC deck. Sign-off passed, every own check passed, and the abstract equals release 1.0's in
+every pin::
 
-    PASS  drc          3 of 3 items passed, 3065 s
+    PASS  drc          3 of 3 items passed, 2825 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        4 of 4 items passed, 0 s
-    PASS  faults       8 of 8 items passed, 675 s
+    PASS  faults       8 of 8 items passed, 626 s
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS shr_135: 32 passed; not applicable: frozen, levels
 
@@ -98,6 +119,8 @@ deck. Sign-off passed, every own check passed, and the abstract equals release 1
     PASS  power_ratio: idle 10.6%, partial 29.1% of full load (at most 15% and 40%)
     python3 scripts/lef_compare.py views/shr.lef build/shr_135/views/shr.lef
     LEF MATCH: 198 pins
+
+An earlier whole run on a clean checkout of commit 5062a74 gave the same verdict and figures in 76 minutes.
 
 .. list-table:: Main figures of run135-1 (135 MHz)
    :header-rows: 1
