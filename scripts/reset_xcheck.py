@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Control outputs of a netlist of shr after reset, in a four-state simulation
+# Control outputs and macro enables of a netlist of shr after reset, in a four-state simulation
 
 import os
 import re
@@ -13,8 +13,22 @@ CHECK = "reset_xcheck"
 NAMES = [f"scan_out[{bit}]" for bit in range(8)] + ["apb_pslverr", "apb_pready", "m_axis_tlast",
                                                      "m_axis_tvalid", "s_axis_tready"]
 
-# Inputs stay idle and both resets are asserted from time zero. The outputs are sampled on every falling
-# clock edge from the third core cycle of reset to 64 core cycles after both resets have risen.
+# Macro enables
+# Each SRAM macro's enable pins, and the enable of the clock gate whose gated clock reaches its A_CLK
+MACRO_COUNT = 7
+MACRO_CELL = re.compile(r"RM_IHPSG13_\w+$")
+MACRO_ENABLES = ("A_MEN", "A_WEN", "A_REN")
+GATE_CELL = "sg13g2_slgcp_1"
+GATE_ENABLE = "GATE"
+CLOCK_BUFFERS = {re.compile(r"sg13g2_buf_\d+$"): ("A", "X"), re.compile(r"sg13g2_inv_\d+$"): ("A", "Y")}
+
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(([^;]*)\);", re.M)
+PIN = re.compile(r"\.(\w+)\s*\(([^()]*)\)")
+ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|[\w\[\]]+)\s*=\s*(\\\S+|[\w\[\]]+)\s*;", re.M)
+
+# Inputs stay idle and both resets are asserted from time zero. The outputs and the macro enables are sampled
+# on every falling clock edge from the third core cycle of reset to 64 core cycles after both resets have risen.
+# The enables are read through hierarchical references to the pins of the macro and gate instances.
 HARNESS = """\
 `timescale 1ns/1ps
 module reset_xcheck;
@@ -60,6 +74,20 @@ module reset_xcheck;
         seen[i] = 1'b1;
         $display("UNKNOWN %s %b at %0.2f ns", names[i], controls[i], $realtime);
       end
+    sample_enables();
+  endtask
+
+  wire [@ENABLE_COUNT@-1:0] enables;
+@ENABLE_ASSIGNS@
+  string enable_names [@ENABLE_COUNT@] = @ENABLE_NAMES@;
+  bit enable_seen [@ENABLE_COUNT@];
+
+  task automatic sample_enables();
+    for (int i = 0; i < @ENABLE_COUNT@; i++)
+      if ($isunknown(enables[i]) && !enable_seen[i]) begin
+        enable_seen[i] = 1'b1;
+        $display("UNKNOWN_ENABLE %s %b at %0.2f ns", enable_names[i], enables[i], $realtime);
+      end
   endtask
 
   always @(negedge clk_core) if (sampling) sample();
@@ -75,10 +103,75 @@ module reset_xcheck;
     sampling = 1'b0;
     $display("SAMPLES %0d", samples);
     $display("FINAL %b", controls);
+    for (int i = 0; i < @ENABLE_COUNT@; i++)
+      $display("FINAL_ENABLE %s %b", enable_names[i], enables[i]);
     $finish;
   end
 endmodule
 """
+
+
+# Netlist
+# Instances and their pin connections, and the instance and pin that drive each net
+def read_netlist(path):
+    if not os.path.isfile(path):
+        netlist_sim.fail(CHECK, f"no netlist {path}")
+    with open(path) as stream:
+        text = stream.read()
+    instances = {}
+    drivers = {}
+    for match in INSTANCE.finditer(text):
+        name = match.group(2).lstrip("\\")
+        pins = {pin: net.strip() for pin, net in PIN.findall(match.group(3))}
+        instances[name] = (match.group(1), pins)
+        outputs = ["GCLK"] if match.group(1) == GATE_CELL else []
+        outputs += [output for cell, (_, output) in CLOCK_BUFFERS.items() if cell.match(match.group(1))]
+        for pin in outputs:
+            if pins.get(pin):
+                drivers[pins[pin]] = (name, pin)
+    aliases = {target.strip(): source.strip() for target, source in ASSIGN.findall(text)}
+    return instances, drivers, aliases
+
+
+def clock_gate(macro, instances, drivers, aliases):
+    """The clock gate whose gated clock reaches the macro's A_CLK through buffers and inverters."""
+    net = instances[macro][1].get("A_CLK", "")
+    seen = set()
+    while net and net not in seen:
+        seen.add(net)
+        if net in aliases:
+            net = aliases[net]
+            continue
+        if net not in drivers:
+            break
+        name, pin = drivers[net]
+        cell = instances[name][0]
+        if cell == GATE_CELL:
+            return name
+        net = next(instances[name][1].get(source, "") for pattern, (source, output) in CLOCK_BUFFERS.items()
+                   if pattern.match(cell))
+    netlist_sim.fail(CHECK, f"no {GATE_CELL} drives A_CLK of {macro}")
+
+
+def macro_enables(path):
+    """Instance and pin of every macro enable and macro clock gate enable, macro by macro."""
+    instances, drivers, aliases = read_netlist(path)
+    macros = sorted(name for name, (cell, pins) in instances.items() if MACRO_CELL.match(cell))
+    if len(macros) != MACRO_COUNT:
+        netlist_sim.fail(CHECK, f"{len(macros)} SRAM macros in {path}, {MACRO_COUNT} wanted")
+    enables = []
+    for macro in macros:
+        gate = clock_gate(macro, instances, drivers, aliases)
+        for name, pin in [(macro, pin) for pin in MACRO_ENABLES] + [(gate, GATE_ENABLE)]:
+            if not instances[name][1].get(pin):
+                netlist_sim.fail(CHECK, f"{name} has no connection on pin {pin} in {path}")
+            enables.append((name, pin))
+    return enables
+
+
+def reference(name):
+    # An escaped identifier ends at white space, so the space before the pin's dot is part of the reference
+    return name if re.fullmatch(r"[A-Za-z_]\w*", name) else f"\\{name} "
 
 
 def main():
@@ -86,9 +179,16 @@ def main():
         netlist_sim.fail(CHECK, "usage: reset_xcheck.py NETLIST WORK_DIR")
     netlist, work = sys.argv[1:]
     os.makedirs(work, exist_ok=True)
+    enables = macro_enables(netlist)
+    enable_names = [f"{name}/{pin}" for name, pin in enables]
+    assigns = "\n".join(f"  assign enables[{index}] = dut.{reference(name)}.{pin};"
+                         for index, (name, pin) in enumerate(enables))
     harness = os.path.join(work, "reset_xcheck.sv")
     with open(harness, "w") as stream:
-        stream.write(HARNESS.replace("@NAMES@", "'{" + ", ".join(f'"{name}"' for name in NAMES) + "}"))
+        stream.write(HARNESS.replace("@NAMES@", "'{" + ", ".join(f'"{name}"' for name in NAMES) + "}")
+                     .replace("@ENABLE_COUNT@", str(len(enables)))
+                     .replace("@ENABLE_ASSIGNS@", assigns)
+                     .replace("@ENABLE_NAMES@", "'{" + ", ".join(f'"{name}"' for name in enable_names) + "}"))
 
     sources = [harness, netlist] + netlist_sim.model_files(CHECK)
     text = netlist_sim.run(CHECK, work, sources, "reset_xcheck", log_name="reset_xcheck.log")
@@ -104,11 +204,34 @@ def main():
         bit = 12 - NAMES.index(name)
         still = "still" if final.group(1)[bit] in "xz" else "known again"
         print(f"  {name} is {value} at {time} ns, {still} at the end")
+
+    # Every enable pin, known or not
+    final_enables = dict(re.findall(r"^FINAL_ENABLE (\S+) ([01xz])$", text, re.M))
+    if len(final_enables) != len(enables):
+        netlist_sim.fail(CHECK, "no final sample of the macro enables in the log")
+    unknown_enables = {name: (value, time) for name, value, time in
+                       re.findall(r"^UNKNOWN_ENABLE (\S+) (\S+) at ([0-9.]+) ns", text, re.M)}
+    for name in enable_names:
+        if name in unknown_enables:
+            value, time = unknown_enables[name]
+            still = "still" if final_enables[name] in "xz" else "known again"
+            print(f"  {name} unknown ({value}) at {time} ns, {still} at the end")
+        else:
+            print(f"  {name} known")
     print(f"FIGURE unknown_control_outputs {len(unknown)}")
+    print(f"FIGURE unknown_macro_enables {len(unknown_enables)}")
+
+    faults = []
     if unknown:
-        netlist_sim.fail(CHECK, f"{len(unknown)} of 13 control output bits unknown after reset "
-                         f"({', '.join(name for name, value, time in unknown)})")
-    print(f"PASS  {CHECK}: 13 control output bits known in {samples.group(1)} samples through reset")
+        faults.append(f"{len(unknown)} of 13 control output bits unknown after reset "
+                      f"({', '.join(name for name, value, time in unknown)})")
+    if unknown_enables:
+        faults.append(f"{len(unknown_enables)} of {len(enables)} macro enables unknown after reset "
+                      f"({', '.join(name for name in enable_names if name in unknown_enables)})")
+    if faults:
+        netlist_sim.fail(CHECK, " and ".join(faults))
+    print(f"PASS  {CHECK}: 13 control output bits and {len(enables)} enables of {MACRO_COUNT} macros known in "
+          f"{samples.group(1)} samples through reset")
 
 
 if __name__ == "__main__":
