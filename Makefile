@@ -23,13 +23,16 @@ GRADES := 117 135
 ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error GRADE=$(GRADE) is none of $(GRADES))
 endif
-GRADE_NAME := $(if $(filter 117,$(GRADE)),$(DESIGN),$(DESIGN)_$(GRADE))
+# ECO=1 selects the grade's functional ECO: its results folder, configuration and patched design
+ECO ?=
+GRADE_BASE := $(if $(filter 117,$(GRADE)),$(DESIGN),$(DESIGN)_$(GRADE))
+GRADE_NAME := $(GRADE_BASE)$(if $(ECO),_eco)
 RESULTS_DIR := build/$(GRADE_NAME)
 STAMPS := $(RESULTS_DIR)/stamps
 SYNTH_DIR := $(RESULTS_DIR)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
-DESIGN_JSON := $(if $(filter 117,$(GRADE)),design.json,designs/$(GRADE_NAME).json)
+DESIGN_JSON := $(if $(filter shr,$(GRADE_NAME)),design.json,designs/$(GRADE_NAME).json)
 
 # Constraints of the grade
 # Each mode's file is read after the grade's core period. The build folder holds both joined, as sign-off
@@ -73,7 +76,7 @@ LAYOUT_ENV = $(KIT_ENV) GRADE=$(GRADE) RESULTS_DIR=$(RESULTS_DIR) NETLIST=$(NETL
 CHECK_ENV = $(KIT_ENV) RESULTS_DIR=$(RESULTS_DIR) SDC_FILE=$(SDC_FUNC) DESIGN_JSON=$(DESIGN_JSON) PNR="$(PNR)" \
   NETLIST_SIM="$(NETLIST_SIM)"
 
-.PHONY: all synth scan stitch equiv equiv-layout bench early check-floorplan ci checks signoff gds picture views eco paths clean FORCE
+.PHONY: eco-source eco-frozen all synth scan stitch equiv equiv-layout bench early check-floorplan ci checks signoff gds picture views eco paths clean FORCE
 FORCE:
 
 all: synth
@@ -117,6 +120,7 @@ FLOW_SHARED := $(filter-out $(patsubst %,flow/%.tcl,$(LAYOUT_STAGES)),$(filter $
   $(addprefix flow/,$(shell cat $(wildcard $(patsubst %,flow/%.tcl,$(LAYOUT_STAGES))) | grep -o '[a-z_]*\.tcl' | sort -u)))) \
   flow/pins.tcl
 
+ifeq ($(ECO),)
 $(eval $(call layout_stage,floorplan,$(NETLIST),floorplan))
 $(eval $(call layout_stage,scan_swap,$(RESULTS_DIR)/floorplan.odb,scan_swap))
 $(eval $(call layout_stage,pdn,$(RESULTS_DIR)/scan_swap.odb,pdn))
@@ -125,6 +129,80 @@ $(eval $(call layout_stage,scan_stitch,$(RESULTS_DIR)/place.odb,scan_stitch))
 $(eval $(call layout_stage,cts,$(RESULTS_DIR)/scan_stitch.odb,cts))
 $(eval $(call layout_stage,route,$(RESULTS_DIR)/cts.odb,route))
 $(eval $(call layout_stage,finish,$(RESULTS_DIR)/route.odb,final))
+else
+
+# Functional ECO
+# The start is the grade's released layout, which make without ECO builds in build/GRADE_BASE from the
+# unchanged sources. The patches of eco/ go onto a copy of rtl/ in build/eco/rtl, which the ECO's design
+# description names, and the copy's synthesis is this folder's netlist. flow/eco_netlist.py compares that netlist
+# with the start's and writes the edits, and flow/eco_functional.tcl applies them to the start database with the
+# spare cells, then routes, fills and writes this folder's final database.
+START_DIR := build/$(GRADE_BASE)
+ECO_DIR := $(RESULTS_DIR)/eco
+ROUND_DIR := $(ECO_DIR)/round
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCE := build/eco
+
+$(START_DIR)/final.odb: FORCE
+	$(MAKE) $@ GRADE=$(GRADE) ECO=
+
+$(eval $(call stamp_rule,eco_source,$(ECO_PATCHES) $(patsubst $(ECO_SOURCE)/%,%,$(RTL_FILES))))
+
+$(RTL_FILES) &: $(STAMPS)/eco_source.sha256
+	rm -rf $(ECO_SOURCE)/rtl
+	@mkdir -p $(ECO_SOURCE)
+	cp -r rtl $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; done
+
+# Every step that reads the RTL sums the patched copy, so the copy comes first
+$(STAMPS)/synth.sha256 $(STAMPS)/bench.sha256 $(STAMPS)/equiv.sha256: $(RTL_FILES)
+
+eco-source: $(RTL_FILES)
+
+$(eval $(call stamp_rule,eco_edits,flow/eco_netlist.py))
+
+$(ECO_DIR)/edits.tcl: $(START_DIR)/final.odb $(NETLIST) $(STAMPS)/eco_edits.sha256
+	@mkdir -p $(ECO_DIR)
+	$(KIT_ENV) python3 flow/eco_netlist.py $(START_DIR)/final.v $(NETLIST) $@ $(ECO_DIR)/edits.rpt
+
+$(eval $(call stamp_rule,eco_functional,flow/eco_functional.tcl flow/eco_spares.tcl $(FLOW_SHARED) $(SDC_SOURCES) tools/tools.mk))
+
+$(ROUND_DIR)/final.odb: $(ECO_DIR)/edits.tcl $(STAMPS)/eco_functional.sha256 | $(SDC_LAYOUT)
+	@mkdir -p $(ROUND_DIR)
+	@echo "eco_functional: flow/eco_functional.tcl, log in $(ECO_DIR)/functional.log"
+	@$(LAYOUT_ENV) RESULTS_DIR=$(ROUND_DIR) ECO_START=$(START_DIR)/final.odb ECO_DIR=$(ECO_DIR) $(PNR) \
+	  flow/eco_functional.tcl < /dev/null > $(ECO_DIR)/functional.log 2>&1 || { tail -30 $(ECO_DIR)/functional.log; exit 1; }
+	@grep -E "^(Error|\[ERROR)" $(ECO_DIR)/functional.log && exit 1 || true
+	@grep -E "^ECO:" $(ECO_DIR)/functional.log
+
+# Timing round on sign-off's parasitics of the functional ECO, with the macro clock trim as its edits. Sign-off's
+# timing check may fail here, since the round repairs what it finds.
+ROUND_PARASITICS := $(ROUND_DIR)/signoff/parasitics
+
+$(ROUND_PARASITICS)/slow_1p08V_125C.spef: $(ROUND_DIR)/final.odb
+	ln -sfn ../../synth $(ROUND_DIR)/synth
+	signoff run $(SIGNOFF_CONFIG) -D results=$(ROUND_DIR) --only slack -j $(THREADS) --out $(ROUND_DIR)/signoff \
+	  > $(ECO_DIR)/round_signoff.log 2>&1 || true
+	@tail -3 $(ECO_DIR)/round_signoff.log
+	@test -f $(ROUND_PARASITICS)/fast_1p32V_m40C.spef && test -f $@
+
+$(eval $(call stamp_rule,eco_round,flow/eco.tcl flow/eco_leads.tcl $(FLOW_SHARED) $(SDC_SOURCES) tools/tools.mk))
+
+$(RESULTS_DIR)/final.odb: $(ROUND_PARASITICS)/slow_1p08V_125C.spef $(STAMPS)/eco_round.sha256
+	rm -f $(addprefix $(ROUND_DIR)/eco,.odb .def .v .spef)
+	@echo "eco_round: flow/eco.tcl, log in $(ECO_DIR)/round.log"
+	@$(LAYOUT_ENV) RESULTS_DIR=$(ROUND_DIR) ECO_EDITS=flow/eco_leads.tcl ECO_SPEF_SLOW=$< \
+	  ECO_SPEF_FAST=$(ROUND_PARASITICS)/fast_1p32V_m40C.spef $(PNR) flow/eco.tcl \
+	  < /dev/null > $(ECO_DIR)/round.log 2>&1 || { tail -30 $(ECO_DIR)/round.log; exit 1; }
+	@grep -E "^(Error|\[ERROR)" $(ECO_DIR)/round.log && exit 1 || true
+	@grep -E "^ECO:" $(ECO_DIR)/round.log
+	for kind in odb def v spef; do cp $(ROUND_DIR)/eco.$$kind $(RESULTS_DIR)/final.$$kind || exit 1; done
+	cp $(START_DIR)/scan_chains.txt $(START_DIR)/scan_stitch.def $(RESULTS_DIR)/
+
+# The frozen table of this ECO's sign-off configuration, from the functional stage's change report
+eco-frozen: $(RESULTS_DIR)/final.odb
+	python3 flow/eco_frozen.py $(ECO_DIR)/changes.rpt $(START_DIR)/final.def signoff/$(GRADE_BASE)_eco_frozen.toml
+endif
 
 scan: scan_swap
 stitch: scan_stitch
@@ -138,9 +216,11 @@ $(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.odb $(STAMPS)/gds.sha256
 	$(LAYOUT_ENV) ADDITIONAL_LEFS="$(MACRO_LEFS)" ADDITIONAL_GDS="$(MACRO_GDS)" \
 	  $(PYTHON_EXE) flow/gds.py > $(RESULTS_DIR)/gds.log 2>&1 || { tail -30 $(RESULTS_DIR)/gds.log; exit 1; }
 
+# An ECO's picture highlights the spare cells. The copy for the documents is reduced to 800 pixels.
 picture: $(RESULTS_DIR)/final.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS_DIR)/final.def IMAGE=$(RESULTS_DIR)/$(DESIGN).png \
-	  openroad -exit -no_splash flow/picture.tcl < /dev/null > $(RESULTS_DIR)/picture.log 2>&1
+	  $(if $(ECO),HIGHLIGHT='spare_*') openroad -exit -no_splash flow/picture.tcl < /dev/null > $(RESULTS_DIR)/picture.log 2>&1
+	convert $(RESULTS_DIR)/$(DESIGN).png -resize 800x $(RESULTS_DIR)/$(DESIGN)_800.png
 
 # Hand-off views
 # Each corner's parasitics are extracted by OpenROAD from the DEF, with the kit's rules and the capacitance
@@ -160,7 +240,9 @@ VIEW_MODES := func shift
 view_model = $(VIEWS_DIR)/$(DESIGN)_$(if $(filter func,$(1)),,$(1)_)$(2).lib
 VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_model,$(mode),$(corner))))
 VIEW_PARASITICS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
-VIEW_CONSTRAINTS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
+# The hand-off constraints hold each corner's clock arrivals, so there is one file per mode and corner
+view_constraints = $(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).sdc
+VIEW_CONSTRAINTS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_constraints,$(mode),$(corner))))
 VIEWS_RELEASED := $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_MODELS) $(VIEW_CONSTRAINTS)
 .PHONY: views-release views-compare
 
@@ -194,9 +276,13 @@ $(call view_model,$(1),$(2)): $(VIEWS_DIR)/$(DESIGN)_$(2).spef $(RESULTS_DIR)/vi
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model_rule,$(mode),$(corner)))))
 
-# Hand-off constraints, with the port budgets counted from the layout's clock arrival at both corners
-$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(SDC_DIR)/$(DESIGN)_%.sdc $(VIEW_PARASITICS) $(VIEWS_DB) $(STAMPS)/views.sha256
-	$(call view_session,sdc_$*,VIEW_MODE=$* VIEW_SDC=$< VIEW_SOURCES="$(GRADE_SDC) constraints/$(DESIGN)_$*.sdc" $(PNR) flow/views_sdc.tcl)
+# Hand-off constraints in plain SDC, with the port budgets counted from the layout's clock arrival. One
+# session measures both corners and writes the mode's file for each.
+define view_constraints_rule
+$(foreach corner,$(VIEW_CORNERS),$(call view_constraints,$(1),$(corner))) &: $(SDC_DIR)/$(DESIGN)_$(1).sdc $(VIEW_PARASITICS) $(VIEWS_DB) $(STAMPS)/views.sha256
+	$$(call view_session,sdc_$(1),VIEW_MODE=$(1) VIEW_SDC=$$< VIEW_SOURCES="$(GRADE_SDC) constraints/$(DESIGN)_$(1).sdc" $$(PNR) flow/views_sdc.tcl)
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_constraints_rule,$(mode))))
 
 $(VIEWS_DIR)/$(DESIGN).gds: $(RESULTS_DIR)/$(VIEWS_FROM).gds
 	@mkdir -p $(VIEWS_DIR)
@@ -204,7 +290,8 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(RESULTS_DIR)/$(VIEWS_FROM).gds
 
 # The released views, copied into views/ (the 135 MHz grade's into views/shr_135/) for a commit; sign-off
 # compares them with a rebuild
-VIEWS_RELEASE_DIR := views$(if $(filter 117,$(GRADE)),,/$(GRADE_NAME))
+# The ECO layouts are the hand-off; release 1.1's own views stay under views/release_1.1 for its sign-off.
+VIEWS_RELEASE_DIR := views$(if $(ECO),,/release_1.1)$(if $(filter 117,$(GRADE)),,/$(GRADE_BASE))
 
 views-release: $(VIEWS_RELEASED)
 	@mkdir -p $(VIEWS_RELEASE_DIR)
@@ -231,7 +318,7 @@ $(VIEWS_COMPARE_DIR)/flat_$(1)_$(2).tsv: $(VIEWS_DB) flow/views_compare.tcl
 	$$(call view_compare,flat_$(1)_$(2),$(1),$(2),$$(call flat_timing,$(2)) openroad -exit -no_splash)
 $(VIEWS_COMPARE_DIR)/signoff_$(1)_$(2).tsv: $(VIEWS_DB) flow/views_compare.tcl
 	$$(call view_compare,signoff_$(1)_$(2),$(1),$(2),COMPARE_TREE=1 $$(call flat_timing,$(2)) openroad -exit -no_splash)
-$(VIEWS_COMPARE_DIR)/handoff_$(1)_$(2).tsv: $(VIEWS_DIR)/$(DESIGN)_$(1).sdc flow/views_compare.tcl
+$(VIEWS_COMPARE_DIR)/handoff_$(1)_$(2).tsv: $(call view_constraints,$(1),$(2)) flow/views_compare.tcl
 	$$(call view_compare,handoff_$(1)_$(2),$(1),$(2),COMPARE_SDC=$$< $$(call flat_timing,$(2)) openroad -exit -no_splash)
 $(VIEWS_COMPARE_DIR)/model_$(1)_$(2).tsv: $(call view_model,$(1),$(2)) flow/views_compare.tcl
 	$$(call view_compare,model_$(1)_$(2),$(1),$(2),COMPARE_MODEL=$$< sta -exit -no_splash)
@@ -369,6 +456,31 @@ apb-crossing:
 	done; \
 	exit $$failed
 
+# Core reset sweep across table writes and traffic in Verilator (design review row S12). Every SRAM macro's
+# inputs and clock gate enable must change only at clk_core rising edges, and no macro may write at an edge
+# after one at which core_rst_n was low. A run passes when its last line, Verilator's own report aside, is
+# S12 PASS. S12_RTL_DIR may name a patched copy of rtl/, and each copy builds in a folder of its own.
+S12_RTL_DIR ?= rtl
+S12_DIR := $(RESULTS_DIR)/s12/$(subst /,_,$(S12_RTL_DIR))
+S12_FILES := tests/cases/s12/s12_macro_watch.sv tests/cases/s12/s12_tb.sv
+.PHONY: s12
+
+s12:
+	@mkdir -p $(S12_DIR)
+	echo '$(CLOCK_GATE_MODEL)' > $(S12_DIR)/clock_gate.sv
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL --timescale 1fs/1fs \
+	  --top-module s12_tb -Mdir $(S12_DIR)/obj -o s12_tb \
+	  $(S12_DIR)/clock_gate.sv $(SRAM_MODELS) $(patsubst rtl/%,$(S12_RTL_DIR)/%,$(RTL_FILES)) $(S12_FILES) \
+	  > $(S12_DIR)/build.log 2>&1 || { grep -m 20 %Error $(S12_DIR)/build.log; exit 1; }
+	@log=$(S12_DIR)/run.log; \
+	$(S12_DIR)/obj/s12_tb +period_ns=$(PERIOD_NS) < /dev/null > $$log 2>&1; \
+	status=$$?; \
+	grep -E '^(resets|checks)' $$log; \
+	last=$$(grep -v '^- ' $$log | tail -n 1); \
+	if [ $$status -eq 0 ] && [ "$$last" = "S12 PASS" ]; then echo "pass  s12 on $(S12_RTL_DIR)"; \
+	else echo "FAIL  s12 on $(S12_RTL_DIR): $$(grep -m 1 '^S12 FAIL' $$log || grep -m 1 ' ns: ' $$log || echo "$$last")"; \
+	  grep -m 1 '%Error' $$log; exit 1; fi
+
 # Sign-off
 # Constraints and taps on the placed and stitched design
 early: $(RESULTS_DIR)/scan_stitch.odb
@@ -381,9 +493,16 @@ check-floorplan: $(if $(NO_REBUILD),,$(RESULTS_DIR)/scan_stitch.odb)
 # CI: the grades' design descriptions, sources, bench and the APB crossing harness once, then for each grade
 # the flow through placement and scan stitching, with its constraints, equivalence and floorplan check
 ci:
-	python3 scripts/grade_design.py --check $(foreach grade,$(filter-out 117,$(GRADES)),designs/$(DESIGN)_$(grade).json)
+	python3 scripts/grade_design.py --check $(foreach grade,$(filter-out 117,$(GRADES)),designs/$(DESIGN)_$(grade).json) \
+	  $(foreach name,$(DESIGN) $(foreach grade,$(filter-out 117,$(GRADES)),$(DESIGN)_$(grade)),designs/$(name)_eco.json)
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-ci
 	$(MAKE) apb-crossing
+	$(MAKE) eco-source ECO=1
+	for grade in $(GRADES); do \
+	  config=signoff/$(DESIGN)_eco.toml; [ $$grade = 117 ] || config=signoff/$(DESIGN)_$${grade}_eco.toml; \
+	  signoff run $$config --only lock,design,bench -j $(THREADS) --out build/signoff-ci-eco-$$grade || exit 1; \
+	done
+	$(MAKE) s12 S12_RTL_DIR=build/eco/rtl
 	for grade in $(GRADES); do \
 	  $(MAKE) stitch early equiv-layout check-floorplan GRADE=$$grade || exit 1; \
 	done
@@ -395,13 +514,19 @@ ci:
 CHECKS_DIR := $(RESULTS_DIR)/checks
 FINAL_DB := DESIGN_FILE=$(RESULTS_DIR)/final.odb SPEF_FILE=$(RESULTS_DIR)/final.spef
 CHECKED_LAYOUT := $(if $(NO_REBUILD),,$(RESULTS_DIR)/final.odb)
-OWN_CHECKS := utilization gated_flops insertion_delay reset_xcheck scan_shift power_ratio
-.PHONY: $(addprefix check-,$(OWN_CHECKS)) plant-fault
+OWN_CHECKS := utilization gated_flops insertion_delay reset_xcheck scan_shift power_ratio $(if $(ECO),macro_input_resets)
+.PHONY: $(addprefix check-,$(OWN_CHECKS)) check-macro_input_resets plant-fault
 
 checks: $(addprefix check-,$(OWN_CHECKS))
 
 check-utilization check-gated_flops check-insertion_delay: check-%: $(CHECKED_LAYOUT) | $(SDC_FUNC)
 	$(CHECK_ENV) $(FINAL_DB) $(PNR) scripts/$*.tcl < /dev/null
+
+# No register that a reset clears between clock edges may reach a macro's inputs or its clock gate's enable
+# (design review row S12). Release 1.1's layouts fail this, and the ECO's pass.
+check-macro_input_resets: $(CHECKED_LAYOUT)
+	@mkdir -p $(CHECKS_DIR)
+	$(KIT_ENV) python3 scripts/macro_input_resets.py $(RESULTS_DIR)/final.v $(CHECKS_DIR)/macro_input_resets.rpt
 
 check-reset_xcheck: $(CHECKED_LAYOUT)
 	$(CHECK_ENV) python3 scripts/reset_xcheck.py $(RESULTS_DIR)/final.v $(CHECKS_DIR)/reset_xcheck
@@ -427,23 +552,36 @@ power: $(CHECKED_LAYOUT) | $(SDC_FUNC)
 	$(CHECK_ENV) python3 scripts/power_ratio.py --corners $(POWER_CORNERS) --views $(VIEWS_DIR)/power \
 	  $(RESULTS_DIR)/final.v $(RESULTS_DIR)/final.spef $(RESULTS_DIR)/power
 
-# Sign-off and every own check, each run to its end. The views come first, since sign-off compares the
-# committed ones with them.
-signoff: $(RESULTS_DIR)/final.gds equiv views
+# Sign-off and every own check of one grade's results folder, each run to its end. The views come first, since
+# sign-off compares the committed ones with them.
+signoff-grade: $(RESULTS_DIR)/final.gds equiv views
 	status=0; signoff run $(SIGNOFF_CONFIG) -D results=$(RESULTS_DIR) -j $(THREADS) --out $(RESULTS_DIR)/signoff || status=1; $(MAKE) -k checks || status=1; exit $$status
 
 clean:
 	rm -rf $(RESULTS_DIR)
 
-# The 135 MHz grade: sign-off and every own check in build/shr_135, and its abstract against the released
-# one of views/, which must keep the outline and every pin's name, layer and place
-.PHONY: signoff-135 lef-compare
+# Release 1.2: each grade's release 1.1 layout, rebuilt from the unchanged sources, with the functional ECO
+# applied, in build/shr_eco and build/shr_135_eco. Each abstract is held to release 1.0's, which must keep the
+# outline and every pin's name, layer and place. Release 1.1's own sign-off of each grade stays available as
+# signoff-release and signoff-release-135.
+.PHONY: signoff-grade signoff-135 signoff-release signoff-release-135 lef-compare
+
+signoff:
+	status=0; $(MAKE) signoff-grade ECO=1 || status=1; $(MAKE) lef-compare ECO=1 || status=1; exit $$status
 
 signoff-135:
-	status=0; $(MAKE) signoff GRADE=135 || status=1; $(MAKE) lef-compare GRADE=135 || status=1; exit $$status
+	status=0; $(MAKE) signoff-grade GRADE=135 ECO=1 || status=1; $(MAKE) lef-compare GRADE=135 ECO=1 || status=1; \
+	exit $$status
+
+signoff-release:
+	$(MAKE) signoff-grade ECO=
+
+signoff-release-135:
+	status=0; $(MAKE) signoff-grade GRADE=135 ECO= || status=1; $(MAKE) lef-compare GRADE=135 ECO= || status=1; \
+	exit $$status
 
 lef-compare: $(VIEWS_DIR)/$(DESIGN).lef
-	python3 scripts/lef_compare.py views/$(DESIGN).lef $<
+	python3 scripts/lef_compare.py views/release_1.0/$(DESIGN).lef $<
 
 # Worst paths of each mode at the slow and fast corners, from sign-off's parasitics
 PATHS_DIR := $(RESULTS_DIR)/paths

@@ -393,6 +393,63 @@ the trip. The one crowded spot is in the fit result just west of ``u_template3``
 meet. The cells take about 60% of the area around the middle of the core and leave the corners beside the
 macros nearly empty, which is room for the clock tree and the hold buffers.
 
+Spare cells
+-----------
+
+A functional ECO adds 288 spare cells, about 1% of the standard cells, so that a later fix can change the
+metal layers alone. They stand in 18 groups of 16 cells, one in each of the 16 logic units, except that the
+fit result and the corner-turn reader, the tallest units, are cut at the median of their cells into a south
+and a north group. A group is centred on the unit's cell nearest the mean of its cells, which keeps the centre
+off the macros and their halos. Every group holds the same cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Per group
+   * - ``inv``, ``buf``
+     - ``sg13g2_inv_2``, ``sg13g2_buf_2``
+     - 2 each
+   * - ``nand2``, ``nor2``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+   * - ``nand3``, ``nor3``
+     - ``sg13g2_nand3_1``, ``sg13g2_nor3_1``
+     - 1 each
+   * - ``a21oi``, ``o21ai``
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 2
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - 2
+
+A spare is named ``spare_<group>_<kind>_<n>`` (``spare_fit_lane0_nand2_1``), its tie cell ``<name>_tie`` and
+the tie net ``<name>_low``, so ``spare_*`` names them all. Every spare has its own ``sg13g2_tielo``, which
+holds all of its inputs low, because one tie net per group would break the fanout limit of 8. The outputs are
+left open. A spare flop has its clock and its reset tied low as well, so it stays in reset with ``Q`` at 0
+instead of an unknown value. It is the scan flop that every flop of the design already is, so a flop taken
+into use keeps the timing of its neighbours and can join a chain in the same change.
+
+``flow/eco_spares.tcl`` is written to be sourced by an ECO script after its netlist edits, with every existing
+cell locked. It puts each group on a lattice of four by four cells, 24 um apart across and two rows apart
+upward, around its centre, and writes the groups, centres and counts to ``eco_spares.rpt``. Detailed placement
+then moves the spares onto free sites, and ``finish_spare_cells``, which the ECO script calls next, marks them
+FIRM and dont-touch, so no later repair uses, moves or resizes them. ``flow/eco_functional.tcl`` does this in
+release 1.2's ECO of both grades. There no start cell moved, the farthest spare of a group landed 51 to 82 um
+from its centre, and the routed ECO had no DRC marker or antenna violation (``runs/eco.rst``). Each grade's
+centres follow its own placement of the units, so they differ by up to 400 um (``fit_lane2``) between the grades,
+and each ECO writes them to ``eco_spares.rpt``.
+
+A metal-only fix takes the nearest spare of the kind it needs, cuts its inputs from the tie net and wires them
+and the output into the logic. A missing inversion on an enable, for example, becomes the group's inverter
+between the enable's driver and its loads. A flop taken into use needs a clock from a nearby leaf of the
+``clk_core`` tree and the unit's reset on ``RESET_B``, and can keep ``SCE`` and ``SCD`` tied low if it stays
+off the chains. ``flow/picture.tcl`` highlights the spares when ``HIGHLIGHT`` is set to ``spare_*``.
+
 Running the stages
 ------------------
 

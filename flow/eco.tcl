@@ -275,6 +275,7 @@ write_verilog -remove_cells $fillers $results_dir/eco.v
 # Sign-off's slack check on eco.def gives the figures that count.
 if {[llength $routed_nets]} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $results_dir/eco.spef
   write_spef -nets $routed_nets $results_dir/eco_routed.spef
   read_spef -corner slow $results_dir/eco_routed.spef
   read_spef -corner fast $results_dir/eco_routed.spef

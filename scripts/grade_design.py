@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Design description of a grade: design.json with the grade's core period and constraints."""
+"""Design description of a grade: design.json with the grade's core period and constraints, and for an ECO the
+patched copy of the RTL that make writes in build/eco."""
 
 import json
 import re
@@ -15,12 +16,14 @@ def core_period(grade):
     return float(found[0])
 
 
-def grade_design(grade):
+def grade_design(grade, eco=False):
     with open("design.json") as file:
         design = json.load(file)
     period = core_period(grade)
     design["clocks"][0].update(period_ns=period, target_ns=period)
     design["flow"]["sdc"] = [f"constraints/grade_{grade}.sdc", "constraints/shr_func.sdc"]
+    if eco:
+        design["files"] = [re.sub(r"^rtl/", "build/eco/rtl/", name) for name in design["files"]]
     return json.dumps(design, indent=2) + "\n"
 
 
@@ -30,14 +33,14 @@ if __name__ == "__main__":
     check = "--check" in sys.argv[1:]
     outputs = [argument for argument in sys.argv[1:] if argument != "--check"]
     if not outputs:
-        sys.exit("usage: grade_design.py [--check] designs/shr_GRADE.json ...")
+        sys.exit("usage: grade_design.py [--check] designs/shr_GRADE.json designs/shr[_GRADE]_eco.json ...")
     failed = False
     for output in [*outputs, "design.json"] if check else outputs:
-        match = re.fullmatch(r"(?:designs/shr_(\d+)|design)\.json", output)
-        if not match:
+        match = re.fullmatch(r"designs/shr(?:_(\d+))?(_eco)?\.json|design\.json", output)
+        if not match or output != "design.json" and match.group(1) is None and match.group(2) is None:
             sys.exit(f"grade_design: can't tell the grade of {output}")
         grade = match.group(1) or "117"
-        text = grade_design(grade)
+        text = grade_design(grade, eco=match.group(2) is not None)
         if check:
             with open(output) as file:
                 if file.read() != text:

@@ -1,0 +1,68 @@
+include = ["signoff/shr.limits.toml", "signoff/shr.sources.toml", "signoff/shr_common.toml", "signoff/shr_eco_frozen.toml"]
+design = "designs/shr_eco.json"
+
+# The ECO's results folder; another run's with -D results=FOLDER
+[vars]
+results = "build/shr_eco"
+grade = "117"
+
+[files]
+# The resynthesized netlist of the patched RTL
+synth = "$results/synth/shr.v"
+def = "$results/final.def"
+gds = "$results/final.gds"
+
+# Modes, each read after the grade's core period
+[[mode]]
+name = "func"
+sdc = ["constraints/grade_117.sdc", "constraints/shr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/grade_117.sdc", "constraints/shr_shift.sdc"]
+
+# Power at full load: the sustained workload between the bench's load_start_ns and load_end_ns figures, taken
+# by name, since a table write with four wait states moves them at 117.5 MHz.
+# The feed points are the crossings of the chip's TopMetal2 straps with the block's TopMetal1 straps.
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+
+# Hand-off views
+# The views released under views/ against those that make views rebuilds from the same layout
+[[rebuilt]]
+committed = "views/shr.lef"
+built = "$results/views/shr.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "$results/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "$results/views/*.sdc"
+
+# ECO targets
+# No start cell moves or changes its size. The edits add the patched registers' logic, its repair buffers, the
+# macro clock trims and 288 spare cells with a tie cell each, and remove the gates that the patch leaves without
+# loads.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 1000
+
+[[goal]]
+figure = "cells_removed"
+max = 150
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1500
