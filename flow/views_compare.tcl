@@ -71,9 +71,8 @@ if {$model eq ""} {
 # Constraints
 # By default the committed SDC is read as before the clock tree, so that every port budget counts from the
 # clock's edge at the clock port on both sides alike. COMPARE_TREE=1 reads it as sign-off does, and
-# COMPARE_SDC names another file, such as a hand-off copy, which is read for this corner.
+# COMPARE_SDC names another file, such as the hand-off constraints of this mode and corner.
 set sdc [env_or COMPARE_SDC $results_dir/constraints/${design_name}_$mode.sdc]
-set shr_corner $corner
 if {[env_or COMPARE_TREE 0]} {
   set ::clock_tree_built 1
 }

@@ -28,15 +28,15 @@ from_ns = 206482
 to_ns = 383601
 
 # Hand-off views
-# The views released under views/ against those that make views rebuilds from the same layout
+# Release 1.1's views under views/release_1.1/ against those that make views rebuilds from the same layout
 [[rebuilt]]
-committed = "views/shr.lef"
+committed = "views/release_1.1/shr.lef"
 built = "$results/views/shr.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
+committed = "views/release_1.1/*.lib"
 built = "$results/views/*.lib"
 
 [[rebuilt]]
-committed = "views/*.sdc"
+committed = "views/release_1.1/*.sdc"
 built = "$results/views/*.sdc"

@@ -28,15 +28,15 @@ from_ns = 185795
 to_ns = 339811
 
 # Hand-off views
-# The views released under views/shr_135/ against those that make views rebuilds from the same layout
+# Release 1.1's views under views/release_1.1/shr_135/ against those that make views rebuilds from the same layout
 [[rebuilt]]
-committed = "views/shr_135/shr.lef"
+committed = "views/release_1.1/shr_135/shr.lef"
 built = "$results/views/shr.lef"
 
 [[rebuilt]]
-committed = "views/shr_135/*.lib"
+committed = "views/release_1.1/shr_135/*.lib"
 built = "$results/views/*.lib"
 
 [[rebuilt]]
-committed = "views/shr_135/*.sdc"
+committed = "views/release_1.1/shr_135/*.sdc"
 built = "$results/views/*.sdc"
