@@ -9,7 +9,8 @@ crossing design after that, so it was reviewed the same way, by working each pha
 against core reset pulses down to a glitch, ``presetn`` during a core reset, both resets together, and an
 access in the first cycle after each release, in a unit harness with synchronizers that may resolve either
 way (rows S6 to S10). Row S11 came from the second grade's testbench runs. Rows S12 and S13 came from a
-reading of ``shr_apb`` and ``shr_regs`` for three cases that the review of the request mask had left open. The
+reading of ``shr_apb`` and ``shr_regs`` for three cases that the review of the request mask had left open. Row
+S14 came from the testbench and the reset check on the first version of the release 1.2 patch. The
 last column names the test or run that covers each row, and says so where that test or run does not exist yet.
 
 .. list-table::
@@ -196,13 +197,17 @@ last column names the test or run that covers each row, and says so where that t
        contents and that the write has taken effect. The ``core_reset`` run at a core period of 8.7 ns meets
        this phase with a reset 0.15 ns after the write edge.
      - medium
-     - Open. The fix takes the asynchronous reset off the table request flops and drives the macro's address,
-       data and mask from the held copy of the request, gated by those flops. Every macro input and gate enable
-       then changes only at a ``clk_core`` edge, and a write is either not started or done whole. Until then
-       the interface page tells software to write a table again after a core reset that may have met a table
-       write.
-     - Nothing. A simulation without delays writes the word whole, and the reset's assertion has no timing
-       relation to ``clk_core`` that a timing check could bound.
+     - Fixed in release 1.2 by a functional ECO on both grades' layouts. Every flop whose output reaches a
+       macro's enables, address, data or mask, or the enable of a macro's clock gate, resets synchronously: 44
+       flops in the input unit, the corner-turn write and read sides, the fit lanes and the table port. The
+       units behind them keep their clocks during a core reset, so those flops clear at the first edge. Every
+       macro input and gate enable then changes only at a ``clk_core`` edge. A table write is acknowledged at
+       the edge that loads it, and the macro writes it whole at the next edge, whatever the reset. The same
+       rule covers the pedestal unit's, the fit lanes' and the corner-turn banks' own ports, so no macro access
+       is cut by a reset.
+     - ``make s12`` (fails on release 1.1, passes on the patch), ``make check-macro_input_resets`` on each final
+       netlist (44 registers on release 1.1, none on the ECO layouts), the reset check's 28 macro enables, and
+       the testbench's 11 runs on the patched copy at both grades
    * - S13
      - With ``scan_mode`` high the reset synchronizers are bypassed. A core reset pulse that falls and rises
        between two ``pclk`` rising edges while an access waits for its acknowledge sets the request mask at
@@ -211,9 +216,21 @@ last column names the test or run that covers each row, and says so where that t
        access is refused after two wait states until a core reset spans a ``pclk`` edge.
      - low
      - None in the RTL. ``scan_mode`` is static and is high only in ``shift``, where each capture pulses one
-       clock, so no access can complete there in any case. The interface page now says that its APB and reset
-       rules hold with ``scan_mode`` low.
+       clock, so no access can complete there in any case. The interface page says that its APB and reset
+       rules hold with ``scan_mode`` low. The fix lies in the APB slave's ready flag, not in the units that the
+       release 1.2 ECO changes, so it was left out of that patch.
      - Nothing. No run drives ``scan_mode`` high with APB traffic.
+   * - S14
+     - The first version of the S12 fix gave the flops a synchronous reset but left the corner-turn and fit-lane
+       unit clocks gated. Their gates close as soon as a core reset clears the idle flags, so a write flag or
+       read select that was high stays high through the reset. A bank is then written at every edge of the
+       reset and after it, and the next event's columns land at shifted addresses. At power-up the flops stay
+       unknown, and so do the macro enables.
+     - high
+     - The corner-turn write and read units and the four fit lanes keep their clocks while the core reset is
+       asserted, so their synchronously reset flops clear at the first edge.
+     - ``+test=core_reset`` (failed on the first version with a wrong record in event 2), ``make s12``, and
+       the reset check's macro enables (20 of 28 unknown on the first version)
 
 A register write in the same cycle as a core reset is safe, because the setting's asynchronous clear wins over
 the clock, and the interface page already says that the reset clears it. Refusals while ``CTRL.run`` is set come
@@ -221,6 +238,8 @@ from the register file alone. The core decides them in its execute cycle and ans
 handshake with 2 to 8 wait states. It writes no setting, starts no table access and returns 0 for a read, and
 the slave's own refusal and the mask stay idle while the core runs. That reading covered ``shr_apb``,
 ``shr_regs``, the reset synchronizers and the table macros' wrapper in full, and ``shr`` and ``shr_pedestal`` in
-part. It did not include the input unit or the idle flags, nor whether a table read cut by a core reset can
-disturb what the macro stores. The review did not look at the counters, and it did not cover physical timing
-or metastability beyond the synchronizer model. These stay open.
+part. It did not include the input unit or the idle flags. The review did not look at the counters, and it did
+not cover physical timing or metastability beyond the synchronizer model. These stay open. Since release 1.2 no
+macro access can be cut by a core reset (row S12), so whether a cut read disturbs what a macro stores no longer
+needs an answer. A reset that falls within a flop's setup window at a ``clk_core`` edge can still leave a macro
+select flop metastable for a short time after that edge, as at any asynchronous input.

@@ -440,7 +440,7 @@ upward, around its centre, and writes the groups, centres and counts to ``eco_sp
 then moves the spares onto free sites, and ``finish_spare_cells``, which the ECO script calls next, marks them
 FIRM and dont-touch, so no later repair uses, moves or resizes them. ``flow/eco_functional.tcl`` does this in
 release 1.2's ECO of both grades. There no start cell moved, the farthest spare of a group landed 51 to 82 um
-from its centre, and the routed ECO had no DRC marker or antenna violation (``runs/eco.rst``). Each grade's
+from its centre, and the routed ECO had no DRC marker or antenna violation (``runs/eco_functional.rst``). Each grade's
 centres follow its own placement of the units, so they differ by up to 400 um (``fit_lane2``) between the grades,
 and each ECO writes them to ``eco_spares.rpt``.
 

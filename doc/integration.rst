@@ -36,8 +36,11 @@ outline and pins (``make lef-compare GRADE=135`` compares them, pin by pin, with
    * - Timing models, ``shift``
      - ``shr_shift_slow_1p08V_125C.lib``, ``shr_shift_fast_1p32V_m40C.lib``
      - yes
-   * - Hand-off constraints
-     - ``shr_func.sdc``, ``shr_shift.sdc``
+   * - Hand-off constraints, ``func``
+     - ``shr_func_slow_1p08V_125C.sdc``, ``shr_func_fast_1p32V_m40C.sdc``
+     - yes
+   * - Hand-off constraints, ``shift``
+     - ``shr_shift_slow_1p08V_125C.sdc``, ``shr_shift_fast_1p32V_m40C.sdc``
      - yes
    * - Netlist, with scan chains
      - ``shr.v``
@@ -156,15 +159,20 @@ block's ``clk_core`` branch by the difference against the neighbours' registers,
 arrival above, for the grade that it places. The SRAM macros are clocked 0.4 to 0.96 ns ahead of the registers
 on purpose (their read path binds, floorplan page, section Macro clocks), and that lead is inside the block.
 
-The hand-off constraints ``shr_func.sdc`` and ``shr_shift.sdc`` of each grade (``views/`` and
-``views/shr_135/``) stand alone and hold only what the top level applies. They begin with the grade's core
-period. They hold the
-periods, uncertainties, derates, drivers, loads and port budgets of the specification, with the budgets
-counted from the clock arrivals above. The top level sets ``shr_corner`` to ``slow_1p08V_125C`` or
-``fast_1p32V_m40C`` before it reads them, times the block flat from ``shr.v`` and the SPEF of the same corner,
-and so checks its own paths to the block against the same budgets that the block was signed off with. With the
-Liberty models instead, the port arcs come from the models, and the constraints serve only to check that the
-top level's own budgets are no looser.
+The hand-off constraints of each grade (``views/`` and ``views/shr_135/``) stand alone and hold only what the
+top level applies. They are plain SDC with every value written out, so any timer reads them as they are. The
+port budgets are counted from the clock arrivals above, which differ between the corners, so there is one
+file for each mode and corner, named after both (``shr_func_slow_1p08V_125C.sdc``). Each file holds the
+periods, uncertainties, derates, drivers, loads and port budgets of the specification, and a comment above the
+budgets gives the arrivals that they include. For example, the 3.4 ns budget of the west inputs is written as
+``set_input_delay -clock clk_core -max 5.296`` at the slow corner of the 117.5 MHz grade, which is 3.4 ns plus
+the late arrival of 1.896 ns. ``make views`` writes the files from the committed constraints
+(``flow/views_sdc.tcl``), and they are never edited by hand.
+
+The top level reads the file of the mode and corner that it times, times the block flat from ``shr.v`` and the
+SPEF of the same corner, and so checks its own paths to the block against the same budgets that the block was
+signed off with. With the Liberty models instead, the port arcs come from the models, and the constraints
+serve only to check that the top level's own budgets are no looser.
 
 The port budgets are 3.4 ns on the west inputs, 4.3 ns on ``s_axis_tready`` and on every east port, and 18 ns
 on the APB ports, against a ``sg13g2_buf_2`` driver with 20 fF (west and north) or 50 fF (east) of load. The
@@ -188,8 +196,8 @@ synchronizer in each domain. Either may arrive at any time, and they may be rele
 At power-up both are held low until both clocks run, then released, ``presetn`` and ``core_rst_n`` in any
 order. Software waits four ``pclk`` cycles after ``core_rst_n`` rises, loads the tables and settings, and sets
 ``CTRL.run``. After a core reset alone it must read back any write that ended with ``apb_pslverr``.
-A core reset that lands within about a nanosecond of a table write can corrupt a word of that table (design
-review row S12, open), so after a core reset that may have met a table write, software writes that table again.
+A core reset never corrupts a table. A table write whose acknowledge was raised is written whole even when a
+core reset follows at once, and one that ended with ``apb_pslverr`` was either written whole or not at all.
 
 Test
 ----

@@ -251,7 +251,11 @@ APB
 ---
 
 An access that the core serves has between two and eight wait states while the request crosses into the core clock
-domain and the acknowledge crosses back (four to seven at the specified clocks). The first access after ``presetn``
+domain and the acknowledge crosses back (four to seven at the specified clocks). The core acknowledges a register
+access three ``clk_core`` edges after its synchronizer first samples the request, and a table write at the same
+edge, the one that loads the word into the table port. The macro writes the word at the next edge. A table read
+is acknowledged three edges later, once the word is captured. At the specified clocks a register access or a table
+write on its own has four wait states and a table read five. The first access after ``presetn``
 rises can take two more, up to ten, while the slave's synchronizers fill. An access to an unmapped address, a write
 to a read-only register, and a refused write (below) end with ``apb_pslverr`` high and change nothing. A refused or
 unmapped read returns 0. An access refused because the core is in reset (see Resets) has one wait state, or two
@@ -405,10 +409,11 @@ was, but every APB access still ends, with ``apb_pslverr`` or normally, and none
 access across a ``presetn`` pulse, the slave serves it again after the reset, so a write can be carried out twice.
 No port accepts a transfer while the logic behind it is in reset.
 
+A core reset never disturbs the macros. Every macro input and every macro clock enable comes from flops that
+change only at ``clk_core`` edges, also when the core reset falls. An access that a macro takes at the first
+``clk_core`` edge after the reset falls was started at the edge before, and it completes whole at that edge. A
+table write whose acknowledge was raised is therefore written. From the second edge of the reset on, no macro is
+enabled, and none is until the reset has ended.
+
 These rules hold with ``scan_mode`` low. In scan mode the reset synchronizers are bypassed, and an access that
 meets a short core reset can hang (design review row S13).
-
-A core reset asserted within about a nanosecond of the ``clk_core`` edge at which the core writes a table word
-can leave a word of that table holding other data, and not always the word being written (design review row
-S12, open). Until the table port is changed, software that resets the core while a table write may be in
-progress should write that table again.

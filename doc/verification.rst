@@ -392,6 +392,50 @@ seed 3 passes. With the window set to 0 the same copy passed 40 random seeds out
 model alone would not have found the fault. With a window of 1.5 ns, 45 of the first 100 seeds fail on it,
 and the fixed slave passes all 100.
 
+Macro inputs under a core reset
+------------------------------
+
+Release 1.2 makes every flop that reaches a macro's inputs or its clock gate's enable reset synchronously (review
+row S12). Three checks cover it, and each was seen to fail on release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Check
+     - What it does
+     - Release 1.1 and release 1.2
+   * - ``make s12`` (``tests/cases/s12``)
+     - Loads the tables, then asserts ``core_rst_n`` for three cycles at 16 phases of the core period, from four
+       cycles before to two cycles after each table write edge (224 resets, pedestal and all four template
+       memories), and at 80 points in back-to-back events. A watcher on each of the seven macros fails when
+       an enable, address, data or mask pin, or the wrapper's clock gate enable, changes other than at a
+       ``clk_core`` rising edge, or when a macro writes at an edge after one at which ``core_rst_n`` was low.
+       Every table word is read back.
+     - Fails on release 1.1 (``u_ped_table: A_ADDR A_DIN changed 0.532 ns after a clk_core edge``), passes on
+       the patched copy (645,986 pin changes, 60,018 macro writes, 522,081 reads, 960 read-backs)
+   * - ``make check-macro_input_resets``
+     - Traces every macro input bit and each macro clock gate's enable (805 in all) back through gates to
+       registers, and fails on any register whose clear or preset is not tied off
+     - 44 registers on release 1.1's layout, none on either grade's ECO layout
+   * - ``make check-reset_xcheck``
+     - The four-state reset simulation, which also requires the three enables of each macro and its gate's
+       enable (28 pins) to be known from the third core cycle of reset
+     - Passes on both. On the patched RTL with the unit clocks still gated in reset it failed with 20 of the
+       28 enables unknown, which led to keeping those clocks on during a reset
+
+The locked testbench passes all 11 runs on the patched copy at 8.51 and 7.40 ns. A first version of the patch
+left the corner-turn units' clocks gated during a reset, so their write flags and read selects kept their
+values through it. The ``core_reset`` run failed on that version (a bank written at shifted addresses, and the
+read-select assertion of ``shr_ct_read``), as did the S12 harness. The harness needs no table-write timing of
+its own. It predicts the write edge from the request's synchronizer and checks the prediction on every write.
+It does not compare records in traffic, which the testbench does, and it never drives ``scan_mode`` high.
+
+The table write's acknowledge moved one edge earlier, so a table write now has four wait states at the
+specified clocks. The faulty copy of the bench in section Proving the checks whose served bound was lowered to
+4 was caught by a pedestal write with 5 wait states. On the patched RTL only a table read has 5, and that copy
+was not run again.
+
 Figures
 -------
 
@@ -569,7 +613,7 @@ Not covered
   write ends normally, which the interface page allows. Note that the steps at 60 and 100 ns always fall on a
   ``pclk`` rising edge, where the outcome depends on the simulator's order within one time step. The times
   above came from a copy of the RTL with print statements, built in the build folder and not kept.
-- A core reset within about a nanosecond of the ``clk_core`` edge at which a table word is written (review row
-  S12). A simulation without delays writes the word whole or not at all (the 8.7 ns sweep has a reset 0.15 ns
-  after the write edge and keeps the word), so no run can show the fault.
+- Release 1.1's fault of review row S12 shows in simulation only as macro inputs that change between edges
+  (section Macro inputs under a core reset). No run models the macro's hold time or the clock gate's latch, so
+  none shows a corrupted word.
 - APB accesses with ``scan_mode`` high (review row S13). No run drives ``scan_mode`` high with APB traffic.
