@@ -33,3 +33,37 @@ shr_135,setup_slack_ns,0.190193
 shr_135,synth_cells,29186
 shr_135,timed_endpoints,36670
 shr_135,wire_length_um,2.31377e+06
+shr_135_eco,bench_cycles_per_event,2304
+shr_135_eco,bench_fit_latency_cycles,25
+shr_135_eco,bench_load_end_ns,339811
+shr_135_eco,bench_load_start_ns,185795
+shr_135_eco,cell_area_um2,726039
+shr_135_eco,core_area_um2,2.64995e+06
+shr_135_eco,die_area_um2,2.70076e+06
+shr_135_eco,excepted_endpoints,15928
+shr_135_eco,exceptions,15
+shr_135_eco,hold_slack_ns,0.050468
+shr_135_eco,max_delays_ns,7.4
+shr_135_eco,period_ns,7.4
+shr_135_eco,power_mw,45.0481
+shr_135_eco,setup_slack_ns,0.186941
+shr_135_eco,synth_cells,29265
+shr_135_eco,timed_endpoints,36582
+shr_135_eco,wire_length_um,2.36651e+06
+shr_eco,bench_cycles_per_event,2304
+shr_eco,bench_fit_latency_cycles,25
+shr_eco,bench_load_end_ns,362921
+shr_eco,bench_load_start_ns,185803
+shr_eco,cell_area_um2,727012
+shr_eco,core_area_um2,2.64995e+06
+shr_eco,die_area_um2,2.70076e+06
+shr_eco,excepted_endpoints,15928
+shr_eco,exceptions,15
+shr_eco,hold_slack_ns,0.062526
+shr_eco,max_delays_ns,8.51
+shr_eco,period_ns,8.51
+shr_eco,power_mw,39.2134
+shr_eco,setup_slack_ns,1.13662
+shr_eco,synth_cells,29327
+shr_eco,timed_endpoints,36582
+shr_eco,wire_length_um,2.44217e+06
