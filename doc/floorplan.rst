@@ -424,15 +424,16 @@ off the macros and their halos. Every group holds the same cells:
      - ``sg13g2_mux2_1``
      - 2
    * - ``flop``
-     - ``sg13g2_sdfrbpq_1``
+     - ``sg13g2_dfrbpq_1``
      - 2
 
 A spare is named ``spare_<group>_<kind>_<n>`` (``spare_fit_lane0_nand2_1``), its tie cell ``<name>_tie`` and
 the tie net ``<name>_low``, so ``spare_*`` names them all. Every spare has its own ``sg13g2_tielo``, which
 holds all of its inputs low, because one tie net per group would break the fanout limit of 8. The outputs are
 left open. A spare flop has its clock and its reset tied low as well, so it stays in reset with ``Q`` at 0
-instead of an unknown value. It is the scan flop that every flop of the design already is, so a flop taken
-into use keeps the timing of its neighbours and can join a chain in the same change.
+instead of an unknown value. It is the plain flop that synthesis maps to, not the scan flop that the design's
+own flops become, because a spare stays off the chains and the scan check requires every scan flop to be on
+one. A first version with scan flops failed that check with 36 flops on no chain.
 
 ``flow/eco_spares.tcl`` is written to be sourced by an ECO script after its netlist edits, with every existing
 cell locked. It puts each group on a lattice of four by four cells, 24 um apart across and two rows apart
@@ -447,8 +448,7 @@ and each ECO writes them to ``eco_spares.rpt``.
 A metal-only fix takes the nearest spare of the kind it needs, cuts its inputs from the tie net and wires them
 and the output into the logic. A missing inversion on an enable, for example, becomes the group's inverter
 between the enable's driver and its loads. A flop taken into use needs a clock from a nearby leaf of the
-``clk_core`` tree and the unit's reset on ``RESET_B``, and can keep ``SCE`` and ``SCD`` tied low if it stays
-off the chains. ``flow/picture.tcl`` highlights the spares when ``HIGHLIGHT`` is set to ``spare_*``.
+``clk_core`` tree and the unit's reset on ``RESET_B``, and it is not scanned. ``flow/picture.tcl`` highlights the spares when ``HIGHLIGHT`` is set to ``spare_*``.
 
 Running the stages
 ------------------

@@ -1,8 +1,8 @@
 # Spare cells for metal-only fixes, added by an ECO ahead of legal placement
 
 # Kinds and count in every group
-# The flop is the design's own scan flop, so a spare taken into use keeps the flops' timing and can join a
-# chain in the same metal change.
+# The flop has no scan input, since a spare stays off the chains and the scan check wants every scan flop on
+# one. A spare taken into use is then not scanned.
 set spare_kinds {
   inv   {sg13g2_inv_2 2}
   buf   {sg13g2_buf_2 2}
@@ -13,7 +13,7 @@ set spare_kinds {
   a21oi {sg13g2_a21oi_1 1}
   o21ai {sg13g2_o21ai_1 1}
   mux2  {sg13g2_mux2_1 2}
-  flop  {sg13g2_sdfrbpq_1 2}
+  flop  {sg13g2_dfrbpq_1 2}
 }
 set spare_tie sg13g2_tielo
 

@@ -66,3 +66,18 @@ max = 150
 [[goal]]
 figure = "nets_rerouted"
 max = 1500
+
+# Planted faults of the ECO's own checks
+[[fault]]
+name = "ct_bank0_select_reset_again"
+build = "python3 tests/faults/reset_macro_select.py $results/final.v"
+command = "make -s check-macro_input_resets NO_REBUILD=1 RESULTS_DIR=$results GRADE=$grade THREADS=1"
+says = "1 asynchronously reset registers in their fan-in"
+needs = ["$results/final.v"]
+
+[[fault]]
+name = "ct_bank0_enable_unknown"
+build = "python3 tests/faults/unknown_macro_enable.py $results/final.v"
+command = "make -s check-reset_xcheck NO_REBUILD=1 RESULTS_DIR=$results GRADE=$grade THREADS=1"
+says = "u_ct_bank0.u_macro/A_MEN unknown"
+needs = ["$results/final.v"]
