@@ -20,7 +20,9 @@ MACRO_CELL = re.compile(r"RM_IHPSG13_\w+$")
 MACRO_ENABLES = ("A_MEN", "A_WEN", "A_REN")
 GATE_CELL = "sg13g2_slgcp_1"
 GATE_ENABLE = "GATE"
-CLOCK_BUFFERS = {re.compile(r"sg13g2_buf_\d+$"): ("A", "X"), re.compile(r"sg13g2_inv_\d+$"): ("A", "Y")}
+# Cells between a macro clock gate and its macro: tree buffers, inverters and the delay cells of a clock trim
+CLOCK_BUFFERS = {re.compile(r"sg13g2_buf_\d+$"): ("A", "X"), re.compile(r"sg13g2_inv_\d+$"): ("A", "Y"),
+                 re.compile(r"sg13g2_dlygate4sd\d_1$"): ("A", "X")}
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(([^;]*)\);", re.M)
 PIN = re.compile(r"\.(\w+)\s*\(([^()]*)\)")
