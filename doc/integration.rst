@@ -52,8 +52,12 @@ outline and pins (``make lef-compare GRADE=135`` compares them, pin by pin, with
      - ``power/``
      - no
 
-Each model is written from its own corner's extraction, in a session with only that corner loaded. Its port
-arcs lie within 18 ps of sign-off's flat timing of the same layout at both corners (run record of the views).
+Each model is written from its own corner's extraction, in a session with only that corner loaded. On the
+layout of the run record of the views its port arcs lay within 18 ps of sign-off's flat timing at both
+corners. On release 1.1's 117.5 MHz layout the fast-corner models stay within 16 ps, but the slow-corner ones
+differ by up to 32 ps on some outputs (``m_axis_tdata[51]``, ``make views-compare``), so a top level should
+leave 35 ps on the block's slow-corner port paths or time the block flat. The ECO layouts' models were not
+compared.
 
 Placement and pins
 ------------------

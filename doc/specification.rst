@@ -268,6 +268,11 @@ A reset of one side alone must not break the handshake:
 Both resets are active low, asserted asynchronously and released through ``shr_reset_sync``. In
 ``scan_mode`` the synchronized reset is replaced by the reset port, so the tester controls it.
 
+A flop whose output reaches a macro's enables, address, data or mask, or the enable of a macro's clock gate,
+takes the synchronized core reset as a synchronous clear, so a macro's inputs change only at ``clk_core`` edges
+(design review row S12). The units that hold such flops, the corner-turn writer and reader and the fit lanes,
+keep their coarse clock running while the core reset is asserted, so those flops clear at the first edge.
+
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 25 MHz, ``scan_mode`` is 1, ``scan_en`` is
 1 while the chains shift and 0 for a capture, and the eight chains shift: seven on ``clk_core`` and one on ``pclk``, so no chain crosses a domain and no
 lockup latch is needed. No chain ends on the first stage of a synchronizer. Each capture pulses one clock

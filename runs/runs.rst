@@ -212,3 +212,24 @@ without fill, and utilization adds the macros (663,324 um2) over the core.
      - 0 (kit deck)
      - 52.1% utilization, equal to run135-1
      - signoff_grades.rst
+   * - eco117-1
+     - 06d35e1
+     - functional ECO on run8's database (``make ECO=1``), with scan flops as spare flops, ``--record`` of bench,
+       size, placement, constraint, timing, routing, power, frozen and goals
+     - +1.137 ``func``, +1.144 ``shift`` (sign-off, slow)
+     - 0
+     - +0.063 (sign-off, fast)
+     - 0
+     - 0 (router)
+     - 727,012 um2, 52.5% utilization, 865 cells added, 96 removed, 0 moved
+     - eco_functional.rst
+   * - eco135-1
+     - 06d35e1
+     - functional ECO on run135-1's database, with scan flops as spare flops, the same ``--record`` checks
+     - +0.567 ``func``, +0.187 ``shift`` (sign-off, slow)
+     - 0
+     - +0.050 (sign-off, fast)
+     - 0
+     - 0 (router)
+     - 726,039 um2, 52.4% utilization, 930 cells added, 96 removed, 0 moved
+     - eco_functional.rst
