@@ -393,7 +393,7 @@ model alone would not have found the fault. With a window of 1.5 ns, 45 of the f
 and the fixed slave passes all 100.
 
 Macro inputs under a core reset
-------------------------------
+-------------------------------
 
 Release 1.2 makes every flop that reaches a macro's inputs or its clock gate's enable reset synchronously (review
 row S12). Three checks cover it, and each was seen to fail on release 1.1.
@@ -550,6 +550,23 @@ and in no cycle without a pop did ``alloc_pointer`` name a place in flight. For 
 in ``m_axis_tdata`` with ``m_axis_tvalid`` low, at the six resets of the ``core_reset`` run at which
 clustering held a record (one in the blocked-output case and five in the record sweep). The record sweep
 above was written for mutant 106 and passes on it.
+
+On the ECO's patched RTL a third mutant survives. The whole sign-off of run eco117-2 caught 28 of 30 mutants
+and 19 of 20 control mutants: mutants 5 and 106 as above, and mutant 24, which takes the core reset off
+``bank_full`` in ``shr_ct_write``. The draw follows the RTL's text, and release 1.1's sign-off named only
+mutants 5 and 106 as survivors. The patch keeps the unit's clock running while the core reset is asserted
+(review row S14), and the reset synchronizer holds the reset for at least two ``clk_core`` edges after
+``core_rst_n`` rises. The first edge in reset clears ``cm_to`` (now a synchronous reset), so the second loads 0
+into ``bank_full`` in the mutant too, and during those edges the corner-turn reader is itself held in reset and
+ignores the pulse. The mutant therefore leaves the block as the RTL does after every reset that keeps the
+interface page's rules. A copy of the bench with a port probe, built outside the project tree from the patched
+copy of the RTL, compared every ``clk_core`` and ``pclk`` cycle of all eleven runs at 8.51 ns, each from a zero
+and from a random start state: the ports of the RTL and of mutant 24 were identical in all 22 runs, while the
+same probe found mutant 106 different in the ``core_reset`` run. The same change on release 1.1's RTL also left
+the ports unchanged in the ``workload``, ``core_reset``, ``registers`` and ``apb_reset`` runs of that probe;
+there the stopped clock would carry a pulse that a reset cut short into the first cycle after the reset, which
+no run hit. No test that the interface page supports can kill mutant 24 on the patched RTL, and it stays
+listed.
 
 Not covered
 -----------

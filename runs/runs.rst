@@ -233,3 +233,25 @@ without fill, and utilization adds the macros (663,324 um2) over the core.
      - 0 (router)
      - 726,039 um2, 52.4% utilization, 930 cells added, 96 removed, 0 moved
      - eco_functional.rst
+   * - eco117-2 (final)
+     - 0c101dc
+     - ``make signoff THREADS=8`` on a clean checkout: release 1.1's layout rebuilt, ECO with plain spare
+       flops, SIGNOFF PASS ``shr_eco`` with ``frozen`` judged, own checks pass, LEF MATCH
+     - +1.136 ``func``, +1.144 ``shift`` (sign-off, slow)
+     - 0
+     - +0.063 (sign-off, fast)
+     - 0
+     - 0 (kit deck)
+     - 726,489 um2, 52.4% utilization, 865 cells added, 96 removed, 0 moved
+     - signoff_eco.rst
+   * - eco135-2 (final)
+     - 0c101dc
+     - ``make signoff-135 THREADS=8`` on a clean checkout: release 1.1's layout rebuilt, ECO with plain spare
+       flops, SIGNOFF PASS ``shr_135_eco`` with ``frozen`` judged, own checks pass, LEF MATCH
+     - +0.566 ``func``, +0.187 ``shift`` (sign-off, slow)
+     - 0
+     - +0.050 (sign-off, fast)
+     - 0
+     - 0 (kit deck)
+     - 725,517 um2, 52.4% utilization, 930 cells added, 96 removed, 0 moved
+     - signoff_eco.rst
