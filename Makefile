@@ -23,10 +23,14 @@ GRADES := 117 135
 ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error GRADE=$(GRADE) is none of $(GRADES))
 endif
-# ECO=1 selects the grade's functional ECO: its results folder, configuration and patched design
+# ECO=1 selects the grade's functional ECO of release 1.2, and ECO=metal its metal-only ECO of release 1.3:
+# each has its own results folder, configuration and patched design
 ECO ?=
+ifneq ($(filter-out 1 metal,$(ECO)),)
+$(error ECO=$(ECO) is neither 1 nor metal)
+endif
 GRADE_BASE := $(if $(filter 117,$(GRADE)),$(DESIGN),$(DESIGN)_$(GRADE))
-GRADE_NAME := $(GRADE_BASE)$(if $(ECO),_eco)
+GRADE_NAME := $(GRADE_BASE)$(if $(filter metal,$(ECO)),_metal_eco,$(if $(ECO),_eco))
 RESULTS_DIR := build/$(GRADE_NAME)
 STAMPS := $(RESULTS_DIR)/stamps
 SYNTH_DIR := $(RESULTS_DIR)/synth
@@ -131,20 +135,13 @@ $(eval $(call layout_stage,route,$(RESULTS_DIR)/cts.odb,route))
 $(eval $(call layout_stage,finish,$(RESULTS_DIR)/route.odb,final))
 else
 
-# Functional ECO
-# The start is the grade's released layout, which make without ECO builds in build/GRADE_BASE from the
-# unchanged sources. The patches of eco/ go onto a copy of rtl/ in build/eco/rtl, which the ECO's design
-# description names, and the copy's synthesis is this folder's netlist. flow/eco_netlist.py compares that netlist
-# with the start's and writes the edits, and flow/eco_functional.tcl applies them to the start database with the
-# spare cells, then routes, fills and writes this folder's final database.
-START_DIR := build/$(GRADE_BASE)
-ECO_DIR := $(RESULTS_DIR)/eco
-ROUND_DIR := $(ECO_DIR)/round
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCE := build/eco
-
-$(START_DIR)/final.odb: FORCE
-	$(MAKE) $@ GRADE=$(GRADE) ECO=
+# Patched RTL
+# Each release's patches go onto a copy of rtl/ of its own, which the ECO's design description names, and the
+# copy's synthesis is the results folder's netlist. Release 1.2 takes eco/macro_inputs.patch in build/eco, and
+# release 1.3 takes that and eco/apb_scan_reset.patch in build/eco_1.3, so a new patch never reaches an earlier
+# release's copy.
+ECO_PATCHES := eco/macro_inputs.patch $(if $(filter metal,$(ECO)),eco/apb_scan_reset.patch)
+ECO_SOURCE := build/eco$(if $(filter metal,$(ECO)),_1.3)
 
 $(eval $(call stamp_rule,eco_source,$(ECO_PATCHES) $(patsubst $(ECO_SOURCE)/%,%,$(RTL_FILES))))
 
@@ -158,6 +155,21 @@ $(RTL_FILES) &: $(STAMPS)/eco_source.sha256
 $(STAMPS)/synth.sha256 $(STAMPS)/bench.sha256 $(STAMPS)/equiv.sha256: $(RTL_FILES)
 
 eco-source: $(RTL_FILES)
+
+ECO_DIR := $(RESULTS_DIR)/eco
+
+ifeq ($(ECO),1)
+
+# Functional ECO
+# The start is the grade's released layout, which make without ECO builds in build/GRADE_BASE from the
+# unchanged sources. flow/eco_netlist.py compares the patched copy's netlist with the start's and writes the
+# edits, and flow/eco_functional.tcl applies them to the start database with the spare cells, then routes,
+# fills and writes this folder's final database.
+START_DIR := build/$(GRADE_BASE)
+ROUND_DIR := $(ECO_DIR)/round
+
+$(START_DIR)/final.odb: FORCE
+	$(MAKE) $@ GRADE=$(GRADE) ECO=
 
 $(eval $(call stamp_rule,eco_edits,flow/eco_netlist.py))
 
@@ -202,6 +214,35 @@ $(RESULTS_DIR)/final.odb: $(ROUND_PARASITICS)/slow_1p08V_125C.spef $(STAMPS)/eco
 # The frozen table of this ECO's sign-off configuration, from the functional stage's change report
 eco-frozen: $(RESULTS_DIR)/final.odb
 	python3 flow/eco_frozen.py $(ECO_DIR)/changes.rpt $(START_DIR)/final.def signoff/$(GRADE_BASE)_eco_frozen.toml
+
+else
+
+# Metal-only ECO
+# The start is the grade's release 1.2 layout, which make with ECO=1 builds in build/GRADE_BASE_eco.
+# flow/eco_metal_netlist.py compares the twice-patched copy's netlist with the start's, with scan_mode free,
+# and writes the edits. flow/eco_metal.tcl maps them onto spare cells and existing gates, with every cell in
+# its place, and routes only the nets that they touch.
+START_DIR := build/$(GRADE_BASE)_eco
+
+$(START_DIR)/final.odb: FORCE
+	$(MAKE) $@ GRADE=$(GRADE) ECO=1
+
+$(eval $(call stamp_rule,eco_edits,flow/eco_netlist.py flow/eco_metal_netlist.py))
+
+$(ECO_DIR)/edits.tcl: $(START_DIR)/final.odb $(NETLIST) $(STAMPS)/eco_edits.sha256
+	@mkdir -p $(ECO_DIR)
+	$(KIT_ENV) python3 flow/eco_metal_netlist.py $(START_DIR)/final.v $(NETLIST) $@ $(ECO_DIR)/edits.rpt
+
+$(eval $(call stamp_rule,eco_metal,flow/eco_metal.tcl $(FLOW_SHARED) $(SDC_SOURCES) tools/tools.mk))
+
+$(RESULTS_DIR)/final.odb: $(ECO_DIR)/edits.tcl $(STAMPS)/eco_metal.sha256 | $(SDC_LAYOUT)
+	@echo "eco_metal: flow/eco_metal.tcl, log in $(ECO_DIR)/metal.log"
+	@$(LAYOUT_ENV) ECO_START=$(START_DIR)/final.odb ECO_DIR=$(ECO_DIR) $(PNR) \
+	  flow/eco_metal.tcl < /dev/null > $(ECO_DIR)/metal.log 2>&1 || { tail -30 $(ECO_DIR)/metal.log; exit 1; }
+	@grep -E "^(Error|\[ERROR)" $(ECO_DIR)/metal.log && exit 1 || true
+	@grep -E "^ECO:" $(ECO_DIR)/metal.log
+	cp $(START_DIR)/scan_chains.txt $(START_DIR)/scan_stitch.def $(RESULTS_DIR)/
+endif
 endif
 
 scan: scan_swap
@@ -290,8 +331,9 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(RESULTS_DIR)/$(VIEWS_FROM).gds
 
 # The released views, copied into views/ (the 135 MHz grade's into views/shr_135/) for a commit; sign-off
 # compares them with a rebuild
-# The ECO layouts are the hand-off; release 1.1's own views stay under views/release_1.1 for its sign-off.
-VIEWS_RELEASE_DIR := views$(if $(ECO),,/release_1.1)$(if $(filter 117,$(GRADE)),,/$(GRADE_BASE))
+# The metal-only ECO layouts are the hand-off. The views of release 1.2 and release 1.1 stay under
+# views/release_1.2 and views/release_1.1 for their own sign-offs.
+VIEWS_RELEASE_DIR := views$(if $(filter metal,$(ECO)),,$(if $(ECO),/release_1.2,/release_1.1))$(if $(filter 117,$(GRADE)),,/$(GRADE_BASE))
 
 views-release: $(VIEWS_RELEASED)
 	@mkdir -p $(VIEWS_RELEASE_DIR)
@@ -490,19 +532,24 @@ early: $(RESULTS_DIR)/scan_stitch.odb
 check-floorplan: $(if $(NO_REBUILD),,$(RESULTS_DIR)/scan_stitch.odb)
 	$(LAYOUT_ENV) DEF=$(RESULTS_DIR)/scan_stitch.def openroad -exit -no_splash scripts/check_floorplan.tcl < /dev/null
 
-# CI: the grades' design descriptions, sources, bench and the APB crossing harness once, then for each grade
-# the flow through placement and scan stitching, with its constraints, equivalence and floorplan check
+# CI: the grades' design descriptions, sources, bench and the APB crossing harness once, then each release's
+# patched copy with the locked bench of both grades, the S12 sweep and, on release 1.3's copy, the S13 sweep at
+# both grades' core periods, and for each grade the flow through placement and scan stitching, with its
+# constraints, equivalence and floorplan check
 ci:
 	python3 scripts/grade_design.py --check $(foreach grade,$(filter-out 117,$(GRADES)),designs/$(DESIGN)_$(grade).json) \
-	  $(foreach name,$(DESIGN) $(foreach grade,$(filter-out 117,$(GRADES)),$(DESIGN)_$(grade)),designs/$(name)_eco.json)
+	  $(foreach name,$(DESIGN) $(foreach grade,$(filter-out 117,$(GRADES)),$(DESIGN)_$(grade)),designs/$(name)_eco.json designs/$(name)_metal_eco.json)
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-ci
 	$(MAKE) apb-crossing
 	$(MAKE) eco-source ECO=1
-	for grade in $(GRADES); do \
-	  config=signoff/$(DESIGN)_eco.toml; [ $$grade = 117 ] || config=signoff/$(DESIGN)_$${grade}_eco.toml; \
-	  signoff run $$config --only lock,design,bench -j $(THREADS) --out build/signoff-ci-eco-$$grade || exit 1; \
-	done
+	$(MAKE) eco-source ECO=metal
+	for eco in eco metal_eco; do for grade in $(GRADES); do \
+	  config=signoff/$(DESIGN)_$$eco.toml; [ $$grade = 117 ] || config=signoff/$(DESIGN)_$${grade}_$$eco.toml; \
+	  signoff run $$config --only lock,design,bench -j $(THREADS) --out build/signoff-ci-$$eco-$$grade || exit 1; \
+	done; done
 	$(MAKE) s12 S12_RTL_DIR=build/eco/rtl
+	$(MAKE) s12 S12_RTL_DIR=build/eco_1.3/rtl
+	for grade in $(GRADES); do $(MAKE) s13 GRADE=$$grade S13_RTL_DIR=build/eco_1.3/rtl || exit 1; done
 	for grade in $(GRADES); do \
 	  $(MAKE) stitch early equiv-layout check-floorplan GRADE=$$grade || exit 1; \
 	done
@@ -560,16 +607,24 @@ signoff-grade: $(RESULTS_DIR)/final.gds equiv views
 clean:
 	rm -rf $(RESULTS_DIR)
 
-# Release 1.2: each grade's release 1.1 layout, rebuilt from the unchanged sources, with the functional ECO
-# applied, in build/shr_eco and build/shr_135_eco. Each abstract is held to release 1.0's, which must keep the
-# outline and every pin's name, layer and place. Release 1.1's own sign-off of each grade stays available as
-# signoff-release and signoff-release-135.
-.PHONY: signoff-grade signoff-135 signoff-release signoff-release-135 lef-compare
+# Release 1.3: each grade's release 1.1 layout, rebuilt from the unchanged sources, with release 1.2's functional
+# ECO and then release 1.3's metal-only ECO applied, in build/shr_metal_eco and build/shr_135_metal_eco. Each
+# abstract is held to release 1.0's, which must keep the outline and every pin's name, layer and place. The
+# sign-offs of release 1.2 (signoff-eco, signoff-eco-135) and release 1.1 (signoff-release,
+# signoff-release-135) stay available.
+.PHONY: signoff-grade signoff-135 signoff-eco signoff-eco-135 signoff-release signoff-release-135 lef-compare
 
 signoff:
-	status=0; $(MAKE) signoff-grade ECO=1 || status=1; $(MAKE) lef-compare ECO=1 || status=1; exit $$status
+	status=0; $(MAKE) signoff-grade ECO=metal || status=1; $(MAKE) lef-compare ECO=metal || status=1; exit $$status
 
 signoff-135:
+	status=0; $(MAKE) signoff-grade GRADE=135 ECO=metal || status=1; $(MAKE) lef-compare GRADE=135 ECO=metal || status=1; \
+	exit $$status
+
+signoff-eco:
+	status=0; $(MAKE) signoff-grade ECO=1 || status=1; $(MAKE) lef-compare ECO=1 || status=1; exit $$status
+
+signoff-eco-135:
 	status=0; $(MAKE) signoff-grade GRADE=135 ECO=1 || status=1; $(MAKE) lef-compare GRADE=135 ECO=1 || status=1; \
 	exit $$status
 
