@@ -33,10 +33,17 @@ proc net_gate {net} {
   return $gate
 }
 
+# A tie cell has no inputs. A flop whose clock comes from one never clocks, so it counts neither as gated
+# nor as ungated, and only a spare may be wired so.
+proc is_tie {cell} {
+  return [expr {[get_pins -quiet -of_objects $cell -filter "direction == input"] eq ""}]
+}
+
 set flops 0
 set gated 0
 set by_master {}
 set ungated {}
+set tied {}
 foreach cell [all_registers -edge_triggered -cells] {
   if {[get_property $cell is_clock_gate] || [get_property $cell is_memory] || [get_property $cell is_macro]} {
     continue
@@ -49,8 +56,12 @@ foreach cell [all_registers -edge_triggered -cells] {
   if {$net eq ""} {
     check_fail "clock pin [get_full_name $clock_pins] is not connected"
   }
-  incr flops
   set gate [net_gate $net]
+  if {$gate ne "" && [is_tie $gate]} {
+    lappend tied [get_full_name $cell]
+    continue
+  }
+  incr flops
   if {$gate eq ""} {
     lappend ungated [get_full_name $cell]
   } else {
@@ -68,8 +79,15 @@ dict for {master count} $by_master {
 }
 puts [format "  %5d flops clocked straight from a port, such as %s" [llength $ungated] \
   [join [lrange [lsort $ungated] 0 2] ", "]]
+puts [format "  %5d flops with the clock tied to a constant, set aside" [llength $tied]]
+set tied_functional [lsearch -all -inline -not -glob $tied spare_*]
+if {[llength $tied_functional]} {
+  check_fail "[llength $tied_functional] flops outside the spare cells have the clock tied to a constant, such as\
+    [join [lrange [lsort $tied_functional] 0 2] {, }]"
+}
 puts [format "FIGURE gated_flop_pct %.1f" $share]
 if {$share < $target} {
   check_fail [format "%d of %d flops (%.1f%%) behind a gate, at least %.0f%% wanted" $gated $flops $share $target]
 }
-puts [format "PASS  $check: %d of %d flops (%.1f%%) behind a gate in %s" $gated $flops $share $design]
+puts [format "PASS  $check: %d of %d flops (%.1f%%) behind a gate in %s, %d tied flops set aside" $gated $flops \
+  $share $design [llength $tied]]
