@@ -233,14 +233,39 @@ $(ECO_DIR)/edits.tcl: $(START_DIR)/final.odb $(NETLIST) $(STAMPS)/eco_edits.sha2
 	@mkdir -p $(ECO_DIR)
 	$(KIT_ENV) python3 flow/eco_metal_netlist.py $(START_DIR)/final.v $(NETLIST) $@ $(ECO_DIR)/edits.rpt
 
-$(eval $(call stamp_rule,eco_metal,flow/eco_metal.tcl $(FLOW_SHARED) $(SDC_SOURCES) tools/tools.mk))
+$(eval $(call stamp_rule,eco_metal,flow/eco_metal.tcl flow/eco_metal_route.tcl flow/eco_metal_splice.py \
+  flow/eco_metal_finish.tcl $(FLOW_SHARED) $(SDC_SOURCES) tools/tools.mk))
 
+# $(call metal_session,NAME,SCRIPT) runs one session of the stage, with its log in ECO_DIR/NAME.log
+define metal_session
+	@echo "eco_metal: $(2), log in $(ECO_DIR)/$(1).log"
+	@$(LAYOUT_ENV) ECO_START=$(START_DIR)/final.odb ECO_DIR=$(ECO_DIR) $(PNR) $(2) < /dev/null > $(ECO_DIR)/$(1).log 2>&1 \
+	  || { tail -30 $(ECO_DIR)/$(1).log; exit 1; }
+	@grep -E "^(Error|\[ERROR)" $(ECO_DIR)/$(1).log && exit 1 || true
+	@grep -E "^ECO:" $(ECO_DIR)/$(1).log
+endef
+
+.PHONY: metal-session
+metal-session:
+	$(call metal_session,$(SESSION),$(SCRIPT))
+
+# A spare whose pins the router can't reach without moving other nets (DRT-0073) is left out, and the edits
+# and route run again, up to eight times.
 $(RESULTS_DIR)/final.odb: $(ECO_DIR)/edits.tcl $(STAMPS)/eco_metal.sha256 | $(SDC_LAYOUT)
-	@echo "eco_metal: flow/eco_metal.tcl, log in $(ECO_DIR)/metal.log"
-	@$(LAYOUT_ENV) ECO_START=$(START_DIR)/final.odb ECO_DIR=$(ECO_DIR) $(PNR) \
-	  flow/eco_metal.tcl < /dev/null > $(ECO_DIR)/metal.log 2>&1 || { tail -30 $(ECO_DIR)/metal.log; exit 1; }
-	@grep -E "^(Error|\[ERROR)" $(ECO_DIR)/metal.log && exit 1 || true
-	@grep -E "^ECO:" $(ECO_DIR)/metal.log
+	rm -f $(RESULTS_DIR)/final.* $(ECO_DIR)/spares_avoided.txt
+	@touch $(ECO_DIR)/spares_avoided.txt; \
+	for attempt in 1 2 3 4 5 6 7 8; do \
+	  export ECO_SPARES_AVOIDED="$$(cat $(ECO_DIR)/spares_avoided.txt)"; \
+	  $(MAKE) -s metal-session SESSION=edits SCRIPT=flow/eco_metal.tcl || exit 1; \
+	  $(MAKE) -s metal-session SESSION=route SCRIPT=flow/eco_metal_route.tcl && break; \
+	  spare=$$(grep -m 1 -o 'No access point for spare_[A-Za-z0-9_]*' $(ECO_DIR)/route.log | cut -d' ' -f5); \
+	  [ -n "$$spare" ] && [ $$attempt -lt 8 ] || exit 1; \
+	  echo "eco_metal: no access to the pins of $$spare, which the next attempt leaves out"; \
+	  echo $$spare >> $(ECO_DIR)/spares_avoided.txt; \
+	done
+	python3 flow/eco_metal_splice.py $(ECO_DIR)/edited.def $(ECO_DIR)/routed.def $(ECO_DIR)/touched_nets.rpt \
+	  $(RESULTS_DIR)/final.def
+	$(call metal_session,finish,flow/eco_metal_finish.tcl)
 	cp $(START_DIR)/scan_chains.txt $(START_DIR)/scan_stitch.def $(RESULTS_DIR)/
 endif
 endif
@@ -258,10 +283,17 @@ $(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.odb $(STAMPS)/gds.sha256
 	  $(PYTHON_EXE) flow/gds.py > $(RESULTS_DIR)/gds.log 2>&1 || { tail -30 $(RESULTS_DIR)/gds.log; exit 1; }
 
 # An ECO's picture highlights the spare cells. The copy for the documents is reduced to 800 pixels.
+# A metal-only ECO's pictures draw the used spares and the touched nets in colours of their own, and a second
+# one shows the area around the touched nets.
+PICTURE_ENV = QT_QPA_PLATFORM=offscreen DEF=$(RESULTS_DIR)/final.def $(if $(ECO),HIGHLIGHT='spare_*') \
+  $(if $(filter metal,$(ECO)),HIGHLIGHT_USED=$(ECO_DIR)/spares_used.rpt HIGHLIGHT_NETS=$(ECO_DIR)/touched_nets.rpt)
+
 picture: $(RESULTS_DIR)/final.odb
-	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS_DIR)/final.def IMAGE=$(RESULTS_DIR)/$(DESIGN).png \
-	  $(if $(ECO),HIGHLIGHT='spare_*') openroad -exit -no_splash flow/picture.tcl < /dev/null > $(RESULTS_DIR)/picture.log 2>&1
+	$(PICTURE_ENV) IMAGE=$(RESULTS_DIR)/$(DESIGN).png openroad -exit -no_splash flow/picture.tcl < /dev/null \
+	  > $(RESULTS_DIR)/picture.log 2>&1
 	convert $(RESULTS_DIR)/$(DESIGN).png -resize 800x $(RESULTS_DIR)/$(DESIGN)_800.png
+	$(if $(filter metal,$(ECO)),$(PICTURE_ENV) ZOOM=40 IMAGE=$(RESULTS_DIR)/$(DESIGN)_eco_area.png \
+	  openroad -exit -no_splash flow/picture.tcl < /dev/null > $(RESULTS_DIR)/picture_area.log 2>&1)
 
 # Hand-off views
 # Each corner's parasitics are extracted by OpenROAD from the DEF, with the kit's rules and the capacitance
@@ -289,7 +321,7 @@ VIEWS_RELEASED := $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_MODELS) $(VIEW_CONSTRAINTS)
 
 views: $(VIEWS_RELEASED) $(VIEW_PARASITICS) $(addprefix $(VIEWS_DIR)/$(DESIGN),.v .gds) power
 
-$(eval $(call stamp_rule,views,flow/views.tcl flow/views_abstract.tcl flow/views_extract.tcl flow/views_sdc.tcl \
+$(eval $(call stamp_rule,views,flow/views.tcl flow/views_clock.tcl flow/views_abstract.tcl flow/views_extract.tcl flow/views_sdc.tcl \
   flow/settings.tcl $(GRADE_SDC) $(foreach mode,$(VIEW_MODES),constraints/$(DESIGN)_$(mode).sdc) tools/tools.mk))
 
 # $(call view_session,NAME,COMMAND) runs one session, with its log in RESULTS_DIR/views_NAME.log
@@ -307,13 +339,17 @@ $(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEWS_DB) $(STAMPS)/views.sha256
 	$(call view_session,extract_$*,VIEW_CORNER=$* openroad -exit -no_splash flow/views_extract.tcl)
 
 # The models are written without set_driving_cell, since a model could count the clock port's driver into
-# every arc, and the level above times the drivers of its own.
+# every arc, and the level above times the drivers of its own. From release 1.3 on, a second session, in the
+# timer that reads the models, corrects each model's clock arcs for a clock port driven by a cell rather than
+# an ideal ramp. The earlier releases' views stay as they were released.
 $(RESULTS_DIR)/views_%.sdc: $(SDC_DIR)/$(DESIGN)_%.sdc $(STAMPS)/views.sha256
 	grep -v '^set_driving_cell' $< > $@
 
 define view_model_rule
 $(call view_model,$(1),$(2)): $(VIEWS_DIR)/$(DESIGN)_$(2).spef $(RESULTS_DIR)/views_$(1).sdc $(VIEWS_DB) $(STAMPS)/views.sha256
 	$$(call view_session,$(1)_$(2),VIEW_MODE=$(1) VIEW_CORNER=$(2) SDC_FILE=$(RESULTS_DIR)/views_$(1).sdc $$(PNR) flow/views.tcl)
+	$(if $(filter metal,$(ECO)),$$(call view_session,$(1)_$(2)_clock,VIEW_MODE=$(1) VIEW_CORNER=$(2) \
+	  SDC_FILE=$(RESULTS_DIR)/views_$(1).sdc sta -exit -no_splash flow/views_clock.tcl))
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model_rule,$(mode),$(corner)))))
 
@@ -521,6 +557,32 @@ s12:
 	last=$$(grep -v '^- ' $$log | tail -n 1); \
 	if [ $$status -eq 0 ] && [ "$$last" = "S12 PASS" ]; then echo "pass  s12 on $(S12_RTL_DIR)"; \
 	else echo "FAIL  s12 on $(S12_RTL_DIR): $$(grep -m 1 '^S12 FAIL' $$log || grep -m 1 ' ns: ' $$log || echo "$$last")"; \
+	  grep -m 1 '%Error' $$log; exit 1; fi
+
+# Short core resets against APB accesses in Verilator (design review row S13), with scan_mode high and, as a
+# control, low. Every access that a pulse meets must end within the served bound of wait states, a read that
+# ends normally must return the right value, and the accesses from the sixth pclk edge after the release on must
+# be served. A run passes when its last line, Verilator's own report aside, is S13 PASS. S13_RTL_DIR may name a
+# patched copy of rtl/, and each copy builds in a folder of its own.
+S13_RTL_DIR ?= rtl
+S13_DIR := $(RESULTS_DIR)/s13/$(subst /,_,$(S13_RTL_DIR))
+S13_FILES := tests/cases/s13/s13_tb.sv
+.PHONY: s13
+
+s13:
+	@mkdir -p $(S13_DIR)
+	echo '$(CLOCK_GATE_MODEL)' > $(S13_DIR)/clock_gate.sv
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL --timescale 1fs/1fs \
+	  --top-module s13_tb -Mdir $(S13_DIR)/obj -o s13_tb \
+	  $(S13_DIR)/clock_gate.sv $(SRAM_MODELS) $(patsubst rtl/%,$(S13_RTL_DIR)/%,$(RTL_FILES)) $(S13_FILES) \
+	  > $(S13_DIR)/build.log 2>&1 || { grep -m 20 %Error $(S13_DIR)/build.log; exit 1; }
+	@log=$(S13_DIR)/run.log; \
+	$(S13_DIR)/obj/s13_tb +period_ns=$(PERIOD_NS) < /dev/null > $$log 2>&1; \
+	status=$$?; \
+	grep -E '^(resets|checks)' $$log; \
+	last=$$(grep -v '^- ' $$log | tail -n 1); \
+	if [ $$status -eq 0 ] && [ "$$last" = "S13 PASS" ]; then echo "pass  s13 on $(S13_RTL_DIR)"; \
+	else echo "FAIL  s13 on $(S13_RTL_DIR): $$(grep -m 1 '^S13 FAIL' $$log || grep -m 1 ' ns: ' $$log || echo "$$last")"; \
 	  grep -m 1 '%Error' $$log; exit 1; fi
 
 # Sign-off

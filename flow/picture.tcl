@@ -23,10 +23,59 @@ if {$highlight ne ""} {
     lappend options -display_option [list $control false]
   }
 }
-set save [list save_image -width $picture_width {*}$options $::env(IMAGE)]
-if {$highlight eq ""} {
+# A metal-only ECO names its used spares and its touched nets in files (HIGHLIGHT_USED, HIGHLIGHT_NETS), drawn
+# in colours of their own. With ZOOM set, the picture shows only the area around those nets, ZOOM um wide
+# on each side.
+set selections {}
+if {$highlight ne ""} {
+  lappend selections [list select -type Inst -name $highlight -highlight 0]
+}
+foreach {variable type group} {HIGHLIGHT_USED Inst 1 HIGHLIGHT_NETS Net 2} {
+  set file [env_or $variable {}]
+  if {$file eq ""} {
+    continue
+  }
+  set stream [open $file]
+  foreach name [split [string trim [read $stream]] \n] {
+    set name [lindex [string trim $name] 0]
+    if {$name ne "" && ![string match #* $name]} {
+      lappend selections [list select -type $type -name $name -highlight $group]
+    }
+  }
+  close $stream
+}
+
+set area {}
+set zoom [env_or ZOOM {}]
+if {$zoom ne "" && [env_or HIGHLIGHT_NETS {}] ne ""} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  set stream [open $::env(HIGHLIGHT_NETS)]
+  foreach name [split [string trim [read $stream]] \n] {
+    set net [$block findNet [lindex [string trim $name] 0]]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+      lappend ys [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
+    }
+  }
+  close $stream
+  if {![llength $xs]} {
+    puts "Error: no net of $::env(HIGHLIGHT_NETS) is in the layout"
+    exit 1
+  }
+  set area [list -area [list [expr {[tcl::mathfunc::min {*}$xs] - $zoom}] [expr {[tcl::mathfunc::min {*}$ys] - $zoom}] \
+    [expr {[tcl::mathfunc::max {*}$xs] + $zoom}] [expr {[tcl::mathfunc::max {*}$ys] + $zoom}]]]
+}
+
+set save [list save_image -width $picture_width {*}$area {*}$options $::env(IMAGE)]
+if {![llength $selections]} {
   {*}$save
 } else {
-  set commands [list [list select -type Inst -name $highlight -highlight 0] gui::clear_selections $save]
-  gui::show [join $commands \n] false
+  gui::show [join [list {*}$selections gui::clear_selections $save] \n] false
 }

@@ -49,3 +49,29 @@ puts $file "/* Timing model of $design_name in mode $mode at $corner, generated 
 puts -nonewline $file $text
 close $file
 puts "views: $lib_file from the parasitics of $corner"
+
+# Clock port drive
+# The model takes a clock port's slew as an ideal ramp, which the timer adds to the slew of the port's own wire
+# (1 mm up to clk_core's root buffer), so a port driven by a cell read up to 28 ps late at the slow corner. Each
+# clock is timed here to one output with an ideal edge and behind each buffer of the kit, for views_clock.tcl.
+set drivers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_file $results_dir/views_$model_name.clock
+set out [open $clock_file w]
+foreach clock [all_clocks] {
+  set port [get_full_name [lindex [get_property $clock sources] 0]]
+  set ends [find_timing_paths -from $clock -to [all_outputs] -path_delay max -group_path_count 1]
+  if {![llength $ends]} {
+    continue
+  }
+  set output [get_full_name [[[lindex $ends 0] path] pin]]
+  foreach driver [concat ideal $drivers] {
+    if {$driver ne "ideal"} {
+      set_driving_cell -lib_cell $driver -pin X [get_ports $port]
+    }
+    set late [[lindex [find_timing_paths -path_delay max -rise_to [get_ports $output]] 0] data_arrival_time]
+    set early [[lindex [find_timing_paths -path_delay min -rise_to [get_ports $output]] 0] data_arrival_time]
+    puts $out [list $port $output $driver $late $early]
+  }
+}
+close $out
+puts "views: clock arrivals of the flat layout in $clock_file"

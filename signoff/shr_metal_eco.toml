@@ -49,7 +49,7 @@ built = "$results/views/*.sdc"
 [frozen]
 start = "build/shr_eco/final.def"
 keep = ["base_layers", "pins", "outline"]
-layers = ["Metal1", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 [[goal]]
 figure = "cells_added"
