@@ -507,10 +507,13 @@ bench: $(BENCH_BIN)
 
 # APB crossing harness in Verilator: the APB slave and the register file, with synchronizers whose first stage
 # may keep the old value when the input moved within 1.5 ns of the edge. A run passes when its last line,
-# Verilator's own report aside, is APB CROSSING PASS. APB_SOURCE may name another copy of the slave.
-APB_SOURCE := rtl/shr_apb.sv
-APB_CROSSING_DIR := $(RESULTS_DIR)/apb_crossing
-APB_CROSSING_FILES := tests/cases/apb_crossing/shr_sync_model.sv rtl/shr_reset_sync.sv $(APB_SOURCE) rtl/shr_regs.sv \
+# Verilator's own report aside, is APB CROSSING PASS. APB_RTL_DIR may name a patched copy of rtl/, and APB_SOURCE
+# another copy of the slave.
+APB_RTL_DIR ?= rtl
+APB_SOURCE ?= $(APB_RTL_DIR)/shr_apb.sv
+APB_CROSSING_DIR := $(RESULTS_DIR)/apb_crossing/$(subst /,_,$(APB_RTL_DIR))
+APB_CROSSING_FILES := tests/cases/apb_crossing/shr_sync_model.sv $(APB_RTL_DIR)/shr_reset_sync.sv $(APB_SOURCE) \
+  $(APB_RTL_DIR)/shr_regs.sv \
   tests/cases/apb_crossing/apb_crossing_tb.sv
 APB_CROSSING_RUNS := "+test=glitch +resolve=old" "+test=random +seed=1" "+test=random +seed=2" "+test=random +seed=3"
 .PHONY: apb-crossing
@@ -596,7 +599,7 @@ check-floorplan: $(if $(NO_REBUILD),,$(RESULTS_DIR)/scan_stitch.odb)
 
 # CI: the grades' design descriptions, sources, bench and the APB crossing harness once, then each release's
 # patched copy with the locked bench of both grades, the S12 sweep and, on release 1.3's copy, the S13 sweep at
-# both grades' core periods, and for each grade the flow through placement and scan stitching, with its
+# both grades' core periods and the APB crossing harness, and for each grade the flow through placement and scan stitching, with its
 # constraints, equivalence and floorplan check
 ci:
 	python3 scripts/grade_design.py --check $(foreach grade,$(filter-out 117,$(GRADES)),designs/$(DESIGN)_$(grade).json) \
@@ -612,6 +615,7 @@ ci:
 	$(MAKE) s12 S12_RTL_DIR=build/eco/rtl
 	$(MAKE) s12 S12_RTL_DIR=build/eco_1.3/rtl
 	for grade in $(GRADES); do $(MAKE) s13 GRADE=$$grade S13_RTL_DIR=build/eco_1.3/rtl || exit 1; done
+	$(MAKE) apb-crossing APB_RTL_DIR=build/eco_1.3/rtl
 	for grade in $(GRADES); do \
 	  $(MAKE) stitch early equiv-layout check-floorplan GRADE=$$grade || exit 1; \
 	done

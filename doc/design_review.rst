@@ -10,8 +10,9 @@ against core reset pulses down to a glitch, ``presetn`` during a core reset, bot
 access in the first cycle after each release, in a unit harness with synchronizers that may resolve either
 way (rows S6 to S10). Row S11 came from the second grade's testbench runs. Rows S12 and S13 came from a
 reading of ``shr_apb`` and ``shr_regs`` for three cases that the review of the request mask had left open. Row
-S14 came from the testbench and the reset check on the first version of the release 1.2 patch. The
-last column names the test or run that covers each row, and says so where that test or run does not exist yet.
+S14 came from the testbench and the reset check on the first version of the release 1.2 patch. Rows S15 to S17
+came from a review of the release 1.3 patch against the interface page's reset and APB rules, which also read the
+counters and the idle flags. The last column names the test or run that covers each row, and says so where that test or run does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -212,14 +213,17 @@ last column names the test or run that covers each row, and says so where that t
      - With ``scan_mode`` high the reset synchronizers are bypassed. A core reset pulse that falls and rises
        between two ``pclk`` rising edges while an access waits for its acknowledge sets the request mask at
        once, but the ready flag never sees the pulse. The mask holds the request low, the core was reset and
-       never acknowledges, and nothing refuses the access, so it hangs. The mask stays set, and every later
-       access is refused after two wait states until a core reset spans a ``pclk`` edge.
+       never acknowledges, and nothing refuses the access, so it hangs. Any such pulse, with or without an
+       access in flight, leaves the mask set, and every later access is refused after two wait states until a
+       core reset spans a ``pclk`` edge. At 8.51 ns, 1,127 of the 4,260 pulses that met an access waiting for
+       its acknowledge hung it.
      - low
-     - None in the RTL. ``scan_mode`` is static and is high only in ``shift``, where each capture pulses one
-       clock, so no access can complete there in any case. The interface page says that its APB and reset
-       rules hold with ``scan_mode`` low. The fix lies in the APB slave's ready flag, not in the units that the
-       release 1.2 ECO changes, so it was left out of that patch.
-     - Nothing. No run drives ``scan_mode`` high with APB traffic.
+     - Fixed in release 1.3 by a metal-only ECO on both grades' release 1.2 layouts. The ready flag's
+       synchronizer samples the release of the core reset synchronizers without the scan bypass, so it keeps
+       its two-edge stretch in scan mode too, and every pulse that sets the mask also takes the flag low for at
+       least one edge, at which the access in flight is refused and the mask clears.
+     - ``make s13`` (fails on release 1.2 with 10,477 failures at 8.51 ns, passes on release 1.3 at 8.51 and
+       7.40 ns with 0), and the APB sweep of the release 1.3 patch review (54,720 trials, no hang)
    * - S14
      - The first version of the S12 fix gave the flops a synchronous reset but left the corner-turn and fit-lane
        unit clocks gated. Their gates close as soon as a core reset clears the idle flags, so a write flag or
@@ -231,6 +235,54 @@ last column names the test or run that covers each row, and says so where that t
        asserted, so their synchronously reset flops clear at the first edge.
      - ``+test=core_reset`` (failed on the first version with a wrong record in event 2), ``make s12``, and
        the reset check's macro enables (20 of 28 unknown on the first version)
+
+   * - S15
+     - A core reset runt, too short to clear every flop that it reaches, clears the request mask's
+       synchronizer and not the ready flag's, or the reverse. The mask is then set while the flag never falls,
+       and an access waiting for its acknowledge hangs as in row S13, with ``scan_mode`` low too. The same holds
+       for a runt that resets the core's own synchronizer, and with it the access, but neither of the APB
+       slave's. Found by the review of the release 1.3 patch. RTL simulation can't show it.
+     - low
+     - Fixed in release 1.3 for the APB slave's two synchronizers with ``scan_mode`` low. The ready flag samples
+       the AND of both, and the mask is set by the same signal, so a runt that reaches either reaches both. Open
+       for a runt that reaches the core's synchronizer alone, in both modes, and for the mask's set pin with
+       ``scan_mode`` high, which takes the port as every reset pin does for test. Only a reset that meets the
+       flops' minimum pulse width reaches all of them; the interface page says so. In a new layout the second
+       synchronizer of the APB slave can go.
+     - Nothing. No simulation models a partial reset; ``make s13`` covers full pulses only.
+   * - S16
+     - With ``scan_mode`` high, a core reset pulse shorter than one ``clk_core`` cycle clears every
+       asynchronously reset flop but none of the flops that release 1.2 gave a synchronous reset (row S12),
+       since no edge sees it. Their units' gates close, and a stale read select, write column or beat can
+       corrupt the next event or leave a bank enabled. A bench derived from ``make s12`` with 2 ns pulses gave
+       41 wrong events out of 80 and eight ``bank_read_while_full`` assertions. Pulses of three cycles, and any
+       pulse with ``scan_mode`` low, gave none. Found by the review of the release 1.3 patch.
+     - medium with ``scan_mode`` high, none with it low
+     - None in release 1.3. The interface page already lets a pulse shorter than two cycles of a domain's clock
+       leave part of the domain as it was, and with ``scan_mode`` low the synchronizer stretches every pulse to
+       two edges. The fix feeds the synchronous resets and the gate enables' reset terms (18 gate inputs in
+       eight units and the top level of the 117.5 MHz layout) from a release without the scan bypass, and needs a buffer tree
+       across the die that the spares near each unit can't give in a metal-only change. It belongs in the next
+       full layout.
+     - Nothing in the project's runs; the review's bench lives outside the repository.
+   * - S17
+     - ``scan_mode`` changes while a reset synchronizer is releasing, or with both of its inputs high. Rising,
+       it releases that domain at once, off its clock. Falling, it can assert a fresh reset, or leave a domain
+       that was shifted without any reset. A mux cell whose select changes with both data inputs high may also
+       glitch its output. No APB hang was found by reading the RTL.
+     - low
+     - None in the RTL. The interface page says that ``scan_mode`` changes only while both resets are
+       asserted, and that both resets must be held for two cycles of their clocks after it falls.
+     - Nothing. No run changes ``scan_mode`` during operation.
+
+The review of the release 1.3 patch also read the counters and the input unit's idle flags. Each counter half,
+``counters_clear`` and ``fit_latency_max`` reset asynchronously, a counter read is taken in one execute cycle and
+can't be torn, and a core reset adds no count. The idle flags cover every stage from the input unit's event
+flag to the record FIFO without a gap, so the stopped-and-idle condition for settings and tables never holds with
+an event inside. With ``scan_mode`` high, the case of row S16 keeps ``STATUS.idle`` low for about 20 cycles after
+the pulse, so a table access in that window is refused. A ``presetn`` sweep in both modes (9,972 trials each)
+gave no hang and no wrong read, and repeated some table writes, which the interface page allows for an access
+held across ``presetn``.
 
 A register write in the same cycle as a core reset is safe, because the setting's asynchronous clear wins over
 the clock, and the interface page already says that the reset clears it. Refusals while ``CTRL.run`` is set come

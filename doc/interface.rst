@@ -405,7 +405,9 @@ its own warm-up and serves it once the core is out of reset.
 
 A reset of either domain may arrive at any time. A reset held low for at least two cycles of its domain's clock
 clears the whole domain as described above. A shorter pulse, down to a glitch, may leave part of the domain as it
-was, but every APB access still ends, with ``apb_pslverr`` or normally, and none hangs. If the APB master keeps an
+was, but every APB access still ends, with ``apb_pslverr`` or normally, and none hangs. That holds for every
+pulse that clears each flop that it reaches. A runt below the flops' minimum reset pulse width can clear the
+core's reset synchronizer and not the APB slave's, and then hang an access (design review row S15). If the APB master keeps an
 access across a ``presetn`` pulse, the slave serves it again after the reset, so a write can be carried out twice.
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -415,5 +417,12 @@ change only at ``clk_core`` edges, also when the core reset falls. An access tha
 table write whose acknowledge was raised is therefore written. From the second edge of the reset on, no macro is
 enabled, and none is until the reset has ended.
 
-These rules hold with ``scan_mode`` low. In scan mode the reset synchronizers are bypassed, and an access that
-meets a short core reset can hang (design review row S13).
+With ``scan_mode`` high the reset synchronizers are bypassed, so every reset pin follows its port. The APB rules
+above still hold: the ready flag keeps the synchronizer's two-edge stretch in scan mode too, so an access that
+meets a core reset ends with ``apb_pslverr`` or normally, and none hangs (design review row S13). Two rules
+need ``scan_mode`` low. A runt on ``core_rst_n`` that clears only some of the APB slave's flops can leave the
+request mask set and hang an access (row S15). A core reset shorter than two ``clk_core`` cycles may leave
+the synchronously reset flops behind the macros as they were and corrupt the next event (row S16), where with
+``scan_mode`` low the synchronizer stretches every pulse to two edges. In scan mode each reset is therefore held
+for at least two cycles of its domain's clock. ``scan_mode`` itself changes only while both resets are
+asserted, and both stay asserted for two cycles of their clocks after it falls (row S17).

@@ -527,8 +527,9 @@ foreach item $reused_gates {
 puts "ECO: [llength $used_spares] spare cells taken into use, [llength $reused_gates] existing gates rewired"
 
 # Loadless gates and tie cells
-# A gate that the edits left without loads, and a spare's tie cell whose inputs all moved, stay in place with
-# their inputs driven. Their outputs are cut, so no wire remains on a net without loads.
+# A gate that the edits left without loads stays in place with its inputs driven, and its output is cut, so no
+# wire remains on a net without loads. A spare's tie cell whose inputs all moved has no inputs to keep it in the
+# netlist, so it keeps its tie net, now without loads or wires.
 proc has_loads {net} {
   if {[llength [$net getBTerms]]} {
     return 1
@@ -544,7 +545,7 @@ proc has_loads {net} {
 set loadless {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} {
+  if {[$master isBlock] || [string match spare_*_tie [$inst getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -643,10 +644,36 @@ foreach inst [$block getInsts] {
     dict incr left "$group $kind"
   }
 }
-set report [open $eco_dir/spares_left.rpt w]
+set groups {}
+set kinds {}
 dict for {key count} $left {
-  puts $report "$key $count"
+  lassign $key group kind
+  if {$group ni $groups} {
+    lappend groups $group
+  }
+  if {$kind ni $kinds} {
+    lappend kinds $kind
+  }
 }
+set report [open $eco_dir/spares_left.rpt w]
+set line [format "%-20s" "Spares left"]
+foreach kind $kinds {
+  append line [format " %5s" $kind]
+}
+puts $report "$line  total"
+set total 0
+foreach group $groups {
+  set line [format "%-20s" $group]
+  set group_total 0
+  foreach kind $kinds {
+    set count [dict get $left "$group $kind"]
+    append line [format " %5d" $count]
+    incr group_total $count
+  }
+  puts $report [format "%s  %5d" $line $group_total]
+  incr total $group_total
+}
+puts $report "[llength $groups] groups, $total spares left of [expr {$total + [llength $used_spares]}]"
 close $report
 
 # The edited layout, whose touched nets have no wires
