@@ -45,7 +45,10 @@ built = "$results/views/*.sdc"
 
 # Metal-only ECO
 # The start is release 1.2's routed and filled layout of the grade. The ECO rewires existing gates and spare
-# cells, so every cell stays as it was, fill cells too, and only the layers that the new wires use change.
+# cells, so every cell stays as it was, fill cells too. The touched nets are routed on Metal2 and Metal3 alone,
+# and no other net is redrawn, so five masks change: Metal1 and Via1 for the pin vias that the new wires land
+# on and the removed wires left, Metal2 and Metal3 for the wires, and Via2 between them. The eight layers from
+# Via3 up are held.
 [frozen]
 start = "build/shr_eco/final.def"
 keep = ["base_layers", "pins", "outline"]
@@ -67,6 +70,7 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# The nets whose pins change: the new AND's output and inputs, its spares' tie nets and the freed gate's net
 [[goal]]
 figure = "nets_rerouted"
 max = 10
