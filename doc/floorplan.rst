@@ -450,6 +450,39 @@ and the output into the logic. A missing inversion on an enable, for example, be
 between the enable's driver and its loads. A flop taken into use needs a clock from a nearby leaf of the
 ``clk_core`` tree and the unit's reset on ``RESET_B``, and it is not scanned. ``flow/picture.tcl`` highlights the spares when ``HIGHLIGHT`` is set to ``spare_*``.
 
+Release 1.3's metal-only ECO (``flow/eco_metal.tcl``) finds the spares by name. It takes a spare of the kind
+that an added cell needs, or builds the cell from spare kinds, nearest first within 150 um of the cells that
+the new cell joins, and prefers a spare with no other net's Metal2 wire or Via1 over it. A gate that the change
+frees of its loads is taken first where its pins can keep their nets. An AND gate, which no group holds, is a
+``mux2`` with its select and 0 input joined, or two ``nand2``, the second with its inputs joined. A spare whose
+pins the router finds shut in (DRT-0073) is left out and the stage runs again.
+
+.. list-table:: Spares used by release 1.3
+   :header-rows: 1
+
+   * - Grade
+     - Used
+     - Left out, pins shut in
+     - Left in group ``apb``
+     - Left in all
+   * - 117.5 MHz
+     - ``spare_apb_mux2_2`` (72.8 um from its inputs' middle)
+     - none
+     - 15 (one ``mux2`` used)
+     - 287 of 288
+   * - 135 MHz
+     - ``spare_apb_nand2_1`` and ``spare_apb_nand2_2`` (75.9 and 98.1 um)
+     - ``spare_apb_mux2_1``, ``spare_apb_mux2_2``, ``spare_apb_inv_1``, ``spare_apb_inv_2``
+     - 14 (both ``nand2`` used), of which 4 can't be reached
+     - 286 of 288
+
+Every other group keeps its 16 spares. ``eco/spares_left.rpt`` in each ECO's results folder gives the count of
+each kind in each group. The routing left most spares under other nets' Metal2: 188 of the 288 on the 117.5 MHz
+layout and 213 on the 135 MHz one, and on the latter four of the APB group's spares had no pin access at all
+without moving a neighbour. A next layout that places spares should keep Metal2 free over them, for example with
+a routing blockage that a metal-only ECO lifts, and could add an AND kind. ``flow/eco_spares.tcl`` is left as
+it is, because release 1.2's layouts must rebuild from it unchanged.
+
 Running the stages
 ------------------
 

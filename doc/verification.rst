@@ -436,6 +436,57 @@ specified clocks. The faulty copy of the bench in section Proving the checks who
 4 was caught by a pedestal write with 5 wait states. On the patched RTL only a table read has 5, and that copy
 was not run again.
 
+APB accesses in scan mode
+-------------------------
+
+Release 1.3 keeps the ready flag's two-edge stretch with ``scan_mode`` high (review row S13). ``make s13``
+(``tests/cases/s13``) drives the top level with both clocks running and ``scan_en`` low, loads eight unused
+pedestal words, and then, once with ``scan_mode`` high and once with it low as the control, starts an access
+and drops one core reset pulse into one of the six ``pclk`` periods from its setup edge on. The fall moves
+across the period in 0.25 ns steps, and ten pulse widths run from 20 ps to just under a ``pclk`` period, so
+some pulses span ``clk_core`` edges and some don't. Reads of ID, STATUS, THRESHOLD and a pedestal word and
+writes of THRESHOLD and a pedestal word take turns, which gives 9,600 pulses in each mode. The access that a
+pulse meets must end within eight wait states, a refused read must return 0, a read that ends normally must
+return the right value, and from the sixth ``pclk`` edge after the release an ID read and a read-back of the
+item must be served. A 111 fs offset keeps every reset edge off both clocks' edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - RTL
+     - ``scan_mode`` high, 8.51 ns
+     - ``scan_mode`` high, 7.40 ns
+     - ``scan_mode`` low, both periods
+   * - Release 1.2
+     - FAIL: 38,172 accesses, 1,127 hung, 10,477 failures
+     - FAIL: 38,386 accesses, 1,152 hung, 10,716 failures
+     - pass: 28,822 accesses, 3,470 refused, 0 failures
+   * - Release 1.3
+     - pass: 28,822 accesses, 3,470 refused, 0 failures
+     - pass: 28,822 accesses, 3,470 refused, 0 failures
+     - pass, the same counts
+
+On release 1.2 every failing pulse fell and rose between two ``pclk`` edges. Of those that met an access
+waiting for its acknowledge, about a quarter hung it, and every such pulse, with or without an access in flight,
+left later accesses refused after two wait states. On release 1.3 the scan-mode counts equal the control's, and
+an access that a pulse met took at most five wait states. Three faulty copies of a first version of the
+patched RTL were caught (read data cleared by the core reset, refused reads returning data, and the THRESHOLD
+reset value off by one), as was a copy of the harness whose bound for an access met by a pulse was lowered to
+four wait states. These ran in a build folder and were not kept. The locked testbench, ``make s12`` and ``make apb-crossing
+APB_RTL_DIR=build/eco_1.3/rtl`` pass on release 1.3's copy at both periods.
+
+The harness simulates in two states with zero delay and has no synchronizer that may keep the old value, so it
+does not cover metastability, which the APB crossing harness does for the slave alone. It does not drive
+``presetn`` pulses, accesses that start while the core is in reset, stream traffic or ``scan_en`` high, and
+it applies the sixth-edge rule in scan mode too, which the interface page states for both modes. A runt that
+clears only some flops (review row S15) can't be shown in RTL simulation. The review of the patch ran its own
+sweep of the slave, the register file and the core's reset synchronizer (54,720 trials on release 1.3, no hang)
+and a bench derived from ``make s12`` for row S16, both outside the repository.
+
+Release 1.3 takes no spare flop into use, so scan still reaches all 6,048 functional flops. The 36 spare flops
+stay off the chains, and ``make check-scan_shift`` passes on all eight chains of both grades' layouts.
+
 Figures
 -------
 
@@ -633,4 +684,6 @@ Not covered
 - Release 1.1's fault of review row S12 shows in simulation only as macro inputs that change between edges
   (section Macro inputs under a core reset). No run models the macro's hold time or the clock gate's latch, so
   none shows a corrupted word.
-- APB accesses with ``scan_mode`` high (review row S13). No run drives ``scan_mode`` high with APB traffic.
+- APB accesses with ``scan_mode`` high (review rows S13 and S15 to S17). ``make s13`` covers full core
+  reset pulses. No run models a partial reset (row S15), changes ``scan_mode`` during operation (row S17), or
+  checks the events after a short core reset in scan mode (row S16).
