@@ -50,6 +50,23 @@ shr_135_eco,setup_slack_ns,0.186941
 shr_135_eco,synth_cells,29265
 shr_135_eco,timed_endpoints,36582
 shr_135_eco,wire_length_um,2.36651e+06
+shr_135_metal_eco,bench_cycles_per_event,2304
+shr_135_metal_eco,bench_fit_latency_cycles,25
+shr_135_metal_eco,bench_load_end_ns,339811
+shr_135_metal_eco,bench_load_start_ns,185795
+shr_135_metal_eco,cell_area_um2,725517
+shr_135_metal_eco,core_area_um2,2.64995e+06
+shr_135_metal_eco,die_area_um2,2.70076e+06
+shr_135_metal_eco,excepted_endpoints,15928
+shr_135_metal_eco,exceptions,15
+shr_135_metal_eco,hold_slack_ns,0.050215
+shr_135_metal_eco,max_delays_ns,7.4
+shr_135_metal_eco,period_ns,7.4
+shr_135_metal_eco,power_mw,45.0483
+shr_135_metal_eco,setup_slack_ns,0.186821
+shr_135_metal_eco,synth_cells,29344
+shr_135_metal_eco,timed_endpoints,36583
+shr_135_metal_eco,wire_length_um,2.36645e+06
 shr_eco,bench_cycles_per_event,2304
 shr_eco,bench_fit_latency_cycles,25
 shr_eco,bench_load_end_ns,362921
@@ -67,3 +84,20 @@ shr_eco,setup_slack_ns,1.13662
 shr_eco,synth_cells,29327
 shr_eco,timed_endpoints,36582
 shr_eco,wire_length_um,2.44217e+06
+shr_metal_eco,bench_cycles_per_event,2304
+shr_metal_eco,bench_fit_latency_cycles,25
+shr_metal_eco,bench_load_end_ns,362921
+shr_metal_eco,bench_load_start_ns,185803
+shr_metal_eco,cell_area_um2,726489
+shr_metal_eco,core_area_um2,2.64995e+06
+shr_metal_eco,die_area_um2,2.70076e+06
+shr_metal_eco,excepted_endpoints,15928
+shr_metal_eco,exceptions,15
+shr_metal_eco,hold_slack_ns,0.062592
+shr_metal_eco,max_delays_ns,8.51
+shr_metal_eco,period_ns,8.51
+shr_metal_eco,power_mw,39.2134
+shr_metal_eco,setup_slack_ns,1.13571
+shr_metal_eco,synth_cells,29324
+shr_metal_eco,timed_endpoints,36583
+shr_metal_eco,wire_length_um,2.44202e+06
