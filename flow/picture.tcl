@@ -24,7 +24,7 @@ if {$highlight ne ""} {
   }
 }
 # A metal-only ECO names its used spares and its touched nets in files (HIGHLIGHT_USED, HIGHLIGHT_NETS), drawn
-# in colours of their own. With ZOOM set, the picture shows only the area around those nets, ZOOM um wide
+# in colours of their own; a used spare is the word of its line that starts with spare_. With ZOOM set, the picture shows only the area around those nets, ZOOM um wide
 # on each side.
 set selections {}
 if {$highlight ne ""} {
@@ -36,9 +36,12 @@ foreach {variable type group} {HIGHLIGHT_USED Inst 1 HIGHLIGHT_NETS Net 2} {
     continue
   }
   set stream [open $file]
-  foreach name [split [string trim [read $stream]] \n] {
-    set name [lindex [string trim $name] 0]
-    if {$name ne "" && ![string match #* $name]} {
+  foreach line [split [string trim [read $stream]] \n] {
+    if {[string match #* [string trim $line]]} {
+      continue
+    }
+    set name [expr {$type eq "Inst" ? [lsearch -inline -glob $line spare_*] : [lindex $line 0]}]
+    if {$name ne ""} {
       lappend selections [list select -type $type -name $name -highlight $group]
     }
   }
