@@ -52,12 +52,14 @@ outline and pins (``make lef-compare GRADE=135`` compares them, pin by pin, with
      - ``power/``
      - no
 
-Each model is written from its own corner's extraction, in a session with only that corner loaded. On the
-layout of the run record of the views its port arcs lay within 18 ps of sign-off's flat timing at both
-corners. On release 1.1's 117.5 MHz layout the fast-corner models stay within 16 ps, but the slow-corner ones
-differ by up to 32 ps on some outputs (``m_axis_tdata[51]``, ``make views-compare``), so a top level should
-leave 35 ps on the block's slow-corner port paths or time the block flat. The ECO layouts' models were not
-compared.
+Each model is written from its own corner's extraction, in a session with only that corner loaded. From
+release 1.3 on, each model's clock arcs are corrected for a clock port driven by a cell, since the model writer
+takes the port's slew as an ideal ramp and read ``clk_core`` up to 28 ps late at the slow corner. On release
+1.3's layouts the models lie within 10.5 ps (117.5 MHz) and 17.5 ps (135 MHz) of sign-off's flat timing at every
+port, in both modes and at both corners, against the 20 ps that ``make views-compare`` allows. The largest
+difference is on ``s_axis_tdata[9]``, and every other port of either grade is within 7.0 ps (``runs/views.rst``).
+The correction assumes the top level's clock driver at the pin, so a top level should keep 20 ps on the block's
+port paths or time the block flat.
 
 Placement and pins
 ------------------

@@ -123,8 +123,8 @@ difference in either mode passes 20 ps.
 The remainder has one pattern. At every group the model's clock reaches the registers about 13 ps later than
 in the flat layout at the slow corner and about 8 ps later at the fast one, so the model is that much
 pessimistic on clock-to-output and input hold, and that much optimistic on input setup and on the earliest
-output. The cause was not found. The model came out with the same bytes whether its SDC had the driving
-cells or not and whether the clock ports had a 0.09 ns slew or none.
+output. Release 1.3 found the cause (section Clock lag of the models). The model came out with the same bytes
+whether its SDC had the driving cells or not and whether the clock ports had a 0.09 ns slew or none.
 
 Before and after, with the models that the earlier ``make views`` wrote from the same database, as the
 largest difference of a single port in ``func``:
@@ -204,6 +204,85 @@ ports, and ``scan_en`` reaches both clock domains and the test enable of every c
 ``scan_mode`` at 1 the resets also reach every clear directly, which changes their arcs (``core_rst_n``
 needs 4.495 ns in ``shift`` against 2.051 ns in ``func`` at the slow corner). A model is one more session of
 a few seconds on the same parasitics, and it is compared with the flat layout like the functional ones.
+
+Clock lag of the models (release 1.3)
+-------------------------------------
+
+The lag has its cause in the 1 mm of wire between the ``clk_core`` pin and the tree's root buffer. The model
+writer takes a clock port's slew as an ideal ramp at the pin, and the timer adds it to the slew of that wire.
+Flat timing drives the port with a cell and propagates that cell's waveform along the whole wire, so the root
+buffer sees a smaller slew. The root ``sg13g2_buf_16`` moves by about 0.5 ps for each ps of input slew, so the
+model reads the clock late. The parasitics are not the cause: the port net's capacitance and resistance are the
+same in both extractions (0.1034 pF at a unit of 1.12 pF, 568 ohm). On release 1.2's 117.5 MHz layout, at the
+slow corner and behind the ``sg13g2_buf_8`` of the constraints, for the path to ``m_axis_tdata[51]``:
+
+.. list-table:: Root buffer input
+   :header-rows: 1
+
+   * - Port drive
+     - Arrival (ns)
+     - Slew (ns)
+   * - Ideal edge at the pin
+     - 0.0302
+     - 0.0575
+   * - Ideal ramp of 0.12 ns at the pin, as the model assumes
+     - 0.0302
+     - 0.1775
+   * - ``sg13g2_buf_8`` driving the pin, as flat timing does
+     - 0.1024
+     - 0.1421
+
+The output arrived at 2.8373 ns in the model against 2.8056 ns flat. ``pclk`` has a short port wire (0.026 pF
+against 0.132 pF), so the APB ports lagged only 2 to 6 ps. The writer has no option for the port's drive, and
+the model came out with the same bytes with or without ``set_driving_cell``.
+
+From release 1.3 on, ``flow/views.tcl`` times each clock to the output that it reaches by its worst path, in
+the flat layout, with an ideal edge and behind each of ``sg13g2_buf_1`` to ``buf_16``, and
+``flow/views_clock.tcl`` times the model to the same output behind the same drivers. What the model reads late
+beyond the flat layout, over the ideal edge, is taken off every clock-indexed delay and check table of the
+model at the pin slew that each driver gives, late for clock-to-output and hold, early for the earliest output
+and setup. About 740 tables change in each model, and a second run gives the same bytes. The earlier releases'
+views are written as they were released.
+
+.. list-table:: ``make views-compare``, largest difference of one port, model minus flat (ps)
+   :header-rows: 1
+
+   * - Layout
+     - ``func``, slow
+     - ``func``, fast
+     - ``shift``, slow
+     - ``shift``, fast
+   * - Release 1.2, 117.5 MHz, before
+     - +31.7 (``m_axis_tdata[51]``), 11 groups over 20
+     - +15.6 (``m_axis_tdata[13]``)
+     - +31.6 (``m_axis_tdata[51]``), 13 groups over 20
+     - +15.6
+   * - Release 1.2, 117.5 MHz, after
+     - +10.5 (``s_axis_tdata[9]``)
+     - +6.9 (``m_axis_tdata[13]``)
+     - +10.4 (``s_axis_tdata[9]``)
+     - +7.0 (``m_axis_tdata[13]``)
+   * - Release 1.3, 117.5 MHz (metal117-1)
+     - +10.5 (``s_axis_tdata[9]``)
+     - +6.9 (``m_axis_tdata[13]``)
+     - +10.4 (``s_axis_tdata[9]``)
+     - +7.0 (``m_axis_tdata[13]``)
+   * - Release 1.3, 135 MHz (metal135-1)
+     - +17.5 (``s_axis_tdata[9]``)
+     - +10.1 (``s_axis_tdata[9]``)
+     - +17.5 (``s_axis_tdata[9]``)
+     - +10.1 (``s_axis_tdata[9]``)
+
+The hand-off constraints stay within 2.0 ps of sign-off's reading in every case. The release 1.3 rows compare
+against the parasitics of the ``--record`` sign-off runs of the same layouts. With inverters in place of the
+buffers on the clock ports (``sg13g2_inv_2`` and ``inv_8``), which the correction was not built from, ``func``
+at the slow corner on release 1.2's layout stayed within 13.3 ps. The largest remaining difference,
+``s_axis_tdata[9]``, is 10.5 ps at 117.5 MHz and 17.5 ps at 135 MHz. On release 1.2's layout it was there with
+an ideal clock edge too, so it belongs to that data input and not to the clock. It may be the same effect on that
+input's own port wire, which the models also take as an ideal ramp, but that was not checked. Every other port of
+the 135 MHz layout lies within 7.0 ps. The correction assumes that the top level's clock driver sits at the pin;
+with wire of the top level in between it is approximate, and that case was not measured. A top level should keep
+20 ps on the block's port paths at either corner, where 35 ps were needed before.
 
 Caveats
 -------
