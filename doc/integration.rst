@@ -7,7 +7,10 @@ The grades share the RTL, the outline, every pin and the power grid, so either c
 was planned. They differ in their timing models, hand-off constraints and power. This page is what the top level
 needs to place, connect, power, clock, time and test the block. Ports and registers are in the interface page,
 and the figures below come from layouts run8 (117.5 MHz) and run135-1 (135 MHz) of commit a30019c and their
-sign-off runs unless a row says otherwise.
+sign-off runs unless a row says otherwise. Release 1.3 hands off the metal-only ECO of each grade's release
+1.2 layout, itself a functional ECO of those layouts, with the same outline, pins, power grid and macro
+places; its views are built by ``make views ECO=metal`` into ``build/shr_metal_eco/views/`` and
+``build/shr_135_metal_eco/views/``.
 
 Views
 -----
@@ -218,6 +221,9 @@ and one on ``pclk`` with 99 (both grades), so no chain crosses a domain and none
 - Capture: ``scan_en`` = 0 and one pulse of one clock only, ``clk_core`` or ``pclk``, never both at once.
 - ``scan_mode`` replaces the synchronized resets with the reset ports, so the tester holds ``core_rst_n`` and
   ``presetn`` steady around each capture, and opens the scan outputs, which are 0 in functional operation.
+  It changes only while both resets are asserted, a reset with it high lasts at least two cycles of its
+  domain's clock, and both resets stay asserted for two cycles after it falls (interface page, section
+  Resets). From release 1.3 on, APB accesses with ``scan_mode`` high follow the same rules as with it low.
 
 The SRAM macros' BIST pins (``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``,
 address, data and mask) are tied to 0 inside the block, and ``A_DLY`` is tied to 1 as the macro's datasheet

@@ -72,4 +72,77 @@ judge them. So there is no fill to renew around the new wires.
 Results
 -------
 
-RESULTS_PLACEHOLDER
+Each ECO's start was rebuilt by make from the unchanged sources and release 1.2's patch and scripts, and a
+sign-off run of release 1.2's configuration on it (bench, size, placement, slack, routing, power, frozen and
+record, each with its own ``--out``) matched release 1.2's rows of ``runs/signoff.csv`` (record 14 of 14 on both
+grades). The figures below come from ``--record`` runs of sign-off's bench, size, placement, constraint,
+timing, routing, power, frozen and goal checks on metal117-1 and metal135-1 (``build/rec117``,
+``build/rec135``), which wrote the new rows of ``runs/signoff.csv``, and from the stage's logs. The whole
+sign-offs of the same layouts are in ``runs/signoff_metal.rst``.
+
+.. list-table:: Frozen figures and goals
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - 117.5 MHz
+     - 135 MHz
+   * - Cells added, removed, moved, resized
+     - 0 each
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - Nets rerouted
+     - at most 10
+     - 5
+     - 7
+   * - Base layers, pins, outline
+     - kept
+     - 0 changes
+     - 0 changes
+   * - Via3 to TopMetal2 (8 layers)
+     - kept
+     - 0 changes
+     - 0 changes
+
+Five masks change: Metal1 and Via1 for the vias on the pins that the new wires reach and that the removed
+wires leave, Metal2 and Metal3 for the wires themselves, and Via2 between them. The router drew the touched
+nets on Metal2 and Metal3 only, and no other net changed. A first sign-off run counted one removed cell, the
+used spare's tie cell, whose output the stage had cut and which then stood in the netlist with no pin
+connected. The tie cell now keeps its tie net, without loads or wires.
+
+.. list-table:: Sign-off timing, before (release 1.2, eco117-2 and eco135-2) and after, ns
+   :header-rows: 1
+
+   * - Figure
+     - 117.5 MHz before
+     - 117.5 MHz after
+     - 135 MHz before
+     - 135 MHz after
+   * - Setup, ``func``, slow corner
+     - +1.137
+     - +1.136
+     - +0.566
+     - +0.566
+   * - Setup, ``shift``, slow corner
+     - +1.144
+     - +1.144
+     - +0.187
+     - +0.187
+   * - Hold, worst, fast corner
+     - +0.063
+     - +0.063
+     - +0.050
+     - +0.050
+
+The touched paths run in the ``pclk`` domain, with 40 ns to the next edge, and keep over 34 ns of setup slack
+at the slow corner and over 0.2 ns of hold at the fast one (the stage's own timing on the flow's extraction).
+The worst paths of every mode and corner are those of release 1.2, a few picoseconds apart from coupling to the
+new wires. No violation needed a new cell. Power is 39.21 mW at 117.5 MHz and 45.05 mW at 135 MHz, as before.
+
+What could not be checked
+-------------------------
+
+No simulation models a partial reset, so the runt case of review row S15 rests on reading the RTL. The
+netlists of the layouts were not simulated with ``scan_mode`` high; sign-off's ``equiv`` and ``rtl`` checks
+compare them with ``scan_en`` at 0 and ``scan_mode`` free, and ``make s13`` runs the RTL. The spare cells
+that the route found shut in on the 135 MHz layout were not examined one by one beyond the router's message.
