@@ -619,6 +619,10 @@ there the stopped clock would carry a pulse that a reset cut short into the firs
 no run hit. No test that the interface page supports can kill mutant 24 on the patched RTL, and it stays
 listed.
 
+On release 1.3's RTL the whole sign-off of metal117-1 caught 28 of 30 mutants and 19 of 20 control mutants, with
+the same three survivors, mutants 5, 24 and 107. The last is mutant 106 above, numbered one higher because the
+second patch adds lines. No new mutant survives.
+
 Not covered
 -----------
 

@@ -255,3 +255,26 @@ without fill, and utilization adds the macros (663,324 um2) over the core.
      - 0 (kit deck)
      - 725,517 um2, 52.4% utilization, 930 cells added, 96 removed, 0 moved
      - signoff_eco.rst
+   * - metal117-1 (final)
+     - 9754a6e
+     - ``make signoff THREADS=8`` on a clean checkout: release 1.1's layout rebuilt, release 1.2's ECO, metal-only
+       ECO on one spare ``mux2`` and one rewired gate, SIGNOFF PASS ``shr_metal_eco`` with ``frozen``
+       judged, own checks pass, LEF MATCH
+     - +1.136 ``func``, +1.144 ``shift`` (sign-off, slow)
+     - 0
+     - +0.063 (sign-off, fast)
+     - 0
+     - 0 (kit deck)
+     - 726,489 um2, 0 cells added, removed, moved or resized, 5 nets rerouted, Metal1 to Metal3 changed
+     - eco_metal.rst, signoff_metal.rst
+   * - metal135-1 (final)
+     - 74ba3b3
+     - ``make signoff-135 THREADS=8`` on a clean checkout: release 1.1's layout rebuilt, release 1.2's ECO,
+       metal-only ECO on two spare ``nand2`` and one rewired gate, METAL135_VERDICT
+     - +0.566 ``func``, +0.187 ``shift`` (sign-off, slow)
+     - 0
+     - +0.050 (sign-off, fast)
+     - 0
+     - 0 (kit deck)
+     - 725,517 um2, 0 cells added, removed, moved or resized, 7 nets rerouted, Metal1 to Metal3 changed
+     - eco_metal.rst, signoff_metal.rst
