@@ -270,7 +270,8 @@ without fill, and utilization adds the macros (663,324 um2) over the core.
    * - metal135-1 (final)
      - 74ba3b3
      - ``make signoff-135 THREADS=8`` on a clean checkout: release 1.1's layout rebuilt, release 1.2's ECO,
-       metal-only ECO on two spare ``nand2`` and one rewired gate, METAL135_VERDICT
+       metal-only ECO on two spare ``nand2`` and one rewired gate, SIGNOFF PASS ``shr_135_metal_eco`` with
+       ``frozen`` judged, own checks pass, LEF MATCH
      - +0.566 ``func``, +0.187 ``shift`` (sign-off, slow)
      - 0
      - +0.050 (sign-off, fast)

@@ -274,8 +274,9 @@ views are written as they were released.
      - +10.1 (``s_axis_tdata[9]``)
 
 The hand-off constraints stay within 2.0 ps of sign-off's reading in every case. The release 1.3 rows compare
-against the parasitics of the ``--record`` sign-off runs of the same layouts. With inverters in place of the
-buffers on the clock ports (``sg13g2_inv_2`` and ``inv_8``), which the correction was not built from, ``func``
+against the parasitics of the whole sign-offs of those layouts, in their checkouts, and the ``--record`` runs'
+parasitics gave the same figures. With inverters in place of the buffers on the clock ports (``sg13g2_inv_2``
+and ``inv_8``), which the correction was not built from, ``func``
 at the slow corner on release 1.2's layout stayed within 13.3 ps. The largest remaining difference,
 ``s_axis_tdata[9]``, is 10.5 ps at 117.5 MHz and 17.5 ps at 135 MHz. On release 1.2's layout it was there with
 an ideal clock edge too, so it belongs to that data input and not to the clock. It may be the same effect on that
