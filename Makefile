@@ -6,8 +6,11 @@
 # $(RESULTS_DIR)/PREVIOUS.odb and writes its own $(RESULTS_DIR)/STAGE.odb, with a DEF beside it where a
 # check reads one. The stages read the functional constraints with the layout's additions.
 #
-# GRADE=117 (the default) builds the 117.5 MHz grade in build/shr, and GRADE=135 the 135 MHz grade in
-# build/shr_135. The grades share the RTL and differ in their core period, flow settings and layout.
+# GRADE=117 (the default) builds the 117.5 MHz grade and GRADE=135 the 135 MHz grade. The grades share the RTL
+# and differ in their core period, flow settings and layout. RELEASE=2.0, the 117.5 MHz grade's default, lays
+# out rtl/ in build/shr_lp. RELEASE=1.1 builds a grade's release 1.1 layout in build/shr or build/shr_135 from
+# release 1.1's sources, which make recovers from rtl/ by reversing the later releases' patches, and the ECOs
+# of releases 1.2 and 1.3 start from that layout. The 135 MHz grade has no release 2.0.
 #
 # A step is redone when the content of its sources changes, not their dates. It depends on a stamp file
 # that holds the sha256 of its sources and is rewritten only when that sum changes.
@@ -29,14 +32,22 @@ ECO ?=
 ifneq ($(filter-out 1 metal,$(ECO)),)
 $(error ECO=$(ECO) is neither 1 nor metal)
 endif
+RELEASE ?= $(if $(filter 117,$(GRADE)),2.0,1.1)
+ifeq ($(filter $(RELEASE),1.1 2.0),)
+$(error RELEASE=$(RELEASE) is neither 1.1 nor 2.0; the ECOs of releases 1.2 and 1.3 are ECO=1 and ECO=metal)
+endif
+LP := $(if $(ECO),,$(filter 2.0,$(RELEASE)))
+ifeq ($(GRADE)$(LP),1352.0)
+$(error the 135 MHz grade has no release 2.0: give RELEASE=1.1, ECO=1 or ECO=metal)
+endif
 GRADE_BASE := $(if $(filter 117,$(GRADE)),$(DESIGN),$(DESIGN)_$(GRADE))
-GRADE_NAME := $(GRADE_BASE)$(if $(filter metal,$(ECO)),_metal_eco,$(if $(ECO),_eco))
+GRADE_NAME := $(GRADE_BASE)$(if $(filter metal,$(ECO)),_metal_eco,$(if $(ECO),_eco,$(if $(LP),_lp)))
 RESULTS_DIR := build/$(GRADE_NAME)
 STAMPS := $(RESULTS_DIR)/stamps
 SYNTH_DIR := $(RESULTS_DIR)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
-DESIGN_JSON := $(if $(filter shr,$(GRADE_NAME)),design.json,designs/$(GRADE_NAME).json)
+DESIGN_JSON := $(if $(LP),design.json,designs/$(GRADE_NAME).json)
 
 # Constraints of the grade
 # Each mode's file is read after the grade's core period. The build folder holds both joined, as sign-off
@@ -75,7 +86,7 @@ KIT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
   TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
   NUM_CORES=$(THREADS)
-LAYOUT_ENV = $(KIT_ENV) GRADE=$(GRADE) RESULTS_DIR=$(RESULTS_DIR) NETLIST=$(NETLIST) SDC_FILE=$(SDC_LAYOUT) \
+LAYOUT_ENV = $(KIT_ENV) GRADE=$(GRADE) RELEASE=$(if $(LP),2.0,1.1) RESULTS_DIR=$(RESULTS_DIR) NETLIST=$(NETLIST) SDC_FILE=$(SDC_LAYOUT) \
   CTS_ARGS="$(CTS_ARGS)"
 CHECK_ENV = $(KIT_ENV) RESULTS_DIR=$(RESULTS_DIR) SDC_FILE=$(SDC_FUNC) DESIGN_JSON=$(DESIGN_JSON) PNR="$(PNR)" \
   NETLIST_SIM="$(NETLIST_SIM)"
@@ -92,6 +103,35 @@ $(STAMPS)/$(1).sha256: FORCE
 	@mkdir -p $(STAMPS); sum=$$$$(sha256sum $(2) 2>&1 | sha256sum | cut -c1-64); \
 	  [ -f $$@ ] && [ "$$$$(cat $$@)" = "$$$$sum" ] || echo "$$$$sum" > $$@
 endef
+
+# Release 1.1's sources
+# rtl/ with release 2.0's, release 1.3's and release 1.2's patches reversed, in build/release_1.1, checked
+# against the sums of release 1.1's files. scripts/release_patch.sh writes the release 2.0 patch and the sums.
+MAIN_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RELEASE_1_1_DIR := build/release_1.1
+RELEASE_1_1_FILES := $(patsubst rtl/%,$(RELEASE_1_1_DIR)/rtl/%,$(MAIN_RTL_FILES))
+RELEASE_PATCHES := releases/release_2.0.patch eco/apb_scan_reset.patch eco/macro_inputs.patch
+RELEASE_SOURCES := $(MAIN_RTL_FILES) $(RELEASE_PATCHES) releases/release_1.1.sha256
+.PHONY: release-1.1-source
+
+$(eval $(call stamp_rule,release_1.1,$(RELEASE_SOURCES)))
+
+$(RELEASE_1_1_FILES) &: $(STAMPS)/release_1.1.sha256
+	rm -rf $(RELEASE_1_1_DIR)/rtl
+	@mkdir -p $(RELEASE_1_1_DIR)
+	cp -r rtl $(RELEASE_1_1_DIR)/
+	for patch in $(RELEASE_PATCHES); do \
+	  patch -R -E -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(RELEASE_1_1_DIR) < $$patch || exit 1; done
+	cd $(RELEASE_1_1_DIR) && sha256sum --quiet -c $(CURDIR)/releases/release_1.1.sha256 \
+	  || { echo "the recovered sources in $(RELEASE_1_1_DIR) are not release 1.1's"; exit 1; }
+	@touch $(RELEASE_1_1_FILES)
+
+release-1.1-source: $(RELEASE_1_1_FILES)
+
+# Release 1.1's layouts read the recovered copy, so the copy comes first
+ifeq ($(ECO)$(LP),)
+$(STAMPS)/synth.sha256 $(STAMPS)/bench.sha256 $(STAMPS)/equiv.sha256: $(RELEASE_1_1_FILES)
+endif
 
 # Synthesis
 synth: $(NETLIST)
@@ -136,19 +176,19 @@ $(eval $(call layout_stage,finish,$(RESULTS_DIR)/route.odb,final))
 else
 
 # Patched RTL
-# Each release's patches go onto a copy of rtl/ of its own, which the ECO's design description names, and the
+# Each release's patches go onto a copy of release 1.1's recovered sources of its own, which the ECO's design description names, and the
 # copy's synthesis is the results folder's netlist. Release 1.2 takes eco/macro_inputs.patch in build/eco, and
 # release 1.3 takes that and eco/apb_scan_reset.patch in build/eco_1.3, so a new patch never reaches an earlier
 # release's copy.
 ECO_PATCHES := eco/macro_inputs.patch $(if $(filter metal,$(ECO)),eco/apb_scan_reset.patch)
 ECO_SOURCE := build/eco$(if $(filter metal,$(ECO)),_1.3)
 
-$(eval $(call stamp_rule,eco_source,$(ECO_PATCHES) $(patsubst $(ECO_SOURCE)/%,%,$(RTL_FILES))))
+$(eval $(call stamp_rule,eco_source,$(ECO_PATCHES) $(RELEASE_SOURCES)))
 
-$(RTL_FILES) &: $(STAMPS)/eco_source.sha256
+$(RTL_FILES) &: $(STAMPS)/eco_source.sha256 $(RELEASE_1_1_FILES)
 	rm -rf $(ECO_SOURCE)/rtl
 	@mkdir -p $(ECO_SOURCE)
-	cp -r rtl $(ECO_SOURCE)/
+	cp -r $(RELEASE_1_1_DIR)/rtl $(ECO_SOURCE)/
 	for patch in $(ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; done
 
 # Every step that reads the RTL sums the patched copy, so the copy comes first
@@ -161,15 +201,15 @@ ECO_DIR := $(RESULTS_DIR)/eco
 ifeq ($(ECO),1)
 
 # Functional ECO
-# The start is the grade's released layout, which make without ECO builds in build/GRADE_BASE from the
-# unchanged sources. flow/eco_netlist.py compares the patched copy's netlist with the start's and writes the
+# The start is the grade's release 1.1 layout, which make with RELEASE=1.1 builds in build/GRADE_BASE from
+# release 1.1's sources. flow/eco_netlist.py compares the patched copy's netlist with the start's and writes the
 # edits, and flow/eco_functional.tcl applies them to the start database with the spare cells, then routes,
 # fills and writes this folder's final database.
 START_DIR := build/$(GRADE_BASE)
 ROUND_DIR := $(ECO_DIR)/round
 
 $(START_DIR)/final.odb: FORCE
-	$(MAKE) $@ GRADE=$(GRADE) ECO=
+	$(MAKE) $@ GRADE=$(GRADE) ECO= RELEASE=1.1
 
 $(eval $(call stamp_rule,eco_edits,flow/eco_netlist.py))
 
@@ -348,7 +388,7 @@ $(RESULTS_DIR)/views_%.sdc: $(SDC_DIR)/$(DESIGN)_%.sdc $(STAMPS)/views.sha256
 define view_model_rule
 $(call view_model,$(1),$(2)): $(VIEWS_DIR)/$(DESIGN)_$(2).spef $(RESULTS_DIR)/views_$(1).sdc $(VIEWS_DB) $(STAMPS)/views.sha256
 	$$(call view_session,$(1)_$(2),VIEW_MODE=$(1) VIEW_CORNER=$(2) SDC_FILE=$(RESULTS_DIR)/views_$(1).sdc $$(PNR) flow/views.tcl)
-	$(if $(filter metal,$(ECO)),$$(call view_session,$(1)_$(2)_clock,VIEW_MODE=$(1) VIEW_CORNER=$(2) \
+	$(if $(or $(filter metal,$(ECO)),$(LP)),$$(call view_session,$(1)_$(2)_clock,VIEW_MODE=$(1) VIEW_CORNER=$(2) \
 	  SDC_FILE=$(RESULTS_DIR)/views_$(1).sdc sta -exit -no_splash flow/views_clock.tcl))
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model_rule,$(mode),$(corner)))))
@@ -365,11 +405,11 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(RESULTS_DIR)/$(VIEWS_FROM).gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-# The released views, copied into views/ (the 135 MHz grade's into views/shr_135/) for a commit; sign-off
-# compares them with a rebuild
-# The metal-only ECO layouts are the hand-off. The views of release 1.2 and release 1.1 stay under
-# views/release_1.2 and views/release_1.1 for their own sign-offs.
-VIEWS_RELEASE_DIR := views$(if $(filter metal,$(ECO)),,$(if $(ECO),/release_1.2,/release_1.1))$(if $(filter 117,$(GRADE)),,/$(GRADE_BASE))
+# The released views, copied for a commit; sign-off compares them with a rebuild
+# The hand-off is release 2.0 of the 117.5 MHz grade in views/ and release 1.3 of the 135 MHz grade in
+# views/shr_135/. The earlier releases' views stay under views/release_1.3, views/release_1.2 and
+# views/release_1.1 (with the 135 MHz grade's in shr_135/ below each) for their own sign-offs.
+VIEWS_RELEASE_DIR := views$(if $(LP),,$(if $(filter metal,$(ECO)),$(if $(filter 117,$(GRADE)),/release_1.3),$(if $(ECO),/release_1.2,/release_1.1)))$(if $(filter 117,$(GRADE)),,/$(GRADE_BASE))
 
 views-release: $(VIEWS_RELEASED)
 	@mkdir -p $(VIEWS_RELEASE_DIR)
@@ -627,7 +667,7 @@ ci:
 CHECKS_DIR := $(RESULTS_DIR)/checks
 FINAL_DB := DESIGN_FILE=$(RESULTS_DIR)/final.odb SPEF_FILE=$(RESULTS_DIR)/final.spef
 CHECKED_LAYOUT := $(if $(NO_REBUILD),,$(RESULTS_DIR)/final.odb)
-OWN_CHECKS := utilization gated_flops insertion_delay reset_xcheck scan_shift power_ratio $(if $(ECO),macro_input_resets)
+OWN_CHECKS := utilization gated_flops insertion_delay reset_xcheck scan_shift power_ratio $(if $(or $(ECO),$(LP)),macro_input_resets)
 .PHONY: $(addprefix check-,$(OWN_CHECKS)) check-macro_input_resets plant-fault
 
 checks: $(addprefix check-,$(OWN_CHECKS))
@@ -673,33 +713,40 @@ signoff-grade: $(RESULTS_DIR)/final.gds equiv views
 clean:
 	rm -rf $(RESULTS_DIR)
 
-# Release 1.3: each grade's release 1.1 layout, rebuilt from the unchanged sources, with release 1.2's functional
-# ECO and then release 1.3's metal-only ECO applied, in build/shr_metal_eco and build/shr_135_metal_eco. Each
-# abstract is held to release 1.0's, which must keep the outline and every pin's name, layer and place. The
-# sign-offs of release 1.2 (signoff-eco, signoff-eco-135) and release 1.1 (signoff-release,
+# Release 2.0 of the 117.5 MHz grade, laid out from rtl/ in build/shr_lp, and release 1.3 of the 135 MHz grade:
+# its release 1.1 layout, rebuilt from the recovered sources, with release 1.2's functional ECO and release
+# 1.3's metal-only ECO applied, in build/shr_135_metal_eco. Each abstract is held to release 1.0's, which must
+# keep the outline and every pin's name, layer and place. The sign-offs of the 117.5 MHz grade's release 1.3
+# (signoff-metal) and of both grades' releases 1.2 (signoff-eco, signoff-eco-135) and 1.1 (signoff-release,
 # signoff-release-135) stay available.
-.PHONY: signoff-grade signoff-135 signoff-eco signoff-eco-135 signoff-release signoff-release-135 lef-compare
+.PHONY: signoff-grade signoff-135 signoff-metal signoff-eco signoff-eco-135 signoff-release signoff-release-135 lef-compare
 
 signoff:
-	status=0; $(MAKE) signoff-grade ECO=metal || status=1; $(MAKE) lef-compare ECO=metal || status=1; exit $$status
+	status=0; $(MAKE) signoff-grade GRADE=117 RELEASE=2.0 ECO= || status=1; \
+	$(MAKE) lef-compare GRADE=117 RELEASE=2.0 ECO= || status=1; exit $$status
 
 signoff-135:
 	status=0; $(MAKE) signoff-grade GRADE=135 ECO=metal || status=1; $(MAKE) lef-compare GRADE=135 ECO=metal || status=1; \
 	exit $$status
 
+signoff-metal:
+	status=0; $(MAKE) signoff-grade GRADE=117 ECO=metal || status=1; $(MAKE) lef-compare GRADE=117 ECO=metal || status=1; \
+	exit $$status
+
 signoff-eco:
-	status=0; $(MAKE) signoff-grade ECO=1 || status=1; $(MAKE) lef-compare ECO=1 || status=1; exit $$status
+	status=0; $(MAKE) signoff-grade GRADE=117 ECO=1 || status=1; $(MAKE) lef-compare GRADE=117 ECO=1 || status=1; \
+	exit $$status
 
 signoff-eco-135:
 	status=0; $(MAKE) signoff-grade GRADE=135 ECO=1 || status=1; $(MAKE) lef-compare GRADE=135 ECO=1 || status=1; \
 	exit $$status
 
 signoff-release:
-	$(MAKE) signoff-grade ECO=
+	$(MAKE) signoff-grade GRADE=117 RELEASE=1.1 ECO=
 
 signoff-release-135:
-	status=0; $(MAKE) signoff-grade GRADE=135 ECO= || status=1; $(MAKE) lef-compare GRADE=135 ECO= || status=1; \
-	exit $$status
+	status=0; $(MAKE) signoff-grade GRADE=135 RELEASE=1.1 ECO= || status=1; \
+	$(MAKE) lef-compare GRADE=135 RELEASE=1.1 ECO= || status=1; exit $$status
 
 lef-compare: $(VIEWS_DIR)/$(DESIGN).lef
 	python3 scripts/lef_compare.py views/release_1.0/$(DESIGN).lef $<
@@ -712,3 +759,49 @@ paths: $(RESULTS_DIR)/final.odb $(SDC_DIR)/shr_func.sdc $(SDC_DIR)/shr_shift.sdc
 	for mode in func shift; do for corner in slow fast; do \
 	  $(KIT_ENV) RESULTS_DIR=$(RESULTS_DIR) TIMING_CORNER=$$corner SDC_FILE=$(SDC_DIR)/shr_$$mode.sdc \
 	    $(PNR) scripts/path_report.tcl < /dev/null > $(PATHS_DIR)/$${mode}_$$corner.txt || exit 1; done; done
+
+# Power estimate of a stage (POWER_STAGE, place or cts) at full load, on the stage's netlist and the placement's
+# estimated parasitics, for judging a layout change before routing
+POWER_STAGE ?= cts
+POWER_DIR := $(RESULTS_DIR)/power_$(POWER_STAGE)
+.PHONY: power-estimate
+
+power-estimate: $(RESULTS_DIR)/$(POWER_STAGE).odb | $(SDC_FUNC)
+	@mkdir -p $(POWER_DIR)
+	$(LAYOUT_ENV) POWER_STAGE=$(POWER_STAGE) POWER_DIR=$(POWER_DIR) $(PNR) flow/stage_power.tcl < /dev/null \
+	  > $(POWER_DIR)/stage.log 2>&1 || { tail -30 $(POWER_DIR)/stage.log; exit 1; }
+	$(CHECK_ENV) python3 scripts/power_ratio.py --full-load-only $(POWER_DIR)/$(POWER_STAGE).v \
+	  $(POWER_DIR)/$(POWER_STAGE).spef $(POWER_DIR)
+
+# Power budget of a routed layout by group, from sign-off's power/instances.tsv (POWER_SIGNOFF names its power
+# folder) and the layout's clock network
+POWER_SIGNOFF ?= $(RESULTS_DIR)/signoff/power
+BUDGET_DIR := $(RESULTS_DIR)/power_budget
+.PHONY: power-budget
+
+power-budget: $(CHECKED_LAYOUT)
+	@mkdir -p $(BUDGET_DIR)
+	$(CHECK_ENV) DESIGN_FILE=$(RESULTS_DIR)/final.odb SPEF_FILE=$(RESULTS_DIR)/final.spef BUDGET_DIR=$(BUDGET_DIR) \
+	  $(PNR) scripts/power_budget.tcl < /dev/null > $(BUDGET_DIR)/classes.log 2>&1 || { tail -20 $(BUDGET_DIR)/classes.log; exit 1; }
+	@grep "^power_budget" $(BUDGET_DIR)/classes.log
+	python3 scripts/power_budget.py --label $(GRADE_NAME) $(POWER_SIGNOFF)/instances.tsv $(BUDGET_DIR) | tee $(BUDGET_DIR)/budget.txt
+
+# Port activity of the workload, in RTL simulation, for the layout's power pricing (release 2.0). The dump
+# starts at the bench's load_start_ns and covers POWER_TEST_CYCLES cycles of clk_core.
+POWER_TEST_DIR := $(RESULTS_DIR)/power_test
+POWER_TEST_VCD := $(POWER_TEST_DIR)/workload_ports.vcd
+POWER_TEST_CYCLES := 2048
+
+$(POWER_TEST_VCD): $(STAMPS)/bench.sha256 scripts/port_activity.sv
+	@mkdir -p $(POWER_TEST_DIR)
+	echo '$(CLOCK_GATE_MODEL)' > $(POWER_TEST_DIR)/clock_gate.sv
+	verilator --binary --timing --trace -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
+	  --top-module port_activity -Mdir $(POWER_TEST_DIR)/obj -o port_activity \
+	  $(POWER_TEST_DIR)/clock_gate.sv $(SRAM_MODELS) $(RTL_FILES) $(BENCH_FILES) scripts/port_activity.sv \
+	  > $(POWER_TEST_DIR)/build.log 2>&1 || { grep -m 20 %Error $(POWER_TEST_DIR)/build.log; exit 1; }
+	$(POWER_TEST_DIR)/obj/port_activity +test=workload +period_ns=$(PERIOD_NS) < /dev/null > $(POWER_TEST_DIR)/plain.log 2>&1 || true
+	@start=$$(sed -n 's/^FIGURE load_start_ns //p' $(POWER_TEST_DIR)/plain.log); \
+	  test -n "$$start" || { echo "no load_start_ns in $(POWER_TEST_DIR)/plain.log"; exit 1; }; \
+	  $(POWER_TEST_DIR)/obj/port_activity +test=workload +period_ns=$(PERIOD_NS) +dump_from_ns=$$start \
+	    +dump_cycles=$(POWER_TEST_CYCLES) +dump_file=$@ < /dev/null > $(POWER_TEST_DIR)/dump.log 2>&1; \
+	  test -s $@ || { echo "no port activity written, see $(POWER_TEST_DIR)/dump.log"; exit 1; }

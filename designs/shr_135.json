@@ -1,26 +1,26 @@
 {
   "top": "shr",
   "files": [
-    "rtl/shr_clock_gate.sv",
-    "rtl/shr_sync.sv",
-    "rtl/shr_reset_sync.sv",
-    "rtl/shr_sram_512x32.sv",
-    "rtl/shr_sram_512x64.sv",
-    "rtl/shr_sram_256x48.sv",
-    "rtl/shr_input.sv",
-    "rtl/shr_pedestal.sv",
-    "rtl/shr_common_mode.sv",
-    "rtl/shr_ct_write.sv",
-    "rtl/shr_ct_read.sv",
-    "rtl/shr_zero_suppress.sv",
-    "rtl/shr_hit_queue.sv",
-    "rtl/shr_fit_lane.sv",
-    "rtl/shr_fit_result.sv",
-    "rtl/shr_cluster.sv",
-    "rtl/shr_output.sv",
-    "rtl/shr_apb.sv",
-    "rtl/shr_regs.sv",
-    "rtl/shr.sv"
+    "build/release_1.1/rtl/shr_clock_gate.sv",
+    "build/release_1.1/rtl/shr_sync.sv",
+    "build/release_1.1/rtl/shr_reset_sync.sv",
+    "build/release_1.1/rtl/shr_sram_512x32.sv",
+    "build/release_1.1/rtl/shr_sram_512x64.sv",
+    "build/release_1.1/rtl/shr_sram_256x48.sv",
+    "build/release_1.1/rtl/shr_input.sv",
+    "build/release_1.1/rtl/shr_pedestal.sv",
+    "build/release_1.1/rtl/shr_common_mode.sv",
+    "build/release_1.1/rtl/shr_ct_write.sv",
+    "build/release_1.1/rtl/shr_ct_read.sv",
+    "build/release_1.1/rtl/shr_zero_suppress.sv",
+    "build/release_1.1/rtl/shr_hit_queue.sv",
+    "build/release_1.1/rtl/shr_fit_lane.sv",
+    "build/release_1.1/rtl/shr_fit_result.sv",
+    "build/release_1.1/rtl/shr_cluster.sv",
+    "build/release_1.1/rtl/shr_output.sv",
+    "build/release_1.1/rtl/shr_apb.sv",
+    "build/release_1.1/rtl/shr_regs.sv",
+    "build/release_1.1/rtl/shr.sv"
   ],
   "inc": [],
   "clocks": [

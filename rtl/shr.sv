@@ -40,6 +40,7 @@ module shr (
 
   // Core reset
   logic rst_n;
+  logic sync_rst_n;
 
   // Settings and status
   logic        run;
@@ -203,17 +204,22 @@ module shr (
   assign scan_out = 8'd0;
 
   // Core reset
+  // One synchronizer decides every core reset. The asynchronous clears and the APB slave take its output
+  // through the scan bypass, while the synchronous clears and the gate enables' reset terms take it without,
+  // so that a pulse shorter than a cycle with scan_mode high still clears them (design review row S16).
   shr_reset_sync u_core_reset_sync (
-    .clk       (clk_core),
-    .rst_n     (core_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (rst_n)
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_n_out  (rst_n),
+    .rst_n_sync (sync_rst_n)
   );
 
   // Coarse clock gates
   // Each unit's clock runs while the unit holds work or while its input offers some. A unit only changes
   // state on such a cycle, so gating it elsewhere saves the tree below the unit's fine gates at idle and
-  // partial load.
+  // partial load. The units that drive macro inputs from synchronously reset flops also clock during a core
+  // reset, so that those flops clear.
   shr_clock_gate u_gate_pedestal (
     .clk         (clk_core),
     .enable      (beat_valid | ~unit_idle[1]),
@@ -230,14 +236,14 @@ module shr (
 
   shr_clock_gate u_gate_ct_write (
     .clk         (clk_core),
-    .enable      (px_valid | cm_valid | bank_release | ~unit_idle[3]),
+    .enable      (px_valid | cm_valid | bank_release | ~unit_idle[3] | ~sync_rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_ct_write)
   );
 
   shr_clock_gate u_gate_ct_read (
     .clk         (clk_core),
-    .enable      (bank_full | ~unit_idle[4]),
+    .enable      (bank_full | ~unit_idle[4] | ~sync_rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_ct_read)
   );
@@ -258,28 +264,28 @@ module shr (
 
   shr_clock_gate u_gate_fit_lane0 (
     .clk         (clk_core),
-    .enable      (fit_start | ~unit_idle[10]),
+    .enable      (fit_start | ~unit_idle[10] | ~sync_rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_fit_lane[0])
   );
 
   shr_clock_gate u_gate_fit_lane1 (
     .clk         (clk_core),
-    .enable      (fit_start | ~unit_idle[11]),
+    .enable      (fit_start | ~unit_idle[11] | ~sync_rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_fit_lane[1])
   );
 
   shr_clock_gate u_gate_fit_lane2 (
     .clk         (clk_core),
-    .enable      (fit_start | ~unit_idle[12]),
+    .enable      (fit_start | ~unit_idle[12] | ~sync_rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_fit_lane[2])
   );
 
   shr_clock_gate u_gate_fit_lane3 (
     .clk         (clk_core),
-    .enable      (fit_start | ~unit_idle[13]),
+    .enable      (fit_start | ~unit_idle[13] | ~sync_rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_fit_lane[3])
   );
@@ -309,6 +315,7 @@ module shr (
   shr_input u_input (
     .clk           (clk_core),
     .rst_n         (rst_n),
+    .sync_rst_n    (sync_rst_n),
     .run           (run),
     .bank_free     (bank_free),
     .s_axis_tdata  (s_axis_tdata),
@@ -384,6 +391,7 @@ module shr (
   shr_ct_write u_ct_write (
     .clk                 (clk_ct_write),
     .rst_n               (rst_n),
+    .sync_rst_n          (sync_rst_n),
     .px_valid            (px_valid),
     .px_strip            (px_strip),
     .px_sample           (px_sample),
@@ -422,6 +430,7 @@ module shr (
   shr_ct_read u_ct_read (
     .clk                (clk_ct_read),
     .rst_n              (rst_n),
+    .sync_rst_n         (sync_rst_n),
     .bank_full          (bank_full),
     .full_bank          (full_bank),
     .full_map           (full_map),
@@ -494,6 +503,7 @@ module shr (
   ) u_fit_lane0 (
     .clk                (clk_fit_lane[0]),
     .rst_n              (rst_n),
+    .sync_rst_n         (sync_rst_n),
     .fit_start          (fit_start),
     .fit_set            (fit_set),
     .queue_samples      (queue_samples),
@@ -511,6 +521,7 @@ module shr (
   ) u_fit_lane1 (
     .clk                (clk_fit_lane[1]),
     .rst_n              (rst_n),
+    .sync_rst_n         (sync_rst_n),
     .fit_start          (fit_start),
     .fit_set            (fit_set),
     .queue_samples      (queue_samples),
@@ -528,6 +539,7 @@ module shr (
   ) u_fit_lane2 (
     .clk                (clk_fit_lane[2]),
     .rst_n              (rst_n),
+    .sync_rst_n         (sync_rst_n),
     .fit_start          (fit_start),
     .fit_set            (fit_set),
     .queue_samples      (queue_samples),
@@ -545,6 +557,7 @@ module shr (
   ) u_fit_lane3 (
     .clk                (clk_fit_lane[3]),
     .rst_n              (rst_n),
+    .sync_rst_n         (sync_rst_n),
     .fit_start          (fit_start),
     .fit_set            (fit_set),
     .queue_samples      (queue_samples),
@@ -632,7 +645,7 @@ module shr (
   shr_apb u_apb (
     .pclk           (pclk),
     .presetn        (presetn),
-    .core_rst_n     (core_rst_n),
+    .core_rst_n     (rst_n),
     .scan_mode      (scan_mode),
     .apb_paddr      (apb_paddr),
     .apb_psel       (apb_psel),
@@ -657,6 +670,7 @@ module shr (
   ) u_regs (
     .clk                   (clk_core),
     .rst_n                 (rst_n),
+    .sync_rst_n            (sync_rst_n),
     .apb_request           (apb_request),
     .apb_address           (apb_address),
     .apb_write_data        (apb_write_data),

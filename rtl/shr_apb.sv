@@ -2,7 +2,8 @@
 // synchronized acknowledge comes back; the request drops with the response, and the next one waits until the
 // acknowledge is seen low. Address and write data sit in registers without reset, so a presetn pulse never
 // changes what the core uses. A core-ready flag turns every access into PSLVERR while the core is in reset,
-// and the request is hidden from the core from the start of a core reset until that flag has caught up.
+// and the request is hidden from the core from the start of a core reset until that flag has caught up. Both
+// follow one signal, so any core reset that reaches one reaches the other.
 
 module shr_apb (
   input  logic        pclk,
@@ -48,20 +49,25 @@ module shr_apb (
 
   // Resets and synchronizers
   shr_reset_sync u_reset_sync (
-    .clk       (pclk),
-    .rst_n     (presetn),
-    .scan_mode (scan_mode),
-    .rst_n_out (apb_rst_n)
+    .clk        (pclk),
+    .rst_n      (presetn),
+    .scan_mode  (scan_mode),
+    .rst_n_out  (apb_rst_n),
+    .rst_n_sync ()
   );
 
-  // The core reset clears this synchronizer at once and its release is seen two edges later. The second
-  // synchronizer makes the flag change only on pclk in both directions, because a flag cleared
+  // The core reset clears this synchronizer at once and its release is seen two edges later. The ready
+  // flag's synchronizer makes the flag change only on pclk in both directions, because a flag cleared
   // asynchronously could reach the state register and PREADY on different sides of one edge.
+  // The release is data, so it keeps the two-edge stretch with scan_mode high too (design review row S13).
+  // core_rst_n is the core's own synchronized reset, so a runt reset that the core's synchronizer takes
+  // reaches this one too, and one synchronizer serves the ready flag and the mask (row S15).
   shr_reset_sync u_core_reset_sync (
-    .clk       (pclk),
-    .rst_n     (core_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (core_released)
+    .clk        (pclk),
+    .rst_n      (core_rst_n),
+    .scan_mode  (1'b0),
+    .rst_n_out  (core_released),
+    .rst_n_sync ()
   );
 
   shr_sync u_core_ready_sync (
@@ -114,13 +120,10 @@ module shr_apb (
   // the core reset and clears the request that the core sees until the ready flag is seen low, at which edge
   // any access in flight is refused. It must not also wait for that refusal: after a reset pulse too short
   // for the ready flag's first stage, the flag is low for one edge only, and the mask would then stay set
-  // and hang every later access. It feeds no other decision here, so it cannot split one.
-  shr_reset_sync u_core_lost_sync (
-    .clk       (pclk),
-    .rst_n     (core_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (core_lost_rst_n)
-  );
+  // and hang every later access. It feeds no other decision here, so it cannot split one. The mask is set
+  // by the same release that the ready flag samples. In scan mode its set pin takes the core's reset from
+  // the scan bypass, as every reset pin does, so that it holds still while the chains shift.
+  assign core_lost_rst_n = scan_mode ? core_rst_n : core_released;
 
   always_ff @(posedge pclk or negedge core_lost_rst_n) begin
     if (!core_lost_rst_n) begin

@@ -8,6 +8,7 @@
 module shr_ct_read (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         sync_rst_n,
 
     input  logic         bank_full,
     input  logic         full_bank,
@@ -349,8 +350,9 @@ module shr_ct_read (
     end
 
     // Read requests
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // The selects enable the banks, so their reset is synchronous and they change only at clock edges.
+    always_ff @(posedge clk) begin
+        if (!sync_rst_n) begin
             read_select0 <= 1'b0;
             read_select1 <= 1'b0;
         end else begin

@@ -8,6 +8,7 @@
 module shr_ct_write (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        sync_rst_n,
 
   input  logic        px_valid,
   input  logic [8:0]  px_strip,
@@ -228,16 +229,24 @@ module shr_ct_write (
   assign cm_pending_next = cm_valid | (cm_pending & !cm_write);
   assign cm_next = cm_pending_next & !sample_next & !threshold_next;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The write flags and the column address drive the banks' inputs, so their reset is synchronous and they
+  // change only at clock edges. A reset between edges would otherwise move a bank's inputs inside its hold time.
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
       sample_to <= 2'b00;
       threshold_to <= 2'b00;
       cm_to <= 2'b00;
-      cm_pending <= 1'b0;
     end else begin
       sample_to <= {sample_next & event_bank, sample_next & !event_bank};
       threshold_to <= {threshold_next & event_bank, threshold_next & !event_bank};
       cm_to <= {cm_next & cm_bank, cm_next & !cm_bank};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cm_pending <= 1'b0;
+    end else begin
       cm_pending <= cm_pending_next;
     end
   end
@@ -245,12 +254,16 @@ module shr_ct_write (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       column_step <= 1'b0;
-      column_address <= 9'd0;
     end else begin
       column_step <= sample_write;
-      if (column_step) begin
-        column_address <= (column_address == LAST_COLUMN_ADDRESS) ? 9'd0 : column_address + 9'd1;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
+      column_address <= 9'd0;
+    end else if (column_step) begin
+      column_address <= (column_address == LAST_COLUMN_ADDRESS) ? 9'd0 : column_address + 9'd1;
     end
   end
 

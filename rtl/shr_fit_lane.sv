@@ -9,6 +9,7 @@ module shr_fit_lane #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        sync_rst_n,
 
   input  logic        fit_start,
   input  logic [3:0]  fit_set,
@@ -59,8 +60,9 @@ module shr_fit_lane #(
   end
 
   // Step counter and template read
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Both drive the template memory's inputs, so their reset is synchronous and they change only at clock edges.
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
       reading <= 1'b0;
     end else if (fit_start) begin
       reading <= 1'b1;
@@ -69,8 +71,8 @@ module shr_fit_lane #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
       step <= '0;
     end else if (fit_start) begin
       step <= '0;

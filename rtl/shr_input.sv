@@ -6,6 +6,7 @@
 module shr_input (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        sync_rst_n,
 
   input  logic        run,
   input  logic        bank_free,
@@ -105,8 +106,9 @@ module shr_input (
   assign flags_before = at_first ? 4'd0 : beat_flags;
 
   // Beat towards the pedestal stage
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // beat_valid selects the pedestal table, so its reset is synchronous and it changes only at clock edges.
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
       beat_valid <= 1'b0;
     end else begin
       beat_valid <= accept;

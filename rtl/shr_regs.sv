@@ -8,6 +8,7 @@ module shr_regs #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             sync_rst_n,
 
   input  logic             apb_request,
   // Bits [1:0] of the byte address are ignored
@@ -175,8 +176,8 @@ module shr_regs #(
   always_comb begin
     case (state)
       IDLE:          next_state = accept ? EXECUTE : IDLE;
-      EXECUTE:       next_state = table_allowed ? TABLE_ACCESS : ACKNOWLEDGE;
-      TABLE_ACCESS:  next_state = write ? ACKNOWLEDGE : TABLE_WAIT;
+      EXECUTE:       next_state = table_allowed && !write ? TABLE_ACCESS : ACKNOWLEDGE;
+      TABLE_ACCESS:  next_state = TABLE_WAIT;
       TABLE_WAIT:    next_state = TABLE_CAPTURE;
       TABLE_CAPTURE: next_state = ACKNOWLEDGE;
       default:       next_state = request_seen ? ACKNOWLEDGE : IDLE;
@@ -192,7 +193,8 @@ module shr_regs #(
   end
 
   // The acknowledge crosses into pclk, so it comes straight from a flop. It rises at the edge that completes
-  // the access, also for a table write, so a core reset can never cut a write whose acknowledge was seen.
+  // the access, so a core reset can never cut a write whose acknowledge was seen. For a table write that is
+  // the edge that loads the table request, since the macro then writes at the next edge whatever the reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_ack <= 1'b0;
@@ -290,8 +292,11 @@ module shr_regs #(
 
   // Table port
   // One request cycle per access. Template writes use the bit mask to write one half of the 48-bit word.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The request flops drive the macros' inputs and clock gates, so their reset is synchronous and they change
+  // only at clock edges. A write is acknowledged at the edge that loads it, and a core reset after that edge
+  // lets the macro write at the next one.
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
       ped_table_select <= 1'b0;
       template_table_select <= '0;
       table_write <= 1'b0;

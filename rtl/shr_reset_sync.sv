@@ -4,7 +4,8 @@ module shr_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_mode,
-  output logic rst_n_out
+  output logic rst_n_out,
+  output logic rst_n_sync
 );
 
   logic sync_stage1;
@@ -20,7 +21,10 @@ module shr_reset_sync (
     end
   end
 
-  // In scan mode the port drives the reset directly, to keep every reset under the tester's control
+  // In scan mode the port drives the reset directly, to keep every reset under the tester's control.
+  // Synchronous clears take the release without that bypass, so that a pulse between two edges still
+  // reaches them.
   assign rst_n_out = scan_mode ? rst_n : sync_stage2;
+  assign rst_n_sync = sync_stage2;
 
 endmodule

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Design description of a grade: design.json with the grade's core period and constraints, and for an ECO the
-patched copy of the RTL that make writes for it (build/eco for release 1.2, build/eco_1.3 for release 1.3)."""
+"""Design description of a grade and release: design.json with the grade's core period and constraints, and the
+copy of the RTL that make writes for the release (build/release_1.1 for release 1.1, build/eco for release 1.2,
+build/eco_1.3 for release 1.3). design.json itself describes rtl/, release 2.0 of the 117.5 MHz grade."""
 
 import json
 import re
@@ -16,34 +17,34 @@ def core_period(grade):
     return float(found[0])
 
 
-ECO_SOURCES = {"_eco": "build/eco/rtl/", "_metal_eco": "build/eco_1.3/rtl/"}
+RELEASE_SOURCES = {"": "build/release_1.1/rtl/", "_eco": "build/eco/rtl/", "_metal_eco": "build/eco_1.3/rtl/"}
 
 
-def grade_design(grade, eco=None):
+def grade_design(grade, release=None):
     with open("design.json") as file:
         design = json.load(file)
     period = core_period(grade)
     design["clocks"][0].update(period_ns=period, target_ns=period)
     design["flow"]["sdc"] = [f"constraints/grade_{grade}.sdc", "constraints/shr_func.sdc"]
-    if eco:
-        design["files"] = [re.sub(r"^rtl/", ECO_SOURCES[eco], name) for name in design["files"]]
+    if release is not None:
+        design["files"] = [re.sub(r"^rtl/", RELEASE_SOURCES[release], name) for name in design["files"]]
     return json.dumps(design, indent=2) + "\n"
 
 
 # With --check, each output must already hold what this script writes, and design.json must be the
-# 117.5 MHz grade's own description.
+# 117.5 MHz grade's own description of rtl/.
 if __name__ == "__main__":
     check = "--check" in sys.argv[1:]
     outputs = [argument for argument in sys.argv[1:] if argument != "--check"]
     if not outputs:
-        sys.exit("usage: grade_design.py [--check] designs/shr_GRADE.json designs/shr[_GRADE][_metal]_eco.json ...")
+        sys.exit("usage: grade_design.py [--check] designs/shr[_GRADE][_eco|_metal_eco].json ...")
     failed = False
     for output in [*outputs, "design.json"] if check else outputs:
         match = re.fullmatch(r"designs/shr(?:_(\d+))?(_eco|_metal_eco)?\.json|design\.json", output)
-        if not match or output != "design.json" and match.group(1) is None and match.group(2) is None:
+        if not match:
             sys.exit(f"grade_design: can't tell the grade of {output}")
         grade = match.group(1) or "117"
-        text = grade_design(grade, eco=match.group(2))
+        text = grade_design(grade, release=None if output == "design.json" else match.group(2) or "")
         if check:
             with open(output) as file:
                 if file.read() != text:

@@ -1,5 +1,5 @@
 include = ["signoff/shr.limits.toml", "signoff/shr.sources.toml", "signoff/shr_common.toml"]
-design = "design.json"
+design = "designs/shr.json"
 
 # The grade's results folder; another run's with -D results=FOLDER
 [vars]

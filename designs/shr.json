@@ -1,0 +1,96 @@
+{
+  "top": "shr",
+  "files": [
+    "build/release_1.1/rtl/shr_clock_gate.sv",
+    "build/release_1.1/rtl/shr_sync.sv",
+    "build/release_1.1/rtl/shr_reset_sync.sv",
+    "build/release_1.1/rtl/shr_sram_512x32.sv",
+    "build/release_1.1/rtl/shr_sram_512x64.sv",
+    "build/release_1.1/rtl/shr_sram_256x48.sv",
+    "build/release_1.1/rtl/shr_input.sv",
+    "build/release_1.1/rtl/shr_pedestal.sv",
+    "build/release_1.1/rtl/shr_common_mode.sv",
+    "build/release_1.1/rtl/shr_ct_write.sv",
+    "build/release_1.1/rtl/shr_ct_read.sv",
+    "build/release_1.1/rtl/shr_zero_suppress.sv",
+    "build/release_1.1/rtl/shr_hit_queue.sv",
+    "build/release_1.1/rtl/shr_fit_lane.sv",
+    "build/release_1.1/rtl/shr_fit_result.sv",
+    "build/release_1.1/rtl/shr_cluster.sv",
+    "build/release_1.1/rtl/shr_output.sv",
+    "build/release_1.1/rtl/shr_apb.sv",
+    "build/release_1.1/rtl/shr_regs.sv",
+    "build/release_1.1/rtl/shr.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 8.51,
+      "target_ns": 8.51
+    },
+    {
+      "port": "pclk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "shr_tb",
+    "files": [
+      "tb/shr_model.sv",
+      "tb/shr_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=partial",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=framing",
+      "+test=backpressure",
+      "+test=common_mode",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/shr_model.sv",
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/grade_117.sdc",
+      "constraints/shr_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_event",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,24 @@
+#!/bin/sh
+# Writes releases/release_2.0.patch (release 1.3's RTL against rtl/) and releases/release_1.1.sha256 from the
+# tags v1.1 and v1.3. make reverses the patches from rtl/ to recover release 1.1's sources.
+set -e
+cd "$(dirname "$0")/.."
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+
+mkdir -p "$work/a" "$work/b" "$work/release_1.1"
+git archive v1.3 rtl eco | tar -x -C "$work/a"
+for patch in eco/macro_inputs.patch eco/apb_scan_reset.patch; do
+  patch -p1 -s --fuzz=0 -d "$work/a" < "$work/a/$patch"
+done
+rm -rf "$work/a/eco"
+cp -r rtl "$work/b/"
+{
+  echo "Release 2.0's changes to release 1.3's RTL, written by scripts/release_patch.sh"
+  echo
+  (cd "$work" && diff -ru a/rtl b/rtl || [ $? -eq 1 ]) | sed -E 's/^(---|\+\+\+) ([^\t]*)\t.*/\1 \2/'
+} > releases/release_2.0.patch
+
+git archive v1.1 rtl | tar -x -C "$work/release_1.1"
+(cd "$work/release_1.1" && sha256sum rtl/*.sv) > releases/release_1.1.sha256
+echo "releases/release_2.0.patch: $(grep -c '^+++ ' releases/release_2.0.patch) files; releases/release_1.1.sha256: $(wc -l < releases/release_1.1.sha256) files"
