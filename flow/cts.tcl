@@ -22,6 +22,46 @@ clock_tree_synthesis {*}$tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Fine gates drive their registers
+# The tree builder splits the few registers behind a fine gate into clusters by distance and hangs a buffer
+# over each. Those buffers drive no more than the gate could, and they toggle with their registers, so we take
+# them out where the gate serves at most fine_gate_direct_sinks register pins in all.
+proc buffers_below {net} {
+  set buffers {}
+  set sinks 0
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    if {[get_property $cell is_buffer]} {
+      lassign [buffers_below [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]] below count
+      lappend buffers [get_full_name $cell] {*}$below
+      incr sinks $count
+    } elseif {[get_property $load is_register_clock]} {
+      incr sinks
+    } else {
+      return [list {} 1000]
+    }
+  }
+  return [list $buffers $sinks]
+}
+
+if {$fine_gate_direct_sinks > 0} {
+  set leaf_buffers {}
+  foreach gate [get_cells -quiet -filter "is_clock_gate == 1" *] {
+    if {[string match *.u_clock_gate.* [get_full_name $gate]]} {
+      continue
+    }
+    lassign [buffers_below [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]] buffers sinks
+    if {[llength $buffers] > 0 && $sinks <= $fine_gate_direct_sinks} {
+      lappend leaf_buffers {*}$buffers
+    }
+  }
+  if {[llength $leaf_buffers] > 0} {
+    remove_buffers {*}$leaf_buffers
+  }
+  puts "Fine gates: [llength $leaf_buffers] buffers taken out"
+  estimate_parasitics -placement
+}
+
 # Clock ports
 # A clock of ten registers or fewer can be left without a tree, and every switching port needs a buffer.
 foreach clock [all_clocks] {

@@ -14,6 +14,8 @@ set netlist [env_or NETLIST build/shr/synth/shr.v]
 # The grade's functional constraints with the layout's additions, joined by make
 set sdc_file [env_or SDC_FILE build/shr/constraints/shr_layout.sdc]
 set grade [env_or GRADE 117]
+# Release 2.0 of the 117.5 MHz grade takes the power settings below; releases 1.1 to 1.3 keep theirs
+set release [env_or RELEASE 1.1]
 set threads [env_or NUM_CORES 4]
 set platform_dir [env_or PLATFORM_DIR $::env(FLOW_HOME)/platforms/ihp-sg13g2]
 set sram_dir [env_or SRAM_DIR $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram]
@@ -116,6 +118,10 @@ set macro_clock_lead {
 # since a tap's estimate came out up to 0.07 ns late once the branch was legalised.
 set macro_tolerance 0.1
 set macro_tap_early 0.05
+
+# Clock tree
+# A fine gate drives its registers itself where they are this many or fewer (0 keeps the tree builder's buffer)
+set fine_gate_direct_sinks [env_or FINE_GATE_DIRECT_SINKS [dict get {1.1 0 2.0 8} $release]]
 
 # Timing repair after the tree and on global routes
 # Setup repair works only on ends under its margin. With 0.05 ns it found none on the run6 netlist, whose every

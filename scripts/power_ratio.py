@@ -246,6 +246,8 @@ def main():
     parser.add_argument("work")
     parser.add_argument("--corners", nargs="+", default=[TYPICAL], help="Liberty corners, the first for the check")
     parser.add_argument("--views", help="folder for one report per load and corner and a summary")
+    parser.add_argument("--full-load-only", action="store_true",
+                        help="the workload alone, for an estimate at placement or after the tree; no ratios")
     options = parser.parse_args()
 
     # The grade's design description gives the bench and the core period
@@ -263,7 +265,7 @@ def main():
     sdc = os.environ.get("SDC_FILE", "")
 
     runs = {}
-    for load in LOADS:
+    for load in LOADS[:1] if options.full_load_only else LOADS:
         start, end, dump = simulate(load, options.netlist, bench, period, options.work)
         power, pins = analyse(load, options.netlist, options.spef, dump, libraries, options.work)
         # A workload dump takes about 1.7 GB
@@ -279,6 +281,13 @@ def main():
             print(f"  {load:8s} {start} to {end} ns, {corner}: standard cells {cells:.3f} mW, "
                   f"macros {power[corner]['Macros']['total']:.3f} mW, {share:.1f}% of pins annotated")
             print(f"FIGURE power_{load}{suffix}_mw {cells:.3f}")
+            if options.full_load_only:
+                for group in ("Clock", "Sequential", "Combinational", "Macros", "Total"):
+                    print(f"FIGURE power_{load}_{group.lower()}{suffix}_mw {power[corner][group]['total']:.3f}")
+
+    if options.full_load_only:
+        print(f"  {corners[0]}, full load only, activity of the netlist simulated over the run's window")
+        return
 
     ratios = {}
     missed = []
