@@ -12,7 +12,8 @@ way (rows S6 to S10). Row S11 came from the second grade's testbench runs. Rows 
 reading of ``shr_apb`` and ``shr_regs`` for three cases that the review of the request mask had left open. Row
 S14 came from the testbench and the reset check on the first version of the release 1.2 patch. Rows S15 to S17
 came from a review of the release 1.3 patch against the interface page's reset and APB rules, which also read the
-counters and the idle flags. The last column names the test or run that covers each row, and says so where that test or run does not exist yet.
+counters and the idle flags. Rows S18 to S22 came from a review of release 2.0's power plan and RTL changes
+against the specification and the interface page, before the layout work. The last column names the test or run that covers each row, and says so where that test or run does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -241,15 +242,18 @@ counters and the idle flags. The last column names the test or run that covers e
        synchronizer and not the ready flag's, or the reverse. The mask is then set while the flag never falls,
        and an access waiting for its acknowledge hangs as in row S13, with ``scan_mode`` low too. The same holds
        for a runt that resets the core's own synchronizer, and with it the access, but neither of the APB
-       slave's. Found by the review of the release 1.3 patch. RTL simulation can't show it.
+       slave's. Found by the review of the release 1.3 patch. RTL simulation can't show it without a model of
+       the runt.
      - low
-     - Fixed in release 1.3 for the APB slave's two synchronizers with ``scan_mode`` low. The ready flag samples
-       the AND of both, and the mask is set by the same signal, so a runt that reaches either reaches both. Open
-       for a runt that reaches the core's synchronizer alone, in both modes, and for the mask's set pin with
-       ``scan_mode`` high, which takes the port as every reset pin does for test. Only a reset that meets the
-       flops' minimum pulse width reaches all of them; the interface page says so. In a new layout the second
-       synchronizer of the APB slave can go.
-     - Nothing. No simulation models a partial reset; ``make s13`` covers full pulses only.
+     - Fixed in release 1.3 for the APB slave's two synchronizers with ``scan_mode`` low. Fixed in release 2.0
+       for a runt that reaches the core's synchronizer: the APB slave keeps one core-reset synchronizer, reset by
+       the core's own synchronized reset, so the core, the ready flag and the mask follow one flop. Still open
+       with ``scan_mode`` high, where the mask's set pin and that synchronizer take the port so that nothing
+       toggles while the chains shift, and for a runt that clears only the core synchronizer's second stage,
+       whose pulse ends at the next ``clk_core`` edge and can still be too short for some flops. The interface
+       page says so.
+     - ``make s15`` (runts modelled by forcing the core synchronizer's flops; fails on release 1.3's RTL with
+       1,817 hung accesses of 6,000 at 8.51 ns and 1,689 at 7.40 ns, passes on release 2.0's with 0), in CI
    * - S16
      - With ``scan_mode`` high, a core reset pulse shorter than one ``clk_core`` cycle clears every
        asynchronously reset flop but none of the flops that release 1.2 gave a synchronous reset (row S12),
@@ -258,13 +262,11 @@ counters and the idle flags. The last column names the test or run that covers e
        41 wrong events out of 80 and eight ``bank_read_while_full`` assertions. Pulses of three cycles, and any
        pulse with ``scan_mode`` low, gave none. Found by the review of the release 1.3 patch.
      - medium with ``scan_mode`` high, none with it low
-     - None in release 1.3. The interface page already lets a pulse shorter than two cycles of a domain's clock
-       leave part of the domain as it was, and with ``scan_mode`` low the synchronizer stretches every pulse to
-       two edges. The fix feeds the synchronous resets and the gate enables' reset terms (18 gate inputs in
-       eight units and the top level of the 117.5 MHz layout) from a release without the scan bypass, and needs a buffer tree
-       across the die that the spares near each unit can't give in a metal-only change. It belongs in the next
-       full layout.
-     - Nothing in the project's runs; the review's bench lives outside the repository.
+     - Fixed in release 2.0. The core reset synchronizer has a second output without the scan bypass, which
+       feeds the synchronous clears and the gate enables' reset terms, so they see every pulse for at least one
+       edge (with row S18).
+     - ``make s16`` (fails on release 1.3's RTL with 113 of 226 events wrong at 8.51 ns and 105 at 7.40 ns,
+       passes on release 2.0's with 0 at both; the control with ``scan_mode`` low passes on both), in CI
    * - S17
      - ``scan_mode`` changes while a reset synchronizer is releasing, or with both of its inputs high. Rising,
        it releases that domain at once, off its clock. Falling, it can assert a fresh reset, or leave a domain
@@ -274,6 +276,52 @@ counters and the idle flags. The last column names the test or run that covers e
      - None in the RTL. The interface page says that ``scan_mode`` changes only while both resets are
        asserted, and that both resets must be held for two cycles of their clocks after it falls.
      - Nothing. No run changes ``scan_mode`` during operation.
+   * - S18
+     - The first version of the S16 fix left four asynchronously reset flops that sample a synchronously
+       cleared one (``read_valid`` of the pedestal stage, ``fetch_wait`` and ``fetch_first`` of each fit lane,
+       ``column_step``, ``bank_full`` and ``cm_bank`` of the corner-turn writer). With ``scan_mode`` high they
+       leave reset as soon as the pulse ends and take the stale value at the next edge. A stray beat moved every
+       later event one strip late, and a review bench gave 60 wrong trials of 60 with 2 ns pulses, as many as
+       release 1.3.
+     - medium with ``scan_mode`` high, none with it low
+     - Each takes its input ANDed with the synchronous clear. With ``scan_mode`` low the clear equals the
+       asynchronous one, so nothing changes there. The two ``bank_read_while_full`` assertions of the
+       corner-turn reader are disabled while either clear is low, because a read started before the pulse may
+       complete at the first edge after it, as the interface page allows.
+     - ``make s16`` (114 of 226 events wrong on the first version, 0 on release 2.0)
+   * - S19
+     - The first version of the tree stage's fine-gate step took out every buffer below a fine gate with eight
+       registers or fewer. A ``sg13g2_slgcp_1`` driving five registers spread over 575 um gave 0.47 ns of clock
+       slew at the typical corner, and 299 of 6,055 clock pins broke sign-off's 150 ps.
+     - high (sign-off's ``clocks`` check)
+     - The step puts one buffer back at the middle of a gate's registers, of the smallest size that keeps the
+       slew within the tree's aim at the slow corner, wherever the gate alone is too slow, and reports any gate
+       still over it.
+     - The tree stage's report (``Fine gates:`` line) and sign-off's ``clocks`` check
+   * - S20
+     - The APB crossing harness still wired release 1.3's ports. The register file's new synchronous clear was
+       left open, which Verilator ties to 0, so no table access ever started, and all four runs failed on
+       release 2.0's RTL.
+     - medium (a check of rows S6 and S15 lost)
+     - The harness is wired as ``shr`` is, release 1.3's copy keeps a harness of its own, and a missing pin is
+       an error in the harness's build.
+     - ``make apb-crossing`` on both copies, in CI
+   * - S21
+     - The APB side now learns of a core reset's release through the core's two-flop synchronizer. An access
+       whose access phase begins at ``pclk`` edge 5 after the rise of ``core_rst_n`` was refused in 50 of 160
+       release phases at 8.51 ns, where the interface page allowed that only inside one sampling window.
+       Edges 3 and 4 were always refused and edges 6 and 7 always served.
+     - low (documents)
+     - The interface page (section Resets) says that edge 5 may be refused when the first ``pclk`` edge comes
+       within about two ``clk_core`` periods of the rise.
+     - The review's phase sweep (160 phases at 8.51 and 7.40 ns), which is not one of the project's runs.
+       ``+test=core_reset`` and ``make s13`` check edge 6 and later.
+   * - S22
+     - The reset crossing from the core synchronizer's second stage, a ``clk_core`` register, into the APB
+       slave's ``pclk`` synchronizer was missing from the sign-off configuration's crossings.
+     - low
+     - The configuration of release 2.0 lists it as a reset crossing in ``func``.
+     - Sign-off's ``crossings`` check on release 2.0
 
 The review of the release 1.3 patch also read the counters and the input unit's idle flags. Each counter half,
 ``counters_clear`` and ``fit_latency_max`` reset asynchronously, a counter read is taken in one execute cycle and
@@ -288,10 +336,19 @@ A register write in the same cycle as a core reset is safe, because the setting'
 the clock, and the interface page already says that the reset clears it. Refusals while ``CTRL.run`` is set come
 from the register file alone. The core decides them in its execute cycle and answers through the normal
 handshake with 2 to 8 wait states. It writes no setting, starts no table access and returns 0 for a read, and
-the slave's own refusal and the mask stay idle while the core runs. That reading covered ``shr_apb``,
-``shr_regs``, the reset synchronizers and the table macros' wrapper in full, and ``shr`` and ``shr_pedestal`` in
-part. It did not include the input unit or the idle flags. The review did not look at the counters, and it did
-not cover physical timing or metastability beyond the synchronizer model. These stay open. Since release 1.2 no
+the slave's own refusal and the mask stay idle while the core runs. That earlier reading, for rows S12 and S13,
+covered ``shr_apb``, ``shr_regs``, the reset synchronizers and the table macros' wrapper in full, and ``shr`` and
+``shr_pedestal`` in part. The input unit, the idle flags and the counters were read later, by the review of the
+release 1.3 patch above. Neither review covered physical timing or metastability beyond the synchronizer model,
+and these stay open. Since release 1.2 no
 macro access can be cut by a core reset (row S12), so whether a cut read disturbs what a macro stores no longer
 needs an answer. A reset that falls within a flop's setup window at a ``clk_core`` edge can still leave a macro
 select flop metastable for a short time after that edge, as at any asynchronous input.
+
+The review of release 2.0 read the specification, the interface page, this table, the power plan, the RTL
+changes and the tree stage's fine-gate step in full, with ``shr``, ``shr_apb``, ``shr_reset_sync``, ``shr_sync``,
+``shr_clock_gate``, ``shr_input``, ``shr_pedestal``, ``shr_fit_lane`` and ``shr_regs`` whole and the corner-turn
+units in part. It checked every synchronously reset flop and reset term of the unit gates, shift safety with
+``scan_mode`` high (no asynchronous set or clear follows a scan flop), ``presetn``, which is unchanged, and
+``make s12`` and ``make s13`` on release 2.0's RTL at both core periods. It did not read the other units, the
+testbench or the model, and it ran no layout.

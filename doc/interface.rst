@@ -387,8 +387,9 @@ counters to 0, and every event in flight is lost. The tables keep their contents
 ``s_axis_tready`` and ``m_axis_tvalid`` are low (a record being offered is withdrawn) and every APB access ends
 with ``apb_pslverr``. After ``core_rst_n`` rises, counting ``pclk`` rising edges from the rise (an access phase
 begins at the edge at which the slave first samples ``apb_penable`` high), an access whose access phase begins at
-edge 4 or earlier ends with ``apb_pslverr``, as may one that begins at edge 5 when the rise falls within the first
-synchronizer stage's sampling window. From edge 6 on every access completes normally. ``s_axis_tready`` stays low
+edge 4 or earlier ends with ``apb_pslverr``, as may one that begins at edge 5 when the first ``pclk`` edge comes
+within about two ``clk_core`` periods of the rise, because the APB side learns of the release through the core's
+own synchronizer. From edge 6 on every access completes normally. ``s_axis_tready`` stays low
 until software sets ``CTRL.run``. The first accepted beat after a core reset is beat 0 of an event, whatever its
 markers say.
 
@@ -406,8 +407,10 @@ its own warm-up and serves it once the core is out of reset.
 A reset of either domain may arrive at any time. A reset held low for at least two cycles of its domain's clock
 clears the whole domain as described above. A shorter pulse, down to a glitch, may leave part of the domain as it
 was, but every APB access still ends, with ``apb_pslverr`` or normally, and none hangs. That holds for every
-pulse that clears each flop that it reaches. A runt below the flops' minimum reset pulse width can clear the
-core's reset synchronizer and not the APB slave's, and then hang an access (design review row S15). If the APB master keeps an
+pulse that clears each flop that it reaches. The APB slave takes the core reset from the core's own
+synchronizer, so a runt that clears that synchronizer reaches the slave as a whole pulse. A runt below the flops'
+minimum reset pulse width that clears only the synchronizer's second stage gives a pulse that ends at the next
+``clk_core`` edge, which can still be too short for some flops (design review row S15). If the APB master keeps an
 access across a ``presetn`` pulse, the slave serves it again after the reset, so a write can be carried out twice.
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -417,12 +420,12 @@ change only at ``clk_core`` edges, also when the core reset falls. An access tha
 table write whose acknowledge was raised is therefore written. From the second edge of the reset on, no macro is
 enabled, and none is until the reset has ended.
 
-With ``scan_mode`` high the reset synchronizers are bypassed, so every reset pin follows its port. The APB rules
-above still hold: the ready flag keeps the synchronizer's two-edge stretch in scan mode too, so an access that
-meets a core reset ends with ``apb_pslverr`` or normally, and none hangs (design review row S13). Two rules
-need ``scan_mode`` low. A runt on ``core_rst_n`` that clears only some of the APB slave's flops can leave the
-request mask set and hang an access (row S15). A core reset shorter than two ``clk_core`` cycles may leave
-the synchronously reset flops behind the macros as they were and corrupt the next event (row S16), where with
-``scan_mode`` low the synchronizer stretches every pulse to two edges. In scan mode each reset is therefore held
-for at least two cycles of its domain's clock. ``scan_mode`` itself changes only while both resets are
-asserted, and both stay asserted for two cycles of their clocks after it falls (row S17).
+With ``scan_mode`` high the reset synchronizers are bypassed for the asynchronous clears, so every asynchronous
+reset pin follows its port. The synchronous clears behind the macros and the reset terms of the unit gates take
+the core synchronizer's release without the bypass, so a core reset shorter than a ``clk_core`` cycle still clears
+them, and the flops that sample them see the clear too (design review row S16). The APB rules above still hold:
+the ready flag keeps the synchronizer's two-edge stretch in scan mode too, so an access that meets a core reset
+ends with ``apb_pslverr`` or normally, and none hangs (row S13). One rule needs ``scan_mode`` low. A runt on
+``core_rst_n`` that clears only some of the APB slave's flops can leave the request mask set and hang an access
+(row S15), because in scan mode the mask's set pin takes the port. ``scan_mode`` itself changes only while both
+resets are asserted, and both stay asserted for two cycles of their clocks after it falls (row S17).

@@ -342,6 +342,7 @@ module shr (
   shr_pedestal u_pedestal (
     .clk           (clk_pedestal),
     .rst_n         (rst_n),
+    .sync_rst_n    (sync_rst_n),
     .zs_k          (zs_k),
     .cm_k          (cm_k),
     .beat_valid    (beat_valid),

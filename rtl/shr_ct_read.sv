@@ -569,8 +569,10 @@ module shr_ct_read (
     assign idle = (bank_owned == 2'b00) & ~bank_release;
 
     // Checks
-    bank0_read_while_full: assert property (@(posedge clk) disable iff (!rst_n) bank0_read_select |-> bank_owned[0]);
-    bank1_read_while_full: assert property (@(posedge clk) disable iff (!rst_n) bank1_read_select |-> bank_owned[1]);
+    // With scan_mode high the asynchronous clears release before the synchronous ones, so a read select may
+    // still be high for the edge after a short reset
+    bank0_read_while_full: assert property (@(posedge clk) disable iff (!rst_n || !sync_rst_n) bank0_read_select |-> bank_owned[0]);
+    bank1_read_while_full: assert property (@(posedge clk) disable iff (!rst_n || !sync_rst_n) bank1_read_select |-> bank_owned[1]);
     full_bank_was_free: assert property (@(posedge clk) disable iff (!rst_n) bank_full |-> ~bank_owned[full_bank] & ~wait_valid);
     fill_not_overwritten: assert property (@(posedge clk) disable iff (!rst_n) (c_valid & ~c_cm) |-> ~fill_complete | transfer);
 

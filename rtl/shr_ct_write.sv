@@ -255,7 +255,7 @@ module shr_ct_write (
     if (!rst_n) begin
       column_step <= 1'b0;
     end else begin
-      column_step <= sample_write;
+      column_step <= sample_write & sync_rst_n;
     end
   end
 
@@ -330,8 +330,8 @@ module shr_ct_write (
       bank_full <= 1'b0;
       cm_bank <= 1'b0;
     end else begin
-      bank_full <= cm_write & pending_last;
-      if (cm_write & pending_last) begin
+      bank_full <= cm_write & pending_last & sync_rst_n;
+      if (cm_write & pending_last & sync_rst_n) begin
         cm_bank <= !cm_bank;
       end
     end

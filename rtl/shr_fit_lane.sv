@@ -91,8 +91,8 @@ module shr_fit_lane #(
       fetch_first <= 1'b0;
       fetch_data <= 1'b0;
     end else begin
-      fetch_wait <= reading;
-      fetch_first <= reading && step == 4'd0;
+      fetch_wait <= reading & sync_rst_n;
+      fetch_first <= reading && step == 4'd0 && sync_rst_n;
       fetch_data <= fetch_wait;
     end
   end

@@ -6,6 +6,7 @@
 module shr_pedestal (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        sync_rst_n,
 
   input  logic [5:0]  zs_k,
   input  logic [5:0]  cm_k,
@@ -78,7 +79,7 @@ module shr_pedestal (
       read_valid <= 1'b0;
       data_valid <= 1'b0;
     end else begin
-      read_valid <= beat_valid;
+      read_valid <= beat_valid & sync_rst_n;
       data_valid <= read_valid;
     end
   end

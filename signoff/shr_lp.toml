@@ -43,6 +43,13 @@ built = "$results/views/*.lib"
 committed = "views/*.sdc"
 built = "$results/views/*.sdc"
 
+# Crossings that release 2.0 adds to those of every grade
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.sync_stage2"]
+modes = ["func"]
+reason = "the core's synchronized reset clears the APB slave's core-reset synchronizer at once, and its release is seen through that synchronizer's two pclk flops"
+
 # Planted faults of the own checks that release 2.0 adds to those of every grade
 [[fault]]
 name = "ct_bank0_select_reset_again"

@@ -61,6 +61,7 @@ module apb_crossing_tb;
   logic pslverr;
 
   logic rst_n;
+  logic sync_rst_n;
   logic apb_request;
   logic [15:0] apb_address;
   logic [31:0] apb_write_data;
@@ -89,13 +90,14 @@ module apb_crossing_tb;
     .clk       (clk_core),
     .rst_n     (core_rst_n),
     .scan_mode (scan_mode),
-    .rst_n_out (rst_n)
+    .rst_n_out (rst_n),
+    .rst_n_sync (sync_rst_n)
   );
 
   shr_apb u_apb (
     .pclk           (pclk),
     .presetn        (presetn),
-    .core_rst_n     (core_rst_n),
+    .core_rst_n     (rst_n),
     .scan_mode      (scan_mode),
     .apb_paddr      (paddr),
     .apb_psel       (psel),
@@ -119,6 +121,7 @@ module apb_crossing_tb;
   ) u_regs (
     .clk                   (clk_core),
     .rst_n                 (rst_n),
+    .sync_rst_n            (sync_rst_n),
     .apb_request           (apb_request),
     .apb_address           (apb_address),
     .apb_write_data        (apb_write_data),
