@@ -45,6 +45,8 @@ GRADE_NAME := $(GRADE_BASE)$(if $(filter metal,$(ECO)),_metal_eco,$(if $(ECO),_e
 RESULTS_DIR := build/$(GRADE_NAME)
 STAMPS := $(RESULTS_DIR)/stamps
 SYNTH_DIR := $(RESULTS_DIR)/synth
+POWER_TEST_DIR := $(RESULTS_DIR)/power_test
+POWER_TEST_VCD := $(POWER_TEST_DIR)/workload_ports.vcd
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
 DESIGN_JSON := $(if $(LP),design.json,designs/$(GRADE_NAME).json)
@@ -86,7 +88,8 @@ KIT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
   TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
   NUM_CORES=$(THREADS)
-LAYOUT_ENV = $(KIT_ENV) GRADE=$(GRADE) RELEASE=$(if $(LP),2.0,1.1) RESULTS_DIR=$(RESULTS_DIR) NETLIST=$(NETLIST) SDC_FILE=$(SDC_LAYOUT) \
+LAYOUT_ENV = $(KIT_ENV) GRADE=$(GRADE) RELEASE=$(if $(LP),2.0,1.1) POWER_TEST_VCD=$(if $(LP),$(POWER_TEST_VCD)) \
+  RESULTS_DIR=$(RESULTS_DIR) NETLIST=$(NETLIST) SDC_FILE=$(SDC_LAYOUT) \
   CTS_ARGS="$(CTS_ARGS)"
 CHECK_ENV = $(KIT_ENV) RESULTS_DIR=$(RESULTS_DIR) SDC_FILE=$(SDC_FUNC) DESIGN_JSON=$(DESIGN_JSON) PNR="$(PNR)" \
   NETLIST_SIM="$(NETLIST_SIM)"
@@ -173,6 +176,11 @@ $(eval $(call layout_stage,scan_stitch,$(RESULTS_DIR)/place.odb,scan_stitch))
 $(eval $(call layout_stage,cts,$(RESULTS_DIR)/scan_stitch.odb,cts))
 $(eval $(call layout_stage,route,$(RESULTS_DIR)/cts.odb,route))
 $(eval $(call layout_stage,finish,$(RESULTS_DIR)/route.odb,final))
+
+# Release 2.0's placement and repairs price the workload's port activity
+ifneq ($(LP),)
+$(RESULTS_DIR)/place.odb $(RESULTS_DIR)/cts.odb $(RESULTS_DIR)/route.odb: $(POWER_TEST_VCD)
+endif
 else
 
 # Patched RTL
@@ -548,20 +556,21 @@ bench: $(BENCH_BIN)
 # APB crossing harness in Verilator: the APB slave and the register file, with synchronizers whose first stage
 # may keep the old value when the input moved within 1.5 ns of the edge. A run passes when its last line,
 # Verilator's own report aside, is APB CROSSING PASS. APB_RTL_DIR may name a patched copy of rtl/, and APB_SOURCE
-# another copy of the slave.
+# another copy of the slave. Release 1.3's copy has a harness of its own, since release 2.0 changed the ports
+# of the reset synchronizer and the register file.
 APB_RTL_DIR ?= rtl
 APB_SOURCE ?= $(APB_RTL_DIR)/shr_apb.sv
+APB_HARNESS ?= tests/cases/apb_crossing/apb_crossing_tb$(if $(filter build/eco_1.3/rtl,$(APB_RTL_DIR)),_release_1.3).sv
 APB_CROSSING_DIR := $(RESULTS_DIR)/apb_crossing/$(subst /,_,$(APB_RTL_DIR))
 APB_CROSSING_FILES := tests/cases/apb_crossing/shr_sync_model.sv $(APB_RTL_DIR)/shr_reset_sync.sv $(APB_SOURCE) \
-  $(APB_RTL_DIR)/shr_regs.sv \
-  tests/cases/apb_crossing/apb_crossing_tb.sv
+  $(APB_RTL_DIR)/shr_regs.sv $(APB_HARNESS)
 APB_CROSSING_RUNS := "+test=glitch +resolve=old" "+test=random +seed=1" "+test=random +seed=2" "+test=random +seed=3"
 .PHONY: apb-crossing
 
 apb-crossing:
 	@mkdir -p $(APB_CROSSING_DIR)
-	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O1 --timescale 1ps/1ps \
-	  --top-module apb_crossing_tb -Mdir $(APB_CROSSING_DIR)/obj -o apb_crossing_tb \
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wwarn-PINMISSING -Werror-PINMISSING -CFLAGS -O1 \
+	  --timescale 1ps/1ps --top-module apb_crossing_tb -Mdir $(APB_CROSSING_DIR)/obj -o apb_crossing_tb \
 	  $(APB_CROSSING_FILES) > $(APB_CROSSING_DIR)/build.log 2>&1 \
 	  || { grep -m 20 %Error $(APB_CROSSING_DIR)/build.log; exit 1; }
 	@failed=0; \
@@ -628,6 +637,60 @@ s13:
 	else echo "FAIL  s13 on $(S13_RTL_DIR): $$(grep -m 1 '^S13 FAIL' $$log || grep -m 1 ' ns: ' $$log || echo "$$last")"; \
 	  grep -m 1 '%Error' $$log; exit 1; fi
 
+# Core reset runts that clear only the core's own reset synchronizer, against APB accesses in Verilator (design
+# review row S15), with scan_mode low and, as a control, the same sweep with pulses on core_rst_n. A runt is
+# modelled by forcing the synchronizer's two flops to 0 for less than a clk_core cycle with core_rst_n held high.
+# Every access that a reset meets must end within the served bound of wait states, a read that ends normally must
+# return the right value, and the accesses from the sixth pclk edge after the release on must be served. A run
+# passes when its last line, Verilator's own report aside, is S15 PASS. S15_RTL_DIR may name a patched copy of
+# rtl/, and each copy builds in a folder of its own.
+S15_RTL_DIR ?= rtl
+S15_DIR := $(RESULTS_DIR)/s15/$(subst /,_,$(S15_RTL_DIR))
+S15_FILES := tests/cases/s15/s15_tb.sv
+.PHONY: s15
+
+s15:
+	@mkdir -p $(S15_DIR)
+	echo '$(CLOCK_GATE_MODEL)' > $(S15_DIR)/clock_gate.sv
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL --timescale 1fs/1fs \
+	  --top-module s15_tb -Mdir $(S15_DIR)/obj -o s15_tb \
+	  $(S15_DIR)/clock_gate.sv $(SRAM_MODELS) $(patsubst rtl/%,$(S15_RTL_DIR)/%,$(RTL_FILES)) $(S15_FILES) \
+	  > $(S15_DIR)/build.log 2>&1 || { grep -m 20 %Error $(S15_DIR)/build.log; exit 1; }
+	@log=$(S15_DIR)/run.log; \
+	$(S15_DIR)/obj/s15_tb +period_ns=$(PERIOD_NS) < /dev/null > $$log 2>&1; \
+	status=$$?; \
+	grep -E '^(resets|checks)' $$log; \
+	last=$$(grep -v '^- ' $$log | tail -n 1); \
+	if [ $$status -eq 0 ] && [ "$$last" = "S15 PASS" ]; then echo "pass  s15 on $(S15_RTL_DIR)"; \
+	else echo "FAIL  s15 on $(S15_RTL_DIR): $$(grep -m 1 '^S15 FAIL' $$log || grep -m 1 ' ns: ' $$log || echo "$$last")"; \
+	  grep -m 1 '%Error' $$log; exit 1; fi
+
+# Core reset pulses shorter than a clk_core cycle across traffic and table writes in Verilator (design review row
+# S16), with scan_mode high and, as a control, low. After each pulse no macro may be written or read out of turn,
+# and every event sent once the block runs again must give exactly the reference model's records. A run passes
+# when its last line, Verilator's own report aside, is S16 PASS. S16_RTL_DIR may name a patched copy of rtl/, and
+# each copy builds in a folder of its own.
+S16_RTL_DIR ?= rtl
+S16_DIR := $(RESULTS_DIR)/s16/$(subst /,_,$(S16_RTL_DIR))
+S16_FILES := tb/shr_model.sv tests/cases/s12/s12_macro_watch.sv tests/cases/s16/s16_tb.sv
+.PHONY: s16
+
+s16:
+	@mkdir -p $(S16_DIR)
+	echo '$(CLOCK_GATE_MODEL)' > $(S16_DIR)/clock_gate.sv
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL --timescale 1fs/1fs \
+	  --top-module s16_tb -Mdir $(S16_DIR)/obj -o s16_tb \
+	  $(S16_DIR)/clock_gate.sv $(SRAM_MODELS) $(patsubst rtl/%,$(S16_RTL_DIR)/%,$(RTL_FILES)) $(S16_FILES) \
+	  > $(S16_DIR)/build.log 2>&1 || { grep -m 20 %Error $(S16_DIR)/build.log; exit 1; }
+	@log=$(S16_DIR)/run.log; \
+	$(S16_DIR)/obj/s16_tb +period_ns=$(PERIOD_NS) < /dev/null > $$log 2>&1; \
+	status=$$?; \
+	grep -E '^(resets|checks|macros)' $$log; \
+	last=$$(grep -v '^- ' $$log | tail -n 1); \
+	if [ $$status -eq 0 ] && [ "$$last" = "S16 PASS" ]; then echo "pass  s16 on $(S16_RTL_DIR)"; \
+	else echo "FAIL  s16 on $(S16_RTL_DIR): $$(grep -m 1 '^S16 FAIL' $$log || grep -m 1 ' ns: ' $$log || echo "$$last")"; \
+	  grep -m 1 '%Error' $$log; exit 1; fi
+
 # Sign-off
 # Constraints and taps on the placed and stitched design
 early: $(RESULTS_DIR)/scan_stitch.odb
@@ -637,15 +700,21 @@ early: $(RESULTS_DIR)/scan_stitch.odb
 check-floorplan: $(if $(NO_REBUILD),,$(RESULTS_DIR)/scan_stitch.odb)
 	$(LAYOUT_ENV) DEF=$(RESULTS_DIR)/scan_stitch.def openroad -exit -no_splash scripts/check_floorplan.tcl < /dev/null
 
-# CI: the grades' design descriptions, sources, bench and the APB crossing harness once, then each release's
-# patched copy with the locked bench of both grades, the S12 sweep and, on release 1.3's copy, the S13 sweep at
-# both grades' core periods and the APB crossing harness, and for each grade the flow through placement and scan stitching, with its
-# constraints, equivalence and floorplan check
+# CI: the design descriptions; on rtl/ (release 2.0) the lock, design, bench, coverage and mutants, the APB crossing
+# harness and the S12, S13, S15 and S16 sweeps; release 1.1's sources recovered and both ECO patches applied to
+# them, with the locked bench of both grades, the S12 sweep and, on release 1.3's copy, the S13 sweep at both
+# grades' core periods and the APB crossing harness; then the flow through placement and scan stitching of
+# release 2.0 and of the 135 MHz grade's release 1.1 layout, with constraints, equivalence and floorplan check
 ci:
-	python3 scripts/grade_design.py --check $(foreach grade,$(filter-out 117,$(GRADES)),designs/$(DESIGN)_$(grade).json) \
+	python3 scripts/grade_design.py --check $(foreach grade,$(GRADES),designs/$(subst _117,,$(DESIGN)_$(grade)).json) \
 	  $(foreach name,$(DESIGN) $(foreach grade,$(filter-out 117,$(GRADES)),$(DESIGN)_$(grade)),designs/$(name)_eco.json designs/$(name)_metal_eco.json)
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-ci
+	signoff run signoff/$(DESIGN)_lp.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-ci
 	$(MAKE) apb-crossing
+	$(MAKE) s12
+	$(MAKE) s13
+	$(MAKE) s15
+	$(MAKE) s16
+	$(MAKE) release-1.1-source
 	$(MAKE) eco-source ECO=1
 	$(MAKE) eco-source ECO=metal
 	for eco in eco metal_eco; do for grade in $(GRADES); do \
@@ -654,7 +723,7 @@ ci:
 	done; done
 	$(MAKE) s12 S12_RTL_DIR=build/eco/rtl
 	$(MAKE) s12 S12_RTL_DIR=build/eco_1.3/rtl
-	for grade in $(GRADES); do $(MAKE) s13 GRADE=$$grade S13_RTL_DIR=build/eco_1.3/rtl || exit 1; done
+	for grade in $(GRADES); do $(MAKE) s13 GRADE=$$grade RELEASE=1.1 S13_RTL_DIR=build/eco_1.3/rtl || exit 1; done
 	$(MAKE) apb-crossing APB_RTL_DIR=build/eco_1.3/rtl
 	for grade in $(GRADES); do \
 	  $(MAKE) stitch early equiv-layout check-floorplan GRADE=$$grade || exit 1; \
@@ -788,8 +857,6 @@ power-budget: $(CHECKED_LAYOUT)
 
 # Port activity of the workload, in RTL simulation, for the layout's power pricing (release 2.0). The dump
 # starts at the bench's load_start_ns and covers POWER_TEST_CYCLES cycles of clk_core.
-POWER_TEST_DIR := $(RESULTS_DIR)/power_test
-POWER_TEST_VCD := $(POWER_TEST_DIR)/workload_ports.vcd
 POWER_TEST_CYCLES := 2048
 
 $(POWER_TEST_VCD): $(STAMPS)/bench.sha256 scripts/port_activity.sv

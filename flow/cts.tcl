@@ -6,6 +6,7 @@ read_db $results_dir/scan_stitch.odb
 read_sdc $sdc_file
 source $rc_script
 set_dont_use $dont_use_cells
+price_power
 source_hook PRE_CTS_TCL
 
 # Tree
@@ -23,43 +24,99 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Fine gates drive their registers
-# The tree builder splits the few registers behind a fine gate into clusters by distance and hangs a buffer
-# over each. Those buffers drive no more than the gate could, and they toggle with their registers, so we take
-# them out where the gate serves at most fine_gate_direct_sinks register pins in all.
+# The tree builder splits the few registers behind a fine gate into clusters of at most 100 um and hangs a
+# buffer of the size that the trunk's slew aim needs over each. Where a gate serves fine_gate_direct_sinks
+# registers or fewer, we take those buffers out. The gate then drives its registers itself where its slew
+# stays within fine_gate_slew at the slow corner, and through one buffer at their middle, of the smallest size
+# that keeps that slew, where it does not.
 proc buffers_below {net} {
   set buffers {}
-  set sinks 0
+  set sinks {}
   foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
     set cell [get_cells -of_objects $load]
     if {[get_property $cell is_buffer]} {
-      lassign [buffers_below [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]] below count
+      lassign [buffers_below [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]] below pins
       lappend buffers [get_full_name $cell] {*}$below
-      incr sinks $count
+      lappend sinks {*}$pins
     } elseif {[get_property $load is_register_clock]} {
-      incr sinks
+      lappend sinks [get_full_name $load]
     } else {
-      return [list {} 1000]
+      return [list {} {}]
     }
   }
   return [list $buffers $sinks]
 }
 
+proc worst_sink_slew {sinks} {
+  set worst 0.0
+  foreach sink $sinks {
+    set slew [get_property [get_pins $sink] slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
 if {$fine_gate_direct_sinks > 0} {
   set leaf_buffers {}
+  set gate_sinks {}
   foreach gate [get_cells -quiet -filter "is_clock_gate == 1" *] {
-    if {[string match *.u_clock_gate.* [get_full_name $gate]]} {
+    set name [get_full_name $gate]
+    if {[string match *.u_clock_gate.* $name]} {
       continue
     }
     lassign [buffers_below [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]] buffers sinks
-    if {[llength $buffers] > 0 && $sinks <= $fine_gate_direct_sinks} {
+    if {[llength $buffers] > 0 && [llength $sinks] > 0 && [llength $sinks] <= $fine_gate_direct_sinks} {
       lappend leaf_buffers {*}$buffers
+      dict set gate_sinks $name $sinks
     }
   }
   if {[llength $leaf_buffers] > 0} {
     remove_buffers {*}$leaf_buffers
   }
-  puts "Fine gates: [llength $leaf_buffers] buffers taken out"
   estimate_parasitics -placement
+
+  # Buffers back where the gate alone is too slow, smallest first
+  set added {}
+  foreach cell $fine_gate_buffers {
+    set slow_gates {}
+    dict for {name sinks} $gate_sinks {
+      if {[worst_sink_slew $sinks] > $fine_gate_slew} {
+        lappend slow_gates $name
+      }
+    }
+    if {[llength $slow_gates] == 0} {
+      break
+    }
+    foreach name $slow_gates {
+      set sinks [dict get $gate_sinks $name]
+      if {[dict exists $added $name]} {
+        replace_cell [dict get $added $name] $cell
+        continue
+      }
+      set x 0.0
+      set y 0.0
+      foreach sink $sinks {
+        lassign [[[ord::get_db_block] findITerm $sink] getAvgXY] found sink_x sink_y
+        set x [expr {$x + $sink_x / 1000.0 / [llength $sinks]}]
+        set y [expr {$y + $sink_y / 1000.0 / [llength $sinks]}]
+      }
+      set stem [string map {. _ / _ $ _} $name]
+      set buffer [insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_pins $name/GCLK]] \
+        -location [list $x $y] -buffer_name ${stem}_leaf -net_name ${stem}_leaf]
+      dict set added $name [get_full_name $buffer]
+    }
+    estimate_parasitics -placement
+  }
+  set slow_count 0
+  dict for {name sinks} $gate_sinks {
+    if {[worst_sink_slew $sinks] > $fine_gate_slew} {
+      incr slow_count
+    }
+  }
+  puts [format "Fine gates: %d with %d sinks or fewer, %d buffers taken out, %d put back, %d still over %.3f ns" \
+    [dict size $gate_sinks] $fine_gate_direct_sinks [llength $leaf_buffers] [dict size $added] $slow_count $fine_gate_slew]
 }
 
 # Clock ports

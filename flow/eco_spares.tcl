@@ -2,18 +2,20 @@
 
 # Kinds and count in every group
 # The flop has no scan input, since a spare stays off the chains and the scan check wants every scan flop on
-# one. A spare taken into use is then not scanned.
-set spare_kinds {
-  inv   {sg13g2_inv_2 2}
-  buf   {sg13g2_buf_2 2}
-  nand2 {sg13g2_nand2_1 2}
-  nand3 {sg13g2_nand3_1 1}
-  nor2  {sg13g2_nor2_1 2}
-  nor3  {sg13g2_nor3_1 1}
-  a21oi {sg13g2_a21oi_1 1}
-  o21ai {sg13g2_o21ai_1 1}
-  mux2  {sg13g2_mux2_1 2}
-  flop  {sg13g2_dfrbpq_1 2}
+# one. A spare taken into use is then not scanned. A caller may give kinds of its own.
+if {![info exists spare_kinds]} {
+  set spare_kinds {
+    inv   {sg13g2_inv_2 2}
+    buf   {sg13g2_buf_2 2}
+    nand2 {sg13g2_nand2_1 2}
+    nand3 {sg13g2_nand3_1 1}
+    nor2  {sg13g2_nor2_1 2}
+    nor3  {sg13g2_nor3_1 1}
+    a21oi {sg13g2_a21oi_1 1}
+    o21ai {sg13g2_o21ai_1 1}
+    mux2  {sg13g2_mux2_1 2}
+    flop  {sg13g2_dfrbpq_1 2}
+  }
 }
 set spare_tie sg13g2_tielo
 

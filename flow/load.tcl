@@ -74,6 +74,9 @@ proc size_tie_trees {} {
       if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
         continue
       }
+      if {[[[ord::get_db_block] findInst [get_full_name $cell]] isDoNotTouch]} {
+        continue
+      }
       set master [get_property $cell ref_name]
       if {[regexp {^(sg13g2_(buf|inv))_(1|2)$} $master -> stem]} {
         replace_cell $cell ${stem}_4

@@ -6,7 +6,13 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 source $rc_script
 set_dont_use $dont_use_cells
+price_power
 source_hook PRE_GLOBAL_ROUTE_TCL
+
+# Spare cells for later metal-only fixes (release 2.0; spares.tcl places them with eco_spares.tcl)
+if {$spares_in_layout} {
+  source [file join [file dirname [info script]] spares.tcl]
+}
 
 # Global route
 # Metal1 holds the cell pins and rails, so routes start on Metal2 and reach Metal1 only at pins.

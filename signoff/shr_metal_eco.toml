@@ -30,17 +30,17 @@ from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 
 # Hand-off views
-# The views released under views/ against those that make views rebuilds from the same layout
+# Release 1.3's views under views/release_1.3/ against those that make views rebuilds from the same layout
 [[rebuilt]]
-committed = "views/shr.lef"
+committed = "views/release_1.3/shr.lef"
 built = "$results/views/shr.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
+committed = "views/release_1.3/*.lib"
 built = "$results/views/*.lib"
 
 [[rebuilt]]
-committed = "views/*.sdc"
+committed = "views/release_1.3/*.sdc"
 built = "$results/views/*.sdc"
 
 # Metal-only ECO
