@@ -36,7 +36,12 @@ set_reset_inputs {core_rst_n presetn}
 set_keep_hierarchy -all -in_place
 
 # Fine clock gates on load enables, with the test pin of the kit's gate
-set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4
+# CLOCK_GATE_MAX_BITS, where make gives it (release 2.0), lets one gate drive that many register bits
+if {[info exists ::env(CLOCK_GATE_MAX_BITS)] && $::env(CLOCK_GATE_MAX_BITS) ne ""} {
+    set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits $::env(CLOCK_GATE_MAX_BITS)
+} else {
+    set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4
+}
 
 # One tie cell per constant output, so that scan stitching can replace each alone
 set_tie_cells -per_port

@@ -20,3 +20,7 @@ NETLIST_SIM = poppy sim -nospecify --threads $(THREADS)
 # Clock tree options that only the router takes: bounds on skew and on clock slew, so that the tree builder
 # does not trade skew for setup slack
 CTS_ARGS = -max_skew 0.2 -max_slew 0.15
+
+# Release 2.0 of the 117.5 MHz grade: fine clock gates of up to eight register bits, which the tree stage can
+# drive with one small buffer or none
+SYNTH_LP = CLOCK_GATE_MAX_BITS=8 $(SYNTH)
