@@ -45,8 +45,6 @@ GRADE_NAME := $(GRADE_BASE)$(if $(filter metal,$(ECO)),_metal_eco,$(if $(ECO),_e
 RESULTS_DIR := build/$(GRADE_NAME)
 STAMPS := $(RESULTS_DIR)/stamps
 SYNTH_DIR := $(RESULTS_DIR)/synth
-POWER_TEST_DIR := $(RESULTS_DIR)/power_test
-POWER_TEST_VCD := $(POWER_TEST_DIR)/workload_ports.vcd
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
 DESIGN_JSON := $(if $(LP),design.json,designs/$(GRADE_NAME).json)
@@ -88,8 +86,7 @@ KIT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
   TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
   NUM_CORES=$(THREADS)
-LAYOUT_ENV = $(KIT_ENV) GRADE=$(GRADE) RELEASE=$(if $(LP),2.0,1.1) POWER_TEST_VCD=$(if $(LP),$(POWER_TEST_VCD)) \
-  RESULTS_DIR=$(RESULTS_DIR) NETLIST=$(NETLIST) SDC_FILE=$(SDC_LAYOUT) \
+LAYOUT_ENV = $(KIT_ENV) GRADE=$(GRADE) RELEASE=$(if $(LP),2.0,1.1) RESULTS_DIR=$(RESULTS_DIR) NETLIST=$(NETLIST) SDC_FILE=$(SDC_LAYOUT) \
   CTS_ARGS="$(CTS_ARGS)"
 CHECK_ENV = $(KIT_ENV) RESULTS_DIR=$(RESULTS_DIR) SDC_FILE=$(SDC_FUNC) DESIGN_JSON=$(DESIGN_JSON) PNR="$(PNR)" \
   NETLIST_SIM="$(NETLIST_SIM)"
@@ -143,7 +140,7 @@ $(eval $(call stamp_rule,synth,$(DESIGN_JSON) $(RTL_FILES) $(GRADE_SDC) constrai
 
 $(NETLIST): $(STAMPS)/synth.sha256 | $(SDC_FUNC)
 	@mkdir -p $(SYNTH_DIR)
-	$(SYNTH) $(SYNTH_DIR) $(SDC_FUNC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	$(if $(LP),$(SYNTH_LP),$(SYNTH)) $(SYNTH_DIR) $(SDC_FUNC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	$(SYNTH_FIX) $(SYNTH_DIR)/mapped.v $@
 	@grep -E "FLOW-040|SEQ-011" $(SYNTH_DIR)/synth.log; cat $(SYNTH_DIR)/units.txt
@@ -177,10 +174,6 @@ $(eval $(call layout_stage,cts,$(RESULTS_DIR)/scan_stitch.odb,cts))
 $(eval $(call layout_stage,route,$(RESULTS_DIR)/cts.odb,route))
 $(eval $(call layout_stage,finish,$(RESULTS_DIR)/route.odb,final))
 
-# Release 2.0's placement and repairs price the workload's port activity
-ifneq ($(LP),)
-$(RESULTS_DIR)/place.odb $(RESULTS_DIR)/cts.odb $(RESULTS_DIR)/route.odb: $(POWER_TEST_VCD)
-endif
 else
 
 # Patched RTL
@@ -736,12 +729,15 @@ ci:
 CHECKS_DIR := $(RESULTS_DIR)/checks
 FINAL_DB := DESIGN_FILE=$(RESULTS_DIR)/final.odb SPEF_FILE=$(RESULTS_DIR)/final.spef
 CHECKED_LAYOUT := $(if $(NO_REBUILD),,$(RESULTS_DIR)/final.odb)
-OWN_CHECKS := utilization gated_flops insertion_delay reset_xcheck scan_shift power_ratio $(if $(or $(ECO),$(LP)),macro_input_resets)
-.PHONY: $(addprefix check-,$(OWN_CHECKS)) check-macro_input_resets plant-fault
+OWN_CHECKS := utilization gated_flops insertion_delay reset_xcheck scan_shift power_ratio $(if $(or $(ECO),$(LP)),macro_input_resets) \
+  $(if $(LP),spare_access)
+.PHONY: $(addprefix check-,$(OWN_CHECKS)) check-macro_input_resets check-spare_access plant-fault
 
 checks: $(addprefix check-,$(OWN_CHECKS))
 
-check-utilization check-gated_flops check-insertion_delay: check-%: $(CHECKED_LAYOUT) | $(SDC_FUNC)
+# Spare cells whose signal pins the router can still reach (release 2.0, whose layout places its spares before
+# routing; the ECO layouts of releases 1.2 and 1.3 got theirs after it and are not held to this)
+check-utilization check-gated_flops check-insertion_delay check-spare_access: check-%: $(CHECKED_LAYOUT) | $(SDC_FUNC)
 	$(CHECK_ENV) $(FINAL_DB) $(PNR) scripts/$*.tcl < /dev/null
 
 # No register that a reset clears between clock edges may reach a macro's inputs or its clock gate's enable
@@ -854,21 +850,3 @@ power-budget: $(CHECKED_LAYOUT)
 	  $(PNR) scripts/power_budget.tcl < /dev/null > $(BUDGET_DIR)/classes.log 2>&1 || { tail -20 $(BUDGET_DIR)/classes.log; exit 1; }
 	@grep "^power_budget" $(BUDGET_DIR)/classes.log
 	python3 scripts/power_budget.py --label $(GRADE_NAME) $(POWER_SIGNOFF)/instances.tsv $(BUDGET_DIR) | tee $(BUDGET_DIR)/budget.txt
-
-# Port activity of the workload, in RTL simulation, for the layout's power pricing (release 2.0). The dump
-# starts at the bench's load_start_ns and covers POWER_TEST_CYCLES cycles of clk_core.
-POWER_TEST_CYCLES := 2048
-
-$(POWER_TEST_VCD): $(STAMPS)/bench.sha256 scripts/port_activity.sv
-	@mkdir -p $(POWER_TEST_DIR)
-	echo '$(CLOCK_GATE_MODEL)' > $(POWER_TEST_DIR)/clock_gate.sv
-	verilator --binary --timing --trace -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
-	  --top-module port_activity -Mdir $(POWER_TEST_DIR)/obj -o port_activity \
-	  $(POWER_TEST_DIR)/clock_gate.sv $(SRAM_MODELS) $(RTL_FILES) $(BENCH_FILES) scripts/port_activity.sv \
-	  > $(POWER_TEST_DIR)/build.log 2>&1 || { grep -m 20 %Error $(POWER_TEST_DIR)/build.log; exit 1; }
-	$(POWER_TEST_DIR)/obj/port_activity +test=workload +period_ns=$(PERIOD_NS) < /dev/null > $(POWER_TEST_DIR)/plain.log 2>&1 || true
-	@start=$$(sed -n 's/^FIGURE load_start_ns //p' $(POWER_TEST_DIR)/plain.log); \
-	  test -n "$$start" || { echo "no load_start_ns in $(POWER_TEST_DIR)/plain.log"; exit 1; }; \
-	  $(POWER_TEST_DIR)/obj/port_activity +test=workload +period_ns=$(PERIOD_NS) +dump_from_ns=$$start \
-	    +dump_cycles=$(POWER_TEST_CYCLES) +dump_file=$@ < /dev/null > $(POWER_TEST_DIR)/dump.log 2>&1; \
-	  test -s $@ || { echo "no port activity written, see $(POWER_TEST_DIR)/dump.log"; exit 1; }

@@ -6,7 +6,6 @@ read_db $results_dir/scan_stitch.odb
 read_sdc $sdc_file
 source $rc_script
 set_dont_use $dont_use_cells
-price_power
 source_hook PRE_CTS_TCL
 
 # Tree

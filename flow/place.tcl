@@ -10,7 +10,6 @@ read_db $results_dir/pdn.odb
 read_sdc $sdc_file
 source $rc_script
 set_dont_use $dont_use_cells
-price_power
 set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

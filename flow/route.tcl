@@ -6,7 +6,6 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 source $rc_script
 set_dont_use $dont_use_cells
-price_power
 source_hook PRE_GLOBAL_ROUTE_TCL
 
 # Spare cells for later metal-only fixes (release 2.0; spares.tcl places them with eco_spares.tcl)
@@ -75,6 +74,9 @@ if {$antenna_count > 0} {
   set antenna_count [check_antennas -report_file $results_dir/route_antenna.rpt]
 }
 source_hook POST_DETAIL_ROUTE_TCL
+if {$spares_in_layout} {
+  free_spare_outputs
+}
 drt::check_drc -output_file $results_dir/route_check_drc.rpt
 set marker_count [drc_marker_count $results_dir/route_check_drc.rpt]
 puts "Routed: $marker_count DRC markers, $antenna_count antenna violations"

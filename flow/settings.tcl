@@ -134,27 +134,12 @@ set fine_gate_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set setup_margin [env_or SETUP_SLACK_MARGIN [dict get {117 0.6 135 0.6} $grade]]
 set hold_margin [env_or HOLD_SLACK_MARGIN 0.1]
 
-# Power pricing (release 2.0)
-# Placement and repair price the power of the workload's port activity (make's POWER_TEST_VCD, empty for the
-# earlier releases), and give slack beyond the target back for it. area_per_power of 1 or more also has the
-# placer line registers up by their clock.
-set power_test_vcd [env_or POWER_TEST_VCD {}]
-set area_per_power [dict get {1.1 0 2.0 1.0} $release]
-
-proc price_power {} {
-  if {$::power_test_vcd eq ""} {
-    return
-  }
-  set_power_test -input_vcd $::power_test_vcd
-  set_opt_config -area_per_power $::area_per_power -spend_slack 1
-}
-
 # Spare cells, placed ahead of global routing (release 2.0)
 set spares_in_layout [dict get {1.1 0 2.0 1} $release]
 
 # Placement
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
-set place_density [env_or PLACE_DENSITY [dict get {1.1 0.60 2.0 0.60} $release]]
+set place_density [env_or PLACE_DENSITY [dict get {1.1 0.60 2.0 0.90} $release]]
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # Scan stitching

@@ -18,3 +18,52 @@ set spare_kinds {
 source [file join [file dirname [info script]] eco_spares.tcl]
 detailed_placement
 finish_spare_cells
+
+# Spare outputs kept reachable
+# A spare's inputs keep a way in through their tie net's vias, but nothing routes to an unused output, so
+# the router may run Metal2 straight over it. We hold one Metal2 track over each output pin free, from a
+# minimum-area stub below the pin's middle to one above it, while routing, and take the keep-outs away after.
+set spare_keepouts {}
+set metal2 [[[ord::get_db] getTech] findLayer Metal2]
+set metal2_grid [$block findTrackGrid $metal2]
+lassign [$metal2_grid getGridPatternX 0] track_origin track_count track_step
+set keepout_half [expr {[$metal2 getWidth] / 2}]
+set keepout_length [expr {int(ceil(double([$metal2 getArea]) / [$metal2 getWidth]))}]
+foreach name $spare_cells {
+  set inst [$block findInst $name]
+  if {[string match *_tie $name]} {
+    continue
+  }
+  set transform [$inst getTransform]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set tallest {}
+    set tallest_height 0
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        set rect [odb::Rect [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]]
+        $transform apply $rect
+        if {[$rect dy] > $tallest_height} {
+          set tallest_height [$rect dy]
+          set tallest [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+      }
+    }
+    lassign $tallest x0 y0 x1 y1
+    set x [expr {$track_origin + int(round(double(($x0 + $x1) / 2 - $track_origin) / $track_step)) * $track_step}]
+    set y [expr {($y0 + $y1) / 2}]
+    lappend spare_keepouts [odb::dbObstruction_create $block $metal2 [expr {$x - $keepout_half}] \
+      [expr {$y - $keepout_length}] [expr {$x + $keepout_half}] [expr {$y + $keepout_length}]]
+  }
+}
+puts "Spare outputs: [llength $spare_keepouts] Metal2 keep-outs while routing"
+
+proc free_spare_outputs {} {
+  foreach keepout $::spare_keepouts {
+    odb::dbObstruction_destroy $keepout
+  }
+  puts "Spare outputs: [llength $::spare_keepouts] keep-outs taken away"
+  set ::spare_keepouts {}
+}

@@ -71,3 +71,10 @@ build = "make -s plant-fault FAULT_SCRIPT=tests/faults/tie_flop_clock.tcl RESULT
 command = "make -s check-gated_flops NO_REBUILD=1 RESULTS_DIR=$results GRADE=$grade THREADS=1"
 says = "flops outside the spare cells have the clock tied to a constant"
 needs = ["$results/final.odb"]
+
+[[fault]]
+name = "apb_spare_covered"
+build = "make -s plant-fault FAULT_SCRIPT=tests/faults/spare_covered.tcl RESULTS_DIR=$results GRADE=$grade THREADS=1"
+command = "make -s check-spare_access NO_REBUILD=1 RESULTS_DIR=$results GRADE=$grade THREADS=1"
+says = "shut in: spare_apb_nand2_1 (Y, A, B)"
+needs = ["$results/final.odb"]
