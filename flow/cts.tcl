@@ -8,15 +8,43 @@ source $rc_script
 set_dont_use $dont_use_cells
 source_hook PRE_CTS_TCL
 
+# Fine gates among their registers
+# The placer leaves a fine gate where its enable logic pulls it, often far from the registers that it clocks.
+# We move each to the middle of its registers, so that its clock net stays short and the tree reaches it there.
+if {$fine_gate_to_registers} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach gate [get_cells -quiet -filter "is_clock_gate == 1" *] {
+    set name [get_full_name $gate]
+    if {[string match *.u_clock_gate.* $name] || [string match u_gate_* $name]} {
+      continue
+    }
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]] \
+      -filter "direction == input"]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach load $loads {
+      lassign [[$block findITerm [get_full_name $load]] getAvgXY] found load_x load_y
+      set x [expr {$x + $load_x / double([llength $loads])}]
+      set y [expr {$y + $load_y / double([llength $loads])}]
+    }
+    set inst [$block findInst $name]
+    set master [$inst getMaster]
+    $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
+    incr moved
+  }
+  detailed_placement
+  puts "Fine gates: $moved moved to the middle of their registers"
+}
+
 # Tree
 # The kit's fanout limit of 8 binds clock nets too, so no cluster holds more than 8 sinks.
 # CTS_ARGS adds options of the tree builder, such as a bound on skew.
-set tree_options {
-  -root_buf sg13g2_buf_16
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-  -sink_clustering_size 8
-  -sink_clustering_max_diameter 100
-}
+set tree_options [list -root_buf sg13g2_buf_16 -buf_list $tree_buffers -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 100]
 lappend tree_options {*}[env_or CTS_ARGS {}]
 clock_tree_synthesis {*}$tree_options
 set_propagated_clock [all_clocks]
@@ -28,19 +56,23 @@ estimate_parasitics -placement
 # registers or fewer, we take those buffers out. The gate then drives its registers itself where its slew
 # stays within fine_gate_slew at the slow corner, and through one buffer at their middle, of the smallest size
 # that keeps that slew, where it does not.
+# Buffers and register clock pins below a net, or nothing where anything else (a gate, a macro) hangs below it
 proc buffers_below {net} {
   set buffers {}
   set sinks {}
   foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
     set cell [get_cells -of_objects $load]
     if {[get_property $cell is_buffer]} {
-      lassign [buffers_below [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]] below pins
-      lappend buffers [get_full_name $cell] {*}$below
-      lappend sinks {*}$pins
-    } elseif {[get_property $load is_register_clock]} {
+      set below [buffers_below [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+      if {$below eq ""} {
+        return {}
+      }
+      lappend buffers [get_full_name $cell] {*}[lindex $below 0]
+      lappend sinks {*}[lindex $below 1]
+    } elseif {[get_property $load is_register_clock] && ![get_property $cell is_clock_gate]} {
       lappend sinks [get_full_name $load]
     } else {
-      return [list {} {}]
+      return {}
     }
   }
   return [list $buffers $sinks]
@@ -65,7 +97,11 @@ if {$fine_gate_direct_sinks > 0} {
     if {[string match *.u_clock_gate.* $name]} {
       continue
     }
-    lassign [buffers_below [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]] buffers sinks
+    set below [buffers_below [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]]
+    if {$below eq ""} {
+      continue
+    }
+    lassign $below buffers sinks
     if {[llength $buffers] > 0 && [llength $sinks] > 0 && [llength $sinks] <= $fine_gate_direct_sinks} {
       lappend leaf_buffers {*}$buffers
       dict set gate_sinks $name $sinks

@@ -120,11 +120,20 @@ set macro_tolerance 0.1
 set macro_tap_early 0.05
 
 # Clock tree
+# Buffers of the tree below its root. Release 2.0 builds it of the two smallest: a buf_8 or buf_16 toggles
+# several times the internal energy of a buf_4, and the insertion delay at the slow corner stays about 0.35 ns
+# under its 2.7 ns.
+set tree_buffers [dict get {
+  1.1 {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  2.0 {sg13g2_buf_2 sg13g2_buf_4}
+} $release]
+# Release 2.0 moves each fine gate to the middle of its registers ahead of the tree
+set fine_gate_to_registers [env_or FINE_GATE_TO_REGISTERS [dict get {1.1 0 2.0 1} $release]]
 # A fine gate drives its registers itself where they are this many or fewer (0 keeps the tree builder's buffer)
 set fine_gate_direct_sinks [env_or FINE_GATE_DIRECT_SINKS [dict get {1.1 0 2.0 8} $release]]
 # Slew aim at the slow corner of those registers' clock pins, the tree builder's own (CTS_ARGS), and the
 # buffers that may drive them, smallest first
-set fine_gate_slew [env_or FINE_GATE_SLEW 0.15]
+set fine_gate_slew [env_or FINE_GATE_SLEW [dict get {1.1 0.15 2.0 0.2} $release]]
 set fine_gate_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
 # Timing repair after the tree and on global routes
