@@ -326,7 +326,7 @@ $(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.odb $(STAMPS)/gds.sha256
 # An ECO's picture highlights the spare cells. The copy for the documents is reduced to 800 pixels.
 # A metal-only ECO's pictures draw the used spares and the touched nets in colours of their own, and a second
 # one shows the area around the touched nets.
-PICTURE_ENV = QT_QPA_PLATFORM=offscreen DEF=$(RESULTS_DIR)/final.def $(if $(ECO),HIGHLIGHT='spare_*') \
+PICTURE_ENV = QT_QPA_PLATFORM=offscreen DEF=$(RESULTS_DIR)/final.def $(if $(or $(ECO),$(LP)),HIGHLIGHT='spare_*') \
   $(if $(filter metal,$(ECO)),HIGHLIGHT_USED=$(ECO_DIR)/spares_used.rpt HIGHLIGHT_NETS=$(ECO_DIR)/touched_nets.rpt)
 
 picture: $(RESULTS_DIR)/final.odb

@@ -316,6 +316,28 @@ with a delay cell ahead of the gate, the largest that keeps it within 0.1 ns. Th
 lead at both corners against its aim, and the path record of each grade gives the leads that sign-off's
 parasitics show.
 
+The tree of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 of the 117.5 MHz grade spends part of release 1.3's setup slack on the clock network, which took
+10.1 mW of the 23.2 mW that the standard cells drew at full load (``runs/power_lp.rst``). Four changes make the
+tree smaller, and the 135 MHz grade and releases 1.1 to 1.3 keep theirs.
+
+* Synthesis gives a fine gate up to eight register bits, so 808 gates serve what 1,192 did.
+* Ahead of the tree, each fine gate moves to the middle of its registers.
+* The tree below its ``sg13g2_buf_16`` root is built of ``sg13g2_buf_2`` and ``sg13g2_buf_4``. A ``buf_8``
+  or ``buf_16`` toggles several times the internal energy of a ``buf_4`` in every cycle, and the smaller cells
+  add levels that the insertion budget has room for.
+* The tree builder hangs a buffer over every cluster of a gate's registers within 100 um, two or three for a
+  gate of five spread registers. Where a fine gate serves eight registers or fewer, the tree stage takes those
+  buffers out. The gate then drives its registers alone where their slew at the slow corner stays within 0.2 ns,
+  about 0.14 ns at the typical corner, and otherwise through one buffer at their middle, the smallest that keeps
+  that slew. On release 2.0, 156 of 783 such gates drive their registers alone and 627 through one buffer.
+
+The insertion delay at the slow corner rose from 1.94 ns to 2.22 ns, within the 2.7 ns budget, and the
+clock-pin slew at the typical corner is 131.7 ps, against sign-off's 150 ps. Each gate still drives at most
+eight pins, because Liberty's fanout limit of 8 holds on clock nets too.
+
 Scan
 ----
 
@@ -383,6 +405,11 @@ the worst setup slack after placement is +1.05 ns, and the routed design measure
      - none, 16.8% of the tracks used, one 29 um square at 105% of what detailed routing can fill
    * - Lane region density
      - 28% (upper pair) and 21% (lower pair)
+
+Release 2.0 places at a target density of 0.9, against release 1.1's 0.6. The cells then take about half of the
+core around its middle and leave the rest to fill cells, which shortens the clock tree's wires and the logic's.
+The outline stays as it was frozen. After repair, global routing of release 2.0 left 9 gcell edges over their
+adjusted capacity by 10 tracks in all, each with free tracks, and detailed routing ended with no marker.
 
 The placement follows the data flow. The front end sits between the pedestal table and ``u_ct_bank1``, the
 reader and zero suppression south of the middle, the hit queue and the fit result in the middle, and
@@ -480,8 +507,18 @@ Every other group keeps its 16 spares. ``eco/spares_left.rpt`` in each ECO's res
 each kind in each group. The routing left most spares under other nets' Metal2: 188 of the 288 on the 117.5 MHz
 layout and 213 on the 135 MHz one, and on the latter four of the APB group's spares had no pin access at all
 without moving a neighbour. A next layout that places spares should keep Metal2 free over them, for example with
-a routing blockage that a metal-only ECO lifts, and could add an AND kind. ``flow/eco_spares.tcl`` is left as
-it is, because release 1.2's layouts must rebuild from it unchanged.
+a routing blockage that a metal-only ECO lifts, and could add an AND kind.
+
+Release 2.0 does both. Its route stage places the same 18 groups before global routing (``flow/spares.tcl``),
+each with two ``sg13g2_and2_1`` added, 324 spares in all. A spare's inputs keep a way in through their tie net's
+vias, but nothing routes to an unused output, and in release 1.2 Metal2 wires ran straight over it. So the stage
+holds one Metal2 track free over each spare's output pin, from a minimum-area stub below the pin's middle to one
+above it, while it routes, and takes the keep-outs away after. ``make check-spare_access`` counts on the routed
+database the spares whose every signal pin a via from Metal1 to Metal2 can still reach, with the technology's
+spacing rules against every other shape. On release 1.2's layouts it agrees pin for pin with the router's own
+access check (21 spares shut in on the 117.5 MHz layout, 27 on the 135 MHz one). Release 2.0 passes with 324 of
+324, and a planted Metal2 wire over ``spare_apb_nand2_1`` fails it. ``flow/eco_spares.tcl`` takes a caller's
+kinds but otherwise stays as it was, because release 1.2's layouts must rebuild from it unchanged.
 
 Running the stages
 ------------------

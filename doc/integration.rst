@@ -7,18 +7,23 @@ The grades share the RTL, the outline, every pin and the power grid, so either c
 was planned. They differ in their timing models, hand-off constraints and power. This page is what the top level
 needs to place, connect, power, clock, time and test the block. Ports and registers are in the interface page,
 and the figures below come from layouts run8 (117.5 MHz) and run135-1 (135 MHz) of commit a30019c and their
-sign-off runs unless a row says otherwise. Release 1.3 hands off the metal-only ECO of each grade's release
-1.2 layout, itself a functional ECO of those layouts, with the same outline, pins, power grid and macro
-places; its views are built by ``make views ECO=metal`` into ``build/shr_metal_eco/views/`` and
-``build/shr_135_metal_eco/views/``.
+sign-off runs unless a row says otherwise. The 117.5 MHz grade is handed off as release 2.0, a new layout from
+the RTL with the same outline, pins, power grid and macro places, whose views ``make views`` builds into
+``build/shr_lp/views/``. The 135 MHz grade is handed off as release 1.3, the metal-only ECO of its release 1.2
+layout, itself a functional ECO of run135-1, with views from ``make views GRADE=135 ECO=metal`` in
+``build/shr_135_metal_eco/views/``. Release 2.0 draws 34.80 mW at full load in sign-off's power check, against
+39.21 mW for release 1.3 of the same grade, and its clock reaches the registers up to 2.22 ns after the port at
+the slow corner, against 1.94 ns.
 
 Views
 -----
 
-``make views`` rebuilds every view of a layout run into ``build/shr/views/``, and ``make views GRADE=135``
-into ``build/shr_135/views/``. The abstract, the timing models and the hand-off constraints are also released,
-in ``views/`` for the 117.5 MHz grade and in ``views/shr_135/`` for the 135 MHz grade, and sign-off checks at
-every run that the released files equal a rebuild from the same layout. The two abstracts carry the same
+``make views`` rebuilds every view of release 2.0 into ``build/shr_lp/views/``, and ``make views GRADE=135
+ECO=metal`` those of the 135 MHz grade's release 1.3 into ``build/shr_135_metal_eco/views/``. The abstract, the
+timing models and the hand-off constraints are also released, in ``views/`` for the 117.5 MHz grade and in
+``views/shr_135/`` for the 135 MHz grade, and sign-off checks at every run that the released files equal a
+rebuild from the same layout. The earlier releases' views stand in ``views/release_1.3/``,
+``views/release_1.2/`` and ``views/release_1.1/`` for their own sign-offs. The two abstracts carry the same
 outline and pins (``make lef-compare GRADE=135`` compares them, pin by pin, with release 1.0's).
 
 .. list-table::
@@ -61,6 +66,9 @@ takes the port's slew as an ideal ramp and read ``clk_core`` up to 28 ps late at
 1.3's layouts the models lie within 10.5 ps (117.5 MHz) and 17.5 ps (135 MHz) of sign-off's flat timing at every
 port, in both modes and at both corners, against the 20 ps that ``make views-compare`` allows. The largest
 difference is on ``s_axis_tdata[9]``, and every other port of either grade is within 7.0 ps (``runs/views.rst``).
+On release 2.0 the models lie within 15.9 ps of sign-off's flat timing (``s_axis_tdata[7]``, slow corner) and
+the hand-off constraints within 5.6 ps of sign-off's reading (``make views-compare`` on the layout of
+``runs/power_lp.rst``).
 The correction assumes the top level's clock driver at the pin, so a top level should keep 20 ps on the block's
 port paths or time the block flat.
 
@@ -133,7 +141,7 @@ Clocks and timing
 The arrival of each clock at the registers, from its port, is given below for the register nearest each clock's
 mean arrival (the reference point of the port budgets) and for the latest register.
 
-.. list-table:: Clock arrival at the registers, ns, early / late with the 5% derate (views of run8 and run135-1)
+.. list-table:: Clock arrival at the registers, ns, early / late with the 5% derate (views of release 2.0, run8 and run135-1)
    :header-rows: 1
 
    * - Grade
@@ -141,12 +149,22 @@ mean arrival (the reference point of the port budgets) and for the latest regist
      - Slow corner, mean register
      - Fast corner, mean register
      - Largest insertion, slow corner
-   * - 117.5 MHz
+   * - 117.5 MHz, release 2.0
+     - ``clk_core``
+     - 1.955 / 2.161
+     - 0.812 / 0.898
+     - 2.216 to a flop (own insertion-delay script)
+   * - 117.5 MHz, release 2.0
+     - ``pclk``
+     - 0.550 / 0.608
+     - 0.236 / 0.261
+     -
+   * - 117.5 MHz, run8
      - ``clk_core``
      - 1.715 / 1.896
      - 0.743 / 0.822
      - 1.936 to a flop (own insertion-delay script)
-   * - 117.5 MHz
+   * - 117.5 MHz, run8
      - ``pclk``
      - 0.556 / 0.615
      - 0.238 / 0.263
@@ -234,7 +252,10 @@ Power
 -----
 
 Power of run8 and run135-1 at the three loads of the testbench (``make power``), each over its load window at
-the grade's clock, with standard cells and macros apart. Macro figures are estimates, because the timer weights
+the grade's clock, with standard cells and macros apart. Release 2.0 of the 117.5 MHz grade draws 15.71 mW in
+its standard cells at full load at the typical corner, 1.38 mW at idle (8.8%) and 4.44 mW at partial load
+(28.3%), with the macros as before (``runs/power_lp.rst``), and its own reports stand in
+``build/shr_lp/views/power/``. Macro figures are estimates, because the timer weights
 each access energy by the product of the enable duty cycles.
 
 .. list-table:: Power in mW

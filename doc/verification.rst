@@ -487,6 +487,53 @@ and a bench derived from ``make s12`` for row S16, both outside the repository.
 Release 1.3 takes no spare flop into use, so scan still reaches all 6,048 functional flops. The 36 spare flops
 stay off the chains, and ``make check-scan_shift`` passes on all eight chains of both grades' layouts.
 
+Resets of release 2.0
+---------------------
+
+Release 2.0 fixes review rows S15 and S16 in the RTL, and two harnesses show each fault on release 1.3's RTL
+and its absence on release 2.0's. Both build like ``make s13`` and run at 8.51 ns and 7.40 ns.
+
+``make s15`` (``tests/cases/s15``) models a runt that clears only the core's reset synchronizer. No simulator
+models a partial reset, so the harness forces the synchronizer's two flops to 0 with ``core_rst_n`` held high,
+holds the force to just past the next ``clk_core`` edge, as a flop cleared by a runt would stay cleared, and
+then releases each flop at the value it holds there. The runts sweep six ``pclk`` periods from an access's setup
+edge at 200 phases and five widths, from 20 ps to 0.9 of a period, across reads and writes of ID, STATUS,
+THRESHOLD and a pedestal word, 6,000 runts in all, with ``scan_mode`` low. The same points then run as pulses on
+``core_rst_n`` as the control. The checks are those of ``make s13``, with the sixth-edge rule counted from the
+synchronizer's release, and a refused THRESHOLD write must read back the reset value, since the core is always
+fully reset here.
+
+``make s16`` (``tests/cases/s16``) runs the block with ``scan_mode`` high and ``scan_en`` low and drops core
+reset pulses of 0.5 ns, 2 ns and 0.8 of a period at 16 phases into table writes (edges -4 to +2, two passes) and
+into traffic at seven points across input, reading, fitting and idle, 336 pulses. After each pulse the block is
+started again and two events are sent, and every event whose trailer leaves is compared record by record with
+the reference model. ``s12_macro_watch`` watches all seven macros, and the harness adds that no macro is read
+at the edge after the first edge that follows a pulse. The same sweep with ``scan_mode`` low is the control.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Harness
+     - Release 1.3, 8.51 ns
+     - Release 1.3, 7.40 ns
+     - Release 2.0, both periods
+   * - ``make s15``
+     - FAIL: 1,817 of 6,000 accesses hung
+     - FAIL: 1,689 hung
+     - pass, 0 failures; control 0 on both releases
+   * - ``make s16``
+     - FAIL: 113 of 226 events after a pulse wrong, 11 ``bank_read_while_full``
+     - FAIL: 105 of 226 wrong, 10 ``bank_read_while_full``
+     - pass, 0 of 226 wrong; control 0 on both releases
+
+The first version of release 2.0's S16 fix failed ``make s16`` with 114 of 226 events wrong: four flops with an
+asynchronous clear took the stale value of a synchronously cleared one (review row S18). ``make s12``, ``make
+s13`` and ``make apb-crossing`` pass on release 2.0's RTL, the last with a harness wired as ``shr`` is now (row
+S20), while release 1.3's copy keeps its own harness. Neither harness covers metastability, the edge-5 case of
+row S21, which only the review's phase sweep ran, or a runt with ``scan_mode`` high, which stays open (row
+S15). Each run takes under 30 seconds.
+
 Figures
 -------
 

@@ -279,3 +279,48 @@ without fill, and utilization adds the macros (663,324 um2) over the core.
      - 0 (kit deck)
      - 725,517 um2, 0 cells added, removed, moved or resized, 7 nets rerouted, Metal1 to Metal3 changed
      - eco_metal.rst, signoff_metal.rst
+   * - lp-a
+     - 0ec20a2 and work (``build/exp/lp3``)
+     - release 2.0's RTL, fine gates with one small buffer put back, density 0.8, routed, sign-off power
+       (``--only``)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 (router)
+     - 37.65 mW at full load
+     - power_lp.rst
+   * - lp-b
+     - 0ec20a2 and work (``build/exp/lp4``)
+     - lp-a at density 0.9, routed, sign-off power (``--only``)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 (router)
+     - 37.49 mW at full load
+     - power_lp.rst
+   * - lp-c
+     - 9665b54 and work (``build/exp/lp8``)
+     - lp-b with fine gates of up to eight bits, routed, sign-off power, clocks, slack and electrical
+       (``--only``, on the same settings built by make)
+     - +1.343 (sign-off, slow)
+     - 0
+     - +0.051 (sign-off, fast)
+     - 0
+     - 0 (router)
+     - 35.83 mW; fanout 40 and 30 on two clock buffers and 183.9 ps of clock slew, from a fault of the
+       fine-gate step
+     - power_lp.rst
+   * - lp117-1
+     - 97db27c
+     - release 2.0 built by make, sign-off power, clocks, slack and electrical, then the ``--record`` checks
+       (``--only``)
+     - +0.938 (sign-off, slow)
+     - 0
+     - +0.035 (sign-off, fast)
+     - 9 gcell edges over the adjusted capacity, each with free tracks
+     - 0 (router)
+     - 34.80 mW at full load, 51.3% utilization
+     - power_lp.rst
+

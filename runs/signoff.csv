@@ -84,6 +84,23 @@ shr_eco,setup_slack_ns,1.13662
 shr_eco,synth_cells,29327
 shr_eco,timed_endpoints,36582
 shr_eco,wire_length_um,2.44217e+06
+shr_lp,bench_cycles_per_event,2304
+shr_lp,bench_fit_latency_cycles,25
+shr_lp,bench_load_end_ns,362921
+shr_lp,bench_load_start_ns,185803
+shr_lp,cell_area_um2,695124
+shr_lp,core_area_um2,2.64995e+06
+shr_lp,die_area_um2,2.70076e+06
+shr_lp,excepted_endpoints,15040
+shr_lp,exceptions,15
+shr_lp,hold_slack_ns,0.034826
+shr_lp,max_delays_ns,8.51
+shr_lp,period_ns,8.51
+shr_lp,power_mw,34.7984
+shr_lp,setup_slack_ns,0.937864
+shr_lp,synth_cells,28872
+shr_lp,timed_endpoints,35417
+shr_lp,wire_length_um,2.15068e+06
 shr_metal_eco,bench_cycles_per_event,2304
 shr_metal_eco,bench_fit_latency_cycles,25
 shr_metal_eco,bench_load_end_ns,362921
