@@ -593,7 +593,7 @@ s12:
 	echo '$(CLOCK_GATE_MODEL)' > $(S12_DIR)/clock_gate.sv
 	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL --timescale 1fs/1fs \
 	  --top-module s12_tb -Mdir $(S12_DIR)/obj -o s12_tb \
-	  $(S12_DIR)/clock_gate.sv $(SRAM_MODELS) $(patsubst rtl/%,$(S12_RTL_DIR)/%,$(RTL_FILES)) $(S12_FILES) \
+	  $(S12_DIR)/clock_gate.sv $(SRAM_MODELS) $(patsubst rtl/%,$(S12_RTL_DIR)/%,$(MAIN_RTL_FILES)) $(S12_FILES) \
 	  > $(S12_DIR)/build.log 2>&1 || { grep -m 20 %Error $(S12_DIR)/build.log; exit 1; }
 	@log=$(S12_DIR)/run.log; \
 	$(S12_DIR)/obj/s12_tb +period_ns=$(PERIOD_NS) < /dev/null > $$log 2>&1; \
@@ -619,7 +619,7 @@ s13:
 	echo '$(CLOCK_GATE_MODEL)' > $(S13_DIR)/clock_gate.sv
 	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL --timescale 1fs/1fs \
 	  --top-module s13_tb -Mdir $(S13_DIR)/obj -o s13_tb \
-	  $(S13_DIR)/clock_gate.sv $(SRAM_MODELS) $(patsubst rtl/%,$(S13_RTL_DIR)/%,$(RTL_FILES)) $(S13_FILES) \
+	  $(S13_DIR)/clock_gate.sv $(SRAM_MODELS) $(patsubst rtl/%,$(S13_RTL_DIR)/%,$(MAIN_RTL_FILES)) $(S13_FILES) \
 	  > $(S13_DIR)/build.log 2>&1 || { grep -m 20 %Error $(S13_DIR)/build.log; exit 1; }
 	@log=$(S13_DIR)/run.log; \
 	$(S13_DIR)/obj/s13_tb +period_ns=$(PERIOD_NS) < /dev/null > $$log 2>&1; \
@@ -647,7 +647,7 @@ s15:
 	echo '$(CLOCK_GATE_MODEL)' > $(S15_DIR)/clock_gate.sv
 	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL --timescale 1fs/1fs \
 	  --top-module s15_tb -Mdir $(S15_DIR)/obj -o s15_tb \
-	  $(S15_DIR)/clock_gate.sv $(SRAM_MODELS) $(patsubst rtl/%,$(S15_RTL_DIR)/%,$(RTL_FILES)) $(S15_FILES) \
+	  $(S15_DIR)/clock_gate.sv $(SRAM_MODELS) $(patsubst rtl/%,$(S15_RTL_DIR)/%,$(MAIN_RTL_FILES)) $(S15_FILES) \
 	  > $(S15_DIR)/build.log 2>&1 || { grep -m 20 %Error $(S15_DIR)/build.log; exit 1; }
 	@log=$(S15_DIR)/run.log; \
 	$(S15_DIR)/obj/s15_tb +period_ns=$(PERIOD_NS) < /dev/null > $$log 2>&1; \
@@ -673,7 +673,7 @@ s16:
 	echo '$(CLOCK_GATE_MODEL)' > $(S16_DIR)/clock_gate.sv
 	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL --timescale 1fs/1fs \
 	  --top-module s16_tb -Mdir $(S16_DIR)/obj -o s16_tb \
-	  $(S16_DIR)/clock_gate.sv $(SRAM_MODELS) $(patsubst rtl/%,$(S16_RTL_DIR)/%,$(RTL_FILES)) $(S16_FILES) \
+	  $(S16_DIR)/clock_gate.sv $(SRAM_MODELS) $(patsubst rtl/%,$(S16_RTL_DIR)/%,$(MAIN_RTL_FILES)) $(S16_FILES) \
 	  > $(S16_DIR)/build.log 2>&1 || { grep -m 20 %Error $(S16_DIR)/build.log; exit 1; }
 	@log=$(S16_DIR)/run.log; \
 	$(S16_DIR)/obj/s16_tb +period_ns=$(PERIOD_NS) < /dev/null > $$log 2>&1; \

@@ -549,7 +549,8 @@ stage that it touches. ``make scan_stitch`` runs them all.
      - ``place.odb``, ``$SDC_FILE``
      - ``scan_stitch.odb``, ``scan_stitch.def``, ``scan_chains.txt``
 
-``flow/settings.tcl`` holds the settings by stage, and takes the platform's paths from ``PLATFORM_DIR``,
+``flow/settings.tcl`` holds the settings by stage, with those that release 2.0 changes given by release
+(``RELEASE``, which make sets), and takes the platform's paths from ``PLATFORM_DIR``,
 ``TECH_LEF``, ``SC_LEF``, ``MACRO_LEFS`` and ``SLOW_LIB_FILES`` where they are set. ``flow/picture.tcl`` draws
 a DEF named by ``DEF`` into ``IMAGE`` in OpenROAD. ``scripts/check_floorplan.tcl`` holds a placed DEF, named
 by ``DEF``, and these settings to the floorplan and scan targets, and exits non-zero on any failure.

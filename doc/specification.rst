@@ -247,16 +247,18 @@ A reset of one side alone must not break the handshake:
 - ``presetn`` resets the request flop, so the core sees the request fall and drops its acknowledge. A new
   request starts only after the acknowledge has been seen low.
 - While the core is in reset, the APB side answers every access at once with PSLVERR. It learns this from a
-  core-ready flag: a ``shr_reset_sync`` on ``pclk`` whose asynchronous reset is ``core_rst_n``, followed by a
-  ``shr_sync`` on ``pclk``. We resynchronize the flag once more because its assertion is asynchronous to
+  core-ready flag: a ``shr_reset_sync`` on ``pclk`` whose asynchronous reset is the core's own synchronized
+  reset, followed by a ``shr_sync`` on ``pclk``. Taking the core's synchronized reset, rather than the port,
+  makes the core's synchronizer the one flop that decides every core reset, so a runt that it takes reaches the
+  APB side as a whole pulse (design review row S15). We resynchronize the flag once more because its assertion is asynchronous to
   ``pclk``, and the APB state machine must never see it change between two of its own flops (a split
   could leave the master waiting forever, or give PREADY without PSLVERR). A short core reset is still
   seen, because the flag stays low for two ``pclk`` edges after release.
 - After its own reset, the core takes a request only once it has seen the request low, so a request that was
   already served is never carried out twice.
 - The ready flag learns of a core reset two ``pclk`` edges late, and a request started in that time could
-  reach a core that has already left a short reset. A second flag, set at once by ``core_rst_n`` through its
-  own reset synchronizer, clears the request register that the core samples and holds it clear until the
+  reach a core that has already left a short reset. A second flag, set at once through the ready flag's own
+  reset synchronizer, clears the request register that the core samples and holds it clear until the
   ready flag is seen low, at which edge any access in flight is refused. The mask clears on the ready flag
   alone, because after a reset pulse shorter than the ready flag's first stage can see, the flag is low for
   one edge only, and a mask that also waited for the refusal would stay set and hang every later access. The
@@ -266,10 +268,14 @@ A reset of one side alone must not break the handshake:
   core's synchronizer samples one flop.
 
 Both resets are active low, asserted asynchronously and released through ``shr_reset_sync``. In
-``scan_mode`` the synchronized reset is replaced by the reset port, so the tester controls it.
+``scan_mode`` the synchronized reset of the asynchronous clears is replaced by the reset port, so the tester
+controls it. The synchronous clears below and the reset terms of the unit gates take the core synchronizer's
+release without that bypass, so a core reset shorter than a cycle still clears them with ``scan_mode`` high
+(design review row S16), and the flops with an asynchronous clear that sample them take their input ANDed
+with it (row S18).
 
 A flop whose output reaches a macro's enables, address, data or mask, or the enable of a macro's clock gate,
-takes the synchronized core reset as a synchronous clear, so a macro's inputs change only at ``clk_core`` edges
+takes the synchronized core reset, without the scan bypass, as a synchronous clear, so a macro's inputs change only at ``clk_core`` edges
 (design review row S12). The units that hold such flops, the corner-turn writer and reader and the fit lanes,
 keep their coarse clock running while the core reset is asserted, so those flops clear at the first edge.
 

@@ -668,7 +668,8 @@ listed.
 
 On release 1.3's RTL the whole sign-off of metal117-1 caught 28 of 30 mutants and 19 of 20 control mutants, with
 the same three survivors, mutants 5, 24 and 107. The last is mutant 106 above, numbered one higher because the
-second patch adds lines. No new mutant survives.
+second patch adds lines. No new mutant survives. On release 2.0's RTL, sign-off's mutant check (``--only
+lock,design,bench,coverage,mutants``) left the same three, numbered 5, 24 and 107 again, and no other.
 
 Not covered
 -----------
