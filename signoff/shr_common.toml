@@ -152,13 +152,6 @@ says = "1 of 8 chains do not shift end to end"
 needs = ["$results/final.v"]
 
 [[fault]]
-name = "ct_read_gate_stuck_on"
-build = "python3 tests/faults/stick_gate_enable.py $results/final.v"
-command = "make -s check-power_ratio NO_REBUILD=1 RESULTS_DIR=$results GRADE=$grade THREADS=1"
-says = "over 15%"
-needs = ["$results/final.v", "$results/final.spef"]
-
-[[fault]]
 name = "template_macro_turned"
 build = "python3 tests/faults/turn_macro.py $results/scan_stitch.def"
 command = "make -s check-floorplan NO_REBUILD=1 RESULTS_DIR=$results GRADE=$grade THREADS=1"

@@ -51,6 +51,15 @@ modes = ["func"]
 reason = "the core's synchronized reset clears the APB slave's core-reset synchronizer at once, and its release is seen through that synchronizer's two pclk flops"
 
 # Planted faults of the own checks that release 2.0 adds to those of every grade
+# Release 2.0's tree is light enough that one unit gate stuck on, the fault of the earlier releases, leaves
+# idle power under its target, so every unit gate's enable is stuck on here.
+[[fault]]
+name = "unit_gates_stuck_on"
+build = "python3 tests/faults/stick_gate_enable.py $results/final.v ct_read ct_write hit_queue fit_result cluster zero_suppress common_mode pedestal output fit_lane0 fit_lane1 fit_lane2 fit_lane3"
+command = "make -s check-power_ratio NO_REBUILD=1 RESULTS_DIR=$results GRADE=$grade THREADS=1"
+says = "over 15%"
+needs = ["$results/final.v", "$results/final.spef"]
+
 [[fault]]
 name = "ct_bank0_select_reset_again"
 build = "python3 tests/faults/reset_macro_select.py $results/final.v"

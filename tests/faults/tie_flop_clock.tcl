@@ -8,6 +8,9 @@ if {$tie_net eq "NULL"} {
   exit 1
 }
 
+# The layout holds the spares' tie nets as dont_touch
+$tie_net setDoNotTouch 0
+
 foreach inst [$block getInsts] {
   if {![string match u_hit_queue.* [$inst getName]] || ![string match sg13g2_*df* [[$inst getMaster] getName]]} {
     continue
