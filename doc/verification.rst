@@ -619,6 +619,14 @@ input register flag without their resets, with a wrong record after the reset fo
 refused write of ``THRESHOLD`` for the others (the block was not idle). The full ``core_reset`` run catches
 all five before it reaches the sweep.
 
+Release 2.0's own checks were seen to fail on planted faults in its sign-off (``signoff/shr_lp.toml``): the
+spare access check on a Metal2 wire laid over ``spare_apb_nand2_1`` (``shut in: spare_apb_nand2_1 (Y, A, B)``),
+the idle-power check with every unit gate's enable stuck on (idle 33.7%, partial 48.2%), and the gated-flop
+check on a hit-queue flop clocked from a spare's tie net. With only the corner-turn reader's unit gate stuck on,
+the fault of the earlier releases, release 2.0's idle power stayed under 15%, so that fault was no catch there
+(``runs/signoff_lp.rst``). The power budget script failed on a cut copy of sign-off's instance file, and the
+recovery of release 1.1's sources on a wrong sum.
+
 Surviving mutants
 -----------------
 
