@@ -334,8 +334,32 @@ tree smaller, and the 135 MHz grade and releases 1.1 to 1.3 keep theirs.
   about 0.14 ns at the typical corner, and otherwise through one buffer at their middle, the smallest that keeps
   that slew. On release 2.0, 156 of 783 such gates drive their registers alone and 627 through one buffer.
 
-The insertion delay at the slow corner rose from 1.94 ns to 2.22 ns, within the 2.7 ns budget, and the
-clock-pin slew at the typical corner is 131.7 ps, against sign-off's 150 ps. Each gate still drives at most
+.. list-table:: Levers of release 2.0, gain expected from release 1.3's budget and gain at the tree stage
+   :header-rows: 1
+
+   * - Lever
+     - Expected
+     - At the tree stage (power script, runs of ``runs/power_lp.rst``)
+   * - Fine gates drive their registers without the tree builder's buffers
+     - 1.0 mW
+     - 1.08 mW with every such buffer out (a2 against base), which broke the slew limit; with one small buffer
+       put back where needed it was not measured alone
+   * - Placement density
+     - 1.0 mW, with placement priced by power
+     - 0.26 mW from 0.8 to 0.9 (lp4 against lp3); the pricing cost 0.5 mW (lp1 against lp0) and was left out
+   * - Fine gates of up to eight bits from synthesis
+     - not planned
+     - 1.63 mW (lp8 against lp4)
+   * - Tree of ``buf_2`` and ``buf_4``
+     - 0.5 mW
+     - 0.94 mW (w7 against w0), 1.20 mW with each fine gate among its registers (w8 against w1)
+   * - Repair margin 0.3 ns, power recovery by sizing
+     - 0.5 mW
+     - none (lp5, v5)
+
+The figures of each run stand in ``runs/power_lp.rst``. The insertion delay at the slow corner rose from 1.94 ns
+to 2.22 ns, within the 2.7 ns budget, and the clock-pin slew at the typical corner is 131.7 ps, against
+sign-off's 150 ps. Each gate still drives at most
 eight pins, because Liberty's fanout limit of 8 holds on clock nets too.
 
 Scan

@@ -323,4 +323,25 @@ without fill, and utilization adds the macros (663,324 um2) over the core.
      - 0 (router)
      - 34.80 mW at full load, 51.3% utilization
      - power_lp.rst
+   * - lp117-2
+     - 0f4a8a2
+     - ``make signoff THREADS=8`` on a clean checkout: release 2.0 built, SIGNOFF FAIL ``shr_lp`` on two planted
+       faults alone (30 passed), own checks pass, LEF MATCH
+     - +1.474 ``func``, +0.938 ``shift`` (sign-off, slow)
+     - 0
+     - +0.035 (sign-off, fast)
+     - 0
+     - 0 (kit deck)
+     - 695,124 um2, 51.3% utilization, 34.80 mW
+     - signoff_lp.rst
+   * - lp117-3 (final)
+     - ada001f
+     - ``make signoff THREADS=8`` on a clean checkout: release 2.0 built, SIGNOFF PASS ``shr_lp`` (31 passed; lock, frozen and levels not applicable), own checks pass, LEF MATCH
+     - +1.474 ``func``, +0.938 ``shift`` (sign-off, slow)
+     - 0
+     - +0.035 (sign-off, fast)
+     - 0
+     - 0 (kit deck)
+     - 695,124 um2, 51.3% utilization, 34.80 mW
+     - power_lp.rst, signoff_lp.rst
 
