@@ -81,4 +81,6 @@ clock group is 5.99 mW, 0.84 mV (0.07%) of static drop on the worse rail, 0 DRC 
 The release 1.3 layouts, rebuilt by make from the recovered release 1.1 sources after release 2.0's flow
 changes, gave the same ``final.def`` bytes as before on both grades, and sign-off's bench, size, placement,
 slack, routing, power, frozen and record checks on them passed, with record 14 of 14 on each
-(``build/rec13chk-117``, ``build/rec13chk-135``). No whole sign-off of release 1.3, 1.2 or 1.1 was repeated.
+(``build/rec13chk-117``, ``build/rec13chk-135``). With release 1.3's views of the 117.5 MHz grade moved to
+``views/release_1.3``, sign-off's rebuilt check passed 9 of 9 on both release 1.3 configurations. No whole
+sign-off of release 1.3, 1.2 or 1.1 was repeated.
