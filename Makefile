@@ -8,9 +8,10 @@
 #
 # GRADE=117 (the default) builds the 117.5 MHz grade and GRADE=135 the 135 MHz grade. The grades share the RTL
 # and differ in their core period, flow settings and layout. RELEASE=2.0, the 117.5 MHz grade's default, lays
-# out rtl/ in build/shr_lp. RELEASE=1.1 builds a grade's release 1.1 layout in build/shr or build/shr_135 from
-# release 1.1's sources, which make recovers from rtl/ by reversing the later releases' patches, and the ECOs
-# of releases 1.2 and 1.3 start from that layout. The 135 MHz grade has no release 2.0.
+# out rtl/ in build/shr_lp, and RELEASE=2.1, the 135 MHz grade's default, lays out the same rtl/ in
+# build/shr_135_lp. RELEASE=1.1 builds a grade's release 1.1 layout in build/shr or build/shr_135 from release
+# 1.1's sources, which make recovers from rtl/ by reversing the later releases' patches, and the ECOs of releases
+# 1.2 and 1.3 start from that layout.
 #
 # A step is redone when the content of its sources changes, not their dates. It depends on a stamp file
 # that holds the sha256 of its sources and is rewritten only when that sum changes.
@@ -32,14 +33,13 @@ ECO ?=
 ifneq ($(filter-out 1 metal,$(ECO)),)
 $(error ECO=$(ECO) is neither 1 nor metal)
 endif
-RELEASE ?= $(if $(filter 117,$(GRADE)),2.0,1.1)
-ifeq ($(filter $(RELEASE),1.1 2.0),)
-$(error RELEASE=$(RELEASE) is neither 1.1 nor 2.0; the ECOs of releases 1.2 and 1.3 are ECO=1 and ECO=metal)
+# The mainline release of each grade, laid out from rtl/
+MAIN_RELEASE := $(if $(filter 117,$(GRADE)),2.0,2.1)
+RELEASE ?= $(MAIN_RELEASE)
+ifeq ($(filter $(RELEASE),1.1 $(MAIN_RELEASE)),)
+$(error RELEASE=$(RELEASE) is neither 1.1 nor $(MAIN_RELEASE), the grade's mainline; the ECOs of releases 1.2 and 1.3 are ECO=1 and ECO=metal)
 endif
-LP := $(if $(ECO),,$(filter 2.0,$(RELEASE)))
-ifeq ($(GRADE)$(LP),1352.0)
-$(error the 135 MHz grade has no release 2.0: give RELEASE=1.1, ECO=1 or ECO=metal)
-endif
+LP := $(if $(ECO),,$(filter $(MAIN_RELEASE),$(RELEASE)))
 GRADE_BASE := $(if $(filter 117,$(GRADE)),$(DESIGN),$(DESIGN)_$(GRADE))
 GRADE_NAME := $(GRADE_BASE)$(if $(filter metal,$(ECO)),_metal_eco,$(if $(ECO),_eco,$(if $(LP),_lp)))
 RESULTS_DIR := build/$(GRADE_NAME)
@@ -47,7 +47,7 @@ STAMPS := $(RESULTS_DIR)/stamps
 SYNTH_DIR := $(RESULTS_DIR)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
-DESIGN_JSON := $(if $(LP),design.json,designs/$(GRADE_NAME).json)
+DESIGN_JSON := $(if $(and $(LP),$(filter 117,$(GRADE))),design.json,designs/$(GRADE_NAME).json)
 
 # Constraints of the grade
 # Each mode's file is read after the grade's core period. The build folder holds both joined, as sign-off
@@ -86,7 +86,7 @@ KIT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
   TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
   NUM_CORES=$(THREADS)
-LAYOUT_ENV = $(KIT_ENV) GRADE=$(GRADE) RELEASE=$(if $(LP),2.0,1.1) RESULTS_DIR=$(RESULTS_DIR) NETLIST=$(NETLIST) SDC_FILE=$(SDC_LAYOUT) \
+LAYOUT_ENV = $(KIT_ENV) GRADE=$(GRADE) RELEASE=$(if $(LP),$(RELEASE),1.1) RESULTS_DIR=$(RESULTS_DIR) NETLIST=$(NETLIST) SDC_FILE=$(SDC_LAYOUT) \
   CTS_ARGS="$(CTS_ARGS)"
 CHECK_ENV = $(KIT_ENV) RESULTS_DIR=$(RESULTS_DIR) SDC_FILE=$(SDC_FUNC) DESIGN_JSON=$(DESIGN_JSON) PNR="$(PNR)" \
   NETLIST_SIM="$(NETLIST_SIM)"
@@ -407,10 +407,10 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(RESULTS_DIR)/$(VIEWS_FROM).gds
 	cp $< $@
 
 # The released views, copied for a commit; sign-off compares them with a rebuild
-# The hand-off is release 2.0 of the 117.5 MHz grade in views/ and release 1.3 of the 135 MHz grade in
+# The hand-off is release 2.0 of the 117.5 MHz grade in views/ and release 2.1 of the 135 MHz grade in
 # views/shr_135/. The earlier releases' views stay under views/release_1.3, views/release_1.2 and
 # views/release_1.1 (with the 135 MHz grade's in shr_135/ below each) for their own sign-offs.
-VIEWS_RELEASE_DIR := views$(if $(LP),,$(if $(filter metal,$(ECO)),$(if $(filter 117,$(GRADE)),/release_1.3),$(if $(ECO),/release_1.2,/release_1.1)))$(if $(filter 117,$(GRADE)),,/$(GRADE_BASE))
+VIEWS_RELEASE_DIR := views$(if $(LP),,$(if $(filter metal,$(ECO)),/release_1.3,$(if $(ECO),/release_1.2,/release_1.1)))$(if $(filter 117,$(GRADE)),,/$(GRADE_BASE))
 
 views-release: $(VIEWS_RELEASED)
 	@mkdir -p $(VIEWS_RELEASE_DIR)
@@ -693,23 +693,28 @@ early: $(RESULTS_DIR)/scan_stitch.odb
 check-floorplan: $(if $(NO_REBUILD),,$(RESULTS_DIR)/scan_stitch.odb)
 	$(LAYOUT_ENV) DEF=$(RESULTS_DIR)/scan_stitch.def openroad -exit -no_splash scripts/check_floorplan.tcl < /dev/null
 
-# CI: the design descriptions; on rtl/ (release 2.0) the lock, design, bench, coverage and mutants, the APB crossing
-# harness and the S12, S13, S15 and S16 sweeps; release 1.1's sources recovered and both ECO patches applied to
-# them, with the locked bench of both grades, the S12 sweep and, on release 1.3's copy, the S13 sweep at both
-# grades' core periods and the APB crossing harness; then the flow through placement and scan stitching of
-# release 2.0 and of the 135 MHz grade's release 1.1 layout, with constraints, equivalence and floorplan check
+# CI: the design descriptions; on rtl/ the lock, design, bench, coverage and mutants at the 117.5 MHz grade's
+# period and the lock, design and bench at the 135 MHz grade's, the APB crossing harness, the S12 and S13 sweeps
+# and the S15 and S16 sweeps at both periods; release 1.1's sources recovered and both ECO patches applied to
+# them, the S15 and S16 sweeps seen to fail on release 1.3's copy at 7.40 ns, the locked bench of both grades on
+# each copy, the S12 sweep and, on release 1.3's copy, the S13 sweep at both grades' core periods and the APB
+# crossing harness; then the flow through placement and scan stitching of both grades' layouts of rtl/
+# (releases 2.0 and 2.1), with constraints, equivalence and floorplan check
 ci:
 	python3 scripts/grade_design.py --check $(foreach grade,$(GRADES),designs/$(subst _117,,$(DESIGN)_$(grade)).json) \
-	  $(foreach name,$(DESIGN) $(foreach grade,$(filter-out 117,$(GRADES)),$(DESIGN)_$(grade)),designs/$(name)_eco.json designs/$(name)_metal_eco.json)
+	  $(foreach name,$(DESIGN) $(foreach grade,$(filter-out 117,$(GRADES)),$(DESIGN)_$(grade)),designs/$(name)_eco.json designs/$(name)_metal_eco.json) \
+	  designs/$(DESIGN)_135_lp.json
 	signoff run signoff/$(DESIGN)_lp.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-ci
+	signoff run signoff/$(DESIGN)_135_lp.toml --only lock,design,bench -j $(THREADS) --out build/signoff-ci-135
 	$(MAKE) apb-crossing
 	$(MAKE) s12
 	$(MAKE) s13
-	$(MAKE) s15
-	$(MAKE) s16
+	for grade in $(GRADES); do $(MAKE) s15 s16 GRADE=$$grade || exit 1; done
 	$(MAKE) release-1.1-source
 	$(MAKE) eco-source ECO=1
 	$(MAKE) eco-source ECO=metal
+	for sweep in s15 s16; do $(MAKE) -s must-fail GRADE=135 MUST_FAIL=$$sweep \
+	  MUST_FAIL_ARGS="$$(echo $$sweep | tr a-z A-Z)_RTL_DIR=build/eco_1.3/rtl" MUST_FAIL_SAYS="$$sweep on build/eco_1.3/rtl:" || exit 1; done
 	for eco in eco metal_eco; do for grade in $(GRADES); do \
 	  config=signoff/$(DESIGN)_$$eco.toml; [ $$grade = 117 ] || config=signoff/$(DESIGN)_$${grade}_$$eco.toml; \
 	  signoff run $$config --only lock,design,bench -j $(THREADS) --out build/signoff-ci-$$eco-$$grade || exit 1; \
@@ -721,6 +726,20 @@ ci:
 	for grade in $(GRADES); do \
 	  $(MAKE) stitch early equiv-layout check-floorplan GRADE=$$grade || exit 1; \
 	done
+
+# A check that must fail: make MUST_FAIL with MUST_FAIL_ARGS must end with its own FAIL line, which names
+# MUST_FAIL_SAYS, and a pass, a build error or any other ending fails here
+MUST_FAIL_LOG := $(RESULTS_DIR)/must_fail_$(MUST_FAIL).log
+.PHONY: must-fail
+
+must-fail:
+	@test -n "$(MUST_FAIL)" || { echo "MUST_FAIL names no target"; exit 1; }
+	@mkdir -p $(RESULTS_DIR)
+	@if $(MAKE) $(MUST_FAIL) $(MUST_FAIL_ARGS) > $(MUST_FAIL_LOG) 2>&1; then \
+	  echo "FAIL  $(MUST_FAIL) $(MUST_FAIL_ARGS) passed, where it must fail"; exit 1; fi; \
+	if ! grep -q "^FAIL  $(MUST_FAIL_SAYS)" $(MUST_FAIL_LOG); then \
+	  echo "FAIL  $(MUST_FAIL) $(MUST_FAIL_ARGS) stopped without its own verdict:"; tail -5 $(MUST_FAIL_LOG); exit 1; fi; \
+	echo "pass  $(MUST_FAIL) fails as it must: $$(grep -m 1 "^FAIL  $(MUST_FAIL_SAYS)" $(MUST_FAIL_LOG))"
 
 # The project's own checks on the final layout: utilization, gated flops, insertion delay, control outputs
 # after reset, scan shift through every chain, and the power ratios of the idle and partial loads
@@ -778,19 +797,23 @@ signoff-grade: $(RESULTS_DIR)/final.gds equiv views
 clean:
 	rm -rf $(RESULTS_DIR)
 
-# Release 2.0 of the 117.5 MHz grade, laid out from rtl/ in build/shr_lp, and release 1.3 of the 135 MHz grade:
-# its release 1.1 layout, rebuilt from the recovered sources, with release 1.2's functional ECO and release
-# 1.3's metal-only ECO applied, in build/shr_135_metal_eco. Each abstract is held to release 1.0's, which must
-# keep the outline and every pin's name, layer and place. The sign-offs of the 117.5 MHz grade's release 1.3
-# (signoff-metal) and of both grades' releases 1.2 (signoff-eco, signoff-eco-135) and 1.1 (signoff-release,
-# signoff-release-135) stay available.
-.PHONY: signoff-grade signoff-135 signoff-metal signoff-eco signoff-eco-135 signoff-release signoff-release-135 lef-compare
+# Release 2.0 of the 117.5 MHz grade, laid out from rtl/ in build/shr_lp, and release 2.1 of the 135 MHz grade,
+# laid out from the same rtl/ in build/shr_135_lp. Each abstract is held to release 1.0's, which must keep the
+# outline and every pin's name, layer and place. The sign-offs of both grades' releases 1.3 (signoff-metal,
+# signoff-metal-135), 1.2 (signoff-eco, signoff-eco-135) and 1.1 (signoff-release, signoff-release-135) stay
+# available: release 1.1's layout is rebuilt from the recovered sources, release 1.2 is its functional ECO and
+# release 1.3 the metal-only ECO on that.
+.PHONY: signoff-grade signoff-135 signoff-metal signoff-metal-135 signoff-eco signoff-eco-135 signoff-release signoff-release-135 lef-compare
 
 signoff:
 	status=0; $(MAKE) signoff-grade GRADE=117 RELEASE=2.0 ECO= || status=1; \
 	$(MAKE) lef-compare GRADE=117 RELEASE=2.0 ECO= || status=1; exit $$status
 
 signoff-135:
+	status=0; $(MAKE) signoff-grade GRADE=135 RELEASE=2.1 ECO= || status=1; \
+	$(MAKE) lef-compare GRADE=135 RELEASE=2.1 ECO= || status=1; exit $$status
+
+signoff-metal-135:
 	status=0; $(MAKE) signoff-grade GRADE=135 ECO=metal || status=1; $(MAKE) lef-compare GRADE=135 ECO=metal || status=1; \
 	exit $$status
 

@@ -14,7 +14,7 @@ set netlist [env_or NETLIST build/shr/synth/shr.v]
 # The grade's functional constraints with the layout's additions, joined by make
 set sdc_file [env_or SDC_FILE build/shr/constraints/shr_layout.sdc]
 set grade [env_or GRADE 117]
-# Release 2.0 of the 117.5 MHz grade takes the power settings below; releases 1.1 to 1.3 keep theirs
+# Releases 2.0 and 2.1, the grades' layouts of rtl/, take the power settings below; releases 1.1 to 1.3 keep theirs
 set release [env_or RELEASE 1.1]
 set threads [env_or NUM_CORES 4]
 set platform_dir [env_or PLATFORM_DIR $::env(FLOW_HOME)/platforms/ihp-sg13g2]
@@ -123,17 +123,18 @@ set macro_tap_early 0.05
 # Buffers of the tree below its root. Release 2.0 builds it of the two smallest: a buf_8 or buf_16 toggles
 # several times the internal energy of a buf_4, and the insertion delay at the slow corner stays about 0.35 ns
 # under its 2.7 ns.
-set tree_buffers [dict get {
+set tree_buffers [env_or TREE_BUFFERS [dict get {
   1.1 {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   2.0 {sg13g2_buf_2 sg13g2_buf_4}
-} $release]
+  2.1 {sg13g2_buf_2 sg13g2_buf_4}
+} $release]]
 # Release 2.0 moves each fine gate to the middle of its registers ahead of the tree
-set fine_gate_to_registers [env_or FINE_GATE_TO_REGISTERS [dict get {1.1 0 2.0 1} $release]]
+set fine_gate_to_registers [env_or FINE_GATE_TO_REGISTERS [dict get {1.1 0 2.0 1 2.1 1} $release]]
 # A fine gate drives its registers itself where they are this many or fewer (0 keeps the tree builder's buffer)
-set fine_gate_direct_sinks [env_or FINE_GATE_DIRECT_SINKS [dict get {1.1 0 2.0 8} $release]]
+set fine_gate_direct_sinks [env_or FINE_GATE_DIRECT_SINKS [dict get {1.1 0 2.0 8 2.1 8} $release]]
 # Slew aim at the slow corner of those registers' clock pins, the tree builder's own (CTS_ARGS), and the
 # buffers that may drive them, smallest first
-set fine_gate_slew [env_or FINE_GATE_SLEW [dict get {1.1 0.15 2.0 0.2} $release]]
+set fine_gate_slew [env_or FINE_GATE_SLEW [dict get {1.1 0.15 2.0 0.2 2.1 0.2} $release]]
 set fine_gate_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
 # Timing repair after the tree and on global routes
@@ -144,11 +145,11 @@ set setup_margin [env_or SETUP_SLACK_MARGIN [dict get {117 0.6 135 0.6} $grade]]
 set hold_margin [env_or HOLD_SLACK_MARGIN 0.1]
 
 # Spare cells, placed ahead of global routing (release 2.0)
-set spares_in_layout [dict get {1.1 0 2.0 1} $release]
+set spares_in_layout [dict get {1.1 0 2.0 1 2.1 1} $release]
 
 # Placement
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
-set place_density [env_or PLACE_DENSITY [dict get {1.1 0.60 2.0 0.90} $release]]
+set place_density [env_or PLACE_DENSITY [dict get {1.1 0.60 2.0 0.90 2.1 0.90} $release]]
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # Scan stitching

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Design description of a grade and release: design.json with the grade's core period and constraints, and the
 copy of the RTL that make writes for the release (build/release_1.1 for release 1.1, build/eco for release 1.2,
-build/eco_1.3 for release 1.3). design.json itself describes rtl/, release 2.0 of the 117.5 MHz grade."""
+build/eco_1.3 for release 1.3, rtl/ itself for the mainline). design.json itself describes rtl/, release 2.0 of
+the 117.5 MHz grade, and designs/shr_135_lp.json describes rtl/ at the 135 MHz grade's period (release 2.1)."""
 
 import json
 import re
@@ -17,7 +18,7 @@ def core_period(grade):
     return float(found[0])
 
 
-RELEASE_SOURCES = {"": "build/release_1.1/rtl/", "_eco": "build/eco/rtl/", "_metal_eco": "build/eco_1.3/rtl/"}
+RELEASE_SOURCES = {"": "build/release_1.1/rtl/", "_eco": "build/eco/rtl/", "_metal_eco": "build/eco_1.3/rtl/", "_lp": "rtl/"}
 
 
 def grade_design(grade, release=None):
@@ -37,10 +38,10 @@ if __name__ == "__main__":
     check = "--check" in sys.argv[1:]
     outputs = [argument for argument in sys.argv[1:] if argument != "--check"]
     if not outputs:
-        sys.exit("usage: grade_design.py [--check] designs/shr[_GRADE][_eco|_metal_eco].json ...")
+        sys.exit("usage: grade_design.py [--check] designs/shr[_GRADE][_eco|_metal_eco|_lp].json ...")
     failed = False
     for output in [*outputs, "design.json"] if check else outputs:
-        match = re.fullmatch(r"designs/shr(?:_(\d+))?(_eco|_metal_eco)?\.json|design\.json", output)
+        match = re.fullmatch(r"designs/shr(?:_(\d+))?(_eco|_metal_eco|_lp)?\.json|design\.json", output)
         if not match:
             sys.exit(f"grade_design: can't tell the grade of {output}")
         grade = match.group(1) or "117"

@@ -30,17 +30,17 @@ from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 
 # Hand-off views
-# The views released under views/shr_135/ against those that make views rebuilds from the same layout
+# The views released under views/release_1.3/shr_135/ against those that make views rebuilds from the same layout
 [[rebuilt]]
-committed = "views/shr_135/shr.lef"
+committed = "views/release_1.3/shr_135/shr.lef"
 built = "$results/views/shr.lef"
 
 [[rebuilt]]
-committed = "views/shr_135/*.lib"
+committed = "views/release_1.3/shr_135/*.lib"
 built = "$results/views/*.lib"
 
 [[rebuilt]]
-committed = "views/shr_135/*.sdc"
+committed = "views/release_1.3/shr_135/*.sdc"
 built = "$results/views/*.sdc"
 
 # Metal-only ECO
