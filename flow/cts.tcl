@@ -154,6 +154,35 @@ if {$fine_gate_direct_sinks > 0} {
     [dict size $gate_sinks] $fine_gate_direct_sinks [llength $leaf_buffers] [dict size $added] $slow_count $fine_gate_slew]
 }
 
+# Unit gates' feed
+# The trunk reaches the unit gates through its smallest buffers, whose slow edges slow the gates too, and every
+# register behind them comes that much later. Where unit_gate_feed names a cell, each buffer between a clock
+# port and a unit gate that is smaller takes it. These are a few dozen cells, so the clock's mean arrival at the
+# registers falls for little power.
+if {$unit_gate_feed ne ""} {
+  set feed_width [[[ord::get_db] findMaster $unit_gate_feed] getWidth]
+  set fed {}
+  foreach gate [get_cells -quiet -filter "is_clock_gate == 1" u_gate_*] {
+    set driver [clock_pin_driver [clock_gate_input $gate]]
+    while {$driver ne "" && [get_property [get_cells -of_objects $driver] is_buffer]} {
+      set cell [get_cells -of_objects $driver]
+      dict set fed [get_full_name $cell] 1
+      set driver [clock_pin_driver [get_pins -of_objects $cell -filter "direction == input"]]
+    }
+  }
+  set resized 0
+  foreach name [dict keys $fed] {
+    set master [[[ord::get_db_block] findInst $name] getMaster]
+    if {[$master getWidth] < $feed_width} {
+      replace_cell $name $unit_gate_feed
+      incr resized
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts "Unit gates' feed: [dict size $fed] buffers, $resized of them now $unit_gate_feed"
+}
+
 # Clock ports
 # A clock of ten registers or fewer can be left without a tree, and every switching port needs a buffer.
 foreach clock [all_clocks] {

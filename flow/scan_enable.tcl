@@ -231,7 +231,7 @@ dict for {branch points} $branches {
   }
   set count [expr {int(ceil(double([llength $points]) / $scan_enable_fanout ** ($level - 1)))}]
   set crossing [expr {$clock in $scan_enable_crossing_clocks}]
-  set effort [expr {$crossing ? 0 : $scan_enable_effort}]
+  set effort [expr {$crossing ? $scan_enable_crossing_effort : $scan_enable_effort}]
   set tops {}
   foreach group [split_groups $points $count] {
     lappend tops [subtree $group [expr {$level - 1}] [expr {$level - 1}] $effort]

@@ -128,6 +128,8 @@ set tree_buffers [env_or TREE_BUFFERS [dict get {
   2.0 {sg13g2_buf_2 sg13g2_buf_4}
   2.1 {sg13g2_buf_2 sg13g2_buf_4}
 } $release]]
+# Cell of the buffers that feed the unit gates, where the tree's own are smaller (empty keeps the tree's)
+set unit_gate_feed [env_or UNIT_GATE_FEED [dict get {1.1 {} 2.0 {} 2.1 sg13g2_buf_8} $release]]
 # Release 2.0 moves each fine gate to the middle of its registers ahead of the tree
 set fine_gate_to_registers [env_or FINE_GATE_TO_REGISTERS [dict get {1.1 0 2.0 1 2.1 1} $release]]
 # A fine gate drives its registers itself where they are this many or fewer (0 keeps the tree builder's buffer)
@@ -168,6 +170,10 @@ set scan_enable_repeater sg13g2_inv_16
 set scan_enable_effort 6.0
 # Clocks whose scan enable pins are timed under the crossing bound
 set scan_enable_crossing_clocks {pclk}
+# Effort of that branch's cells: 0 takes the largest at every level, which releases 1.1 and 2.0 keep. Release
+# 2.1 sizes the branch like the others, because a largest inverter at the level above the pins loads the next
+# level up with its input for little drive gained.
+set scan_enable_crossing_effort [env_or SCAN_ENABLE_CROSSING_EFFORT [dict get {1.1 0 2.0 0 2.1 4} $release]]
 # The platform's estimate for signal wires, in pF per um
 set scan_enable_wire_capacitance 1.73e-4
 set scan_enable_fixed 1
