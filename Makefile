@@ -684,6 +684,16 @@ s16:
 	else echo "FAIL  s16 on $(S16_RTL_DIR): $$(grep -m 1 '^S16 FAIL' $$log || grep -m 1 ' ns: ' $$log || echo "$$last")"; \
 	  grep -m 1 '%Error' $$log; exit 1; fi
 
+# Core reset run of the locked testbench at every core period from 7.0 to 9.6 ns in 0.1 ns steps and at both
+# grades' own periods, which must pass. CORE_RESET_SWEEP_RTL_DIR may name a patched copy of rtl/.
+CORE_RESET_SWEEP_RTL_DIR ?= rtl
+CORE_RESET_SWEEP_DIR ?= $(RESULTS_DIR)/core_reset_sweep/$(subst /,_,$(CORE_RESET_SWEEP_RTL_DIR))
+.PHONY: core-reset-sweep
+
+core-reset-sweep:
+	CLOCK_GATE_MODEL='$(CLOCK_GATE_MODEL)' SRAM_MODELS='$(SRAM_MODELS)' THREADS=$(THREADS) \
+	  tests/cases/core_reset_sweep/sweep.sh $(CORE_RESET_SWEEP_DIR) $(CORE_RESET_SWEEP_RTL_DIR)
+
 # Sign-off
 # Constraints and taps on the placed and stitched design
 early: $(RESULTS_DIR)/scan_stitch.odb
@@ -873,3 +883,13 @@ power-budget: $(CHECKED_LAYOUT)
 	  $(PNR) scripts/power_budget.tcl < /dev/null > $(BUDGET_DIR)/classes.log 2>&1 || { tail -20 $(BUDGET_DIR)/classes.log; exit 1; }
 	@grep "^power_budget" $(BUDGET_DIR)/classes.log
 	python3 scripts/power_budget.py --label $(GRADE_NAME) $(POWER_SIGNOFF)/instances.tsv $(BUDGET_DIR) | tee $(BUDGET_DIR)/budget.txt
+
+# Clock-gate activity of the workload on the final netlist, priced at both grades' periods (after make power-budget)
+GATE_ACTIVITY_DIR := $(RESULTS_DIR)/gate_activity
+TYPICAL_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+.PHONY: gate-activity
+
+gate-activity: $(CHECKED_LAYOUT)
+	$(CHECK_ENV) python3 scripts/gate_activity.py --liberty $(TYPICAL_LIB) --periods 8.51 7.40 \
+	  --instance-power $(POWER_SIGNOFF)/instances.tsv --clock-nets $(BUDGET_DIR)/clock_nets.tsv \
+	  --label $(GRADE_NAME) $(RESULTS_DIR)/final.v $(GATE_ACTIVITY_DIR)
