@@ -13,7 +13,7 @@ reading of ``shr_apb`` and ``shr_regs`` for three cases that the review of the r
 S14 came from the testbench and the reset check on the first version of the release 1.2 patch. Rows S15 to S17
 came from a review of the release 1.3 patch against the interface page's reset and APB rules, which also read the
 counters and the idle flags. Rows S18 to S22 came from a review of release 2.0's power plan and RTL changes
-against the specification and the interface page, before the layout work. The last column names the test or run that covers each row, and says so where that test or run does not exist yet.
+against the specification and the interface page, before the layout work. Rows S23 to S25 came from a review of release 2.1's plan, which takes release 2.0's levers to the 135 MHz grade, against the same pages and the tree stage of the first build at 7.40 ns. The last column names the test or run that covers each row, and says so where that test or run does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -322,6 +322,32 @@ against the specification and the interface page, before the layout work. The la
      - low
      - The configuration of release 2.0 lists it as a reset crossing in ``func``.
      - Sign-off's ``crossings`` check on release 2.0
+   * - S23
+     - In ``shift``, ``scan_en`` into the ``pclk`` registers is timed under the crossing bound of one core period
+       from the mean ``clk_core`` arrival, since its input delay counts from that arrival. Release 2.0's tree of
+       ``buf_2`` and ``buf_4`` raised the mean from 1.709 ns to 2.161 ns. Release 2.0's layout timed at 7.40 ns
+       read about -0.17 ns, and the first build of release 2.1 (p0) gave -0.152 ns in sign-off.
+     - high
+     - The 14 buffers between the clock port and the 13 unit gates take ``buf_8`` (0.19 ns off the mean), and
+       the ``scan_en`` branch of the ``pclk`` registers is sized like the others. The review's proposal to time
+       each domain's ``scan_en`` pins against that domain alone was not taken, because it removes a bound of
+       the constraints.
+     - Sign-off's ``slack`` check, ``shift`` at the slow corner: +0.125 ns on R1 and on release 2.1
+   * - S24
+     - With the levers as they stand the full-load power comes out about 0.25 mW under the goal. Buying the
+       mean arrival back with larger cells in the whole tree costs 0.73 to 1.91 mW at the tree stage and
+       misses the goal.
+     - medium
+     - Only the unit gates' feed is resized (0.15 mW at the tree stage). The gate-activity count stands
+       ready with 0.58 mW of low-risk enables, which release 2.1 did not need.
+     - Sign-off's ``power`` check: 40.28 mW against 40.54 mW
+   * - S25
+     - The plan named the east output path as where a later tree would bind. Its output delay counts from the
+       mean arrival, so the insertion delay does not enter it (+0.84 ns at the tree stage of p0). The
+       ``scan_en`` crossing of row S23 is where it lands.
+     - low (documents)
+     - The floorplan page names the ``scan_en`` crossing as the path that the mean arrival binds.
+     - The worst-path record of release 2.1
 
 The review of the release 1.3 patch also read the counters and the input unit's idle flags. Each counter half,
 ``counters_clear`` and ``fit_latency_max`` reset asynchronously, a counter read is taken in one execute cycle and

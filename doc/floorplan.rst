@@ -321,7 +321,7 @@ The tree of release 2.0
 
 Release 2.0 of the 117.5 MHz grade spends part of release 1.3's setup slack on the clock network, which took
 10.1 mW of the 23.2 mW that the standard cells drew at full load (``runs/power_lp.rst``). Four changes make the
-tree smaller, and the 135 MHz grade and releases 1.1 to 1.3 keep theirs.
+tree smaller. Release 2.1 takes them to the 135 MHz grade (next section), and releases 1.1 to 1.3 keep theirs.
 
 * Synthesis gives a fine gate up to eight register bits, so 808 gates serve what 1,192 did.
 * Ahead of the tree, each fine gate moves to the middle of its registers.
@@ -361,6 +361,69 @@ The figures of each run stand in ``runs/power_lp.rst``. The insertion delay at t
 to 2.22 ns, within the 2.7 ns budget, and the clock-pin slew at the typical corner is 131.7 ps, against
 sign-off's 150 ps. Each gate still drives at most
 eight pins, because Liberty's fanout limit of 8 holds on clock nets too.
+
+The tree of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 lays the 135 MHz grade out from the same ``rtl/`` with release 2.0's four changes and the same
+placement density. At 7.40 ns every one of them still saves power, but the tree of ``buf_2`` and ``buf_4``
+moves the mean ``clk_core`` arrival at the registers from 1.69 ns to 2.12 ns at the tree stage
+(``runs/power_135.rst``). The mean arrival binds one path of the block: ``scan_en`` into the ``pclk`` registers
+in ``shift``. Its input delay of 4.3 ns counts from the mean arrival, like every port budget, and the crossing
+bound of one core period then leaves 7.40 - 4.3 - 0.35 (setup) = 2.75 ns for the mean arrival and the
+``scan_en`` branch from the south edge to the APB slave on the north edge together, about 0.85 ns of it in the
+branch. Release 2.0's tree at this period gave -0.152 ns in sign-off (design review row S23). The east and west
+port paths count from the same mean, so a later tree does not cost them.
+
+Two changes take the slack back without giving up the small tree:
+
+* The 14 buffers between the ``clk_core`` port and the 13 unit gates take ``sg13g2_buf_8``
+  (``unit_gate_feed``). The tree builder had put its smallest cells there, and their slow edges slowed the
+  unit gates too. Since every gated register sits behind a unit gate, the mean falls by about 0.19 ns, for
+  0.15 mW at the tree stage. Larger cells in the whole tree would buy the same for 0.7 to 1.9 mW.
+* The ``scan_en`` branch of the ``pclk`` registers is sized like the other branches (an effort of 4,
+  ``scan_enable_crossing_effort``). Its largest inverters above the pins loaded the level above them with
+  their input for little drive gained.
+
+.. list-table:: Release 2.1's levers at the tree stage, 7.40 ns (power script, runs of ``runs/power_135.rst``)
+   :header-rows: 1
+
+   * - Lever
+     - Power
+     - Mean arrival
+   * - Fine gates of up to eight bits from synthesis
+     - -0.67 mW (L1 against q0)
+     - -0.21 ns
+   * - Placement density 0.9
+     - -0.81 mW (L2 against L1)
+     - -0.06 ns
+   * - Fine gates drive their registers alone or through one small buffer
+     - -3.15 mW (L3 against L2)
+     - -0.05 ns
+   * - Tree of ``buf_2`` and ``buf_4``
+     - -0.49 mW (L4 against L3)
+     - +0.43 ns
+   * - Fine gates moved among their registers
+     - -0.18 mW (p0 against L4)
+     - +0.05 ns
+   * - Unit gates fed by ``buf_8``
+     - +0.15 mW (u8 against p0)
+     - -0.19 ns
+   * - ``scan_en`` branch of ``pclk`` sized by effort
+     - -0.07 mW (s4 against p0)
+     - none; +0.05 ns on the branch
+
+Release 2.1 came out at 40.28 mW at full load in sign-off's power check, against release 1.3's 45.05 mW, with
++0.125 ns in ``shift`` and a largest insertion delay of 1.97 ns at the slow corner (run R1). The macro clock
+leads stay those of the table above.
+
+.. image:: images/layout_135.png
+   :width: 480
+   :alt: Routed layout of release 2.1 of the 135 MHz grade, with the macros where release 1.0 placed them, the
+         logic packed around the middle of the core and the 18 groups of spare cells in green
+
+The picture comes from ``make picture GRADE=135`` on run R1's layout, reduced to 800 pixels; the earlier
+picture of the 135 MHz grade's release 1.1 layout is ``images/layout_135_release_1.1.png``.
 
 Scan
 ----

@@ -7,19 +7,21 @@ The grades share the RTL, the outline, every pin and the power grid, so either c
 was planned. They differ in their timing models, hand-off constraints and power. This page is what the top level
 needs to place, connect, power, clock, time and test the block. Ports and registers are in the interface page,
 and the figures below come from layouts run8 (117.5 MHz) and run135-1 (135 MHz) of commit a30019c and their
-sign-off runs unless a row says otherwise. The 117.5 MHz grade is handed off as release 2.0, a new layout from
-the RTL with the same outline, pins, power grid and macro places, whose views ``make views`` builds into
-``build/shr_lp/views/``. The 135 MHz grade is handed off as release 1.3, the metal-only ECO of its release 1.2
-layout, itself a functional ECO of run135-1, with views from ``make views GRADE=135 ECO=metal`` in
-``build/shr_135_metal_eco/views/``. Release 2.0 draws 34.80 mW at full load in sign-off's power check, against
-39.21 mW for release 1.3 of the same grade, and its clock reaches the registers up to 2.22 ns after the port at
-the slow corner, against 1.94 ns.
+sign-off runs unless a row says otherwise. The 117.5 MHz grade is handed off as release 2.0 and the 135 MHz grade as release 2.1. Both are layouts of the
+same RTL (``rtl/``), with the same outline, pins, power grid and macro places and the same reset behaviour;
+``make views`` builds release 2.0's views into ``build/shr_lp/views/`` and ``make views GRADE=135`` release
+2.1's into ``build/shr_135_lp/views/``. Release 2.0 draws 34.80 mW at full load in sign-off's power check,
+against 39.21 mW for release 1.3 of the same grade, and release 2.1 draws 40.28 mW, against 45.05 mW for the 135
+MHz grade's release 1.3. The clock reaches the registers up to 2.22 ns after the port at the slow corner in
+release 2.0 and up to 1.97 ns in release 2.1. Release 2.1 takes the place of the 135 MHz grade's release 1.3,
+the metal-only ECO of run135-1's layout, whose reset behaviour (design review rows S15 and S16) differed from
+release 2.0's.
 
 Views
 -----
 
-``make views`` rebuilds every view of release 2.0 into ``build/shr_lp/views/``, and ``make views GRADE=135
-ECO=metal`` those of the 135 MHz grade's release 1.3 into ``build/shr_135_metal_eco/views/``. The abstract, the
+``make views`` rebuilds every view of release 2.0 into ``build/shr_lp/views/``, and ``make views GRADE=135``
+those of release 2.1 into ``build/shr_135_lp/views/``. The abstract, the
 timing models and the hand-off constraints are also released, in ``views/`` for the 117.5 MHz grade and in
 ``views/shr_135/`` for the 135 MHz grade, and sign-off checks at every run that the released files equal a
 rebuild from the same layout. The earlier releases' views stand in ``views/release_1.3/``,
@@ -68,7 +70,8 @@ port, in both modes and at both corners, against the 20 ps that ``make views-com
 difference is on ``s_axis_tdata[9]``, and every other port of either grade is within 7.0 ps (``runs/views.rst``).
 On release 2.0 the models lie within 15.9 ps of sign-off's flat timing (``s_axis_tdata[7]``, slow corner) and
 the hand-off constraints within 5.6 ps of sign-off's reading (``make views-compare`` on the layout of
-``runs/power_lp.rst``).
+``runs/power_lp.rst``). On release 2.1 they lie within 15.0 ps (``s_axis_tuser[2]``, slow corner) and 6.4 ps
+(``make views-compare GRADE=135`` on run lp135-R1's layout).
 The correction assumes the top level's clock driver at the pin, so a top level should keep 20 ps on the block's
 port paths or time the block flat.
 
@@ -141,7 +144,7 @@ Clocks and timing
 The arrival of each clock at the registers, from its port, is given below for the register nearest each clock's
 mean arrival (the reference point of the port budgets) and for the latest register.
 
-.. list-table:: Clock arrival at the registers, ns, early / late with the 5% derate (views of release 2.0, run8 and run135-1)
+.. list-table:: Clock arrival at the registers, ns, early / late with the 5% derate (views of releases 2.0 and 2.1, run8 and run135-1)
    :header-rows: 1
 
    * - Grade
@@ -169,12 +172,22 @@ mean arrival (the reference point of the port budgets) and for the latest regist
      - 0.556 / 0.615
      - 0.238 / 0.263
      -
-   * - 135 MHz
+   * - 135 MHz, release 2.1
+     - ``clk_core``
+     - 1.736 / 1.919
+     - 0.729 / 0.806
+     - 1.965 to a flop (own insertion-delay script)
+   * - 135 MHz, release 2.1
+     - ``pclk``
+     - 0.578 / 0.639
+     - 0.244 / 0.269
+     -
+   * - 135 MHz, run135-1
      - ``clk_core``
      - 1.544 / 1.706
      - 0.673 / 0.744
      - 1.714 to a flop (own insertion-delay script)
-   * - 135 MHz
+   * - 135 MHz, run135-1
      - ``pclk``
      - 0.546 / 0.604
      - 0.236 / 0.261
@@ -255,7 +268,9 @@ Power of run8 and run135-1 at the three loads of the testbench (``make power``),
 the grade's clock, with standard cells and macros apart. Release 2.0 of the 117.5 MHz grade draws 15.71 mW in
 its standard cells at full load at the typical corner, 1.38 mW at idle (8.8%) and 4.44 mW at partial load
 (28.3%), with the macros as before (``runs/power_lp.rst``), and its own reports stand in
-``build/shr_lp/views/power/``. Macro figures are estimates, because the timer weights
+``build/shr_lp/views/power/``. Release 2.1 of the 135 MHz grade draws 18.31 mW, 1.54 mW (8.4%) and 5.10 mW
+(27.8%), with 18.40 mW, 0.00 mW and 1.47 mW in the macros (``runs/power_135.rst``), and its reports stand in
+``build/shr_135_lp/views/power/``. The table gives run8 and run135-1. Macro figures are estimates, because the timer weights
 each access energy by the product of the enable duty cycles.
 
 .. list-table:: Power in mW

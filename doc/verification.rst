@@ -228,9 +228,19 @@ served in the RTL.
 The release sweep holds ``core_rst_n`` low for 166 ns and releases it 13.7 ns after edge 0, then for 192 ns
 with the release 0.3 ns before edge 1. For each edge from 0 to 10 an ``ID`` read is started so that its access phase
 begins at that edge, and the bench checks from the master's own timing that it did. Reads up to edge 4 must
-end with PSLVERR and return 0, reads from edge 6 on must return the ``ID``, and edge 5 may do either. In the
-``core_reset`` run of ``make bench`` the read at edge 5 was served for both release times, as expected of a
-simulation in which no synchronizer stage goes metastable.
+end with PSLVERR and return 0, reads from edge 6 on must return the ``ID``, and edge 5 may do either.
+
+On ``rtl/`` the ``core_reset`` run of ``make bench`` refuses one of the two reads at edge 5, at 8.51 ns and at
+7.40 ns (``access phase at edge 5 after a release: 1 of 2 refused``). A copy of the bench with probes, built in
+the build folder and not kept, showed that it is the read after the release 0.3 ns before edge 1, and that the
+read after the early release is served. The same copy, with its failures turned into notes, found this at every
+period from 7.0 to 9.6 ns in 0.1 ns steps. Since release 2.0 the APB slave learns of the release through the
+core's own synchronizer, which releases two ``clk_core`` edges after ``core_rst_n`` rises. After the early
+release that happens well before edge 1. After the late one it happens after edge 1, so the ready flag rises
+one ``pclk`` edge later and the read at edge 5 is refused. The interface page allows this because edge 1
+comes within two core periods of the rise (section Resets). On release 1.1, whose slave took ``core_rst_n``
+itself, the same run served both reads at 8.51 and 7.40 ns, since no synchronizer stage goes metastable in this
+simulation.
 
 A core reset 2 ns after the first edge of a write's access phase (one ``clk_core`` cycle or 87 ns wide,
 four times) catches the request on its way to the core. The request register clears only at the next
@@ -242,32 +252,58 @@ The last case sweeps a one-cycle core reset across a pedestal write (word 420) i
 110 ns after ``apb_penable`` rises. The bench cannot see when the core writes the word, so it fixes the phase
 instead. Each write starts at a ``pclk`` falling edge that lies 1.0 ns, and in a second sweep 5.0 ns, after a
 ``clk_core`` rising edge (to within 0.5 ns). Tables keep their contents through a core reset and nothing else
-writes the word, so a step that reads back the new value had its reset after the core wrote it. Each step
+writes the word, so a step that reads back the new value had its reset after the core took the write. Each step
 must read back the old or the new value, a step answered OKAY must read back the new one, and once a step has
 kept the new value every later step must too. A step that ends with PSLVERR and still keeps the new value
-had its reset between the write and the acknowledge's first sampling edge, which is the case on the interface
-page. The run fails unless each sweep has at least one such step. A step with its reset more than one
-``pclk`` period after the first step that kept the word must end normally.
+had its reset between the edge at which the core took the write and the acknowledge's first sampling edge,
+which is the case on the interface page. The run fails unless each sweep has at least one such step. A step
+with its reset more than one ``pclk`` period after the first step that kept the word must end normally.
 
-.. list-table:: Pedestal write with a one-cycle core reset (``core_reset`` run of ``make bench``)
+.. list-table:: Pedestal write with a one-cycle core reset on ``rtl/`` (``core_reset`` run of ``make bench``)
    :header-rows: 1
 
-   * - ``clk_core`` edge before the falling edge
+   * - Core period
+     - ``clk_core`` edge before the falling edge
      - Not written, PSLVERR
      - Written, PSLVERR
      - Written, OKAY
-   * - 1.0 ns
-     - 22 (40 to 61 ns)
-     - 38 (62 to 99 ns)
-     - 11 (100 to 110 ns)
-   * - 5.0 ns
-     - 17 (40 to 56 ns)
-     - 3 (57 to 59 ns)
+   * - 8.51 ns
+     - 1.0 ns
+     - 13 (40 to 52 ns)
+     - 7 (53 to 59 ns)
+     - 51 (60 to 110 ns)
+   * - 8.51 ns
+     - 5.0 ns
+     - 9 (40 to 48 ns)
+     - 11 (49 to 59 ns)
+     - 51 (60 to 110 ns)
+   * - 7.40 ns
+     - 1.0 ns
+     - 9 (40 to 48 ns)
+     - 11 (49 to 59 ns)
+     - 51 (60 to 110 ns)
+   * - 7.40 ns
+     - 5.0 ns
+     - 5 (40 to 44 ns)
+     - 15 (45 to 59 ns)
      - 51 (60 to 110 ns)
 
-The first phase makes the core write the word just after a ``pclk`` edge, so the acknowledge waits almost a
-whole period for its first sampling edge and most resets in that period cut the access. In the second the
-write lands 2.4 to 3.2 ns before an edge, and only three steps fall in the gap.
+The counts are the run's own lines (``core reset across a pedestal write``). The reset times in parentheses,
+and the edge times below, come from the copy of the bench with probes, which gave the same counts.
+
+Since release 1.2 the core acknowledges a table write at the edge that loads the table request, and the macro
+writes the word at the next edge whatever the reset does. At 8.51 ns that acknowledge edge comes 52.1 to
+53.1 ns after ``apb_penable`` rises in the first sweep and 48.1 to 49.1 ns in the second, and at 7.40 ns it
+comes at 48.2 and 44.2 ns. In every case the first ``pclk`` rising edge that samples the acknowledge is the one
+at 60 ns, so the steps from the acknowledge edge up to 59 ns end with PSLVERR and keep the word, and every
+step from 60 ns on ends normally.
+
+On release 1.1 the acknowledge came one core cycle later, at the edge at which the macro writes the word, and
+a reset before that edge lost the write. The same run on release 1.1's sources at 8.51 ns gave 22 (40 to
+61 ns), 38 and 11 steps in the first sweep. The write landed 0.6 to 1.5 ns after the ``pclk`` edge at 60 ns,
+so the acknowledge waited for the edge at 100 ns and most resets in that period cut the access. The second
+sweep gave 17, 3 and 51, with the write 2.4 to 3.3 ns before the edge at 60 ns, so only three steps fell in
+the gap.
 
 Core reset across record writing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -288,6 +324,122 @@ first record was offered exactly where the reference pass saw it, or not yet for
 point, so that the sweep really spans the writes. After the release no record of the lost event may leave. Run
 is set again and the same event is sent once more, and it must come out whole with tag 0, with the counters
 agreeing.
+
+Core reset run across core periods
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench places its resets and accesses by the core period, so each period meets other phases of ``pclk``.
+``make core-reset-sweep`` (``tests/cases/core_reset_sweep/sweep.sh``) builds the bench as ``make bench`` does
+and runs ``+test=core_reset`` at every period from 7.0 to 9.6 ns in 0.1 ns steps, and at 7.40 and 8.51 ns. A
+run passes on the rule of ``make bench``. The target fails when a run at either grade's period fails, when a log
+has no final line or when the bench binary is missing. Failures at the other periods are printed but do not
+fail it, because the bench has the limits described below. The whole sweep takes about two minutes, most of
+it the build. ``CORE_RESET_SWEEP_RTL_DIR`` may name a patched copy of ``rtl/``.
+
+We ran it on ``rtl/`` at commit f1c28ee (release 2.0), and on release 1.1's sources, recovered from ``rtl/`` as
+``make release-1.1-source`` does, into a build folder. The bench has not changed since the earlier sweep on
+release 1.1, and the new run on release 1.1 repeats that sweep's failures with the same messages and delays.
+
+.. list-table:: ``core_reset`` run by core period (``make core-reset-sweep``)
+   :header-rows: 1
+   :widths: 16 30 22 32
+
+   * - Period (ns)
+     - ``rtl/`` at f1c28ee
+     - Release 1.1
+     - Cause
+   * - 7.0 to 7.4, 7.6 to 7.9, 8.1 to 8.3, 8.5, 8.6, 8.9 to 9.2, 9.4, 7.40, 8.51
+     - pass
+     - pass
+     -
+   * - 7.5, 8.0, 9.6
+     - FAIL: no ``pclk`` falling edge 1.0 ns after a ``clk_core`` rising edge
+     - FAIL, the same
+     - Phase search (bench)
+   * - 8.4
+     - FAIL: ``s_axis_tready`` not low in core reset
+     - FAIL, the same
+     - Check in the same time step as the reset (bench)
+   * - 8.7
+     - FAIL: write undone by a reset 49.0 ns into it, later than one that kept it
+     - FAIL, the same at 56.0 ns
+     - Order rule of the pedestal write sweep, 1.0 ns phase (bench)
+   * - 8.8
+     - pass
+     - FAIL: ``s_axis_tready`` not low in core reset
+     - Check in the same time step as the reset (bench)
+   * - 9.3
+     - FAIL: write undone by a reset 51.0 ns into it, later than one that kept it
+     - FAIL, the same at 60.0 ns
+     - Order rule of the pedestal write sweep, 5.0 ns phase (bench)
+   * - 9.5
+     - pass
+     - FAIL: no reset fell between a pedestal write and its acknowledge (offset 5.0 ns)
+     - No step between the write and the sampling edge (bench)
+
+No failure is a fault of the block, and in none of them does the block break a rule of the interface page.
+The sources of releases 1.2 and 1.3, recovered the same way, fail at the same six periods as ``rtl/`` (the order
+rule at 48.0 and 52.0 ns), so 8.8 and 9.5 ns began to pass with release 1.2. The times and offsets below come
+from a copy of the bench with probes, built in the build folder and not kept.
+
+Phase search. Each pedestal write sweep first waits, for at most 100 edges, for a ``pclk`` falling edge that lies
+1.0 ns (or 5.0 ns) after a ``clk_core`` rising edge, to within 0.5 ns. The ``pclk`` falling edges lie at 3.7 ns
+plus multiples of 40 ns and the ``clk_core`` rising edges at half a period plus whole periods, so only a few
+offsets ever occur.
+At 8.0 ns five core periods make exactly 40 ns, and every falling edge lies 7.7 ns after a core edge. At 7.5 ns
+the offsets are 2.45, 4.95 and 7.45 ns, and at 9.6 ns they are 0.5, 2.1, 3.7, 5.3, 6.9 and 8.5 ns, where 0.5 ns
+misses the window by its open bound. This follows from the bench's two clocks alone and does not depend on the
+RTL.
+
+Same time step. The port rules are checked 0.1 ns after each ``clk_core`` falling edge. The record sweep lowers
+``core_rst_n`` 0.4, 1.7, 3.0, 4.3, 5.6 or 6.9 ns after a rising edge, in turn, and at 8.4 ns the 4.3 ns of steps
+3, 9 and 15 is exactly the time of the check. In those steps ``s_axis_tready`` and ``m_axis_tvalid`` are high
+before the reset. Verilator runs the check before the synchronizer's asynchronous clear has reached the two output
+registers, so the check sees ``core_rst_n`` low and the outputs still high. Both were low 1 ps later in all
+three steps. The other resets of the run are placed from ``pclk`` edges and the bench's own waits, so whether
+one meets a check depends on the absolute time. On release 1.1 at 8.8 ns the reset of the ``CTRL.run`` write in
+step 19 of the 44-step sweep fell on a check after the write had set run. On ``rtl/`` the run reaches that step
+at another time, and its reset falls 8.5 ns after a rising edge. Two other resets of that run fall on a check,
+with both outputs already low.
+
+Order rule. The pedestal write sweep expects every step after one that kept the word to keep it too. That holds
+only while the core acknowledges the write at the same edge in every step. ``apb_request`` rises at the
+``pclk`` rising edge 20 ns after ``apb_penable``, and the core acknowledges a table write three edges after its
+synchronizer first samples the request. The macro then writes the word at the next edge, even when the reset
+falls in between, so a reset after the acknowledge edge keeps the word and one before it loses the write. The
+alignment to within 0.5 ns lets the offset vary from step to step. When that range puts a core edge on either
+side of the request edge, the steps split between two acknowledge edges one core cycle apart.
+
+- At 8.7 ns the 1.0 ns sweep alternates between offsets of 0.85 and 1.45 ns. At 0.85 ns a core edge samples the
+  request 0.05 ns after it rises, and the acknowledge comes 46.15 ns after ``apb_penable`` rises. At 1.45 ns the
+  core edge comes 0.55 ns before the request, and the acknowledge at 54.25 ns. The reset at 48 ns (0.85 ns)
+  kept the word, and the one at 49 ns (1.45 ns) came before its acknowledge.
+- At 9.3 ns the 5.0 ns sweep cycles through 5.45, 4.85 and 5.15 ns, with the acknowledge at 56.85, 48.15 and
+  57.15 ns. The reset at 50 ns (4.85 ns) kept the word, and the one at 51 ns (5.15 ns) did not.
+
+Each outcome is one that the interface page allows (section Resets). At 7.6 ns (1.0 ns sweep) and 8.1 ns
+(5.0 ns sweep) such a split can occur too, but the offsets that the runs met lie on one side of it. On release
+1.1 the word was written at the acknowledge edge itself, one core cycle later, so the same splits failed at 56
+and 60 ns.
+
+No step between the write and the sampling edge. Each sweep must also have a step that ends with PSLVERR and
+keeps the word, which needs a reset between the edge that makes the write certain and the first ``pclk``
+rising edge that samples the acknowledge. On release 1.1 at 9.5 ns every step of the 5.0 ns sweep met the
+offset 4.95 ns, and the word was written 59.55 ns after ``apb_penable`` rose, 0.45 ns before that sampling edge.
+The only step in the gap, at 60 ns, lies on the sampling edge itself, where Verilator runs the edge first. On
+``rtl/`` the acknowledge at 50.05 ns makes the write certain, and the nine steps from 51 to 59 ns end with
+PSLVERR and keep the word. Note that the steps at 60 and 100 ns always fall on a ``pclk`` rising edge, where the
+outcome depends on the simulator's order within one time step.
+
+A run stops at its first failure, so at 7.5, 8.0, 8.4, 8.7, 9.3 and 9.6 ns the rest of the locked bench's run
+does not run. The copy with probes turned the four limits above into notes, looked again 1 ps later where a
+port rule failed in reset, and ran all 29 periods to the end on ``rtl/``. Every run ended with ``BENCH PASS``,
+so no other check of the run fails at any period of the sweep.
+
+The target was seen to fail on a copy of ``rtl/`` in which the ``s_axis_tready`` register of ``shr_input`` is
+cleared only at a clock edge (its asynchronous reset taken out). Every run, both grades' periods among them,
+failed with ``s_axis_tready not low in core reset``, and the target ended with an error. It also failed on a
+missing bench binary and on a run whose log was empty.
 
 APB crossing harness
 --------------------
@@ -487,11 +639,13 @@ and a bench derived from ``make s12`` for row S16, both outside the repository.
 Release 1.3 takes no spare flop into use, so scan still reaches all 6,048 functional flops. The 36 spare flops
 stay off the chains, and ``make check-scan_shift`` passes on all eight chains of both grades' layouts.
 
-Resets of release 2.0
----------------------
+Resets of releases 2.0 and 2.1
+------------------------------
 
 Release 2.0 fixes review rows S15 and S16 in the RTL, and two harnesses show each fault on release 1.3's RTL
-and its absence on release 2.0's. Both build like ``make s13`` and run at 8.51 ns and 7.40 ns.
+and its absence on the fixed RTL. Release 2.1 lays out the 135 MHz grade from the same ``rtl/``, so both grades
+now carry the fix. Both harnesses build like ``make s13`` and run at the grade's core period, 8.51 ns with
+``GRADE=117`` and 7.40 ns with ``GRADE=135``.
 
 ``make s15`` (``tests/cases/s15``) models a runt that clears only the core's reset synchronizer. No simulator
 models a partial reset, so the harness forces the synchronizer's two flops to 0 with ``core_rst_n`` held high,
@@ -517,22 +671,41 @@ at the edge after the first edge that follows a pulse. The same sweep with ``sca
    * - Harness
      - Release 1.3, 8.51 ns
      - Release 1.3, 7.40 ns
-     - Release 2.0, both periods
+     - ``rtl/`` (releases 2.0 and 2.1), both periods
    * - ``make s15``
-     - FAIL: 1,817 of 6,000 accesses hung
-     - FAIL: 1,689 hung
-     - pass, 0 failures; control 0 on both releases
+     - FAIL: 1,817 of 18,022 accesses hung
+     - FAIL: 1,689 of 18,022 hung
+     - pass: 6,000 runts, 18,022 accesses, 2,170 refused, 0 failures; control 0 on both releases
    * - ``make s16``
      - FAIL: 113 of 226 events after a pulse wrong, 11 ``bank_read_while_full``
      - FAIL: 105 of 226 wrong, 10 ``bank_read_while_full``
-     - pass, 0 of 226 wrong; control 0 on both releases
+     - pass: 332 events judged with ``scan_mode`` high and 335 with it low, 0 wrong (226 after a pulse in
+       each); control 0 on both releases
+
+The figures come from ``make s15`` and ``make s16`` with ``THREADS=2`` at both grades, on ``rtl/`` and with
+``S15_RTL_DIR`` or ``S16_RTL_DIR`` set to release 1.3's copy (``build/eco_1.3/rtl``, release 1.1's recovered
+sources with both ECO patches). The control rows of release 1.3 also end with 0 failures.
+
+CI runs both harnesses on ``rtl/`` at both grades' periods, and each must pass. It then runs both on release
+1.3's copy at 7.40 ns through ``make must-fail``, which passes only when the named harness ends with its own
+FAIL line. A pass, a build error or a run that stops without that line fails CI, so CI also fails if a harness
+stops finding its fault. The lines that it found were:
+
+- ``FAIL  s15 on build/eco_1.3/rtl: S15 FAIL: write at 161c never ends (a runt on the core synchronizer of
+  0.020 ns falling 18.600 ns after the setup edge)``
+- ``FAIL  s16 on build/eco_1.3/rtl: S16 FAIL: u_ct_bank0: write at an edge after one with core_rst_n low``
+
+``make must-fail`` was seen to fail when pointed at ``make s15`` on ``rtl/``, which passes (``FAIL  s15  passed,
+where it must fail``), and when it looked for the S16 line in the S15 harness's failure (``stopped without its
+own verdict``). CI does not run these two harnesses on release 1.3's copy at 8.51 ns.
 
 The first version of release 2.0's S16 fix failed ``make s16`` with 114 of 226 events wrong: four flops with an
 asynchronous clear took the stale value of a synchronously cleared one (review row S18). ``make s12``, ``make
 s13`` and ``make apb-crossing`` pass on release 2.0's RTL, the last with a harness wired as ``shr`` is now (row
-S20), while release 1.3's copy keeps its own harness. Neither harness covers metastability, the edge-5 case of
-row S21, which only the review's phase sweep ran, or a runt with ``scan_mode`` high, which stays open (row
-S15). Each run takes under 30 seconds.
+S20), while release 1.3's copy keeps its own harness. Neither harness covers metastability or a runt with
+``scan_mode`` high, which stays open (row S15). Neither reaches the edge-5 case of row S21, which the review's
+phase sweep ran and which the ``core_reset`` run meets at one release time (section Core reset against one
+access). Each run takes under 30 seconds.
 
 Figures
 -------
@@ -699,8 +872,9 @@ Not covered
 - The core-ready flag crossing inside the APB slave (review row S1). A simulation cannot show a flop pair
   that captures one asynchronous edge differently, so the crossing check at sign-off covers it. The APB
   crossing harness lets the first stage of every ``shr_sync`` resolve late, but never the release of a
-  ``shr_reset_sync``, so the access at edge 5 that the interface page allows to end with PSLVERR is reached
-  by no run.
+  ``shr_reset_sync``, so an access at edge 5 refused through a late release is reached by no run. The
+  ``core_reset`` run reaches the refusal at edge 5 that comes from the core synchronizer's two-edge release
+  on ``rtl/`` (section Core reset against one access).
 - The wait states of an access near a ``presetn`` pulse. The interface page bounds a served access to 2 to 8
   wait states, but the first access after ``presetn`` rises also waits for the slave's warm-up and for the
   core to finish the access that the reset cut, and the page gives no bound for that. The ``apb_reset`` run
@@ -713,37 +887,16 @@ Not covered
   of ``make apb-crossing`` meets the case once (at 780.5 us), and 96 times in seeds 1 to 100.
 - Scan shift and capture (review row R8), which their own simulation covers.
 - Timing: the bench runs without delays, and gate-level runs repeat it on the netlists.
-- The ``core_reset`` run at core periods other than the two grades' 8.51 and 7.40 ns. The bench's resets and
-  accesses are placed by the core period, so each period meets other phases of ``pclk``. A sweep of
-  ``+test=core_reset`` from 7.0 to 9.6 ns in steps of 0.1 ns, run by hand on the RTL of review row S11, passed
-  at both grades' periods and failed at 7.5, 8.0, 8.4, 8.7, 8.8, 9.3, 9.5 and 9.6 ns. Every failure is a limit
-  of the bench, and in none of them does the block break a rule of the interface page. At 7.5, 8.0 and 9.6 ns
-  the bench's own phase search finds no ``pclk`` falling edge 1.0 ns after a ``clk_core`` rising edge. At 8.4
-  and 8.8 ns the check that ``s_axis_tready`` is low in core reset runs in the same time step as a reset that
-  falls 0.1 ns after a ``clk_core`` falling edge, before the reset has reached the flop.
-- At 8.7 and 9.3 ns the pedestal write sweep (section Core reset against one access) fails on its order rule,
-  which expects every step after one that kept the word to keep it too. The rule holds only while the core
-  takes the request in the same cycle in every step, and the alignment to within 0.5 ns does not fix that
-  cycle when a ``clk_core`` rising edge lies within 0.5 ns of the ``pclk`` rising edge that raises
-  ``apb_request``. At 8.7 ns with the 1.0 ns phase the steps alternate between offsets of 0.85 and 1.45 ns. At
-  0.85 ns the request synchronizer takes the request 0.05 ns after it rises and the word is written 54.85 ns
-  after ``apb_penable`` rises, so the reset at 55 ns keeps it. At 1.45 ns the core edge comes 0.55 ns before
-  the request, the write moves one core cycle later (62.95 ns), and the reset at 56 ns clears the table
-  request first. At 9.3 ns the 5.0 ns sweep does the same between offsets of 4.95 ns (written at 57.35 ns,
-  kept by the reset at 59 ns) and 5.25 ns (due at 66.35 ns, cut by the reset at 60 ns). Each outcome is one
-  that the interface page allows (section Resets). At 7.2, 7.6 and 8.1 ns a core edge also lies in that band,
-  but the offsets that those runs meet stay on one side of it, and they pass.
-- At 9.5 ns the 5.0 ns sweep finds no step that ends with PSLVERR and keeps the word. Every step meets the
-  offset 4.95 ns, so the core writes the word 59.55 ns after ``apb_penable`` rises and the acknowledge is
-  first sampled 0.45 ns later, at a ``pclk`` rising edge. The sweep's resets fall at whole nanoseconds after a
-  ``pclk`` falling edge, so the only step in that gap is the one at 60 ns, which lies on the sampling edge
-  itself. Verilator runs the edge first in that time step, the synchronizer takes the acknowledge, and the
-  write ends normally, which the interface page allows. Note that the steps at 60 and 100 ns always fall on a
-  ``pclk`` rising edge, where the outcome depends on the simulator's order within one time step. The times
-  above came from a copy of the RTL with print statements, built in the build folder and not kept.
+- The ``core_reset`` run at core periods other than the two grades' 8.51 and 7.40 ns, beyond the sweep in section
+  Core reset run across core periods. That sweep covers 7.0 to 9.6 ns in steps of 0.1 ns on release 2.0's RTL,
+  and at 7.5, 8.0, 8.4, 8.7, 9.3 and 9.6 ns the locked bench stops at a limit of its own, so the rest of the run
+  ran there only in a copy of the bench outside the project tree. Periods between the steps and outside that
+  range were not run.
 - Release 1.1's fault of review row S12 shows in simulation only as macro inputs that change between edges
   (section Macro inputs under a core reset). No run models the macro's hold time or the clock gate's latch, so
   none shows a corrupted word.
 - APB accesses with ``scan_mode`` high (review rows S13 and S15 to S17). ``make s13`` covers full core
-  reset pulses. No run models a partial reset (row S15), changes ``scan_mode`` during operation (row S17), or
-  checks the events after a short core reset in scan mode (row S16).
+  reset pulses and ``make s16`` the events after a pulse shorter than a cycle. ``make s15`` models a runt on
+  the core synchronizer by forcing its flops, with ``scan_mode`` low only. No run models the analog behaviour
+  of a partial reset or a runt with ``scan_mode`` high (row S15), or changes ``scan_mode`` during operation
+  (row S17).

@@ -345,3 +345,36 @@ without fill, and utilization adds the macros (663,324 um2) over the core.
      - 695,124 um2, 51.3% utilization, 34.80 mW
      - power_lp.rst, signoff_lp.rst
 
+   * - lp135-p0
+     - 0c7f7ee
+     - release 2.0's levers on the 135 MHz grade (``make build/shr_135_lp/final.gds GRADE=135``), sign-off power,
+       clocks, slack and electrical (``--only``)
+     - +0.508 ``func``, -0.152 ``shift`` (sign-off, slow): ``scan_en`` into the ``pclk`` registers
+     - not counted
+     - +0.064 (sign-off, fast)
+     - 4 gcell edges over the adjusted capacity, each with free tracks
+     - 0 (router)
+     - 40.29 mW at full load
+     - power_135.rst
+   * - lp135-R1
+     - 0c7f7ee and work (``build/exp135/R1``), then 5b561dd
+     - lp135-p0 with the unit gates fed by ``buf_8`` and the ``scan_en`` branch of ``pclk`` sized by effort;
+       sign-off power, clocks, slack and electrical (``--only``). The committed settings give the same
+       ``final.def``.
+     - +0.595 ``func``, +0.125 ``shift`` (sign-off, slow)
+     - 0
+     - +0.047 (sign-off, fast)
+     - 4 gcell edges over the adjusted capacity, each with free tracks
+     - 0 (router)
+     - 40.28 mW, 695,108 um2, 51.3% utilization
+     - power_135.rst
+   * - lp135-R2
+     - 0c7f7ee and work (``build/exp135/R2``)
+     - lp135-R1 with ``buf_16`` feeding the unit gates
+     - +0.592 ``func``, +0.155 ``shift`` (sign-off, slow)
+     - 0
+     - +0.038 (sign-off, fast)
+     - 1 gcell edge over the adjusted capacity
+     - 0 (router)
+     - 40.46 mW; not taken
+     - power_135.rst
