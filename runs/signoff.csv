@@ -50,6 +50,23 @@ shr_135_eco,setup_slack_ns,0.186941
 shr_135_eco,synth_cells,29265
 shr_135_eco,timed_endpoints,36582
 shr_135_eco,wire_length_um,2.36651e+06
+shr_135_lp,bench_cycles_per_event,2304
+shr_135_lp,bench_fit_latency_cycles,25
+shr_135_lp,bench_load_end_ns,339811
+shr_135_lp,bench_load_start_ns,185795
+shr_135_lp,cell_area_um2,695108
+shr_135_lp,core_area_um2,2.64995e+06
+shr_135_lp,die_area_um2,2.70076e+06
+shr_135_lp,excepted_endpoints,15040
+shr_135_lp,exceptions,15
+shr_135_lp,hold_slack_ns,0.047312
+shr_135_lp,max_delays_ns,7.4
+shr_135_lp,period_ns,7.4
+shr_135_lp,power_mw,40.2772
+shr_135_lp,setup_slack_ns,0.124605
+shr_135_lp,synth_cells,28811
+shr_135_lp,timed_endpoints,35417
+shr_135_lp,wire_length_um,2.22125e+06
 shr_135_metal_eco,bench_cycles_per_event,2304
 shr_135_metal_eco,bench_fit_latency_cycles,25
 shr_135_metal_eco,bench_load_end_ns,339811
