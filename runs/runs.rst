@@ -378,3 +378,26 @@ without fill, and utilization adds the macros (663,324 um2) over the core.
      - 0 (router)
      - 40.46 mW; not taken
      - power_135.rst
+   * - lp135-1
+     - 227cc7b
+     - ``make signoff-135 THREADS=8`` on a clean checkout: release 2.1 built, SIGNOFF FAIL ``shr_135_lp`` on the
+       record check alone, which had no rows yet (30 passed), own checks pass, LEF MATCH
+     - +0.595 ``func``, +0.125 ``shift`` (sign-off, slow)
+     - 0
+     - +0.047 (sign-off, fast)
+     - 4 gcell edges over the adjusted capacity, each with free tracks
+     - 0 (kit deck)
+     - 695,108 um2, 51.3% utilization, 40.28 mW
+     - signoff_135_lp.rst
+   * - lp135-2 (final)
+     - 05eb7ba
+     - ``make signoff-135 THREADS=8`` on a clean checkout: release 2.1 built, SIGNOFF PASS ``shr_135_lp`` (31 passed; lock, frozen and levels not
+       applicable), own checks pass,
+       LEF MATCH
+     - +0.595 ``func``, +0.125 ``shift`` (sign-off, slow)
+     - 0
+     - +0.047 (sign-off, fast)
+     - 4 gcell edges over the adjusted capacity, each with free tracks
+     - 0 (kit deck)
+     - 695,108 um2, 51.3% utilization, 40.28 mW
+     - power_135.rst, signoff_135_lp.rst

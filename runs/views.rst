@@ -272,8 +272,22 @@ views are written as they were released.
      - +10.1 (``s_axis_tdata[9]``)
      - +17.5 (``s_axis_tdata[9]``)
      - +10.1 (``s_axis_tdata[9]``)
+   * - Release 2.0, 117.5 MHz (lp117-1)
+     - +15.9 (``s_axis_tdata[7]``)
+     - +12.0 (``s_axis_tdata[7]``)
+     - +15.9 (``s_axis_tdata[7]``)
+     - +11.3 (``s_axis_tdata[7]``)
+   * - Release 2.1, 135 MHz (lp135-R1)
+     - +15.0 (``s_axis_tuser[2]``)
+     - +10.0 (``s_axis_tuser[2]``)
+     - +14.9 (``s_axis_tuser[2]``)
+     - +9.9 (``s_axis_tuser[2]``)
 
-The hand-off constraints stay within 2.0 ps of sign-off's reading in every case. The release 1.3 rows compare
+The hand-off constraints stay within 2.0 ps of sign-off's reading in every case up to release 1.3, and within
+5.6 ps and 6.4 ps on releases 2.0 and 2.1 (an APB address input at the fast corner). The release 2.0 and 2.1 rows
+compare against the parasitics of sign-off's slack check on those layouts (``build/paths_lp20`` and
+``build/s135/R1``), whose slacks equal those of the whole sign-offs lp117-3 and lp135-1; on both the largest difference sits on a west
+data input again, and its cause was not looked for further. The release 1.3 rows compare
 against the parasitics of the whole sign-offs of those layouts, in their checkouts, and the ``--record`` runs'
 parasitics gave the same figures. With inverters in place of the buffers on the clock ports (``sg13g2_inv_2``
 and ``inv_8``), which the correction was not built from, ``func``
