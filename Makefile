@@ -11,7 +11,8 @@
 # out rtl/ in build/shr_lp, and RELEASE=2.1, the 135 MHz grade's default, lays out the same rtl/ in
 # build/shr_135_lp. RELEASE=1.1 builds a grade's release 1.1 layout in build/shr or build/shr_135 from release
 # 1.1's sources, which make recovers from rtl/ by reversing the later releases' patches, and the ECOs of releases
-# 1.2 and 1.3 start from that layout.
+# 1.2 and 1.3 start from that layout. RELEASE=3.0 lays out rtl/ at the 117.5 MHz grade in the compact outline,
+# in build/shr_compact.
 #
 # A step is redone when the content of its sources changes, not their dates. It depends on a stamp file
 # that holds the sha256 of its sources and is rewritten only when that sum changes.
@@ -36,12 +37,15 @@ endif
 # The mainline release of each grade, laid out from rtl/
 MAIN_RELEASE := $(if $(filter 117,$(GRADE)),2.0,2.1)
 RELEASE ?= $(MAIN_RELEASE)
-ifeq ($(filter $(RELEASE),1.1 $(MAIN_RELEASE)),)
-$(error RELEASE=$(RELEASE) is neither 1.1 nor $(MAIN_RELEASE), the grade's mainline; the ECOs of releases 1.2 and 1.3 are ECO=1 and ECO=metal)
+# The compact derivative of the 117.5 MHz grade
+COMPACT_RELEASE := $(if $(filter 117,$(GRADE)),3.0)
+ifeq ($(filter $(RELEASE),1.1 $(MAIN_RELEASE) $(COMPACT_RELEASE)),)
+$(error RELEASE=$(RELEASE) is none of 1.1, $(MAIN_RELEASE) (the grade's mainline) $(COMPACT_RELEASE); the ECOs of releases 1.2 and 1.3 are ECO=1 and ECO=metal)
 endif
-LP := $(if $(ECO),,$(filter $(MAIN_RELEASE),$(RELEASE)))
+COMPACT := $(if $(ECO),,$(filter $(COMPACT_RELEASE),$(RELEASE)))
+LP := $(if $(ECO),,$(filter $(MAIN_RELEASE) $(COMPACT_RELEASE),$(RELEASE)))
 GRADE_BASE := $(if $(filter 117,$(GRADE)),$(DESIGN),$(DESIGN)_$(GRADE))
-GRADE_NAME := $(GRADE_BASE)$(if $(filter metal,$(ECO)),_metal_eco,$(if $(ECO),_eco,$(if $(LP),_lp)))
+GRADE_NAME := $(GRADE_BASE)$(if $(filter metal,$(ECO)),_metal_eco,$(if $(ECO),_eco,$(if $(COMPACT),_compact,$(if $(LP),_lp))))
 RESULTS_DIR := build/$(GRADE_NAME)
 STAMPS := $(RESULTS_DIR)/stamps
 SYNTH_DIR := $(RESULTS_DIR)/synth
@@ -89,7 +93,7 @@ KIT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
 LAYOUT_ENV = $(KIT_ENV) GRADE=$(GRADE) RELEASE=$(if $(LP),$(RELEASE),1.1) RESULTS_DIR=$(RESULTS_DIR) NETLIST=$(NETLIST) SDC_FILE=$(SDC_LAYOUT) \
   CTS_ARGS="$(CTS_ARGS)"
 CHECK_ENV = $(KIT_ENV) RESULTS_DIR=$(RESULTS_DIR) SDC_FILE=$(SDC_FUNC) DESIGN_JSON=$(DESIGN_JSON) PNR="$(PNR)" \
-  NETLIST_SIM="$(NETLIST_SIM)"
+  NETLIST_SIM="$(NETLIST_SIM)" UTILIZATION_TARGET_PCT=$(if $(COMPACT),70,52)
 
 .PHONY: eco-source eco-frozen all synth scan stitch equiv equiv-layout bench early check-floorplan ci checks signoff gds picture views eco paths clean FORCE
 FORCE:
@@ -407,10 +411,10 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(RESULTS_DIR)/$(VIEWS_FROM).gds
 	cp $< $@
 
 # The released views, copied for a commit; sign-off compares them with a rebuild
-# The hand-off is release 2.0 of the 117.5 MHz grade in views/ and release 2.1 of the 135 MHz grade in
-# views/shr_135/. The earlier releases' views stay under views/release_1.3, views/release_1.2 and
+# The hand-off is release 2.0 of the 117.5 MHz grade in views/, release 2.1 of the 135 MHz grade in
+# views/shr_135/ and release 3.0, the compact derivative of the 117.5 MHz grade, in views/shr_compact/. The earlier releases' views stay under views/release_1.3, views/release_1.2 and
 # views/release_1.1 (with the 135 MHz grade's in shr_135/ below each) for their own sign-offs.
-VIEWS_RELEASE_DIR := views$(if $(LP),,$(if $(filter metal,$(ECO)),/release_1.3,$(if $(ECO),/release_1.2,/release_1.1)))$(if $(filter 117,$(GRADE)),,/$(GRADE_BASE))
+VIEWS_RELEASE_DIR := views$(if $(LP),$(if $(COMPACT),/shr_compact),$(if $(filter metal,$(ECO)),/release_1.3,$(if $(ECO),/release_1.2,/release_1.1)))$(if $(filter 117,$(GRADE)),,/$(GRADE_BASE))
 
 views-release: $(VIEWS_RELEASED)
 	@mkdir -p $(VIEWS_RELEASE_DIR)
@@ -813,7 +817,8 @@ clean:
 # signoff-metal-135), 1.2 (signoff-eco, signoff-eco-135) and 1.1 (signoff-release, signoff-release-135) stay
 # available: release 1.1's layout is rebuilt from the recovered sources, release 1.2 is its functional ECO and
 # release 1.3 the metal-only ECO on that.
-.PHONY: signoff-grade signoff-135 signoff-metal signoff-metal-135 signoff-eco signoff-eco-135 signoff-release signoff-release-135 lef-compare
+.PHONY: signoff-grade signoff-135 signoff-compact signoff-metal signoff-metal-135 signoff-eco signoff-eco-135 signoff-release \
+  signoff-release-135 lef-compare lef-order-cases
 
 signoff:
 	status=0; $(MAKE) signoff-grade GRADE=117 RELEASE=2.0 ECO= || status=1; \
@@ -822,6 +827,12 @@ signoff:
 signoff-135:
 	status=0; $(MAKE) signoff-grade GRADE=135 RELEASE=2.1 ECO= || status=1; \
 	$(MAKE) lef-compare GRADE=135 RELEASE=2.1 ECO= || status=1; exit $$status
+
+# Release 3.0 moves the pins with the shorter edges, so its abstract is held to release 1.0's pin names,
+# layers, sides and order alone
+signoff-compact:
+	status=0; $(MAKE) signoff-grade GRADE=117 RELEASE=3.0 ECO= || status=1; \
+	$(MAKE) lef-compare GRADE=117 RELEASE=3.0 ECO= || status=1; exit $$status
 
 signoff-metal-135:
 	status=0; $(MAKE) signoff-grade GRADE=135 ECO=metal || status=1; $(MAKE) lef-compare GRADE=135 ECO=metal || status=1; \
@@ -847,7 +858,11 @@ signoff-release-135:
 	$(MAKE) lef-compare GRADE=135 RELEASE=1.1 ECO= || status=1; exit $$status
 
 lef-compare: $(VIEWS_DIR)/$(DESIGN).lef
-	python3 scripts/lef_compare.py views/release_1.0/$(DESIGN).lef $<
+	python3 scripts/lef_compare.py $(if $(COMPACT),--sides-and-order) views/release_1.0/$(DESIGN).lef $<
+
+# The pin order comparison on release 3.0's committed abstract and on copies of it with a fault each
+lef-order-cases:
+	tests/cases/lef_compare/order_cases.sh views/release_1.0/$(DESIGN).lef views/shr_compact/$(DESIGN).lef build/lef-order-cases
 
 # Worst paths of each mode at the slow and fast corners, from sign-off's parasitics
 PATHS_DIR := $(RESULTS_DIR)/paths

@@ -144,16 +144,47 @@ proc check_span {label needed available} {
   }
 }
 
-set north_pins [llength [edge_ports $block [dict get $pin_plan north]]]
-set south_pins [llength [edge_ports $block [dict get $pin_plan south]]]
-set west_pins [llength [edge_ports $block [dict get $pin_plan west]]]
-set east_pins [llength [edge_ports $block [dict get $pin_plan east]]]
-set north_gap [expr {max($macro_channel, $north_pins * $pin_pitch)}]
-set south_gap [expr {max($macro_channel, $south_pins * $pin_pitch)}]
-set west_gap [expr {max($macro_channel, $west_pins * $pin_pitch)}]
-set east_gap [expr {max($middle_min_height, $east_pins * $pin_pitch)}]
-check_span "north row" [expr {$width(u_ct_bank0) + 2 * $macro_halo + $north_gap + $width(u_template0)}] $core_width
-check_span "south row" [expr {$width(u_ct_bank1) + 2 * $macro_halo + $south_gap + $width(u_template2)}] $core_width
+# Each edge's pins take their places at five tracks apart, where a position file gives the places, and the
+# pin pitch each otherwise
+proc read_pin_positions {path} {
+  set pins {}
+  set stream [open $path]
+  foreach line [split [read $stream] \n] {
+    if {![string match place_pin* $line]} {
+      continue
+    }
+    if {![regexp {^place_pin -pin_name \{(\S+)\} -layer (\S+) -location \{(\S+) (\S+)\} -pin_size \{(\S+) (\S+)\}$} \
+        $line -> name layer x y width height]} {
+      puts stderr "Error: cannot read the pin position '$line' in $path"
+      exit 1
+    }
+    dict set pins $name [list $layer $x $y $width $height]
+  }
+  close $stream
+  return $pins
+}
+
+proc pin_length {block patterns positions along pitch} {
+  set names [edge_ports $block $patterns]
+  if {$positions eq ""} {
+    return [expr {[llength $names] * $::pin_pitch}]
+  }
+  set places {}
+  foreach name $names {
+    lappend places [lindex [dict get $positions $name] $along]
+  }
+  return [expr {([llength [lsort -real -unique $places]] - 1) * $pitch}]
+}
+
+set source_pins [expr {$pin_positions eq "" ? "" : [read_pin_positions $pin_positions]}]
+set north_gap [expr {max($macro_channel, [pin_length $block [dict get $pin_plan north] $source_pins 1 [expr {5 * $pin_track_x}]])}]
+set south_gap [expr {max($macro_channel, [pin_length $block [dict get $pin_plan south] $source_pins 1 [expr {5 * $pin_track_x}]])}]
+set west_gap [expr {max($macro_channel, [pin_length $block [dict get $pin_plan west] $source_pins 2 [expr {5 * $pin_track_y}]])}]
+set east_gap [expr {max($middle_min_height, [pin_length $block [dict get $pin_plan east] $source_pins 2 [expr {5 * $pin_track_y}]])}]
+check_span "north row" [expr {$width(u_ct_bank0) + 2 * $macro_halo + $north_gap + $width(u_template0) + $east_channel}] \
+  $core_width
+check_span "south row" [expr {$width(u_ct_bank1) + 2 * $macro_halo + $south_gap + $width(u_template2) + $east_channel}] \
+  $core_width
 check_span "west column" [expr {$height(u_ct_bank1) + $height(u_ped_table) + $height(u_ct_bank0) \
   + 4 * $macro_halo + $west_gap + $macro_channel}] $core_height
 check_span "east column" [expr {$height(u_template0) + $height(u_template1) + $height(u_template2) \
@@ -170,7 +201,7 @@ if {$failures > 0} {
 proc snap {value origin step} {
   return [expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}]
 }
-set template_x [snap [expr {$core_x1 - $width(u_template0)}] $core_x0 $site_width]
+set template_x [snap [expr {$core_x1 - $east_channel - $width(u_template0)}] $core_x0 $site_width]
 set lane_top [expr {$core_y1 - $height(u_template0)}]
 set lane_bottom [expr {$core_y0 + $height(u_template2) + $lane_height}]
 set ped_y [snap [expr {$core_y0 + $core_height / 2}] $core_y0 $row_height]
@@ -202,9 +233,11 @@ dict for {pair lanes} $lane_pairs {
       set lane_area [expr {$lane_area + [dict get $unit_area $lane]}]
     }
   }
-  set region [expr {($lane_height - 2 * $macro_halo) * ($width(u_template0) + $macro_halo)}]
-  puts [format "Lane region %s: %.0f um2 between the halos, lanes %.0f um2 before scan (%.0f%%)" \
-    $pair $region $lane_area [expr {100 * $lane_area / $region}]]
+  set gap [dict get [list upper [expr {[lindex $place(u_template0) 1] - [lindex $place(u_template1) 1] - $height(u_template1)}] \
+    lower [expr {[lindex $place(u_template3) 1] - [lindex $place(u_template2) 1] - $height(u_template2)}]] $pair]
+  set region [expr {($gap - 2 * $macro_halo) * ($width(u_template0) + $macro_halo)}]
+  puts [format "Lane region %s: %.2f um between the pin edges, %.0f um2 between the halos, lanes %.0f um2 before scan (%.0f%%)" \
+    $pair $gap $region $lane_area [expr {100 * $lane_area / $region}]]
 }
 
 # Keep-outs: rows cut and a hard blockage over each halo
@@ -245,7 +278,93 @@ set_io_pin_constraint -pin_names [edge_ports $block [dict get $pin_plan east]] -
 
 # Both grades keep release 1.0's pins, so that the top level can exchange them. Without a position file the
 # pin placer puts each pin where its net is shortest, within its edge's span.
-if {$pin_positions ne ""} {
+# Release 3.0 reads the same positions and spaces each edge's pins anew in that edge's span. The pins keep
+# their order, layers and shared places, and release 1.0's steps where the span holds them. Where it does
+# not, only the steps wider than the pin pitch shrink, all in the same ratio, on whole tracks. The group is
+# centred where release 1.0's centre falls on the shorter edge, moved inside the span if it overhangs.
+proc respace_edge {label pins low high centre track pitch} {
+  upvar failures failures
+  set places [lsort -real -unique [dict values $pins]]
+  set steps {}
+  foreach first [lrange $places 0 end-1] second [lrange $places 1 end] {
+    if {$second - $first < $pitch - 1e-6} {
+      puts stderr [format "Error: %s pins %.2f um apart, under the pitch of %.2f um" $label [expr {$second - $first}] $pitch]
+      exit 1
+    }
+    lappend steps [expr {$second - $first}]
+  }
+  set extent [expr {[lindex $places end] - [lindex $places 0]}]
+  set least [expr {[llength $steps] * $pitch}]
+  check_span "$label pins" $least [expr {$high - $low}]
+  if {$least > $high - $low} {
+    return {}
+  }
+  set shrink 1.0
+  if {$extent > $high - $low} {
+    set shrink [expr {($high - $low - $least) / ($extent - $least)}]
+  }
+  set offsets {0.0}
+  foreach step $steps {
+    set wide [expr {floor(($step - $pitch) * $shrink / $track + 1e-6) * $track}]
+    lappend offsets [expr {[lindex $offsets end] + $pitch + $wide}]
+  }
+  set length [lindex $offsets end]
+  set start [expr {min(max($centre - $length / 2, $low), $high - $length)}]
+  set start [expr {ceil($start / $track - 1e-6) * $track}]
+  if {$start + $length > $high + 1e-6} {
+    set start [expr {floor(($high - $length) / $track + 1e-6) * $track}]
+  }
+  puts [format "%-14s %d pins at %d places from %.2f to %.2f um, steps kept %.0f%% beyond the pitch" \
+    "$label pins" [dict size $pins] [llength $places] $start [expr {$start + $length}] [expr {100 * $shrink}]]
+  set moved {}
+  dict for {name place} $pins {
+    dict set moved $name [expr {$start + [lindex $offsets [lsearch -real -exact $places $place]]}]
+  }
+  return $moved
+}
+
+if {$pin_positions ne "" && $pin_respace} {
+  lassign $pin_source_die source_width source_height
+  set die_box [$block getDieArea]
+  set new_width [expr {[$die_box dx] / double($dbu)}]
+  set new_height [expr {[$die_box dy] / double($dbu)}]
+  set failures 0
+  foreach {edge range_name along track pitch scale} [list \
+      north north_range 1 $pin_track_x [expr {5 * $pin_track_x}] [expr {$new_width / $source_width}] \
+      south south_range 1 $pin_track_x [expr {5 * $pin_track_x}] [expr {$new_width / $source_width}] \
+      west west_range 2 $pin_track_y [expr {5 * $pin_track_y}] [expr {$new_height / $source_height}] \
+      east east_range 2 $pin_track_y [expr {5 * $pin_track_y}] [expr {$new_height / $source_height}]] {
+    set names [edge_ports $block [dict get $pin_plan $edge]]
+    set places {}
+    foreach name $names {
+      if {![dict exists $source_pins $name]} {
+        puts stderr "Error: port $name has no position in $pin_positions"
+        exit 1
+      }
+      dict set places $name [lindex [dict get $source_pins $name] $along]
+    }
+    set values [dict values $places]
+    set centre [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2 * $scale}]
+    lassign [split [set $range_name] -] low high
+    set moved($edge) [respace_edge $edge $places $low $high $centre $track $pitch]
+  }
+  if {$failures > 0} {
+    puts stderr "Error: $failures edges cannot hold their pins"
+    exit 1
+  }
+  foreach edge {north south west east} {
+    dict for {name position} $moved($edge) {
+      lassign [dict get $source_pins $name] layer x y pin_width pin_height
+      switch $edge {
+        north {set location [list $position [expr {$new_height - $pin_height / 2}]]}
+        south {set location [list $position [expr {$pin_height / 2}]]}
+        west {set location [list [expr {$pin_width / 2}] $position]}
+        east {set location [list [expr {$new_width - $pin_width / 2}] $position]}
+      }
+      place_pin -pin_name $name -layer $layer -location $location -pin_size [list $pin_width $pin_height]
+    }
+  }
+} elseif {$pin_positions ne ""} {
   source $pin_positions
 } else {
   place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance $pin_pitch

@@ -327,18 +327,108 @@ def compare(reference, other):
     return lines
 
 
+def pin_side(name, pin, size):
+    """Side of the outline that a signal pin touches, and its place along that side."""
+    width, height = (Decimal(value) for value in size)
+    shapes = [item for item in pin_shapes(pin) if item[1] == "RECT"]
+    if len(shapes) != 1:
+        raise LefError(f"PIN {name} has {len(shapes)} rectangles, one expected")
+    x1, y1, x2, y2 = (Decimal(value) for value in shapes[0][-4:])
+    sides = []
+    if y2 == height:
+        sides.append(("north", (x1 + x2) / 2))
+    if y1 == 0:
+        sides.append(("south", (x1 + x2) / 2))
+    if x1 == 0:
+        sides.append(("west", (y1 + y2) / 2))
+    if x2 == width:
+        sides.append(("east", (y1 + y2) / 2))
+    if len(sides) != 1:
+        raise LefError(f"PIN {name} touches {len(sides)} sides of the outline, one expected")
+    return sides[0]
+
+
+def side_order(macro):
+    """Each side's pins as a list of groups at one place, in order along the side."""
+    places = {}
+    for name, pin in macro["pins"].items():
+        if pin["USE"] in ("POWER", "GROUND"):
+            continue
+        side, place = pin_side(name, pin, macro["SIZE"])
+        places.setdefault(side, {}).setdefault(place, []).append(name)
+    return {side: [sorted(groups[place]) for place in sorted(groups)] for side, groups in places.items()}
+
+
+def compare_sides_and_order(reference, other):
+    """Names, directions, layers, sides and order of the signal pins; outline and positions are not compared."""
+    lines = []
+    for name in reference["order"]:
+        if name not in other["pins"]:
+            lines.append(f"PIN {name} missing")
+            continue
+        ours, theirs = reference["pins"][name], other["pins"][name]
+        for key in ("DIRECTION", "USE"):
+            if ours[key] != theirs[key]:
+                lines.append(f"PIN {name} {key} changed: {ours[key]} -> {theirs[key]}")
+        layers = sorted({item[0] for item in pin_shapes(ours)})
+        new_layers = sorted({item[0] for item in pin_shapes(theirs)})
+        if layers != new_layers:
+            lines.append(f"PIN {name} layer changed: {' '.join(layers)} -> {' '.join(new_layers)}")
+    for name in other["order"]:
+        if name not in reference["pins"]:
+            lines.append(f"PIN {name} added")
+    if lines:
+        return lines
+    reference_sides = side_order(reference)
+    other_sides = side_order(other)
+    for side in sorted(set(reference_sides) | set(other_sides)):
+        groups = reference_sides.get(side, [])
+        new_groups = other_sides.get(side, [])
+        names = {name for group in groups for name in group}
+        new_names = {name for group in new_groups for name in group}
+        for name in sorted(names - new_names):
+            lines.append(f"PIN {name} left the {side} side")
+        for name in sorted(new_names - names):
+            lines.append(f"PIN {name} moved onto the {side} side")
+        if names == new_names and groups != new_groups:
+            for index, (group, new_group) in enumerate(zip(groups, new_groups)):
+                if group != new_group:
+                    lines.append(f"{side} side out of order at place {index + 1}: "
+                                 f"{' '.join(group)} -> {' '.join(new_group)}")
+                    break
+            if len(groups) != len(new_groups):
+                lines.append(f"{side} side has {len(groups)} places in the reference, {len(new_groups)} in the other")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare the outline and pins of two LEF abstracts.")
     parser.add_argument("reference")
     parser.add_argument("other")
+    parser.add_argument("--sides-and-order", action="store_true",
+                        help="compare the signal pins' names, directions, layers, sides and order alone")
     arguments = parser.parse_args()
 
     try:
         reference = read_lef(arguments.reference)
         other = read_lef(arguments.other)
+        if arguments.sides_and_order:
+            differences = compare_sides_and_order(reference, other)
     except LefError as error:
         print(f"Error: {error}")
         return 2
+
+    if arguments.sides_and_order:
+        for line in differences:
+            print(line)
+        print(f"SIZE: {' BY '.join(reference['SIZE'])} in the reference, {' BY '.join(other['SIZE'])} in the other, "
+              f"not compared")
+        if differences:
+            print(f"PIN ORDER MISMATCH: {len(differences)} differences")
+            return 1
+        count = sum(1 for pin in reference["pins"].values() if pin["USE"] not in ("POWER", "GROUND"))
+        print(f"PIN ORDER MATCH: {count} signal pins in the same names, layers, sides and order")
+        return 0
 
     differences = compare(reference, other)
     for line in differences:

@@ -120,7 +120,7 @@ load_ff = 20
 name = "outline_grown"
 build = "make -s plant-fault FAULT_SCRIPT=tests/faults/grow_outline.tcl RESULTS_DIR=$results GRADE=$grade THREADS=1"
 command = "make -s check-utilization NO_REBUILD=1 RESULTS_DIR=$results GRADE=$grade THREADS=1"
-says = "FAIL  utilization: 4"
+says = "FAIL  utilization: "
 needs = ["$results/final.odb"]
 
 [[fault]]
