@@ -412,13 +412,15 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(RESULTS_DIR)/$(VIEWS_FROM).gds
 
 # The released views, copied for a commit; sign-off compares them with a rebuild
 # The hand-off is release 2.0 of the 117.5 MHz grade in views/, release 2.1 of the 135 MHz grade in
-# views/shr_135/ and release 3.0, the compact derivative of the 117.5 MHz grade, in views/shr_compact/. The earlier releases' views stay under views/release_1.3, views/release_1.2 and
+# views/shr_135/ and release 3.0, the compact derivative of the 117.5 MHz grade, in views/shr_compact/ with its
+# power reports at three loads. The earlier releases' views stay under views/release_1.3, views/release_1.2 and
 # views/release_1.1 (with the 135 MHz grade's in shr_135/ below each) for their own sign-offs.
 VIEWS_RELEASE_DIR := views$(if $(LP),$(if $(COMPACT),/shr_compact),$(if $(filter metal,$(ECO)),/release_1.3,$(if $(ECO),/release_1.2,/release_1.1)))$(if $(filter 117,$(GRADE)),,/$(GRADE_BASE))
 
 views-release: $(VIEWS_RELEASED)
 	@mkdir -p $(VIEWS_RELEASE_DIR)
 	cp $^ $(VIEWS_RELEASE_DIR)/
+	$(if $(COMPACT),mkdir -p $(VIEWS_RELEASE_DIR)/power && cp $(VIEWS_DIR)/power/*.rpt $(VIEWS_RELEASE_DIR)/power/)
 
 # Port timing of each model against the flat layout with sign-off's parasitics, and of the layout under the
 # hand-off constraints against the committed ones as sign-off reads them. Each session takes one thread, so
@@ -713,13 +715,15 @@ check-floorplan: $(if $(NO_REBUILD),,$(RESULTS_DIR)/scan_stitch.odb)
 # them, the S15 and S16 sweeps seen to fail on release 1.3's copy at 7.40 ns, the locked bench of both grades on
 # each copy, the S12 sweep and, on release 1.3's copy, the S13 sweep at both grades' core periods and the APB
 # crossing harness; then the flow through placement and scan stitching of both grades' layouts of rtl/
-# (releases 2.0 and 2.1), with constraints, equivalence and floorplan check
+# (releases 2.0 and 2.1) and of the compact layout (release 3.0), with constraints, equivalence and floorplan
+# check, and the pin order comparison of release 3.0's abstract with its bad-input cases
 ci:
 	python3 scripts/grade_design.py --check $(foreach grade,$(GRADES),designs/$(subst _117,,$(DESIGN)_$(grade)).json) \
 	  $(foreach name,$(DESIGN) $(foreach grade,$(filter-out 117,$(GRADES)),$(DESIGN)_$(grade)),designs/$(name)_eco.json designs/$(name)_metal_eco.json) \
 	  designs/$(DESIGN)_135_lp.json
 	signoff run signoff/$(DESIGN)_lp.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-ci
 	signoff run signoff/$(DESIGN)_135_lp.toml --only lock,design,bench -j $(THREADS) --out build/signoff-ci-135
+	signoff run signoff/$(DESIGN)_compact.toml --only lock,design -j $(THREADS) --out build/signoff-ci-compact
 	$(MAKE) apb-crossing
 	$(MAKE) s12
 	$(MAKE) s13
@@ -740,6 +744,8 @@ ci:
 	for grade in $(GRADES); do \
 	  $(MAKE) stitch early equiv-layout check-floorplan GRADE=$$grade || exit 1; \
 	done
+	$(MAKE) stitch early equiv-layout check-floorplan GRADE=117 RELEASE=3.0
+	$(MAKE) lef-order-cases
 
 # A check that must fail: make MUST_FAIL with MUST_FAIL_ARGS must end with its own FAIL line, which names
 # MUST_FAIL_SAYS, and a pass, a build error or any other ending fails here
