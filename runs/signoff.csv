@@ -84,6 +84,23 @@ shr_135_metal_eco,setup_slack_ns,0.186821
 shr_135_metal_eco,synth_cells,29344
 shr_135_metal_eco,timed_endpoints,36583
 shr_135_metal_eco,wire_length_um,2.36645e+06
+shr_compact,bench_cycles_per_event,2304
+shr_compact,bench_fit_latency_cycles,25
+shr_compact,bench_load_end_ns,362921
+shr_compact,bench_load_start_ns,185803
+shr_compact,cell_area_um2,693190
+shr_compact,core_area_um2,1.95025e+06
+shr_compact,die_area_um2,1.99387e+06
+shr_compact,excepted_endpoints,15040
+shr_compact,exceptions,15
+shr_compact,hold_slack_ns,0.069583
+shr_compact,max_delays_ns,8.51
+shr_compact,period_ns,8.51
+shr_compact,power_mw,34.7388
+shr_compact,setup_slack_ns,1.18941
+shr_compact,synth_cells,28872
+shr_compact,timed_endpoints,35417
+shr_compact,wire_length_um,2.04686e+06
 shr_eco,bench_cycles_per_event,2304
 shr_eco,bench_fit_latency_cycles,25
 shr_eco,bench_load_end_ns,362921
