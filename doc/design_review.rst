@@ -13,7 +13,7 @@ reading of ``shr_apb`` and ``shr_regs`` for three cases that the review of the r
 S14 came from the testbench and the reset check on the first version of the release 1.2 patch. Rows S15 to S17
 came from a review of the release 1.3 patch against the interface page's reset and APB rules, which also read the
 counters and the idle flags. Rows S18 to S22 came from a review of release 2.0's power plan and RTL changes
-against the specification and the interface page, before the layout work. Rows S23 to S25 came from a review of release 2.1's plan, which takes release 2.0's levers to the 135 MHz grade, against the same pages and the tree stage of the first build at 7.40 ns. The last column names the test or run that covers each row, and says so where that test or run does not exist yet.
+against the specification and the interface page, before the layout work. Rows S23 to S25 came from a review of release 2.1's plan, which takes release 2.0's levers to the 135 MHz grade, against the same pages and the tree stage of the first build at 7.40 ns. Rows S26 to S33 came from a review of release 3.0's compact floorplan plan against the specification, the interface and integration pages and the floorplan script's output, with the first plan's trial layout (run c1) as evidence. The last column names the test or run that covers each row, and says so where that test or run does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -348,6 +348,60 @@ against the specification and the interface page, before the layout work. Rows S
      - low (documents)
      - The floorplan page names the ``scan_en`` crossing as the path that the mean arrival binds.
      - The worst-path record of release 2.1
+   * - S26
+     - The first compact plan put the template column flush with the core's east edge and left 143.62 um
+       between the halos of ``u_template3`` and ``u_template1``, 88,500 um2 against about 76,500 um2 that
+       clustering and output need at 0.9 density (124,000 um2 with lane 3). On c1 ``u_cluster`` sat in the
+       lower lane region, the 7.84 um strip beside ``u_template3`` carried 21 to 23 wires on 19 tracks, global
+       routing ended 137 tracks over, and full load read 35.21 mW.
+     - medium
+     - Second plan: lane regions of 220 um, so the gap between the pairs is 181.42 um (111,842 um2), and the
+       template column a halo (20 um) off the east edge.
+     - Run c2: 35 tracks over on 27 edges, 34.74 mW; the channel table of the floorplan page
+   * - S27
+     - The floorplan page said that the integration page lists release 3.0's pins, but that page still gave
+       release 1.0's outline and pin spans only.
+     - medium
+     - The integration page has a section on release 3.0 with its outline, every pin position, the feed
+       straps and vias, and its views.
+     - Integration page, section The compact derivative
+   * - S28
+     - The specification said that no point of a TopMetal1 strap is more than 75 um from a feed; every ``VSS``
+       strap runs 142.66 um past its southmost crossing (about 0.8 mV more).
+     - low (documents)
+     - The sentence gives the strap ends beyond the crossings.
+     - Sign-off's ``ir`` check on release 3.0
+   * - S29
+     - The plan's clock paragraph gave the clock pin as 283 um closer to the east side (140.6 um in that plan),
+       release 2.0's farthest macro clock pin as 2,390 um away (1,901 um), and fewer buffers ahead of each
+       macro, while c1's tree came 0.16 ns later at the registers' mean than release 2.0's.
+     - low (documents)
+     - Distances taken from the DEF; the paragraph gives the runs' insertion figures.
+     - Own insertion delay check (c2: 2.044 ns)
+   * - S30
+     - The row and column span checks counted pins at 2.0 um, while the pins take five tracks (2.10 or 2.40
+       um), so the east column's spare read 8.66 um where it was 4.06 um.
+     - low
+     - The span checks count each edge's pin places at five tracks.
+     - Floorplan log of every release
+   * - S31
+     - Figures that did not recompute: die area 1,993,911 um2 (1,993,871), core 1,950,216 um2 (1,950,246),
+       188 um lower (189.00), and lane regions sized from the setting rather than the placed macros.
+     - low (documents)
+     - Figures corrected; the floorplan script reports the placed lane gaps.
+     - Floorplan log, specification section Compact outline
+   * - S32
+     - The channel table left out the banks' and templates' write-mask pins and the templates' write data.
+     - low (documents)
+     - The table counts 205 pins a bank and 156 a template; every channel still needs under half its tracks.
+     - Floorplan page, section Macros and channels
+   * - S33
+     - CI ran the flow through placement for releases 2.0 and 2.1 only, so release 3.0's span checks and
+       floorplan check ran only by hand.
+     - low
+     - CI runs release 3.0 through placement and stitching with the early sign-off, the equivalence check and
+       the floorplan check.
+     - CI
 
 The review of the release 1.3 patch also read the counters and the input unit's idle flags. Each counter half,
 ``counters_clear`` and ``fit_latency_max`` reset asynchronously, a counter read is taken in one execute cycle and

@@ -607,6 +607,278 @@ access check (21 spares shut in on the 117.5 MHz layout, 27 on the 135 MHz one).
 324, and a planted Metal2 wire over ``spare_apb_nand2_1`` fails it. ``flow/eco_spares.tcl`` takes a caller's
 kinds but otherwise stays as it was, because release 1.2's layouts must rebuild from it unchanged.
 
+Compact plan (release 3.0)
+--------------------------
+
+Release 3.0 lays out the same netlist as release 2.0 in the outline of the specification (section Compact
+outline): a core of 1,714.08 x 1,137.78 um, 189.00 um lower and 283.20 um narrower. The logic then fills
+about 60% of the rows that the macros and their halos leave, against 36% in release 2.0, so the plan is judged
+by routing first. It keeps release 1.0's topology, because the data flow has not changed: the front end on the
+west edge, the corner-turn banks in the west corners, the template pairs with their lanes on the east side and
+the cluster records leaving between them. What no longer fits is the east column, and that is where the plan
+differs.
+
+.. code-block:: text
+
+                     north: pclk, presetn, apb_* (981.60 to 1,084.80 um)
+     +--------------------+-----------+--------------+--+
+     | u_ct_bank0 (R0)    |  APB      | u_template0  |  |
+     |                    |           | (R0)         |  |
+     +--------------------+           +--------------+  |
+     |  corner-turn writer             lanes 0, 1       |   221 um between pin edges
+     +-------------+                  +--------------+  |
+     | u_ped_table |  reader          | u_template1  |  |
+     | (R0)        |  zero suppression| (MX)         |  |
+     +-------------+  hit queue       +--------------+  |
+   west: s_axis_*        fit result, clustering, output  east: m_axis_* (485.10 to 664.02 um)
+     |  pedestal,                     +--------------+  |
+     |  common mode                   | u_template3  |  |
+     +--------------------+           | (R0)         |  |
+     | u_ct_bank1 (MX)    |           +--------------+  |
+     |                    |            lanes 2, 3       |   218 um between pin edges
+     |                    |           +--------------+  |
+     |                    |  clock    | u_template2  |  |
+     |                    |  and scan | (MX)         |  |
+     +--------------------+-----------+--------------+--+
+                     south: clk_core, core_rst_n, scan_* (812.16 to 1,083.84 um)
+
+The first plan kept the template column flush with the core's east edge and cut each lane region to 240 um,
+which left 143.62 um between the halos of ``u_template3`` and ``u_template1`` for the clustering and output
+units. Those need about 76,500 um2 at the placement density of 0.9, and the gap held 88,500 um2, so the placer
+put ``u_cluster`` into the lower lane region and a third of ``u_output`` beside ``u_template3``. Their wires to
+the east pins then ran round both ends of ``u_template3``: along the 7.84 um strip between the macro and the
+die edge (usage 21 to 23 against 19 tracks) and past its west halo, where the global router's tightest area
+was 110% full. Global routing ended 137 tracks over the adjusted capacity on 84 gcell edges (release 2.0: 9),
+and the tree builder, on those congested estimates, clustered its leaves at 3.3 registers a buffer against 4.3
+and spent skew on purpose. Full-load power came to 35.21 mW, over the 34.80 mW goal (run c1 in the run table).
+
+The plan below is the second. It takes another 20 um from each lane region for the gap between the pairs, and
+moves the template column one halo (20 um) off the east edge, so that the wires which pass the column have a
+channel of their own. It routed with 27 gcell edges over by 35 tracks, and the tree came out as release 2.0's
+(run c2).
+
+Spans
+~~~~~
+
+The floorplan script computes every span below from the core, the macros' sizes and the pin places before it
+places anything, and stops with an error on a span that does not fit. A pin group needs its places at five
+tracks apart: 2.40 um on the north and south edges and 2.10 um on the west and east.
+
+.. list-table:: Spans of the compact core (1,714.08 x 1,137.78 um)
+   :header-rows: 1
+
+   * - Span
+     - What it holds
+     - Needed
+     - Available
+   * - North row
+     - ``u_ct_bank0`` 784.48, two halos, the APB pins (103.20), ``u_template0`` 596.48, the east channel 20
+     - 1,544.16 um
+     - 1,714.08 um
+   * - South row
+     - ``u_ct_bank1`` 784.48, two halos, a 40 um channel, ``u_template2`` 596.48, the east channel 20
+     - 1,480.96 um
+     - 1,714.08 um
+   * - West column
+     - two banks and the pedestal table (3 x 191.34), four halos, the stream pins (44.10), a 40 um channel
+     - 738.12 um
+     - 1,137.78 um
+   * - East column
+     - four template macros (4 x 118.78), two lane regions of 220, two halos, the output pins (138.60)
+     - 1,093.72 um
+     - 1,137.78 um
+   * - West half
+     - the pedestal table and a halo
+     - 436.64 um
+     - 857.04 um
+   * - North pins
+     - 44 places between the halos of ``u_ct_bank0`` and ``u_template0``
+     - 103.20 um
+     - 272.80 um
+   * - South pins
+     - 13 places between the halos of ``u_ct_bank1`` and ``u_template2``
+     - 28.80 um
+     - 272.80 um
+   * - West pins
+     - 22 places between the halos of ``u_ct_bank1`` and ``u_ped_table``
+     - 44.10 um
+     - 335.66 um
+   * - East pins
+     - 67 places between the halos of ``u_template3`` and ``u_template1``
+     - 138.60 um
+     - 181.42 um
+
+With release 1.0's lane regions of 300 um the east column needs 1,253.72 um, 116 um more than the core has.
+We take 160 um from the two lane regions and give 40 um of it to the gap between the pairs. Each lane region
+is then 221.42 um between the pin edges (217.64 um for the lower pair, after the macros are put on whole
+rows) and 181.42 um between the halos, 111,842 um2 with one halo to the west (109,512 um2 below). Two lanes
+are 77,300 um2 of cells after synthesis, 69% of the region if they sat in it alone. They did not in release 2.0
+either, where the lanes settled west of their macros, and the cells that the region cannot hold spill west at
+the same distance to the hit queue. The gap between the pairs is 181.42 um between the halos, 111,842 um2,
+enough for the clustering and output units at the placement density.
+
+The other way to free height, a template pair in the north and south rows, fails: those rows hold a bank and
+one template already, and a second template would need 1,977 um of a 1,714 um row.
+
+Macros and channels
+~~~~~~~~~~~~~~~~~~~
+
+Every macro keeps its release 1.0 orientation, since every signal pin of the three SRAMs lies on its bottom
+edge and each pin edge must face the logic that uses it: the north macros R0 and the south ones MX,
+``u_template1`` (MX) facing ``u_template0`` and ``u_template3`` (R0) facing ``u_template2``, and
+``u_ped_table`` (R0) with its pins towards the front end below it. The halos stay at 20 um and the rows under
+every macro and halo are cut.
+
+.. list-table:: Macro places of the compact core (lower-left corner, um)
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Place
+   * - ``u_ct_bank0``
+     - R0
+     - (7.68, 952.56)
+   * - ``u_ct_bank1``
+     - MX
+     - (7.68, 7.56)
+   * - ``u_ped_table``
+     - R0
+     - (7.68, 574.56)
+   * - ``u_template0``
+     - R0
+     - (1,104.96, 1,024.38)
+   * - ``u_template1``
+     - MX
+     - (1,104.96, 684.18)
+   * - ``u_template3``
+     - R0
+     - (1,104.96, 343.98)
+   * - ``u_template2``
+     - MX
+     - (1,104.96, 7.56)
+
+We size each channel from the wires that must cross it. A track figure below is the global router's, after
+the layer adjustments of the placement section (Metal2 keeps 35% of its tracks, Metal3 50%, Metal4 and Metal5
+85%), at 0.48 um in x and 0.42 um in y. Each bank's pins are 64 data in, 64 data out, 64 write mask, 9 address
+and 4 control, and each template's 48 data in, 48 data out, 48 write mask, 8 address and 4 control.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Wires that must cross it
+     - Tracks
+   * - North gap, 312.80 um between ``u_ct_bank0`` and ``u_template0``
+     - 87 APB pins, and the APB slave's and registers' wires to the core (about 200)
+     - 780 vertical (Metal2 and Metal4)
+   * - Between ``u_ped_table`` and ``u_ct_bank0``, 186.66 um
+     - the bank's 205 pins, to the writer and reader below
+     - 600 horizontal (Metal3 and Metal5)
+   * - Between ``u_ct_bank1`` and ``u_ped_table``, 375.66 um
+     - both macros' pins, the 22 stream pins and the front end's pipeline
+     - 1,200 horizontal
+   * - West of the template column, 272.80 um from ``u_ct_bank1``'s halo to the templates' halo
+     - the lower lanes' samples from the hit queue (60 bits to each lane) and their scores to the fit result
+       (about 300 in all), beside the front end's own vertical wiring
+     - 680 vertical
+   * - East channel, 20 um of halo and the 7.84 um die margin beside the templates
+     - wires from the lower lane region and the clock to the east pins, which crossed the margin alone in the
+       first plan (23 against 19 tracks)
+     - 70 vertical
+   * - Lane regions, 181.42 um between the halos
+     - each template's 156 pins and the lanes' own wiring
+     - 580 horizontal each
+
+No channel needs more than half of its tracks for the wires that must cross it. The density of the logic
+between the channels is the risk, and the global router's map at each run shows where it lies.
+
+Pins
+~~~~
+
+The pins keep release 1.0's names, layers, sides and order. The floorplan script reads release 1.0's
+positions (``flow/pins.tcl``) and spaces each edge's pins anew within that edge's span. Pins that share a place
+on Metal2 and Metal4 keep sharing it, and release 1.0's steps are kept where the span holds them. Where it
+does not, the steps wider than the pitch shrink in one ratio, on whole tracks. Each group is centred where
+release 1.0's centre falls on the shorter edge, and moved inside its span where it would overhang.
+
+.. list-table:: Pin groups of release 3.0
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Places
+     - Stretch
+     - Steps
+   * - North
+     - ``pclk``, ``presetn``, ``apb_*`` (87)
+     - 44
+     - 981.60 to 1,084.80 um from the west edge
+     - release 1.0's (2.40 um)
+   * - South
+     - ``clk_core``, ``core_rst_n``, ``scan_*`` (20)
+     - 13
+     - 812.16 to 1,083.84 um from the west edge
+     - 2.40 um, and the wider ones at 51% of release 1.0's
+   * - West
+     - ``s_axis_*`` (22)
+     - 22
+     - 510.30 to 554.40 um from the south edge
+     - release 1.0's (2.10 um)
+   * - East
+     - ``m_axis_*`` (67)
+     - 67
+     - 485.10 to 664.02 um from the south edge
+     - 2.10 um, and the wider ones at 85% of release 1.0's
+
+``make lef-compare RELEASE=3.0`` holds release 3.0's abstract to release 1.0's in pin names, directions,
+layers, sides and order, with positions and outline left out (``scripts/lef_compare.py --sides-and-order``).
+``make lef-order-cases`` runs it on the committed abstract and on copies with two pins exchanged, a pin on
+another layer and a pin on another side, each of which must fail. The integration page lists the positions.
+
+Power grid
+~~~~~~~~~~
+
+The grid is release 2.0's over the smaller outline: TopMetal1 straps 2.2 um wide every 75.6 um, the first
+``VSS`` strap 18.9 um from the core's west edge, Metal1 rails and Metal5 straps over the macros. Release 2.0
+dropped 0.84 mV (0.07%) of its 3% budget, so the pitch could widen. We keep it, because it would give back
+little where it is needed. Each strap's via stacks take about five Metal2 and Metal4 tracks, so the two straps
+of a pitch hold 10 of its 157.5 vertical tracks (6.3%). Twice the pitch would return about 3%, spread evenly
+over the core, while the congestion that the router reports lies in a few small areas beside the macros, and
+the rail drop between straps grows with the square of the pitch. The free rows now carry the current of 1.14
+mm2 rather than 1.9 mm2, and a bound of the drop with the straps fed only at their ends stays near 14 mV, under
+the block's 16 mV. The chip's TopMetal2 straps keep their pitch of 150 um and their offsets from the block's
+south edge, which gives 176 ``VDD`` and 161 ``VSS`` feed points over this outline
+(``signoff/shr_compact.sources.toml``, from ``flow/chip_grid.py --release 3.0``).
+
+Clock, scan and spares
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tree, its buffers and the fine gates are release 2.0's. ``clk_core`` still enters on the south edge, at
+997.92 um from the west edge, 731.52 um from the east edge against 858.72 um in release 2.0. The farthest macro
+clock pin, ``u_ct_bank0``'s, is about 1,556 um of Manhattan wire from it, against 1,901 um in release 2.0. The
+macro clock leads keep release 2.0's aims (0.8 ns for the banks, 0.7 ns for the pedestal table, 0.5 ns for the
+templates), because the macros' read and write paths do not depend on their places. The aims are leads over
+the registers' mean arrival, so they hold wherever the tree puts that mean, and the tree stage taps each
+wrapper gate from the tree as before. In the first plan the congested tree put the registers' mean 0.16 ns later
+than release 2.0's at the tree stage, and its latest register left 0.17 ns of the 2.7 ns insertion budget,
+although all seven aims were met. The second plan's largest insertion delay is 2.044 ns in the own check,
+against 2.216 ns in release 2.0 (run c2). The leads are measured again in sign-off's
+parasitics, where release 2.1 left ``u_ct_bank1`` 0.018 ns beyond its 0.1 ns tolerance.
+
+The eight scan chains are stitched by location within their bands of 40 um as before, and the spare groups
+follow their units' cells, 18 groups of 18 cells. Neither depends on the outline beyond the cells' places.
+
+.. image:: images/layout_compact.png
+   :width: 600
+   :alt: Routed layout of release 3.0: corner-turn banks in the north-west and south-west corners, the pedestal
+         table on the west edge, the four template memories down the east side 20 um off the edge, the
+         clustering and output units between the template pairs, and the 18 spare groups in green
+
+The picture shows release 3.0 as routed (run c2), drawn by ``make picture RELEASE=3.0``. The logic fills the
+rows between the macros except the two strips between the banks and the templates on the north and south edges,
+which carry the APB, clock and scan pins and their wiring. Runs c1 and c2 with their congestion maps are
+recorded in ``runs/floorplan_compact.rst``.
+
 Running the stages
 ------------------
 

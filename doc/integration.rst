@@ -4,7 +4,8 @@ Integration
 The strip hit reconstructor is delivered as one hardened block, ``shr``, for the two instances of the readout
 concentrator (one per sensor side), in two grades: 117.5 MHz (``clk_core`` at 8.51 ns) and 135 MHz (7.40 ns).
 The grades share the RTL, the outline, every pin and the power grid, so either can be placed where the other
-was planned. They differ in their timing models, hand-off constraints and power. This page is what the top level
+was planned. Release 3.0, a compact derivative of the 117.5 MHz grade in a smaller outline, has a section of
+its own below. They differ in their timing models, hand-off constraints and power. This page is what the top level
 needs to place, connect, power, clock, time and test the block. Ports and registers are in the interface page,
 and the figures below come from layouts run8 (117.5 MHz) and run135-1 (135 MHz) of commit a30019c and their
 sign-off runs unless a row says otherwise. The 117.5 MHz grade is handed off as release 2.0 and the 135 MHz grade as release 2.1. Both are layouts of the
@@ -358,6 +359,74 @@ Sign-off's own power at full load is 39.14 mW at 117.5 MHz and 44.93 mW at 135 M
 included), from the same windows. The difference to the standard-cell figures above lies in the flops and comes
 from the two timers' reading of the scan flop's internal power, as the power run record explains. For the
 grid, use sign-off's figure.
+
+The compact derivative (release 3.0)
+------------------------------------
+
+Release 3.0 is the 117.5 MHz grade in a smaller outline, for a concentrator that wants the area back: the same
+RTL, timing constraints, reset behaviour, clocks and test as release 2.0, laid out at 70% utilization. It is a
+block of its own, not a drop-in for release 2.0, because its outline is smaller and its pins move with the
+shorter edges. ``make views RELEASE=3.0`` builds its views into ``build/shr_compact/views/``, and the released
+abstract, models, hand-off constraints and power reports stand in ``views/shr_compact/``. The figures below come
+from run c2 and its sign-off checks unless a row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 3.0
+     - Release 2.0
+   * - Outline
+     - 1,729.44 x 1,152.90 um (1.994 mm2)
+     - 2,012.64 x 1,341.90 um (2.701 mm2)
+   * - Full-load power, sign-off's check
+     - 34.74 mW
+     - 34.80 mW
+   * - Worst setup slack, slow corner
+     - +1.269 ns ``func``, +1.189 ns ``shift``
+     - +1.474 ns ``func``, +0.938 ns ``shift``
+   * - Largest ``clk_core`` insertion delay, slow corner
+     - 2.044 ns
+     - 2.216 ns
+
+Every pin keeps its name, layer, side and order, and only its position along the edge changes. The groups sit
+as follows, and the table at the end of this section gives every pin, in order along its edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Layer
+     - Span along the edge (um)
+   * - ``s_axis_*`` (22)
+     - west
+     - Metal3
+     - y 510.30 to 554.40
+   * - ``m_axis_*`` (67)
+     - east
+     - Metal3
+     - y 485.10 to 664.02
+   * - ``apb_*``, ``pclk``, ``presetn`` (87)
+     - north
+     - Metal2 and Metal4
+     - x 981.60 to 1,084.80
+   * - ``clk_core``, ``core_rst_n``, ``scan_*`` (20)
+     - south
+     - Metal2 and Metal4
+     - x 812.16 to 1,083.84
+
+The supply pins are TopMetal1 straps as in release 2.0, 2.2 um wide: 22 ``VDD`` straps centred at
+x = 64.38 + k x 75.6 um (k = 0 to 21) and 23 ``VSS`` straps at x = 26.58 + k x 75.6 um (k = 0 to 22), from the
+block's west edge. The top level runs its horizontal TopMetal2 straps over the block as the specification
+(section Power feed from the chip) requires, at least 10 um wide, with ``VDD`` centred at y = 75 + k x 150 um
+(k = 0 to 7) and ``VSS`` at y = 150 + k x 150 um (k = 0 to 6) from the block's south edge. A full TopVia2
+array is needed at each of the 176 ``VDD`` and 161 ``VSS`` crossings. Sign-off feeds the static drop analysis
+at exactly these crossings.
+
+The rules on orientation, routing over the block, clocks, resets and test are those of release 2.0 above.
+
+.. include:: compact_pins.rst
 
 Open items
 ----------

@@ -362,6 +362,42 @@ included, fill left out) and 663,324 um2 of macros. At 52% that needs a core of 
    * - Utilization of the routed design on this outline
      - 51.8% (own utilization script)
 
+Compact outline
+---------------
+
+Release 3.0 lays out the same RTL at the 117.5 MHz grade in a smaller outline, sized for 70% utilization,
+because release 2.0 fills only 51% of its core and the concentrator carries two instances. The outline is
+derived as above, from release 2.0's routed area: 695,124 um2 of standard cells (spare cells, clock tree,
+repair and hold buffers included, fill left out) and 663,324 um2 of macros, 1,358,448 um2 in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Value
+   * - Core at 70%
+     - 1,358,448 / 0.70 = 1,940,640 um2
+   * - Core height at 3:2, sqrt(1,940,640 / 1.5)
+     - 1,137.4 um, rounded up to 301 rows of 3.78 um (1,137.78 um)
+   * - Die height, with release 1.0's 7.56 um at top and bottom
+     - 1,152.90 um
+   * - Die width, 3:2 of the die height (1,729.35 um), on whole sites of 0.48 um
+     - 3,603 sites, 1,729.44 um
+   * - Core width, with 7.68 um at each side
+     - 3,571 sites, 1,714.08 um
+   * - Die
+     - 1,729.44 x 1,152.90 um (1,993,871 um2, 26.2% less than release 2.0's 2,700,762 um2)
+   * - Core
+     - 1,714.08 x 1,137.78 um (1,950,246 um2)
+   * - Utilization of release 2.0's routed area on this core
+     - 69.7%
+
+The own utilization check holds release 3.0 to 70% +- 2. The pins keep release 1.0's names, layers, sides and
+order and move with the shorter edges (floorplan, section Compact plan), so the top level places release 3.0
+as a block of its own. Each TopMetal1 strap and the chip's TopMetal2 straps below keep their pitch and
+offsets from the block's south-west corner, so the feed requirements of the next section hold unchanged over
+the smaller outline.
+
 Power feed from the chip
 ------------------------
 
@@ -387,7 +423,7 @@ straps cross ours, so the top level must provide the following over each instanc
 
 We chose 150 um because it is the pitch of a chip grid that carries its current on TopMetal2 with about 13% of
 that layer (two 10 um straps every 150 um) and leaves the rest for the chip's long signals. Each TopMetal1
-strap is then fed every 150 um, so no point of it is more than 75 um from a feed. Sign-off feeds the static
+strap is then fed every 150 um, so between its first and last crossing no point of it is more than 75 um from a feed. Beyond them a strap runs on to the core's edge, up to 143 um for ``VSS`` at the south end. Sign-off feeds the static
 drop analysis at exactly these crossings (one point on the TopMetal1 strap at each crossing's centre), which
 is the block's share of the drop. The feed points are generated from the flow's grid settings by
 ``flow/chip_grid.py``.

@@ -401,3 +401,38 @@ without fill, and utilization adds the macros (663,324 um2) over the core.
      - 0 (kit deck)
      - 695,108 um2, 51.3% utilization, 40.28 mW
      - power_135.rst, signoff_135_lp.rst
+
+   * - c1
+     - working tree before c36b302 (lane regions of 240 um, template column flush with the east edge)
+     - release 3.0's first plan, routed (``make build/shr_compact/final.gds RELEASE=3.0``), sign-off power,
+       clocks, slack and electrical (``--only``)
+     - +1.124 ``func``, +0.851 ``shift`` (sign-off, slow)
+     - 0
+     - +0.071 (sign-off, fast)
+     - 84 gcell edges over the adjusted capacity by 137 tracks, each with free tracks; tightest area 110% at
+       (1,051, 446) um, west of ``u_template3``
+     - 0 (router)
+     - 35.21 mW at full load, over the goal of 34.80 mW; 2.20 m of wire
+     - power_compact.rst, floorplan.rst
+   * - f_d150
+     - c36b302 and work (``build/expc/f_d150``)
+     - c1's placement with a leaf diameter of 150 um in the tree, routed, sign-off power, clocks and slack
+     - +0.813 ``shift`` (sign-off, slow)
+     - 0
+     - +0.078 (sign-off, fast)
+     - 111 gcell edges over the adjusted capacity by 148 tracks
+     - 0 (router)
+     - 35.20 mW; not taken
+     - power_compact.rst
+   * - c2
+     - c36b302
+     - release 3.0's second plan (lane regions of 220 um, template column 20 um off the east edge), routed,
+       sign-off power, clocks, slack and electrical (``--only``), own checks, views
+     - +1.269 ``func``, +1.189 ``shift`` (sign-off, slow)
+     - 0
+     - +0.070 (sign-off, fast)
+     - 27 gcell edges over the adjusted capacity by 35 tracks, each with free tracks; tightest area 111% at
+       (979, 778) um, west of ``u_template1``
+     - 0 (router)
+     - 34.74 mW at full load, 69.6% utilization, 2.05 m of wire
+     - power_compact.rst, floorplan.rst
