@@ -28,6 +28,9 @@ foreach side {max min} {
   report_checks -path_delay $side -format slack_only -digits 3
 }
 global_route -start_incremental
+if {$macro_trim_on_routes} {
+  source [file join [file dirname [info script]] macro_trim.tcl]
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -134,6 +134,11 @@ set macro_clock_lead {
 # since a tap's estimate came out up to 0.07 ns late once the branch was legalised.
 set macro_tolerance 0.1
 set macro_tap_early 0.05
+# Release 3.0 trims the leads again on the global routes, to within half the tolerance, because the tree
+# stage's estimate put u_template3's lead 0.067 ns under what sign-off's parasitics gave (run c2), while the
+# global routes' estimate came within 0.05 ns of sign-off's for every macro
+set macro_trim_on_routes [dict get {1.1 0 2.0 0 2.1 0 3.0 1} $release]
+set macro_route_band 0.05
 
 # Clock tree
 # Buffers of the tree below its root. Release 2.0 builds it of the two smallest: a buf_8 or buf_16 toggles
