@@ -88,19 +88,19 @@ shr_compact,bench_cycles_per_event,2304
 shr_compact,bench_fit_latency_cycles,25
 shr_compact,bench_load_end_ns,362921
 shr_compact,bench_load_start_ns,185803
-shr_compact,cell_area_um2,693190
+shr_compact,cell_area_um2,693202
 shr_compact,core_area_um2,1.95025e+06
 shr_compact,die_area_um2,1.99387e+06
 shr_compact,excepted_endpoints,15040
 shr_compact,exceptions,15
-shr_compact,hold_slack_ns,0.069583
+shr_compact,hold_slack_ns,0.067901
 shr_compact,max_delays_ns,8.51
 shr_compact,period_ns,8.51
-shr_compact,power_mw,34.7388
-shr_compact,setup_slack_ns,1.18941
+shr_compact,power_mw,34.7428
+shr_compact,setup_slack_ns,1.19153
 shr_compact,synth_cells,28872
 shr_compact,timed_endpoints,35417
-shr_compact,wire_length_um,2.04686e+06
+shr_compact,wire_length_um,2.04615e+06
 shr_eco,bench_cycles_per_event,2304
 shr_eco,bench_fit_latency_cycles,25
 shr_eco,bench_load_end_ns,362921
