@@ -377,7 +377,7 @@ against the specification and the interface page, before the layout work. Rows S
        macro, while c1's tree came 0.16 ns later at the registers' mean than release 2.0's.
      - low (documents)
      - Distances taken from the DEF; the paragraph gives the runs' insertion figures.
-     - Own insertion delay check (c2: 2.044 ns)
+     - Own insertion delay check (c3: 2.034 ns)
    * - S30
      - The row and column span checks counted pins at 2.0 um, while the pins take five tracks (2.10 or 2.40
        um), so the east column's spare read 8.66 um where it was 4.06 um.

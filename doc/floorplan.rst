@@ -861,9 +861,65 @@ templates), because the macros' read and write paths do not depend on their plac
 the registers' mean arrival, so they hold wherever the tree puts that mean, and the tree stage taps each
 wrapper gate from the tree as before. In the first plan the congested tree put the registers' mean 0.16 ns later
 than release 2.0's at the tree stage, and its latest register left 0.17 ns of the 2.7 ns insertion budget,
-although all seven aims were met. The second plan's largest insertion delay is 2.044 ns in the own check,
-against 2.216 ns in release 2.0 (run c2). The leads are measured again in sign-off's
-parasitics, where release 2.1 left ``u_ct_bank1`` 0.018 ns beyond its 0.1 ns tolerance.
+although all seven aims were met. The second plan's largest insertion delay is 2.034 ns in the own check,
+against 2.216 ns in release 2.0 (run c3).
+
+The tree stage judges the leads on the placement's estimated parasitics. On c2, sign-off's parasitics then
+put ``u_template3``'s lead at 0.614 ns, 0.014 ns beyond the tolerance, where the tree stage had 0.547 ns, as
+release 2.1 had left ``u_ct_bank1`` 0.018 ns beyond. The global routes' estimate came within 0.05 ns of
+sign-off's for all seven macros (0.618 ns for ``u_template3``). So release 3.0's route stage measures the
+leads again on the global routes, before its repairs, and trims each lead that is more than half the tolerance
+over its aim with a delay cell ahead of the macro's clock pin (``flow/macro_trim.tcl``). On the released layout
+(run c3) this put a ``buf_2`` ahead of ``u_template3``'s clock (0.617 ns, then 0.529 ns), and sign-off's
+parasitics give these leads at the slow corner.
+
+.. list-table:: Macro clock leads of release 3.0 over the registers' mean, slow corner, ns
+   :header-rows: 1
+
+   * - Macro
+     - Aim
+     - Tree stage
+     - Global routes, after the trim
+     - Sign-off's parasitics (c3)
+   * - ``u_ct_bank0``
+     - 0.8
+     - 0.793
+     - 0.771
+     - 0.809
+   * - ``u_ct_bank1``
+     - 0.8
+     - 0.724
+     - 0.723
+     - 0.745
+   * - ``u_ped_table``
+     - 0.7
+     - 0.652
+     - 0.649
+     - 0.666
+   * - ``u_template0``
+     - 0.5
+     - 0.529
+     - 0.515
+     - 0.541
+   * - ``u_template1``
+     - 0.5
+     - 0.447
+     - 0.418
+     - 0.442
+   * - ``u_template2``
+     - 0.5
+     - 0.461
+     - 0.471
+     - 0.511
+   * - ``u_template3``
+     - 0.5
+     - 0.547
+     - 0.529
+     - 0.520
+
+A lead under its aim can't be mended by a delay cell. The two furthest under it, ``u_ct_bank1`` and
+``u_template1``, stay 0.055 and 0.058 ns inside the tolerance. The worst-path record
+(``runs/paths_compact.rst``) says how the leads were measured.
 
 The eight scan chains are stitched by location within their bands of 40 um as before, and the spare groups
 follow their units' cells, 18 groups of 18 cells. Neither depends on the outline beyond the cells' places.
@@ -874,9 +930,9 @@ follow their units' cells, 18 groups of 18 cells. Neither depends on the outline
          table on the west edge, the four template memories down the east side 20 um off the edge, the
          clustering and output units between the template pairs, and the 18 spare groups in green
 
-The picture shows release 3.0 as routed (run c2), drawn by ``make picture RELEASE=3.0``. The logic fills the
+The picture shows release 3.0 as routed (run c3), drawn by ``make picture RELEASE=3.0``. The logic fills the
 rows between the macros except the two strips between the banks and the templates on the north and south edges,
-which carry the APB, clock and scan pins and their wiring. Runs c1 and c2 with their congestion maps are
+which carry the APB, clock and scan pins and their wiring. Runs c1 to c3 with their congestion maps are
 recorded in ``runs/floorplan_compact.rst``.
 
 Running the stages

@@ -368,7 +368,7 @@ RTL, timing constraints, reset behaviour, clocks and test as release 2.0, laid o
 block of its own, not a drop-in for release 2.0, because its outline is smaller and its pins move with the
 shorter edges. ``make views RELEASE=3.0`` builds its views into ``build/shr_compact/views/``, and the released
 abstract, models, hand-off constraints and power reports stand in ``views/shr_compact/``. The figures below come
-from run c2 and its sign-off checks unless a row says otherwise.
+from run c3 and its sign-off checks unless a row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -383,10 +383,10 @@ from run c2 and its sign-off checks unless a row says otherwise.
      - 34.74 mW
      - 34.80 mW
    * - Worst setup slack, slow corner
-     - +1.269 ns ``func``, +1.189 ns ``shift``
+     - +1.282 ns ``func``, +1.192 ns ``shift``
      - +1.474 ns ``func``, +0.938 ns ``shift``
    * - Largest ``clk_core`` insertion delay, slow corner
-     - 2.044 ns
+     - 2.034 ns
      - 2.216 ns
 
 Every pin keeps its name, layer, side and order, and only its position along the edge changes. The groups sit

@@ -90,3 +90,8 @@ north-west corners of the two inner templates, where the lanes' and the fit resu
 
 c2's tightest area is slightly fuller (111% against 110%) and covers more of the die above 100% (0.4%
 against 0.1%), over fewer and smaller edges. It routed without a marker, and we did not try a third plan.
+
+Release 3.0 is run c3: c2's floorplan, placement and tree, with the route stage's new trim of the macro clock
+leads on the global routes (one ``buf_2`` ahead of ``u_template3``'s clock) ahead of its repairs. Its first
+global route is c2's, its repaired one again 27 gcell edges over by 35 tracks, and it routed without a marker
+in 2.05 m of wire (floorplan page, section Clock, scan and spares).

@@ -436,3 +436,15 @@ without fill, and utilization adds the macros (663,324 um2) over the core.
      - 0 (router)
      - 34.74 mW at full load, 69.6% utilization, 2.05 m of wire
      - power_compact.rst, floorplan.rst
+   * - c3
+     - d9f9b52
+     - c2 with the macro clock leads trimmed again on the global routes (a ``buf_2`` ahead of ``u_template3``'s
+       clock), routed, sign-off power, clocks, slack and electrical (``--only``), own checks, views
+     - +1.282 ``func``, +1.192 ``shift`` (sign-off, slow)
+     - 0
+     - +0.068 (sign-off, fast)
+     - as c2 (27 gcell edges over the adjusted capacity by 35 tracks after the repair)
+     - 0 (router)
+     - 34.74 mW at full load, 69.6% utilization; all seven macro clock leads within 0.1 ns of their aims in
+       sign-off's parasitics
+     - power_compact.rst, paths_compact.rst

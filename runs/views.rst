@@ -287,16 +287,22 @@ views are written as they were released.
      - +6.5 (``s_axis_tvalid``)
      - +8.9 (``s_axis_tvalid``)
      - +6.5 (``s_axis_tvalid``)
+   * - Release 3.0, 117.5 MHz, compact outline (c3, released)
+     - +8.5 (``s_axis_tvalid``)
+     - +5.4 (``s_axis_tvalid``)
+     - +8.0 (``apb_pwdata[17]``, hold)
+     - +5.4 (``s_axis_tvalid``)
 
 The hand-off constraints stay within 2.0 ps of sign-off's reading in every case up to release 1.3, and within
 5.6 ps and 6.4 ps on releases 2.0 and 2.1 (an APB address input at the fast corner). The release 2.0 and 2.1 rows
 compare against the parasitics of sign-off's slack check on those layouts (``build/paths_lp20`` and
 ``build/s135/R1``), whose slacks equal those of the whole sign-offs lp117-3 and lp135-1; on both the largest difference sits on a west
 data input again, and its cause was not looked for further. On release 3.0 (``make views-compare RELEASE=3.0``
-with the parasitics of c2's sign-off checks, ``build/scomp/c2``) the largest difference is on ``s_axis_tvalid``,
-the west input with the longest path inside the block (a setup figure of +0.117 ns, where the data inputs read
--0.50 to -0.88 ns), and the next is 8.0 ps on the hold of ``apb_pwdata[17]``. The hand-off constraints stay
-within 1.4 ps of sign-off's reading. The cause of the west-input difference was again not found. The release 1.3 rows compare
+with the parasitics of each layout's sign-off checks, ``build/scomp/c2`` and ``build/scomp/c3``) the largest
+difference is on ``s_axis_tvalid``, the west input with the longest path inside the block (a setup figure of
++0.117 ns on c2, where the data inputs read -0.50 to -0.88 ns), and the next is 8.0 ps on the hold of
+``apb_pwdata[17]``. The hand-off constraints stay within 1.4 ps (c2) and 0.9 ps (c3) of sign-off's reading.
+The cause of the west-input difference was again not found. The release 1.3 rows compare
 against the parasitics of the whole sign-offs of those layouts, in their checkouts, and the ``--record`` runs'
 parasitics gave the same figures. With inverters in place of the buffers on the clock ports (``sg13g2_inv_2``
 and ``inv_8``), which the correction was not built from, ``func``
