@@ -819,7 +819,8 @@ clean:
 
 # Release 2.0 of the 117.5 MHz grade, laid out from rtl/ in build/shr_lp, and release 2.1 of the 135 MHz grade,
 # laid out from the same rtl/ in build/shr_135_lp. Each abstract is held to release 1.0's, which must keep the
-# outline and every pin's name, layer and place. The sign-offs of both grades' releases 1.3 (signoff-metal,
+# outline and every pin's name, layer and place. Release 3.0, the 117.5 MHz grade in the compact outline, is
+# laid out in build/shr_compact (signoff-compact). The sign-offs of both grades' releases 1.3 (signoff-metal,
 # signoff-metal-135), 1.2 (signoff-eco, signoff-eco-135) and 1.1 (signoff-release, signoff-release-135) stay
 # available: release 1.1's layout is rebuilt from the recovered sources, release 1.2 is its functional ECO and
 # release 1.3 the metal-only ECO on that.
