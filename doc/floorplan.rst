@@ -848,7 +848,9 @@ the rail drop between straps grows with the square of the pitch. The free rows n
 mm2 rather than 1.9 mm2, and a bound of the drop with the straps fed only at their ends stays near 14 mV, under
 the block's 16 mV. The chip's TopMetal2 straps keep their pitch of 150 um and their offsets from the block's
 south edge, which gives 176 ``VDD`` and 161 ``VSS`` feed points over this outline
-(``signoff/shr_compact.sources.toml``, from ``flow/chip_grid.py --release 3.0``).
+(``signoff/shr_compact.sources.toml``, from ``flow/chip_grid.py --release 3.0``). Sign-off's static drop on release 3.0
+at these feed points is 0.91 mV (0.08%) on the worse rail at 34.74 mW (run compact-2), against 0.84 mV on
+release 2.0, so the smaller outline costs the grid nearly nothing.
 
 Clock, scan and spares
 ~~~~~~~~~~~~~~~~~~~~~~

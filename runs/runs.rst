@@ -448,3 +448,27 @@ without fill, and utilization adds the macros (663,324 um2) over the core.
      - 34.74 mW at full load, 69.6% utilization; all seven macro clock leads within 0.1 ns of their aims in
        sign-off's parasitics
      - power_compact.rst, paths_compact.rst
+   * - compact-1
+     - b59ab48
+     - ``make signoff-compact THREADS=8`` on a clean checkout: c2's layout built, SIGNOFF PASS ``shr_compact``
+       (31 passed; lock, frozen and levels not applicable), own checks pass, PIN ORDER MATCH (196 signal pins);
+       superseded by c3 for the macro clock lead of ``u_template3``
+     - +1.269 ``func``, +1.189 ``shift`` (sign-off, slow)
+     - 0
+     - +0.070 (sign-off, fast)
+     - as c2
+     - 0 (kit deck)
+     - 693,190 um2, 69.6% utilization, 34.74 mW
+     - signoff_compact.rst
+   * - compact-2 (final)
+     - f3f35f1
+     - ``make signoff-compact THREADS=8`` on a clean checkout: release 3.0 (c3) built, SIGNOFF PASS
+       ``shr_compact`` (31 passed; lock, frozen and levels not applicable), own checks pass, PIN ORDER MATCH
+       (196 signal pins)
+     - +1.282 ``func``, +1.192 ``shift`` (sign-off, slow)
+     - 0
+     - +0.068 (sign-off, fast)
+     - as c2 (27 gcell edges over the adjusted capacity by 35 tracks, each with free tracks)
+     - 0 (kit deck)
+     - 693,202 um2, 69.6% utilization, 34.74 mW, 1,993,871 um2 die
+     - signoff_compact.rst
