@@ -460,7 +460,7 @@ without fill, and utilization adds the macros (663,324 um2) over the core.
      - 0 (kit deck)
      - 693,190 um2, 69.6% utilization, 34.74 mW
      - signoff_compact.rst
-   * - compact-2 (final)
+   * - compact-2
      - f3f35f1
      - ``make signoff-compact THREADS=8`` on a clean checkout: release 3.0 (c3) built, SIGNOFF PASS
        ``shr_compact`` (31 passed; lock, frozen and levels not applicable), own checks pass, PIN ORDER MATCH
@@ -469,6 +469,18 @@ without fill, and utilization adds the macros (663,324 um2) over the core.
      - 0
      - +0.068 (sign-off, fast)
      - as c2 (27 gcell edges over the adjusted capacity by 35 tracks, each with free tracks)
+     - 0 (kit deck)
+     - 693,202 um2, 69.6% utilization, 34.74 mW, 1,993,871 um2 die
+     - signoff_compact.rst
+   * - compact-3 (final)
+     - 8a007a8
+     - ``make signoff-compact THREADS=8`` on a clean checkout of the commit that adds compact-2's records:
+       SIGNOFF PASS ``shr_compact`` (31 passed; lock, frozen and levels not applicable), own checks pass, PIN ORDER
+       MATCH (196 signal pins); figures and power reports equal compact-2's
+     - +1.282 ``func``, +1.192 ``shift`` (sign-off, slow)
+     - 0
+     - +0.068 (sign-off, fast)
+     - as c2
      - 0 (kit deck)
      - 693,202 um2, 69.6% utilization, 34.74 mW, 1,993,871 um2 die
      - signoff_compact.rst

@@ -85,3 +85,26 @@ the macros 16.01 mW, 0.91 mV (0.08%) of static drop on the worse rail, 0 DRC mar
 of signal wire, 693,202 um2 of cells (69.6%), 131.7 ps of clock-pin slew at the typical corner and 28,872
 cells after synthesis. The three surviving mutants are those of releases 1.3 to 2.1 (5, 24 and 107). The
 power reports at three loads in ``views/shr_compact/power/`` are this run's.
+
+Third run: the released commit
+------------------------------
+
+On commit 8a007a8, which adds to f3f35f1 only documents, run records and the power reports of compact-2, the
+run (compact-3) took 61 minutes, 40 of them in the DRC deck, and gave the same result::
+
+    PASS  rebuilt      9 of 9 items passed, 2 s
+    PASS  equiv        6 of 6 items passed, 120 s
+    PASS  slack        39 of 39 items passed, 172 s
+    PASS  power        4 of 4 items passed, 733 s
+    PASS  lvs          12 of 12 items passed, 912 s
+    PASS  ir           2 of 2 items passed, 969 s
+    PASS  drc          3 of 3 items passed, 2399 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       12 of 12 items passed, 551 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS shr_compact: 31 passed; not applicable: lock, frozen, levels
+
+Every own check passed with the same lines as compact-2's, and ``PIN ORDER MATCH: 196 signal pins``. Its
+figures equal compact-2's (``power_mw=34.743``, ``setup_slack_ns=1.1915``, ``hold_slack_ns=0.067901``,
+``synth_cells=28872``, ``wire_length_um=2.0462e+06``), and the seven power reports it wrote equal the committed
+ones byte for byte.
