@@ -937,6 +937,147 @@ rows between the macros except the two strips between the banks and the template
 which carry the APB, clock and scan pins and their wiring. Runs c1 to c3 with their congestion maps are
 recorded in ``runs/floorplan_compact.rst``.
 
+150 MHz plan (release 4.0)
+--------------------------
+
+The 150 MHz derivative has ten macros: the two banks and the pedestal table are each a pair of 256-word macros
+(specification, section 150 MHz derivative), and the four template memories are as before. Until its own
+outline is derived at its RTL freeze, it is laid out in release 1.0's outline with release 1.0's pins and
+grid. The data flow is the same, so the plan keeps release 1.0's topology: the front end at the west pins, the
+corner-turn banks in the west corners, the pedestal table above the west pins, the template pairs on the east
+side with their lanes between them, and the cluster records leaving east between the pairs.
+
+A 256x64 macro is as wide as a 512x64 one (784.48 um) and 118.78 um high against 191.34 um, and a 256x32 one is
+416.64 um wide. Every signal pin of all three kinds lies on the bottom edge. A bank pair therefore stands in its
+corner as two macros facing each other across an 80 um channel: the upper one R0 with its pins down, the lower
+one MX with its pins up. Both pin rows open onto the channel, and so does the pair's read capture register,
+which takes the data of either macro, so both read paths stay short. The write data, mask and address of the
+two macros are the same nets, and the pins of one bit sit at the same x in both rows, so each crosses the
+channel straight. The pedestal pair stands side by side with both pin rows down, towards the front end, with a
+channel of two halos (40 um) between the two macros.
+
+.. code-block:: text
+
+                     north: pclk, presetn, apb_* (release 1.0's places)
+     +--------------------+-----------+--------------+
+     | u_ct_bank0 high R0 |  APB      | u_template0  |
+     |- - - - - - - - - - |           | (R0)         |
+     |   80 um channel    |           +--------------+
+     |- - - - - - - - - - |                lanes 0, 1    300 um between pin edges
+     | u_ct_bank0 low MX  |  writer   +--------------+
+     +--------------------+           | u_template1  |
+     |                       reader   | (MX)         |
+     | u_ped low | u_ped high         +--------------+
+     |  (R0)     |  (R0)  zero suppr. fit result,      east: m_axis_*
+     +-----------+--------+ hit queue clustering,
+   west: s_axis_*   front end         output  +--------------+
+     |                                         | u_template3  |
+     +--------------------+                    | (R0)         |
+     | u_ct_bank1 low R0  |                    +--------------+
+     |- - - - - - - - - - |                lanes 2, 3
+     |   80 um channel    |  clock    +--------------+
+     |- - - - - - - - - - |  and scan | u_template2  |
+     | u_ct_bank1 high MX |           | (MX)         |
+     +--------------------+-----------+--------------+
+                     south: clk_core, core_rst_n, scan_*
+
+The first way that came to mind, each pair side by side in the north and south rows, needs 1,609 um for a bank
+pair and its halos and 2,205 um with a template beside it, in a core 1,997 um wide. Two macros of a pair back to
+back, the pins of one facing the other's blank edge, would need the same channel but route one macro's 205
+pins round the other, and put the capture register far from one of them.
+
+Spans of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan script computes these spans before it places anything and stops with an error on one that does
+not fit. The figures below are those of the first floorplan run on release 1.0's core (1,997.28 x 1,326.78 um).
+
+.. list-table:: Spans of the 150 MHz plan
+   :header-rows: 1
+
+   * - Span
+     - What it holds
+     - Needed
+     - Available
+   * - North row
+     - ``u_ct_bank0``'s upper macro 784.48, two halos, the APB pins, ``u_template0`` 596.48
+     - 1,524.16 um
+     - 1,997.28 um
+   * - South row
+     - ``u_ct_bank1``'s lower macro 784.48, two halos, a 40 um channel, ``u_template2`` 596.48
+     - 1,460.96 um
+     - 1,997.28 um
+   * - West column
+     - two bank pairs (2 x 317.56), the pedestal table 118.78, four halos, the stream pins, a 40 um channel
+     - 918.00 um
+     - 1,326.78 um
+   * - West, below the table
+     - a bank pair, two halos and the stream pins, in the lower half
+     - 401.66 um
+     - 663.39 um
+   * - West, above the table
+     - the table, two halos, a 40 um channel and a bank pair, in the upper half
+     - 516.34 um
+     - 663.39 um
+   * - East column
+     - four template macros, two lane regions of 300, two halos, the output pins
+     - 1,253.72 um
+     - 1,326.78 um
+   * - West half
+     - the pedestal pair, the halos between and beside it
+     - 893.28 um
+     - 998.64 um
+   * - Pair channel
+     - two halos and 30 um of rows for the capture registers
+     - 70.00 um
+     - 80.00 um
+
+Release 1.0's stream pins lie 604.38 to 648.48 um from the south edge. The pedestal pair's bottom edge stays
+where release 1.0's table stood (669.06 um), so the pins keep their places between the lower bank pair's halo
+(345 um) and the table's (649 um).
+
+.. list-table:: Macro places of the 150 MHz plan on release 1.0's core (lower-left corner, um)
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Place
+   * - ``u_ct_bank0.u_macro_high``
+     - R0
+     - (7.68, 1,213.38)
+   * - ``u_ct_bank0.u_macro_low``
+     - MX
+     - (7.68, 1,013.04)
+   * - ``u_ped_table.u_macro_low``
+     - R0
+     - (7.68, 669.06)
+   * - ``u_ped_table.u_macro_high``
+     - R0
+     - (464.16, 669.06)
+   * - ``u_ct_bank1.u_macro_low``
+     - R0
+     - (7.68, 204.12)
+   * - ``u_ct_bank1.u_macro_high``
+     - MX
+     - (7.68, 7.56)
+   * - ``u_template0`` to ``u_template3``
+     - R0, MX, R0, MX
+     - as release 2.0 (1,408.32, from 1,213.38 down to 7.56)
+
+Each bank pair's channel carries the 64 data, 64 mask and 8 address nets of both macros across it, 128 data
+outputs into the capture register and 64 read data bits out at its east end: about 210 nets through a mouth of
+80 um, which has about 290 horizontal tracks on Metal3 and Metal5 after the layer adjustments. The pedestal
+pair's 40 um channel carries nothing but power.
+
+Pins, grid and clock
+~~~~~~~~~~~~~~~~~~~~
+
+The pins are release 1.0's, by name, layer, side and place (``flow/pins.tcl``), and the grid is release 2.0's.
+The TopMetal1 straps over the six pair macros keep the macro grid of the other grades. The tree is release
+2.1's (specification, section Clock plan of the derivative). ``clk_core`` enters on the south edge, and the
+farthest macro clock pin, ``u_ct_bank0``'s upper macro, is about 1,900 um of Manhattan wire from it, as in
+release 2.0.
+
 Running the stages
 ------------------
 

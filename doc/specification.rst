@@ -107,6 +107,8 @@ The pipeline runs west to east. Every unit is in the ``clk_core`` domain except 
      - core side of the handshake, registers, counters, table access
    * - ``shr_sram_512x32``, ``shr_sram_512x64``, ``shr_sram_256x48``
      - macro wrappers with their own clock gate and read capture register
+   * - ``shr_sram_pair_512x32``, ``shr_sram_pair_512x64``
+     - the same memories in two 256-word macros each, for the 150 MHz derivative (section 150 MHz derivative)
    * - ``shr_clock_gate``, ``shr_sync``, ``shr_reset_sync``
      - kit clock gate, two-flop synchronizer, reset synchronizer
 
@@ -327,7 +329,8 @@ There are at most two gate levels between the clock port and any flop, because e
 Grades
 ------
 
-The block comes in two grades that the top level can exchange. The 117.5 MHz grade runs ``clk_core`` at
+The block comes in two grades that the top level can exchange, and a 150 MHz derivative with faster memories
+(section 150 MHz derivative). The 117.5 MHz grade runs ``clk_core`` at
 8.51 ns and the 135 MHz grade at 7.40 ns. Both are built from one RTL, and both keep the outline, every pin's
 name, layer and position, the power grid and the feed from the chip described below, so one abstract serves
 both. They differ in their constraints, the settings of the layout flow and the layout itself, and each has
@@ -397,6 +400,196 @@ order and move with the shorter edges (floorplan, section Compact plan), so the 
 as a block of its own. Each TopMetal1 strap and the chip's TopMetal2 straps below keep their pitch and
 offsets from the block's south-west corner, so the feed requirements of the next section hold unchanged over
 the smaller outline.
+
+150 MHz derivative
+------------------
+
+The 150 MHz derivative (level ``shr_150``, release 4.0) runs ``clk_core`` at 6.66 ns. At 7.40 ns the reads of
+the 512-word macros already set the limit: their access takes about 6.4 ns at the slow corner, so at 6.66 ns a
+bank read would need a clock lead of about 0.9 ns with nothing to spare. The kit's 256-word macros of the same
+widths read in about 5.15 ns, so the derivative builds each corner-turn bank from two ``RM_IHPSG13_1P_256x64``
+macros and the pedestal table from two ``RM_IHPSG13_1P_256x32`` macros. With the four template memories that
+makes ten macros. Everything else, the ports, the formats, the cycle goals and the scan, is the block's as
+above.
+
+The derivative is a configuration of ``rtl/``, not a copy. Its design description
+(``designs/shr_150.json``) names the pair wrappers in place of the single ones and sets three defines, and
+without them the RTL elaborates exactly as in releases 2.0, 2.1 and 3.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Define
+     - Effect
+   * - ``SHR_MEMORY_PAIRS``
+     - the pedestal table and both banks are ``shr_sram_pair_512x32`` and ``shr_sram_pair_512x64``
+   * - ``SHR_SPLIT_SQUARES``
+     - each square of the sum of squares gets a register of its own, and the best score's square adds its
+       high and low partial products by placing them side by side
+   * - ``SHR_TEMPLATE_STAGE``
+     - each fit lane registers its template word before the multiply, one more cycle of fit latency
+
+Memory pairs
+~~~~~~~~~~~~
+
+A pair has the ports of the single wrapper it replaces. Address bit 8 selects the macro: words 0 to 255 sit
+in the low macro and words 256 to 511 at the same offset in the high one. Each macro has its own clock gate,
+enabled by its half of the select, so exactly one macro of a pair is clocked and enabled at an access and the
+other sees no edge. Write data, mask and the low eight address bits go to both macros.
+
+A read registers which half it went to (``low_pending``, ``high_pending``) at the same edge at which the macro
+takes its address. One edge later the capture register loads the data of that half, and holds its value when
+neither flag is set, as the single wrapper does. The choice of macro is the only logic between a macro's
+output and the capture register, and its select comes straight from a flop. Neither flag has a reset, as in the
+single wrapper: both follow the select, which the synchronously cleared flops of the users hold low from the
+first edge of a core reset (design review row S12), so both are low one edge after that.
+
+The pedestal table uses words 0 to 383. Strips 0 to 255 sit in the low macro and strips 256 to 383 in words 0
+to 127 of the high one, whose other 128 words are never addressed.
+
+In a corner-turn bank the boundary falls between samples 3 and 4 (section Corner-turn bank):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Contents
+     - Macro, word
+   * - 0 to 255
+     - samples 0 to 3 of every column
+     - low, 0 to 255
+   * - 256 to 383
+     - samples 4 and 5
+     - high, 0 to 127
+   * - 384 to 447
+     - thresholds and masks
+     - high, 128 to 191
+   * - 448 to 459
+     - common-mode values
+     - high, 192 to 203
+
+The writer fills a bank row by row, so it writes the low macro for samples 0 to 3 and the high one from
+sample 4 on, and the thresholds (written in sample 0) and the common-mode fields (written in free cycles) go
+to the high macro between sample writes to the low one. The reader's transposed read of a column takes its
+samples 0 to 3 from the low macro and samples 4 and 5, the threshold word and the common-mode words from the
+high one. Consecutive reads may alternate between the macros. Each read is one word of one macro, and its
+capture choice travels with it, so the reader sees the same words in the same cycles as with one macro.
+
+Paths at 6.66 ns
+~~~~~~~~~~~~~~~~
+
+The worst-path records of release 2.1 at 7.40 ns (runs/paths_lp.rst, section Release 2.1 against release 2.0,
+run s135-R1) and of the grades (runs/paths_grades.rst, section 135 MHz grade) list the paths below with less
+than 0.8 ns to spare. A register-to-register path loses the whole 0.74 ns by which the period shrinks. The
+expected slack at 6.66 ns is that figure less 0.74 ns, before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 10 56
+
+   * - Path
+     - At 7.40 ns
+     - At 6.66 ns
+     - Fix in the derivative
+   * - ``u_ct_bank0`` read (512x64)
+     - +0.599
+     - -0.14
+     - 256-word macros, 1.27 ns faster at the slow corner, less the pair's select (one ``mux2``, about 0.15 ns);
+       the lead aim falls from 0.8 to 0.5 ns
+   * - ``u_ct_bank1`` read
+     - +0.782
+     - +0.04
+     - as ``u_ct_bank0``
+   * - ``u_ped_table`` read (512x32)
+     - +0.576 to +0.618
+     - -0.16
+     - 256-word macros, as the banks; aim 0.5 ns
+   * - ``u_template3`` read, the closest template
+     - +0.855
+     - +0.12
+     - none needed; the aim stays 0.5 ns
+   * - ``m_axis_tready`` into the clock gates of ``u_output``
+     - +0.595
+     - -0.15
+     - the gates sit at the leaves of the tree (release 2.0's fine gates of at most eight bits), so their clock
+       comes within about 0.2 ns of the registers' mean; the layout keeps ``u_output`` at the east pins. Where
+       that is not enough, synthesis is told to keep the enable off the gates of ``u_output`` (a multiplexer
+       per bit, 66 flops)
+   * - sum of squares in ``u_fit_result`` (10 x 10 bit square and 21-bit sum)
+     - +0.608
+     - -0.13
+     - ``SHR_SPLIT_SQUARES``: the square is registered and added one cycle later. The sum is complete seven
+       cycles after the pop, long before the lanes report, so the fit latency does not change
+   * - the best score's square in ``u_fit_result``
+     - +0.759
+     - +0.02
+     - ``SHR_SPLIT_SQUARES``: the low partial product (under 2^20) and the high one do not overlap, so they are
+       concatenated and only the cross term needs an adder, one adder level less
+   * - fit lane product (10 x 8 bits, from the template memory's capture register)
+     - +0.700
+     - -0.04
+     - ``SHR_TEMPLATE_STAGE``: the lane registers the word first, so the multiply starts from a flop beside it;
+       one more cycle of fit latency
+   * - ``scan_en`` into ``pclk`` flops in ``shift``, under the crossing bound
+     - +0.125
+     - -0.62
+     - the bound cannot be met at 6.66 ns: the port's 4.3 ns budget counts from the mean ``clk_core`` arrival
+       (about 1.9 ns), which leaves 0.2 ns for the wire across the die. The derivative times ``scan_en``
+       against each clock for that clock's own registers alone (``constraints/shr_scan_enable_150.sdc``),
+       because the tester moves it in step with both 25 MHz clocks and the crossing bound is meant for paths
+       between the domains' registers
+
+The fit lane's six-term sum (+0.863 ns at 7.40 ns) keeps about +0.12 ns and needs no stage. Hold does not
+change with the period.
+
+With ``SHR_TEMPLATE_STAGE`` the fit latency is 26 cycles, the bound at four lanes: the pop, 16 steps of
+template reads spread over the lanes' pipeline (read, capture, the new word register, product, sum, compare),
+the best of four, the partial products, the square, the chi-square and the entry write. The lanes still start a
+hit in the cycle after the last step of the previous one, so the 2,304 cycles per event at full load do not
+change. The testbench measures both (``bench_fit_latency_cycles``, ``bench_cycles_per_event``).
+
+Clock plan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is release 2.1's: ``buf_2`` and ``buf_4`` below the root, ``buf_8`` feeding the unit gates, fine
+gates of at most eight register bits at the leaves, and at most two gate levels to any flop. Insertion delay
+must stay within 2.7 ns at the slow corner; release 2.1 reached about 2.0 ns on the same outline.
+
+Each macro's clock is hung a lead ahead of the registers' mean, as in the other grades (floorplan, section
+Macro clocks). Both macros of a pair share their wrapper's aim.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Read at 6.66 ns without lead (slow, 5% derate)
+     - Lead aim
+   * - ``u_ct_bank0``, ``u_ct_bank1`` (two 256x64 each)
+     - about 5.41 ns access, 0.15 ns select, 0.3 ns setup, 0.255 ns uncertainty: 6.12 ns
+     - 0.5 ns
+   * - ``u_ped_table`` (two 256x32)
+     - about 6.09 ns
+     - 0.5 ns
+   * - ``u_template0`` to ``u_template3`` (256x48)
+     - about 6.08 ns, no select
+     - 0.5 ns
+
+The lead leaves the reads 0.5 ns plus the wire from macro to capture register, and costs the writes 0.5 ns
+of more than 2 ns. Leads are held to 0.1 ns of their aims, as in release 3.0.
+
+Constraints of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``constraints/grade_150.sdc`` holds the core period, 6.66 ns, and the mode constraints follow from it as for
+the other grades: the crossing bound and the reset bound are one core period. The port budgets keep their
+nanoseconds. ``constraints/shr_scan_enable_150.sdc`` is read after the ``shift`` constraints and after the
+layout's additions, and holds the one exception that the derivative adds, with its reason.
+
+The layout's own reading times ``scan_en`` at the core period, so that the flow sizes its network. Its figure
+there is 4.3 ns at 8.51 and 7.40 ns, and shrinks with the period below 7.40 ns so that the network keeps the
+3.1 ns that it has at 7.40 ns: 3.56 ns at 6.66 ns. At 4.3 ns the first build of the derivative missed by
+0.73 ns on global routes, at the test pins of the unit gates, whose clock arrives about 1.3 ns before the
+registers' mean. Sign-off never reads that figure, and in ``shift`` the port keeps its 4.3 ns of 40 ns.
 
 Power feed from the chip
 ------------------------
