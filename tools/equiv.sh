@@ -15,7 +15,9 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
 threads=${THREADS:-4}
 
 libraries=("$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
-for macro in RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist; do
+# MACROS and DEFINES, where make gives them, name the design's macros and its RTL configuration defines
+macros=${MACROS:-RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+for macro in $macros; do
     libraries+=("$sram/lib/${macro}_slow_1p08V_125C.lib")
 done
 
@@ -33,6 +35,9 @@ done
 if [ "${SCAN:-0}" = 1 ]; then
     reference_options+=(--remove-port scan_out)
 fi
+for define in ${DEFINES:-}; do
+    reference_options+=(-D "$define")
+done
 gatesyn ref --top shr "${reference_options[@]}" -o "$work/in/ref.v" --findings "$work/in/findings.txt" "$@" \
     > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
 

@@ -5,7 +5,17 @@ set sdc [lindex $argv 1]
 set sources [lrange $argv 2 end]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+# The macros and the RTL's configuration defines of the design, which make takes from its description
 set macros {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+if {[info exists ::env(MACROS)] && $::env(MACROS) ne ""} {
+    set macros $::env(MACROS)
+}
+set define_options {}
+if {[info exists ::env(DEFINES)]} {
+    foreach define $::env(DEFINES) {
+        lappend define_options -define $define
+    }
+}
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 set_thread_count $threads
@@ -46,7 +56,7 @@ if {[info exists ::env(CLOCK_GATE_MAX_BITS)] && $::env(CLOCK_GATE_MAX_BITS) ne "
 # One tie cell per constant output, so that scan stitching can replace each alone
 set_tie_cells -per_port
 
-read_rtl -top shr -unit_per_file {*}$sources
+read_rtl -top shr -unit_per_file {*}$define_options {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 # Clock gates behind the scan reset bypass

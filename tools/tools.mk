@@ -2,16 +2,17 @@
 
 THREADS ?= 4
 
-# Synthesis: $(SYNTH) OUT_DIR SDC RTL_FILES.. writes OUT_DIR/mapped.v and reports,
+# Synthesis: $(SYNTH) OUT_DIR SDC RTL_FILES.. writes OUT_DIR/mapped.v and reports for the design's MACROS and
+# configuration DEFINES,
 # then $(SYNTH_FIX) moves the inferred clock gates' test pins onto scan_en.
-SYNTH = THREADS=$(THREADS) gatesyn tools/synth.tcl
+SYNTH = THREADS=$(THREADS) MACROS="$(MACROS)" DEFINES="$(DEFINES)" gatesyn tools/synth.tcl
 SYNTH_FIX = python3 tools/gate_test_enable.py
 
 # Place and route: $(PNR) SCRIPT runs one stage script from the project root.
 PNR = laypnr -exit -no_splash -threads $(THREADS)
 
 # Equivalence: $(EQUIV) NETLIST_OR_ODB WORK_DIR RTL_FILES..
-EQUIV = THREADS=$(THREADS) tools/equiv.sh
+EQUIV = THREADS=$(THREADS) MACROS="$(MACROS)" DEFINES="$(DEFINES)" tools/equiv.sh
 
 # Four-state simulation: $(SIM) sim -f FILE_LIST --top TOP, and a netlist with the kit's cell models
 SIM = poppy
