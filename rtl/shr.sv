@@ -711,7 +711,13 @@ module shr (
 
   // Pedestal table
   // Every user drives zeros while its select is low, so the requests of one macro are joined with an OR.
+  // SHR_MEMORY_PAIRS builds the table and both banks from pairs of 256-word macros, which read in about
+  // 1.3 ns less at the slow corner, for the 150 MHz derivative.
+`ifdef SHR_MEMORY_PAIRS
+  shr_sram_pair_512x32 u_ped_table (
+`else
   shr_sram_512x32 u_ped_table (
+`endif
     .clk        (clk_core),
     .scan_en    (scan_en),
     .select     (ped_select | ped_table_select),
@@ -723,7 +729,11 @@ module shr (
   );
 
   // Corner-turn banks
+`ifdef SHR_MEMORY_PAIRS
+  shr_sram_pair_512x64 u_ct_bank0 (
+`else
   shr_sram_512x64 u_ct_bank0 (
+`endif
     .clk        (clk_core),
     .scan_en    (scan_en),
     .select     (bank0_write_select | bank0_read_select),
@@ -734,7 +744,11 @@ module shr (
     .read_data  (bank0_read_data)
   );
 
+`ifdef SHR_MEMORY_PAIRS
+  shr_sram_pair_512x64 u_ct_bank1 (
+`else
   shr_sram_512x64 u_ct_bank1 (
+`endif
     .clk        (clk_core),
     .scan_en    (scan_en),
     .select     (bank1_write_select | bank1_read_select),

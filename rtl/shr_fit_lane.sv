@@ -37,6 +37,11 @@ module shr_fit_lane #(
   logic        fetch_first;
   logic        fetch_data;
   logic [59:0] operand_samples;
+`ifdef SHR_TEMPLATE_STAGE
+  logic        fetch_first_word;
+  logic        word_valid;
+  logic [47:0] word;
+`endif
 
   logic               product_valid;
   logic signed [17:0] product [SAMPLES];
@@ -97,6 +102,50 @@ module shr_fit_lane #(
     end
   end
 
+`ifdef SHR_TEMPLATE_STAGE
+  // SHR_TEMPLATE_STAGE registers each template word in the lane before the multiply, since the word comes from
+  // the memory's capture register beside the macro. It costs one cycle of fit latency.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_first_word <= 1'b0;
+      word_valid <= 1'b0;
+    end else begin
+      fetch_first_word <= fetch_first;
+      word_valid <= fetch_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_data) begin
+      word <= template_read_data;
+    end
+  end
+
+  // The next hit is captured while the last three words of this one are still in flight. The multipliers
+  // therefore take the samples from a second register, loaded just before the hit's first word arrives.
+  always_ff @(posedge clk) begin
+    if (fetch_first_word) begin
+      operand_samples <= hit_samples;
+    end
+  end
+
+  // Products
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= word_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_valid) begin
+      for (int s = 0; s < SAMPLES; s++) begin
+        product[s] <= signed'(operand_samples[10*s +: 10]) * signed'(word[8*s +: 8]);
+      end
+    end
+  end
+`else
   // The next hit is captured while the last two words of this one are still in flight. The multipliers
   // therefore take the samples from a second register, loaded just before the hit's first word arrives.
   always_ff @(posedge clk) begin
@@ -121,6 +170,7 @@ module shr_fit_lane #(
       end
     end
   end
+`endif
 
   // Dot product
   always_comb begin
@@ -174,7 +224,11 @@ module shr_fit_lane #(
   assign lane_score = best_score;
   assign lane_index = best_step;
 
+`ifdef SHR_TEMPLATE_STAGE
+  assign idle = !(reading || fetch_wait || fetch_data || word_valid || product_valid || score_valid || lane_done);
+`else
   assign idle = !(reading || fetch_wait || fetch_data || product_valid || score_valid || lane_done);
+`endif
 
   // Checks
   start_after_last_step: assert property (@(posedge clk) disable iff (!rst_n)

@@ -66,6 +66,11 @@ module shr_fit_result (
   logic signed [19:0] square_term;
   logic        q2_write;
   logic [20:0] q2_value;
+`ifdef SHR_SPLIT_SQUARES
+  logic [19:0] square_product;
+  logic        square_accumulate;
+  logic        square_last;
+`endif
 
   logic               all_done;
   logic signed [20:0] candidate_score [LANES];
@@ -188,6 +193,43 @@ module shr_fit_result (
 
   assign square_sample = square_samples[9:0];
   assign square_term = square_sample * square_sample;
+`ifdef SHR_SPLIT_SQUARES
+  // SHR_SPLIT_SQUARES gives each square a register of its own and adds it in the next cycle. The sum is then
+  // complete seven cycles after the pop instead of six, still long before the lanes report.
+  assign q2_value = square_sum + 21'(square_product);
+  assign q2_write = square_last;
+
+  always_ff @(posedge clk) begin
+    if (square_count != 3'd0) begin
+      square_product <= unsigned'(square_term);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      square_accumulate <= 1'b0;
+      square_last <= 1'b0;
+    end else begin
+      square_accumulate <= square_count != 3'd0;
+      square_last <= square_count == 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      square_samples <= queue_samples;
+      square_sum <= '0;
+      square_entry <= alloc_pointer;
+    end else begin
+      if (square_count != 3'd0) begin
+        square_samples <= square_samples >> 10;
+      end
+      if (square_accumulate) begin
+        square_sum <= q2_value;
+      end
+    end
+  end
+`else
   assign q2_value = square_sum + 21'(unsigned'(square_term));
   assign q2_write = square_count == 3'd1;
 
@@ -201,6 +243,7 @@ module shr_fit_result (
       square_sum <= q2_value;
     end
   end
+`endif
 
   // Best of the lanes
   // Lane k holds h = 4j + k. On equal scores a lower lane is therefore ahead of a higher one unless its j is
@@ -303,9 +346,15 @@ module shr_fit_result (
     end
   end
 
+`ifdef SHR_SPLIT_SQUARES
+  // The low partial product is under 2^20, so it fills the bits below the high one and only the cross term
+  // needs an adder
+  assign score_square = 43'(signed'({partial_high, partial_low})) + (43'(partial_cross) <<< 11);
+`else
   assign score_square = (43'(partial_high) <<< 20)
                         + (43'(partial_cross) <<< 11)
                         + 43'(signed'({1'b0, partial_low}));
+`endif
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -450,9 +499,16 @@ module shr_fit_result (
                                     !chi_valid || !entry_complete[fill_pointer])
     else $error("result written over a finished entry");
 
+`ifdef SHR_SPLIT_SQUARES
+  square_before_chi: assert property (@(posedge clk) disable iff (!rst_n)
+                                      !partial_valid || (square_count == 3'd0 && !square_accumulate)
+                                      || square_entry != fill_pointer)
+    else $error("chi-square taken before the sum of squares");
+`else
   square_before_chi: assert property (@(posedge clk) disable iff (!rst_n)
                                       !partial_valid || square_count == 3'd0 || square_entry != fill_pointer)
     else $error("chi-square taken before the sum of squares");
+`endif
 
   pop_after_square: assert property (@(posedge clk) disable iff (!rst_n) !queue_pop || square_count == 3'd0)
     else $error("hit popped during the sum of squares");

@@ -2,7 +2,9 @@
 """Design description of a grade and release: design.json with the grade's core period and constraints, and the
 copy of the RTL that make writes for the release (build/release_1.1 for release 1.1, build/eco for release 1.2,
 build/eco_1.3 for release 1.3, rtl/ itself for the mainline). design.json itself describes rtl/, release 2.0 of
-the 117.5 MHz grade, and designs/shr_135_lp.json describes rtl/ at the 135 MHz grade's period (release 2.1)."""
+the 117.5 MHz grade, and designs/shr_135_lp.json describes rtl/ at the 135 MHz grade's period (release 2.1).
+designs/shr_150.json describes the 150 MHz derivative: rtl/ with the configuration defines of that grade, whose
+corner-turn banks and pedestal table are pairs of 256-word macros behind wrappers of their own."""
 
 import json
 import re
@@ -18,6 +20,18 @@ def core_period(grade):
     return float(found[0])
 
 
+# The 150 MHz derivative's configuration of rtl/: the defines, the wrappers that replace the single macros'
+# and the macros
+DERIVATIVES = {
+    "150": {
+        "defines": ["SHR_MEMORY_PAIRS", "SHR_SPLIT_SQUARES", "SHR_TEMPLATE_STAGE"],
+        "wrappers": {"rtl/shr_sram_512x32.sv": "rtl/shr_sram_pair_512x32.sv",
+                     "rtl/shr_sram_512x64.sv": "rtl/shr_sram_pair_512x64.sv"},
+        "macros": {"RM_IHPSG13_1P_512x32_c2_bm_bist": "RM_IHPSG13_1P_256x32_c2_bm_bist",
+                   "RM_IHPSG13_1P_512x64_c2_bm_bist": "RM_IHPSG13_1P_256x64_c2_bm_bist"},
+    },
+}
+
 RELEASE_SOURCES = {"": "build/release_1.1/rtl/", "_eco": "build/eco/rtl/", "_metal_eco": "build/eco_1.3/rtl/", "_lp": "rtl/"}
 
 
@@ -27,7 +41,12 @@ def grade_design(grade, release=None):
     period = core_period(grade)
     design["clocks"][0].update(period_ns=period, target_ns=period)
     design["flow"]["sdc"] = [f"constraints/grade_{grade}.sdc", "constraints/shr_func.sdc"]
-    if release is not None:
+    if grade in DERIVATIVES:
+        derivative = DERIVATIVES[grade]
+        design["files"] = [derivative["wrappers"].get(name, name) for name in design["files"]]
+        design["macros"] = [derivative["macros"].get(name, name) for name in design["macros"]]
+        design["defines"] = derivative["defines"]
+    elif release is not None:
         design["files"] = [re.sub(r"^rtl/", RELEASE_SOURCES[release], name) for name in design["files"]]
     return json.dumps(design, indent=2) + "\n"
 
