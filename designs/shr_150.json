@@ -61,7 +61,7 @@
       "+test=idle",
       "+test=partial",
       "+test=registers",
-      "+test=core_reset",
+      "+test=core_reset +period_ns=6.62",
       "+test=apb_reset",
       "+test=framing",
       "+test=backpressure",

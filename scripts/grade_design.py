@@ -29,6 +29,11 @@ DERIVATIVES = {
                      "rtl/shr_sram_512x64.sv": "rtl/shr_sram_pair_512x64.sv"},
         "macros": {"RM_IHPSG13_1P_512x32_c2_bm_bist": "RM_IHPSG13_1P_256x32_c2_bm_bist",
                    "RM_IHPSG13_1P_512x64_c2_bm_bist": "RM_IHPSG13_1P_256x64_c2_bm_bist"},
+        # The bench's core reset run looks for a pclk falling edge within 0.5 ns of a set offset after a
+        # clk_core edge, for up to 100 pclk cycles. At 6.66 ns, 40 ns is 6.006 core periods, so the phase moves
+        # 0.04 ns a cycle and the search fails. That run takes 6.62 ns instead (0.28 ns a cycle), 0.6% under the
+        # period; every other run takes 6.66 ns.
+        "plusargs": {"+test=core_reset": "+test=core_reset +period_ns=6.62"},
     },
 }
 
@@ -46,6 +51,7 @@ def grade_design(grade, release=None):
         design["files"] = [derivative["wrappers"].get(name, name) for name in design["files"]]
         design["macros"] = [derivative["macros"].get(name, name) for name in design["macros"]]
         design["defines"] = derivative["defines"]
+        design["bench"]["plusargs"] = [derivative["plusargs"].get(entry, entry) for entry in design["bench"]["plusargs"]]
     elif release is not None:
         design["files"] = [re.sub(r"^rtl/", RELEASE_SOURCES[release], name) for name in design["files"]]
     return json.dumps(design, indent=2) + "\n"
