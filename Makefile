@@ -12,7 +12,8 @@
 # build/shr_135_lp. RELEASE=1.1 builds a grade's release 1.1 layout in build/shr or build/shr_135 from release
 # 1.1's sources, which make recovers from rtl/ by reversing the later releases' patches, and the ECOs of releases
 # 1.2 and 1.3 start from that layout. RELEASE=3.0 lays out rtl/ at the 117.5 MHz grade in the compact outline,
-# in build/shr_compact.
+# in build/shr_compact. GRADE=150 builds the 150 MHz derivative (release 4.0), whose design description
+# configures rtl/ with the corner-turn banks and the pedestal table in pairs of 256-word macros, in build/shr_150.
 #
 # A step is redone when the content of its sources changes, not their dates. It depends on a stamp file
 # that holds the sha256 of its sources and is rewritten only when that sum changes.
@@ -24,7 +25,9 @@ SHELL := /bin/bash
 
 DESIGN := shr
 GRADE ?= 117
-GRADES := 117 135
+GRADES := 117 135 150
+# The grades with releases 1.1 to 1.3 and their ECOs
+RELEASED_GRADES := 117 135
 ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error GRADE=$(GRADE) is none of $(GRADES))
 endif
@@ -35,8 +38,15 @@ ifneq ($(filter-out 1 metal,$(ECO)),)
 $(error ECO=$(ECO) is neither 1 nor metal)
 endif
 # The mainline release of each grade, laid out from rtl/
-MAIN_RELEASE := $(if $(filter 117,$(GRADE)),2.0,2.1)
+MAIN_RELEASE := $(if $(filter 117,$(GRADE)),2.0,$(if $(filter 135,$(GRADE)),2.1,4.0))
 RELEASE ?= $(MAIN_RELEASE)
+# The 150 MHz derivative has no earlier release and no ECO
+FAST := $(filter 150,$(GRADE))
+ifneq ($(FAST),)
+ifneq ($(RELEASE)$(ECO),4.0)
+$(error GRADE=150 builds release 4.0 alone, with no ECO)
+endif
+endif
 # The compact derivative of the 117.5 MHz grade
 COMPACT_RELEASE := $(if $(filter 117,$(GRADE)),3.0)
 ifeq ($(filter $(RELEASE),1.1 $(MAIN_RELEASE) $(COMPACT_RELEASE)),)
@@ -45,7 +55,7 @@ endif
 COMPACT := $(if $(ECO),,$(filter $(COMPACT_RELEASE),$(RELEASE)))
 LP := $(if $(ECO),,$(filter $(MAIN_RELEASE) $(COMPACT_RELEASE),$(RELEASE)))
 GRADE_BASE := $(if $(filter 117,$(GRADE)),$(DESIGN),$(DESIGN)_$(GRADE))
-GRADE_NAME := $(GRADE_BASE)$(if $(filter metal,$(ECO)),_metal_eco,$(if $(ECO),_eco,$(if $(COMPACT),_compact,$(if $(LP),_lp))))
+GRADE_NAME := $(GRADE_BASE)$(if $(filter metal,$(ECO)),_metal_eco,$(if $(ECO),_eco,$(if $(COMPACT),_compact,$(if $(FAST),,$(if $(LP),_lp)))))
 RESULTS_DIR := build/$(GRADE_NAME)
 STAMPS := $(RESULTS_DIR)/stamps
 SYNTH_DIR := $(RESULTS_DIR)/synth
@@ -60,9 +70,15 @@ GRADE_SDC := constraints/grade_$(GRADE).sdc
 SDC_DIR := $(RESULTS_DIR)/constraints
 SDC_FUNC := $(SDC_DIR)/$(DESIGN)_func.sdc
 SDC_LAYOUT := $(SDC_DIR)/$(DESIGN)_layout.sdc
-SDC_SOURCES := $(GRADE_SDC) constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_layout.sdc
+# The 150 MHz grade times the shift enable against each clock's own registers, in shift and in the layout
+SCAN_ENABLE_SDC := $(if $(FAST),constraints/$(DESIGN)_scan_enable_150.sdc)
+SDC_SOURCES := $(GRADE_SDC) constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_layout.sdc $(SCAN_ENABLE_SDC)
 
-$(SDC_DIR)/$(DESIGN)_layout.sdc: $(SDC_FUNC) constraints/$(DESIGN)_layout.sdc
+$(SDC_DIR)/$(DESIGN)_layout.sdc: $(SDC_FUNC) constraints/$(DESIGN)_layout.sdc $(SCAN_ENABLE_SDC)
+	cat $^ > $@
+
+$(SDC_DIR)/$(DESIGN)_shift.sdc: $(GRADE_SDC) constraints/$(DESIGN)_shift.sdc $(SCAN_ENABLE_SDC)
+	@mkdir -p $(SDC_DIR)
 	cat $^ > $@
 
 $(SDC_DIR)/$(DESIGN)_%.sdc: $(GRADE_SDC) constraints/$(DESIGN)_%.sdc
@@ -74,11 +90,13 @@ RTL_FILES := $(call design," ".join(d["files"]))
 BENCH_TOP := $(call design,d["bench"]["top"])
 BENCH_FILES := $(call design," ".join(d["bench"]["files"]))
 PERIOD_NS := $(call design,d["clocks"][0]["period_ns"])
+DEFINES := $(call design," ".join(d.get("defines") or []))
 
 # Kit
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+MACROS := $(if $(FAST),RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,RM_IHPSG13_1P_512x32_c2_bm_bist \
+  RM_IHPSG13_1P_512x64_c2_bm_bist) RM_IHPSG13_1P_256x48_c2_bm_bist
 MACRO_LEFS := $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 MACRO_GDS := $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 SLOW_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -88,7 +106,7 @@ FAST_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 
 KIT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
   TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-  MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
+  MACRO_MASTERS="$(MACROS)" MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
   NUM_CORES=$(THREADS)
 LAYOUT_ENV = $(KIT_ENV) GRADE=$(GRADE) RELEASE=$(if $(LP),$(RELEASE),1.1) RESULTS_DIR=$(RESULTS_DIR) NETLIST=$(NETLIST) SDC_FILE=$(SDC_LAYOUT) \
   CTS_ARGS="$(CTS_ARGS)"
@@ -530,12 +548,12 @@ CLOCK_GATE_MODEL := module sg13g2_slgcp_1 (output GCLK, input GATE, input CLK, i
 SRAM_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v)
 
-$(eval $(call stamp_rule,bench,design.json $(RTL_FILES) $(BENCH_FILES)))
+$(eval $(call stamp_rule,bench,$(DESIGN_JSON) $(RTL_FILES) $(BENCH_FILES)))
 
 $(BENCH_BIN): $(STAMPS)/bench.sha256
 	@mkdir -p $(BENCH_DIR)
 	echo '$(CLOCK_GATE_MODEL)' > $(BENCH_DIR)/clock_gate.sv
-	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL $(addprefix +define+,$(DEFINES)) \
 	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) \
 	  $(BENCH_DIR)/clock_gate.sv $(SRAM_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { grep -m 20 %Error $(BENCH_DIR)/build.log; exit 1; }
@@ -549,7 +567,7 @@ bench: $(BENCH_BIN)
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BENCH_DIR)/$$name.log; \
 	  then echo "pass  $$name"; \
 	  else echo "FAIL  $$name: $$(grep -m 1 -E 'BENCH FAIL|Error' $(BENCH_DIR)/$$name.log || echo "$$last")"; failed=1; fi; \
-	done < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'); \
+	done < <(python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))'); \
 	exit $$failed
 
 # APB crossing harness in Verilator: the APB slave and the register file, with synchronizers whose first stage
@@ -719,27 +737,28 @@ check-floorplan: $(if $(NO_REBUILD),,$(RESULTS_DIR)/scan_stitch.odb)
 # check, and the pin order comparison of release 3.0's abstract with its bad-input cases
 ci:
 	python3 scripts/grade_design.py --check $(foreach grade,$(GRADES),designs/$(subst _117,,$(DESIGN)_$(grade)).json) \
-	  $(foreach name,$(DESIGN) $(foreach grade,$(filter-out 117,$(GRADES)),$(DESIGN)_$(grade)),designs/$(name)_eco.json designs/$(name)_metal_eco.json) \
+	  $(foreach name,$(DESIGN) $(foreach grade,$(filter-out 117,$(RELEASED_GRADES)),$(DESIGN)_$(grade)),designs/$(name)_eco.json designs/$(name)_metal_eco.json) \
 	  designs/$(DESIGN)_135_lp.json
 	signoff run signoff/$(DESIGN)_lp.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-ci
 	signoff run signoff/$(DESIGN)_135_lp.toml --only lock,design,bench -j $(THREADS) --out build/signoff-ci-135
+	signoff run signoff/$(DESIGN)_150.toml --only lock,design,bench -j $(THREADS) --out build/signoff-ci-150
 	signoff run signoff/$(DESIGN)_compact.toml --only lock,design -j $(THREADS) --out build/signoff-ci-compact
 	$(MAKE) apb-crossing
 	$(MAKE) s12
 	$(MAKE) s13
-	for grade in $(GRADES); do $(MAKE) s15 s16 GRADE=$$grade || exit 1; done
+	for grade in $(RELEASED_GRADES); do $(MAKE) s15 s16 GRADE=$$grade || exit 1; done
 	$(MAKE) release-1.1-source
 	$(MAKE) eco-source ECO=1
 	$(MAKE) eco-source ECO=metal
 	for sweep in s15 s16; do $(MAKE) -s must-fail GRADE=135 MUST_FAIL=$$sweep \
 	  MUST_FAIL_ARGS="$$(echo $$sweep | tr a-z A-Z)_RTL_DIR=build/eco_1.3/rtl" MUST_FAIL_SAYS="$$sweep on build/eco_1.3/rtl:" || exit 1; done
-	for eco in eco metal_eco; do for grade in $(GRADES); do \
+	for eco in eco metal_eco; do for grade in $(RELEASED_GRADES); do \
 	  config=signoff/$(DESIGN)_$$eco.toml; [ $$grade = 117 ] || config=signoff/$(DESIGN)_$${grade}_$$eco.toml; \
 	  signoff run $$config --only lock,design,bench -j $(THREADS) --out build/signoff-ci-$$eco-$$grade || exit 1; \
 	done; done
 	$(MAKE) s12 S12_RTL_DIR=build/eco/rtl
 	$(MAKE) s12 S12_RTL_DIR=build/eco_1.3/rtl
-	for grade in $(GRADES); do $(MAKE) s13 GRADE=$$grade RELEASE=1.1 S13_RTL_DIR=build/eco_1.3/rtl || exit 1; done
+	for grade in $(RELEASED_GRADES); do $(MAKE) s13 GRADE=$$grade RELEASE=1.1 S13_RTL_DIR=build/eco_1.3/rtl || exit 1; done
 	$(MAKE) apb-crossing APB_RTL_DIR=build/eco_1.3/rtl
 	for grade in $(GRADES); do \
 	  $(MAKE) stitch early equiv-layout check-floorplan GRADE=$$grade || exit 1; \
@@ -811,7 +830,8 @@ power: $(CHECKED_LAYOUT) | $(SDC_FUNC)
 
 # Sign-off and every own check of one grade's results folder, each run to its end. The views come first, since
 # sign-off compares the committed ones with them.
-signoff-grade: $(RESULTS_DIR)/final.gds equiv views
+# The 150 MHz derivative has no released views yet, so its run builds only the abstract that lef-compare reads
+signoff-grade: $(RESULTS_DIR)/final.gds equiv $(if $(FAST),$(VIEWS_DIR)/$(DESIGN).lef,views)
 	status=0; signoff run $(SIGNOFF_CONFIG) -D results=$(RESULTS_DIR) -j $(THREADS) --out $(RESULTS_DIR)/signoff || status=1; $(MAKE) -k checks || status=1; exit $$status
 
 clean:
@@ -824,7 +844,7 @@ clean:
 # signoff-metal-135), 1.2 (signoff-eco, signoff-eco-135) and 1.1 (signoff-release, signoff-release-135) stay
 # available: release 1.1's layout is rebuilt from the recovered sources, release 1.2 is its functional ECO and
 # release 1.3 the metal-only ECO on that.
-.PHONY: signoff-grade signoff-135 signoff-compact signoff-metal signoff-metal-135 signoff-eco signoff-eco-135 signoff-release \
+.PHONY: signoff-grade signoff-135 signoff-compact signoff-150 signoff-metal signoff-metal-135 signoff-eco signoff-eco-135 signoff-release \
   signoff-release-135 lef-compare lef-order-cases
 
 signoff:
@@ -840,6 +860,11 @@ signoff-135:
 signoff-compact:
 	status=0; $(MAKE) signoff-grade GRADE=117 RELEASE=3.0 ECO= || status=1; \
 	$(MAKE) lef-compare GRADE=117 RELEASE=3.0 ECO= || status=1; exit $$status
+
+# The 150 MHz derivative (release 4.0), whose abstract keeps release 1.0's pin names, layers, sides and order
+signoff-150:
+	status=0; $(MAKE) signoff-grade GRADE=150 RELEASE=4.0 ECO= || status=1; \
+	$(MAKE) lef-compare GRADE=150 RELEASE=4.0 ECO= || status=1; exit $$status
 
 signoff-metal-135:
 	status=0; $(MAKE) signoff-grade GRADE=135 ECO=metal || status=1; $(MAKE) lef-compare GRADE=135 ECO=metal || status=1; \
@@ -865,7 +890,7 @@ signoff-release-135:
 	$(MAKE) lef-compare GRADE=135 RELEASE=1.1 ECO= || status=1; exit $$status
 
 lef-compare: $(VIEWS_DIR)/$(DESIGN).lef
-	python3 scripts/lef_compare.py $(if $(COMPACT),--sides-and-order) views/release_1.0/$(DESIGN).lef $<
+	python3 scripts/lef_compare.py $(if $(or $(COMPACT),$(FAST)),--sides-and-order) views/release_1.0/$(DESIGN).lef $<
 
 # The pin order comparison on release 3.0's committed abstract and on copies of it with a fault each
 lef-order-cases:

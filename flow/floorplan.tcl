@@ -181,16 +181,37 @@ set north_gap [expr {max($macro_channel, [pin_length $block [dict get $pin_plan 
 set south_gap [expr {max($macro_channel, [pin_length $block [dict get $pin_plan south] $source_pins 1 [expr {5 * $pin_track_x}]])}]
 set west_gap [expr {max($macro_channel, [pin_length $block [dict get $pin_plan west] $source_pins 2 [expr {5 * $pin_track_y}]])}]
 set east_gap [expr {max($middle_min_height, [pin_length $block [dict get $pin_plan east] $source_pins 2 [expr {5 * $pin_track_y}]])}]
-check_span "north row" [expr {$width(u_ct_bank0) + 2 * $macro_halo + $north_gap + $width(u_template0) + $east_channel}] \
-  $core_width
-check_span "south row" [expr {$width(u_ct_bank1) + 2 * $macro_halo + $south_gap + $width(u_template2) + $east_channel}] \
-  $core_width
-check_span "west column" [expr {$height(u_ct_bank1) + $height(u_ped_table) + $height(u_ct_bank0) \
-  + 4 * $macro_halo + $west_gap + $macro_channel}] $core_height
-check_span "east column" [expr {$height(u_template0) + $height(u_template1) + $height(u_template2) \
-  + $height(u_template3) + 2 * $lane_height + 2 * $macro_halo + $east_gap}] $core_height
-check_span "west half" [expr {$width(u_ped_table) + $macro_halo}] [expr {$core_width / 2}]
-check_span "lane channel" [expr {2 * $macro_halo + $macro_channel}] $lane_height
+if {$macro_pairs} {
+  # Release 4.0: the banks are pairs of macros facing each other across pair_channel, and the pedestal table a
+  # pair side by side, its lower half at the middle of the west edge
+  set bank_height [expr {$height(u_ct_bank0.u_macro_high) + $pair_channel + $height(u_ct_bank0.u_macro_low)}]
+  set ped_width [expr {$width(u_ped_table.u_macro_low) + 2 * $macro_halo + $width(u_ped_table.u_macro_high)}]
+  check_span "north row" [expr {$width(u_ct_bank0.u_macro_high) + 2 * $macro_halo + $north_gap + $width(u_template0) \
+    + $east_channel}] $core_width
+  check_span "south row" [expr {$width(u_ct_bank1.u_macro_high) + 2 * $macro_halo + $south_gap + $width(u_template2) \
+    + $east_channel}] $core_width
+  check_span "west column" [expr {2 * $bank_height + $height(u_ped_table.u_macro_low) + 4 * $macro_halo + $west_gap \
+    + $macro_channel}] $core_height
+  check_span "west below" [expr {$bank_height + 2 * $macro_halo + $west_gap}] [expr {$core_height / 2}]
+  check_span "west above" [expr {$height(u_ped_table.u_macro_low) + 2 * $macro_halo + $macro_channel + $bank_height}] \
+    [expr {$core_height / 2}]
+  check_span "east column" [expr {$height(u_template0) + $height(u_template1) + $height(u_template2) \
+    + $height(u_template3) + 2 * $lane_height + 2 * $macro_halo + $east_gap}] $core_height
+  check_span "west half" [expr {$ped_width + $macro_halo}] [expr {$core_width / 2}]
+  check_span "pair channel" [expr {2 * $macro_halo + $pair_cells}] $pair_channel
+  check_span "lane channel" [expr {2 * $macro_halo + $macro_channel}] $lane_height
+} else {
+  check_span "north row" [expr {$width(u_ct_bank0) + 2 * $macro_halo + $north_gap + $width(u_template0) + $east_channel}] \
+    $core_width
+  check_span "south row" [expr {$width(u_ct_bank1) + 2 * $macro_halo + $south_gap + $width(u_template2) + $east_channel}] \
+    $core_width
+  check_span "west column" [expr {$height(u_ct_bank1) + $height(u_ped_table) + $height(u_ct_bank0) \
+    + 4 * $macro_halo + $west_gap + $macro_channel}] $core_height
+  check_span "east column" [expr {$height(u_template0) + $height(u_template1) + $height(u_template2) \
+    + $height(u_template3) + 2 * $lane_height + 2 * $macro_halo + $east_gap}] $core_height
+  check_span "west half" [expr {$width(u_ped_table) + $macro_halo}] [expr {$core_width / 2}]
+  check_span "lane channel" [expr {2 * $macro_halo + $macro_channel}] $lane_height
+}
 if {$failures > 0} {
   puts stderr "Error: $failures macro rows or columns do not fit the core"
   exit 1
@@ -205,14 +226,32 @@ set template_x [snap [expr {$core_x1 - $east_channel - $width(u_template0)}] $co
 set lane_top [expr {$core_y1 - $height(u_template0)}]
 set lane_bottom [expr {$core_y0 + $height(u_template2) + $lane_height}]
 set ped_y [snap [expr {$core_y0 + $core_height / 2}] $core_y0 $row_height]
-set place(u_ct_bank0) [list $core_x0 [snap [expr {$core_y1 - $height(u_ct_bank0)}] $core_y0 $row_height]]
-set place(u_template0) [list $template_x [snap $lane_top $core_y0 $row_height]]
-set place(u_ct_bank1) [list $core_x0 $core_y0]
-set place(u_template2) [list $template_x $core_y0]
-set place(u_template1) [list $template_x \
-  [snap [expr {$lane_top - $lane_height - $height(u_template1)}] $core_y0 $row_height]]
-set place(u_template3) [list $template_x [snap $lane_bottom $core_y0 $row_height]]
-set place(u_ped_table) [list $core_x0 $ped_y]
+if {$macro_pairs} {
+  set pair_top [snap [expr {$core_y1 - $height(u_ct_bank0.u_macro_high)}] $core_y0 $row_height]
+  set place(u_ct_bank0.u_macro_high) [list $core_x0 $pair_top]
+  set place(u_ct_bank0.u_macro_low) [list $core_x0 \
+    [snap [expr {$pair_top - $pair_channel - $height(u_ct_bank0.u_macro_low)}] $core_y0 $row_height]]
+  set place(u_ct_bank1.u_macro_high) [list $core_x0 $core_y0]
+  set place(u_ct_bank1.u_macro_low) [list $core_x0 \
+    [snap [expr {$core_y0 + $height(u_ct_bank1.u_macro_high) + $pair_channel}] $core_y0 $row_height]]
+  set place(u_ped_table.u_macro_low) [list $core_x0 $ped_y]
+  set place(u_ped_table.u_macro_high) [list \
+    [snap [expr {$core_x0 + $width(u_ped_table.u_macro_low) + 2 * $macro_halo + $site_width}] $core_x0 $site_width] $ped_y]
+  set place(u_template0) [list $template_x [snap $lane_top $core_y0 $row_height]]
+  set place(u_template2) [list $template_x $core_y0]
+  set place(u_template1) [list $template_x \
+    [snap [expr {$lane_top - $lane_height - $height(u_template1)}] $core_y0 $row_height]]
+  set place(u_template3) [list $template_x [snap $lane_bottom $core_y0 $row_height]]
+} else {
+  set place(u_ct_bank0) [list $core_x0 [snap [expr {$core_y1 - $height(u_ct_bank0)}] $core_y0 $row_height]]
+  set place(u_template0) [list $template_x [snap $lane_top $core_y0 $row_height]]
+  set place(u_ct_bank1) [list $core_x0 $core_y0]
+  set place(u_template2) [list $template_x $core_y0]
+  set place(u_template1) [list $template_x \
+    [snap [expr {$lane_top - $lane_height - $height(u_template1)}] $core_y0 $row_height]]
+  set place(u_template3) [list $template_x [snap $lane_bottom $core_y0 $row_height]]
+  set place(u_ped_table) [list $core_x0 $ped_y]
+}
 
 dict for {wrapper plan} $macro_plan {
   set inst $macro($wrapper)
@@ -266,9 +305,16 @@ foreach bterm [$block getBTerms] {
     exit 1
   }
 }
-set north_range [span [expr {$core_x0 + $width(u_ct_bank0) + $macro_halo}] [expr {$template_x - $macro_halo}]]
-set south_range [span [expr {$core_x0 + $width(u_ct_bank1) + $macro_halo}] [expr {$template_x - $macro_halo}]]
-set west_range [span [expr {$core_y0 + $height(u_ct_bank1) + $macro_halo}] [expr {$ped_y - $macro_halo}]]
+if {$macro_pairs} {
+  set north_range [span [expr {$core_x0 + $width(u_ct_bank0.u_macro_high) + $macro_halo}] [expr {$template_x - $macro_halo}]]
+  set south_range [span [expr {$core_x0 + $width(u_ct_bank1.u_macro_high) + $macro_halo}] [expr {$template_x - $macro_halo}]]
+  set west_range [span [expr {[lindex $place(u_ct_bank1.u_macro_low) 1] + $height(u_ct_bank1.u_macro_low) + $macro_halo}] \
+    [expr {$ped_y - $macro_halo}]]
+} else {
+  set north_range [span [expr {$core_x0 + $width(u_ct_bank0) + $macro_halo}] [expr {$template_x - $macro_halo}]]
+  set south_range [span [expr {$core_x0 + $width(u_ct_bank1) + $macro_halo}] [expr {$template_x - $macro_halo}]]
+  set west_range [span [expr {$core_y0 + $height(u_ct_bank1) + $macro_halo}] [expr {$ped_y - $macro_halo}]]
+}
 set east_range [span [expr {[lindex $place(u_template3) 1] + $height(u_template3) + $macro_halo}] \
   [expr {[lindex $place(u_template1) 1] - $macro_halo}]]
 set_io_pin_constraint -pin_names [edge_ports $block [dict get $pin_plan north]] -region top:$north_range

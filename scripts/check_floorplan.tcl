@@ -87,6 +87,7 @@ dict for {wrapper plan} $macro_plan {
     north {set ok [expr {[$core yMax] - [$box yMax] < $row_height * $dbu}]}
     south {set ok [expr {[$box yMin] == [$core yMin]}]}
     west {set ok [expr {[$box xMin] == [$core xMin] && [$box xMax] < ([$core xMin] + [$core xMax]) / 2}]}
+    inner {set ok [expr {[$box xMin] > [$core xMin] && [$box xMax] < ([$core xMin] + [$core xMax]) / 2}]}
     east {set ok [expr {abs([$core xMax] - [$box xMax] - $east_channel * $dbu) < $site_width * $dbu}]}
   }
   check "$wrapper edge" $ok [format "%s, at (%.2f, %.2f)-(%.2f, %.2f)" $edge \

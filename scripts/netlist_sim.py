@@ -5,8 +5,9 @@ import shlex
 import subprocess
 import sys
 
-MACROS = ("RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist",
-          "RM_IHPSG13_1P_256x48_c2_bm_bist")
+# The design's macros, which make names in MACRO_MASTERS, else those of the 117.5 and 135 MHz grades
+MACROS = tuple(os.environ.get("MACRO_MASTERS", "").split()) or (
+    "RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist")
 
 
 def fail(check, reason):

@@ -1,14 +1,5 @@
-# Parts of the configuration that both grades share; each grade's file sets results and grade
-
-# Macros
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+# Parts of the configuration that every grade shares; each grade's file sets results and grade, and names its
+# macros
 
 # Scan
 [[inserted]]

@@ -1,0 +1,49 @@
+include = ["signoff/shr_150.limits.toml", "signoff/shr.sources.toml", "signoff/shr_common.toml"]
+design = "designs/shr_150.json"
+
+# The 150 MHz derivative (release 4.0), laid out from rtl/ in its configuration with pairs of 256-word macros;
+# another run's folder with -D results=FOLDER. Until its outline joins the limits it is laid out in release
+# 1.0's outline, with release 1.0's grid and feed points.
+[vars]
+results = "build/shr_150"
+grade = "150"
+
+[files]
+synth = "$results/synth/shr.v"
+def = "$results/final.def"
+gds = "$results/final.gds"
+
+# Macros
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# Modes, each read after the grade's core period; the shift mode times the shift enable against each clock's
+# own registers
+[[mode]]
+name = "func"
+sdc = ["constraints/grade_150.sdc", "constraints/shr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/grade_150.sdc", "constraints/shr_shift.sdc", "constraints/shr_scan_enable_150.sdc"]
+
+# Power at full load, set as in release 2.0's configuration: the sustained workload between the bench's
+# load_start_ns and load_end_ns figures, taken by name, at the typical corner, with the macros from their own
+# Liberty
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+
+# Crossings that release 2.0's RTL adds to those of every grade
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.sync_stage2"]
+modes = ["func"]
+reason = "the core's synchronized reset clears the APB slave's core-reset synchronizer at once, and its release is seen through that synchronizer's two pclk flops"
