@@ -3,14 +3,11 @@
 # Test controls
 # The layout frees both controls and times the shift enable at the stream figure, so that shift paths get
 # setup and hold repair from the functional reading. Sign-off and the hand-off views never read this file.
-# Below 7.40 ns the figure shrinks with the period, so that the enable's network keeps the 3.1 ns of the
-# period that it has at 7.40 ns (4.3 ns at 7.40 ns and 8.51 ns, 3.56 ns at 6.66 ns).
 unset_case_analysis [get_ports scan_mode]
 unset_case_analysis [get_ports scan_en]
-set scan_enable_figure [expr {min(4.3, $::shr_core_period - 3.1)}]
-set_input_delay {*}$core_clock -max $scan_enable_figure [get_ports scan_en]
+set_input_delay {*}$core_clock -max 4.3 [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
-set_input_delay {*}$apb_clock -max $scan_enable_figure -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_clock -max 4.3 -add_delay [get_ports scan_en]
 set_input_delay {*}$apb_clock -min 0.0 -add_delay [get_ports scan_en]
 
 # Electrical limits

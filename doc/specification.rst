@@ -305,7 +305,8 @@ functional mode instead of unknown after reset. The test port's timing in ``shif
        south edge
    * - ``scan_en``
      - ``shift``
-     - 4.3 ns, as the stream ports
+     - 4.3 ns, as the stream ports (at the 150 MHz derivative from each clock's edge at its port, not from the
+       mean arrival)
      - it reaches both domains, and the copy timed against the other clock falls under the crossing bound of
        one core period
    * - ``scan_in``, ``scan_out``
@@ -533,11 +534,10 @@ expected slack at 6.66 ns is that figure less 0.74 ns, before the fix.
    * - ``scan_en`` into ``pclk`` flops in ``shift``, under the crossing bound
      - +0.125
      - -0.62
-     - the bound cannot be met at 6.66 ns: the port's 4.3 ns budget counts from the mean ``clk_core`` arrival
-       (about 1.9 ns), which leaves 0.2 ns for the wire across the die. The derivative times ``scan_en``
-       against each clock for that clock's own registers alone (``constraints/shr_scan_enable_150.sdc``),
-       because the tester moves it in step with both 25 MHz clocks and the crossing bound is meant for paths
-       between the domains' registers
+     - the bound cannot be met at 6.66 ns while the port's 4.3 ns budget counts from the mean ``clk_core``
+       arrival (about 1.9 ns), which leaves 0.2 ns for the wire across the die. At the derivative the 4.3 ns
+       count from each clock's edge at its port (``constraints/shr_scan_enable_150.sdc``), which asks the
+       tester for ``scan_en`` about 2 ns earlier and leaves about 2 ns for the network under the bound
 
 The fit lane's six-term sum (+0.863 ns at 7.40 ns) keeps about +0.12 ns and needs no stage. Hold does not
 change with the period.
@@ -582,14 +582,16 @@ Constraints of the derivative
 
 ``constraints/grade_150.sdc`` holds the core period, 6.66 ns, and the mode constraints follow from it as for
 the other grades: the crossing bound and the reset bound are one core period. The port budgets keep their
-nanoseconds. ``constraints/shr_scan_enable_150.sdc`` is read after the ``shift`` constraints and after the
-layout's additions, and holds the one exception that the derivative adds, with its reason.
+nanoseconds, and the derivative adds no timing exception. ``constraints/shr_scan_enable_150.sdc`` is read
+after the ``shift`` constraints and after the layout's additions, and counts the 4.3 ns of ``scan_en`` from
+each clock's edge at its port, as the table of paths above gives (sign-off: ``against = "pin"`` for
+``scan_en`` in ``signoff/shr_150.toml``). The layout times the port the same way, so that the flow sizes its
+network for the crossing bound.
 
-The layout's own reading times ``scan_en`` at the core period, so that the flow sizes its network. Its figure
-there is 4.3 ns at 8.51 and 7.40 ns, and shrinks with the period below 7.40 ns so that the network keeps the
-3.1 ns that it has at 7.40 ns: 3.56 ns at 6.66 ns. At 4.3 ns the first build of the derivative missed by
-0.73 ns on global routes, at the test pins of the unit gates, whose clock arrives about 1.3 ns before the
-registers' mean. Sign-off never reads that figure, and in ``shift`` the port keeps its 4.3 ns of 40 ns.
+Two earlier ways failed. With the budget counted from the mean arrival, the first build missed by 0.73 ns on
+global routes at the unit gates' test pins, whose clock arrives about 1.3 ns before the registers' mean. A
+false path for the other clock's reading of the port then left sign-off's crossing check with no bound on
+7,127 paths to the test pins, since every path between the domains must have one.
 
 Power feed from the chip
 ------------------------

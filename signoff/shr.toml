@@ -1,4 +1,4 @@
-include = ["signoff/shr.limits.toml", "signoff/shr.sources.toml", "signoff/shr_common.toml", "signoff/shr_macros.toml", "signoff/shr_idle_fault.toml"]
+include = ["signoff/shr.limits.toml", "signoff/shr.sources.toml", "signoff/shr_common.toml", "signoff/shr_two_grades.toml", "signoff/shr_idle_fault.toml"]
 design = "designs/shr.json"
 
 # The grade's results folder; another run's with -D results=FOLDER

@@ -1,4 +1,4 @@
-include = ["signoff/shr_135.limits.toml", "signoff/shr.sources.toml", "signoff/shr_common.toml", "signoff/shr_macros.toml", "signoff/shr_idle_fault.toml", "signoff/shr_135_eco_frozen.toml"]
+include = ["signoff/shr_135.limits.toml", "signoff/shr.sources.toml", "signoff/shr_common.toml", "signoff/shr_two_grades.toml", "signoff/shr_idle_fault.toml", "signoff/shr_135_eco_frozen.toml"]
 design = "designs/shr_135_eco.json"
 
 # The ECO's results folder; another run's with -D results=FOLDER

@@ -1,4 +1,4 @@
-include = ["signoff/shr_135_lp.limits.toml", "signoff/shr.sources.toml", "signoff/shr_common.toml", "signoff/shr_macros.toml"]
+include = ["signoff/shr_135_lp.limits.toml", "signoff/shr.sources.toml", "signoff/shr_common.toml", "signoff/shr_two_grades.toml"]
 design = "designs/shr_135_lp.json"
 
 # Release 2.1 of the 135 MHz grade, laid out from rtl/; another run's folder with -D results=FOLDER

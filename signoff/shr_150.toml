@@ -23,8 +23,16 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
-# Modes, each read after the grade's core period; the shift mode times the shift enable against each clock's
-# own registers
+# The shift enable's budget counts from each clock's edge at its port (constraints/shr_scan_enable_150.sdc)
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 4.3]
+driver = "sg13g2_buf_2"
+against = "pin"
+
+# Modes, each read after the grade's core period; the shift mode times the shift enable from the clock edges
+# at the ports
 [[mode]]
 name = "func"
 sdc = ["constraints/grade_150.sdc", "constraints/shr_func.sdc"]

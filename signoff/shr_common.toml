@@ -76,12 +76,6 @@ output_ns = [0.0, 16.0]
 load_ff = 20
 
 [[timing.port]]
-name = "scan_en"
-modes = ["shift"]
-input_ns = [0.0, 4.3]
-driver = "sg13g2_buf_2"
-
-[[timing.port]]
 name = "s_axis_*"
 modes = ["shift"]
 input_ns = [0.0, 3.4]

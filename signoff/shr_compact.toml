@@ -1,4 +1,4 @@
-include = ["signoff/shr_compact.limits.toml", "signoff/shr_compact.sources.toml", "signoff/shr_common.toml", "signoff/shr_macros.toml"]
+include = ["signoff/shr_compact.limits.toml", "signoff/shr_compact.sources.toml", "signoff/shr_common.toml", "signoff/shr_two_grades.toml"]
 design = "design.json"
 
 # Release 3.0: the 117.5 MHz grade laid out from rtl/ in the compact outline; another run's folder with

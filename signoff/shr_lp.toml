@@ -1,4 +1,4 @@
-include = ["signoff/shr_lp.limits.toml", "signoff/shr.sources.toml", "signoff/shr_common.toml", "signoff/shr_macros.toml"]
+include = ["signoff/shr_lp.limits.toml", "signoff/shr.sources.toml", "signoff/shr_common.toml", "signoff/shr_two_grades.toml"]
 design = "design.json"
 
 # Release 2.0 of the 117.5 MHz grade, laid out from rtl/; another run's folder with -D results=FOLDER
