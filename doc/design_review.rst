@@ -13,7 +13,7 @@ reading of ``shr_apb`` and ``shr_regs`` for three cases that the review of the r
 S14 came from the testbench and the reset check on the first version of the release 1.2 patch. Rows S15 to S17
 came from a review of the release 1.3 patch against the interface page's reset and APB rules, which also read the
 counters and the idle flags. Rows S18 to S22 came from a review of release 2.0's power plan and RTL changes
-against the specification and the interface page, before the layout work. Rows S23 to S25 came from a review of release 2.1's plan, which takes release 2.0's levers to the 135 MHz grade, against the same pages and the tree stage of the first build at 7.40 ns. Rows S26 to S33 came from a review of release 3.0's compact floorplan plan against the specification, the interface and integration pages and the floorplan script's output, with the first plan's trial layout (run c1) as evidence. The last column names the test or run that covers each row, and says so where that test or run does not exist yet.
+against the specification and the interface page, before the layout work. Rows S23 to S25 came from a review of release 2.1's plan, which takes release 2.0's levers to the 135 MHz grade, against the same pages and the tree stage of the first build at 7.40 ns. Rows S26 to S33 came from a review of release 3.0's compact floorplan plan against the specification, the interface and integration pages and the floorplan script's output, with the first plan's trial layout (run c1) as evidence. Rows S34 to S41 came from a review of the 150 MHz derivative's plan (specification, section 150 MHz derivative, and floorplan page, section 150 MHz plan) against the requirements, the specification and the interface page alone, with the kit's Liberty and LEF to recompute the budgets; its cases are listed below the table, and the first routed build's sign-off parasitics (run s150-1) answer the timing rows. The last column names the test or run that covers each row, and says so where that test or run does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -402,6 +402,80 @@ against the specification and the interface page, before the layout work. Rows S
      - CI runs release 3.0 through placement and stitching with the early sign-off, the equivalence check and
        the floorplan check.
      - CI
+   * - S34
+     - Template reads at 6.66 ns. The 256x48 macro reads in 5.325 ns at a realistic slew and load, the slowest
+       of the derivative's memories once the banks are pairs. From release 2.1's +0.855 ns at 7.40 ns the
+       template read keeps about +0.115 ns, and a lead 0.1 ns under its 0.5 ns aim, which the tolerance allows
+       and no step trims back, would take it under zero. The plan's clock-plan column gave 6.08 ns with no lead
+       and left out the wire, derate and skew.
+     - high (as filed)
+     - The column now gives the access at that slew and load and the measured slack. Run s150-1 gave the
+       templates +0.819 to +1.072 ns with tree-stage leads of 0.42 to 0.57 ns, so the aim stays 0.5 ns.
+     - Sign-off's slack check on every routed build; s150-1, s150-2
+   * - S35
+     - ``m_axis_tready`` into ``u_output``'s gates. The plan's remedy, fine gates at the leaves, is release
+       2.1's tree already, which gave +0.595 ns at 7.40 ns, so it would gain nothing and leave -0.15 ns.
+     - medium
+     - The row now says that no fix is planned and gives the measured figure: +0.366 ns to
+       ``u_output.count[1]`` and +0.492 ns to a gate at slow (s150-1). The multiplexer per bit stays the step if
+       a later layout loses it.
+     - Sign-off's slack check; s150-1, s150-2
+   * - S36
+     - Outline. 755,099 um2 of macros and release 2.0's 707,304 um2 of cells fill 55.2% of release 1.0's core,
+       so the plan's places and spans are drawn on an outline that 52% rules out.
+     - medium
+     - The plan uses release 1.0's outline only until the derivative's own is derived at its RTL freeze, as
+       the job asks (55.8% in s150-1). The floorplan script recomputes every span and place on the derived
+       outline and the pins are re-spaced as in release 3.0.
+     - Own utilization check; the derived outline's run
+   * - S37
+     - Lower leads move hold. The banks' aim falls from 0.8 to 0.5 ns and the table's from 0.7 ns, which moves
+       their input hold checks 0.3 ns later against about 0.9 to 1.0 ns of macro hold at slow.
+     - low
+     - Measured: the worst hold at a macro input in s150-1 is +0.275 ns at slow and +0.042 ns at fast, both on
+       ``u_template0``'s data from the APB table port, with the banks' inputs above that. The aims stay.
+     - Sign-off's slack check (hold at both corners)
+   * - S38
+     - Pair channel tracks. 80 um with the layer adjustments gives about 257 horizontal tracks (262 and 250 as
+       placed), not 290, so the 210 nets through each mouth take about 80% of them, against at most half in
+       release 3.0's channels.
+     - low
+     - The floorplan page gives the corrected counts and says that Metal5 over the macros, which their LEF does
+       not block, takes the rest. Run b150-2 routed with 0 markers.
+     - Global-route congestion map and the router's markers of each build
+   * - S39
+     - Pedestal pair's capture. The high macro's outputs lie 456 um from the low macro's, and a capture
+       register beside the low macro puts about 78 fF on them, over the 64 fF limit of ``A_DOUT``.
+     - low
+     - No constraint added: the repair buffers the long legs, sign-off's electrical check passed in s150-1, and
+       the table's read keeps +0.617 ns, the lowest of the reads.
+     - Sign-off's electrical and slack checks
+   * - S40
+     - Pedestal words 384 to 511. The plan said the high macro's upper 128 words are never addressed, but the
+       APB table port reaches all 512 words of the table.
+     - low
+     - The specification now says that words 384 to 511 live in the high macro's words 128 to 255 and read
+       back what was written.
+     - ``make memory-pairs`` (words 383, 384 and 511 through the 32-bit pair)
+   * - S41
+     - Fit latency. Counted from the plan's list, the latency comes to 27 cycles unless the step-0 read falls
+       in a cycle that the list does not state.
+     - low
+     - The specification now has a cycle table: step 0's address reaches the macro in cycle 1 and the result
+       stands in the buffer in cycle 26.
+     - The bench's ``bench_fit_latency_cycles`` (26 on the derivative) and the RTL's latency assertion
+
+The review of the 150 MHz plan also worked these cases without a fault: the bank and table read budgets from
+the kit's Liberty (+0.74 and +0.80 ns with the planned leads), every figure of the path table less 0.74 ns, the
+best score's square as concatenated partial products (exact for every score), the sum of squares off the
+latency path, the new select and pending paths, the macros' minimum clock pulse, the pair boundary at words 255
+and 256 and the threshold and common-mode words, reads alternating between the halves and back to back, a write
+and a read of the two halves in consecutive cycles at the bank hand-over, the select and the pending flags
+after a core reset and at power-up, the gate enables changing only at edges, both macros of a pair clocked
+during shift as the single wrapper is, the spans table's arithmetic, the places on whole rows and sites, the
+stream pins between the lower pair's halo and the table's, the farthest macro clock pin against the insertion
+budget, the throughput with the added stage, and the shift enable's constraint. It noted that the integration
+page should state what the derivative's shift-enable budget asks of the tester, which it now does.
 
 The review of the release 1.3 patch also read the counters and the input unit's idle flags. Each counter half,
 ``counters_clear`` and ``fit_latency_max`` reset asynchronously, a counter read is taken in one execute cycle and

@@ -1066,8 +1066,11 @@ where release 1.0's table stood (669.06 um), so the pins keep their places betwe
 
 Each bank pair's channel carries the 64 data, 64 mask and 8 address nets of both macros across it, 128 data
 outputs into the capture register and 64 read data bits out at its east end: about 210 nets through a mouth of
-80 um, which has about 290 horizontal tracks on Metal3 and Metal5 after the layer adjustments. The pedestal
-pair's 40 um channel carries nothing but power.
+80 um. After the layer adjustments (Metal3 keeps 50% of its tracks, Metal5 85%) the mouth has about 257
+horizontal tracks, 262 for ``u_ct_bank0``'s 81.56 um and 250 for ``u_ct_bank1``'s 77.78 um as placed, so the
+nets take about 80% of them, more than the half that release 3.0's channels keep (design review row S38).
+Metal5 over the macros, which their LEF leaves free, takes what the mouth cannot. The pedestal pair's 40 um
+channel carries nothing but power.
 
 Pins, grid and clock
 ~~~~~~~~~~~~~~~~~~~~

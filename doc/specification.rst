@@ -445,8 +445,9 @@ output and the capture register, and its select comes straight from a flop. Neit
 single wrapper: both follow the select, which the synchronously cleared flops of the users hold low from the
 first edge of a core reset (design review row S12), so both are low one edge after that.
 
-The pedestal table uses words 0 to 383. Strips 0 to 255 sit in the low macro and strips 256 to 383 in words 0
-to 127 of the high one, whose other 128 words are never addressed.
+The pedestal unit reads words 0 to 383. Strips 0 to 255 sit in the low macro and strips 256 to 383 in words 0
+to 127 of the high one. The APB table port reaches all 512 words, as on the single macro, so words 384 to 511
+live in words 128 to 255 of the high macro and read back what was written.
 
 In a corner-turn bank the boundary falls between samples 3 and 4 (section Corner-turn bank):
 
@@ -508,14 +509,15 @@ expected slack at 6.66 ns is that figure less 0.74 ns, before the fix.
    * - ``u_template3`` read, the closest template
      - +0.855
      - +0.12
-     - none needed; the aim stays 0.5 ns
+     - none planned; the aim stays 0.5 ns. The first routed build gave the templates +0.819 to +1.072 ns with
+       leads of 0.42 to 0.57 ns (run s150-1, design review row S34)
    * - ``m_axis_tready`` into the clock gates of ``u_output``
      - +0.595
      - -0.15
-     - the gates sit at the leaves of the tree (release 2.0's fine gates of at most eight bits), so their clock
-       comes within about 0.2 ns of the registers' mean; the layout keeps ``u_output`` at the east pins. Where
-       that is not enough, synthesis is told to keep the enable off the gates of ``u_output`` (a multiplexer
-       per bit, 66 flops)
+     - none in the plan beyond release 2.1's tree, whose fine gates sit at the leaves. The first routed build
+       gave +0.366 ns (to ``u_output.count[1]``) and +0.492 ns (to a gate) at the slow corner in sign-off's
+       parasitics (run s150-1, design review row S35). Should a later layout lose it, synthesis can keep the
+       enable off the gates of ``u_output`` (a multiplexer per bit, 66 flops, 1% of the gated flops)
    * - sum of squares in ``u_fit_result`` (10 x 10 bit square and 21-bit sum)
      - +0.608
      - -0.13
@@ -542,11 +544,45 @@ expected slack at 6.66 ns is that figure less 0.74 ns, before the fix.
 The fit lane's six-term sum (+0.863 ns at 7.40 ns) keeps about +0.12 ns and needs no stage. Hold does not
 change with the period.
 
-With ``SHR_TEMPLATE_STAGE`` the fit latency is 26 cycles, the bound at four lanes: the pop, 16 steps of
-template reads spread over the lanes' pipeline (read, capture, the new word register, product, sum, compare),
-the best of four, the partial products, the square, the chi-square and the entry write. The lanes still start a
-hit in the cycle after the last step of the previous one, so the 2,304 cycles per event at full load do not
-change. The testbench measures both (``bench_fit_latency_cycles``, ``bench_cycles_per_event``).
+With ``SHR_TEMPLATE_STAGE`` the fit latency is 26 cycles, the bound at four lanes. Counted from the pop in
+cycle 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step 0 of the hit
+     - Step 15
+   * - 1
+     - template address at the macro
+     - 16
+   * - 2
+     - macro access
+     - 17
+   * - 3
+     - read capture register
+     - 18
+   * - 4
+     - the lane's word register (``SHR_TEMPLATE_STAGE``)
+     - 19
+   * - 5
+     - six products
+     - 20
+   * - 6
+     - six-term sum (score)
+     - 21
+   * - 22
+     -
+     - compare and hold done, ``lane_done``
+   * - 23 to 26
+     -
+     - best of four, partial products, square, chi-square written (the result stands in the buffer in
+       cycle 26)
+
+Without the stage every cycle from 4 on comes one earlier, which gives the other grades' 25. The lanes still
+start a hit in the cycle after the last step of the previous one, so the 2,304 cycles per event at full load
+do not change. The testbench measures both (``bench_fit_latency_cycles``, ``bench_cycles_per_event``), and
+gives 26 and 2,304 on the derivative.
 
 Clock plan of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -562,20 +598,28 @@ Macro clocks). Both macros of a pair share their wrapper's aim.
    :header-rows: 1
 
    * - Macros
-     - Read at 6.66 ns without lead (slow, 5% derate)
+     - Access at the slow corner, Liberty at 0.107 ns slew and 10 fF, with the 5% derate
      - Lead aim
+     - Read setup slack in run s150-1 (leads at the tree stage)
    * - ``u_ct_bank0``, ``u_ct_bank1`` (two 256x64 each)
-     - about 5.41 ns access, 0.15 ns select, 0.3 ns setup, 0.255 ns uncertainty: 6.12 ns
+     - 5.217 ns, 5.48 ns
      - 0.5 ns
+     - +0.696 (0.42 to 0.52), +0.847 (0.54 to 0.55)
    * - ``u_ped_table`` (two 256x32)
-     - about 6.09 ns
+     - 5.193 ns, 5.45 ns
      - 0.5 ns
+     - +0.617 (0.42 to 0.53)
    * - ``u_template0`` to ``u_template3`` (256x48)
-     - about 6.08 ns, no select
+     - 5.325 ns, 5.59 ns
      - 0.5 ns
+     - +0.819 to +1.072 (0.42 to 0.57)
 
-The lead leaves the reads 0.5 ns plus the wire from macro to capture register, and costs the writes 0.5 ns
-of more than 2 ns. Leads are held to 0.1 ns of their aims, as in release 3.0.
+Besides the access, a read needs the pair's select (about 0.15 ns), the capture register's setup, the
+0.255 ns uncertainty and the wire from the macro to the register, and the lead pays for part of that. The lead
+costs the writes as much: at 6.66 ns their address, data and mask keep more than 1.2 ns. A lower lead than the
+other grades' 0.8 ns moves the macros' input hold checks later, and in run s150-1 the worst hold at a macro
+input was still +0.275 ns at slow and +0.042 ns at fast (``u_template0`` data from the APB table port). Leads
+are held to 0.1 ns of their aims and trimmed again on global routes, as in release 3.0.
 
 Constraints of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
