@@ -249,10 +249,9 @@ and one on ``pclk`` with 99 (both grades), so no chain crosses a domain and none
 - Shift: ``scan_mode`` = 1, ``scan_en`` = 1, both clocks at up to 25 MHz. ``scan_in`` has 16 ns of input delay
   and ``scan_out`` 16 ns of output delay in the 40 ns period, counted from the clock arrivals above.
   ``scan_en`` reaches the flops and every clock gate's test pin through the block's own tree from the south
-  pin, and has 4.3 ns in both grades. The 150 MHz derivative counts its 4.3 ns from each clock's edge at its
-  port instead of from the clock arrivals, so the tester must drive ``scan_en`` in step with both 25 MHz clocks
-  and have it settled 4.3 ns after the edge at the block's pins (specification, section Constraints of the
-  derivative).
+  pin, and has 4.3 ns in both grades. The 150 MHz derivative gives it 2.3 ns from the clock arrivals, about
+  4.3 ns after each clock's edge at the block's pins, so the tester must drive ``scan_en`` in step with both
+  25 MHz clocks (specification, section Constraints of the derivative).
 - Capture: ``scan_en`` = 0 and one pulse of one clock only, ``clk_core`` or ``pclk``, never both at once.
 - ``scan_mode`` replaces the synchronized resets with the reset ports, so the tester holds ``core_rst_n`` and
   ``presetn`` steady around each capture, and opens the scan outputs, which are 0 in functional operation.

@@ -305,8 +305,7 @@ functional mode instead of unknown after reset. The test port's timing in ``shif
        south edge
    * - ``scan_en``
      - ``shift``
-     - 4.3 ns, as the stream ports (at the 150 MHz derivative from each clock's edge at its port, not from the
-       mean arrival)
+     - 4.3 ns, as the stream ports (2.3 ns at the 150 MHz derivative)
      - it reaches both domains, and the copy timed against the other clock falls under the crossing bound of
        one core period
    * - ``scan_in``, ``scan_out``
@@ -536,10 +535,10 @@ expected slack at 6.66 ns is that figure less 0.74 ns, before the fix.
    * - ``scan_en`` into ``pclk`` flops in ``shift``, under the crossing bound
      - +0.125
      - -0.62
-     - the bound cannot be met at 6.66 ns while the port's 4.3 ns budget counts from the mean ``clk_core``
-       arrival (about 1.9 ns), which leaves 0.2 ns for the wire across the die. At the derivative the 4.3 ns
-       count from each clock's edge at its port (``constraints/shr_scan_enable_150.sdc``), which asks the
-       tester for ``scan_en`` about 2 ns earlier and leaves about 2 ns for the network under the bound
+     - the bound cannot be met at 6.66 ns while the port has 4.3 ns from the mean ``clk_core`` arrival (about
+       2 ns), which leaves 0.2 ns for the wire across the die. At the derivative ``scan_en`` has 2.3 ns from
+       the mean arrival (``constraints/shr_scan_enable_150.sdc``), about 4.3 ns after the clock's edge at the
+       port, which leaves about 2 ns for the network under the bound
 
 The fit lane's six-term sum (+0.863 ns at 7.40 ns) keeps about +0.12 ns and needs no stage. Hold does not
 change with the period.
@@ -627,15 +626,17 @@ Constraints of the derivative
 ``constraints/grade_150.sdc`` holds the core period, 6.66 ns, and the mode constraints follow from it as for
 the other grades: the crossing bound and the reset bound are one core period. The port budgets keep their
 nanoseconds, and the derivative adds no timing exception. ``constraints/shr_scan_enable_150.sdc`` is read
-after the ``shift`` constraints and after the layout's additions, and counts the 4.3 ns of ``scan_en`` from
-each clock's edge at its port, as the table of paths above gives (sign-off: ``against = "pin"`` for
-``scan_en`` in ``signoff/shr_150.toml``). The layout times the port the same way, so that the flow sizes its
-network for the crossing bound.
+after the ``shift`` constraints and after the layout's additions, and gives ``scan_en`` 2.3 ns from the mean
+arrival instead of 4.3 ns, as the table of paths above gives, with its hold figure unchanged. The layout times
+the port the same way, so that the flow sizes its network for the crossing bound.
 
-Two earlier ways failed. With the budget counted from the mean arrival, the first build missed by 0.73 ns on
-global routes at the unit gates' test pins, whose clock arrives about 1.3 ns before the registers' mean. A
-false path for the other clock's reading of the port then left sign-off's crossing check with no bound on
-7,127 paths to the test pins, since every path between the domains must have one.
+Three earlier ways failed. With 4.3 ns from the mean arrival in the layout, the first build missed by 0.73 ns
+on global routes at the unit gates' test pins, whose clock arrives about 1.3 ns before the registers' mean. A
+false path for the other clock's reading of the port left sign-off's crossing check with no bound on 7,127
+paths to the test pins, since every path between the domains must have one. Counting the 4.3 ns from each
+clock's edge at its port (sign-off's ``against = "pin"``) moved the hold figure to the edge as well, 1 to 2 ns
+before the clock reaches the flops (-1.03 ns of hold at slow on 7,012 test pins), and sign-off's lock check
+refuses a budget counted that way outside the locked limits.
 
 Power feed from the chip
 ------------------------

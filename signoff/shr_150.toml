@@ -23,16 +23,15 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
-# The shift enable's budget counts from each clock's edge at its port (constraints/shr_scan_enable_150.sdc)
+# The shift enable's budget, from the mean clock arrival; 2 ns less than at the other grades, so that its copy
+# timed against the other clock meets the crossing bound (constraints/shr_scan_enable_150.sdc)
 [[timing.port]]
 name = "scan_en"
 modes = ["shift"]
-input_ns = [0.0, 4.3]
+input_ns = [0.0, 2.3]
 driver = "sg13g2_buf_2"
-against = "pin"
 
-# Modes, each read after the grade's core period; the shift mode times the shift enable from the clock edges
-# at the ports
+# Modes, each read after the grade's core period; the shift mode with the derivative's shift-enable budget
 [[mode]]
 name = "func"
 sdc = ["constraints/grade_150.sdc", "constraints/shr_func.sdc"]
