@@ -70,14 +70,14 @@ GRADE_SDC := constraints/grade_$(GRADE).sdc
 SDC_DIR := $(RESULTS_DIR)/constraints
 SDC_FUNC := $(SDC_DIR)/$(DESIGN)_func.sdc
 SDC_LAYOUT := $(SDC_DIR)/$(DESIGN)_layout.sdc
-# The 150 MHz grade times the shift enable against each clock's own registers, in shift and in the layout
+# The 150 MHz grade's shift-enable budget, read ahead of the shift constraints and the layout's additions
 SCAN_ENABLE_SDC := $(if $(FAST),constraints/$(DESIGN)_scan_enable_150.sdc)
 SDC_SOURCES := $(GRADE_SDC) constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_layout.sdc $(SCAN_ENABLE_SDC)
 
-$(SDC_DIR)/$(DESIGN)_layout.sdc: $(SDC_FUNC) constraints/$(DESIGN)_layout.sdc $(SCAN_ENABLE_SDC)
+$(SDC_DIR)/$(DESIGN)_layout.sdc: $(SDC_FUNC) $(SCAN_ENABLE_SDC) constraints/$(DESIGN)_layout.sdc
 	cat $^ > $@
 
-$(SDC_DIR)/$(DESIGN)_shift.sdc: $(GRADE_SDC) constraints/$(DESIGN)_shift.sdc $(SCAN_ENABLE_SDC)
+$(SDC_DIR)/$(DESIGN)_shift.sdc: $(GRADE_SDC) $(SCAN_ENABLE_SDC) constraints/$(DESIGN)_shift.sdc
 	@mkdir -p $(SDC_DIR)
 	cat $^ > $@
 
@@ -707,6 +707,62 @@ s16:
 	if [ $$status -eq 0 ] && [ "$$last" = "S16 PASS" ]; then echo "pass  s16 on $(S16_RTL_DIR)"; \
 	else echo "FAIL  s16 on $(S16_RTL_DIR): $$(grep -m 1 '^S16 FAIL' $$log || grep -m 1 ' ns: ' $$log || echo "$$last")"; \
 	  grep -m 1 '%Error' $$log; exit 1; fi
+
+# Memory pairs of the 150 MHz derivative in Verilator (design review rows S34 to S41): shr_sram_pair_512x64 and
+# shr_sram_pair_512x32 on the 256-word macro models whatever the grade, with scan_en low. Every read must return
+# the reference array's word at read_data after the edge that follows the one at which it was taken and hold it
+# until the next read completes, and at every access exactly the macro that address bit 8 picks may have A_MEN
+# high and see a clock edge. A run passes when its last line, Verilator's own report aside, is MEMORY PAIRS
+# PASS. MEMORY_PAIRS_RTL_DIR may name a patched copy of rtl/, and each copy builds in a folder of its own.
+MEMORY_PAIRS_RTL_DIR ?= rtl
+MEMORY_PAIRS_DIR := $(RESULTS_DIR)/memory_pairs/$(subst /,_,$(MEMORY_PAIRS_RTL_DIR))
+MEMORY_PAIRS_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+MEMORY_PAIRS_RTL := $(addprefix $(MEMORY_PAIRS_RTL_DIR)/,shr_clock_gate.sv shr_sram_pair_512x64.sv shr_sram_pair_512x32.sv)
+MEMORY_PAIRS_FILES := tests/cases/memory_pairs/memory_pairs_driver.sv tests/cases/memory_pairs/memory_pairs_tb.sv
+.PHONY: memory-pairs
+
+memory-pairs:
+	@mkdir -p $(MEMORY_PAIRS_DIR)
+	echo '$(CLOCK_GATE_MODEL)' > $(MEMORY_PAIRS_DIR)/clock_gate.sv
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL --timescale 1ps/1ps \
+	  --top-module memory_pairs_tb -Mdir $(MEMORY_PAIRS_DIR)/obj -o memory_pairs_tb \
+	  $(MEMORY_PAIRS_DIR)/clock_gate.sv $(MEMORY_PAIRS_MODELS) $(MEMORY_PAIRS_RTL) $(MEMORY_PAIRS_FILES) \
+	  > $(MEMORY_PAIRS_DIR)/build.log 2>&1 || { grep -m 20 %Error $(MEMORY_PAIRS_DIR)/build.log; exit 1; }
+	@log=$(MEMORY_PAIRS_DIR)/run.log; \
+	$(MEMORY_PAIRS_DIR)/obj/memory_pairs_tb < /dev/null > $$log 2>&1; \
+	status=$$?; \
+	grep -E '^shr_sram_pair_' $$log; \
+	last=$$(grep -v '^- ' $$log | tail -n 1); \
+	if [ $$status -eq 0 ] && [ "$$last" = "MEMORY PAIRS PASS" ]; then echo "pass  memory-pairs on $(MEMORY_PAIRS_RTL_DIR)"; \
+	else echo "FAIL  memory-pairs on $(MEMORY_PAIRS_RTL_DIR): $$(grep -m 1 '^MEMORY PAIRS FAIL' $$log || echo "$$last")"; \
+	  grep -m 1 '%Error' $$log; exit 1; fi
+
+# The memory pair test on copies of its sources with one fault in a wrapper each, every one of which it must fail:
+# address bit 7 as the select, the capture choice inverted, and the high macro's clock gate enabled by the
+# whole select. The copies are written in build/memory_pairs_fault.
+MEMORY_PAIRS_FAULT_DIR := build/memory_pairs_fault
+MEMORY_PAIRS_EDIT_select_bit7 := -e 's/address\[8\]/address[7]/'
+MEMORY_PAIRS_EDIT_capture_inverted := -e 's/^\( *\)if (high_pending)/\1if (low_pending)/' \
+  -e 's/else if (low_pending)/else if (high_pending)/'
+MEMORY_PAIRS_EDIT_high_clocked := -e 's/\.enable\( *\)(high_select)/.enable\1(select)/'
+.PHONY: memory-pairs-faults
+
+# $(call memory_pairs_fault,FAULT,WIDTH) writes the copy with FAULT in shr_sram_pair_512xWIDTH and runs the test on it
+define memory_pairs_fault
+	@copy=$(MEMORY_PAIRS_FAULT_DIR)/$(1)_512x$(2)/rtl; wrapper=shr_sram_pair_512x$(2).sv; \
+	rm -rf $$copy; mkdir -p $$copy; cp $(addprefix rtl/,shr_clock_gate.sv shr_sram_pair_512x64.sv shr_sram_pair_512x32.sv) $$copy/; \
+	sed -i $(MEMORY_PAIRS_EDIT_$(1)) $$copy/$$wrapper; \
+	if cmp -s rtl/$$wrapper $$copy/$$wrapper; then echo "FAIL  memory-pairs-faults: $(1) leaves $$wrapper unchanged"; exit 1; fi; \
+	$(MAKE) -s must-fail MUST_FAIL=memory-pairs MUST_FAIL_ARGS=MEMORY_PAIRS_RTL_DIR=$$copy MUST_FAIL_SAYS="memory-pairs on $$copy:"
+endef
+
+memory-pairs-faults:
+	$(call memory_pairs_fault,select_bit7,64)
+	$(call memory_pairs_fault,select_bit7,32)
+	$(call memory_pairs_fault,capture_inverted,64)
+	$(call memory_pairs_fault,capture_inverted,32)
+	$(call memory_pairs_fault,high_clocked,64)
 
 # Core reset run of the locked testbench at every core period from 7.0 to 9.6 ns in 0.1 ns steps and at both
 # grades' own periods, which must pass. CORE_RESET_SWEEP_RTL_DIR may name a patched copy of rtl/.

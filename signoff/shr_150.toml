@@ -38,7 +38,7 @@ sdc = ["constraints/grade_150.sdc", "constraints/shr_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/grade_150.sdc", "constraints/shr_shift.sdc", "constraints/shr_scan_enable_150.sdc"]
+sdc = ["constraints/grade_150.sdc", "constraints/shr_scan_enable_150.sdc", "constraints/shr_shift.sdc"]
 
 # Power at full load, set as in release 2.0's configuration: the sustained workload between the bench's
 # load_start_ns and load_end_ns figures, taken by name, at the typical corner, with the macros from their own
