@@ -638,6 +638,42 @@ clock's edge at its port (sign-off's ``against = "pin"``) moved the hold figure 
 before the clock reaches the flops (-1.03 ns of hold at slow on 7,012 test pins), and sign-off's lock check
 refuses a budget counted that way outside the locked limits.
 
+150 MHz outline
+~~~~~~~~~~~~~~~
+
+The derivative's RTL was frozen at commit fa89e9b, the last commit that changed ``rtl/``, after its first full
+pass in release 1.0's outline called for no RTL change (runs s150-1 to s150-3). Its outline is derived as
+release 1.0's, from the routed area of that RTL: the layout of run b150-4 holds 726,611 um2 of standard cells
+(scan flops, clock tree, repair, hold buffers and spare cells included, fill left out) and 755,099 um2 of
+macros, 1,481,710 um2 in all (own utilization script).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Value
+   * - Core at 52%
+     - 1,481,710 / 0.52 = 2,849,442 um2
+   * - Core height at 3:2, sqrt(2,849,442 / 1.5)
+     - 1,378.3 um, rounded up to 365 rows of 3.78 um (1,379.70 um)
+   * - Die height, with release 1.0's 7.56 um at top and bottom
+     - 1,394.82 um
+   * - Die width, 3:2 of the die height (2,092.23 um), on whole sites of 0.48 um
+     - 4,359 sites, 2,092.32 um
+   * - Core width, with 7.68 um at each side
+     - 4,327 sites, 2,076.96 um
+   * - Die
+     - 2,092.32 x 1,394.82 um (2,918,410 um2, 8.1% more than release 1.0's 2,700,762 um2)
+   * - Core
+     - 2,076.96 x 1,379.70 um (2,865,582 um2)
+   * - Utilization of run b150-4's routed area on this core
+     - 51.7%
+
+The pins keep release 1.0's names, layers, sides and order and are spaced anew on each edge as in release 3.0
+(floorplan, section Compact plan), and the TopMetal1 straps and the chip's TopMetal2 straps keep release
+1.0's pitch and offsets from the block's south-west corner, which gives 243 ``VDD`` and 252 ``VSS`` feed points
+(``signoff/shr_150.sources.toml``). The limits gain this outline when the specification's owner adds it.
+
 Power feed from the chip
 ------------------------
 

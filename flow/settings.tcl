@@ -45,14 +45,14 @@ set core_aspect 1.5
 set cell_allowance 0.18
 # Die {width height} in um, frozen at RTL freeze from the placed and routed cell area (specification,
 # section Outline), and release 3.0's from release 2.0's routed area (section Compact outline); empty would
-# make the outline follow the netlist again. Release 4.0 takes release 1.0's outline until its own is derived
-# at its RTL freeze.
+# make the outline follow the netlist again. Release 4.0's comes from the routed area of its frozen RTL
+# (section 150 MHz outline).
 set die_sizes {
   1.1 {2012.64 1341.90}
   2.0 {2012.64 1341.90}
   2.1 {2012.64 1341.90}
   3.0 {1729.44 1152.90}
-  4.0 {2012.64 1341.90}
+  4.0 {2092.32 1394.82}
 }
 set die_size [dict get $die_sizes $release]
 set core_margin {7.68 7.56}
@@ -109,10 +109,10 @@ set pin_plan {
   north {pclk presetn apb_*}
   south {clk_core core_rst_n scan_*}
 }
-# Fixed pin positions, from release 1.0's abstract (scripts/pin_plan.py). Release 3.0 keeps their order,
-# layers and shared places and spaces each edge's pins anew in the gap of its shorter edge.
+# Fixed pin positions, from release 1.0's abstract (scripts/pin_plan.py). Releases 3.0 and 4.0 keep their
+# order, layers and shared places and space each edge's pins anew in the gap of their own edge.
 set pin_positions flow/pins.tcl
-set pin_respace [dict get {1.1 0 2.0 0 2.1 0 3.0 1 4.0 0} $release]
+set pin_respace [dict get {1.1 0 2.0 0 2.1 0 3.0 1 4.0 1} $release]
 set pin_source_die [dict get $die_sizes 1.1]
 set pin_track_x 0.48
 set pin_track_y 0.42

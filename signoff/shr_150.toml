@@ -1,9 +1,9 @@
-include = ["signoff/shr_150.limits.toml", "signoff/shr.sources.toml", "signoff/shr_common.toml"]
+include = ["signoff/shr_150.limits.toml", "signoff/shr_150.sources.toml", "signoff/shr_common.toml"]
 design = "designs/shr_150.json"
 
 # The 150 MHz derivative (release 4.0), laid out from rtl/ in its configuration with pairs of 256-word macros;
-# another run's folder with -D results=FOLDER. Until its outline joins the limits it is laid out in release
-# 1.0's outline, with release 1.0's grid and feed points.
+# another run's folder with -D results=FOLDER. Its outline comes from its frozen RTL (specification, section
+# 150 MHz outline), with release 1.0's grid pitch and offsets and the chip's feed points over it.
 [vars]
 results = "build/shr_150"
 grade = "150"
