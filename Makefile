@@ -784,13 +784,14 @@ check-floorplan: $(if $(NO_REBUILD),,$(RESULTS_DIR)/scan_stitch.odb)
 	$(LAYOUT_ENV) DEF=$(RESULTS_DIR)/scan_stitch.def openroad -exit -no_splash scripts/check_floorplan.tcl < /dev/null
 
 # CI: the design descriptions; on rtl/ the lock, design, bench, coverage and mutants at the 117.5 MHz grade's
-# period and the lock, design and bench at the 135 MHz grade's, the APB crossing harness, the S12 and S13 sweeps
-# and the S15 and S16 sweeps at both periods; release 1.1's sources recovered and both ECO patches applied to
-# them, the S15 and S16 sweeps seen to fail on release 1.3's copy at 7.40 ns, the locked bench of both grades on
-# each copy, the S12 sweep and, on release 1.3's copy, the S13 sweep at both grades' core periods and the APB
-# crossing harness; then the flow through placement and scan stitching of both grades' layouts of rtl/
-# (releases 2.0 and 2.1) and of the compact layout (release 3.0), with constraints, equivalence and floorplan
-# check, and the pin order comparison of release 3.0's abstract with its bad-input cases
+# period and the lock, design and bench at the 135 MHz grade's and in the 150 MHz derivative's configuration,
+# the APB crossing harness, the S12 and S13 sweeps and the S15 and S16 sweeps at both released grades' periods;
+# release 1.1's sources recovered and both ECO patches applied to them, the S15 and S16 sweeps seen to fail on
+# release 1.3's copy at 7.40 ns, the locked bench of both grades on each copy, the S12 sweep and, on release
+# 1.3's copy, the S13 sweep at both grades' core periods and the APB crossing harness; then the flow through
+# placement and scan stitching of both grades' layouts of rtl/ (releases 2.0 and 2.1), of the 150 MHz
+# derivative (release 4.0) and of the compact layout (release 3.0), with constraints, equivalence and floorplan
+# check, the pin order comparison of release 3.0's abstract with its bad-input cases, and the memory pair test
 ci:
 	python3 scripts/grade_design.py --check $(foreach grade,$(GRADES),designs/$(subst _117,,$(DESIGN)_$(grade)).json) \
 	  $(foreach name,$(DESIGN) $(foreach grade,$(filter-out 117,$(RELEASED_GRADES)),$(DESIGN)_$(grade)),designs/$(name)_eco.json designs/$(name)_metal_eco.json) \
@@ -821,6 +822,7 @@ ci:
 	done
 	$(MAKE) stitch early equiv-layout check-floorplan GRADE=117 RELEASE=3.0
 	$(MAKE) lef-order-cases
+	$(MAKE) memory-pairs
 
 # A check that must fail: make MUST_FAIL with MUST_FAIL_ARGS must end with its own FAIL line, which names
 # MUST_FAIL_SAYS, and a pass, a build error or any other ending fails here
@@ -949,8 +951,11 @@ lef-compare: $(VIEWS_DIR)/$(DESIGN).lef
 	python3 scripts/lef_compare.py $(if $(or $(COMPACT),$(FAST)),--sides-and-order) views/release_1.0/$(DESIGN).lef $<
 
 # The pin order comparison on release 3.0's committed abstract and on copies of it with a fault each
-lef-order-cases:
-	tests/cases/lef_compare/order_cases.sh views/release_1.0/$(DESIGN).lef views/shr_compact/$(DESIGN).lef build/lef-order-cases
+# GRADE=150 runs them on the derivative's abstract as built, which has no released copy yet
+ORDER_CASES_LEF := $(if $(FAST),$(VIEWS_DIR)/$(DESIGN).lef,views/shr_compact/$(DESIGN).lef)
+
+lef-order-cases: $(if $(FAST),$(ORDER_CASES_LEF))
+	tests/cases/lef_compare/order_cases.sh views/release_1.0/$(DESIGN).lef $(ORDER_CASES_LEF) build/lef-order-cases$(if $(FAST),-150)
 
 # Worst paths of each mode at the slow and fast corners, from sign-off's parasitics
 PATHS_DIR := $(RESULTS_DIR)/paths
