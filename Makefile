@@ -111,7 +111,7 @@ KIT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
 LAYOUT_ENV = $(KIT_ENV) GRADE=$(GRADE) RELEASE=$(if $(LP),$(RELEASE),1.1) RESULTS_DIR=$(RESULTS_DIR) NETLIST=$(NETLIST) SDC_FILE=$(SDC_LAYOUT) \
   CTS_ARGS="$(CTS_ARGS)"
 CHECK_ENV = $(KIT_ENV) RESULTS_DIR=$(RESULTS_DIR) SDC_FILE=$(SDC_FUNC) DESIGN_JSON=$(DESIGN_JSON) PNR="$(PNR)" \
-  NETLIST_SIM="$(NETLIST_SIM)" UTILIZATION_TARGET_PCT=$(if $(COMPACT),70,52)
+  NETLIST_SIM="$(NETLIST_SIM)" UTILIZATION_TARGET_PCT=$(if $(COMPACT),70,52) MACRO_INSTANCES=$(if $(FAST),10,7)
 
 .PHONY: eco-source eco-frozen all synth scan stitch equiv equiv-layout bench early check-floorplan ci checks signoff gds picture views eco paths clean FORCE
 FORCE:
@@ -348,7 +348,7 @@ $(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.odb $(STAMPS)/gds.sha256
 # An ECO's picture highlights the spare cells. The copy for the documents is reduced to 800 pixels.
 # A metal-only ECO's pictures draw the used spares and the touched nets in colours of their own, and a second
 # one shows the area around the touched nets.
-PICTURE_ENV = QT_QPA_PLATFORM=offscreen DEF=$(RESULTS_DIR)/final.def $(if $(or $(ECO),$(LP)),HIGHLIGHT='spare_*') \
+PICTURE_ENV = $(KIT_ENV) QT_QPA_PLATFORM=offscreen DEF=$(RESULTS_DIR)/final.def $(if $(or $(ECO),$(LP)),HIGHLIGHT='spare_*') \
   $(if $(filter metal,$(ECO)),HIGHLIGHT_USED=$(ECO_DIR)/spares_used.rpt HIGHLIGHT_NETS=$(ECO_DIR)/touched_nets.rpt)
 
 picture: $(RESULTS_DIR)/final.odb

@@ -15,7 +15,8 @@ NAMES = [f"scan_out[{bit}]" for bit in range(8)] + ["apb_pslverr", "apb_pready",
 
 # Macro enables
 # Each SRAM macro's enable pins, and the enable of the clock gate whose gated clock reaches its A_CLK
-MACRO_COUNT = 7
+# The design's macro instances, which make gives in MACRO_INSTANCES (seven in the 117.5 and 135 MHz grades)
+MACRO_COUNT = int(os.environ.get("MACRO_INSTANCES", "7"))
 MACRO_CELL = re.compile(r"RM_IHPSG13_\w+$")
 MACRO_ENABLES = ("A_MEN", "A_WEN", "A_REN")
 GATE_CELL = "sg13g2_slgcp_1"

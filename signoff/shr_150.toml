@@ -54,3 +54,40 @@ scheme = "reset"
 from = ["u_core_reset_sync.sync_stage2"]
 modes = ["func"]
 reason = "the core's synchronized reset clears the APB slave's core-reset synchronizer at once, and its release is seen through that synchronizer's two pclk flops"
+
+# Planted faults of the own checks that release 2.0's layout settings add to those of every grade, with the
+# derivative's bank 0 macro of the lower half
+[[fault]]
+name = "unit_gates_stuck_on"
+build = "python3 tests/faults/stick_gate_enable.py $results/final.v ct_read ct_write hit_queue fit_result cluster zero_suppress common_mode pedestal output fit_lane0 fit_lane1 fit_lane2 fit_lane3"
+command = "make -s check-power_ratio NO_REBUILD=1 RESULTS_DIR=$results GRADE=$grade THREADS=1"
+says = "over 15%"
+needs = ["$results/final.v", "$results/final.spef"]
+
+[[fault]]
+name = "ct_bank0_select_reset_again"
+build = "python3 tests/faults/reset_macro_select.py $results/final.v u_ct_bank0.u_macro_low"
+command = "make -s check-macro_input_resets NO_REBUILD=1 RESULTS_DIR=$results GRADE=$grade THREADS=1"
+says = "1 asynchronously reset registers in their fan-in"
+needs = ["$results/final.v"]
+
+[[fault]]
+name = "ct_bank0_enable_unknown"
+build = "python3 tests/faults/unknown_macro_enable.py $results/final.v u_ct_bank0.u_macro_low"
+command = "make -s check-reset_xcheck NO_REBUILD=1 RESULTS_DIR=$results GRADE=$grade THREADS=1"
+says = "u_ct_bank0.u_macro_low/A_MEN unknown"
+needs = ["$results/final.v"]
+
+[[fault]]
+name = "hit_queue_flop_clock_tied"
+build = "make -s plant-fault FAULT_SCRIPT=tests/faults/tie_flop_clock.tcl RESULTS_DIR=$results GRADE=$grade THREADS=1"
+command = "make -s check-gated_flops NO_REBUILD=1 RESULTS_DIR=$results GRADE=$grade THREADS=1"
+says = "flops outside the spare cells have the clock tied to a constant"
+needs = ["$results/final.odb"]
+
+[[fault]]
+name = "apb_spare_covered"
+build = "make -s plant-fault FAULT_SCRIPT=tests/faults/spare_covered.tcl RESULTS_DIR=$results GRADE=$grade THREADS=1"
+command = "make -s check-spare_access NO_REBUILD=1 RESULTS_DIR=$results GRADE=$grade THREADS=1"
+says = "shut in: spare_apb_nand2_1 (Y, A, B)"
+needs = ["$results/final.odb"]

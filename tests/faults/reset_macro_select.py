@@ -9,11 +9,12 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from netlist_edit import Netlist, fail
 
-MACRO = "u_ct_bank0.u_macro"
+# The macro may be named as a second argument (u_ct_bank0.u_macro_low in the 150 MHz derivative)
+MACRO = sys.argv[2] if len(sys.argv) == 3 else "u_ct_bank0.u_macro"
 SOURCE = "u_ct_read.bank_owned"
 
-if len(sys.argv) != 2:
-    fail("usage: reset_macro_select.py NETLIST")
+if len(sys.argv) not in (2, 3):
+    fail("usage: reset_macro_select.py NETLIST [MACRO]")
 netlist = Netlist(sys.argv[1])
 
 # Nearest flop in the fan-in of A_MEN

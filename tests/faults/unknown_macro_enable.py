@@ -9,10 +9,11 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from netlist_edit import Netlist, fail
 
-MACRO = "u_ct_bank0.u_macro"
+# The macro may be named as a second argument (u_ct_bank0.u_macro_low in the 150 MHz derivative)
+MACRO = sys.argv[2] if len(sys.argv) == 3 else "u_ct_bank0.u_macro"
 
-if len(sys.argv) != 2:
-    fail("usage: unknown_macro_enable.py NETLIST")
+if len(sys.argv) not in (2, 3):
+    fail("usage: unknown_macro_enable.py NETLIST [MACRO]")
 netlist = Netlist(sys.argv[1])
 
 # Nearest flop in the fan-in of A_MEN
