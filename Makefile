@@ -789,9 +789,13 @@ check-floorplan: $(if $(NO_REBUILD),,$(RESULTS_DIR)/scan_stitch.odb)
 # release 1.1's sources recovered and both ECO patches applied to them, the S15 and S16 sweeps seen to fail on
 # release 1.3's copy at 7.40 ns, the locked bench of both grades on each copy, the S12 sweep and, on release
 # 1.3's copy, the S13 sweep at both grades' core periods and the APB crossing harness; then the flow through
-# placement and scan stitching of both grades' layouts of rtl/ (releases 2.0 and 2.1), of the 150 MHz
-# derivative (release 4.0) and of the compact layout (release 3.0), with constraints, equivalence and floorplan
-# check, the pin order comparison of release 3.0's abstract with its bad-input cases, and the memory pair test
+# placement and scan stitching of release 2.0, of the 150 MHz derivative (release 4.0) and of the compact layout
+# (release 3.0), with constraints, equivalence and floorplan check, the pin order comparison of release 3.0's
+# abstract with its bad-input cases, and the memory pair test. Release 2.1's placement run left CI when the
+# derivative's came in: it lays out the same RTL at a shorter period with release 2.0's outline, floorplan and
+# scripts, so it checked nothing that release 2.0's run does not, and CI stays near 20 minutes.
+CI_LAYOUT_GRADES := 117 150
+
 ci:
 	python3 scripts/grade_design.py --check $(foreach grade,$(GRADES),designs/$(subst _117,,$(DESIGN)_$(grade)).json) \
 	  $(foreach name,$(DESIGN) $(foreach grade,$(filter-out 117,$(RELEASED_GRADES)),$(DESIGN)_$(grade)),designs/$(name)_eco.json designs/$(name)_metal_eco.json) \
@@ -817,7 +821,7 @@ ci:
 	$(MAKE) s12 S12_RTL_DIR=build/eco_1.3/rtl
 	for grade in $(RELEASED_GRADES); do $(MAKE) s13 GRADE=$$grade RELEASE=1.1 S13_RTL_DIR=build/eco_1.3/rtl || exit 1; done
 	$(MAKE) apb-crossing APB_RTL_DIR=build/eco_1.3/rtl
-	for grade in $(GRADES); do \
+	for grade in $(CI_LAYOUT_GRADES); do \
 	  $(MAKE) stitch early equiv-layout check-floorplan GRADE=$$grade || exit 1; \
 	done
 	$(MAKE) stitch early equiv-layout check-floorplan GRADE=117 RELEASE=3.0

@@ -1072,11 +1072,92 @@ nets take about 80% of them, more than the half that release 3.0's channels keep
 Metal5 over the macros, which their LEF leaves free, takes what the mouth cannot. The pedestal pair's 40 um
 channel carries nothing but power.
 
+Derived outline
+~~~~~~~~~~~~~~~
+
+The frozen RTL is laid out in its own outline (specification, section 150 MHz outline): a core of 2,076.96 x
+1,379.70 um, 79.68 um wider and 52.92 um higher than release 1.0's. The plan is unchanged. The floorplan
+script computes the spans and places on the new core, and every span fits with more room than before (west
+column 918.00 of 1,379.70 um, east column 1,253.72 of 1,379.70 um, pair channel 70.00 of 80.00 um). The
+template column moves east with the core's edge and the pedestal pair up with its middle.
+
+.. list-table:: Macro places in the derived outline (lower-left corner, um)
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Place
+   * - ``u_ct_bank0.u_macro_high``
+     - R0
+     - (7.68, 1,266.30)
+   * - ``u_ct_bank0.u_macro_low``
+     - MX
+     - (7.68, 1,065.96)
+   * - ``u_ped_table.u_macro_low``
+     - R0
+     - (7.68, 695.52)
+   * - ``u_ped_table.u_macro_high``
+     - R0
+     - (464.64, 695.52)
+   * - ``u_ct_bank1.u_macro_low``
+     - R0
+     - (7.68, 204.12)
+   * - ``u_ct_bank1.u_macro_high``
+     - MX
+     - (7.68, 7.56)
+   * - ``u_template0``, ``u_template1``, ``u_template3``, ``u_template2``
+     - R0, MX, R0, MX
+     - x = 1,488.00; y = 1,266.30, 846.72, 423.36, 7.56
+
+The pins keep release 1.0's names, layers, sides and order and are spaced anew as release 3.0's are, each
+group centred where release 1.0's centre falls on the longer edge. Every group keeps release 1.0's steps.
+
+.. list-table:: Pin groups of the derived outline
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Places
+     - Stretch
+   * - North
+     - ``pclk``, ``presetn``, ``apb_*`` (87)
+     - 44
+     - 1,336.80 to 1,440.00 um from the west edge
+   * - South
+     - ``clk_core``, ``core_rst_n``, ``scan_*`` (20)
+     - 13
+     - 855.36 to 1,359.36 um from the west edge
+   * - West
+     - ``s_axis_*`` (22)
+     - 22
+     - 629.16 to 673.26 um from the south edge
+   * - East
+     - ``m_axis_*`` (67)
+     - 67
+     - 606.06 to 795.06 um from the south edge
+
+``make lef-compare GRADE=150`` holds the abstract to release 1.0's in pin names, directions, layers, sides and
+order (PIN ORDER MATCH, 196 signal pins, run b150-5), and ``make lef-order-cases GRADE=150`` sees the
+comparison fail on copies with two pins exchanged, a pin on another layer and a pin on another side.
+
+.. image:: images/layout_150.png
+   :width: 640
+   :alt: Routed layout of the 150 MHz derivative in its derived outline (run b150-5): the bank pairs in the west
+         corners with their channels, the pedestal pair side by side at the middle of the west edge, the
+         template pairs on the east side and the logic between them, with the spare cells in green
+
+On run b150-5 the global router ended with 591 tracks over the adjusted capacity on 248 gcell edges, none of
+them short of tracks, 540 of the 591 on Metal2, and its tightest area at 118% on 0.1% of the die, in the 7.68
+um margin west of ``u_ct_bank0``'s lower macro. Detailed routing left 0 markers. The bank pairs' channels
+hold their capture registers and little else, and the logic sits between the west column and the templates,
+as in release 2.0.
+
 Pins, grid and clock
 ~~~~~~~~~~~~~~~~~~~~
 
-The pins are release 1.0's, by name, layer, side and place (``flow/pins.tcl``), and the grid is release 2.0's.
-The TopMetal1 straps over the six pair macros keep the macro grid of the other grades. The tree is release
+In release 1.0's outline the pins are release 1.0's, by name, layer, side and place (``flow/pins.tcl``); in
+the derived outline they are spaced anew as above. The grid is release 2.0's, at release 1.0's pitch and
+offsets, and the TopMetal1 straps over the six pair macros keep the macro grid of the other grades. The tree is release
 2.1's (specification, section Clock plan of the derivative). ``clk_core`` enters on the south edge, and the
 farthest macro clock pin, ``u_ct_bank0``'s upper macro, is about 1,900 um of Manhattan wire from it, as in
 release 2.0.
