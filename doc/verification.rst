@@ -852,6 +852,34 @@ the same three survivors, mutants 5, 24 and 107. The last is mutant 106 above, n
 second patch adds lines. No new mutant survives. On release 2.0's RTL, sign-off's mutant check (``--only
 lock,design,bench,coverage,mutants``) left the same three, numbered 5, 24 and 107 again, and no other.
 
+The 150 MHz derivative
+----------------------
+
+The derivative's design description (``designs/shr_150.json``) runs the locked bench and model unchanged on
+its configuration of ``rtl/``, with the eleven runs of ``design.json``. Ten take 6.66 ns. The ``core_reset`` run
+takes 6.62 ns, because at 6.66 ns its search for a ``pclk`` falling edge at a set offset after a ``clk_core``
+edge moves 0.04 ns a ``pclk`` cycle (40 ns is 6.006 core periods) and gives up after 100 cycles, the phase
+search limit of section Core reset run across core periods. At 6.62 ns it moves 0.28 ns a cycle and passes. On
+the derivative the bench measures 2,304 cycles per event and a fit latency of 26 cycles (sign-off's bench
+check, 15 of 15, runs s150-3 and s150-4).
+
+``make memory-pairs`` (``tests/cases/memory_pairs/``) drives both pair wrappers alone, with the kit's models
+of the 256-word macros, in random and targeted sequences against a reference array of 512 words: words 255 and
+256 back to back, reads alternating between the halves, a write to one half followed by a read of the other,
+a write and a read of the same word, masked writes, and words 383, 384 and 511 of the 32-bit pair written and
+read back (design review row S40). At every access exactly one macro's ``A_MEN`` is high, the one that
+address bit 8 picks, and the other macro's clock does not rise, and in an idle cycle neither is enabled or
+clocked. Every read's data must stand at ``read_data`` after the edge that follows the read's edge and hold
+until the next read's data arrives. It checked 5,925 and 6,052 reads. ``make memory-pairs-faults`` sees it fail
+on five patched copies of the wrappers: the select taken from address bit 7 (both widths), the capture choice
+inverted (both widths) and the high macro clocked by the whole select.
+
+The derivative's mutant check passes its thresholds (s150-3). Its three survivors are release 2.0's three,
+numbered anew by the draw: ``queue_pop`` held at 1 in ``u_fit_result``'s entry age (22), and
+``u_ct_write.bank_full`` and ``u_cluster.record_valid`` without their resets (25 and 107). Section Surviving
+mutants gives why no port shows them. The sweeps of design review rows S12, S13, S15 and S16 name the single
+macros' instances and have not been run on the derivative.
+
 Not covered
 -----------
 
