@@ -603,6 +603,11 @@ apb-crossing:
 	done; \
 	exit $$failed
 
+# Sources of the reset sweeps
+# The sweeps build the mainline rtl/ list, and at GRADE=150 the derivative's configuration of it, with its defines.
+SWEEP_RTL_FILES := $(if $(FAST),$(RTL_FILES),$(MAIN_RTL_FILES))
+SWEEP_DEFINES := $(addprefix +define+,FUNCTIONAL $(if $(FAST),$(DEFINES)))
+
 # Core reset sweep across table writes and traffic in Verilator (design review row S12). Every SRAM macro's
 # inputs and clock gate enable must change only at clk_core rising edges, and no macro may write at an edge
 # after one at which core_rst_n was low. A run passes when its last line, Verilator's own report aside, is
@@ -615,9 +620,9 @@ S12_FILES := tests/cases/s12/s12_macro_watch.sv tests/cases/s12/s12_tb.sv
 s12:
 	@mkdir -p $(S12_DIR)
 	echo '$(CLOCK_GATE_MODEL)' > $(S12_DIR)/clock_gate.sv
-	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL --timescale 1fs/1fs \
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style $(SWEEP_DEFINES) --timescale 1fs/1fs \
 	  --top-module s12_tb -Mdir $(S12_DIR)/obj -o s12_tb \
-	  $(S12_DIR)/clock_gate.sv $(SRAM_MODELS) $(patsubst rtl/%,$(S12_RTL_DIR)/%,$(MAIN_RTL_FILES)) $(S12_FILES) \
+	  $(S12_DIR)/clock_gate.sv $(SRAM_MODELS) $(patsubst rtl/%,$(S12_RTL_DIR)/%,$(SWEEP_RTL_FILES)) $(S12_FILES) \
 	  > $(S12_DIR)/build.log 2>&1 || { grep -m 20 %Error $(S12_DIR)/build.log; exit 1; }
 	@log=$(S12_DIR)/run.log; \
 	$(S12_DIR)/obj/s12_tb +period_ns=$(PERIOD_NS) < /dev/null > $$log 2>&1; \
@@ -641,9 +646,9 @@ S13_FILES := tests/cases/s13/s13_tb.sv
 s13:
 	@mkdir -p $(S13_DIR)
 	echo '$(CLOCK_GATE_MODEL)' > $(S13_DIR)/clock_gate.sv
-	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL --timescale 1fs/1fs \
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style $(SWEEP_DEFINES) --timescale 1fs/1fs \
 	  --top-module s13_tb -Mdir $(S13_DIR)/obj -o s13_tb \
-	  $(S13_DIR)/clock_gate.sv $(SRAM_MODELS) $(patsubst rtl/%,$(S13_RTL_DIR)/%,$(MAIN_RTL_FILES)) $(S13_FILES) \
+	  $(S13_DIR)/clock_gate.sv $(SRAM_MODELS) $(patsubst rtl/%,$(S13_RTL_DIR)/%,$(SWEEP_RTL_FILES)) $(S13_FILES) \
 	  > $(S13_DIR)/build.log 2>&1 || { grep -m 20 %Error $(S13_DIR)/build.log; exit 1; }
 	@log=$(S13_DIR)/run.log; \
 	$(S13_DIR)/obj/s13_tb +period_ns=$(PERIOD_NS) < /dev/null > $$log 2>&1; \
@@ -669,9 +674,9 @@ S15_FILES := tests/cases/s15/s15_tb.sv
 s15:
 	@mkdir -p $(S15_DIR)
 	echo '$(CLOCK_GATE_MODEL)' > $(S15_DIR)/clock_gate.sv
-	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL --timescale 1fs/1fs \
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style $(SWEEP_DEFINES) --timescale 1fs/1fs \
 	  --top-module s15_tb -Mdir $(S15_DIR)/obj -o s15_tb \
-	  $(S15_DIR)/clock_gate.sv $(SRAM_MODELS) $(patsubst rtl/%,$(S15_RTL_DIR)/%,$(MAIN_RTL_FILES)) $(S15_FILES) \
+	  $(S15_DIR)/clock_gate.sv $(SRAM_MODELS) $(patsubst rtl/%,$(S15_RTL_DIR)/%,$(SWEEP_RTL_FILES)) $(S15_FILES) \
 	  > $(S15_DIR)/build.log 2>&1 || { grep -m 20 %Error $(S15_DIR)/build.log; exit 1; }
 	@log=$(S15_DIR)/run.log; \
 	$(S15_DIR)/obj/s15_tb +period_ns=$(PERIOD_NS) < /dev/null > $$log 2>&1; \
@@ -695,9 +700,9 @@ S16_FILES := tb/shr_model.sv tests/cases/s12/s12_macro_watch.sv tests/cases/s16/
 s16:
 	@mkdir -p $(S16_DIR)
 	echo '$(CLOCK_GATE_MODEL)' > $(S16_DIR)/clock_gate.sv
-	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL --timescale 1fs/1fs \
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style $(SWEEP_DEFINES) --timescale 1fs/1fs \
 	  --top-module s16_tb -Mdir $(S16_DIR)/obj -o s16_tb \
-	  $(S16_DIR)/clock_gate.sv $(SRAM_MODELS) $(patsubst rtl/%,$(S16_RTL_DIR)/%,$(MAIN_RTL_FILES)) $(S16_FILES) \
+	  $(S16_DIR)/clock_gate.sv $(SRAM_MODELS) $(patsubst rtl/%,$(S16_RTL_DIR)/%,$(SWEEP_RTL_FILES)) $(S16_FILES) \
 	  > $(S16_DIR)/build.log 2>&1 || { grep -m 20 %Error $(S16_DIR)/build.log; exit 1; }
 	@log=$(S16_DIR)/run.log; \
 	$(S16_DIR)/obj/s16_tb +period_ns=$(PERIOD_NS) < /dev/null > $$log 2>&1; \
@@ -791,7 +796,8 @@ check-floorplan: $(if $(NO_REBUILD),,$(RESULTS_DIR)/scan_stitch.odb)
 # 1.3's copy, the S13 sweep at both grades' core periods and the APB crossing harness; then the flow through
 # placement and scan stitching of release 2.0, of the 150 MHz derivative (release 4.0) and of the compact layout
 # (release 3.0), with constraints, equivalence and floorplan check, the pin order comparison of release 3.0's
-# abstract with its bad-input cases, and the memory pair test. Release 2.1's placement run left CI when the
+# abstract with its bad-input cases, the memory pair test, and the S12 and S16 sweeps in the derivative's
+# configuration. Release 2.1's placement run left CI when the
 # derivative's came in: it lays out the same RTL at a shorter period with release 2.0's outline, floorplan and
 # scripts, so it checked nothing that release 2.0's run does not, and CI stays near 20 minutes.
 CI_LAYOUT_GRADES := 117 150
@@ -827,6 +833,7 @@ ci:
 	$(MAKE) stitch early equiv-layout check-floorplan GRADE=117 RELEASE=3.0
 	$(MAKE) lef-order-cases
 	$(MAKE) memory-pairs
+	$(MAKE) s12 s16 GRADE=150
 
 # A check that must fail: make MUST_FAIL with MUST_FAIL_ARGS must end with its own FAIL line, which names
 # MUST_FAIL_SAYS, and a pass, a build error or any other ending fails here

@@ -877,8 +877,31 @@ inverted (both widths) and the high macro clocked by the whole select.
 The derivative's mutant check passes its thresholds (s150-3). Its three survivors are release 2.0's three,
 numbered anew by the draw: ``queue_pop`` held at 1 in ``u_fit_result``'s entry age (22), and
 ``u_ct_write.bank_full`` and ``u_cluster.record_valid`` without their resets (25 and 107). Section Surviving
-mutants gives why no port shows them. The sweeps of design review rows S12, S13, S15 and S16 name the single
-macros' instances and have not been run on the derivative.
+mutants gives why no port shows them.
+
+With ``GRADE=150`` the four reset sweeps of design review rows S12, S13, S15 and S16 build the derivative's file
+list with its defines and the 256-word macro models, and run at 6.66 ns. Under ``SHR_MEMORY_PAIRS`` the
+harnesses of ``make s12`` and ``make s16`` watch each macro of the three pairs on its own, with its own clock
+gate's enable, so ten macros are watched. ``make s12`` passes with 224 resets around table writes and 80 in
+traffic, and checks 1,036,751 pin changes, 60,018 macro writes, 522,081 macro reads and 960 read-backs.
+``make s13`` passes with 9,600 pulses in each mode, in which all 28,822 accesses ended (3,469 refused) and none
+hung or failed. ``make s15`` passes with 6,000 runts on the core synchronizer and 6,000 control pulses, and in
+each sweep all 18,022 accesses ended (2,168 and 2,169 refused) with 0 failures. ``make s16`` passes with 224
+pulses around table writes and 112 in traffic in each mode, and judges 332 events with ``scan_mode`` high and
+335 with it low, 0 wrong (226 after a pulse in each), with no bank read while full and no macro read out of turn.
+The figures come from these runs with ``THREADS=4``. CI runs ``make s12`` and ``make s16`` with ``GRADE=150``, and not
+``make s13`` or ``make s15``, whose APB and reset logic the derivative does not configure.
+
+The pair watches were seen to fail in ``make s12 GRADE=150`` on three patched copies of ``rtl/`` in a build
+folder:
+
+- the low macro's address in ``shr_sram_pair_512x64`` taken from a register on the falling clock edge
+  (``S12 FAIL: u_ct_bank0.u_macro_low: A_ADDR changed 3.330 ns after a clk_core edge``)
+- the same fault on the high macro of ``shr_sram_pair_512x32`` (``S12 FAIL: u_ped_table.u_macro_high: A_ADDR
+  changed 3.330 ns after a clk_core edge``)
+- the low select of ``shr_sram_pair_512x64`` gated by a flop that the core reset clears asynchronously
+  (``S12 FAIL: u_ct_bank0.u_macro_low: gate enable A_MEN changed 0.833 ns after a clk_core edge``, 20
+  failures), which ``make s16`` also finds
 
 Not covered
 -----------

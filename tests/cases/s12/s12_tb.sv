@@ -107,6 +107,99 @@ module s12_tb;
   );
 
   // Macro watches
+  // The pedestal table and both banks hold a pair of macros each under SHR_MEMORY_PAIRS, and each macro
+  // has its own watch.
+`ifdef SHR_MEMORY_PAIRS
+  s12_macro_watch #(.NAME("u_ped_table.u_macro_low"), .ADDRESS_BITS(8), .DATA_BITS(32)) u_watch_ped_table_low (
+    .armed                  (armed),
+    .period                 (period),
+    .first_edge             (first_edge),
+    .reset_at_previous_edge (reset_at_previous_edge),
+    .macro_clk              (dut.u_ped_table.u_macro_low.A_CLK),
+    .gate_enable            (dut.u_ped_table.u_clock_gate_low.enable),
+    .memory_enable          (dut.u_ped_table.u_macro_low.A_MEN),
+    .write_enable           (dut.u_ped_table.u_macro_low.A_WEN),
+    .read_enable            (dut.u_ped_table.u_macro_low.A_REN),
+    .address                (dut.u_ped_table.u_macro_low.A_ADDR),
+    .write_data             (dut.u_ped_table.u_macro_low.A_DIN),
+    .write_mask             (dut.u_ped_table.u_macro_low.A_BM)
+  );
+
+  s12_macro_watch #(.NAME("u_ped_table.u_macro_high"), .ADDRESS_BITS(8), .DATA_BITS(32)) u_watch_ped_table_high (
+    .armed                  (armed),
+    .period                 (period),
+    .first_edge             (first_edge),
+    .reset_at_previous_edge (reset_at_previous_edge),
+    .macro_clk              (dut.u_ped_table.u_macro_high.A_CLK),
+    .gate_enable            (dut.u_ped_table.u_clock_gate_high.enable),
+    .memory_enable          (dut.u_ped_table.u_macro_high.A_MEN),
+    .write_enable           (dut.u_ped_table.u_macro_high.A_WEN),
+    .read_enable            (dut.u_ped_table.u_macro_high.A_REN),
+    .address                (dut.u_ped_table.u_macro_high.A_ADDR),
+    .write_data             (dut.u_ped_table.u_macro_high.A_DIN),
+    .write_mask             (dut.u_ped_table.u_macro_high.A_BM)
+  );
+
+  s12_macro_watch #(.NAME("u_ct_bank0.u_macro_low"), .ADDRESS_BITS(8), .DATA_BITS(64)) u_watch_ct_bank0_low (
+    .armed                  (armed),
+    .period                 (period),
+    .first_edge             (first_edge),
+    .reset_at_previous_edge (reset_at_previous_edge),
+    .macro_clk              (dut.u_ct_bank0.u_macro_low.A_CLK),
+    .gate_enable            (dut.u_ct_bank0.u_clock_gate_low.enable),
+    .memory_enable          (dut.u_ct_bank0.u_macro_low.A_MEN),
+    .write_enable           (dut.u_ct_bank0.u_macro_low.A_WEN),
+    .read_enable            (dut.u_ct_bank0.u_macro_low.A_REN),
+    .address                (dut.u_ct_bank0.u_macro_low.A_ADDR),
+    .write_data             (dut.u_ct_bank0.u_macro_low.A_DIN),
+    .write_mask             (dut.u_ct_bank0.u_macro_low.A_BM)
+  );
+
+  s12_macro_watch #(.NAME("u_ct_bank0.u_macro_high"), .ADDRESS_BITS(8), .DATA_BITS(64)) u_watch_ct_bank0_high (
+    .armed                  (armed),
+    .period                 (period),
+    .first_edge             (first_edge),
+    .reset_at_previous_edge (reset_at_previous_edge),
+    .macro_clk              (dut.u_ct_bank0.u_macro_high.A_CLK),
+    .gate_enable            (dut.u_ct_bank0.u_clock_gate_high.enable),
+    .memory_enable          (dut.u_ct_bank0.u_macro_high.A_MEN),
+    .write_enable           (dut.u_ct_bank0.u_macro_high.A_WEN),
+    .read_enable            (dut.u_ct_bank0.u_macro_high.A_REN),
+    .address                (dut.u_ct_bank0.u_macro_high.A_ADDR),
+    .write_data             (dut.u_ct_bank0.u_macro_high.A_DIN),
+    .write_mask             (dut.u_ct_bank0.u_macro_high.A_BM)
+  );
+
+  s12_macro_watch #(.NAME("u_ct_bank1.u_macro_low"), .ADDRESS_BITS(8), .DATA_BITS(64)) u_watch_ct_bank1_low (
+    .armed                  (armed),
+    .period                 (period),
+    .first_edge             (first_edge),
+    .reset_at_previous_edge (reset_at_previous_edge),
+    .macro_clk              (dut.u_ct_bank1.u_macro_low.A_CLK),
+    .gate_enable            (dut.u_ct_bank1.u_clock_gate_low.enable),
+    .memory_enable          (dut.u_ct_bank1.u_macro_low.A_MEN),
+    .write_enable           (dut.u_ct_bank1.u_macro_low.A_WEN),
+    .read_enable            (dut.u_ct_bank1.u_macro_low.A_REN),
+    .address                (dut.u_ct_bank1.u_macro_low.A_ADDR),
+    .write_data             (dut.u_ct_bank1.u_macro_low.A_DIN),
+    .write_mask             (dut.u_ct_bank1.u_macro_low.A_BM)
+  );
+
+  s12_macro_watch #(.NAME("u_ct_bank1.u_macro_high"), .ADDRESS_BITS(8), .DATA_BITS(64)) u_watch_ct_bank1_high (
+    .armed                  (armed),
+    .period                 (period),
+    .first_edge             (first_edge),
+    .reset_at_previous_edge (reset_at_previous_edge),
+    .macro_clk              (dut.u_ct_bank1.u_macro_high.A_CLK),
+    .gate_enable            (dut.u_ct_bank1.u_clock_gate_high.enable),
+    .memory_enable          (dut.u_ct_bank1.u_macro_high.A_MEN),
+    .write_enable           (dut.u_ct_bank1.u_macro_high.A_WEN),
+    .read_enable            (dut.u_ct_bank1.u_macro_high.A_REN),
+    .address                (dut.u_ct_bank1.u_macro_high.A_ADDR),
+    .write_data             (dut.u_ct_bank1.u_macro_high.A_DIN),
+    .write_mask             (dut.u_ct_bank1.u_macro_high.A_BM)
+  );
+`else
   s12_macro_watch #(.NAME("u_ped_table"), .ADDRESS_BITS(9), .DATA_BITS(32)) u_watch_ped_table (
     .armed                  (armed),
     .period                 (period),
@@ -151,6 +244,7 @@ module s12_tb;
     .write_data             (dut.u_ct_bank1.u_macro.A_DIN),
     .write_mask             (dut.u_ct_bank1.u_macro.A_BM)
   );
+`endif
 
   s12_macro_watch #(.NAME("u_template0"), .ADDRESS_BITS(8), .DATA_BITS(48)) u_watch_template0 (
     .armed                  (armed),
@@ -378,7 +472,12 @@ module s12_tb;
 
   function automatic longint last_write_time(int kind);
     case (kind)
+`ifdef SHR_MEMORY_PAIRS
+      0:       return u_watch_ped_table_low.last_write_time > u_watch_ped_table_high.last_write_time
+                      ? u_watch_ped_table_low.last_write_time : u_watch_ped_table_high.last_write_time;
+`else
       0:       return u_watch_ped_table.last_write_time;
+`endif
       1:       return u_watch_template0.last_write_time;
       2:       return u_watch_template1.last_write_time;
       3:       return u_watch_template2.last_write_time;
@@ -591,6 +690,40 @@ module s12_tb;
     armed = 1'b0;
 
     // Every macro written and read
+`ifdef SHR_MEMORY_PAIRS
+    writes = u_watch_ped_table_low.writes + u_watch_ped_table_high.writes + u_watch_ct_bank0_low.writes
+             + u_watch_ct_bank0_high.writes + u_watch_ct_bank1_low.writes + u_watch_ct_bank1_high.writes
+             + u_watch_template0.writes + u_watch_template1.writes + u_watch_template2.writes
+             + u_watch_template3.writes;
+    reads = u_watch_ped_table_low.reads + u_watch_ped_table_high.reads + u_watch_ct_bank0_low.reads
+            + u_watch_ct_bank0_high.reads + u_watch_ct_bank1_low.reads + u_watch_ct_bank1_high.reads
+            + u_watch_template0.reads + u_watch_template1.reads + u_watch_template2.reads
+            + u_watch_template3.reads;
+    changes = u_watch_ped_table_low.changes + u_watch_ped_table_high.changes + u_watch_ct_bank0_low.changes
+              + u_watch_ct_bank0_high.changes + u_watch_ct_bank1_low.changes + u_watch_ct_bank1_high.changes
+              + u_watch_template0.changes + u_watch_template1.changes + u_watch_template2.changes
+              + u_watch_template3.changes;
+    if (u_watch_ped_table_low.writes == 0 || u_watch_ped_table_low.reads == 0)
+      fail("u_ped_table.u_macro_low never written or never read");
+    if (u_watch_ped_table_high.writes == 0 || u_watch_ped_table_high.reads == 0)
+      fail("u_ped_table.u_macro_high never written or never read");
+    if (u_watch_ct_bank0_low.writes == 0 || u_watch_ct_bank0_low.reads == 0)
+      fail("u_ct_bank0.u_macro_low never written or never read");
+    if (u_watch_ct_bank0_high.writes == 0 || u_watch_ct_bank0_high.reads == 0)
+      fail("u_ct_bank0.u_macro_high never written or never read");
+    if (u_watch_ct_bank1_low.writes == 0 || u_watch_ct_bank1_low.reads == 0)
+      fail("u_ct_bank1.u_macro_low never written or never read");
+    if (u_watch_ct_bank1_high.writes == 0 || u_watch_ct_bank1_high.reads == 0)
+      fail("u_ct_bank1.u_macro_high never written or never read");
+    if (u_watch_template0.writes == 0 || u_watch_template0.reads == 0)
+      fail("u_template0 never written or never read");
+    if (u_watch_template1.writes == 0 || u_watch_template1.reads == 0)
+      fail("u_template1 never written or never read");
+    if (u_watch_template2.writes == 0 || u_watch_template2.reads == 0)
+      fail("u_template2 never written or never read");
+    if (u_watch_template3.writes == 0 || u_watch_template3.reads == 0)
+      fail("u_template3 never written or never read");
+`else
     writes = u_watch_ped_table.writes + u_watch_ct_bank0.writes + u_watch_ct_bank1.writes + u_watch_template0.writes
              + u_watch_template1.writes + u_watch_template2.writes + u_watch_template3.writes;
     reads = u_watch_ped_table.reads + u_watch_ct_bank0.reads + u_watch_ct_bank1.reads + u_watch_template0.reads
@@ -612,11 +745,30 @@ module s12_tb;
       fail("u_template2 never written or never read");
     if (u_watch_template3.writes == 0 || u_watch_template3.reads == 0)
       fail("u_template3 never written or never read");
+`endif
     if (records == 0)
       fail("no cluster record left the block");
 
     // First failure of the harness and the watches
     reason = first_failure;
+`ifdef SHR_MEMORY_PAIRS
+    take_first(u_watch_ped_table_low.failures, u_watch_ped_table_low.first_failure_time,
+               u_watch_ped_table_low.first_failure, reason);
+    take_first(u_watch_ped_table_high.failures, u_watch_ped_table_high.first_failure_time,
+               u_watch_ped_table_high.first_failure, reason);
+    take_first(u_watch_ct_bank0_low.failures, u_watch_ct_bank0_low.first_failure_time,
+               u_watch_ct_bank0_low.first_failure, reason);
+    take_first(u_watch_ct_bank0_high.failures, u_watch_ct_bank0_high.first_failure_time,
+               u_watch_ct_bank0_high.first_failure, reason);
+    take_first(u_watch_ct_bank1_low.failures, u_watch_ct_bank1_low.first_failure_time,
+               u_watch_ct_bank1_low.first_failure, reason);
+    take_first(u_watch_ct_bank1_high.failures, u_watch_ct_bank1_high.first_failure_time,
+               u_watch_ct_bank1_high.first_failure, reason);
+    take_first(u_watch_template0.failures, u_watch_template0.first_failure_time, u_watch_template0.first_failure, reason);
+    take_first(u_watch_template1.failures, u_watch_template1.first_failure_time, u_watch_template1.first_failure, reason);
+    take_first(u_watch_template2.failures, u_watch_template2.first_failure_time, u_watch_template2.first_failure, reason);
+    take_first(u_watch_template3.failures, u_watch_template3.first_failure_time, u_watch_template3.first_failure, reason);
+`else
     take_first(u_watch_ped_table.failures, u_watch_ped_table.first_failure_time, u_watch_ped_table.first_failure, reason);
     take_first(u_watch_ct_bank0.failures, u_watch_ct_bank0.first_failure_time, u_watch_ct_bank0.first_failure, reason);
     take_first(u_watch_ct_bank1.failures, u_watch_ct_bank1.first_failure_time, u_watch_ct_bank1.first_failure, reason);
@@ -624,12 +776,18 @@ module s12_tb;
     take_first(u_watch_template1.failures, u_watch_template1.first_failure_time, u_watch_template1.first_failure, reason);
     take_first(u_watch_template2.failures, u_watch_template2.first_failure_time, u_watch_template2.first_failure, reason);
     take_first(u_watch_template3.failures, u_watch_template3.first_failure_time, u_watch_template3.first_failure, reason);
+`endif
 
     // Summary
     $display("clk_core period %0.6f ns, resets in steps of %0.6f ns", real'(period) / 1.0e6, real'(step) / 1.0e6);
     $display("resets placed: %0d around table writes, %0d in traffic", table_resets, traffic_resets);
+`ifdef SHR_MEMORY_PAIRS
+    $display("checks made on 10 macros: %0d pin changes, %0d macro writes, %0d macro reads, %0d read-backs", changes,
+             writes, reads, read_backs);
+`else
     $display("checks made: %0d pin changes, %0d macro writes, %0d macro reads, %0d read-backs", changes, writes,
              reads, read_backs);
+`endif
     $display("traffic: %0d cluster records, %0d trailers", records, trailers);
     $display("wait states without a reset: register read %0d to %0d, table write %0d to %0d, table read %0d to %0d",
              register_waits_low, register_waits_high, write_waits_low, write_waits_high, read_waits_low,

@@ -105,6 +105,99 @@ module s16_tb;
     reset_since_edge = 1'b1;
 
   // Macro watches
+  // The pedestal table and both banks hold a pair of macros each under SHR_MEMORY_PAIRS, and each macro
+  // has its own watch.
+`ifdef SHR_MEMORY_PAIRS
+  s12_macro_watch #(.NAME("u_ped_table.u_macro_low"), .ADDRESS_BITS(8), .DATA_BITS(32)) u_watch_ped_table_low (
+    .armed                  (armed),
+    .period                 (period),
+    .first_edge             (first_edge),
+    .reset_at_previous_edge (reset_at_previous_edge),
+    .macro_clk              (dut.u_ped_table.u_macro_low.A_CLK),
+    .gate_enable            (dut.u_ped_table.u_clock_gate_low.enable),
+    .memory_enable          (dut.u_ped_table.u_macro_low.A_MEN),
+    .write_enable           (dut.u_ped_table.u_macro_low.A_WEN),
+    .read_enable            (dut.u_ped_table.u_macro_low.A_REN),
+    .address                (dut.u_ped_table.u_macro_low.A_ADDR),
+    .write_data             (dut.u_ped_table.u_macro_low.A_DIN),
+    .write_mask             (dut.u_ped_table.u_macro_low.A_BM)
+  );
+
+  s12_macro_watch #(.NAME("u_ped_table.u_macro_high"), .ADDRESS_BITS(8), .DATA_BITS(32)) u_watch_ped_table_high (
+    .armed                  (armed),
+    .period                 (period),
+    .first_edge             (first_edge),
+    .reset_at_previous_edge (reset_at_previous_edge),
+    .macro_clk              (dut.u_ped_table.u_macro_high.A_CLK),
+    .gate_enable            (dut.u_ped_table.u_clock_gate_high.enable),
+    .memory_enable          (dut.u_ped_table.u_macro_high.A_MEN),
+    .write_enable           (dut.u_ped_table.u_macro_high.A_WEN),
+    .read_enable            (dut.u_ped_table.u_macro_high.A_REN),
+    .address                (dut.u_ped_table.u_macro_high.A_ADDR),
+    .write_data             (dut.u_ped_table.u_macro_high.A_DIN),
+    .write_mask             (dut.u_ped_table.u_macro_high.A_BM)
+  );
+
+  s12_macro_watch #(.NAME("u_ct_bank0.u_macro_low"), .ADDRESS_BITS(8), .DATA_BITS(64)) u_watch_ct_bank0_low (
+    .armed                  (armed),
+    .period                 (period),
+    .first_edge             (first_edge),
+    .reset_at_previous_edge (reset_at_previous_edge),
+    .macro_clk              (dut.u_ct_bank0.u_macro_low.A_CLK),
+    .gate_enable            (dut.u_ct_bank0.u_clock_gate_low.enable),
+    .memory_enable          (dut.u_ct_bank0.u_macro_low.A_MEN),
+    .write_enable           (dut.u_ct_bank0.u_macro_low.A_WEN),
+    .read_enable            (dut.u_ct_bank0.u_macro_low.A_REN),
+    .address                (dut.u_ct_bank0.u_macro_low.A_ADDR),
+    .write_data             (dut.u_ct_bank0.u_macro_low.A_DIN),
+    .write_mask             (dut.u_ct_bank0.u_macro_low.A_BM)
+  );
+
+  s12_macro_watch #(.NAME("u_ct_bank0.u_macro_high"), .ADDRESS_BITS(8), .DATA_BITS(64)) u_watch_ct_bank0_high (
+    .armed                  (armed),
+    .period                 (period),
+    .first_edge             (first_edge),
+    .reset_at_previous_edge (reset_at_previous_edge),
+    .macro_clk              (dut.u_ct_bank0.u_macro_high.A_CLK),
+    .gate_enable            (dut.u_ct_bank0.u_clock_gate_high.enable),
+    .memory_enable          (dut.u_ct_bank0.u_macro_high.A_MEN),
+    .write_enable           (dut.u_ct_bank0.u_macro_high.A_WEN),
+    .read_enable            (dut.u_ct_bank0.u_macro_high.A_REN),
+    .address                (dut.u_ct_bank0.u_macro_high.A_ADDR),
+    .write_data             (dut.u_ct_bank0.u_macro_high.A_DIN),
+    .write_mask             (dut.u_ct_bank0.u_macro_high.A_BM)
+  );
+
+  s12_macro_watch #(.NAME("u_ct_bank1.u_macro_low"), .ADDRESS_BITS(8), .DATA_BITS(64)) u_watch_ct_bank1_low (
+    .armed                  (armed),
+    .period                 (period),
+    .first_edge             (first_edge),
+    .reset_at_previous_edge (reset_at_previous_edge),
+    .macro_clk              (dut.u_ct_bank1.u_macro_low.A_CLK),
+    .gate_enable            (dut.u_ct_bank1.u_clock_gate_low.enable),
+    .memory_enable          (dut.u_ct_bank1.u_macro_low.A_MEN),
+    .write_enable           (dut.u_ct_bank1.u_macro_low.A_WEN),
+    .read_enable            (dut.u_ct_bank1.u_macro_low.A_REN),
+    .address                (dut.u_ct_bank1.u_macro_low.A_ADDR),
+    .write_data             (dut.u_ct_bank1.u_macro_low.A_DIN),
+    .write_mask             (dut.u_ct_bank1.u_macro_low.A_BM)
+  );
+
+  s12_macro_watch #(.NAME("u_ct_bank1.u_macro_high"), .ADDRESS_BITS(8), .DATA_BITS(64)) u_watch_ct_bank1_high (
+    .armed                  (armed),
+    .period                 (period),
+    .first_edge             (first_edge),
+    .reset_at_previous_edge (reset_at_previous_edge),
+    .macro_clk              (dut.u_ct_bank1.u_macro_high.A_CLK),
+    .gate_enable            (dut.u_ct_bank1.u_clock_gate_high.enable),
+    .memory_enable          (dut.u_ct_bank1.u_macro_high.A_MEN),
+    .write_enable           (dut.u_ct_bank1.u_macro_high.A_WEN),
+    .read_enable            (dut.u_ct_bank1.u_macro_high.A_REN),
+    .address                (dut.u_ct_bank1.u_macro_high.A_ADDR),
+    .write_data             (dut.u_ct_bank1.u_macro_high.A_DIN),
+    .write_mask             (dut.u_ct_bank1.u_macro_high.A_BM)
+  );
+`else
   s12_macro_watch #(.NAME("u_ped_table"), .ADDRESS_BITS(9), .DATA_BITS(32)) u_watch_ped_table (
     .armed                  (armed),
     .period                 (period),
@@ -149,6 +242,7 @@ module s16_tb;
     .write_data             (dut.u_ct_bank1.u_macro.A_DIN),
     .write_mask             (dut.u_ct_bank1.u_macro.A_BM)
   );
+`endif
 
   s12_macro_watch #(.NAME("u_template0"), .ADDRESS_BITS(8), .DATA_BITS(48)) u_watch_template0 (
     .armed                  (armed),
@@ -245,9 +339,16 @@ module s16_tb;
   endtask
 
   function automatic int watch_failures();
+`ifdef SHR_MEMORY_PAIRS
+    return u_watch_ped_table_low.failures + u_watch_ped_table_high.failures + u_watch_ct_bank0_low.failures
+           + u_watch_ct_bank0_high.failures + u_watch_ct_bank1_low.failures + u_watch_ct_bank1_high.failures
+           + u_watch_template0.failures + u_watch_template1.failures + u_watch_template2.failures
+           + u_watch_template3.failures;
+`else
     return u_watch_ped_table.failures + u_watch_ct_bank0.failures + u_watch_ct_bank1.failures
            + u_watch_template0.failures + u_watch_template1.failures + u_watch_template2.failures
            + u_watch_template3.failures;
+`endif
   endfunction
 
   function automatic int total_failures();
@@ -344,12 +445,27 @@ module s16_tb;
     end
   endtask
 
+`ifdef SHR_MEMORY_PAIRS
+  always @(posedge dut.u_ped_table.u_macro_low.A_CLK)
+    check_read("u_ped_table.u_macro_low", dut.u_ped_table.u_macro_low.A_MEN, dut.u_ped_table.u_macro_low.A_WEN);
+  always @(posedge dut.u_ped_table.u_macro_high.A_CLK)
+    check_read("u_ped_table.u_macro_high", dut.u_ped_table.u_macro_high.A_MEN, dut.u_ped_table.u_macro_high.A_WEN);
+  always @(posedge dut.u_ct_bank0.u_macro_low.A_CLK)
+    check_read("u_ct_bank0.u_macro_low", dut.u_ct_bank0.u_macro_low.A_MEN, dut.u_ct_bank0.u_macro_low.A_WEN);
+  always @(posedge dut.u_ct_bank0.u_macro_high.A_CLK)
+    check_read("u_ct_bank0.u_macro_high", dut.u_ct_bank0.u_macro_high.A_MEN, dut.u_ct_bank0.u_macro_high.A_WEN);
+  always @(posedge dut.u_ct_bank1.u_macro_low.A_CLK)
+    check_read("u_ct_bank1.u_macro_low", dut.u_ct_bank1.u_macro_low.A_MEN, dut.u_ct_bank1.u_macro_low.A_WEN);
+  always @(posedge dut.u_ct_bank1.u_macro_high.A_CLK)
+    check_read("u_ct_bank1.u_macro_high", dut.u_ct_bank1.u_macro_high.A_MEN, dut.u_ct_bank1.u_macro_high.A_WEN);
+`else
   always @(posedge dut.u_ped_table.u_macro.A_CLK)
     check_read("u_ped_table", dut.u_ped_table.u_macro.A_MEN, dut.u_ped_table.u_macro.A_WEN);
   always @(posedge dut.u_ct_bank0.u_macro.A_CLK)
     check_read("u_ct_bank0", dut.u_ct_bank0.u_macro.A_MEN, dut.u_ct_bank0.u_macro.A_WEN);
   always @(posedge dut.u_ct_bank1.u_macro.A_CLK)
     check_read("u_ct_bank1", dut.u_ct_bank1.u_macro.A_MEN, dut.u_ct_bank1.u_macro.A_WEN);
+`endif
   always @(posedge dut.u_template0.u_macro.A_CLK)
     check_read("u_template0", dut.u_template0.u_macro.A_MEN, dut.u_template0.u_macro.A_WEN);
   always @(posedge dut.u_template1.u_macro.A_CLK)
@@ -495,7 +611,12 @@ module s16_tb;
 
   function automatic longint last_write_time(int kind);
     case (kind)
+`ifdef SHR_MEMORY_PAIRS
+      0:       return u_watch_ped_table_low.last_write_time > u_watch_ped_table_high.last_write_time
+                      ? u_watch_ped_table_low.last_write_time : u_watch_ped_table_high.last_write_time;
+`else
       0:       return u_watch_ped_table.last_write_time;
+`endif
       1:       return u_watch_template0.last_write_time;
       2:       return u_watch_template1.last_write_time;
       3:       return u_watch_template2.last_write_time;
@@ -911,6 +1032,23 @@ module s16_tb;
     sweep(1'b0);
     armed = 1'b0;
 
+`ifdef SHR_MEMORY_PAIRS
+    writes = u_watch_ped_table_low.writes + u_watch_ped_table_high.writes + u_watch_ct_bank0_low.writes
+             + u_watch_ct_bank0_high.writes + u_watch_ct_bank1_low.writes + u_watch_ct_bank1_high.writes
+             + u_watch_template0.writes + u_watch_template1.writes + u_watch_template2.writes
+             + u_watch_template3.writes;
+    reads = u_watch_ped_table_low.reads + u_watch_ped_table_high.reads + u_watch_ct_bank0_low.reads
+            + u_watch_ct_bank0_high.reads + u_watch_ct_bank1_low.reads + u_watch_ct_bank1_high.reads
+            + u_watch_template0.reads + u_watch_template1.reads + u_watch_template2.reads
+            + u_watch_template3.reads;
+    changes = u_watch_ped_table_low.changes + u_watch_ped_table_high.changes + u_watch_ct_bank0_low.changes
+              + u_watch_ct_bank0_high.changes + u_watch_ct_bank1_low.changes + u_watch_ct_bank1_high.changes
+              + u_watch_template0.changes + u_watch_template1.changes + u_watch_template2.changes
+              + u_watch_template3.changes;
+    if (u_watch_ct_bank0_low.reads == 0 || u_watch_ct_bank0_high.reads == 0 || u_watch_ct_bank1_low.reads == 0
+        || u_watch_ct_bank1_high.reads == 0 || u_watch_template0.reads == 0)
+      fail("a bank or template memory never read");
+`else
     writes = u_watch_ped_table.writes + u_watch_ct_bank0.writes + u_watch_ct_bank1.writes + u_watch_template0.writes
              + u_watch_template1.writes + u_watch_template2.writes + u_watch_template3.writes;
     reads = u_watch_ped_table.reads + u_watch_ct_bank0.reads + u_watch_ct_bank1.reads + u_watch_template0.reads
@@ -921,9 +1059,32 @@ module s16_tb;
     if (u_watch_ct_bank0.reads == 0 || u_watch_ct_bank1.reads == 0 || u_watch_template0.reads == 0)
       fail("a bank or template memory never read");
 
+`endif
     // First failure of the bench and the watches
     reason = first_failure;
     first_at = first_failure_time;
+`ifdef SHR_MEMORY_PAIRS
+    take_first(u_watch_ped_table_low.failures, u_watch_ped_table_low.first_failure_time,
+               u_watch_ped_table_low.first_failure, reason, first_at);
+    take_first(u_watch_ped_table_high.failures, u_watch_ped_table_high.first_failure_time,
+               u_watch_ped_table_high.first_failure, reason, first_at);
+    take_first(u_watch_ct_bank0_low.failures, u_watch_ct_bank0_low.first_failure_time,
+               u_watch_ct_bank0_low.first_failure, reason, first_at);
+    take_first(u_watch_ct_bank0_high.failures, u_watch_ct_bank0_high.first_failure_time,
+               u_watch_ct_bank0_high.first_failure, reason, first_at);
+    take_first(u_watch_ct_bank1_low.failures, u_watch_ct_bank1_low.first_failure_time,
+               u_watch_ct_bank1_low.first_failure, reason, first_at);
+    take_first(u_watch_ct_bank1_high.failures, u_watch_ct_bank1_high.first_failure_time,
+               u_watch_ct_bank1_high.first_failure, reason, first_at);
+    take_first(u_watch_template0.failures, u_watch_template0.first_failure_time, u_watch_template0.first_failure,
+               reason, first_at);
+    take_first(u_watch_template1.failures, u_watch_template1.first_failure_time, u_watch_template1.first_failure,
+               reason, first_at);
+    take_first(u_watch_template2.failures, u_watch_template2.first_failure_time, u_watch_template2.first_failure,
+               reason, first_at);
+    take_first(u_watch_template3.failures, u_watch_template3.first_failure_time, u_watch_template3.first_failure,
+               reason, first_at);
+`else
     take_first(u_watch_ped_table.failures, u_watch_ped_table.first_failure_time, u_watch_ped_table.first_failure,
                reason, first_at);
     take_first(u_watch_ct_bank0.failures, u_watch_ct_bank0.first_failure_time, u_watch_ct_bank0.first_failure,
@@ -938,6 +1099,7 @@ module s16_tb;
                reason, first_at);
     take_first(u_watch_template3.failures, u_watch_template3.first_failure_time, u_watch_template3.first_failure,
                reason, first_at);
+`endif
 
     // Summary
     $display("clk_core period %0.6f ns, pulses of %0.3f, %0.3f and %0.3f ns in steps of %0.6f ns",
@@ -952,8 +1114,13 @@ module s16_tb;
       $display("macros with scan_mode %0d: %0d bank_read_while_full cases, %0d reads at an edge after a reset edge, %0d failed trials, %0d failures",
                m, read_while_full[m], late_reads[m], failed_trials[m], mode_failures[m]);
     end
+`ifdef SHR_MEMORY_PAIRS
+    $display("macro watches on 10 macros: %0d pin changes, %0d macro writes, %0d macro reads, %0d failures", changes,
+             writes, reads, watch_failures());
+`else
     $display("macro watches: %0d pin changes, %0d macro writes, %0d macro reads, %0d failures", changes, writes,
              reads, watch_failures());
+`endif
     if (total_failures() == 0) begin
       $display("S16 PASS");
       $finish;
