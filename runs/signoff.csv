@@ -84,6 +84,23 @@ shr_135_metal_eco,setup_slack_ns,0.186821
 shr_135_metal_eco,synth_cells,29344
 shr_135_metal_eco,timed_endpoints,36583
 shr_135_metal_eco,wire_length_um,2.36645e+06
+shr_150,bench_cycles_per_event,2304
+shr_150,bench_fit_latency_cycles,26
+shr_150,bench_load_end_ns,324405
+shr_150,bench_load_start_ns,185784
+shr_150,cell_area_um2,731898
+shr_150,core_area_um2,2.86558e+06
+shr_150,die_area_um2,2.91841e+06
+shr_150,excepted_endpoints,15570
+shr_150,exceptions,15
+shr_150,hold_slack_ns,0.076166
+shr_150,max_delays_ns,6.66
+shr_150,period_ns,6.66
+shr_150,power_mw,45.7343
+shr_150,setup_slack_ns,0.384472
+shr_150,synth_cells,29572
+shr_150,timed_endpoints,37332
+shr_150,wire_length_um,2.64126e+06
 shr_compact,bench_cycles_per_event,2304
 shr_compact,bench_fit_latency_cycles,25
 shr_compact,bench_load_end_ns,362921

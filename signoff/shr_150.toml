@@ -71,11 +71,14 @@ command = "make -s check-macro_input_resets NO_REBUILD=1 RESULTS_DIR=$results GR
 says = "1 asynchronously reset registers in their fan-in"
 needs = ["$results/final.v"]
 
+# A pair macro's enable is its half of the select, so the flop nearest to it is an address flop whose unknown
+# value the low select masks after reset (run s150-4). The fault takes the first template memory, whose enable
+# comes from its select alone.
 [[fault]]
-name = "ct_bank0_enable_unknown"
-build = "python3 tests/faults/unknown_macro_enable.py $results/final.v u_ct_bank0.u_macro_low"
+name = "template0_enable_unknown"
+build = "python3 tests/faults/unknown_macro_enable.py $results/final.v u_template0.u_macro"
 command = "make -s check-reset_xcheck NO_REBUILD=1 RESULTS_DIR=$results GRADE=$grade THREADS=1"
-says = "u_ct_bank0.u_macro_low/A_MEN unknown"
+says = "u_template0.u_macro/A_MEN unknown"
 needs = ["$results/final.v"]
 
 [[fault]]
