@@ -411,7 +411,7 @@ against the specification and the interface page, before the layout work. Rows S
      - high (as filed)
      - The column now gives the access at that slew and load and the measured slack. Run s150-1 gave the
        templates +0.819 to +1.072 ns with tree-stage leads of 0.42 to 0.57 ns, so the aim stays 0.5 ns.
-     - Sign-off's slack check on every routed build; s150-1, s150-2
+     - Sign-off's slack check on every routed build; s150-1, s150-4
    * - S35
      - ``m_axis_tready`` into ``u_output``'s gates. The plan's remedy, fine gates at the leaves, is release
        2.1's tree already, which gave +0.595 ns at 7.40 ns, so it would gain nothing and leave -0.15 ns.
@@ -419,7 +419,7 @@ against the specification and the interface page, before the layout work. Rows S
      - The row now says that no fix is planned and gives the measured figure: +0.366 ns to
        ``u_output.count[1]`` and +0.492 ns to a gate at slow (s150-1). The multiplexer per bit stays the step if
        a later layout loses it.
-     - Sign-off's slack check; s150-1, s150-2
+     - Sign-off's slack check; s150-1, s150-4
    * - S36
      - Outline. 755,099 um2 of macros and release 2.0's 707,304 um2 of cells fill 55.2% of release 1.0's core,
        so the plan's places and spans are drawn on an outline that 52% rules out.

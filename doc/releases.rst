@@ -12,7 +12,74 @@ still build from the present commit (section Continuous integration and make tar
 150 MHz derivative
 ------------------
 
-Work on the 150 MHz derivative has started; its limits are in signoff/shr_150.limits.toml.
+The 150 MHz derivative (level ``shr_150``, release 4.0 when it is signed off) runs ``clk_core`` at 6.66 ns, with
+its corner-turn banks and pedestal table built from pairs of 256-word macros, ten macros in all. It is a
+configuration of ``rtl/`` that its design description chooses (``designs/shr_150.json``), and its limits are
+in ``signoff/shr_150.limits.toml``. Its RTL is frozen at commit fa89e9b (tag ``shr_150-rtl-freeze``), and its
+outline, derived from the routed area of that RTL at 52%, is 2,092.32 x 1,394.82 um (2,918,410 um2;
+specification, section 150 MHz outline). It is not signed off: its limits hold no outline or power goal yet,
+and closing it and releasing it as 4.0 are the next step.
+
+The plan came before the RTL (specification, section 150 MHz derivative; floorplan page, section 150 MHz
+plan) and was reviewed (design review rows S34 to S41). Five layouts and four sign-off runs led to the frozen
+RTL in its own outline (``runs/derivative_150.rst``), and the RTL did not change after the first of them.
+
+Run s150-4, ``signoff run signoff/shr_150.toml -D results=build/shr_150_outline --record`` on the frozen RTL in
+its derived outline (layout b150-5, commit 8023b4b), gave
+``SIGNOFF FAIL shr_150 (not signed off): 29 passed; failed: faults; not applicable: frozen, rebuilt, levels,
+record``. The fault that failed was aimed at a pair macro whose nearest flop is an address flop, masked after
+reset by the select; it now aims at ``u_template0`` (commit ac262e3), and a run of the faults check alone on
+the same layout followed (section Open items gives its outcome). Every own check passes on b150-5.
+
+.. list-table:: Figures of the 150 MHz derivative in its derived outline (s150-4 and the own checks on b150-5)
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Result
+   * - Setup slack, slow corner
+     - 0 ns at 6.66 ns
+     - +0.384 ns in ``func`` (``u_ped_table``'s high macro read), +1.197 ns in ``shift`` (``scan_en`` under the
+       crossing bound)
+   * - Hold slack, fast corner
+     - 0 ns
+     - +0.076 ns (``u_template0``'s data from the APB table port)
+   * - Cycles per event at full load, fit latency
+     - 2,304; at most 26 cycles
+     - 2,304; 26 cycles (bench)
+   * - Die, utilization
+     - 52% (the outline joins the limits later)
+     - 2,092.32 x 1,394.82 um; 51.9% (own check)
+   * - Global routing, DRC, LVS
+     - no overflow that detailed routing cannot resolve; clean
+     - 591 tracks over on 248 gcell edges, none short; 0 router markers; DRC and LVS clean (kit decks)
+   * - Insertion delay of ``clk_core``, slow corner
+     - 2.7 ns
+     - 2.131 ns (own check)
+   * - Flops behind clock gates
+     - 90%
+     - 98.4% (own check)
+   * - Static IR drop
+     - 3% per rail
+     - 1.28 mV (0.11%) on ``VDD``, 1.00 mV (0.08%) on ``VSS``
+   * - Power at full load, sign-off's power check (typical corner, workload window)
+     - no goal yet
+     - 45.73 mW
+   * - Idle and partial load, share of full load (own check, slow corner)
+     - 15% and 40%
+     - 9.1% and 28.7%
+   * - Macro clock leads, sign-off's parasitics
+     - 0.5 ns aim, 0.1 ns tolerance
+     - 0.440 to 0.535 ns, ten of ten within (``make paths``, ``runs/paths_150.rst``)
+   * - Abstract against release 1.0's pins
+     - names, layers, sides and order
+     - PIN ORDER MATCH, 196 signal pins (``make lef-compare GRADE=150``)
+
+The releases 2.0, 2.1 and 3.0 are unchanged by this work. A clean build at commit 1bb3785 gave the same
+``final.def`` bytes as a clean build of commit 8d571d0 (release 3.0's records) for all three layouts (sha256
+8a086a35 for 2.0, fcb9d801 for 2.1 and 6d31ef9d for 3.0), and their synthesized netlists are byte for byte as
+before; the commits after 1bb3785 leave their flow as it is, apart from the picture's environment, the own
+checks' macro count and CI.
 
 Release 3.0
 -----------

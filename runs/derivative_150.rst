@@ -154,3 +154,40 @@ at the tree stage, and the route stage trimmed ``u_ct_bank0``'s two macros, ``u_
 The layout was built in ``build/shr_150_outline`` (``make ... GRADE=150 RESULTS_DIR=build/shr_150_outline``),
 because s150-3 was still reading ``build/shr_150``. ``make signoff-150`` builds the same layout in
 ``build/shr_150``.
+
+Sign-off in the derived outline (s150-4)
+----------------------------------------
+
+``signoff run signoff/shr_150.toml -D results=build/shr_150_outline -j 8 --record`` on b150-5 (commit e437e3c's
+configuration) took 34 minutes, 23 of them in the DRC deck::
+
+    PASS  bench        15 of 15 items passed, 36 s
+    PASS  equiv        6 of 6 items passed, 96 s
+    PASS  slack        39 of 39 items passed, 125 s
+    PASS  coverage     3 of 3 items passed, 162 s
+    PASS  constrained  19 of 19 items passed, 210 s
+    PASS  power        4 of 4 items passed, 475 s
+    PASS  gatesim      22 of 22 items passed, 545 s
+    PASS  ir           2 of 2 items passed, 626 s
+    PASS  lvs          12 of 12 items passed, 673 s
+    PASS  mutants      2 of 2 items passed, 794 s
+    PASS  drc          3 of 3 items passed, 1396 s
+    PASS  goals        2 of 2 items passed, 0 s
+    FAIL  faults       11 of 12 items passed, 352 s
+            fail ct_bank0_enable_unknown: the command exited with 0 and did not print 'u_ct_bank0.u_macro_low/A_MEN unknown'
+    figures: ... power_mw=45.734 period_ns=6.66 setup_slack_ns=0.38447 hold_slack_ns=0.076166 ...
+    SIGNOFF FAIL shr_150 (not signed off): 29 passed; failed: faults; not applicable: frozen, rebuilt, levels, record
+
+The fault that failed takes the flop nearest to a macro's ``A_MEN`` and leaves it unknown through reset. For a
+single macro that flop drives the select. For a pair macro it is the flop of address bit 8, whose unknown value
+``low_select = select & ~address[8]`` masks while the select is low after reset, so the reset check rightly
+found every enable known, and the fault planted nothing. The fault now takes ``u_template0``, whose enable
+comes from its select alone; on a copy of b150-5's netlist the reset check then fails as it must::
+
+    FAIL  reset_xcheck: 3 of 40 macro enables unknown after reset (u_template0.u_macro/A_MEN, u_template0.u_macro/A_REN, u_template0.u_clock_gate.u_gate/GATE)
+
+Setup at the slow corner is bound by the pedestal table's high macro, whose outputs run 457 um to the shared
+capture register (+0.384 ns, design review row S39), and hold at the fast corner by the APB table port's data
+into ``u_template0`` (+0.076 ns). The static drop is 1.28 mV on ``VDD`` and 1.00 mV on ``VSS`` at the 243 and
+252 feed points. Full-load power is 45.73 mW, against 40.28 mW for release 2.1 at 7.40 ns. The paths are in
+``runs/paths_150.rst``.

@@ -484,3 +484,57 @@ without fill, and utilization adds the macros (663,324 um2) over the core.
      - 0 (kit deck)
      - 693,202 um2, 69.6% utilization, 34.74 mW, 1,993,871 um2 die
      - signoff_compact.rst
+   * - b150-1
+     - fa89e9b (first constraints)
+     - the 150 MHz derivative in release 1.0's outline; global routes, stopped by the route stage's guard
+     - -0.729 (flow, global routes, ``scan_en`` at a unit gate's test pin); placement -0.189
+     - -1.886 (placement)
+     - not timed
+     - not routed
+     - none
+     - 699,326 um2 placed, 54.9% utilization with 755,099 um2 of macros
+     - derivative_150.rst
+   * - b150-2
+     - f7f5850
+     - routed; sign-off s150-1, stopped after 23 checks
+     - +0.366 ``func`` (sign-off, slow)
+     - 0
+     - +0.042 (sign-off, fast)
+     - not kept
+     - 0 (router)
+     - 724,250 um2, 55.8% utilization
+     - derivative_150.rst
+   * - b150-3
+     - 355d057
+     - routed; sign-off s150-2, stopped after 15 checks
+     - as b150-2 in ``func``; ``shift`` hold -1.034 at slow on the test pins
+     - not kept
+     - -1.034 (sign-off, slow, ``shift``)
+     - not kept
+     - 0 (router)
+     - not kept
+     - derivative_150.rst
+   * - b150-4
+     - 0f6a5c8
+     - routed; whole sign-off s150-3: 28 passed, failed slack (``shift``), faults and record; the routed area of
+       the frozen RTL that gave the outline
+     - +0.611 (flow, global routes); ``shift`` -0.638 (sign-off, slow, with 4.3 ns read for ``scan_en``)
+     - 0 in ``func``
+     - +0.101 (flow, fast)
+     - 643 tracks on 222 gcell edges over the adjusted capacity, each with free tracks; tightest area 129%
+     - 0 (router and kit deck)
+     - 726,611 um2, 55.9% utilization
+     - derivative_150.rst
+   * - b150-5
+     - 8023b4b (layout), ac262e3 (sign-off)
+     - the frozen RTL in its derived outline, 2,092.32 x 1,394.82 um; routed; whole sign-off s150-4 with
+       ``--record``: 29 passed, failed only the faults check on one fault, which was then retargeted; every own
+       check passes; PIN ORDER MATCH (196 signal pins)
+     - +0.384 ``func``, +1.197 ``shift`` (sign-off, slow)
+     - 0
+     - +0.076 (sign-off, fast)
+     - 591 tracks on 248 gcell edges over the adjusted capacity, each with free tracks; tightest area 118% on
+       0.1% of the die
+     - 0 (kit deck)
+     - 731,898 um2 (sign-off), 51.9% utilization, 45.73 mW at full load
+     - derivative_150.rst, paths_150.rst
