@@ -127,12 +127,13 @@ $(STAMPS)/$(1).sha256: FORCE
 endef
 
 # Release 1.1's sources
-# rtl/ with release 2.0's, release 1.3's and release 1.2's patches reversed, in build/release_1.1, checked
-# against the sums of release 1.1's files. scripts/release_patch.sh writes the release 2.0 patch and the sums.
+# rtl/ with the 150 MHz derivative's, release 2.0's, release 1.3's and release 1.2's patches reversed, in
+# build/release_1.1, checked against the sums of release 1.1's files. scripts/release_patch.sh writes the
+# derivative's and release 2.0's patches and the sums.
 MAIN_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RELEASE_1_1_DIR := build/release_1.1
 RELEASE_1_1_FILES := $(patsubst rtl/%,$(RELEASE_1_1_DIR)/rtl/%,$(MAIN_RTL_FILES))
-RELEASE_PATCHES := releases/release_2.0.patch eco/apb_scan_reset.patch eco/macro_inputs.patch
+RELEASE_PATCHES := releases/derivative_150.patch releases/release_2.0.patch eco/apb_scan_reset.patch eco/macro_inputs.patch
 RELEASE_SOURCES := $(MAIN_RTL_FILES) $(RELEASE_PATCHES) releases/release_1.1.sha256
 .PHONY: release-1.1-source
 

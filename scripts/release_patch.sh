@@ -1,6 +1,7 @@
 #!/bin/sh
-# Writes releases/release_2.0.patch (release 1.3's RTL against rtl/) and releases/release_1.1.sha256 from the
-# tags v1.1 and v1.3. make reverses the patches from rtl/ to recover release 1.1's sources.
+# Writes releases/derivative_150.patch (release 3.0's RTL against rtl/), releases/release_2.0.patch (release
+# 1.3's RTL against release 3.0's) and releases/release_1.1.sha256 from the tags v1.1, v1.3 and v3.0. make
+# reverses the patches from rtl/ to recover release 1.1's sources.
 set -e
 cd "$(dirname "$0")/.."
 work=$(mktemp -d)
@@ -12,13 +13,22 @@ for patch in eco/macro_inputs.patch eco/apb_scan_reset.patch; do
   patch -p1 -s --fuzz=0 -d "$work/a" < "$work/a/$patch"
 done
 rm -rf "$work/a/eco"
-cp -r rtl "$work/b/"
+git archive v3.0 rtl | tar -x -C "$work/b"
 {
   echo "Release 2.0's changes to release 1.3's RTL, written by scripts/release_patch.sh"
   echo
   (cd "$work" && diff -ru a/rtl b/rtl || [ $? -eq 1 ]) | sed -E 's/^(---|\+\+\+) ([^\t]*)\t.*/\1 \2/'
 } > releases/release_2.0.patch
 
+mkdir -p "$work/c"
+cp -r rtl "$work/c/"
+{
+  echo "The 150 MHz derivative's configuration added to release 3.0's RTL, written by scripts/release_patch.sh"
+  echo
+  (cd "$work" && diff -ruN b/rtl c/rtl || [ $? -eq 1 ]) | sed -E 's/^(---|\+\+\+) ([^\t]*)\t.*/\1 \2/' \
+    | sed -E 's/^(diff -ruN) b\/(\S+) c\/(\S+)$/\1 a\/\2 b\/\3/; s/^--- b\//--- a\//; s/^\+\+\+ c\//+++ b\//'
+} > releases/derivative_150.patch
+
 git archive v1.1 rtl | tar -x -C "$work/release_1.1"
 (cd "$work/release_1.1" && sha256sum rtl/*.sv) > releases/release_1.1.sha256
-echo "releases/release_2.0.patch: $(grep -c '^+++ ' releases/release_2.0.patch) files; releases/release_1.1.sha256: $(wc -l < releases/release_1.1.sha256) files"
+echo "releases/derivative_150.patch: $(grep -c '^+++ ' releases/derivative_150.patch) files; releases/release_2.0.patch: $(grep -c '^+++ ' releases/release_2.0.patch) files; releases/release_1.1.sha256: $(wc -l < releases/release_1.1.sha256) files"
