@@ -28,8 +28,9 @@ Run s150-4, ``signoff run signoff/shr_150.toml -D results=build/shr_150_outline 
 its derived outline (layout b150-5, commit 8023b4b), gave
 ``SIGNOFF FAIL shr_150 (not signed off): 29 passed; failed: faults; not applicable: frozen, rebuilt, levels,
 record``. The fault that failed was aimed at a pair macro whose nearest flop is an address flop, masked after
-reset by the select; it now aims at ``u_template0`` (commit ac262e3), and a run of the faults check alone on
-the same layout followed (section Open items gives its outcome). Every own check passes on b150-5.
+reset by the select; it now aims at ``u_template0`` (commit ac262e3), and ``signoff run ... --only faults`` on
+the same layout then passed all 12 planted faults. Every own check passes on b150-5. No whole sign-off has
+run on the commit that mends the fault.
 
 .. list-table:: Figures of the 150 MHz derivative in its derived outline (s150-4 and the own checks on b150-5)
    :header-rows: 1
@@ -75,11 +76,12 @@ the same layout followed (section Open items gives its outcome). Every own check
      - names, layers, sides and order
      - PIN ORDER MATCH, 196 signal pins (``make lef-compare GRADE=150``)
 
-The releases 2.0, 2.1 and 3.0 are unchanged by this work. A clean build at commit 1bb3785 gave the same
-``final.def`` bytes as a clean build of commit 8d571d0 (release 3.0's records) for all three layouts (sha256
-8a086a35 for 2.0, fcb9d801 for 2.1 and 6d31ef9d for 3.0), and their synthesized netlists are byte for byte as
-before; the commits after 1bb3785 leave their flow as it is, apart from the picture's environment, the own
-checks' macro count and CI.
+The releases 2.0, 2.1 and 3.0 are unchanged by this work. Clean builds at commits 1bb3785 and f90cfc1, the
+last that touches the flow, gave the same ``final.def`` bytes as a clean build of commit 8d571d0 (release 3.0's
+records) for all three layouts (sha256 8a086a35 for 2.0, fcb9d801 for 2.1 and 6d31ef9d for 3.0), and their
+synthesized netlists are byte for byte as before. Release 1.1's sources, from which releases 1.1 to 1.3
+build, are recovered with the derivative's patch reversed first (``releases/derivative_150.patch``) and match
+release 1.1's sums.
 
 Release 3.0
 -----------
@@ -682,8 +684,26 @@ Layout of the repository
 Open items
 ----------
 
-No sign-off item is open, so there is no ``signoff/pending`` file. These points stay open outside the sign-off
-command and the own checks:
+No sign-off item of releases 2.0, 2.1 and 3.0 is open, so there is no ``signoff/pending`` file. The 150 MHz
+derivative is not signed off, and these points of it stay open:
+
+- No whole sign-off has run on the commit that re-aims the unknown-enable fault; s150-4 and the faults check
+  alone on b150-5 together passed every check.
+- Its limits hold no outline or power goal yet; the derived outline (2,092.32 x 1,394.82 um) and the 45.73 mW
+  of s150-4 wait for them. Closure and release 4.0 are the next step.
+- Its hand-off views (Liberty, SDC, SPEF, netlist) were neither built nor tried. The views script expects the
+  grade file's core period followed by the mode file's title, and the derivative reads its shift-enable budget
+  file between them, so the script needs work first. ``make signoff-150`` builds only the abstract.
+- Its worst setup path is the pedestal table's high macro read, +0.384 ns, whose outputs run 457 um to the
+  shared capture register (design review row S39). Its worst hold is +0.076 ns at the fast corner.
+- The locked bench's ``core_reset`` run cannot place its ``pclk`` phase at 6.66 ns and runs at 6.62 ns in the
+  derivative's design description.
+- The same three mutants survive on the derivative (22, 25 and 107 in its draw) as on release 2.0.
+- The unknown-enable fault cannot aim at a pair macro, because the address flop nearest to its enable is
+  masked by the select after reset; it aims at a template memory.
+- The bank pair channels use about 80% of their horizontal tracks, against half in the other releases.
+
+These points stay open outside the sign-off command and the own checks for the released grades:
 
 - Three mutants survive the testbench on release 2.0's RTL, the same three as on releases 1.2 and 1.3 (5, 24
   and 107), and the mutant check passes its thresholds with them (sign-off's mutant check on release 2.0's RTL,

@@ -186,6 +186,10 @@ comes from its select alone; on a copy of b150-5's netlist the reset check then 
 
     FAIL  reset_xcheck: 3 of 40 macro enables unknown after reset (u_template0.u_macro/A_MEN, u_template0.u_macro/A_REN, u_template0.u_clock_gate.u_gate/GATE)
 
+``signoff run signoff/shr_150.toml -D results=build/shr_150_outline --only faults`` with that change (commit
+ac262e3) then gave ``PASS  faults`` on all 12 planted faults of b150-5. No whole sign-off has run on that
+commit.
+
 Setup at the slow corner is bound by the pedestal table's high macro, whose outputs run 457 um to the shared
 capture register (+0.384 ns, design review row S39), and hold at the fast corner by the APB table port's data
 into ``u_template0`` (+0.076 ns). The static drop is 1.28 mV on ``VDD`` and 1.00 mV on ``VSS`` at the 243 and
