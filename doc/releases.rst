@@ -596,6 +596,14 @@ in 20 minutes 18 seconds while a whole sign-off ran beside it.
 Release 3.0's part (its lock and design checks, the flow through stitching, the early sign-off, the equivalence
 check, the floorplan check at 68.2% placed and the pin order cases) added about three minutes.
 
+The 150 MHz derivative adds its design description to the first check, sign-off's lock, design and testbench
+checks in its configuration, its flow through placement and stitching with the early sign-off, equivalence and
+floorplan check (50.7% placed in its derived outline), the memory pair test and the S12 and S16 sweeps in its
+configuration. Release 2.1's placement run left CI then, because it lays out the same RTL with release 2.0's
+outline, floorplan and scripts. On a clean checkout of commit f90cfc1 with an empty ``HOME``, ``.ci/run`` passed
+in 11 minutes 50 seconds, with sign-off's lock check not applicable in that checkout and nothing else running
+beside it for most of the time. The commits after it change only documents and run records.
+
 ``make signoff`` lays out release 2.0 of the 117.5 MHz grade from ``rtl/`` in ``build/shr_lp``, writes the
 views and power reports, runs the whole sign-off of ``signoff/shr_lp.toml``, including the planted faults of the
 own checks, then every own check, and compares the abstract with release 1.0's (``make lef-compare``). ``make
