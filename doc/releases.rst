@@ -17,8 +17,11 @@ its corner-turn banks and pedestal table built from pairs of 256-word macros, te
 configuration of ``rtl/`` that its design description chooses (``designs/shr_150.json``), and its limits are
 in ``signoff/shr_150.limits.toml``. Its RTL is frozen at commit fa89e9b (tag ``shr_150-rtl-freeze``), and its
 outline, derived from the routed area of that RTL at 52%, is 2,092.32 x 1,394.82 um (2,918,410 um2;
-specification, section 150 MHz outline). It is not signed off: its limits hold no outline or power goal yet,
-and closing it and releasing it as 4.0 are the next step.
+specification, section 150 MHz outline). Run s150-5, ``make signoff-150 THREADS=8`` on a clean checkout of
+commit e5b8c46, gave ``SIGNOFF PASS shr_150: 30 passed; not applicable: lock, frozen, rebuilt, levels`` with
+every own check passing and PIN ORDER MATCH for all 196 signal pins. That pass is against the derivative's
+present limits, which hold no outline or power goal yet; adding them, and releasing the derivative as 4.0 with
+its views, are the next step.
 
 The plan came before the RTL (specification, section 150 MHz derivative; floorplan page, section 150 MHz
 plan) and was reviewed (design review rows S34 to S41). Five layouts and four sign-off runs led to the frozen
@@ -29,8 +32,8 @@ its derived outline (layout b150-5, commit 8023b4b), gave
 ``SIGNOFF FAIL shr_150 (not signed off): 29 passed; failed: faults; not applicable: frozen, rebuilt, levels,
 record``. The fault that failed was aimed at a pair macro whose nearest flop is an address flop, masked after
 reset by the select; it now aims at ``u_template0`` (commit ac262e3), and ``signoff run ... --only faults`` on
-the same layout then passed all 12 planted faults. Every own check passes on b150-5. No whole sign-off has
-run on the commit that mends the fault.
+the same layout then passed all 12 planted faults. Every own check passes on b150-5, and the clean run s150-5
+built the same layout again and passed.
 
 .. list-table:: Figures of the 150 MHz derivative in its derived outline (s150-4 and the own checks on b150-5)
    :header-rows: 1
@@ -693,10 +696,8 @@ Open items
 ----------
 
 No sign-off item of releases 2.0, 2.1 and 3.0 is open, so there is no ``signoff/pending`` file. The 150 MHz
-derivative is not signed off, and these points of it stay open:
+derivative passes sign-off against its present limits (s150-5), and these points of it stay open:
 
-- No whole sign-off has run on the commit that re-aims the unknown-enable fault; s150-4 and the faults check
-  alone on b150-5 together passed every check.
 - Its limits hold no outline or power goal yet; the derived outline (2,092.32 x 1,394.82 um) and the 45.73 mW
   of s150-4 wait for them. Closure and release 4.0 are the next step.
 - Its hand-off views (Liberty, SDC, SPEF, netlist) were neither built nor tried. The views script expects the

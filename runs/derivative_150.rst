@@ -187,11 +187,30 @@ comes from its select alone; on a copy of b150-5's netlist the reset check then 
     FAIL  reset_xcheck: 3 of 40 macro enables unknown after reset (u_template0.u_macro/A_MEN, u_template0.u_macro/A_REN, u_template0.u_clock_gate.u_gate/GATE)
 
 ``signoff run signoff/shr_150.toml -D results=build/shr_150_outline --only faults`` with that change (commit
-ac262e3) then gave ``PASS  faults`` on all 12 planted faults of b150-5. No whole sign-off has run on that
-commit.
+ac262e3) then gave ``PASS  faults`` on all 12 planted faults of b150-5.
 
 Setup at the slow corner is bound by the pedestal table's high macro, whose outputs run 457 um to the shared
 capture register (+0.384 ns, design review row S39), and hold at the fast corner by the APB table port's data
 into ``u_template0`` (+0.076 ns). The static drop is 1.28 mV on ``VDD`` and 1.00 mV on ``VSS`` at the 243 and
 252 feed points. Full-load power is 45.73 mW, against 40.28 mW for release 2.1 at 7.40 ns. The paths are in
 ``runs/paths_150.rst``.
+
+Clean checkout (s150-5)
+-----------------------
+
+``make signoff-150 THREADS=8`` on a clean checkout of commit e5b8c46, in an empty results folder, took 35
+minutes. It synthesized, laid out b150-5's layout again (the same ``final.def`` bytes, sha256 f19bca05), built
+the abstract, ran the whole sign-off and every own check, and compared the pins::
+
+    PASS  slack        39 of 39 items passed
+    PASS  mutants      2 of 2 items passed, 711 s
+    PASS  drc          3 of 3 items passed, 1409 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       12 of 12 items passed, 445 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS shr_150: 30 passed; not applicable: lock, frozen, rebuilt, levels
+    PIN ORDER MATCH: 196 signal pins in the same names, layers, sides and order
+
+Every own check passed with the figures of b150-5 above, and the record check found s150-4's 17 rows (and the
+two of the run itself) unchanged. The lock check had nothing to compare in the clean checkout. The pass is
+against the derivative's present limits, which hold no outline or power goal yet.

@@ -538,3 +538,15 @@ without fill, and utilization adds the macros (663,324 um2) over the core.
      - 0 (kit deck)
      - 731,898 um2 (sign-off), 51.9% utilization, 45.73 mW at full load
      - derivative_150.rst, paths_150.rst
+   * - s150-5
+     - e5b8c46
+     - ``make signoff-150 THREADS=8`` on a clean checkout: b150-5's layout built again byte for byte, SIGNOFF PASS
+       ``shr_150`` (30 passed; lock, frozen, rebuilt and levels not applicable), own checks pass, PIN ORDER MATCH
+       (196 signal pins)
+     - +0.384 ``func``, +1.197 ``shift`` (sign-off, slow)
+     - 0
+     - +0.076 (sign-off, fast)
+     - as b150-5
+     - 0 (kit deck)
+     - 731,898 um2, 51.9% utilization, 45.73 mW, 2,918,410 um2 die
+     - derivative_150.rst
