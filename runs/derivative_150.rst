@@ -211,6 +211,6 @@ the abstract, ran the whole sign-off and every own check, and compared the pins:
     SIGNOFF PASS shr_150: 30 passed; not applicable: lock, frozen, rebuilt, levels
     PIN ORDER MATCH: 196 signal pins in the same names, layers, sides and order
 
-Every own check passed with the figures of b150-5 above, and the record check found s150-4's 17 rows (and the
-two of the run itself) unchanged. The lock check had nothing to compare in the clean checkout. The pass is
+Every own check passed with the figures of b150-5 above, and the record check passed 19 of 19 against the
+rows that s150-4 wrote. The lock check had nothing to compare in the clean checkout. The pass is
 against the derivative's present limits, which hold no outline or power goal yet.
