@@ -67,7 +67,8 @@
       "+test=backpressure",
       "+test=common_mode",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=candidates"
     ]
   },
   "spec": "doc/specification.rst",

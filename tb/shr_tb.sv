@@ -74,6 +74,9 @@ package shr_detector_pkg;
     int forced_adc [STRIPS][SAMPLES];
     int noise_span;
 
+    // Every late_step-th strip without a hit carries a pulse of an earlier trigger (0: none)
+    int late_step;
+
     // Beats of the event, as the source sends them
     bit [15:0] tx_data [BEATS];
     bit [2:0] tx_user [BEATS];
@@ -83,6 +86,7 @@ package shr_detector_pkg;
       this.model = model;
       random = new(seed);
       noise_span = 2;
+      late_step = 0;
       for (int set = 0; set < 16; set++)
         set_tau[set] = 0.9 + 0.05 * real'(set);
       chip_set = '{0, 1, 2};
@@ -185,6 +189,16 @@ package shr_detector_pkg;
       pulse_start[strip] = start;
     endfunction
 
+    // The tail of an earlier trigger's pulse: three samples far over threshold, falling from sample 0, so the
+    // strip is no hit but its column is a candidate
+    function void place_late_pulses(int step);
+      int tail [SAMPLES] = '{200, 120, 100, 80, 0, 0};
+      for (int i = 0; i < STRIPS; i += step)
+        if (!model.pedestal_word[i][31] && pulse_height[i] == 0)
+          for (int s = 0; s < SAMPLES; s++)
+            forced_adc[i][s] = int'(model.pedestal_word[i][9:0]) + tail[s];
+    endfunction
+
     function void force_group(int group, int adc);
       for (int i = 32 * group; i < 32 * group + 32; i++)
         for (int s = 0; s < SAMPLES; s++)
@@ -269,6 +283,8 @@ package shr_detector_pkg;
           if (pulse_height[strip] == 0)
             forced_adc[strip][random.range(1, 4)] = int'(model.pedestal_word[strip][9:0]) + 200;
         end
+        if (late_step > 0)
+          place_late_pulses(late_step);
         render();
         predict(6'd0);
         if (model.hits == hits)
@@ -1083,6 +1099,34 @@ module shr_tb;
     $display("largest trailer latency %0d cycles", largest_trailer_latency);
     if (per_event > EVENT_CYCLES)
       fail($sformatf("%0d cycles per event at full load, over %0d", per_event, EVENT_CYCLES));
+    check_counters();
+  endtask
+
+  // Full load with the tails of earlier pulses: back-to-back events of 144 hits in one band, and in every third
+  // strip outside it a pulse that falls from sample 0. Their 40 columns are candidates that hold no hit, ahead of
+  // the band or behind it, and every event must still take 2,304 cycles
+  task automatic test_candidates();
+    pattern_t patterns [6] = '{HIGH_BAND, HIGH_BAND, LOW_BAND, HIGH_BAND, LOW_BAND, LOW_BAND};
+    int events;
+    int per_event;
+    events = 6;
+    standard_setup(32'h0A0C);
+    set_run(1'b1);
+    bound_check = 1'b1;
+    detector.late_step = 3;
+    wait_cycles(10);
+    for (int e = 0; e < events; e++) begin
+      make_event(144, patterns[e], 0);
+      send_event_checked();
+    end
+    detector.late_step = 0;
+    source_idle();
+    wait_drained(3 * TRAILER_BOUND);
+    per_event = (last_beat_cycle[events - 1] - first_beat_cycle[0] + events) / events;
+    $display("%0d cycles per event with candidate columns that hold no hit", per_event);
+    if (per_event > EVENT_CYCLES)
+      fail($sformatf("%0d cycles per event at full load with candidate columns that hold no hit, over %0d",
+                     per_event, EVENT_CYCLES));
     check_counters();
   endtask
 
@@ -2390,6 +2434,7 @@ module shr_tb;
     power_on();
     case (test_name)
       "workload":     test_workload();
+      "candidates":   test_candidates();
       "idle":         test_idle();
       "partial":      test_partial();
       "registers":    test_registers();
