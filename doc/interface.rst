@@ -250,16 +250,17 @@ being read is held, and ``s_axis_tready`` stays low before the first beat of the
 APB
 ---
 
-An access that the core serves has between two and eight wait states while the request crosses into the core clock
-domain and the acknowledge crosses back (four to seven at the specified clocks). The core acknowledges a register
-access three ``clk_core`` edges after its synchronizer first samples the request, and a table write at the same
-edge, the one that loads the word into the table port. The macro writes the word at the next edge. A table read
-is acknowledged three edges later, once the word is captured. At the specified clocks a register access or a table
-write on its own has four wait states and a table read five. The first access after ``presetn``
-rises can take two more, up to ten, while the slave's synchronizers fill. An access to an unmapped address, a write
-to a read-only register, and a refused write (below) end with ``apb_pslverr`` high and change nothing. A refused or
-unmapped read returns 0. An access refused because the core is in reset (see Resets) has one wait state, or two
-when it starts in the two ``pclk`` cycles in which the APB side learns of the reset.
+With ``clk_core`` at least 1.5 times as fast as ``pclk``, an access that the core serves has between two and eight
+wait states while the request crosses into the core clock domain and the acknowledge crosses back (four to seven at
+the specified clocks). The core acknowledges a register access three ``clk_core`` edges after its synchronizer
+first samples the request, and a table write at the same edge, the one that loads the word into the table port.
+The macro writes the word at the next edge. A table read is acknowledged three edges later, once the word is
+captured. At the specified clocks a register access or a table write has four wait states and a table read five,
+other than the first access after ``presetn`` rises, which can take two more, up to ten, while the slave's
+synchronizers fill. An access to an unmapped address, a write to a read-only register, and a refused write (below)
+end with ``apb_pslverr`` high and change nothing. A refused or unmapped read returns 0. An access refused because
+the core is in reset (see Resets) has one wait state, or two when it starts in the two ``pclk`` cycles in which
+the APB side learns of the reset.
 
 The configuration registers and the tables may be written only while the block is stopped and idle
 (``CTRL.run`` = 0 and ``STATUS.idle`` = 1); tables may be read only then too. Otherwise the access ends with
@@ -288,7 +289,8 @@ written at any time.
      - STATUS
      - RO
      - 0x1
-     - [0] idle; [1] event in input; [2] waiting for a bank; [3] output blocked (record FIFO full)
+     - [0] idle; [1] event in input; [2] waiting for a bank (a first beat offered with ``CTRL.run`` 1 and no
+       bank free); [3] output blocked (record FIFO full)
    * - 0x000C
      - THRESHOLD
      - RW, stopped
@@ -347,11 +349,14 @@ written at any time.
        word bits [31:0], 1 gives bits [47:32] in [15:0] (writes ignore [31:16], reads return 0 there);
        ``paddr[11]`` is ignored, so each memory appears twice in its 4 KB window
 
+Bits outside the fields read 0 and are ignored on write.
+
 Counters are 32 bits and wrap. A write of 1 to ``CTRL[1]`` clears them and ``FIT_LATENCY``; an increment in the
 same cycle is lost. ``EVENTS`` and ``CLUSTERS`` count a record when clustering writes it into the record FIFO, not
 when it leaves the port, so records that wait in the FIFO behind a blocked output at a clear are not counted again.
 ``STATUS.idle`` is 1 when no event is in the input, no bank is full, and the hit queue, the fit lanes, the result
-buffer, clustering and the record FIFO are all empty.
+buffer, clustering and the record FIFO (its four entries include the record offered on ``m_axis``) are all
+empty.
 
 Table words
 -----------
@@ -395,14 +400,17 @@ markers say.
 
 ``presetn`` resets the APB slave alone. The datapath, the registers and the counters carry on. An access that
 had already crossed into the core may still complete there (a write takes effect), but its response is lost.
-The first access after ``presetn`` rises is served normally, after the core has finished any access in flight.
+The first access after ``presetn`` rises is answered by the rules above, after the core has finished any access in
+flight.
 
 A core reset that arrives within one ``pclk`` period after the core has carried out an access may end that access
 with ``apb_pslverr`` or normally. A write has taken effect either way: a table word keeps it, while a setting is
 then cleared by the reset itself. Software should read back what it wrote after any core reset. An access that
 starts while the core is in reset, or in the two ``pclk`` cycles in which the APB side learns of it, never reaches
-the core, unless ``presetn`` rose within the last six ``pclk`` edges. The slave then holds such an access through
-its own warm-up and serves it once the core is out of reset.
+the core, unless ``presetn`` rose within the last six ``pclk`` edges. The slave then holds such an access, as it
+holds any access in its warm-up, until the fifth ``pclk`` edge after ``presetn`` rises (the third with
+``scan_mode`` high, which bypasses its reset synchronizer) and answers it as one whose access phase begins at that
+edge.
 
 A reset of either domain may arrive at any time. A reset held low for at least two cycles of its domain's clock
 clears the whole domain as described above. A shorter pulse, down to a glitch, may leave part of the domain as it

@@ -912,12 +912,11 @@ Not covered
   increment gives the value plus one modulo 2^32), which no flow here runs yet, so it stays open.
 - The lost increment of a clear with run kept, in the exact cycle. The ports do not show the clear's core
   cycle, so only the stop-and-clear case above checks the outcome exactly.
-- Where ``EVENTS`` and ``CLUSTERS`` count a record. The interface page calls them trailers and cluster records
-  sent, without saying whether a record counts when clustering writes it or when it leaves the port. The two
-  differ only for a clear while records wait at a blocked output. A copy of the ``registers`` run that read
-  ``EVENTS`` after such a clear found 10 where 14 trailers left the port after the clear, four short, as many
-  as the record FIFO holds. The bench checks these two counters only after clears with the output empty,
-  until the page says which.
+- ``EVENTS`` and ``CLUSTERS`` after a clear while records wait at a blocked output. The interface page counts a
+  record when clustering writes it into the record FIFO, so the records waiting at the clear are not counted
+  again, but the bench checks these two counters only after clears with the output empty. A copy of the
+  ``registers`` run that read ``EVENTS`` after such a clear found 10 where 14 trailers left the port after the
+  clear, four short, as many as the record FIFO holds, which agrees with the page.
 - An amplitude over 4,095. A 10-bit sample and an 8-bit coefficient cannot reach it over six samples, so the
   upper limit of the amplitude cannot be seen at the ports.
 - The core-ready flag crossing inside the APB slave (review row S1). A simulation cannot show a flop pair
@@ -926,16 +925,18 @@ Not covered
   ``shr_reset_sync``, so an access at edge 5 refused through a late release is reached by no run. The
   ``core_reset`` run reaches the refusal at edge 5 that comes from the core synchronizer's two-edge release
   on ``rtl/`` (section Core reset against one access).
-- The wait states of an access near a ``presetn`` pulse. The interface page bounds a served access to 2 to 8
-  wait states, but the first access after ``presetn`` rises also waits for the slave's warm-up and for the
-  core to finish the access that the reset cut, and the page gives no bound for that. The ``apb_reset`` run
-  of ``make bench`` saw 9 (a pedestal read right after a pulse across a pedestal write). Both benches hold
-  such an access to the lower bound and the hang limit only, until the page gives its bound.
-- An access that starts while the core is in reset and within the slave's warm-up after ``presetn``. The
-  interface page says that an access started while the core is in reset never reaches the core, but the
-  slave holds such an access until its warm-up ends and serves it if the core has left reset by then. The
-  harness exempts accesses that start within six edges of a ``presetn`` pulse from that rule. Random seed 2
-  of ``make apb-crossing`` meets the case once (at 780.5 us), and 96 times in seeds 1 to 100.
+- The wait states of the first access after a ``presetn`` pulse. The interface page allows up to ten, since
+  such an access also waits for the slave's warm-up and for the core to finish the access that the reset cut,
+  but both benches hold an access within six edges of a pulse to the lower bound and the hang limit only. The
+  ``apb_reset`` run of ``make bench`` saw 9 at most (a pedestal read right after a pulse across a pedestal
+  write).
+- The answer to an access in the slave's warm-up with a core reset near it. The interface page has the slave
+  hold such an access until the fifth ``pclk`` edge after ``presetn`` rises and answer it as one whose access
+  phase begins at that edge. The APB crossing harness exempts accesses that start within six edges of a
+  ``presetn`` pulse from the core reset's edge rules. It checks the data of a served one and that a refused one
+  had a core reset near it, but not which of the two the edge rules give. Random seed 2 of ``make apb-crossing``
+  meets an access that starts in the warm-up while the core is in reset once (at 780.5 us), and 96 times in
+  seeds 1 to 100.
 - Scan shift and capture (review row R8), which their own simulation covers.
 - Timing: the bench runs without delays, and gate-level runs repeat it on the netlists.
 - The ``core_reset`` run at core periods other than the two grades' 8.51 and 7.40 ns, beyond the sweep in section
