@@ -195,7 +195,7 @@ cycle ``t + 2``, and the data stays there until the next read.
        ``apb_write``; back: ``core_ack`` (level), ``core_read_data[31:0]``, ``core_error``
    * - ``shr_regs`` to table users
      - per memory a select, and shared ``table_write``, ``table_address[8:0]``, ``table_write_data[47:0]``,
-       ``table_write_mask[47:0]``; read data from each wrapper
+       ``table_write_mask[47:0]`` (a mask bit of 1 writes its data bit); read data from each wrapper
 
 Bank hand-over
 ~~~~~~~~~~~~~~
@@ -626,9 +626,10 @@ Constraints of the derivative
 ``constraints/grade_150.sdc`` holds the core period, 6.66 ns, and the mode constraints follow from it as for
 the other grades: the crossing bound and the reset bound are one core period. The port budgets keep their
 nanoseconds, and the derivative adds no timing exception. ``constraints/shr_scan_enable_150.sdc`` is read
-after the ``shift`` constraints and after the layout's additions, and gives ``scan_en`` 2.3 ns from the mean
-arrival instead of 4.3 ns, as the table of paths above gives, with its hold figure unchanged. The layout times
-the port the same way, so that the flow sizes its network for the crossing bound.
+after the grade's core period and before the ``shift`` constraints and the layout's additions, which take the
+budget from the variable that it sets (4.3 ns when it is not set). It gives ``scan_en`` 2.3 ns from the mean
+arrival instead of 4.3 ns, as the table of paths above gives, with its hold figure unchanged. The layout times the
+port the same way, so that the flow sizes its network for the crossing bound.
 
 Three earlier ways failed. With 4.3 ns from the mean arrival in the layout, the first build missed by 0.73 ns
 on global routes at the unit gates' test pins, whose clock arrives about 1.3 ns before the registers' mean. A
