@@ -206,8 +206,8 @@ port budgets are counted from the clock arrivals above, which differ between the
 file for each mode and corner, named after both (``shr_func_slow_1p08V_125C.sdc``). Each file holds the
 periods, uncertainties, derates, drivers, loads and port budgets of the specification, and a comment above the
 budgets gives the arrivals that they include. For example, the 3.4 ns budget of the west inputs is written as
-``set_input_delay -clock clk_core -max 5.296`` at the slow corner of the 117.5 MHz grade, which is 3.4 ns plus
-the late arrival of 1.896 ns. ``make views`` writes the files from the committed constraints
+``set_input_delay -clock clk_core -max 5.561`` in release 2.0's functional file for the slow corner,
+which is 3.4 ns plus the late arrival of 2.161 ns. ``make views`` writes the files from the committed constraints
 (``flow/views_sdc.tcl``), and they are never edited by hand.
 
 The top level reads the file of the mode and corner that it times, times the block flat from ``shr.v`` and the
