@@ -127,13 +127,16 @@ $(STAMPS)/$(1).sha256: FORCE
 endef
 
 # Release 1.1's sources
-# rtl/ with the 150 MHz derivative's, release 2.0's, release 1.3's and release 1.2's patches reversed, in
-# build/release_1.1, checked against the sums of release 1.1's files. scripts/release_patch.sh writes the
-# derivative's and release 2.0's patches and the sums.
+# rtl/ with the column qualifier's, the 150 MHz derivative's, release 2.0's, release 1.3's and release 1.2's
+# patches reversed, in build/release_1.1, checked against the sums of release 1.1's files. scripts/release_patch.sh
+# writes the qualifier's, the derivative's and release 2.0's patches and the sums.
 MAIN_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RELEASE_1_1_DIR := build/release_1.1
-RELEASE_1_1_FILES := $(patsubst rtl/%,$(RELEASE_1_1_DIR)/rtl/%,$(MAIN_RTL_FILES))
-RELEASE_PATCHES := releases/derivative_150.patch releases/release_2.0.patch eco/apb_scan_reset.patch eco/macro_inputs.patch
+# The column qualifier came after every release's frozen sources, so their copies have no such file
+LATER_RTL_FILES := rtl/shr_ct_qualify.sv
+RELEASE_1_1_FILES := $(patsubst rtl/%,$(RELEASE_1_1_DIR)/rtl/%,$(filter-out $(LATER_RTL_FILES),$(MAIN_RTL_FILES)))
+RELEASE_PATCHES := releases/column_qualifier.patch releases/derivative_150.patch releases/release_2.0.patch \
+  eco/apb_scan_reset.patch eco/macro_inputs.patch
 RELEASE_SOURCES := $(MAIN_RTL_FILES) $(RELEASE_PATCHES) releases/release_1.1.sha256
 .PHONY: release-1.1-source
 
@@ -608,6 +611,7 @@ apb-crossing:
 # The sweeps build the mainline rtl/ list, and at GRADE=150 the derivative's configuration of it, with its defines.
 SWEEP_RTL_FILES := $(if $(FAST),$(RTL_FILES),$(MAIN_RTL_FILES))
 SWEEP_DEFINES := $(addprefix +define+,FUNCTIONAL $(if $(FAST),$(DEFINES)))
+sweep_files = $(patsubst rtl/%,$(1)/%,$(if $(filter rtl,$(1)),$(SWEEP_RTL_FILES),$(filter-out $(LATER_RTL_FILES),$(SWEEP_RTL_FILES))))
 
 # Core reset sweep across table writes and traffic in Verilator (design review row S12). Every SRAM macro's
 # inputs and clock gate enable must change only at clk_core rising edges, and no macro may write at an edge
@@ -623,7 +627,7 @@ s12:
 	echo '$(CLOCK_GATE_MODEL)' > $(S12_DIR)/clock_gate.sv
 	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style $(SWEEP_DEFINES) --timescale 1fs/1fs \
 	  --top-module s12_tb -Mdir $(S12_DIR)/obj -o s12_tb \
-	  $(S12_DIR)/clock_gate.sv $(SRAM_MODELS) $(patsubst rtl/%,$(S12_RTL_DIR)/%,$(SWEEP_RTL_FILES)) $(S12_FILES) \
+	  $(S12_DIR)/clock_gate.sv $(SRAM_MODELS) $(call sweep_files,$(S12_RTL_DIR)) $(S12_FILES) \
 	  > $(S12_DIR)/build.log 2>&1 || { grep -m 20 %Error $(S12_DIR)/build.log; exit 1; }
 	@log=$(S12_DIR)/run.log; \
 	$(S12_DIR)/obj/s12_tb +period_ns=$(PERIOD_NS) < /dev/null > $$log 2>&1; \
@@ -649,7 +653,7 @@ s13:
 	echo '$(CLOCK_GATE_MODEL)' > $(S13_DIR)/clock_gate.sv
 	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style $(SWEEP_DEFINES) --timescale 1fs/1fs \
 	  --top-module s13_tb -Mdir $(S13_DIR)/obj -o s13_tb \
-	  $(S13_DIR)/clock_gate.sv $(SRAM_MODELS) $(patsubst rtl/%,$(S13_RTL_DIR)/%,$(SWEEP_RTL_FILES)) $(S13_FILES) \
+	  $(S13_DIR)/clock_gate.sv $(SRAM_MODELS) $(call sweep_files,$(S13_RTL_DIR)) $(S13_FILES) \
 	  > $(S13_DIR)/build.log 2>&1 || { grep -m 20 %Error $(S13_DIR)/build.log; exit 1; }
 	@log=$(S13_DIR)/run.log; \
 	$(S13_DIR)/obj/s13_tb +period_ns=$(PERIOD_NS) < /dev/null > $$log 2>&1; \
@@ -677,7 +681,7 @@ s15:
 	echo '$(CLOCK_GATE_MODEL)' > $(S15_DIR)/clock_gate.sv
 	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style $(SWEEP_DEFINES) --timescale 1fs/1fs \
 	  --top-module s15_tb -Mdir $(S15_DIR)/obj -o s15_tb \
-	  $(S15_DIR)/clock_gate.sv $(SRAM_MODELS) $(patsubst rtl/%,$(S15_RTL_DIR)/%,$(SWEEP_RTL_FILES)) $(S15_FILES) \
+	  $(S15_DIR)/clock_gate.sv $(SRAM_MODELS) $(call sweep_files,$(S15_RTL_DIR)) $(S15_FILES) \
 	  > $(S15_DIR)/build.log 2>&1 || { grep -m 20 %Error $(S15_DIR)/build.log; exit 1; }
 	@log=$(S15_DIR)/run.log; \
 	$(S15_DIR)/obj/s15_tb +period_ns=$(PERIOD_NS) < /dev/null > $$log 2>&1; \
@@ -703,7 +707,7 @@ s16:
 	echo '$(CLOCK_GATE_MODEL)' > $(S16_DIR)/clock_gate.sv
 	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style $(SWEEP_DEFINES) --timescale 1fs/1fs \
 	  --top-module s16_tb -Mdir $(S16_DIR)/obj -o s16_tb \
-	  $(S16_DIR)/clock_gate.sv $(SRAM_MODELS) $(patsubst rtl/%,$(S16_RTL_DIR)/%,$(SWEEP_RTL_FILES)) $(S16_FILES) \
+	  $(S16_DIR)/clock_gate.sv $(SRAM_MODELS) $(call sweep_files,$(S16_RTL_DIR)) $(S16_FILES) \
 	  > $(S16_DIR)/build.log 2>&1 || { grep -m 20 %Error $(S16_DIR)/build.log; exit 1; }
 	@log=$(S16_DIR)/run.log; \
 	$(S16_DIR)/obj/s16_tb +period_ns=$(PERIOD_NS) < /dev/null > $$log 2>&1; \

@@ -12,6 +12,7 @@
     "rtl/shr_common_mode.sv",
     "rtl/shr_ct_write.sv",
     "rtl/shr_ct_read.sv",
+    "rtl/shr_ct_qualify.sv",
     "rtl/shr_zero_suppress.sv",
     "rtl/shr_hit_queue.sv",
     "rtl/shr_fit_lane.sv",

@@ -36,7 +36,8 @@ module shr (
 
   // The fit result and the template memories are built for four lanes
   localparam int LANES = 4;
-  localparam int UNITS = 10 + LANES;
+  localparam int UNITS = 11 + LANES;
+  localparam int QUALIFY_UNIT = 10 + LANES;
 
   // Core reset
   logic rst_n;
@@ -100,6 +101,22 @@ module shr (
   logic [3:0]  full_flags;
   logic        bank_release;
   logic        release_bank;
+
+  // Column qualifier
+  logic [3:0]  final_count;
+  logic        final_bank;
+  logic [1:0]  write_next;
+  logic        write_clear;
+  logic        scan_active;
+  logic        scan_which;
+  logic [63:0] scan_remaining;
+  logic [63:0] scan_lowest;
+  logic        scan_start;
+  logic [1:0]  read_next;
+  logic        read_clear;
+  logic        clear_bank;
+  logic [5:0]  clear_index;
+  logic        qualify_wake;
 
   // Reader to zero suppression
   logic         column_valid;
@@ -169,6 +186,7 @@ module shr (
   logic        clk_common_mode;
   logic        clk_ct_write;
   logic        clk_ct_read;
+  logic        clk_ct_qualify;
   logic        clk_zero_suppress;
   logic        clk_hit_queue;
   logic [LANES-1:0] clk_fit_lane;
@@ -194,6 +212,10 @@ module shr (
   logic        bank1_read_select;
   logic [8:0]  bank1_read_address;
   logic [63:0] bank1_read_data;
+  logic        qualify0_read_select;
+  logic [8:0]  qualify0_read_address;
+  logic        qualify1_read_select;
+  logic [8:0]  qualify1_read_address;
   logic        ped_table_select;
   logic [3:0]  template_table_select;
   logic        table_write;
@@ -246,6 +268,13 @@ module shr (
     .enable      (bank_full | ~unit_idle[4] | ~sync_rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_ct_read)
+  );
+
+  shr_clock_gate u_gate_ct_qualify (
+    .clk         (clk_core),
+    .enable      (qualify_wake | bank_full | scan_start | ~unit_idle[QUALIFY_UNIT] | ~sync_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_ct_qualify)
   );
 
   shr_clock_gate u_gate_zero_suppress (
@@ -424,6 +453,11 @@ module shr (
     .full_flags          (full_flags),
     .bank_release        (bank_release),
     .release_bank        (release_bank),
+    .final_count         (final_count),
+    .final_bank          (final_bank),
+    .write_next          (write_next),
+    .map_clear           (write_clear),
+    .clear_index         (clear_index),
     .idle                (unit_idle[3])
   );
 
@@ -453,7 +487,46 @@ module shr (
     .column_threshold   (column_threshold),
     .column_tag         (column_tag),
     .column_flags       (column_flags),
+    .scan_active        (scan_active),
+    .scan_which         (scan_which),
+    .scan_remaining     (scan_remaining),
+    .scan_lowest        (scan_lowest),
+    .scan_start         (scan_start),
+    .read_next          (read_next),
+    .map_clear          (read_clear),
+    .clear_bank         (clear_bank),
+    .clear_index        (clear_index),
     .idle               (unit_idle[4])
+  );
+
+  // Column qualifier
+  shr_ct_qualify u_ct_qualify (
+    .clk                (clk_ct_qualify),
+    .rst_n              (rst_n),
+    .sync_rst_n         (sync_rst_n),
+    .final_count        (final_count),
+    .final_bank         (final_bank),
+    .write_map          (full_map),
+    .write_next         (write_next),
+    .bank_full          (bank_full),
+    .write_clear        (write_clear),
+    .scan_valid         (scan_active),
+    .scan_bank          (scan_which),
+    .scan_map           (scan_remaining),
+    .scan_lowest        (scan_lowest),
+    .scan_start         (scan_start),
+    .read_next          (read_next),
+    .read_clear         (read_clear),
+    .clear_bank         (clear_bank),
+    .clear_index        (clear_index),
+    .bank0_read_select  (qualify0_read_select),
+    .bank0_read_address (qualify0_read_address),
+    .bank0_read_data    (bank0_read_data),
+    .bank1_read_select  (qualify1_read_select),
+    .bank1_read_address (qualify1_read_address),
+    .bank1_read_data    (bank1_read_data),
+    .wake               (qualify_wake),
+    .idle               (unit_idle[QUALIFY_UNIT])
   );
 
   // Zero suppression
@@ -736,9 +809,9 @@ module shr (
 `endif
     .clk        (clk_core),
     .scan_en    (scan_en),
-    .select     (bank0_write_select | bank0_read_select),
+    .select     (bank0_write_select | bank0_read_select | qualify0_read_select),
     .write      (bank0_write_select),
-    .address    (bank0_write_address | bank0_read_address),
+    .address    (bank0_write_address | bank0_read_address | qualify0_read_address),
     .write_data (bank0_write_data),
     .write_mask (bank0_write_mask),
     .read_data  (bank0_read_data)
@@ -751,9 +824,9 @@ module shr (
 `endif
     .clk        (clk_core),
     .scan_en    (scan_en),
-    .select     (bank1_write_select | bank1_read_select),
+    .select     (bank1_write_select | bank1_read_select | qualify1_read_select),
     .write      (bank1_write_select),
-    .address    (bank1_write_address | bank1_read_address),
+    .address    (bank1_write_address | bank1_read_address | qualify1_read_address),
     .write_data (bank1_write_data),
     .write_mask (bank1_write_mask),
     .read_data  (bank1_read_data)

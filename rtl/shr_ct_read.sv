@@ -34,6 +34,16 @@ module shr_ct_read (
     output logic [5:0]   column_tag,
     output logic [3:0]   column_flags,
 
+    output logic         scan_active,
+    output logic         scan_which,
+    output logic [63:0]  scan_remaining,
+    output logic [63:0]  scan_lowest,
+    output logic         scan_start,
+    output logic [1:0]   read_next,
+    input  logic         map_clear,
+    input  logic         clear_bank,
+    input  logic [5:0]   clear_index,
+
     output logic         idle
 );
 
@@ -64,6 +74,8 @@ module shr_ct_read (
     logic [5:0]   lowest_index;
     logic         pick;
     logic         pick_end;
+    logic         scan_clear;
+    logic [63:0]  clear_bit;
 
     logic         next_valid;
     logic         next_end;
@@ -202,14 +214,22 @@ module shr_ct_read (
         end
     end
 
-    // The map being scanned loses its lowest bit at every pick.
+    // The map being scanned loses its lowest bit at every pick, and a column that the qualifier found
+    // without a hit.
+    assign scan_clear = map_clear & scan_valid & (clear_bank == scan_bank);
+
+    always_comb begin
+        for (int i = 0; i < 64; i++)
+            clear_bit[i] = scan_clear & (clear_index == 6'(i));
+    end
+
     always_ff @(posedge clk) begin
         if (full_to_scan)
             scan_map <= full_map;
         else if (promote)
             scan_map <= wait_map;
-        else if (pick)
-            scan_map <= scan_map & ~lowest;
+        else if (pick | scan_clear)
+            scan_map <= scan_map & ~(lowest & {64{pick}}) & ~clear_bit;
 
         if (bank_full & ~full_to_scan)
             wait_map <= full_map;
@@ -567,6 +587,14 @@ module shr_ct_read (
     end
 
     assign idle = (bank_owned == 2'b00) & ~bank_release;
+
+    // Scan state for the qualifier, and the banks read in the next cycle
+    assign scan_active = scan_valid;
+    assign scan_which = scan_bank;
+    assign scan_remaining = scan_map;
+    assign scan_lowest = lowest;
+    assign scan_start = full_to_scan | promote;
+    assign read_next = {issue_read & current_bank, issue_read & ~current_bank};
 
     // Checks
     // With scan_mode high the asynchronous clears release before the synchronous ones, so a read select may

@@ -45,6 +45,12 @@ module shr_ct_write (
   input  logic        bank_release,
   input  logic        release_bank,
 
+  output logic [3:0]  final_count,
+  output logic        final_bank,
+  output logic [1:0]  write_next,
+  input  logic        map_clear,
+  input  logic [5:0]  clear_index,
+
   output logic        idle
 );
 
@@ -299,6 +305,10 @@ module shr_ct_write (
   assign bank1_write_data = ({64{sample_to[1]}} & {4'd0, sample_word}) | ({64{threshold_to[1]}} & {4'd0, threshold_word}) | ({64{cm_to[1]}} & cm_word);
   assign bank1_write_mask = {64{sample_to[1] | threshold_to[1]}} | ({64{cm_to[1]}} & field_mask);
 
+  // Banks written in the next cycle, for the qualifier's reads
+  assign write_next = {(sample_next | threshold_next) & event_bank | cm_next & cm_bank,
+                       (sample_next | threshold_next) & !event_bank | cm_next & !cm_bank};
+
   // Bank ownership
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -338,6 +348,18 @@ module shr_ct_write (
   end
 
   assign full_bank = !cm_bank;
+  assign final_bank = cm_bank;
+
+  // Groups of the filling bank whose last common mode is written
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      final_count <= 4'd0;
+    end else if (cm_write & pending_last) begin
+      final_count <= 4'd0;
+    end else if (cm_write & (pending_sample == 3'd5)) begin
+      final_count <= pending_group + 4'd1;
+    end
+  end
   assign full_map = map;
   assign full_tag = event_tag;
   assign full_flags = event_flags;
@@ -370,9 +392,12 @@ module shr_ct_write (
     end
   end
 
-  // Three consecutive candidate samples set the map bit
+  // Three consecutive candidate samples set the map bit, and the qualifier clears it for a column without a hit
   always_ff @(posedge clk) begin
     for (int g = 0; g < 64; g++) begin
+      if (map_clear & (clear_index == 6'(g)) & !column_update[g]) begin
+        map[g] <= 1'b0;
+      end
       if (column_update[g]) begin
         if (cm_sample == 3'd0) begin
           map[g] <= 1'b0;

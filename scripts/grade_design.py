@@ -37,8 +37,9 @@ DERIVATIVES = {
     },
 }
 
-# Runs for faults mended after the older releases' sources were frozen: those releases carry the fault and
-# their descriptions leave the run out
+# Files and runs that came after the older releases' sources were frozen: those releases carry the fault that
+# the run finds, and their descriptions leave both out
+LATER_FILES = ["rtl/shr_ct_qualify.sv"]
 LATER_RUNS = ["+test=candidates"]
 
 RELEASE_SOURCES = {"": "build/release_1.1/rtl/", "_eco": "build/eco/rtl/", "_metal_eco": "build/eco_1.3/rtl/", "_lp": "rtl/"}
@@ -57,6 +58,8 @@ def grade_design(grade, release=None):
         design["defines"] = derivative["defines"]
         design["bench"]["plusargs"] = [derivative["plusargs"].get(entry, entry) for entry in design["bench"]["plusargs"]]
     elif release is not None:
+        if release != "_lp":
+            design["files"] = [name for name in design["files"] if name not in LATER_FILES]
         design["files"] = [re.sub(r"^rtl/", RELEASE_SOURCES[release], name) for name in design["files"]]
         if release != "_lp":
             design["bench"]["plusargs"] = [entry for entry in design["bench"]["plusargs"] if entry not in LATER_RUNS]

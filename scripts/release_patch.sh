@@ -1,6 +1,7 @@
 #!/bin/sh
-# Writes releases/derivative_150.patch (release 3.0's RTL against rtl/), releases/release_2.0.patch (release
-# 1.3's RTL against release 3.0's) and releases/release_1.1.sha256 from the tags v1.1, v1.3 and v3.0. make
+# Writes releases/column_qualifier.patch (the derivative's frozen RTL against rtl/), releases/derivative_150.patch
+# (release 3.0's RTL against the derivative's frozen RTL), releases/release_2.0.patch (release 1.3's RTL against
+# release 3.0's) and releases/release_1.1.sha256 from the tags v1.1, v1.3, v3.0 and shr_150-rtl-freeze. make
 # reverses the patches from rtl/ to recover release 1.1's sources.
 set -e
 cd "$(dirname "$0")/.."
@@ -20,8 +21,9 @@ git archive v3.0 rtl | tar -x -C "$work/b"
   (cd "$work" && diff -ru a/rtl b/rtl || [ $? -eq 1 ]) | sed -E 's/^(---|\+\+\+) ([^\t]*)\t.*/\1 \2/'
 } > releases/release_2.0.patch
 
-mkdir -p "$work/c"
-cp -r rtl "$work/c/"
+mkdir -p "$work/c" "$work/d"
+git archive shr_150-rtl-freeze rtl | tar -x -C "$work/c"
+cp -r rtl "$work/d/"
 {
   echo "The 150 MHz derivative's configuration added to release 3.0's RTL, written by scripts/release_patch.sh"
   echo
@@ -29,6 +31,14 @@ cp -r rtl "$work/c/"
     | sed -E 's/^(diff -ruN) b\/(\S+) c\/(\S+)$/\1 a\/\2 b\/\3/; s/^--- b\//--- a\//; s/^\+\+\+ c\//+++ b\//'
 } > releases/derivative_150.patch
 
+{
+  echo "The column qualifier added to the 150 MHz derivative's frozen RTL, written by scripts/release_patch.sh"
+  echo
+  (cd "$work" && diff -ruN c/rtl d/rtl || [ $? -eq 1 ]) | sed -E 's/^(---|\+\+\+) ([^\t]*)\t.*/\1 \2/' \
+    | sed -E 's/^(diff -ruN) c\/(\S+) d\/(\S+)$/\1 a\/\2 b\/\3/; s/^--- c\//--- a\//; s/^\+\+\+ d\//+++ b\//'
+} > releases/column_qualifier.patch
+
 git archive v1.1 rtl | tar -x -C "$work/release_1.1"
 (cd "$work/release_1.1" && sha256sum rtl/*.sv) > releases/release_1.1.sha256
+echo "releases/column_qualifier.patch: $(grep -c '^+++ ' releases/column_qualifier.patch) files"
 echo "releases/derivative_150.patch: $(grep -c '^+++ ' releases/derivative_150.patch) files; releases/release_2.0.patch: $(grep -c '^+++ ' releases/release_2.0.patch) files; releases/release_1.1.sha256: $(wc -l < releases/release_1.1.sha256) files"
