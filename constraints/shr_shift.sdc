@@ -87,7 +87,6 @@ set_output_delay {*}$apb_clock -min 0.0 [get_ports {scan_out[7]}]
 
 # The shift enable reaches both domains. Timed against one clock, it crosses into the other under the
 # crossing bound of one core period below, so it takes the stream figure instead of the scan ports' 16 ns.
-# A grade may give it less, in ::shr_scan_enable_budget (constraints/shr_scan_enable_150.sdc).
 set scan_enable_budget [expr {[info exists ::shr_scan_enable_budget] ? $::shr_scan_enable_budget : 4.3}]
 set_input_delay {*}$core_clock -max $scan_enable_budget [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]

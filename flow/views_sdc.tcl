@@ -82,20 +82,26 @@ if {$helper eq ""} {
 }
 
 # Variables
-# Clock references become -clock options, and port lists are written out where they are used.
+# Clock references become -clock options, and port lists are written out where they are used. A budget that
+# a grade may set in a global ahead of the mode's file, as [expr {[info exists ::NAME] ? $::NAME : NUMBER}],
+# is written out as the number that read_sdc took above.
 set clock_names {}
 set object_lists {}
+set numbers {}
+set budget_form {^\[expr \{\[info exists (::\w+)\] \? \$(::\w+) : ([0-9.]+)\}\]$}
 foreach {line name value} [regexp -all -inline -line {^set (\w+) (.*)\n} $text] {
   if {[regexp {^\[at_mean_arrival (\w+)\]$} $value -> clock]} {
     dict set clock_names $name $clock
   } elseif {[regexp {^\[(get_ports|get_pins|get_cells|get_clocks) [^$]*\]$} $value]} {
     dict set object_lists $name $value
+  } elseif {[regexp $budget_form $value -> tested global default] && $tested eq $global} {
+    dict set numbers $name [expr {[info exists $global] ? [set $global] : $default}]
   } else {
     error "$source_file: no plain SDC for 'set $name $value'"
   }
   set text [string map [list $line ""] $text]
 }
-dict for {name value} $object_lists {
+dict for {name value} [dict merge $object_lists $numbers] {
   regsub -all "\\$$name\\M" $text [string map {\\ \\\\ & \\&} $value] text
 }
 
