@@ -106,16 +106,14 @@ module shr (
   logic [3:0]  final_count;
   logic        final_bank;
   logic [1:0]  write_next;
-  logic        write_clear;
+  logic [63:0] filled_skip;
   logic        scan_active;
   logic        scan_which;
   logic [63:0] scan_remaining;
   logic [63:0] scan_lowest;
   logic        scan_start;
   logic [1:0]  read_next;
-  logic        read_clear;
-  logic        clear_bank;
-  logic [5:0]  clear_index;
+  logic [63:0] scan_skip;
   logic        qualify_wake;
 
   // Reader to zero suppression
@@ -456,8 +454,6 @@ module shr (
     .final_count         (final_count),
     .final_bank          (final_bank),
     .write_next          (write_next),
-    .map_clear           (write_clear),
-    .clear_index         (clear_index),
     .idle                (unit_idle[3])
   );
 
@@ -493,9 +489,8 @@ module shr (
     .scan_lowest        (scan_lowest),
     .scan_start         (scan_start),
     .read_next          (read_next),
-    .map_clear          (read_clear),
-    .clear_bank         (clear_bank),
-    .clear_index        (clear_index),
+    .filled_skip        (filled_skip),
+    .scan_skip          (scan_skip),
     .idle               (unit_idle[4])
   );
 
@@ -509,16 +504,14 @@ module shr (
     .write_map          (full_map),
     .write_next         (write_next),
     .bank_full          (bank_full),
-    .write_clear        (write_clear),
+    .filled_skip        (filled_skip),
     .scan_valid         (scan_active),
     .scan_bank          (scan_which),
     .scan_map           (scan_remaining),
     .scan_lowest        (scan_lowest),
     .scan_start         (scan_start),
     .read_next          (read_next),
-    .read_clear         (read_clear),
-    .clear_bank         (clear_bank),
-    .clear_index        (clear_index),
+    .scan_skip          (scan_skip),
     .bank0_read_select  (qualify0_read_select),
     .bank0_read_address (qualify0_read_address),
     .bank0_read_data    (bank0_read_data),

@@ -1,8 +1,8 @@
 // The column qualifier applies the hit rule to candidate columns ahead of the reader, in the bank cycles that
-// neither the writer nor the reader uses, and clears the map bit of every column that holds no hit. While a
-// bank fills it walks up from column 0 through the columns whose last common mode is written, and while the
-// reader scans a bank it walks down from the top. Each walk stops at its first column with a hit, so the
-// columns without a hit ahead of an event's hits and behind them cost the reader nothing.
+// neither the writer nor the reader uses. While a bank fills it walks up from column 0 through the columns whose
+// last common mode is written, and while the reader scans a bank it walks down from the top. Each walk stops at
+// its first column with a hit, so the columns it passed hold no hit, and the reader leaves them out: those below
+// filled_skip's edge when it takes the bank, and those above scan_skip's edge while it scans.
 module shr_ct_qualify (
     input  logic         clk,
     input  logic         rst_n,
@@ -14,7 +14,7 @@ module shr_ct_qualify (
     input  logic [63:0]  write_map,
     input  logic [1:0]   write_next,
     input  logic         bank_full,
-    output logic         write_clear,
+    output logic [63:0]  filled_skip,
 
     // Bank being scanned
     input  logic         scan_valid,
@@ -23,9 +23,7 @@ module shr_ct_qualify (
     input  logic [63:0]  scan_lowest,
     input  logic         scan_start,
     input  logic [1:0]   read_next,
-    output logic         read_clear,
-    output logic         clear_bank,
-    output logic [5:0]   clear_index,
+    output logic [63:0]  scan_skip,
 
     output logic         bank0_read_select,
     output logic [8:0]   bank0_read_address,
@@ -40,8 +38,7 @@ module shr_ct_qualify (
 
     localparam logic [3:0] STEP_LAST_SAMPLE = 4'd5;
     localparam logic [3:0] STEP_THRESHOLD   = 4'd6;
-    localparam logic [3:0] STEP_CM_LOW      = 4'd8;
-    localparam logic [3:0] STEP_CM_HIGH     = 4'd9;
+    localparam logic [3:0] STEP_CM          = 4'd8;
 
     typedef enum logic [1:0] {
         WALK_NONE,
@@ -55,9 +52,12 @@ module shr_ct_qualify (
     logic         up_done;
     logic         down_done;
     logic [6:0]   up_from;
+    logic [6:0]   up_decided;
     logic [6:0]   down_below;
     logic [6:0]   down_decided;
     logic [63:0]  final_mask;
+    logic [63:0]  up_mask;
+    logic [63:0]  down_mask;
     logic [63:0]  up_candidates;
     logic [63:0]  down_candidates;
     logic         up_wanted;
@@ -71,13 +71,17 @@ module shr_ct_qualify (
     logic [5:0]   down_index;
 
     // Column being issued
+    // A column that spans two groups is read in two passes, one for the strips of each group, so that one
+    // common-mode word at a time is enough.
     logic         current_valid;
     logic [5:0]   current_index;
     logic [3:0]   current_low_group;
     logic [3:0]   current_high_group;
     logic         current_straddle;
+    logic         pass;
     logic [3:0]   step;
     logic [3:0]   step_after;
+    logic [3:0]   pass_group;
     logic [8:0]   issue_address;
     logic         port_free;
     logic         issue;
@@ -87,12 +91,9 @@ module shr_ct_qualify (
     logic [8:0]   next_first_strip;
     logic [3:0]   next_low_group;
     logic [3:0]   next_high_group;
-    logic         next_straddle;
-    logic         fetch_low;
-    logic         fetch_high;
-    logic [1:0]   cache_valid;
-    logic [1:0]   cache_usable;
-    logic [3:0]   cache_group [2];
+    logic         cache_valid;
+    logic [3:0]   cache_group;
+    logic         cache_hit;
 
     // Reads in flight
     logic         select0;
@@ -104,33 +105,32 @@ module shr_ct_qualify (
     logic [3:0]   a_step;
     logic [3:0]   b_step;
     logic [3:0]   c_step;
-    logic         a_bank;
-    logic         b_bank;
-    logic         c_bank;
-    logic         a_entry;
-    logic         b_entry;
-    logic         c_entry;
+    logic         a_pass;
+    logic         b_pass;
+    logic         c_pass;
+    logic         a_last;
+    logic         b_last;
+    logic         c_last;
     logic [5:0]   a_index;
     logic [5:0]   b_index;
     logic [5:0]   c_index;
 
     // Data
     logic [63:0]  read_data;
-    logic [59:0]  cm_entry [2];
+    logic [59:0]  cm_word;
+    logic [9:0]   cm_field;
     logic [5:0]   data_index;
     logic [8:0]   data_first_strip;
-    logic [5:0]   data_parity;
+    logic [5:0]   low_strips;
+    logic [5:0]   update;
     logic [8:0]   threshold [6];
     logic [5:0]   mask;
-    logic [9:0]   cm_field [6];
     logic [10:0]  difference [6];
-    logic [9:0]   corrected [6];
-    logic         d_valid;
-    logic [2:0]   d_sample;
     logic [9:0]   value [6];
 
-    // Hit rule, one strip at a time as the samples arrive
-    logic [9:0]   first [6];
+    // Hit rule, one sample at a time
+    // top holds the largest sample so far and first_peak whether sample 0 still is, so the rule needs one
+    // value per strip.
     logic [9:0]   top [6];
     logic [5:0]   first_peak;
     logic [5:0]   over1;
@@ -138,9 +138,9 @@ module shr_ct_qualify (
     logic [5:0]   run;
     logic [5:0]   over;
     logic [5:0]   run_now;
-    logic [5:0]   first_ge;
     logic [5:0]   top_ge;
     logic [5:0]   strip_hit;
+    logic         sample_valid;
     logic         decide;
     logic         decide_hit;
     logic [5:0]   decide_index;
@@ -157,12 +157,10 @@ module shr_ct_qualify (
     end
 
     // Candidates of each walk
-    always_comb begin
-        for (int c = 0; c < 64; c++) begin
-            up_candidates[c] = write_map[c] & final_mask[c] & (7'(c) >= up_from);
-            down_candidates[c] = scan_map[c] & ~scan_lowest[c] & (7'(c) < down_below);
-        end
-    end
+    assign up_mask = up_from[6] ? 64'd0 : ~64'd0 << up_from[5:0];
+    assign down_mask = down_below[6] ? ~64'd0 : ~(~64'd0 << down_below[5:0]);
+    assign up_candidates = write_map & final_mask & up_mask;
+    assign down_candidates = scan_map & ~scan_lowest & down_mask;
 
     always_comb begin
         up_index = 6'd0;
@@ -185,7 +183,7 @@ module shr_ct_qualify (
     // has the harder deadline.
     assign up_abort = (walk == WALK_UP) & bank_full;
     assign down_abort = (walk == WALK_DOWN) & (scan_start | ~scan_valid | (scan_bank != walk_bank) | up_wanted);
-    assign abort = up_abort | down_abort | (walk != WALK_NONE & decide & decide_hit);
+    assign abort = up_abort | down_abort | ((walk != WALK_NONE) & decide & decide_hit);
     assign start_up = (walk == WALK_NONE) & up_wanted & ~bank_full;
     assign start_down = (walk == WALK_NONE) & ~up_wanted & down_wanted & ~scan_start;
 
@@ -196,6 +194,7 @@ module shr_ct_qualify (
             up_done <= 1'b0;
             down_done <= 1'b0;
             up_from <= 7'd0;
+            up_decided <= 7'd0;
             down_below <= 7'd64;
             down_decided <= 7'd64;
         end else begin
@@ -227,6 +226,11 @@ module shr_ct_qualify (
             else if ((start_up | (walk == WALK_UP)) & column_issued & next_wanted)
                 up_from <= {1'b0, next_index} + 7'd1;
 
+            if (bank_full)
+                up_decided <= 7'd0;
+            else if ((walk == WALK_UP) & decide & ~decide_hit)
+                up_decided <= {1'b0, decide_index} + 7'd1;
+
             // The downward walk starts again below its last decided column when it was interrupted
             if (scan_start) begin
                 down_below <= 7'd64;
@@ -248,43 +252,41 @@ module shr_ct_qualify (
     assign next_first_strip = {1'b0, next_index, 2'b00} + {2'b00, next_index, 1'b0};
     assign next_low_group = next_first_strip[8:5];
     assign next_high_group = 4'((next_first_strip + 9'd5) >> 5);
-    assign next_straddle = next_high_group != next_low_group;
-    assign cache_usable = cache_valid & {2{~(start_up | start_down)}};
-    assign fetch_low = ~cache_usable[next_low_group[0]] | (cache_group[next_low_group[0]] != next_low_group);
-    assign fetch_high = next_straddle & (~cache_usable[next_high_group[0]] | (cache_group[next_high_group[0]] != next_high_group));
+    assign cache_hit = cache_valid & ~start_up & ~start_down & (cache_group == next_low_group);
 
     // Reads go out in the cycles that the writer and the reader leave free
     assign port_free = walk_bank ? ~(write_next[1] | read_next[1]) : ~(write_next[0] | read_next[0]);
     assign issue = current_valid & port_free & ~abort;
-    assign column_issued = ~current_valid | (issue & (step == STEP_LAST_SAMPLE));
+    assign column_issued = ~current_valid | (issue & (step == STEP_LAST_SAMPLE) & (pass | ~current_straddle));
+    assign pass_group = pass ? current_high_group : current_low_group;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             current_valid <= 1'b0;
+            pass <= 1'b0;
             step <= 4'd0;
-            cache_valid <= 2'b00;
+            cache_valid <= 1'b0;
         end else begin
             if (abort)
                 current_valid <= 1'b0;
             else if (column_issued)
                 current_valid <= next_wanted;
 
-            if (column_issued & next_wanted & fetch_low)
-                step <= STEP_CM_LOW;
-            else if (column_issued & next_wanted & fetch_high)
-                step <= STEP_CM_HIGH;
-            else if (column_issued & next_wanted)
-                step <= STEP_THRESHOLD;
+            if (column_issued)
+                pass <= 1'b0;
+            else if (issue & (step == STEP_LAST_SAMPLE))
+                pass <= 1'b1;
+
+            if (column_issued & next_wanted)
+                step <= cache_hit ? STEP_THRESHOLD : STEP_CM;
             else if (issue)
                 step <= step_after;
 
             // Common-mode words belong to one bank
             if (start_up | start_down)
-                cache_valid <= 2'b00;
-            else if (issue & (step == STEP_CM_LOW))
-                cache_valid[current_low_group[0]] <= 1'b1;
-            else if (issue & (step == STEP_CM_HIGH))
-                cache_valid[current_high_group[0]] <= 1'b1;
+                cache_valid <= 1'b0;
+            else if (issue & (step == STEP_CM))
+                cache_valid <= 1'b1;
         end
     end
 
@@ -293,28 +295,25 @@ module shr_ct_qualify (
             current_index <= next_index;
             current_low_group <= next_low_group;
             current_high_group <= next_high_group;
-            current_straddle <= next_straddle;
+            current_straddle <= next_high_group != next_low_group;
         end
-        if (issue & (step == STEP_CM_LOW))
-            cache_group[current_low_group[0]] <= current_low_group;
-        if (issue & (step == STEP_CM_HIGH))
-            cache_group[current_high_group[0]] <= current_high_group;
+        if (issue & (step == STEP_CM))
+            cache_group <= pass_group;
     end
 
+    // The second pass reads no thresholds
     always_comb begin
         case (step)
-            STEP_CM_LOW:    step_after = (current_straddle & ((cache_group[current_high_group[0]] != current_high_group)
-                                          | ~cache_valid[current_high_group[0]])) ? STEP_CM_HIGH : STEP_THRESHOLD;
-            STEP_CM_HIGH:   step_after = STEP_THRESHOLD;
-            STEP_THRESHOLD: step_after = 4'd0;
-            default:        step_after = step + 4'd1;
+            STEP_CM:             step_after = pass ? 4'd0 : STEP_THRESHOLD;
+            STEP_THRESHOLD:      step_after = 4'd0;
+            STEP_LAST_SAMPLE:    step_after = STEP_CM;
+            default:             step_after = step + 4'd1;
         endcase
     end
 
     always_comb begin
         case (step)
-            STEP_CM_LOW:    issue_address = {5'b11100, current_low_group};
-            STEP_CM_HIGH:   issue_address = {5'b11100, current_high_group};
+            STEP_CM:        issue_address = {5'b11100, pass_group};
             STEP_THRESHOLD: issue_address = {3'b110, current_index};
             default:        issue_address = {step[2:0], current_index};
         endcase
@@ -358,32 +357,32 @@ module shr_ct_qualify (
     always_ff @(posedge clk) begin
         if (issue) begin
             a_step <= step;
-            a_bank <= walk_bank;
-            a_entry <= (step == STEP_CM_HIGH) ? current_high_group[0] : current_low_group[0];
+            a_pass <= pass;
+            a_last <= pass | ~current_straddle;
             a_index <= current_index;
         end
         if (a_valid) begin
             b_step <= a_step;
-            b_bank <= a_bank;
-            b_entry <= a_entry;
+            b_pass <= a_pass;
+            b_last <= a_last;
             b_index <= a_index;
         end
         if (b_valid) begin
             c_step <= b_step;
-            c_bank <= b_bank;
-            c_entry <= b_entry;
+            c_pass <= b_pass;
+            c_last <= b_last;
             c_index <= b_index;
         end
     end
 
-    assign read_data = c_bank ? bank1_read_data : bank0_read_data;
+    // Every read of a walk goes to its bank. The other reads' data is held off, so that the logic below
+    // switches only for the walk.
+    assign read_data = (bank1_read_data & {64{c_valid & walk_bank}}) | (bank0_read_data & {64{c_valid & ~walk_bank}});
 
-    // Common-mode words, one per group parity, and the column's thresholds and masks
+    // Common-mode word, and the column's thresholds and masks
     always_ff @(posedge clk) begin
-        if (c_valid & c_step[3] & ~c_entry)
-            cm_entry[0] <= read_data[59:0];
-        if (c_valid & c_step[3] & c_entry)
-            cm_entry[1] <= read_data[59:0];
+        if (c_valid & (c_step == STEP_CM))
+            cm_word <= read_data[59:0];
         if (c_valid & (c_step == STEP_THRESHOLD)) begin
             for (int j = 0; j < 6; j++) begin
                 threshold[j] <= read_data[10*j +: 9];
@@ -393,63 +392,63 @@ module shr_ct_qualify (
         end
     end
 
+    // Strips of the pass
     assign data_first_strip = {1'b0, data_index, 2'b00} + {2'b00, data_index, 1'b0};
 
-    // Subtract, saturate and mask, as the reader does
     always_comb begin
         for (int j = 0; j < 6; j++) begin
-            data_parity[j] = 1'(4'((data_first_strip + 9'(j)) >> 5));
-            cm_field[j] = cm_entry[data_parity[j]][10*c_step[2:0] +: 10];
-            difference[j] = {read_data[10*j+9], read_data[10*j +: 10]} - {cm_field[j][9], cm_field[j]};
-            if (mask[j])
-                corrected[j] = 10'd0;
-            else if (difference[j][10] != difference[j][9])
-                corrected[j] = difference[j][10] ? 10'h200 : 10'h1ff;
-            else
-                corrected[j] = difference[j][9:0];
+            low_strips[j] = 4'((data_first_strip + 9'(j)) >> 5) == data_first_strip[8:5];
+            update[j] = c_pass ? ~low_strips[j] : low_strips[j];
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            d_valid <= 1'b0;
-        else
-            d_valid <= c_valid & ~c_step[3] & (c_step <= STEP_LAST_SAMPLE) & ~abort;
-    end
-
-    always_ff @(posedge clk) begin
-        if (c_valid & (c_step <= STEP_LAST_SAMPLE)) begin
-            d_sample <= c_step[2:0];
-            for (int j = 0; j < 6; j++)
-                value[j] <= corrected[j];
+    // Subtract, saturate and mask, as the reader does
+    always_comb begin
+        case (c_step[2:0])
+            3'd0:    cm_field = cm_word[9:0];
+            3'd1:    cm_field = cm_word[19:10];
+            3'd2:    cm_field = cm_word[29:20];
+            3'd3:    cm_field = cm_word[39:30];
+            3'd4:    cm_field = cm_word[49:40];
+            default: cm_field = cm_word[59:50];
+        endcase
+        for (int j = 0; j < 6; j++) begin
+            difference[j] = {read_data[10*j+9], read_data[10*j +: 10]} - {cm_field[9], cm_field};
+            if (mask[j])
+                value[j] = 10'd0;
+            else if (difference[j][10] != difference[j][9])
+                value[j] = difference[j][10] ? 10'h200 : 10'h1ff;
+            else
+                value[j] = difference[j][9:0];
         end
     end
 
     // Hit rule
+    assign sample_valid = c_valid & (c_step <= STEP_LAST_SAMPLE) & ~abort;
+
     always_comb begin
         for (int j = 0; j < 6; j++) begin
             over[j] = ~value[j][9] & (value[j][8:0] > threshold[j]);
             run_now[j] = run[j] | (over[j] & over1[j] & over2[j]);
-            first_ge[j] = at_least(first[j], value[j]);
             top_ge[j] = at_least(top[j], value[j]);
-            strip_hit[j] = run_now[j] & ~(first_peak[j] & first_ge[j]) & top_ge[j];
+            strip_hit[j] = run_now[j] & ~(first_peak[j] & top_ge[j]) & top_ge[j];
         end
     end
 
     always_ff @(posedge clk) begin
-        if (d_valid) begin
-            for (int j = 0; j < 6; j++) begin
-                if (d_sample == 3'd0) begin
-                    first[j] <= value[j];
+        for (int j = 0; j < 6; j++) begin
+            if (sample_valid & update[j]) begin
+                if (c_step[2:0] == 3'd0) begin
                     top[j] <= value[j];
                     first_peak[j] <= 1'b1;
                     over1[j] <= over[j];
                     over2[j] <= 1'b0;
                     run[j] <= 1'b0;
                 end else begin
-                    first_peak[j] <= first_peak[j] & first_ge[j];
-                    if (!top_ge[j])
+                    if (!top_ge[j]) begin
                         top[j] <= value[j];
+                        first_peak[j] <= 1'b0;
+                    end
                     over1[j] <= over[j];
                     over2[j] <= over1[j];
                     run[j] <= run_now[j];
@@ -458,28 +457,34 @@ module shr_ct_qualify (
         end
     end
 
-    // Verdict of a column after its last sample
+    // Verdict of a column after the last sample of its last pass
+    // A strip of the other pass keeps its state and is judged at that pass's last sample.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             decide <= 1'b0;
         else
-            decide <= d_valid & (d_sample == 3'd5) & ~abort;
+            decide <= sample_valid & (c_step[2:0] == 3'd5) & c_last;
     end
 
     always_ff @(posedge clk) begin
-        if (d_valid & (d_sample == 3'd5)) begin
-            decide_hit <= strip_hit != 6'd0;
+        if (sample_valid & (c_step[2:0] == 3'd5) & c_pass)
+            decide_hit <= decide_hit | ((strip_hit & update) != 6'd0);
+        else if (sample_valid & (c_step[2:0] == 3'd5))
+            decide_hit <= (strip_hit & update) != 6'd0;
+        if (sample_valid & (c_step[2:0] == 3'd5) & c_last)
             decide_index <= data_index;
+    end
+
+    // Columns passed without a hit
+    always_comb begin
+        for (int c = 0; c < 64; c++) begin
+            filled_skip[c] = 7'(c) < up_decided;
+            scan_skip[c] = 7'(c) >= down_decided;
         end
     end
 
-    assign write_clear = (walk == WALK_UP) & decide & ~decide_hit & ~bank_full;
-    assign read_clear = (walk == WALK_DOWN) & decide & ~decide_hit;
-    assign clear_bank = walk_bank;
-    assign clear_index = decide_index;
-
     assign idle = (walk == WALK_NONE) & ~current_valid & ~select0 & ~select1 & ~a_valid & ~b_valid & ~c_valid
-                  & ~d_valid & ~decide;
+                  & ~decide;
 
     // Checks
     up_walk_in_filling_bank: assert property (@(posedge clk) disable iff (!rst_n) ((walk == WALK_UP) & ~bank_full) |-> (walk_bank == final_bank));

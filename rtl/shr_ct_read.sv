@@ -40,9 +40,8 @@ module shr_ct_read (
     output logic [63:0]  scan_lowest,
     output logic         scan_start,
     output logic [1:0]   read_next,
-    input  logic         map_clear,
-    input  logic         clear_bank,
-    input  logic [5:0]   clear_index,
+    input  logic [63:0]  filled_skip,
+    input  logic [63:0]  scan_skip,
 
     output logic         idle
 );
@@ -74,8 +73,7 @@ module shr_ct_read (
     logic [5:0]   lowest_index;
     logic         pick;
     logic         pick_end;
-    logic         scan_clear;
-    logic [63:0]  clear_bit;
+    logic [63:0]  live_map;
 
     logic         next_valid;
     logic         next_end;
@@ -214,35 +212,31 @@ module shr_ct_read (
         end
     end
 
-    // The map being scanned loses its lowest bit at every pick, and a column that the qualifier found
-    // without a hit.
-    assign scan_clear = map_clear & scan_valid & (clear_bank == scan_bank);
-
-    always_comb begin
-        for (int i = 0; i < 64; i++)
-            clear_bit[i] = scan_clear & (clear_index == 6'(i));
-    end
-
+    // The map being scanned loses its lowest bit at every pick. The qualifier has found no hit in the
+    // candidate columns below filled_skip's edge of a bank handed over, nor above scan_skip's edge of the bank
+    // being scanned, so the reader leaves them out.
     always_ff @(posedge clk) begin
         if (full_to_scan)
-            scan_map <= full_map;
+            scan_map <= full_map & ~filled_skip;
         else if (promote)
             scan_map <= wait_map;
-        else if (pick | scan_clear)
-            scan_map <= scan_map & ~(lowest & {64{pick}}) & ~clear_bit;
+        else if (pick)
+            scan_map <= scan_map & ~lowest;
 
         if (bank_full & ~full_to_scan)
-            wait_map <= full_map;
+            wait_map <= full_map & ~filled_skip;
     end
 
+    assign live_map = scan_map & ~scan_skip;
+
     // Find first set, in eight groups of eight columns
-    assign pick_end = scan_map == 64'd0;
+    assign pick_end = live_map == 64'd0;
     assign pick = scan_valid & (~next_valid | column_load);
 
     always_comb begin
         for (int k = 0; k < 8; k++) begin
-            group_any[k] = scan_map[8*k +: 8] != 8'd0;
-            group_lowest[k] = scan_map[8*k +: 8] & (~scan_map[8*k +: 8] + 8'd1);
+            group_any[k] = live_map[8*k +: 8] != 8'd0;
+            group_lowest[k] = live_map[8*k +: 8] & (~live_map[8*k +: 8] + 8'd1);
         end
         first_group = group_any & (~group_any + 8'd1);
         for (int k = 0; k < 8; k++) begin

@@ -48,8 +48,6 @@ module shr_ct_write (
   output logic [3:0]  final_count,
   output logic        final_bank,
   output logic [1:0]  write_next,
-  input  logic        map_clear,
-  input  logic [5:0]  clear_index,
 
   output logic        idle
 );
@@ -360,6 +358,7 @@ module shr_ct_write (
       final_count <= pending_group + 4'd1;
     end
   end
+
   assign full_map = map;
   assign full_tag = event_tag;
   assign full_flags = event_flags;
@@ -392,12 +391,9 @@ module shr_ct_write (
     end
   end
 
-  // Three consecutive candidate samples set the map bit, and the qualifier clears it for a column without a hit
+  // Three consecutive candidate samples set the map bit
   always_ff @(posedge clk) begin
     for (int g = 0; g < 64; g++) begin
-      if (map_clear & (clear_index == 6'(g)) & !column_update[g]) begin
-        map[g] <= 1'b0;
-      end
       if (column_update[g]) begin
         if (cm_sample == 3'd0) begin
           map[g] <= 1'b0;
