@@ -29,9 +29,11 @@ against the specification and the interface page, before the layout work. Rows S
        8-entry queue holds only 128 cycles of work, the lanes idle and the input stalls to about 2,450
        cycles per event.
      - high
-     - Candidate map built by the writer. The reader skips columns that cannot hold a hit. Where the map
-       cannot help, ``s_axis_tready`` drops before the next event's first beat and nothing is lost.
-     - ``+test=workload`` (random, low and high bands, ``FIGURE cycles_per_event``, trailer bound)
+     - Candidate map built by the writer. The reader skips columns that cannot hold a hit. Columns that the
+       map marks without a hit (pulse tails from earlier triggers) are found by the column qualifier ahead of
+       the reader (specification, section Column qualifier).
+     - ``+test=workload`` (random, low and high bands, ``FIGURE cycles_per_event``, trailer bound) and
+       ``+test=candidates`` (a tail in every third strip outside the band)
    * - R2
      - The last cluster of an event waits for the next event's first hit, and an event without hits gets no
        trailer.

@@ -88,6 +88,9 @@ The pipeline runs west to east. Every unit is in the ``clk_core`` domain except 
    * - ``shr_ct_read``
      - reads the candidate columns of a full bank through a 6x6 transposing register, subtracts the common
        mode, releases the bank
+   * - ``shr_ct_qualify``
+     - applies the hit rule to candidate columns ahead of the reader, in free bank cycles, so that the reader
+       leaves out the columns without a hit at the ends of the map
    * - ``shr_zero_suppress``
      - applies the hit rule to the six strips of a column, pushes hits in strip order, counts them
    * - ``shr_hit_queue``
@@ -142,6 +145,33 @@ unmasked strips of column ``g`` in group ``c``. Once ``cm(c,s)`` is known, the c
 consecutive samples. A hit in strip ``i`` needs ``x(i,s) - cm(c,s) > T(i)`` in three consecutive samples, so
 its column's bit is always set and skipping a column never loses a hit. A single noisy sample sets no bit.
 
+Column qualifier
+~~~~~~~~~~~~~~~~
+
+The map cannot tell a pulse from the tail of an earlier trigger's pulse, which falls from sample 0, or from an
+early pulse, which still rises in sample 5. Both are over threshold in three consecutive samples without a
+hit, and a strip detector sees them all the time. The reader spends a threshold read and six sample reads on
+each such column, and it can run ahead of the fit lanes only by the hit queue and its two column registers
+(128 to 320 lane cycles). At 144 hits the lanes need every cycle, so without help 40 such columns behind one
+event's hits and ahead of the next would idle the lanes and stall the input (2,430 cycles per event in the
+testbench's ``candidates`` run).
+
+``shr_ct_qualify`` reads candidate columns as the reader does, in the bank cycles that neither the writer nor
+the reader uses, and applies the hit rule to them one sample word at a time. Each strip keeps the largest
+sample so far, whether sample 0 still is that largest, its last two over-threshold bits and whether it has had
+a run, so the rule needs one value per strip. A column that spans two groups is read in two passes, one per
+group's common-mode word. The qualifier makes two walks, each stopping at its first column with a hit:
+
+- While a bank fills, it walks up from column 0 through the columns whose groups have their sample-5
+  common mode written. When the bank is handed over, the reader leaves out every candidate column below the
+  walk's last column without a hit.
+- While the reader scans a bank, it walks down from the highest candidate column above the reader's next
+  one, and the reader leaves out every column from the walk's last column without a hit upwards.
+
+The walks never change a map register. The upward walk has the harder deadline, so the downward one yields to
+it and starts again below its last decided column. Only the first column with a hit of each walk is read
+twice. The qualifier has its own unit clock gate, open only while it walks.
+
 Internal interfaces
 -------------------
 
@@ -170,6 +200,15 @@ cycle ``t + 2``, and the data stays there until the next read.
      - pulse ``bank_full``; ``full_bank``, ``full_map[63:0]``, ``full_tag[5:0]``, ``full_flags[3:0]``
    * - ``shr_ct_read`` to ``shr_ct_write``
      - pulse ``bank_release``; ``release_bank``
+   * - ``shr_ct_write`` to ``shr_ct_qualify``
+     - ``final_count[3:0]`` (groups of the filling bank with their sample-5 common mode written),
+       ``final_bank``, ``full_map`` (the live map), ``write_next[1:0]`` (banks written in the next cycle)
+   * - ``shr_ct_read`` to ``shr_ct_qualify``
+     - ``scan_active``, ``scan_which``, ``scan_remaining[63:0]``, ``scan_lowest[63:0]`` (the reader's next
+       column), pulse ``scan_start``, ``read_next[1:0]`` (banks read in the next cycle)
+   * - ``shr_ct_qualify`` to ``shr_ct_read``
+     - ``filled_skip[63:0]`` (columns left out of the bank being handed over), ``scan_skip[63:0]`` (columns
+       left out of the bank being scanned)
    * - ``shr_ct_read`` to ``shr_zero_suppress``
      - ``column_valid``, ``column_ready``; ``column_end`` (an end token, no data), ``column_index[5:0]``,
        ``column_samples[359:0]`` (strip ``j``, sample ``s`` in bits [60j+10s+9:60j+10s]),

@@ -75,6 +75,7 @@ module shr_ct_qualify (
     // common-mode word at a time is enough.
     logic         current_valid;
     logic [5:0]   current_index;
+    logic [8:0]   current_first_strip;
     logic [3:0]   current_low_group;
     logic [3:0]   current_high_group;
     logic         current_straddle;
@@ -108,12 +109,6 @@ module shr_ct_qualify (
     logic         a_pass;
     logic         b_pass;
     logic         c_pass;
-    logic         a_last;
-    logic         b_last;
-    logic         c_last;
-    logic [5:0]   a_index;
-    logic [5:0]   b_index;
-    logic [5:0]   c_index;
 
     // Data
     logic [63:0]  read_data;
@@ -121,6 +116,11 @@ module shr_ct_qualify (
     logic [9:0]   cm_field;
     logic [5:0]   data_index;
     logic [8:0]   data_first_strip;
+    logic         data_straddle;
+    logic         d_valid;
+    logic [2:0]   d_sample;
+    logic         d_pass;
+    logic [59:0]  sample_word;
     logic [5:0]   low_strips;
     logic [5:0]   update;
     logic [8:0]   threshold [6];
@@ -258,6 +258,9 @@ module shr_ct_qualify (
     assign port_free = walk_bank ? ~(write_next[1] | read_next[1]) : ~(write_next[0] | read_next[0]);
     assign issue = current_valid & port_free & ~abort;
     assign column_issued = ~current_valid | (issue & (step == STEP_LAST_SAMPLE) & (pass | ~current_straddle));
+    assign current_first_strip = {1'b0, current_index, 2'b00} + {2'b00, current_index, 1'b0};
+    assign current_low_group = current_first_strip[8:5];
+    assign current_high_group = 4'((current_first_strip + 9'd5) >> 5);
     assign pass_group = pass ? current_high_group : current_low_group;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -293,8 +296,6 @@ module shr_ct_qualify (
     always_ff @(posedge clk) begin
         if (column_issued & next_wanted) begin
             current_index <= next_index;
-            current_low_group <= next_low_group;
-            current_high_group <= next_high_group;
             current_straddle <= next_high_group != next_low_group;
         end
         if (issue & (step == STEP_CM))
@@ -358,20 +359,14 @@ module shr_ct_qualify (
         if (issue) begin
             a_step <= step;
             a_pass <= pass;
-            a_last <= pass | ~current_straddle;
-            a_index <= current_index;
         end
         if (a_valid) begin
             b_step <= a_step;
             b_pass <= a_pass;
-            b_last <= a_last;
-            b_index <= a_index;
         end
         if (b_valid) begin
             c_step <= b_step;
             c_pass <= b_pass;
-            c_last <= b_last;
-            c_index <= b_index;
         end
     end
 
@@ -379,7 +374,8 @@ module shr_ct_qualify (
     // switches only for the walk.
     assign read_data = (bank1_read_data & {64{c_valid & walk_bank}}) | (bank0_read_data & {64{c_valid & ~walk_bank}});
 
-    // Common-mode word, and the column's thresholds and masks
+    // Common-mode word, the column's thresholds and masks, and each sample word for the stage after
+    // The column being issued is still the threshold's, since its six samples follow.
     always_ff @(posedge clk) begin
         if (c_valid & (c_step == STEP_CM))
             cm_word <= read_data[59:0];
@@ -388,23 +384,36 @@ module shr_ct_qualify (
                 threshold[j] <= read_data[10*j +: 9];
                 mask[j] <= read_data[10*j+9];
             end
-            data_index <= c_index;
+            data_index <= current_index;
         end
+        if (c_valid & (c_step <= STEP_LAST_SAMPLE)) begin
+            sample_word <= read_data[59:0];
+            d_sample <= c_step[2:0];
+            d_pass <= c_pass;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            d_valid <= 1'b0;
+        else
+            d_valid <= c_valid & (c_step <= STEP_LAST_SAMPLE) & ~abort;
     end
 
     // Strips of the pass
     assign data_first_strip = {1'b0, data_index, 2'b00} + {2'b00, data_index, 1'b0};
+    assign data_straddle = 4'((data_first_strip + 9'd5) >> 5) != data_first_strip[8:5];
 
     always_comb begin
         for (int j = 0; j < 6; j++) begin
             low_strips[j] = 4'((data_first_strip + 9'(j)) >> 5) == data_first_strip[8:5];
-            update[j] = c_pass ? ~low_strips[j] : low_strips[j];
+            update[j] = d_pass ? ~low_strips[j] : low_strips[j];
         end
     end
 
     // Subtract, saturate and mask, as the reader does
     always_comb begin
-        case (c_step[2:0])
+        case (d_sample)
             3'd0:    cm_field = cm_word[9:0];
             3'd1:    cm_field = cm_word[19:10];
             3'd2:    cm_field = cm_word[29:20];
@@ -413,7 +422,7 @@ module shr_ct_qualify (
             default: cm_field = cm_word[59:50];
         endcase
         for (int j = 0; j < 6; j++) begin
-            difference[j] = {read_data[10*j+9], read_data[10*j +: 10]} - {cm_field[9], cm_field};
+            difference[j] = {sample_word[10*j+9], sample_word[10*j +: 10]} - {cm_field[9], cm_field};
             if (mask[j])
                 value[j] = 10'd0;
             else if (difference[j][10] != difference[j][9])
@@ -424,7 +433,7 @@ module shr_ct_qualify (
     end
 
     // Hit rule
-    assign sample_valid = c_valid & (c_step <= STEP_LAST_SAMPLE) & ~abort;
+    assign sample_valid = d_valid & ~abort;
 
     always_comb begin
         for (int j = 0; j < 6; j++) begin
@@ -438,7 +447,7 @@ module shr_ct_qualify (
     always_ff @(posedge clk) begin
         for (int j = 0; j < 6; j++) begin
             if (sample_valid & update[j]) begin
-                if (c_step[2:0] == 3'd0) begin
+                if (d_sample == 3'd0) begin
                     top[j] <= value[j];
                     first_peak[j] <= 1'b1;
                     over1[j] <= over[j];
@@ -463,15 +472,15 @@ module shr_ct_qualify (
         if (!rst_n)
             decide <= 1'b0;
         else
-            decide <= sample_valid & (c_step[2:0] == 3'd5) & c_last;
+            decide <= sample_valid & (d_sample == 3'd5) & (d_pass | ~data_straddle);
     end
 
     always_ff @(posedge clk) begin
-        if (sample_valid & (c_step[2:0] == 3'd5) & c_pass)
+        if (sample_valid & (d_sample == 3'd5) & d_pass)
             decide_hit <= decide_hit | ((strip_hit & update) != 6'd0);
-        else if (sample_valid & (c_step[2:0] == 3'd5))
+        else if (sample_valid & (d_sample == 3'd5))
             decide_hit <= (strip_hit & update) != 6'd0;
-        if (sample_valid & (c_step[2:0] == 3'd5) & c_last)
+        if (sample_valid & (d_sample == 3'd5) & (d_pass | ~data_straddle))
             decide_index <= data_index;
     end
 
@@ -484,7 +493,7 @@ module shr_ct_qualify (
     end
 
     assign idle = (walk == WALK_NONE) & ~current_valid & ~select0 & ~select1 & ~a_valid & ~b_valid & ~c_valid
-                  & ~decide;
+                  & ~d_valid & ~decide;
 
     // Checks
     up_walk_in_filling_bank: assert property (@(posedge clk) disable iff (!rst_n) ((walk == WALK_UP) & ~bank_full) |-> (walk_bank == final_bank));
