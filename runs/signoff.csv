@@ -88,19 +88,19 @@ shr_150,bench_cycles_per_event,2304
 shr_150,bench_fit_latency_cycles,26
 shr_150,bench_load_end_ns,324405
 shr_150,bench_load_start_ns,185784
-shr_150,cell_area_um2,731898
+shr_150,cell_area_um2,778994
 shr_150,core_area_um2,2.86558e+06
 shr_150,die_area_um2,2.91841e+06
-shr_150,excepted_endpoints,15570
+shr_150,excepted_endpoints,16502
 shr_150,exceptions,15
-shr_150,hold_slack_ns,0.076166
+shr_150,hold_slack_ns,0.019202
 shr_150,max_delays_ns,6.66
 shr_150,period_ns,6.66
-shr_150,power_mw,45.7343
-shr_150,setup_slack_ns,0.384472
-shr_150,synth_cells,29572
-shr_150,timed_endpoints,37332
-shr_150,wire_length_um,2.64126e+06
+shr_150,power_mw,45.4017
+shr_150,setup_slack_ns,0.455513
+shr_150,synth_cells,32556
+shr_150,timed_endpoints,39415
+shr_150,wire_length_um,2.64171e+06
 shr_compact,bench_cycles_per_event,2304
 shr_compact,bench_fit_latency_cycles,25
 shr_compact,bench_load_end_ns,362921
@@ -139,19 +139,19 @@ shr_lp,bench_cycles_per_event,2304
 shr_lp,bench_fit_latency_cycles,25
 shr_lp,bench_load_end_ns,362921
 shr_lp,bench_load_start_ns,185803
-shr_lp,cell_area_um2,695124
+shr_lp,cell_area_um2,744387
 shr_lp,core_area_um2,2.64995e+06
 shr_lp,die_area_um2,2.70076e+06
-shr_lp,excepted_endpoints,15040
+shr_lp,excepted_endpoints,15972
 shr_lp,exceptions,15
-shr_lp,hold_slack_ns,0.034826
+shr_lp,hold_slack_ns,0.05401
 shr_lp,max_delays_ns,8.51
 shr_lp,period_ns,8.51
-shr_lp,power_mw,34.7984
-shr_lp,setup_slack_ns,0.937864
-shr_lp,synth_cells,28872
-shr_lp,timed_endpoints,35417
-shr_lp,wire_length_um,2.15068e+06
+shr_lp,power_mw,35.2405
+shr_lp,setup_slack_ns,0.83371
+shr_lp,synth_cells,31450
+shr_lp,timed_endpoints,37500
+shr_lp,wire_length_um,2.21406e+06
 shr_metal_eco,bench_cycles_per_event,2304
 shr_metal_eco,bench_fit_latency_cycles,25
 shr_metal_eco,bench_load_end_ns,362921
