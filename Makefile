@@ -794,7 +794,7 @@ check-floorplan: $(if $(NO_REBUILD),,$(RESULTS_DIR)/scan_stitch.odb)
 	$(LAYOUT_ENV) DEF=$(RESULTS_DIR)/scan_stitch.def openroad -exit -no_splash scripts/check_floorplan.tcl < /dev/null
 
 # CI: the design descriptions; on rtl/ the lock, design, bench, coverage and mutants at the 117.5 MHz grade's
-# period and the lock, design and bench at the 135 MHz grade's and in the 150 MHz derivative's configuration,
+# period and in the 150 MHz derivative's configuration, and the lock, design and bench at the 135 MHz grade's,
 # the APB crossing harness, the S12 and S13 sweeps and the S15 and S16 sweeps at both released grades' periods;
 # release 1.1's sources recovered and both ECO patches applied to them, the S15 and S16 sweeps seen to fail on
 # release 1.3's copy at 7.40 ns, the locked bench of both grades on each copy, the S12 sweep and, on release
@@ -813,7 +813,7 @@ ci:
 	  designs/$(DESIGN)_135_lp.json
 	signoff run signoff/$(DESIGN)_lp.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-ci
 	signoff run signoff/$(DESIGN)_135_lp.toml --only lock,design,bench -j $(THREADS) --out build/signoff-ci-135
-	signoff run signoff/$(DESIGN)_150.toml --only lock,design,bench -j $(THREADS) --out build/signoff-ci-150
+	signoff run signoff/$(DESIGN)_150.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-ci-150
 	signoff run signoff/$(DESIGN)_compact.toml --only lock,design -j $(THREADS) --out build/signoff-ci-compact
 	$(MAKE) apb-crossing
 	$(MAKE) s12

@@ -40,6 +40,13 @@ sdc = ["constraints/grade_150.sdc", "constraints/shr_func.sdc"]
 name = "shift"
 sdc = ["constraints/grade_150.sdc", "constraints/shr_scan_enable_150.sdc", "constraints/shr_shift.sdc"]
 
+# Core reset pulses shorter than a cycle in scan mode, swept across the corner-turn bank hand-over. The locked
+# bench holds scan_mode low, where the reset synchronizer stretches every pulse over two edges.
+[[extra_bench]]
+top = "hand_over_pulse_tb"
+files = ["tb/shr_model.sv", "tests/cases/hand_over_pulse/hand_over_pulse_tb.sv"]
+plusargs = ["+sweep=hand_over"]
+
 # Power at full load, set as in release 2.0's configuration: the sustained workload between the bench's
 # load_start_ns and load_end_ns figures, taken by name, at the typical corner, with the macros from their own
 # Liberty
