@@ -774,6 +774,39 @@ memory-pairs-faults:
 	$(call memory_pairs_fault,capture_inverted,32)
 	$(call memory_pairs_fault,high_clocked,64)
 
+# Full load with candidate columns that hold no hit, in Verilator (the interface page, Throughput and latency):
+# back-to-back events with m_axis_tready high, each case a layout of hits and of strips that make their columns
+# candidates without holding a hit, with every record checked against the reference model. A case passes when
+# its last line, Verilator's own report aside, is CANDIDATES PASS, and prints its cycles per event either way.
+# CANDIDATES_RTL_DIR may name another copy of rtl/, and each copy builds in a folder of its own. A copy from
+# before the column qualifier has no such file, so the build leaves out every later file that the copy lacks.
+CANDIDATES_RTL_DIR ?= rtl
+CANDIDATES_DIR := $(RESULTS_DIR)/candidates/$(subst /,_,$(CANDIDATES_RTL_DIR))
+CANDIDATES_MISSING := $(foreach file,$(LATER_RTL_FILES),$(if $(wildcard $(patsubst rtl/%,$(CANDIDATES_RTL_DIR)/%,$(file))),,$(file)))
+CANDIDATES_RTL := $(patsubst rtl/%,$(CANDIDATES_RTL_DIR)/%,$(filter-out $(CANDIDATES_MISSING),$(SWEEP_RTL_FILES)))
+CANDIDATES_FILES := tb/shr_model.sv tb/shr_tb.sv tests/cases/candidates/candidates_tb.sv
+CANDIDATES_CASES := tail_falling tail_rising alternating above_full split_columns middle_gap early_hit
+.PHONY: candidates
+
+candidates:
+	@mkdir -p $(CANDIDATES_DIR)
+	echo '$(CLOCK_GATE_MODEL)' > $(CANDIDATES_DIR)/clock_gate.sv
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style $(SWEEP_DEFINES) --timescale 1ns/1ps \
+	  --top-module candidates_tb -Mdir $(CANDIDATES_DIR)/obj -o candidates_tb \
+	  $(CANDIDATES_DIR)/clock_gate.sv $(SRAM_MODELS) $(CANDIDATES_RTL) $(CANDIDATES_FILES) \
+	  > $(CANDIDATES_DIR)/build.log 2>&1 || { grep -m 20 %Error $(CANDIDATES_DIR)/build.log; exit 1; }
+	@failed=0; \
+	for name in $(CANDIDATES_CASES); do \
+	  log=$(CANDIDATES_DIR)/$$name.log; \
+	  $(CANDIDATES_DIR)/obj/candidates_tb +case=$$name +period_ns=$(PERIOD_NS) < /dev/null > $$log 2>&1; \
+	  status=$$?; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if [ $$status -eq 0 ] && [ "$${last%%:*}" = "CANDIDATES PASS $$name" ] && ! grep -q '^CANDIDATES FAIL' $$log; then echo "pass  candidates $$name on $(CANDIDATES_RTL_DIR): $${last#*: }"; \
+	  else reason=$$(grep -m 1 '^CANDIDATES FAIL' $$log | sed 's/^[^:]*: //'); \
+	    echo "FAIL  candidates $$name on $(CANDIDATES_RTL_DIR): $${reason:-$$last}"; failed=1; fi; \
+	done; \
+	exit $$failed
+
 # Core reset run of the locked testbench at every core period from 7.0 to 9.6 ns in 0.1 ns steps and at both
 # grades' own periods, which must pass. CORE_RESET_SWEEP_RTL_DIR may name a patched copy of rtl/.
 CORE_RESET_SWEEP_RTL_DIR ?= rtl

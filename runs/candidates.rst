@@ -1,0 +1,156 @@
+Full load with candidate columns that hold no hit
+=================================================
+
+The interface page (section Throughput and latency) promises 2,304 cycles per event, with ``s_axis_tready``
+high throughout, for back-to-back events of up to 144 hits with ``m_axis_tready`` held high, and 16 cycles per
+hit above that. Strips that make their column a candidate without holding a hit cost the corner-turn reader
+about seven cycles a column, and before the column qualifier (commit 613ac14) they stalled the input at full
+load. ``make candidates`` (``tests/cases/candidates/candidates_tb.sv``) measures that rate on seven layouts.
+The locked testbench's ``+test=candidates`` covers one of them.
+
+Every run keeps the settings at their reset values (THRESHOLD 0x0C0C, WINDOW 0x3F00, TEMPLATE_SET 0, read back
+before the run), loads pedestals of 100 to 400 counts with noise of 2 to 14, no masked strip and template set 0
+of unit norm, and sets ``CTRL.run``. The source then offers the events back to back with correct markers and
+``s_axis_tvalid`` high in every cycle. Strips with no part in the layout sit exactly at their pedestal. Every
+record is compared with the reference model, and the testbench also checks that the model finds exactly the
+placed hits and that the candidate map, computed by the specification's rule, holds at least one column
+without a hit. At the end it reads ``STALLS``, which must match the stall cycles that it counted, and
+``EVENTS``, ``HITS``, ``CLUSTERS``, ``ERRORS`` and ``STATUS``.
+
+Cases
+-----
+
+A tail is pedestal + (120, 90, 80, 70, 0, 0), or (0, 0, 70, 80, 90, 120) where named. It is over threshold in
+three samples but peaks in sample 0 or 5, so it is no hit. A hit strip carries a pulse at least 60 counts over
+its pedestal in every sample, peaking in sample 1 to 4. Columns are the six strips ``6g`` to ``6g+5``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 14 22
+
+   * - Case
+     - Layout of each event
+     - Events
+     - Pass when
+   * - ``tail_falling``
+     - 144 hits in strips 240 to 383, tails in strips 0, 3, ..., 237 (40 columns without a hit ahead of the
+       hits)
+     - 5
+     - 11,520 cycles, no stall
+   * - ``tail_rising``
+     - the same with the rising tail
+     - 5
+     - 11,520 cycles, no stall
+   * - ``alternating``
+     - end band as above, or start band (hits in strips 0 to 143, tails in every third strip of 144 to 383),
+       in the order end, end, start, end, start, start, end, start
+     - 8
+     - 18,432 cycles, no stall
+   * - ``above_full``
+     - 184 hits in strips 200 to 383, tails in every fifth strip of 0 to 199
+     - 7
+     - first beats at most 2,944 cycles apart from event 2 on
+   * - ``split_columns``
+     - bands in the order of ``alternating``. In every column outside the band, strips 1 and 4 of the column
+       are over threshold in three consecutive samples between them, but neither in three (over in samples
+       k and k+1, then k+2 in the other strip, or the two other splits of the three samples)
+     - 8
+     - 18,432 cycles, no stall
+   * - ``middle_gap``
+     - hits in columns 0 to 11 and 52 to 63 (144), tails in every third strip of columns 12 to 51
+     - 5
+     - 11,520 cycles, no stall
+   * - ``early_hit``
+     - hits in column 0 and in strips 246 to 383 (144), tails in every third strip of 6 to 245, so 40 columns
+       without a hit lie between the first hit column and the rest
+     - 5
+     - 11,520 cycles, no stall
+
+The cycles run from the first beat of event 0 to the last beat of the last event, both counted. Above full load
+every event waits at the input, and the first two events start with both banks free, so that case is judged
+by the spacing of first beats from event 2 on. A run takes about 0.1 s to simulate, and the build about 10 s.
+
+Results
+-------
+
+Commands, with the RTL of commit 613ac14^ exported as
+``git archive 613ac14^ rtl | tar -x -C build/candidates_old/``::
+
+    make candidates GRADE=117 THREADS=4 CANDIDATES_RTL_DIR=build/candidates_old/rtl
+    make candidates GRADE=117 THREADS=4
+    make candidates GRADE=150 THREADS=4 CANDIDATES_RTL_DIR=build/candidates_old/rtl
+    make candidates GRADE=150 THREADS=4
+
+The last runs were on commit 9a3cbfa, whose ``rtl/`` is that of 92b119b. The same runs at GRADE=135, and on an
+export of 613ac14's own ``rtl/``, gave the same figures as the lines of the table, case for case. The figures
+do not depend on the grade.
+
+.. list-table:: Cycles, and STALLS, at GRADE=117 and GRADE=150 alike
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Case
+     - 613ac14^
+     - 613ac14 and 92b119b
+     - Expected
+   * - ``tail_falling``
+     - 11,997, STALLS 477: FAIL
+     - 11,520, STALLS 0: pass
+     - 11,520
+   * - ``tail_rising``
+     - 11,997, STALLS 477: FAIL
+     - 11,520, STALLS 0: pass
+     - 11,520
+   * - ``alternating``
+     - 19,601, STALLS 1,169: FAIL
+     - 18,432, STALLS 0: pass
+     - 18,432
+   * - ``above_full``
+     - 3,046 per event: FAIL
+     - 2,944 per event: pass
+     - 2,944
+   * - ``split_columns``
+     - 19,601, STALLS 1,169: FAIL
+     - 18,432, STALLS 0: pass
+     - 18,432
+   * - ``middle_gap``
+     - 11,814, STALLS 294: FAIL
+     - 11,814, STALLS 294: FAIL
+     - 11,520
+   * - ``early_hit``
+     - 11,880, STALLS 360: FAIL
+     - 11,880, STALLS 360: FAIL
+     - 11,520
+
+Lines of the GRADE=150 run on ``rtl/``::
+
+    pass  candidates alternating on rtl: 18432 cycles for 8 events (2304 per event, limit 2304), STALLS 0
+    pass  candidates above_full on rtl: 2944 cycles per event at 184 hits (limit 2944), STALLS 3086
+    FAIL  candidates middle_gap on rtl: 11814 cycles for 5 events (2363 per event, limit 2304), STALLS 294, s_axis_tready first low 4608 cycles after the first beat
+
+Before the qualifier ``tail_falling`` loses 477 cycles over five events, about 119 per event once both banks
+are in use, and ``above_full`` 102 per event. ``split_columns`` loses exactly what the tails lose, and the
+qualifier takes it to 2,304 cycles per event, since it applies the hit rule strip by strip rather than the map's
+column rule.
+
+Misses
+------
+
+``middle_gap`` and ``early_hit`` fail on the present RTL, with the same figures as before the qualifier. In both,
+``s_axis_tready`` first falls 4,608 cycles after the first beat of event 0, in the cycle in which the first beat
+of event 2 is offered, and from there on the first beats are 2,440 cycles apart, 136 more than an event's
+2,304. The qualifier walks up from column 0 while a bank fills and down from column 63 while it is read, and each
+walk stops at its first column with a hit. Columns without a hit that lie between two hit columns of one event
+are therefore still read by the reader, about seven cycles each, while the lanes drain the eight-entry hit queue.
+Forty such columns cost more than that queue holds. The promise of the interface page covers every event of up
+to 144 hits, so both cases stay in the target as failing, and ``make candidates`` ends non-zero until the RTL
+takes them. The same layouts with 10 or 20 hitless columns between the two hit groups ran at 2,304 cycles per
+event in a trial build outside the target.
+
+Checks that the testbench itself can fail: every case failed on 613ac14^ as shown, and on a copy of ``rtl/``
+whose amplitude rounds with +63 instead of +64 both cases tried stopped at the first cluster record::
+
+    FAIL  candidates tail_falling on build/candidates_work/rounding/rtl: event 0: expected 407bc2a36c9029fb last 0 (... charge 7012 ...), got 407bc2a36c7029fb last 0 (... charge 7011 ...)
+
+Not run: other seeds, masked strips, noise on the quiet strips, netlist simulation, and periods other than each
+grade's own (the cycle counts depend on the period only through the APB set-up).

@@ -1,0 +1,575 @@
+// Full load with candidate columns that hold no hit, one layout per run
+`timescale 1ns/1ps
+
+module candidates_tb;
+  import shr_model_pkg::*;
+  import shr_detector_pkg::*;
+
+  localparam bit [15:0] ADDRESS_CTRL = 16'h0004;
+  localparam bit [15:0] ADDRESS_STATUS = 16'h0008;
+  localparam bit [15:0] ADDRESS_THRESHOLD = 16'h000C;
+  localparam bit [15:0] ADDRESS_WINDOW = 16'h0010;
+  localparam bit [15:0] ADDRESS_TEMPLATE_SET = 16'h0014;
+  localparam bit [15:0] ADDRESS_EVENTS = 16'h001C;
+  localparam bit [15:0] ADDRESS_HITS = 16'h0020;
+  localparam bit [15:0] ADDRESS_CLUSTERS = 16'h0024;
+  localparam bit [15:0] ADDRESS_STALLS = 16'h0028;
+  localparam bit [15:0] ADDRESS_ERRORS = 16'h002C;
+  localparam int COLUMNS = 64;
+  localparam int EVENT_CYCLES = 2304;
+  localparam int HIT_CYCLES = 16;
+  localparam int MAX_EVENTS = 8;
+  localparam int APB_TIMEOUT = 100;
+  localparam int DRAIN_LIMIT = 3 * 3456;
+  localparam int PROGRESS_LIMIT = 20000;
+
+  // Clocks and ports
+  real period_ns = 8.51;
+  logic clk_core = 1'b0;
+  logic pclk = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic presetn = 1'b1;
+  wire [7:0] scan_out;
+
+  logic [15:0] s_axis_tdata = '0;
+  logic [2:0] s_axis_tuser = '0;
+  logic s_axis_tlast = 1'b0;
+  logic s_axis_tvalid = 1'b0;
+  wire s_axis_tready;
+  wire [63:0] m_axis_tdata;
+  wire m_axis_tlast;
+  wire m_axis_tvalid;
+
+  logic [15:0] apb_paddr = '0;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [31:0] apb_pwdata = '0;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+
+  shr dut (
+    .clk_core      (clk_core),
+    .core_rst_n    (core_rst_n),
+    .scan_en       (1'b0),
+    .scan_mode     (1'b0),
+    .scan_in       (8'd0),
+    .scan_out      (scan_out),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (1'b1),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .apb_paddr     (apb_paddr),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr)
+  );
+
+  string case_name = "tail_falling";
+  int seed = 1;
+  bit finished = 1'b0;
+
+  task automatic fail(string reason);
+    if (!finished) begin
+      finished = 1'b1;
+      $display("CANDIDATES FAIL %s: %s", case_name, reason);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #3.7;
+    forever #20.0 pclk = ~pclk;
+  end
+
+  int cycle = 0;
+  always @(posedge clk_core)
+    cycle <= cycle + 1;
+
+  // APB master
+  // Requests change at the falling edge of pclk, and pready is sampled 10 ns before the rising edge, so a
+  // ready that follows penable through logic is seen too.
+  task automatic apb_access(input bit write, input bit [15:0] address, input bit [31:0] data,
+                            output bit [31:0] read_data, output bit error);
+    int waits;
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = data;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    waits = 0;
+    forever begin
+      #10.0;
+      if (apb_pready === 1'b1)
+        break;
+      @(negedge pclk);
+      waits++;
+      if (waits > APB_TIMEOUT)
+        fail($sformatf("APB access to %h never completes", address));
+    end
+    read_data = apb_prdata;
+    error = apb_pslverr;
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic apb_write(bit [15:0] address, bit [31:0] data);
+    bit [31:0] read_data;
+    bit error;
+    apb_access(1'b1, address, data, read_data, error);
+    if (error)
+      fail($sformatf("APB write of %h at %h refused", data, address));
+  endtask
+
+  task automatic apb_read(input bit [15:0] address, output bit [31:0] data);
+    bit error;
+    apb_access(1'b0, address, 32'd0, data, error);
+    if (error)
+      fail($sformatf("APB read at %h refused", address));
+  endtask
+
+  task automatic apb_expect(bit [15:0] address, bit [31:0] value, string name);
+    bit [31:0] data;
+    apb_read(address, data);
+    if (data !== value)
+      fail($sformatf("%s reads %0d (%h), expected %0d", name, data, data, value));
+  endtask
+
+  // Tables and settings
+  shr_model model;
+  shr_detector detector;
+  table_write_t writes [$];
+
+  task automatic load_tables();
+    for (int i = 0; i < 512; i++)
+      model.pedestal_word[i] = {1'b0, 13'(detector.random.word()), 8'(detector.random.range(2, 14)),
+                                10'(detector.random.range(100, 400))};
+    detector.build_templates(0);
+    detector.pedestal_writes(writes);
+    detector.template_writes(0, 1'b0, writes);
+    foreach (writes[k])
+      apb_write(writes[k].address, writes[k].data);
+    writes.delete();
+    apb_expect(ADDRESS_THRESHOLD, 32'h0C0C, "THRESHOLD");
+    apb_expect(ADDRESS_WINDOW, 32'h3F00, "WINDOW");
+    apb_expect(ADDRESS_TEMPLATE_SET, 32'h0, "TEMPLATE_SET");
+  endtask
+
+  // Layouts
+  // A hit strip carries a clean pulse at least 60 counts over its pedestal in every sample. A tail is three
+  // samples far over threshold with its peak in sample 0 or 5. A split column has two strips that are over
+  // threshold in three consecutive samples between them, neither of them in three.
+  typedef enum int { QUIET, HIT, TAIL, SPLIT_FIRST, SPLIT_SECOND } strip_kind_t;
+
+  strip_kind_t kind [STRIPS];
+  int tail [SAMPLES];
+  int split_start [COLUMNS];
+  int split_form [COLUMNS];
+
+  function automatic void clear_layout();
+    for (int i = 0; i < STRIPS; i++)
+      kind[i] = QUIET;
+  endfunction
+
+  function automatic void hits_in(int first, int last);
+    for (int i = first; i <= last; i++)
+      kind[i] = HIT;
+  endfunction
+
+  function automatic void tails_in(int first, int last, int step);
+    for (int i = first; i <= last; i += step)
+      kind[i] = TAIL;
+  endfunction
+
+  // Strips 1 and 4 of each column, in one of three forms: over in samples k and k+1, then k+2; over in k, then
+  // k+1 and k+2; over in k and k+2, then k+1
+  function automatic void splits_in(int first_column, int last_column);
+    for (int g = first_column; g <= last_column; g++) begin
+      kind[6 * g + 1] = SPLIT_FIRST;
+      kind[6 * g + 4] = SPLIT_SECOND;
+      split_start[g] = detector.random.range(0, 3);
+      split_form[g] = detector.random.range(0, 2);
+    end
+  endfunction
+
+  function automatic bit split_over(int strip, int s);
+    int g;
+    int k;
+    g = strip / 6;
+    k = s - split_start[g];
+    if (k < 0 || k > 2)
+      return 1'b0;
+    case (split_form[g])
+      0:       return (kind[strip] == SPLIT_FIRST) ? (k < 2) : (k == 2);
+      1:       return (kind[strip] == SPLIT_FIRST) ? (k == 0) : (k > 0);
+      default: return (kind[strip] == SPLIT_FIRST) ? (k != 1) : (k == 1);
+    endcase
+  endfunction
+
+  function automatic void render_layout();
+    int pedestal;
+    int height;
+    real start;
+    detector.clear_event();
+    for (int i = 0; i < STRIPS; i++) begin
+      pedestal = int'(model.pedestal_word[i][9:0]);
+      height = detector.random.range(150, 400);
+      start = real'(detector.random.range(0, 40)) / 16.0;
+      for (int s = 0; s < SAMPLES; s++) begin
+        case (kind[i])
+          HIT:     detector.forced_adc[i][s] = pedestal + 60 + int'(real'(height)
+                                               * detector.shape(real'(s) - start, detector.set_tau[0]));
+          TAIL:    detector.forced_adc[i][s] = pedestal + tail[s];
+          QUIET:   detector.forced_adc[i][s] = pedestal;
+          default: detector.forced_adc[i][s] = pedestal + (split_over(i, s) ? 100 : 0);
+        endcase
+      end
+    end
+    detector.render();
+  endfunction
+
+  // Candidate map of the specification, from the model's values of the last event
+  // The loops run over strips and over column and sample pairs, because a short loop with constant bounds is
+  // unrolled by Verilator, and this one would grow the build by minutes.
+  function automatic bit [COLUMNS-1:0] candidate_map();
+    bit [COLUMNS-1:0] map;
+    bit candidate [COLUMNS][SAMPLES];
+    int g;
+    int s;
+    int c;
+    for (int k = 0; k < COLUMNS * SAMPLES; k++)
+      candidate[k / SAMPLES][k % SAMPLES] = 1'b0;
+    for (int k = 0; k < STRIPS * SAMPLES; k++) begin
+      g = (k / SAMPLES) / 6;
+      s = k % SAMPLES;
+      c = (k / SAMPLES) / 32;
+      if (!model.masked[k / SAMPLES]
+          && model.x[k / SAMPLES][s] - model.zs_threshold[k / SAMPLES] > model.common_mode[c][s])
+        candidate[g][s] = 1'b1;
+    end
+    map = '0;
+    for (int k = 0; k < COLUMNS * 4; k++) begin
+      g = k / 4;
+      s = k % 4;
+      if (candidate[g][s] && candidate[g][s + 1] && candidate[g][s + 2])
+        map[g] = 1'b1;
+    end
+    return map;
+  endfunction
+
+  // Events, as sent
+  int events;
+  int event_hits [MAX_EVENTS];
+  int total_hits = 0;
+  int total_clusters = 0;
+  bit [15:0] beat_data [MAX_EVENTS][BEATS];
+  bit [2:0] beat_user [MAX_EVENTS][BEATS];
+  bit beat_last [MAX_EVENTS][BEATS];
+  record_t expected [$];
+  int expected_event [$];
+
+  // The model must see exactly the hits that the layout places, and at least one candidate column without one
+  task automatic add_event(int index, string band);
+    bit [COLUMNS-1:0] map;
+    bit [COLUMNS-1:0] hit_columns;
+    int hitless;
+    render_layout();
+    detector.predict(6'(index));
+    hit_columns = '0;
+    for (int i = 0; i < STRIPS; i++) begin
+      if (model.is_hit[i] != (kind[i] == HIT))
+        fail($sformatf("event %0d: the model takes strip %0d for %0s", index, i,
+                       model.is_hit[i] ? "a hit" : "no hit"));
+      if (kind[i] == HIT)
+        hit_columns[i / 6] = 1'b1;
+    end
+    map = candidate_map();
+    hitless = $countones(map & ~hit_columns);
+    if ((map & hit_columns) != hit_columns)
+      fail($sformatf("event %0d: a column with a hit is no candidate", index));
+    if (hitless == 0)
+      fail($sformatf("event %0d: no candidate column without a hit", index));
+    $display("event %0d (%0s): %0d hits in %0d columns, %0d candidate columns without a hit", index, band,
+             model.hits, $countones(hit_columns), hitless);
+    event_hits[index] = model.hits;
+    total_hits += model.hits;
+    total_clusters += model.sent;
+    for (int n = 0; n < BEATS; n++) begin
+      beat_data[index][n] = detector.tx_data[n];
+      beat_user[index][n] = detector.tx_user[n];
+      beat_last[index][n] = detector.tx_last[n];
+    end
+    foreach (model.records[k]) begin
+      expected.push_back(model.records[k]);
+      expected_event.push_back(index);
+    end
+  endtask
+
+  // Layout of event e, and the band it names
+  // A band at the high end (strips 240 to 383) has tails or split columns below it, one at the low end (strips 0
+  // to 143) above it, with the tails in every third strip.
+  task automatic build_events();
+    bit order [8] = '{1, 1, 0, 1, 0, 0, 1, 0};
+    int falling [SAMPLES] = '{120, 90, 80, 70, 0, 0};
+    int rising [SAMPLES] = '{0, 0, 70, 80, 90, 120};
+    string band;
+    tail = falling;
+    if (case_name == "tail_rising")
+      tail = rising;
+    case (case_name)
+      "tail_falling", "tail_rising", "middle_gap", "early_hit": events = 5;
+      "alternating", "split_columns": events = 8;
+      "above_full": events = 7;
+      default: fail("unknown case");
+    endcase
+    for (int e = 0; e < events; e++) begin
+      clear_layout();
+      case (case_name)
+        "above_full": begin
+          hits_in(200, 383);
+          tails_in(0, 199, 5);
+          band = "strips 200 to 383";
+        end
+        "early_hit": begin
+          hits_in(0, 5);
+          hits_in(246, 383);
+          tails_in(6, 245, 3);
+          band = "column 0 and columns 41 to 63";
+        end
+        "middle_gap": begin
+          hits_in(0, 71);
+          hits_in(312, 383);
+          tails_in(72, 311, 3);
+          band = "columns 0 to 11 and 52 to 63";
+        end
+        "split_columns": begin
+          if (order[e]) begin
+            hits_in(240, 383);
+            splits_in(0, 39);
+          end else begin
+            hits_in(0, 143);
+            splits_in(24, 63);
+          end
+          band = order[e] ? "end" : "start";
+        end
+        default: begin
+          if (case_name == "alternating" && !order[e]) begin
+            hits_in(0, 143);
+            tails_in(144, 383, 3);
+          end else begin
+            hits_in(240, 383);
+            tails_in(0, 237, 3);
+          end
+          band = (case_name == "alternating" && !order[e]) ? "start" : "end";
+        end
+      endcase
+      add_event(e, band);
+    end
+  endtask
+
+  // Source and sink
+  // Both act at the falling edge of clk_core: a beat or record seen there with both valid and ready moves at
+  // the next rising edge, cycle + 1.
+  bit start_request = 1'b0;
+  bit sending = 1'b0;
+  bit beat_taken = 1'b0;
+  bit sent_all = 1'b0;
+  int event_index = 0;
+  int beat = 0;
+  int first_beat_cycle [MAX_EVENTS];
+  int last_beat_cycle [MAX_EVENTS];
+  int stall_cycles = 0;
+  int first_stall_cycle = -1;
+  int first_stall_event = -1;
+  int progress_cycle = 0;
+  int records_received = 0;
+
+  function automatic void drive_beat();
+    s_axis_tdata = beat_data[event_index][beat];
+    s_axis_tuser = beat_user[event_index][beat];
+    s_axis_tlast = beat_last[event_index][beat];
+    s_axis_tvalid = 1'b1;
+  endfunction
+
+  task automatic receive_record();
+    record_t got;
+    record_t want;
+    int index;
+    got = {m_axis_tlast, m_axis_tdata};
+    if (expected.size() == 0)
+      fail($sformatf("unexpected record %h last %b (%s)", got.data, got.last, describe(got)));
+    want = expected.pop_front();
+    index = expected_event.pop_front();
+    records_received++;
+    if (got !== want)
+      fail($sformatf("event %0d: expected %h last %b (%s), got %h last %b (%s)", index, want.data, want.last,
+                     describe(want), got.data, got.last, describe(got)));
+  endtask
+
+  always @(negedge clk_core) begin
+    if (m_axis_tvalid === 1'b1) begin
+      receive_record();
+      progress_cycle = cycle;
+    end else if (m_axis_tvalid !== 1'b0 && core_rst_n === 1'b1) begin
+      fail("m_axis_tvalid unknown");
+    end
+    if (sending && beat_taken) begin
+      beat++;
+      if (beat == BEATS) begin
+        beat = 0;
+        event_index++;
+      end
+      if (event_index == events) begin
+        sending = 1'b0;
+        sent_all = 1'b1;
+        s_axis_tvalid = 1'b0;
+      end else begin
+        drive_beat();
+      end
+    end
+    beat_taken = 1'b0;
+    if (start_request && !sending && !sent_all) begin
+      sending = 1'b1;
+      progress_cycle = cycle;
+      drive_beat();
+    end
+    if (sending) begin
+      if (s_axis_tready === 1'b1) begin
+        beat_taken = 1'b1;
+        progress_cycle = cycle;
+        if (beat == 0)
+          first_beat_cycle[event_index] = cycle + 1;
+        if (beat == BEATS - 1)
+          last_beat_cycle[event_index] = cycle + 1;
+      end else if (s_axis_tready === 1'b0) begin
+        if (beat != 0)
+          fail($sformatf("s_axis_tready fell before beat %0d of event %0d", beat, event_index));
+        stall_cycles++;
+        if (first_stall_cycle < 0) begin
+          first_stall_cycle = cycle + 1;
+          first_stall_event = event_index;
+        end
+      end else begin
+        fail("s_axis_tready unknown");
+      end
+    end
+    if (start_request && cycle - progress_cycle > PROGRESS_LIMIT && (sending || expected.size() != 0))
+      fail($sformatf("no beat or record moved for %0d cycles, %0d records missing", PROGRESS_LIMIT,
+                     expected.size()));
+  end
+
+  // Run
+  task automatic power_on();
+    #1.0;
+    core_rst_n = 1'b0;
+    presetn = 1'b0;
+    #(10.0 * period_ns);
+    core_rst_n = 1'b1;
+    #41.3;
+    presetn = 1'b1;
+    repeat (8) @(posedge pclk);
+  endtask
+
+  task automatic report();
+    int total;
+    int steady;
+    int largest_gap;
+    bit [31:0] stalls;
+    bit ok;
+    string verdict;
+    total = last_beat_cycle[events - 1] - first_beat_cycle[0] + 1;
+    $display("events %0d, hits %0d, records %0d", events, total_hits, records_received);
+    $display("cycles %0d from the first beat of event 0 to the last beat of event %0d, %0.1f per event", total,
+             events - 1, real'(total) / real'(events));
+    apb_read(ADDRESS_STALLS, stalls);
+    $display("STALLS %0d, input stall cycles seen %0d", stalls, stall_cycles);
+    if (first_stall_cycle >= 0)
+      $display("s_axis_tready first low at cycle %0d, %0d cycles after the first beat of event 0, before event %0d",
+               first_stall_cycle, first_stall_cycle - first_beat_cycle[0], first_stall_event);
+    if (stalls != stall_cycles)
+      fail($sformatf("STALLS reads %0d, but the input stalled for %0d cycles", stalls, stall_cycles));
+    apb_expect(ADDRESS_EVENTS, events, "EVENTS");
+    apb_expect(ADDRESS_HITS, total_hits, "HITS");
+    apb_expect(ADDRESS_CLUSTERS, total_clusters, "CLUSTERS");
+    apb_expect(ADDRESS_ERRORS, 0, "ERRORS");
+    apb_expect(ADDRESS_STATUS, 32'h1, "STATUS after the last trailer");
+
+    // Spacing of first beats once both banks have been used. Above full load every event is held at the input,
+    // so this is the figure there.
+    largest_gap = 0;
+    for (int e = 3; e < events; e++)
+      if (first_beat_cycle[e] - first_beat_cycle[e - 1] > largest_gap)
+        largest_gap = first_beat_cycle[e] - first_beat_cycle[e - 1];
+    steady = (first_beat_cycle[events - 1] - first_beat_cycle[2]) / (events - 3);
+    $display("first beats of events 2 to %0d: %0d cycles apart on average, %0d at most", events - 1, steady,
+             largest_gap);
+    if (event_hits[0] > 144) begin
+      ok = largest_gap <= HIT_CYCLES * event_hits[0];
+      verdict = $sformatf("%0d cycles per event at %0d hits (limit %0d), STALLS %0d", largest_gap,
+                          event_hits[0], HIT_CYCLES * event_hits[0], stalls);
+    end else begin
+      ok = total == EVENT_CYCLES * events && stall_cycles == 0;
+      verdict = $sformatf("%0d cycles for %0d events (%0d per event, limit %0d), STALLS %0d", total, events,
+                          (total + events - 1) / events, EVENT_CYCLES, stalls);
+      if (first_stall_cycle >= 0)
+        verdict = $sformatf("%s, s_axis_tready first low %0d cycles after the first beat", verdict,
+                            first_stall_cycle - first_beat_cycle[0]);
+    end
+    if (!ok)
+      fail(verdict);
+    else if (!finished)
+      $display("CANDIDATES PASS %s: %s", case_name, verdict);
+    finished = 1'b1;
+  endtask
+
+  initial begin
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("seed=%d", seed));
+    model = new();
+    detector = new(model, 32'(seed));
+    detector.noise_span = 0;
+    power_on();
+    load_tables();
+    build_events();
+    apb_write(ADDRESS_CTRL, 32'h1);
+    repeat (10) @(posedge clk_core);
+    start_request = 1'b1;
+    wait (sent_all);
+    while (expected.size() != 0) begin
+      @(posedge clk_core);
+      if (cycle - last_beat_cycle[events - 1] > DRAIN_LIMIT)
+        fail($sformatf("%0d records missing %0d cycles after the last beat", expected.size(), DRAIN_LIMIT));
+    end
+    repeat (8) @(posedge clk_core);
+    report();
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #5ms;
+    fail("watchdog");
+  end
+
+endmodule
