@@ -185,10 +185,28 @@ and the template sets that it uses while the block is stopped and idle.
        (wide in the first round), noise, 0 to 200 pulses, wild single samples, gaps in
        ``s_axis_tvalid`` and random output readiness.
      - Everything above at corners that the directed runs do not reach.
+   * - ``candidates``
+     - Six back-to-back events of exactly 144 hit strips in the low and high bands, in the order high, high,
+       low, high, low, low, with a falling tail (200, 120, 100, 80, 0 and 0 counts over the pedestal) in every
+       third strip outside the band, so that 40 columns of each event are candidates without a hit. Checks
+       the rate against 2,304 cycles per event.
+     - Throughput and latency on the interface page with the tails of earlier pulses. Review row R1, the
+       column qualifier.
 
 The bench's runs are ``workload``, ``idle``, ``partial``, ``registers``, ``core_reset``, ``apb_reset``, ``framing``,
-``backpressure``, ``common_mode`` and ``random`` with seeds 1 and 2. Together they take 6.8 s of run time in
-``make bench`` on the RTL, 1.5 s of it in ``core_reset``, against a budget of 40 s.
+``backpressure``, ``common_mode``, ``random`` with seeds 1 and 2, and ``candidates``. Together they took 4.4 s of
+run time on the RTL of commit 92b119b at 8.51 ns (one run after another, outside ``make bench``), 1.1 s of it in
+``framing``, against a budget of 40 s.
+
+``make candidates`` (``tests/cases/candidates/``) measures the rate in seven layouts of candidate columns without
+a hit, with every record checked against the model and ``STALLS`` against the bench's own count: falling and
+rising tails ahead of a band, bands alternating between the ends of the event, 184 hits above full load,
+columns made candidates by two strips of which neither has a run, and 40 such columns between two groups of hit
+columns of one event (``middle_gap``, ``early_hit``). The first five pass at 117.5 MHz, 135 MHz and in the
+150 MHz derivative's configuration, and each failed on the RTL before the column qualifier. The last two fail:
+the qualifier's walks stop at their first column with a hit, so the reader still reads the columns between two
+hit columns while the lanes run dry, and the input loses 136 cycles an event from event 2 on, as before. They
+stand in ``signoff/pending`` (``runs/candidates.rst``). ``make candidates`` is not part of CI while they fail.
 
 Counter clear against an increment
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -849,14 +867,26 @@ listed.
 
 On release 1.3's RTL the whole sign-off of metal117-1 caught 28 of 30 mutants and 19 of 20 control mutants, with
 the same three survivors, mutants 5, 24 and 107. The last is mutant 106 above, numbered one higher because the
-second patch adds lines. No new mutant survives. On release 2.0's RTL, sign-off's mutant check (``--only
-lock,design,bench,coverage,mutants``) left the same three, numbered 5, 24 and 107 again, and no other.
+second patch adds lines. No new mutant survives.
+
+The column qualifier changed the RTL's text and so the draw. On the RTL of commit 92b119b, sign-off's mutant
+check (``--only lock,design,bench,coverage,mutants``) caught 29 of 30 mutants and 20 of 20 control mutants in
+release 2.0's configuration and in the derivative's, with ``tests/cases/hand_over_pulse/hand_over_pulse_tb.sv``
+as an extra bench of both (``runs/ci_checks.rst``). The one survivor is mutant 5 above, ``queue_pop`` held at 1
+in ``u_fit_result``'s entry age (numbered 6 and 24). With the locked bench alone ``u_ct_write.bank_full``
+without its reset also survived. With ``scan_mode`` high the reader's asynchronous clear follows the port, so
+a core reset pulse that falls in the hand-over cycle and ends before the next edge leaves that mutant's
+``bank_full`` high while the reader is already out of reset, and a stale bank's records leave. The extra bench
+drops a 2 ns pulse 0 to 63 cycles after an event's last beat with ``scan_mode`` high, checks that nothing leaves
+and that the next event is exact, and kills it. ``u_cluster.record_valid`` without its reset was not drawn.
+Coverage on the same runs: 99.73% of lines and 99.49% of branches (release 2.0's configuration), 99.73% and
+99.50% (the derivative's).
 
 The 150 MHz derivative
 ----------------------
 
 The derivative's design description (``designs/shr_150.json``) runs the locked bench and model unchanged on
-its configuration of ``rtl/``, with the eleven runs of ``design.json``. Ten take 6.66 ns. The ``core_reset`` run
+its configuration of ``rtl/``, with the twelve runs of ``design.json``. Eleven take 6.66 ns. The ``core_reset`` run
 takes 6.62 ns, because at 6.66 ns its search for a ``pclk`` falling edge at a set offset after a ``clk_core``
 edge moves 0.04 ns a ``pclk`` cycle (40 ns is 6.006 core periods) and gives up after 100 cycles, the phase
 search limit of section Core reset run across core periods. At 6.62 ns it moves 0.28 ns a cycle and passes. On
@@ -874,10 +904,8 @@ until the next read's data arrives. It checked 5,925 and 6,052 reads. ``make mem
 on five patched copies of the wrappers: the select taken from address bit 7 (both widths), the capture choice
 inverted (both widths) and the high macro clocked by the whole select.
 
-The derivative's mutant check passes its thresholds (s150-3). Its three survivors are release 2.0's three,
-numbered anew by the draw: ``queue_pop`` held at 1 in ``u_fit_result``'s entry age (22), and
-``u_ct_write.bank_full`` and ``u_cluster.record_valid`` without their resets (25 and 107). Section Surviving
-mutants gives why no port shows them.
+CI scores the derivative's configuration for coverage and mutants as it does release 2.0's, with the same
+survivor (section Surviving mutants).
 
 With ``GRADE=150`` the four reset sweeps of design review rows S12, S13, S15 and S16 build the derivative's file
 list with its defines and the 256-word macro models, and run at 6.66 ns. Under ``SHR_MEMORY_PAIRS`` the
