@@ -239,7 +239,10 @@ Throughput and latency
 ----------------------
 
 With ``m_axis_tready`` held high the block accepts back-to-back events of up to 144 hits each without lowering
-``s_axis_tready`` (2,304 cycles per event). Each hit costs 16 cycles of the four fit lanes. The latency from a
+``s_axis_tready`` (2,304 cycles per event). This holds with candidate columns without a hit ahead of an event's
+hits and behind them, such as the tails of earlier triggers' pulses. It does not yet hold where about 40 such
+columns lie between two hit columns of one event: the input then lost 136 cycles an event in the cases
+measured (an open item of the design). Each hit costs 16 cycles of the four fit lanes. The latency from a
 hit's pop off the hit queue to its fit result is at most 26 cycles, and ``FIT_LATENCY`` keeps the largest value
 seen. It is counted to the cycle in which the result is ready in the result buffer, so output backpressure does
 not add to it. Under the same conditions the trailer of an event leaves at most 3,456 cycles (1.5 event periods) after

@@ -550,3 +550,47 @@ without fill, and utilization adds the macros (663,324 um2) over the core.
      - 0 (kit deck)
      - 731,898 um2, 51.9% utilization, 45.73 mW, 2,918,410 um2 die
      - derivative_150.rst
+   * - q-t1
+     - 613ac14
+     - first column qualifier, trial layouts of all four setups (``THREADS=3``), sign-off's slack and power
+       checks with ``--only``
+     - +0.734 (2.0), +0.084 (2.1), +0.654 (3.0), +0.640 (150 MHz) (sign-off, slow)
+     - 0
+     - +0.044, +0.057, +0.055, +0.060 (sign-off, fast)
+     - not read
+     - not run
+     - 53.7%, 53.7%, 72.8% (over), 54.3% (over); 35.47, 41.04, 35.47, 46.68 mW
+     - qualifier.rst
+   * - q-t3
+     - 84d8ace
+     - trial layouts as q-t1; release 2.1 stopped on global routes (``scan_en`` to ``u_apb``, -0.279 ns)
+     - +0.720 (2.0), +0.888 (3.0), +0.287 (150 MHz) (sign-off, slow)
+     - 0
+     - +0.035, +0.058, +0.062 (sign-off, fast)
+     - not read
+     - not run
+     - 52.9%, 71.9%, 53.5%; 34.89, 35.28, 46.06 mW
+     - qualifier.rst
+   * - q-t4
+     - 92b119b
+     - trial layouts as q-t1, the landed RTL; releases 2.1 and 3.0 miss their power goals and are not carried
+       forward
+     - +0.834 (2.0), +0.087 (2.1), +1.008 (3.0), +0.456 (150 MHz) (sign-off, slow)
+     - 0
+     - +0.054, +0.041, +0.073, +0.019 (sign-off, fast)
+     - not read
+     - not run
+     - 53.1%, 53.3%, 72.0% (over), 53.5%; 35.24, 40.73, 35.12, 45.40 mW
+     - qualifier.rst
+   * - lp117-4
+     - 0df701c
+     - ``make signoff THREADS=8`` on a clean checkout: q-t4's release 2.0 layout built again byte for byte,
+       SIGNOFF PASS ``shr_lp`` (31 passed; lock, frozen and levels not applicable), own checks pass, LEF MATCH
+       (198 pins)
+     - +1.097 ``func``, +0.834 ``shift`` (sign-off, slow)
+     - 0
+     - +0.054 (sign-off, fast)
+     - not read
+     - 0 (router and kit deck)
+     - 744,387 um2, 53.1% utilization, 35.24 mW, 2,700,762 um2 die
+     - qualifier.rst

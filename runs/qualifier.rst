@@ -1,0 +1,97 @@
+Column qualifier: trial layouts and sign-off
+============================================
+
+The column qualifier (specification, section Column qualifier) mends the full-load stall that candidate
+columns without a hit caused. On the RTL before it (commit 153dade) the testbench's ``+test=candidates`` run
+gave 2,430 cycles per event against 2,304 (``make bench`` on release 2.0's description), and ``make
+candidates`` gave 11,997 cycles for five events against 11,520 (``runs/candidates.rst``). The RTL went through
+three versions before the layouts met release 2.0's limits. Each was laid out as a trial in all four setups
+with ``make build/RELEASE/final.gds THREADS=3`` in a results folder of its own, then timed and priced by
+sign-off's ``slack`` and ``power`` checks (``--only``, ``-D results=``) and measured by ``make
+check-utilization``. The reference is commit 153dade laid out the same way in a worktree: release 2.0 gave
+34.798 mW and release 3.0 34.743 mW, the figures of their sign-offs lp117-3 and compact-2.
+
+.. list-table:: Trial layouts: full-load power (mW), worst setup and hold slack at sign-off's corners (ns),
+   utilization
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - RTL
+     - Release 2.0 (goal 35.29 mW, 52% +- 2)
+     - Release 2.1 (goal 40.54 mW, 52% +- 2)
+     - Release 3.0 (goal 34.80 mW, 70% +- 2)
+     - 150 MHz derivative (no power goal, 52% +- 2)
+   * - 613ac14, first qualifier
+     - 35.47, +0.734, +0.044, 53.7%
+     - 41.04, +0.084, +0.057, 53.7%
+     - 35.47, +0.654, +0.055, 72.8%
+     - 46.68, +0.640, +0.060, 54.3%
+   * - working tree, without the data stage and with one common-mode word
+     - 35.70, +0.663, +0.048, 53.1%
+     - not laid out
+     - 35.76, +0.669, +0.052, 72.0%
+     - 46.17, +0.420, +0.015, 53.4%
+   * - 84d8ace, skip edges in place of map clears
+     - 34.89, +0.720, +0.035, 52.9%
+     - stopped on global routes (-0.279)
+     - 35.28, +0.888, +0.058, 71.9%
+     - 46.06, +0.287, +0.062, 53.5%
+   * - 92b119b, sample words registered in the unit (landed)
+     - 35.24, +0.834, +0.054, 53.1%
+     - 40.73, +0.087, +0.041, 53.3%
+     - 35.12, +1.008, +0.073, 72.0% (fails)
+     - 45.40, +0.456, +0.019, 53.5%
+
+What each step found
+--------------------
+
+The first qualifier took 47.7 k um2 after synthesis (508 flops) and raised release 2.0's power by 0.67 mW.
+Sign-off's power by instance put 0.26 mW of that in ``shr_ct_write``, whose map bits had taken a second load
+enable for the qualifier's clears and with it a second set of fine clock gates that run whenever the writer
+does, and only 0.12 mW in the qualifier itself, which is busy for 482 of the workload's 20,813 cycles. The
+second version held one common-mode word (a column across two groups is read in two passes) and one value a
+strip, which brought the unit to 33.5 k um2, but it computed the hit rule straight from the banks' capture
+registers. The third gave the reader prefix and suffix masks in place of clears, which took ``shr_ct_write``
+back to 0.93 mW (0.92 mW before the qualifier).
+
+On the second and third versions the tree builder reported skew on purpose (CTS-0911: 182 to 218 ps kept
+back) where every earlier layout found nothing to gain by it, release 3.0's tree took 2,044 buffers against
+1,477, and release 2.1's layout stopped on global routes with ``scan_en`` to ``u_apb.apb_prdata[8]`` at
+-0.279 ns, its registers' mean clock arrival 0.16 ns later than before. The hit rule then ran from the capture
+registers at the north and south edges through an 11-bit subtraction and two comparisons in one cycle. The
+landed version registers each sample word inside the unit first. Release 3.0's tree then found no gain in
+skew on purpose again (1,560 buffers), and release 2.1 routed.
+
+Release 2.0's power on the landed RTL is still 0.44 mW over the reference. The qualifier accounts for 0.085 mW
+of it. The rest is the clock tree: below the 13 unit gates of the other units the tree holds 884 buffers
+against 806 in the reference layout (counted on ``final.v`` from each unit gate to its registers), because
+the 2,454 cells of the new unit move the other units' registers apart. Releases 2.1 and 3.0 meet the same
+growth with less room under their goals, and release 3.0's outline, sized at 70% of release 2.0's routed area,
+has 0.1% of its core left under the 72% bound with the qualifier in it. Neither is carried forward (README,
+section Status).
+
+Sign-off
+--------
+
+Both layouts of the landed RTL build the same ``final.def`` at three and at eight threads (release 2.0
+59ffb342, the derivative 16ea8753). Their rows of ``runs/signoff.csv`` come from ``signoff run ... --only
+bench,size,placement,routing,power,slack,constrained,exceptions --record`` on those layouts, and release 2.0's
+views from ``make views`` and ``make views-release`` (sign-off's rebuilt check, 9 of 9).
+
+Run lp117-4, ``make signoff THREADS=8`` on a clean checkout of commit 0df701c, took 28 min 34 s (20 of them
+in the DRC deck), built the same ``final.def`` and passed::
+
+    PASS  power        4 of 4 items passed, 352 s
+    PASS  mutants      2 of 2 items passed, 555 s
+            note: survivor 6 (all): rtl/shr_fit_result.sv:467: u_fit_result.queue_pop stuck at 1 ...
+            note: survivor 27 (all): rtl/shr_ct_write.sv:336: u_ct_write.bank_full is never reset
+    PASS  drc          3 of 3 items passed, 1200 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       12 of 12 items passed, 230 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS shr_lp: 31 passed; not applicable: lock, frozen, levels
+    LEF MATCH: 198 pins
+
+Every own check passed on it (utilization 53.1%, gated flops 98.5%, insertion delay 2.323 ns, idle 8.9% and
+partial 28.7% of full load). Mutant 27 is answered by the hand-over bench, which landed after 0df701c
+(``runs/ci_checks.rst``).
