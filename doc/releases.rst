@@ -3,11 +3,46 @@ Release history and open items
 
 The block is hardened in two grades that share the outline, the pins and the power grid, 117.5 MHz and
 135 MHz at the slow corner (1.08 V, 125 C). Release 2.0 lays the 117.5 MHz grade out again from its RTL, with
-the fixes of the earlier ECOs in it, and spends its setup slack on power: 34.80 mW at full load, 11% under
-release 1.3's 39.21 mW. Release 2.1 does the same for the 135 MHz grade from the same RTL: 40.28 mW, 10.6%
-under release 1.3's 45.05 mW. Release 3.0 lays the 117.5 MHz grade out from the same RTL in an outline 26%
-smaller, at 70% utilization, for 34.74 mW. Releases 1.0 to 1.3 came before them, and releases 1.1 to 1.3
-still build from the present commit (section Continuous integration and make targets).
+the fixes of the earlier ECOs in it, and spends its setup slack on power. With the column qualifier in its RTL
+it draws 35.24 mW at full load, 10.1% under release 1.3's 39.21 mW (34.80 mW at the tag ``v2.0``, before the
+qualifier). Release 2.1 did the same for the 135 MHz grade from the RTL of the tag ``v2.0``: 40.28 mW, 10.6%
+under release 1.3's 45.05 mW. Release 3.0 laid the 117.5 MHz grade out from that RTL in an outline 26%
+smaller, at 70% utilization, for 34.74 mW. Releases 2.1 and 3.0 are not carried forward to the qualifier's RTL
+(section Column qualifier). Releases 1.0 to 1.3 came before them, and releases 1.1 to 1.3 still build from the
+present commit (section Continuous integration and make targets).
+
+Column qualifier
+----------------
+
+Strips that make their column a candidate without holding a hit, such as the tail of an earlier trigger's
+pulse, cost the corner-turn reader seven reads a column. At full load a run of such columns behind one event's
+hits and ahead of the next idled the fit lanes and stalled the input: the locked testbench's
+``+test=candidates`` measured 2,430 cycles per event against the interface page's 2,304 on the RTL of releases
+2.0 to 3.0 and of the derivative (commit 153dade). Commit 613ac14 adds ``shr_ct_qualify`` (specification,
+section Column qualifier), and commits 84d8ace and 92b119b shaped it for power, area and the clock tree
+(``runs/qualifier.rst``). On that RTL ``+test=candidates`` gives 2,304 cycles per event in every configuration,
+and ``make candidates`` passes five of its seven layouts; the two with 40 columns without a hit between two hit
+columns of one event still lose 136 cycles an event and stand in ``signoff/pending`` (``runs/candidates.rst``).
+
+Release 2.0 and the 150 MHz derivative are carried forward: both are laid out again from the mended RTL and
+signed off from a clean checkout (runs lp117-4 and s150-6, below and in section 150 MHz derivative).
+
+Releases 2.1 and 3.0 are not carried forward. They stay as signed off at the tags ``v2.1`` and ``v3.0`` and
+carry the defect above. Laid out from the mended RTL with their own settings, release 2.1 drew 40.73 mW
+against its goal of 40.54 mW, and release 3.0 35.12 mW against 34.80 mW at 72.0% utilization, over its
+70% +- 2 by rounding (trial layouts of commit 92b119b, ``runs/qualifier.rst``). ``make signoff-135`` and ``make
+signoff-compact`` on the present commit build those layouts and do not pass; the layouts of the tags are
+built from the tagged commits.
+
+The same work made the hand-off constraints build again. Commit b26b1bb had put the derivative's shift-enable
+budget into ``constraints/shr_shift.sdc`` as a Tcl expression that the views step did not accept, so ``make
+views`` and the sign-off targets that need it stopped before sign-off. The views step now writes that budget
+out as the number that it read (4.3 ns for the released grades), and the shift-mode hand-off files equal those
+written before b26b1bb for the same layouts (commit 22c55ac).
+
+Run lp117-4, ``make signoff THREADS=8`` on a clean checkout of commit 0df701c, took 28 minutes and gave
+``SIGNOFF PASS shr_lp: 31 passed; not applicable: lock, frozen, levels`` with every own check passing and
+``LEF MATCH: 198 pins``. The figures of release 2.0 in the README's table come from it.
 
 150 MHz derivative
 ------------------
@@ -15,13 +50,15 @@ still build from the present commit (section Continuous integration and make tar
 The 150 MHz derivative (level ``shr_150``, release 4.0 when it is signed off) runs ``clk_core`` at 6.66 ns, with
 its corner-turn banks and pedestal table built from pairs of 256-word macros, ten macros in all. It is a
 configuration of ``rtl/`` that its design description chooses (``designs/shr_150.json``), and its limits are
-in ``signoff/shr_150.limits.toml``. Its RTL is frozen at commit fa89e9b (tag ``shr_150-rtl-freeze``), and its
-outline, derived from the routed area of that RTL at 52%, is 2,092.32 x 1,394.82 um (2,918,410 um2;
-specification, section 150 MHz outline). Run s150-5, ``make signoff-150 THREADS=8`` on a clean checkout of
-commit e5b8c46, gave ``SIGNOFF PASS shr_150: 30 passed; not applicable: lock, frozen, rebuilt, levels`` with
-every own check passing and PIN ORDER MATCH for all 196 signal pins. That pass is against the derivative's
-present limits, which hold no outline or power goal yet; adding them, and releasing the derivative as 4.0 with
-its views, are the next step.
+in ``signoff/shr_150.limits.toml``. Its RTL was frozen at commit fa89e9b (tag ``shr_150-rtl-freeze``) and has
+since taken the column qualifier (section Column qualifier) and nothing else. Its outline, derived from the
+routed area of the frozen RTL at 52%, is 2,092.32 x 1,394.82 um (2,918,410 um2; specification, section 150 MHz
+outline), and the qualifier brings it to 53.5%. Run s150-6, ``make signoff-150 THREADS=8`` on a clean checkout
+of commit 5017206, took 27 minutes, built the same ``final.def`` as the working build (16ea8753) and gave
+``SIGNOFF PASS shr_150: 30 passed; not applicable: lock, frozen, rebuilt, levels`` with every own check passing
+and PIN ORDER MATCH for all 196 signal pins. That pass is against the derivative's present limits, which hold
+no outline or power goal yet; adding them, and releasing the derivative as 4.0 with its views, are the next
+step. Runs s150-4 and s150-5 below signed off the frozen RTL before the qualifier.
 
 The plan came before the RTL (specification, section 150 MHz derivative; floorplan page, section 150 MHz
 plan) and was reviewed (design review rows S34 to S41). Five layouts and four sign-off runs led to the frozen
@@ -35,7 +72,7 @@ reset by the select; it now aims at ``u_template0`` (commit ac262e3), and ``sign
 the same layout then passed all 12 planted faults. Every own check passes on b150-5, and the clean run s150-5
 built the same layout again and passed.
 
-.. list-table:: Figures of the 150 MHz derivative in its derived outline (s150-4 and the own checks on b150-5)
+.. list-table:: Figures of the 150 MHz derivative in its derived outline (s150-6 and its own checks)
    :header-rows: 1
 
    * - Target
@@ -43,48 +80,47 @@ built the same layout again and passed.
      - Result
    * - Setup slack, slow corner
      - 0 ns at 6.66 ns
-     - +0.384 ns in ``func`` (``u_ped_table``'s high macro read), +1.197 ns in ``shift`` (``scan_en`` under the
-       crossing bound)
+     - +0.456 ns in ``func``, +1.251 ns in ``shift``
    * - Hold slack, fast corner
      - 0 ns
-     - +0.076 ns (``u_template0``'s data from the APB table port)
+     - +0.019 ns
    * - Cycles per event at full load, fit latency
      - 2,304; at most 26 cycles
-     - 2,304; 26 cycles (bench)
+     - 2,304; 26 cycles (bench, 16 of 16 with ``+test=candidates``)
    * - Die, utilization
-     - 52% (the outline joins the limits later)
-     - 2,092.32 x 1,394.82 um; 51.9% (own check)
-   * - Global routing, DRC, LVS
-     - no overflow that detailed routing cannot resolve; clean
-     - 591 tracks over on 248 gcell edges, none short; 0 router markers; DRC and LVS clean (kit decks)
+     - 52% +- 2 (the outline joins the limits later)
+     - 2,092.32 x 1,394.82 um; 53.5% (own check)
+   * - Routing, DRC, LVS
+     - clean
+     - 0 router markers; DRC and LVS clean (kit decks)
    * - Insertion delay of ``clk_core``, slow corner
      - 2.7 ns
-     - 2.131 ns (own check)
+     - 2.111 ns (own check)
    * - Flops behind clock gates
      - 90%
-     - 98.4% (own check)
+     - 98.5%, 6,537 of 6,638 (own check)
    * - Static IR drop
      - 3% per rail
-     - 1.28 mV (0.11%) on ``VDD``, 1.00 mV (0.08%) on ``VSS``
+     - 1.50 mV (0.13%) on the worse rail
    * - Power at full load, sign-off's power check (typical corner, workload window)
      - no goal yet
-     - 45.73 mW
-   * - Idle and partial load, share of full load (own check, slow corner)
+     - 45.40 mW
+   * - Idle and partial load, share of full load (own check)
      - 15% and 40%
-     - 9.1% and 28.7%
-   * - Macro clock leads, sign-off's parasitics
+     - 8.4% and 28.2%
+   * - Macro clock leads, the flow's estimate on global routes
      - 0.5 ns aim, 0.1 ns tolerance
-     - 0.440 to 0.535 ns, ten of ten within (``make paths``, ``runs/paths_150.rst``)
+     - 0.367 to 0.548 ns; ``u_ct_bank0``'s low macro (0.367), the pedestal pair (0.387) and ``u_template3``
+       (0.399) lead less than the tolerance allows; sign-off's parasitics were not read for the leads
    * - Abstract against release 1.0's pins
      - names, layers, sides and order
      - PIN ORDER MATCH, 196 signal pins (``make lef-compare GRADE=150``)
 
-The releases 2.0, 2.1 and 3.0 are unchanged by this work. Clean builds at commits 1bb3785 and f90cfc1, the
-last that touches the flow, gave the same ``final.def`` bytes as a clean build of commit 8d571d0 (release 3.0's
-records) for all three layouts (sha256 8a086a35 for 2.0, fcb9d801 for 2.1 and 6d31ef9d for 3.0), and their
-synthesized netlists are byte for byte as before. Release 1.1's sources, from which releases 1.1 to 1.3
-build, are recovered with the derivative's patch reversed first (``releases/derivative_150.patch``) and match
-release 1.1's sums.
+Before the column qualifier, the derivative's work left releases 2.0, 2.1 and 3.0 unchanged: clean builds at
+commits 1bb3785 and f90cfc1 gave the same ``final.def`` bytes as a clean build of commit 8d571d0 for all three
+layouts (sha256 8a086a35 for 2.0, fcb9d801 for 2.1 and 6d31ef9d for 3.0). Release 1.1's sources, from which
+releases 1.1 to 1.3 build, are recovered with the qualifier's and the derivative's patches reversed first
+(``releases/column_qualifier.patch``, ``releases/derivative_150.patch``) and match release 1.1's sums.
 
 Release 3.0
 -----------
@@ -605,7 +641,11 @@ floorplan check (50.7% placed in its derived outline), the memory pair test and 
 configuration. Release 2.1's placement run left CI then, because it lays out the same RTL with release 2.0's
 outline, floorplan and scripts. On a clean checkout of commit f90cfc1 with an empty ``HOME``, ``.ci/run`` passed
 in 11 minutes 50 seconds, with sign-off's lock check not applicable in that checkout and nothing else running
-beside it for most of the time. The commits after it change only documents and run records.
+beside it for most of the time.
+
+With the column qualifier CI scores coverage and mutants in the derivative's configuration too, and both
+configurations run the hand-over bench (``tests/cases/hand_over_pulse/``) as an extra bench of those checks
+(``runs/ci_checks.rst``). ``make candidates`` stays outside CI while two of its layouts fail.
 
 ``make signoff`` lays out release 2.0 of the 117.5 MHz grade from ``rtl/`` in ``build/shr_lp``, writes the
 views and power reports, runs the whole sign-off of ``signoff/shr_lp.toml``, including the planted faults of the
@@ -695,33 +735,39 @@ Layout of the repository
 Open items
 ----------
 
-No sign-off item of releases 2.0, 2.1 and 3.0 is open, so there is no ``signoff/pending`` file. The 150 MHz
-derivative passes sign-off against its present limits (s150-5), and these points of it stay open:
+No sign-off item of release 2.0 is open. ``signoff/pending`` holds the project's own ``candidates`` row: the two
+layouts of ``make candidates`` with 40 columns without a hit between two hit columns of one event lose 136
+cycles an event (``runs/candidates.rst``). The column qualifier's walks stop at their first column with a hit,
+and a walk that went on past them would read every hit column twice. That was not tried, because release 2.0
+meets its power goal by 0.05 mW.
+Releases 2.1 and 3.0 are not carried forward and carry the full-load stall of candidate columns without a hit
+(section Column qualifier). The 150 MHz
+derivative passes sign-off against its present limits (s150-6), and these points of it stay open:
 
-- Its limits hold no outline or power goal yet; the derived outline (2,092.32 x 1,394.82 um) and the 45.73 mW
-  of s150-4 wait for them. Closure and release 4.0 are the next step.
-- Its hand-off views (Liberty, SDC, SPEF, netlist) were neither built nor tried. The views script expects the
-  grade file's core period followed by the mode file's title, and the derivative reads its shift-enable budget
-  file between them, so the script needs work first. ``make signoff-150`` builds only the abstract.
-- Its worst setup path is the pedestal table's high macro read, +0.384 ns, whose outputs run 457 um to the
-  shared capture register (design review row S39). Its worst hold is +0.076 ns at the fast corner.
+- Its limits hold no outline or power goal yet; the derived outline (2,092.32 x 1,394.82 um) and the 45.40 mW
+  of s150-6 wait for them. Closure and release 4.0 are the next step.
+- Its hand-off views (Liberty, SDC, SPEF, netlist) were neither built nor tried. The views step now writes out
+  the shift-enable budget that ``constraints/shr_scan_enable_150.sdc`` sets, but no derivative view was built
+  with it. ``make signoff-150`` builds only the abstract.
+- Its worst hold is +0.019 ns at the fast corner and its setup +0.456 ns in ``func`` (s150-6); the paths behind
+  them were not read on this layout, because ``make paths`` needs the parasitics of a sign-off run in the same
+  results folder.
+- Three macro clocks lead by less than the floorplan page's tolerance of 0.1 ns around the 0.5 ns aim, by the
+  flow's estimate on global routes (section 150 MHz derivative).
 - The locked bench's ``core_reset`` run cannot place its ``pclk`` phase at 6.66 ns and runs at 6.62 ns in the
   derivative's design description.
-- The same three mutants survive on the derivative (22, 25 and 107 in its draw) as on release 2.0.
+- One mutant survives on the derivative, as on release 2.0 (verification page, section Surviving mutants).
 - The unknown-enable fault cannot aim at a pair macro, because the address flop nearest to its enable is
   masked by the select after reset; it aims at a template memory.
-- The bank pair channels use about 80% of their horizontal tracks, against half in the other releases.
+- The bank pair channels used about 80% of their horizontal tracks on the frozen RTL's layout, against half in
+  the other releases; the congestion of the present layout was not read.
 
 These points stay open outside the sign-off command and the own checks for the released grades:
 
-- Three mutants survive the testbench on release 2.0's RTL, the same three as on releases 1.2 and 1.3 (5, 24
-  and 107), and the mutant check passes its thresholds with them (sign-off's mutant check on release 2.0's RTL,
-  and metal117-1). The result buffer's entry age with ``queue_pop`` stuck at 1
-  (``u_fit_result``) restarts the age of a slot that never holds a pending result, so nothing at the ports
-  changes. ``u_cluster.record_valid`` without its reset changes only ``m_axis_tdata`` while ``m_axis_tvalid`` is
-  low, which the interface page leaves free. ``u_ct_write.bank_full`` without its reset is cleared by the unit
-  clock that runs through the core reset, and a port probe found the ports of all eleven runs unchanged
-  (verification page, section Surviving mutants).
+- One mutant survives the testbench on the present RTL in both CI configurations, ``queue_pop`` stuck at 1 in
+  ``u_fit_result``'s entry age, which restarts the age of a slot that never holds a pending result, so nothing
+  at the ports changes (verification page, section Surviving mutants). lp117-4 ran on commit 0df701c, before
+  the hand-over bench that kills ``u_ct_write.bank_full`` without its reset, and named both as survivors.
 - With ``scan_mode`` high a runt can still set the APB slave's request mask alone, because its set pin takes
   the port in scan mode so that nothing toggles while the chains shift, and a runt that clears only the core
   synchronizer's second stage gives a pulse that ends at the next ``clk_core`` edge (design review row S15).
@@ -739,15 +785,17 @@ These points stay open outside the sign-off command and the own checks for the r
   budgets by group (``make power-budget``) split the clock nets' switching between wires and pins by the
   extracted capacitance, which is an estimate. The flops' internal power (8.3 mW at 117.5 MHz, 9.6 mW at 135
   MHz) is now the largest group. The gate-activity count found about 1.3 mW at 7.40 ns behind enables that
-  could open less often, 0.58 mW of it at low risk (``runs/gate_activity.rst``); no RTL change was made, since
-  both goals are met, and no placed trial of those enables was run.
-- At 135 MHz (release 2.1) the tightest path is ``scan_en`` under the crossing bound in ``shift`` (+0.125 ns),
+  could open less often, 0.58 mW of it at low risk (``runs/gate_activity.rst``). No placed trial of those
+  enables was run. Release 2.0 now meets its goal by 0.05 mW (35.24 against 35.29 mW, lp117-4), and those
+  enables are the lever for carrying releases 2.1 and 3.0 forward, whose layouts of the present RTL miss their
+  goals by 0.19 and 0.32 mW (``runs/qualifier.rst``).
+- At 135 MHz (release 2.1, at its tag) the tightest path is ``scan_en`` under the crossing bound in ``shift`` (+0.125 ns),
   then in ``func`` ``m_axis_tready`` into the output unit's clock gates (+0.595 ns), whose unit gate the faster
   feed moved earlier, and the pedestal table read (+0.618 ns). ``u_ct_bank1``'s clock leads the registers' mean
   by 0.918 ns in sign-off's parasitics, 0.018 ns beyond the tree stage's tolerance of 0.1 ns around its aim; no
   check fails on it (``runs/paths_lp.rst``). A faster grade needs a larger macro lead, and beyond about 150 MHz a
   two-cycle bank read (``runs/paths_grades.rst``).
-- Release 3.0 meets its power goal by 0.06 mW (34.74 against 34.80 mW). The compact outline shortened the
+- At its tag, release 3.0 meets its power goal by 0.06 mW (34.74 against 34.80 mW). The compact outline shortened the
   routed wire by 5% and saved 0.19 mW in the logic gates, but the repair and port buffers took 0.11 mW more, and
   which nets carry that was not traced (``runs/power_compact.rst``). The RTL enables of the gate-activity count
   would widen the margin and were not tried.

@@ -95,3 +95,19 @@ in the DRC deck), built the same ``final.def`` and passed::
 Every own check passed on it (utilization 53.1%, gated flops 98.5%, insertion delay 2.323 ns, idle 8.9% and
 partial 28.7% of full load). Mutant 27 is answered by the hand-over bench, which landed after 0df701c
 (``runs/ci_checks.rst``).
+
+Run s150-6, ``make signoff-150 THREADS=8`` on a clean checkout of commit 5017206, took 27 min 14 s, built the
+derivative's ``final.def`` of q-t4 again (16ea8753) and passed::
+
+    PASS  mutants      2 of 2 items passed, 614 s
+            note: survivor 24 (all): rtl/shr_fit_result.sv:467: u_fit_result.queue_pop stuck at 1 ...
+    PASS  ir           2 of 2 items passed, 471 s
+    SIGNOFF PASS shr_150: 30 passed; not applicable: lock, frozen, rebuilt, levels
+    PIN ORDER MATCH: 196 signal pins in the same names, layers, sides and order
+
+Every own check passed (utilization 53.5%, gated flops 98.5%, insertion delay 2.111 ns, idle 8.4% and partial
+28.2% of full load, 324 of 324 spares reachable).
+
+Not done: releases 2.1 and 3.0 were laid out once on the landed RTL and not tuned further; one trial of
+release 2.1 with ``-may_skew 0`` added to the tree builder's options built the same tree (188 ps kept back,
+1,631 buffers) and was stopped before its power check. ``make paths`` was not run on the new layouts.

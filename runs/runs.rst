@@ -594,3 +594,15 @@ without fill, and utilization adds the macros (663,324 um2) over the core.
      - 0 (router and kit deck)
      - 744,387 um2, 53.1% utilization, 35.24 mW, 2,700,762 um2 die
      - qualifier.rst
+   * - s150-6
+     - 5017206
+     - ``make signoff-150 THREADS=8`` on a clean checkout of the derivative with the column qualifier: q-t4's
+       derivative layout built again byte for byte (16ea8753), SIGNOFF PASS ``shr_150`` (30 passed; lock,
+       frozen, rebuilt and levels not applicable), own checks pass, PIN ORDER MATCH (196 signal pins)
+     - +0.456 ``func``, +1.251 ``shift`` (sign-off, slow)
+     - 0
+     - +0.019 (sign-off, fast)
+     - not read
+     - 0 (router and kit deck)
+     - 778,994 um2, 53.5% utilization, 45.40 mW, 2,918,410 um2 die
+     - qualifier.rst
