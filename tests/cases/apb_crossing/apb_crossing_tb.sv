@@ -329,7 +329,7 @@ module apb_crossing_tb;
 
   // A request comes from the access in progress, never from one that started while the core was in reset or
   // while the APB side was learning of it. An access that starts just after presetn rises is exempt, because
-  // the slave holds it until the end of its own warm-up and then serves it if the core has left reset.
+  // the slave holds it until the fifth pclk edge after presetn rises and then answers it by the edge rules.
   always @(posedge apb_request) begin
     request_t request;
     longint fall;
@@ -551,8 +551,9 @@ module apb_crossing_tb;
   // PSLVERR needs core_rst_n low at some time from edge S - 5 on, where S is the first edge of the access
   // phase. The access is refused at its first edge when the ready flag is low there, which is after the APB
   // side has learned of a fall and up to edge 4 after the release. An access near a presetn pulse waits for
-  // the slave's warm-up and for the core to finish the access cut by the reset, and the interface page gives
-  // no bound for that, so only the hang limit holds it.
+  // the slave's warm-up and for the core to finish the access cut by the reset. The interface page allows up
+  // to ten wait states for the first access after presetn rises, but this harness holds it only to the hang
+  // limit.
   task automatic check_access(access_t access);
     string what;
     longint fall;
