@@ -645,7 +645,9 @@ beside it for most of the time.
 
 With the column qualifier CI scores coverage and mutants in the derivative's configuration too, and both
 configurations run the hand-over bench (``tests/cases/hand_over_pulse/``) as an extra bench of those checks
-(``runs/ci_checks.rst``). ``make candidates`` stays outside CI while two of its layouts fail.
+(``runs/ci_checks.rst``). ``make candidates`` stays outside CI while two of its layouts fail. On a clean checkout
+of commit 553e8bf with an empty ``HOME``, ``.ci/run`` passed in 12 minutes 18 seconds, with sign-off's lock check
+not applicable in that checkout.
 
 ``make signoff`` lays out release 2.0 of the 117.5 MHz grade from ``rtl/`` in ``build/shr_lp``, writes the
 views and power reports, runs the whole sign-off of ``signoff/shr_lp.toml``, including the planted faults of the
