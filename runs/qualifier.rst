@@ -108,6 +108,15 @@ derivative's ``final.def`` of q-t4 again (16ea8753) and passed::
 Every own check passed (utilization 53.5%, gated flops 98.5%, insertion delay 2.111 ns, idle 8.4% and partial
 28.2% of full load, 324 of 324 spares reachable).
 
-Not done: releases 2.1 and 3.0 were laid out once on the landed RTL and not tuned further; one trial of
+One trial tried the lever that the gate-activity count named for a miss of less than 0.5 mW
+(``runs/gate_activity.rst``, section Unit-gate enables): the hit queue's unit gate opened only on a push or a
+pop, ``(hit_valid & hit_ready) | queue_pop``, on the landed RTL in the working tree. All twelve bench runs and the
+S12 and S16 sweeps passed on it. Its trial layouts (q-t5, sign-off's power and slack checks with ``--only``)
+gave release 2.0 34.85 mW and +0.898 ns, release 3.0 34.92 mW (over 34.80 mW) and +0.725 ns at 72.0%
+utilization, the derivative 45.20 mW and +0.582 ns, and release 2.1 40.71 mW with ``scan_en`` to
+``u_apb.apb_write_data[0]`` at -0.120 ns in ``shift``. It carried neither release 2.1 nor 3.0 forward, so it was
+not taken, and the signed-off layouts stand.
+
+Not done: releases 2.1 and 3.0 were not tuned further; one trial of
 release 2.1 with ``-may_skew 0`` added to the tree builder's options built the same tree (188 ps kept back,
 1,631 buffers) and was stopped before its power check. ``make paths`` was not run on the new layouts.
