@@ -780,12 +780,15 @@ memory-pairs-faults:
 # its last line, Verilator's own report aside, is CANDIDATES PASS, and prints its cycles per event either way.
 # CANDIDATES_RTL_DIR may name another copy of rtl/, and each copy builds in a folder of its own. A copy from
 # before the column qualifier has no such file, so the build leaves out every later file that the copy lacks.
+# A random case takes its seed from the number that ends its name (random_gaps_3 is random_gaps with seed 3).
 CANDIDATES_RTL_DIR ?= rtl
 CANDIDATES_DIR := $(RESULTS_DIR)/candidates/$(subst /,_,$(CANDIDATES_RTL_DIR))
 CANDIDATES_MISSING := $(foreach file,$(LATER_RTL_FILES),$(if $(wildcard $(patsubst rtl/%,$(CANDIDATES_RTL_DIR)/%,$(file))),,$(file)))
 CANDIDATES_RTL := $(patsubst rtl/%,$(CANDIDATES_RTL_DIR)/%,$(filter-out $(CANDIDATES_MISSING),$(SWEEP_RTL_FILES)))
 CANDIDATES_FILES := tb/shr_model.sv tb/shr_tb.sv tests/cases/candidates/candidates_tb.sv
-CANDIDATES_CASES := tail_falling tail_rising alternating above_full split_columns middle_gap early_hit
+CANDIDATES_CASES := tail_falling tail_rising alternating above_full split_columns middle_gap early_hit \
+  middle_rising above_full_gap sparse_gap sparse_first sparse_long sparse_last \
+  random_gaps_1 random_gaps_2 random_gaps_3 random_gaps_4 random_above_1 random_above_2
 .PHONY: candidates
 
 candidates:

@@ -5,8 +5,8 @@ The interface page (section Throughput and latency) promises 2,304 cycles per ev
 high throughout, for back-to-back events of up to 144 hits with ``m_axis_tready`` held high, and 16 cycles per
 hit above that. Strips that make their column a candidate without holding a hit cost the corner-turn reader
 about seven cycles a column, and before the column qualifier (commit 613ac14) they stalled the input at full
-load. ``make candidates`` (``tests/cases/candidates/candidates_tb.sv``) measures that rate on seven layouts.
-The locked testbench's ``+test=candidates`` covers one of them.
+load. ``make candidates`` (``tests/cases/candidates/candidates_tb.sv``) measures that rate on thirteen fixed
+layouts and on random ones. The locked testbench's ``+test=candidates`` covers one of them.
 
 Every run keeps the settings at their reset values (THRESHOLD 0x0C0C, WINDOW 0x3F00, TEMPLATE_SET 0, read back
 before the run), loads pedestals of 100 to 400 counts with noise of 2 to 14, no masked strip and template set 0
@@ -14,7 +14,8 @@ of unit norm, and sets ``CTRL.run``. The source then offers the events back to b
 ``s_axis_tvalid`` high in every cycle. Strips with no part in the layout sit exactly at their pedestal. Every
 record is compared with the reference model, and the testbench also checks that the model finds exactly the
 placed hits and that the candidate map, computed by the specification's rule, holds at least one column
-without a hit. At the end it reads ``STALLS``, which must match the stall cycles that it counted, and
+without a hit. For the cases from ``middle_rising`` on, the map must also hold exactly the columns with a hit or
+a tail. At the end it reads ``STALLS``, which must match the stall cycles that it counted, and
 ``EVENTS``, ``HITS``, ``CLUSTERS``, ``ERRORS`` and ``STATUS``.
 
 Cases
@@ -65,10 +66,63 @@ its pedestal in every sample, peaking in sample 1 to 4. Columns are the six stri
        without a hit lie between the first hit column and the rest
      - 5
      - 11,520 cycles, no stall
+   * - ``middle_rising``
+     - hits in columns 0 to 11 and 42 to 53 (144), rising tails in every third strip of columns 12 to 41
+     - 5
+     - 11,520 cycles, no stall
+   * - ``above_full_gap``
+     - 184 hits in strips 0 to 89 and 290 to 383, tails in every third strip of 90 to 289
+     - 7
+     - as ``above_full``
+   * - ``sparse_gap``
+     - one hit in each of columns 0 to 17, tails in every third strip of columns 18 to 42, hits in columns 43
+       to 63 (144)
+     - 5
+     - 11,520 cycles, no stall
+   * - ``sparse_first``
+     - one hit in column 0, tails in every third strip of columns 1 to 25, hits in columns 26 to 46, one hit in
+       each of columns 47 to 63 (144)
+     - 5
+     - 11,520 cycles, no stall
+   * - ``sparse_long``
+     - one hit in each of columns 0 to 5, tails in every third strip of columns 6 to 40, hits in columns 41 to
+       63 (144)
+     - 5
+     - 11,520 cycles, no stall
+   * - ``sparse_last``
+     - one hit in each of columns 0 to 16, hits in columns 17 to 37, tails in every third strip of columns 38
+       to 62, one hit in column 63 (144)
+     - 5
+     - 11,520 cycles, no stall
+   * - ``random_gaps``
+     - a new random layout for every event at 144 hits (below)
+     - 10
+     - 23,040 cycles, no stall
+   * - ``random_above``
+     - the same, with about half of the events at 145 to 192 hits
+     - 10
+     - the schedule below
+
+In the sparse cases the single hit of column ``g`` is in strip ``6g + g mod 6``. In ``sparse_gap``,
+``sparse_first`` and ``sparse_long`` the single hits leave little work queued for the fit lanes when the reader
+reaches the run of columns without a hit. In ``sparse_first`` the run follows the first hit column of the event,
+and the event ends with single hits, so that less is queued when the next bank is handed over. ``sparse_last``
+is the mirror case, whose run ends right below the last hit column.
+
+A random layout has 24 to 56 hit columns of 1 to 6 hits each, at random strips of the column, in one to six
+blocks. The other columns form runs of random length ahead of the blocks, between them and behind them. A run
+carries falling or rising tails, now and then both, in one to six strips of each column, and one column in ten
+is quiet. A quarter of the free strips of hit columns carry a tail. Few hit columns and uneven runs are drawn
+more often, because long runs between hit columns are what costs cycles. The seed is the number that ends the
+case name (``random_gaps_3``), or ``+seed=N``, and ``make candidates`` runs ``random_gaps`` with seeds 1 to 4 and
+``random_above`` with seeds 1 and 2.
 
 The cycles run from the first beat of event 0 to the last beat of the last event, both counted. Above full load
 every event waits at the input, and the first two events start with both banks free, so that case is judged
-by the spacing of first beats from event 2 on. A run takes about 0.1 s to simulate, and the build about 10 s.
+by the spacing of first beats from event 2 on. ``random_above`` mixes loads, so its limit is the last beat of a
+schedule in which event ``e`` is written in 2,304 cycles and read once it is written and event ``e - 1`` has
+been read. The read takes 2,304 cycles, or 16 a hit above 144 hits, and event ``e + 2`` may enter the bank once
+it ends. A run takes 0.1 to 0.4 s to simulate, and the build about 10 s.
 
 Results
 -------
@@ -152,5 +206,79 @@ whose amplitude rounds with +63 instead of +64 both cases tried stopped at the f
 
     FAIL  candidates tail_falling on build/candidates_work/rounding/rtl: event 0: expected 407bc2a36c9029fb last 0 (... charge 7012 ...), got 407bc2a36c7029fb last 0 (... charge 7011 ...)
 
-Not run: other seeds, masked strips, noise on the quiet strips, netlist simulation, and periods other than each
-grade's own (the cycle counts depend on the period only through the APB set-up).
+Runs between hit columns
+------------------------
+
+The cases from ``middle_rising`` on were run on an export of the RTL of commit f3d03db, with the command below.
+The seven earlier cases gave the figures of the 613ac14 column above, case for case::
+
+    git archive f3d03db rtl | tar -x -C build/cand41_before/
+    make candidates GRADE=117 THREADS=4 CANDIDATES_RTL_DIR=build/cand41_before/rtl
+
+.. list-table:: Cycles, and STALLS, at GRADE=117
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Case
+     - f3d03db
+     - After the mend
+     - Expected
+   * - ``middle_rising``
+     - 11,613, STALLS 93: FAIL
+     - not run yet
+     - 11,520
+   * - ``above_full_gap``
+     - 3,031 per event: FAIL
+     - not run yet
+     - 2,944
+   * - ``sparse_gap``
+     - 11,520, STALLS 0: pass
+     - not run yet
+     - 11,520
+   * - ``sparse_first``
+     - 11,661, STALLS 141: FAIL
+     - not run yet
+     - 11,520
+   * - ``sparse_long``
+     - 11,804, STALLS 284: FAIL
+     - not run yet
+     - 11,520
+   * - ``sparse_last``
+     - 11,628, STALLS 108: FAIL
+     - not run yet
+     - 11,520
+   * - ``random_gaps_1`` to ``_4``
+     - 23,040, STALLS 0 each: pass
+     - not run yet
+     - 23,040
+   * - ``random_above_1``
+     - 23,563 at 1,561 hits, STALLS 523: pass
+     - not run yet
+     - 23,664
+   * - ``random_above_2``
+     - 25,016 at 1,580 hits, STALLS 1,976: pass
+     - not run yet
+     - 25,088
+
+In the failing cases at 144 hits, ``s_axis_tready`` first falls in the cycle in which event 2 is offered (event 3
+in ``middle_rising``), and the first beats of events 2 to 4 are 2,332 (``sparse_last``) to 2,404
+(``sparse_long``) cycles apart on average. In ``above_full_gap`` they are 3,031 cycles apart, 87 more than 16 a
+hit. ``middle_rising``, with 30 columns of rising tails between its hit columns, loses 93 cycles over five events,
+where ``middle_gap`` with 40 columns of falling tails loses 294. ``sparse_gap`` passes, while ``sparse_long``, with
+six single hits ahead of 35 columns, loses 100 cycles an event.
+
+The random layouts have not found the miss. ``random_gaps`` with seeds 5 to 24 also gave 23,040 cycles and no
+stall on f3d03db. In the six seeded runs of ``make candidates`` the longest run between two blocks is 28 columns,
+and the fixed cases that fail have runs of 25 to 40. The fixed cases measure the miss, and the random ones
+guard the other layouts.
+
+The new checks were each seen to fail once. The failing cases above fail on the rate. On an export of
+613ac14^, ``random_gaps_1`` and ``_2`` gave 23,238 and 23,236 cycles (STALLS 198 and 196), and ``random_above_1``
+and ``_2`` gave 24,030 and 25,292 cycles against limits of 23,664 and 25,088, all FAIL. A copy of the testbench
+outside the target that renders rising tails at the pedestal stopped at the first event::
+
+    FAIL  candidates random_gaps_1 on build/cand41_check/rtl: event 0: candidate map ffff07fc0007faff, but the layout gives fffffffdffbfffff
+
+Not run: other seeds of the fixed cases and of ``random_above``, the new cases at GRADE=135 and GRADE=150,
+masked strips, noise on the quiet strips, netlist simulation, and periods other than each grade's own (the
+cycle counts depend on the period only through the APB set-up).

@@ -18,7 +18,7 @@ module candidates_tb;
   localparam int COLUMNS = 64;
   localparam int EVENT_CYCLES = 2304;
   localparam int HIT_CYCLES = 16;
-  localparam int MAX_EVENTS = 8;
+  localparam int MAX_EVENTS = 12;
   localparam int APB_TIMEOUT = 100;
   localparam int DRAIN_LIMIT = 3 * 3456;
   localparam int PROGRESS_LIMIT = 20000;
@@ -78,6 +78,7 @@ module candidates_tb;
   );
 
   string case_name = "tail_falling";
+  string layout_name;
   int seed = 1;
   bit finished = 1'b0;
 
@@ -180,9 +181,11 @@ module candidates_tb;
   // A hit strip carries a clean pulse at least 60 counts over its pedestal in every sample. A tail is three
   // samples far over threshold with its peak in sample 0 or 5. A split column has two strips that are over
   // threshold in three consecutive samples between them, neither of them in three.
-  typedef enum int { QUIET, HIT, TAIL, SPLIT_FIRST, SPLIT_SECOND } strip_kind_t;
+  typedef enum int { QUIET, HIT, TAIL, SPLIT_FIRST, SPLIT_SECOND, RISING_TAIL } strip_kind_t;
 
   strip_kind_t kind [STRIPS];
+  int falling_tail [SAMPLES] = '{120, 90, 80, 70, 0, 0};
+  int rising_tail [SAMPLES] = '{0, 0, 70, 80, 90, 120};
   int tail [SAMPLES];
   int split_start [COLUMNS];
   int split_form [COLUMNS];
@@ -200,6 +203,103 @@ module candidates_tb;
   function automatic void tails_in(int first, int last, int step);
     for (int i = first; i <= last; i += step)
       kind[i] = TAIL;
+  endfunction
+
+  // One hit in each column, at a strip that moves along the column from one column to the next
+  function automatic void single_hits_in(int first_column, int last_column);
+    for (int g = first_column; g <= last_column; g++)
+      kind[6 * g + g % 6] = HIT;
+  endfunction
+
+  // Random layout of exactly the given hits: hit columns of 1 to 6 hits in one to six blocks, and runs of
+  // columns without a hit ahead of the blocks, between them and behind them. A run has tails of one kind, or of
+  // both now and then, and a column of a run is quiet one time in ten. Some strips of hit columns carry tails.
+  // Few hit columns and uneven runs are drawn more often, because long runs between blocks are the hard part.
+  function automatic string random_layout(int hits);
+    int fewest;
+    int hit_columns;
+    int blocks;
+    int other_columns;
+    int tail_columns;
+    int per_column [COLUMNS];
+    int block_length [COLUMNS];
+    int run_length [COLUMNS];
+    int cuts [$];
+    int position [6];
+    int g;
+    int column;
+    int n;
+    int swap;
+    bit mixed;
+    strip_kind_t run_kind;
+    string runs;
+
+    // Hits per column
+    fewest = (hits + 5) / 6;
+    hit_columns = detector.random.range(fewest, detector.random.range(fewest, (hits < 56) ? hits : 56));
+    for (int c = 0; c < hit_columns; c++)
+      per_column[c] = 1;
+    for (int k = hit_columns; k < hits; ) begin
+      n = detector.random.range(0, hit_columns - 1);
+      if (per_column[n] < 6) begin
+        per_column[n]++;
+        k++;
+      end
+    end
+
+    // Blocks of hit columns, and runs of other columns around them
+    blocks = detector.random.range(1, (hit_columns < 6) ? hit_columns : 6);
+    for (int b = 0; b < blocks; b++)
+      block_length[b] = 1;
+    for (int k = blocks; k < hit_columns; k++)
+      block_length[detector.random.range(0, blocks - 1)]++;
+    other_columns = COLUMNS - hit_columns;
+    for (int b = 0; b < blocks; b++)
+      cuts.push_back(detector.random.range(0, other_columns));
+    cuts.push_back(other_columns);
+    cuts.sort();
+    for (int b = 0; b <= blocks; b++)
+      run_length[b] = cuts[b] - ((b == 0) ? 0 : cuts[b - 1]);
+
+    // Strips, from column 0 up
+    g = 0;
+    column = 0;
+    tail_columns = 0;
+    runs = "";
+    for (int b = 0; b <= blocks; b++) begin
+      runs = {runs, (b == 0) ? "" : ", ", $sformatf("%0d", run_length[b])};
+      run_kind = detector.random.percent(50) ? TAIL : RISING_TAIL;
+      mixed = detector.random.percent(20);
+      for (int k = 0; k < run_length[b]; k++) begin
+        if (!detector.random.percent(10)) begin
+          tail_columns++;
+          kind[6 * g + detector.random.range(0, 5)] = run_kind;
+          for (int j = 0; j < 6; j++)
+            if (detector.random.percent(40))
+              kind[6 * g + j] = (mixed && detector.random.percent(50)) ? TAIL : run_kind;
+        end
+        g++;
+      end
+      for (int k = 0; k < block_length[b]; k++) begin
+        for (int j = 0; j < 6; j++)
+          position[j] = j;
+        for (int j = 5; j > 0; j--) begin
+          n = detector.random.range(0, j);
+          swap = position[j];
+          position[j] = position[n];
+          position[n] = swap;
+        end
+        for (int j = 0; j < 6; j++)
+          if (j < per_column[column])
+            kind[6 * g + position[j]] = HIT;
+          else if (detector.random.percent(25))
+            kind[6 * g + position[j]] = detector.random.percent(50) ? TAIL : RISING_TAIL;
+        column++;
+        g++;
+      end
+    end
+    return $sformatf("%0d hit columns in %0d blocks, runs of %0s columns, %0d with tails", hit_columns, blocks,
+                     runs, tail_columns);
   endfunction
 
   // Strips 1 and 4 of each column, in one of three forms: over in samples k and k+1, then k+2; over in k, then
@@ -241,6 +341,7 @@ module candidates_tb;
           HIT:     detector.forced_adc[i][s] = pedestal + 60 + int'(real'(height)
                                                * detector.shape(real'(s) - start, detector.set_tau[0]));
           TAIL:    detector.forced_adc[i][s] = pedestal + tail[s];
+          RISING_TAIL: detector.forced_adc[i][s] = pedestal + rising_tail[s];
           QUIET:   detector.forced_adc[i][s] = pedestal;
           default: detector.forced_adc[i][s] = pedestal + (split_over(i, s) ? 100 : 0);
         endcase
@@ -289,20 +390,27 @@ module candidates_tb;
   record_t expected [$];
   int expected_event [$];
 
-  // The model must see exactly the hits that the layout places, and at least one candidate column without one
+  // The model must see exactly the hits that the layout places, and at least one candidate column without one.
+  // Where exact_map is set, the candidate columns must also be exactly those with a hit or a tail.
+  bit exact_map = 1'b0;
+
   task automatic add_event(int index, string band);
     bit [COLUMNS-1:0] map;
     bit [COLUMNS-1:0] hit_columns;
+    bit [COLUMNS-1:0] tail_columns;
     int hitless;
     render_layout();
     detector.predict(6'(index));
     hit_columns = '0;
+    tail_columns = '0;
     for (int i = 0; i < STRIPS; i++) begin
       if (model.is_hit[i] != (kind[i] == HIT))
         fail($sformatf("event %0d: the model takes strip %0d for %0s", index, i,
                        model.is_hit[i] ? "a hit" : "no hit"));
       if (kind[i] == HIT)
         hit_columns[i / 6] = 1'b1;
+      if (kind[i] == TAIL || kind[i] == RISING_TAIL)
+        tail_columns[i / 6] = 1'b1;
     end
     map = candidate_map();
     hitless = $countones(map & ~hit_columns);
@@ -310,6 +418,9 @@ module candidates_tb;
       fail($sformatf("event %0d: a column with a hit is no candidate", index));
     if (hitless == 0)
       fail($sformatf("event %0d: no candidate column without a hit", index));
+    if (exact_map && map != (hit_columns | tail_columns))
+      fail($sformatf("event %0d: candidate map %h, but the layout gives %h", index, map,
+                     hit_columns | tail_columns));
     $display("event %0d (%0s): %0d hits in %0d columns, %0d candidate columns without a hit", index, band,
              model.hits, $countones(hit_columns), hitless);
     event_hits[index] = model.hits;
@@ -331,21 +442,66 @@ module candidates_tb;
   // to 143) above it, with the tails in every third strip.
   task automatic build_events();
     bit order [8] = '{1, 1, 0, 1, 0, 0, 1, 0};
-    int falling [SAMPLES] = '{120, 90, 80, 70, 0, 0};
-    int rising [SAMPLES] = '{0, 0, 70, 80, 90, 120};
     string band;
-    tail = falling;
-    if (case_name == "tail_rising")
-      tail = rising;
-    case (case_name)
+    tail = falling_tail;
+    if (layout_name == "tail_rising" || layout_name == "middle_rising")
+      tail = rising_tail;
+    case (layout_name)
       "tail_falling", "tail_rising", "middle_gap", "early_hit": events = 5;
       "alternating", "split_columns": events = 8;
       "above_full": events = 7;
+      "middle_rising", "sparse_gap", "sparse_first", "sparse_long", "sparse_last": events = 5;
+      "above_full_gap": events = 7;
+      "random_gaps", "random_above": events = 10;
       default: fail("unknown case");
     endcase
+    exact_map = !(layout_name inside {"tail_falling", "tail_rising", "alternating", "above_full", "split_columns",
+                                      "middle_gap", "early_hit"});
     for (int e = 0; e < events; e++) begin
       clear_layout();
-      case (case_name)
+      case (layout_name)
+        "middle_rising": begin
+          hits_in(0, 71);
+          hits_in(252, 323);
+          tails_in(72, 251, 3);
+          band = "columns 0 to 11 and 42 to 53";
+        end
+        "above_full_gap": begin
+          hits_in(0, 89);
+          hits_in(290, 383);
+          tails_in(90, 289, 3);
+          band = "strips 0 to 89 and 290 to 383";
+        end
+        "sparse_gap": begin
+          single_hits_in(0, 17);
+          tails_in(108, 257, 3);
+          hits_in(258, 383);
+          band = "one hit in each of columns 0 to 17, columns 43 to 63";
+        end
+        "sparse_first": begin
+          single_hits_in(0, 0);
+          tails_in(6, 155, 3);
+          hits_in(156, 281);
+          single_hits_in(47, 63);
+          band = "one hit in column 0, columns 26 to 46, one hit in each of columns 47 to 63";
+        end
+        "sparse_long": begin
+          single_hits_in(0, 5);
+          tails_in(36, 245, 3);
+          hits_in(246, 383);
+          band = "one hit in each of columns 0 to 5, columns 41 to 63";
+        end
+        "sparse_last": begin
+          single_hits_in(0, 16);
+          hits_in(102, 227);
+          tails_in(228, 377, 3);
+          single_hits_in(63, 63);
+          band = "one hit in each of columns 0 to 16, columns 17 to 37, one hit in column 63";
+        end
+        "random_gaps":
+          band = random_layout(144);
+        "random_above":
+          band = random_layout(detector.random.percent(50) ? 144 : detector.random.range(145, 192));
         "above_full": begin
           hits_in(200, 383);
           tails_in(0, 199, 5);
@@ -374,14 +530,14 @@ module candidates_tb;
           band = order[e] ? "end" : "start";
         end
         default: begin
-          if (case_name == "alternating" && !order[e]) begin
+          if (layout_name == "alternating" && !order[e]) begin
             hits_in(0, 143);
             tails_in(144, 383, 3);
           end else begin
             hits_in(240, 383);
             tails_in(0, 237, 3);
           end
-          band = (case_name == "alternating" && !order[e]) ? "start" : "end";
+          band = (layout_name == "alternating" && !order[e]) ? "start" : "end";
         end
       endcase
       add_event(e, band);
@@ -479,6 +635,25 @@ module candidates_tb;
                      expected.size()));
   end
 
+  // Cycles that the rule allows when events of more than 144 hits are mixed with others. Event e is written
+  // into its bank in 2,304 cycles, is read once written and once event e - 1 is read, in 2,304 cycles or 16 a
+  // hit if that is more, and event e + 2 may enter the bank after that.
+  function automatic int allowed_cycles();
+    int write_start [MAX_EVENTS];
+    int read_end [MAX_EVENTS];
+    int read_start;
+    for (int e = 0; e < events; e++) begin
+      write_start[e] = (e == 0) ? 0 : write_start[e - 1] + EVENT_CYCLES;
+      if (e >= 2 && read_end[e - 2] > write_start[e])
+        write_start[e] = read_end[e - 2];
+      read_start = write_start[e] + EVENT_CYCLES;
+      if (e >= 1 && read_end[e - 1] > read_start)
+        read_start = read_end[e - 1];
+      read_end[e] = read_start + ((event_hits[e] > 144) ? HIT_CYCLES * event_hits[e] : EVENT_CYCLES);
+    end
+    return write_start[events - 1] + EVENT_CYCLES;
+  endfunction
+
   // Run
   task automatic power_on();
     #1.0;
@@ -524,7 +699,11 @@ module candidates_tb;
     steady = (first_beat_cycle[events - 1] - first_beat_cycle[2]) / (events - 3);
     $display("first beats of events 2 to %0d: %0d cycles apart on average, %0d at most", events - 1, steady,
              largest_gap);
-    if (event_hits[0] > 144) begin
+    if (layout_name == "random_above") begin
+      ok = total <= allowed_cycles();
+      verdict = $sformatf("%0d cycles for %0d events at %0d hits (limit %0d), STALLS %0d", total, events,
+                          total_hits, allowed_cycles(), stalls);
+    end else if (event_hits[0] > 144) begin
       ok = largest_gap <= HIT_CYCLES * event_hits[0];
       verdict = $sformatf("%0d cycles per event at %0d hits (limit %0d), STALLS %0d", largest_gap,
                           event_hits[0], HIT_CYCLES * event_hits[0], stalls);
@@ -543,9 +722,21 @@ module candidates_tb;
     finished = 1'b1;
   endtask
 
+  string random_cases [2] = '{"random_gaps", "random_above"};
+
   initial begin
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("seed=%d", seed));
+
+    // A random case named with a suffix (random_gaps_3) takes its seed from it
+    layout_name = case_name;
+    foreach (random_cases[k])
+      if (case_name.len() > random_cases[k].len() + 1
+          && case_name.substr(0, random_cases[k].len()) == {random_cases[k], "_"}) begin
+        layout_name = random_cases[k];
+        seed = case_name.substr(random_cases[k].len() + 1, case_name.len() - 1).atoi();
+      end
+
     model = new();
     detector = new(model, 32'(seed));
     detector.noise_span = 0;
