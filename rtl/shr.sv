@@ -282,9 +282,10 @@ module shr (
     .gated_clk   (clk_zero_suppress)
   );
 
+  // The queue's registers change only on a push or a pop
   shr_clock_gate u_gate_hit_queue (
     .clk         (clk_core),
-    .enable      (hit_valid | ~unit_idle[6]),
+    .enable      ((hit_valid & hit_ready) | queue_pop),
     .test_enable (scan_en),
     .gated_clk   (clk_hit_queue)
   );

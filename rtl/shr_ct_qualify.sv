@@ -1,8 +1,10 @@
 // The column qualifier applies the hit rule to candidate columns ahead of the reader, in the bank cycles that
-// neither the writer nor the reader uses. While a bank fills it walks up from column 0 through the columns whose
-// last common mode is written, and while the reader scans a bank it walks down from the top. Each walk stops at
-// its first column with a hit, so the columns it passed hold no hit, and the reader leaves them out: those below
-// filled_skip's edge when it takes the bank, and those above scan_skip's edge while it scans.
+// neither the writer nor the reader uses, and marks the columns that it passes without a hit, so that the reader
+// leaves them out. We split the columns into four segments of 16. While a bank fills, the qualifier walks up
+// through the columns whose last common mode is written, and from each column with a hit it goes on at the
+// bottom of the next segment. While the reader scans the bank, it walks down each segment from the top to its
+// first column with a hit, from the segment of the upward walk's last hit upwards. Once both walks are through,
+// the reader meets at most 15 unmarked columns without a hit between two columns that hold one.
 module shr_ct_qualify (
     input  logic         clk,
     input  logic         rst_n,
@@ -50,11 +52,20 @@ module shr_ct_qualify (
     walk_t        walk;
     logic         walk_bank;
     logic         up_done;
-    logic         down_done;
     logic [6:0]   up_from;
-    logic [6:0]   up_decided;
     logic [6:0]   down_below;
-    logic [6:0]   down_decided;
+    logic [4:0]   up_edge [4];
+    logic [4:0]   down_edge [4];
+    logic [3:0]   segment_done;
+    logic [2:0]   up_reached;
+    logic [3:0]   filled_done;
+    logic [3:0]   handed_done;
+    logic [63:0]  down_open;
+    logic [3:0]   segment_open;
+    logic [3:0]   segment_first;
+    logic [63:0]  first_segment;
+    logic         drained;
+    logic         down_end;
     logic [63:0]  final_mask;
     logic [63:0]  up_mask;
     logic [63:0]  down_mask;
@@ -160,7 +171,23 @@ module shr_ct_qualify (
     assign up_mask = up_from[6] ? 64'd0 : ~64'd0 << up_from[5:0];
     assign down_mask = down_below[6] ? ~64'd0 : ~(~64'd0 << down_below[5:0]);
     assign up_candidates = write_map & final_mask & up_mask;
-    assign down_candidates = scan_map & ~scan_lowest & down_mask;
+
+    // Columns of the scan bank that the reader has still to pick, that no walk has passed and whose segment
+    // has found no hit. The downward walk takes the lowest segment that has any.
+    always_comb begin
+        for (int c = 0; c < 64; c++) begin
+            down_open[c] = scan_map[c] & ~scan_lowest[c] & ~scan_skip[c] & ~segment_done[c / 16];
+        end
+        for (int k = 0; k < 4; k++) begin
+            segment_open[k] = down_open[16*k +: 16] != 16'd0;
+        end
+        segment_first = segment_open & (~segment_open + 4'd1);
+        for (int c = 0; c < 64; c++) begin
+            first_segment[c] = segment_first[c / 16];
+        end
+    end
+
+    assign down_candidates = down_open & first_segment & down_mask;
 
     always_comb begin
         up_index = 6'd0;
@@ -176,7 +203,7 @@ module shr_ct_qualify (
     end
 
     assign up_wanted = ~up_done & (up_candidates != 64'd0);
-    assign down_wanted = ~down_done & scan_valid & (down_candidates != 64'd0);
+    assign down_wanted = scan_valid & (down_candidates != 64'd0);
     assign wake = up_wanted | down_wanted;
 
     // A walk ends when its bank changes hands, and the downward walk also yields to the upward one, which
@@ -187,18 +214,31 @@ module shr_ct_qualify (
     assign start_up = (walk == WALK_NONE) & up_wanted & ~bank_full;
     assign start_down = (walk == WALK_NONE) & ~up_wanted & down_wanted & ~scan_start;
 
+    // The upward walk has bounded the hit columns of every segment below that of its last hit from below, so
+    // only the segments from there upwards need a downward walk. The one with the last hit always has it,
+    // which also takes the columns behind the event's last hit out of the reader's way.
+    always_comb begin
+        for (int k = 0; k < 4; k++) begin
+            filled_done[k] = 3'(k + 1) < up_reached;
+        end
+    end
+
+    // A downward walk that has decided its last column ends, so that the next segment starts from its top
+    assign drained = ~current_valid & ~a_valid & ~b_valid & ~c_valid & ~d_valid & ~decide;
+    assign down_end = (walk == WALK_DOWN) & drained & ~down_wanted;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             walk <= WALK_NONE;
             walk_bank <= 1'b0;
             up_done <= 1'b0;
-            down_done <= 1'b0;
             up_from <= 7'd0;
-            up_decided <= 7'd0;
             down_below <= 7'd64;
-            down_decided <= 7'd64;
+            segment_done <= 4'd0;
+            up_reached <= 3'd0;
+            handed_done <= 4'd0;
         end else begin
-            if (abort)
+            if (abort | down_end)
                 walk <= WALK_NONE;
             else if (start_up)
                 walk <= WALK_UP;
@@ -212,37 +252,69 @@ module shr_ct_qualify (
 
             if (bank_full)
                 up_done <= 1'b0;
-            else if ((walk == WALK_UP) & decide & decide_hit)
+            else if ((walk == WALK_UP) & decide & decide_hit & (decide_index[5:4] == 2'd3))
                 up_done <= 1'b1;
 
-            if (scan_start)
-                down_done <= 1'b0;
-            else if ((walk == WALK_DOWN) & decide & decide_hit)
-                down_done <= 1'b1;
-
-            // The upward walk moves on as each column starts; nothing of it survives a hand-over
+            // The upward walk moves on as each column starts, and from a column with a hit to the bottom of the
+            // next segment. Nothing of it survives a hand-over.
             if (bank_full)
                 up_from <= 7'd0;
+            else if ((walk == WALK_UP) & decide & decide_hit)
+                up_from <= {1'b0, decide_index[5:4] + 2'd1, 4'd0};
             else if ((start_up | (walk == WALK_UP)) & column_issued & next_wanted)
                 up_from <= {1'b0, next_index} + 7'd1;
 
-            if (bank_full)
-                up_decided <= 7'd0;
-            else if ((walk == WALK_UP) & decide & ~decide_hit)
-                up_decided <= {1'b0, decide_index} + 7'd1;
-
-            // The downward walk starts again below its last decided column when it was interrupted
-            if (scan_start) begin
+            // Each downward walk starts from the top of its segment. An interrupted one starts there again and
+            // finds its undecided columns still open.
+            if (scan_start | abort | down_end)
                 down_below <= 7'd64;
-                down_decided <= 7'd64;
-            end else begin
-                if ((walk == WALK_DOWN) & decide & ~decide_hit)
-                    down_decided <= {1'b0, decide_index};
-                if (down_abort)
-                    down_below <= ((walk == WALK_DOWN) & decide & ~decide_hit) ? {1'b0, decide_index} : down_decided;
-                else if ((start_down | (walk == WALK_DOWN)) & column_issued & next_wanted)
-                    down_below <= {1'b0, next_index};
+            else if ((start_down | (walk == WALK_DOWN)) & column_issued & next_wanted)
+                down_below <= {1'b0, next_index};
+
+            // Segments whose hit columns the upward walk already bounded from below need no downward walk
+            if (bank_full)
+                up_reached <= 3'd0;
+            else if ((walk == WALK_UP) & decide & decide_hit)
+                up_reached <= {1'b0, decide_index[5:4]} + 3'd1;
+
+            if (bank_full)
+                handed_done <= filled_done;
+
+            if (scan_start)
+                segment_done <= bank_full ? filled_done : handed_done;
+            else if ((walk == WALK_DOWN) & decide & decide_hit)
+                segment_done[decide_index[5:4]] <= 1'b1;
+        end
+    end
+
+    // Columns passed without a hit
+    // Within a segment the upward walk passes a run from the bottom and the downward walk one from the top, so
+    // each segment keeps the edge of its run.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int k = 0; k < 4; k++) begin
+                up_edge[k] <= 5'd0;
+                down_edge[k] <= 5'd16;
             end
+        end else begin
+            for (int k = 0; k < 4; k++) begin
+                if (bank_full)
+                    up_edge[k] <= 5'd0;
+                else if ((walk == WALK_UP) & decide & ~decide_hit & (decide_index[5:4] == 2'(k)))
+                    up_edge[k] <= {1'b0, decide_index[3:0]} + 5'd1;
+
+                if (scan_start)
+                    down_edge[k] <= 5'd16;
+                else if ((walk == WALK_DOWN) & decide & ~decide_hit & (decide_index[5:4] == 2'(k)))
+                    down_edge[k] <= {1'b0, decide_index[3:0]};
+            end
+        end
+    end
+
+    always_comb begin
+        for (int c = 0; c < 64; c++) begin
+            filled_skip[c] = 5'(c % 16) < up_edge[c / 16];
+            scan_skip[c] = 5'(c % 16) >= down_edge[c / 16];
         end
     end
 
@@ -482,14 +554,6 @@ module shr_ct_qualify (
             decide_hit <= (strip_hit & update) != 6'd0;
         if (sample_valid & (d_sample == 3'd5) & (d_pass | ~data_straddle))
             decide_index <= data_index;
-    end
-
-    // Columns passed without a hit
-    always_comb begin
-        for (int c = 0; c < 64; c++) begin
-            filled_skip[c] = 7'(c) < up_decided;
-            scan_skip[c] = 7'(c) >= down_decided;
-        end
     end
 
     assign idle = (walk == WALK_NONE) & ~current_valid & ~select0 & ~select1 & ~a_valid & ~b_valid & ~c_valid
