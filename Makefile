@@ -875,6 +875,8 @@ ci:
 	$(MAKE) lef-order-cases
 	$(MAKE) memory-pairs
 	$(MAKE) s12 s16 GRADE=150
+	$(MAKE) candidates
+	$(MAKE) candidates GRADE=150
 
 # A check that must fail: make MUST_FAIL with MUST_FAIL_ARGS must end with its own FAIL line, which names
 # MUST_FAIL_SAYS, and a pass, a build error or any other ending fails here
