@@ -31,9 +31,12 @@ against the specification and the interface page, before the layout work. Rows S
      - high
      - Candidate map built by the writer. The reader skips columns that cannot hold a hit. Columns that the
        map marks without a hit (pulse tails from earlier triggers) are found by the column qualifier ahead of
-       the reader (specification, section Column qualifier).
-     - ``+test=workload`` (random, low and high bands, ``FIGURE cycles_per_event``, trailer bound) and
-       ``+test=candidates`` (a tail in every third strip outside the band)
+       the reader. It walks each 16-column segment up while the bank fills and down while it is read, so at
+       most 15 unmarked columns without a hit are left between two hit columns (specification, section
+       Column qualifier).
+     - ``+test=workload`` (random, low and high bands, ``FIGURE cycles_per_event``, trailer bound),
+       ``+test=candidates`` (a tail in every third strip outside the band) and ``make candidates`` (19
+       cases, eight with runs of 25 to 40 such columns between hit columns, in CI at 117.5 and 150 MHz)
    * - R2
      - The last cluster of an event waits for the next event's first hit, and an event without hits gets no
        trailer.

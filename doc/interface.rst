@@ -239,16 +239,15 @@ Throughput and latency
 ----------------------
 
 With ``m_axis_tready`` held high the block accepts back-to-back events of up to 144 hits each without lowering
-``s_axis_tready`` (2,304 cycles per event). This holds with candidate columns without a hit ahead of an event's
-hits and behind them, such as the tails of earlier triggers' pulses. It does not yet hold where about 40 such
-columns lie between two hit columns of one event: the input then lost 136 cycles an event in the cases
-measured (an open item of the design). Each hit costs 16 cycles of the four fit lanes. The latency from a
-hit's pop off the hit queue to its fit result is at most 26 cycles, and ``FIT_LATENCY`` keeps the largest value
-seen. It is counted to the cycle in which the result is ready in the result buffer, so output backpressure does
-not add to it. Under the same conditions the trailer of an event leaves at most 3,456 cycles (1.5 event periods) after
-the event's last beat was accepted. With more hits, or with ``m_axis_tready`` held low, the block slows down
-without loss: the record FIFO fills, clustering and fitting stop taking new hits, the hit queue fills, the bank
-being read is held, and ``s_axis_tready`` stays low before the first beat of the next event.
+``s_axis_tready`` (2,304 cycles per event), wherever the hits lie and whatever the other strips carry, such as
+the tails of earlier triggers' pulses. Each hit costs 16 cycles of the four fit lanes, so an event of more than
+144 hits takes 16 cycles a hit. The latency from a hit's pop off the hit queue to its fit result is at most 26
+cycles, and ``FIT_LATENCY`` keeps the largest value seen. It is counted to the cycle in which the result is ready
+in the result buffer, so output backpressure does not add to it. Under the same conditions the trailer of an
+event leaves at most 3,456 cycles (1.5 event periods) after the event's last beat was accepted. With more hits,
+or with ``m_axis_tready`` held low, the block slows down without loss: the record FIFO fills, clustering and
+fitting stop taking new hits, the hit queue fills, the bank being read is held, and ``s_axis_tready`` stays low
+before the first beat of the next event.
 
 APB
 ---

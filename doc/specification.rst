@@ -89,8 +89,8 @@ The pipeline runs west to east. Every unit is in the ``clk_core`` domain except 
      - reads the candidate columns of a full bank through a 6x6 transposing register, subtracts the common
        mode, releases the bank
    * - ``shr_ct_qualify``
-     - applies the hit rule to candidate columns ahead of the reader, in free bank cycles, so that the reader
-       leaves out the columns without a hit at the ends of the map
+     - applies the hit rule to candidate columns ahead of the reader, in free bank cycles, and marks those
+       without a hit in each 16-column segment, which the reader leaves out
    * - ``shr_zero_suppress``
      - applies the hit rule to the six strips of a column, pushes hits in strip order, counts them
    * - ``shr_hit_queue``
@@ -160,17 +160,39 @@ testbench's ``candidates`` run).
 the reader uses, and applies the hit rule to them one sample word at a time. Each strip keeps the largest
 sample so far, whether sample 0 still is that largest, its last two over-threshold bits and whether it has had
 a run, so the rule needs one value per strip. A column that spans two groups is read in two passes, one per
-group's common-mode word. The qualifier makes two walks, each stopping at its first column with a hit:
+group's common-mode word.
 
-- While a bank fills, it walks up from column 0 through the columns whose groups have their sample-5
-  common mode written. When the bank is handed over, the reader leaves out every candidate column below the
-  walk's last column without a hit.
-- While the reader scans a bank, it walks down from the highest candidate column above the reader's next
-  one, and the reader leaves out every column from the walk's last column without a hit upwards.
+The qualifier marks the candidate columns that it passes without a hit, and the reader leaves them out. The 64
+columns form four segments of 16 (segment ``k`` holds columns ``16k`` to ``16k+15``), and the qualifier makes
+two kinds of walk:
 
-The walks never change a map register. The upward walk has the harder deadline, so the downward one yields to
-it and starts again below its last decided column. Only the first column with a hit of each walk is read
-twice. The qualifier has its own unit clock gate, open only while it walks.
+- While a bank fills, the upward walk goes up from column 0 through the candidate columns whose groups have
+  their sample-5 common mode written. From each column with a hit it goes on at the bottom of the next
+  segment. Each segment keeps the edge of the run that the walk passed from the segment's bottom, and when
+  the bank is handed over the reader leaves out the columns of that run (``filled_skip``).
+- While the reader scans the bank, a downward walk runs in each segment from the segment of the upward walk's
+  last hit upwards, or in every segment if the upward walk found no hit, lowest segment first. Each goes down
+  from the top of its segment and stops at the first column with a hit, never going below the reader's next
+  column. Each segment keeps the edge of the run passed from its top, and the reader leaves out those
+  columns as well (``scan_skip``).
+
+The upward walk enters every segment up to that of its last hit at the segment's bottom, so in the segments
+below that one it has already marked the columns below the first hit, and they get no downward walk. The
+segment with the event's last hit always gets one, and it takes the columns behind the last hit out of the
+reader's way, as do the walks of the segments above. Once both walks are through, the reader meets at most 15
+unmarked columns without a hit between two columns that hold one. At about seven cycles a column these cost
+the reader about 105 cycles, which the hit queue and the column registers cover.
+
+For example, take an event with hits in columns 0 to 11 and 52 to 63 and tails in columns 12 to 51. The
+upward walk finds a hit in column 0 and goes on at column 16. It passes columns 16 to 51 without a hit and
+stops at column 52, so segments 1 and 2 and columns 48 to 51 are marked. Only segment 3 gets a downward walk,
+which stops at once at column 63. The reader then reads columns 12 to 15 as the only columns without a hit.
+
+The walks never change a map register. The upward walk has the harder deadline, so a downward walk yields to
+the upward walk of the other bank. An interrupted downward walk starts again from the top of its segment,
+where the columns that it has passed are already marked, and a downward walk that has decided its last column
+ends. Each walk reads every column with a hit at which it stops once more than the reader does, so up to four
+columns a walk are read twice in each bank. The qualifier has its own unit clock gate, open only while it walks.
 
 Internal interfaces
 -------------------

@@ -198,15 +198,22 @@ The bench's runs are ``workload``, ``idle``, ``partial``, ``registers``, ``core_
 run time on the RTL of commit 92b119b at 8.51 ns (one run after another, outside ``make bench``), 1.1 s of it in
 ``framing``, against a budget of 40 s.
 
-``make candidates`` (``tests/cases/candidates/``) measures the rate in seven layouts of candidate columns without
-a hit, with every record checked against the model and ``STALLS`` against the bench's own count: falling and
-rising tails ahead of a band, bands alternating between the ends of the event, 184 hits above full load,
-columns made candidates by two strips of which neither has a run, and 40 such columns between two groups of hit
-columns of one event (``middle_gap``, ``early_hit``). The first five pass at 117.5 MHz, 135 MHz and in the
-150 MHz derivative's configuration, and each failed on the RTL before the column qualifier. The last two fail:
-the qualifier's walks stop at their first column with a hit, so the reader still reads the columns between two
-hit columns while the lanes run dry, and the input loses 136 cycles an event from event 2 on, as before. They
-stand in ``signoff/pending`` (``runs/candidates.rst``). ``make candidates`` is not part of CI while they fail.
+``make candidates`` (``tests/cases/candidates/``) measures the rate in 19 cases of candidate columns without a
+hit, with every record checked against the model and ``STALLS`` against the bench's own count. Thirteen fixed
+layouts place such columns ahead of a band of hits and behind it, in bands alternating between the ends of the
+event, at 184 hits above full load, as columns made candidates by two strips of which neither has a run, and in
+runs of 25 to 40 columns between hit columns of one event (``middle_gap``, ``early_hit``, ``middle_rising``,
+``above_full_gap`` and four layouts with single hits around the run). Six random layouts, four at 144 hits and
+two with about half of the events above, are judged against the interface page's rate. From ``middle_rising``
+on, the bench also checks the candidate map against the specification's rule. On the RTL of commit 577c66e all
+19 cases pass at 117.5 MHz and in the 150 MHz derivative's configuration, and CI runs both. They were not run
+at 135 MHz on this RTL. The first seven layouts failed on the RTL before the column qualifier. On the RTL of
+commit f3d03db, whose walks stopped at their first column with a hit, every layout with a run between hit
+columns but ``sparse_gap`` still failed, seven in all (``runs/candidates.rst``).
+
+The random layouts as drawn did not find that stall. All six passed on f3d03db, as did ``random_gaps`` with
+seeds 5 to 24, and the longest run between two blocks of hit columns in the six committed seeds is 28 columns.
+The fixed cases measure runs between hit columns, and the random ones guard the other layouts.
 
 Counter clear against an increment
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -881,6 +888,11 @@ drops a 2 ns pulse 0 to 63 cycles after an event's last beat with ``scan_mode`` 
 and that the next event is exact, and kills it. ``u_cluster.record_valid`` without its reset was not drawn.
 Coverage on the same runs: 99.73% of lines and 99.49% of branches (release 2.0's configuration), 99.73% and
 99.50% (the derivative's).
+
+The segment walks of commit 577c66e changed the draw again. The same check in release 2.0's configuration, on
+that RTL before a rename of one signal, scored 99.7% of lines and 99.4% of branches and caught every control
+mutant. The one survivor is again ``queue_pop`` in ``u_fit_result``'s entry age. The derivative's
+configuration's figures on this RTL are not recorded here.
 
 The 150 MHz derivative
 ----------------------
