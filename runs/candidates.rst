@@ -187,19 +187,20 @@ are in use, and ``above_full`` 102 per event. ``split_columns`` loses exactly wh
 qualifier takes it to 2,304 cycles per event, since it applies the hit rule strip by strip rather than the map's
 column rule.
 
-Misses
-------
+Misses of the first qualifier
+-----------------------------
 
-``middle_gap`` and ``early_hit`` fail on the present RTL, with the same figures as before the qualifier. In both,
-``s_axis_tready`` first falls 4,608 cycles after the first beat of event 0, in the cycle in which the first beat
-of event 2 is offered, and from there on the first beats are 2,440 cycles apart, 136 more than an event's
-2,304. The qualifier walks up from column 0 while a bank fills and down from column 63 while it is read, and each
-walk stops at its first column with a hit. Columns without a hit that lie between two hit columns of one event
-are therefore still read by the reader, about seven cycles each, while the lanes drain the eight-entry hit queue.
-Forty such columns cost more than that queue holds. The promise of the interface page covers every event of up
-to 144 hits, so both cases stay in the target as failing, and ``make candidates`` ends non-zero until the RTL
-takes them. The same layouts with 10 or 20 hitless columns between the two hit groups ran at 2,304 cycles per
-event in a trial build outside the target.
+``middle_gap`` and ``early_hit`` failed on the RTL of 613ac14 and 92b119b, with the same figures as before the
+qualifier. In both, ``s_axis_tready`` first fell 4,608 cycles after the first beat of event 0, in the cycle in
+which the first beat of event 2 was offered, and from there on the first beats were 2,440 cycles apart, 136 more
+than an event's 2,304. That qualifier walked up from column 0 while a bank filled and down from column 63 while
+it was read, and each walk stopped at its first column with a hit. Columns without a hit that lie between two hit
+columns of one event were therefore still read by the reader, about seven cycles each, while the lanes drained
+the eight-entry hit queue. Forty such columns cost more than that queue holds. The promise of the interface page
+covers every event of up to 144 hits, so both cases stayed in the target as failing, and ``make candidates``
+ended non-zero until the segment walks of commit 577c66e mended them (section Runs between hit columns). The same
+layouts with 10 or 20 hitless columns between the two hit groups ran at 2,304 cycles per event in a trial build
+outside the target.
 
 Checks that the testbench itself can fail: every case failed on 613ac14^ as shown, and on a copy of ``rtl/``
 whose amplitude rounds with +63 instead of +64 both cases tried stopped at the first cluster record::
@@ -209,13 +210,32 @@ whose amplitude rounds with +63 instead of +64 both cases tried stopped at the f
 Runs between hit columns
 ------------------------
 
-The cases from ``middle_rising`` on were run on an export of the RTL of commit f3d03db, with the command below.
-The seven earlier cases gave the figures of the 613ac14 column above, case for case::
+The cases from ``middle_rising`` on were run on an export of the RTL of commit f3d03db, with the commands below.
+The seven earlier cases gave the figures of the 613ac14 column above, case for case, and GRADE=150 gave the
+figures of GRADE=117::
 
     git archive f3d03db rtl | tar -x -C build/cand41_before/
     make candidates GRADE=117 THREADS=4 CANDIDATES_RTL_DIR=build/cand41_before/rtl
+    make candidates GRADE=150 THREADS=4 CANDIDATES_RTL_DIR=build/cand41_before/rtl
 
-.. list-table:: Cycles, and STALLS, at GRADE=117
+The column after the mend is the RTL of commit 577c66e, whose walks cover every 16-column segment
+(specification, section Column qualifier). It was run at GRADE=117 and GRADE=150 on that RTL and on the same
+RTL before a rename of one signal, and again on an export of the commit for this record::
+
+    git archive 577c66e rtl | tar -x -C build/docs41/
+    make candidates GRADE=117 THREADS=2 RESULTS_DIR=build/docs41/r117 CANDIDATES_RTL_DIR=build/docs41/rtl
+    make candidates GRADE=150 THREADS=2 RESULTS_DIR=build/docs41/r150 CANDIDATES_RTL_DIR=build/docs41/rtl
+
+All 19 cases passed in both configurations with the same figures, the seven earlier cases at 11,520 and 18,432
+cycles without a stall and ``above_full`` at 2,944 cycles per event (STALLS 3,086), so the misses of f3d03db and
+of the first qualifier are mended. ``random_above_2`` ends 30 cycles sooner than on f3d03db. ``make ci`` runs
+``make candidates`` at GRADE=117 and GRADE=150 from commit cb8992a on. Lines of the GRADE=150 run::
+
+    pass  candidates middle_gap on build/docs41/rtl: 11520 cycles for 5 events (2304 per event, limit 2304), STALLS 0
+    pass  candidates above_full_gap on build/docs41/rtl: 2944 cycles per event at 184 hits (limit 2944), STALLS 3086
+    pass  candidates random_above_2 on build/docs41/rtl: 24986 cycles for 10 events at 1580 hits (limit 25088), STALLS 1946
+
+.. list-table:: Cycles, and STALLS, at GRADE=117 and GRADE=150 alike
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -225,39 +245,39 @@ The seven earlier cases gave the figures of the 613ac14 column above, case for c
      - Expected
    * - ``middle_rising``
      - 11,613, STALLS 93: FAIL
-     - not run yet
+     - 11,520, STALLS 0: pass
      - 11,520
    * - ``above_full_gap``
      - 3,031 per event: FAIL
-     - not run yet
+     - 2,944 per event: pass
      - 2,944
    * - ``sparse_gap``
      - 11,520, STALLS 0: pass
-     - not run yet
+     - 11,520, STALLS 0: pass
      - 11,520
    * - ``sparse_first``
      - 11,661, STALLS 141: FAIL
-     - not run yet
+     - 11,520, STALLS 0: pass
      - 11,520
    * - ``sparse_long``
      - 11,804, STALLS 284: FAIL
-     - not run yet
+     - 11,520, STALLS 0: pass
      - 11,520
    * - ``sparse_last``
      - 11,628, STALLS 108: FAIL
-     - not run yet
+     - 11,520, STALLS 0: pass
      - 11,520
    * - ``random_gaps_1`` to ``_4``
      - 23,040, STALLS 0 each: pass
-     - not run yet
+     - 23,040, STALLS 0 each: pass
      - 23,040
    * - ``random_above_1``
      - 23,563 at 1,561 hits, STALLS 523: pass
-     - not run yet
+     - 23,563 at 1,561 hits, STALLS 523: pass
      - 23,664
    * - ``random_above_2``
      - 25,016 at 1,580 hits, STALLS 1,976: pass
-     - not run yet
+     - 24,986 at 1,580 hits, STALLS 1,946: pass
      - 25,088
 
 In the failing cases at 144 hits, ``s_axis_tready`` first falls in the cycle in which event 2 is offered (event 3
@@ -267,7 +287,7 @@ hit. ``middle_rising``, with 30 columns of rising tails between its hit columns,
 where ``middle_gap`` with 40 columns of falling tails loses 294. ``sparse_gap`` passes, while ``sparse_long``, with
 six single hits ahead of 35 columns, loses 100 cycles an event.
 
-The random layouts have not found the miss. ``random_gaps`` with seeds 5 to 24 also gave 23,040 cycles and no
+The random layouts did not find the miss. ``random_gaps`` with seeds 5 to 24 also gave 23,040 cycles and no
 stall on f3d03db. In the six seeded runs of ``make candidates`` the longest run between two blocks is 28 columns,
 and the fixed cases that fail have runs of 25 to 40. The fixed cases measure the miss, and the random ones
 guard the other layouts.
@@ -279,6 +299,6 @@ outside the target that renders rising tails at the pedestal stopped at the firs
 
     FAIL  candidates random_gaps_1 on build/cand41_check/rtl: event 0: candidate map ffff07fc0007faff, but the layout gives fffffffdffbfffff
 
-Not run: other seeds of the fixed cases and of ``random_above``, the new cases at GRADE=135 and GRADE=150,
+Not run: other seeds of the fixed cases and of ``random_above``, any case at GRADE=135 on f3d03db or 577c66e,
 masked strips, noise on the quiet strips, netlist simulation, and periods other than each grade's own (the
 cycle counts depend on the period only through the APB set-up).

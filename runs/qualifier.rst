@@ -120,3 +120,75 @@ not taken, and the signed-off layouts stand.
 Not done: releases 2.1 and 3.0 were not tuned further; one trial of
 release 2.1 with ``-may_skew 0`` added to the tree builder's options built the same tree (188 ps kept back,
 1,631 buffers) and was stopped before its power check. ``make paths`` was not run on the new layouts.
+
+Segment walks
+-------------
+
+On the landed RTL of 92b119b each walk stopped at its first column with a hit. Candidate columns without a hit
+that lay between two hit columns of one event therefore stayed in the reader's map, and the reader read them at
+about seven cycles each while the lanes drained the hit queue. A run of more than about 25 such columns stalled
+the input at full load. Seven of the 19 cases of ``make candidates`` failed on that RTL (exported from commit
+f3d03db) at GRADE=117 and GRADE=150, among them ``middle_gap`` with 11,814 cycles for five events against
+11,520 (``runs/candidates.rst``).
+
+Commit 577c66e splits the 64 columns into four segments of 16 (specification, section Column qualifier). The
+upward walk goes on at the bottom of the next segment from each column with a hit, and while the reader scans
+the bank a downward walk runs in each segment from that of the upward walk's last hit upwards. The reader then
+meets at most 15 unmarked columns without a hit between two hit columns, which the hit queue and the column
+registers cover. A downward walk that has decided its last column now ends, where it used to hold the unit's
+clock gate open until the reader's next bank.
+
+Each trial was laid out with ``make build/RELEASE/final.gds`` in a results folder of its own, then timed and
+priced by sign-off's ``power`` and ``slack`` checks (``--only``) and measured by ``make check-utilization``.
+Releases 2.1 and 3.0 are not carried forward, so only release 2.0 and the derivative were laid out.
+
+.. list-table:: Trial layouts of the segment walks: full-load power (mW), worst setup and hold slack (ns),
+   utilization, and the qualifier after synthesis in release 2.0
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - RTL
+     - Release 2.0 (goal 35.29 mW, 52% +- 2)
+     - 150 MHz derivative (no power goal, 52% +- 2)
+     - Qualifier after synthesis
+   * - 92b119b, first walks (before)
+     - 35.24, +0.834, +0.054, 53.1%
+     - 45.40, +0.456, +0.019, 53.5%
+     - 2,526 cells, 363 flops
+   * - t6, a 64-bit mask of passed columns for each walk
+     - 34.91, +0.891, +0.042, 53.5%
+     - 46.00, +0.522, +0.030, 54.2% (fails)
+     - 2,955 cells, 487 flops
+   * - t7, an edge per segment for each walk (577c66e before a rename)
+     - 34.70, +0.878, +0.046, 53.3%
+     - 45.26, +0.467, +0.052, 53.8%
+     - 2,706 cells, 399 flops
+   * - t8, 577c66e (landed)
+     - power and slack to follow, 53.3%
+     - power and slack to follow, 53.8%
+     - not counted
+
+The first form, t6, kept every column that a walk passed in a 64-bit mask for each walk. It added 124 flops to
+the unit and took the derivative's layout to 54.2%, over its 54% bound. Within a segment the upward walk
+passes a run from the bottom and the downward walk a run from the top, so t7 keeps only the edge of each run,
+20 flops for either walk. That brought the unit back to 399 flops and the derivative to 53.8%, and it is the
+landed form.
+
+The longer walks read more. In ``+test=workload`` the qualifier's bank reads went from 184 on f3d03db to 360 on
+577c66e (RTL simulation of the locked bench). Each walk reads every column with a hit at which it stops once
+more than the reader does, up to one per segment for each walk. The hit queue's unit gate now opens only on a
+push or a pop, ``(hit_valid & hit_ready) | queue_pop`` in place of ``hit_valid | ~unit_idle[6]``, which pays for
+those reads. Trial q-t5 above had tried that enable alone. With both changes release 2.0 draws 34.70 mW in t7,
+0.54 mW under 92b119b's layout.
+
+On 577c66e's RTL ``make bench`` passed all twelve runs (2,304 cycles per event, fit latency 25 cycles), and
+``make candidates`` passed all 19 cases at GRADE=117 and GRADE=150. Sign-off's ``lock``, ``design``, ``bench``,
+``coverage`` and ``mutants`` checks on ``signoff/shr_lp.toml``, on the same RTL before the rename, gave 99.7% of
+lines, 99.4% of branches, every control mutant caught and one survivor, ``u_fit_result.queue_pop`` in the entry
+age, as before.
+
+Not done: t8's power and slack, which come from its sign-off, the qualifier's synthesis figures on t8, layouts
+of releases 2.1 and 3.0, ``make paths`` on the new layouts, ``make candidates`` at GRADE=135, and coverage and
+mutants in the derivative's configuration outside CI.
+
+Sign-off runs follow.
