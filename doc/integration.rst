@@ -3,26 +3,31 @@ Integration
 
 The strip hit reconstructor is delivered as one hardened block, ``shr``, for the two instances of the readout
 concentrator (one per sensor side), in two grades: 117.5 MHz (``clk_core`` at 8.51 ns) and 135 MHz (7.40 ns).
-The grades share the RTL, the outline, every pin and the power grid, so either can be placed where the other
-was planned. Release 3.0, a compact derivative of the 117.5 MHz grade in a smaller outline, has a section of
-its own below. They differ in their timing models, hand-off constraints and power. This page is what the top level
-needs to place, connect, power, clock, time and test the block. Ports and registers are in the interface page,
-and the figures below come from layouts run8 (117.5 MHz) and run135-1 (135 MHz) of commit a30019c and their
-sign-off runs unless a row says otherwise. The 117.5 MHz grade is handed off as release 2.0 and the 135 MHz grade as release 2.1. Both are layouts of the
-same RTL (``rtl/``), with the same outline, pins, power grid and macro places and the same reset behaviour;
-``make views`` builds release 2.0's views into ``build/shr_lp/views/`` and ``make views GRADE=135`` release
-2.1's into ``build/shr_135_lp/views/``. Release 2.0 draws 34.80 mW at full load in sign-off's power check,
-against 39.21 mW for release 1.3 of the same grade, and release 2.1 draws 40.28 mW, against 45.05 mW for the 135
-MHz grade's release 1.3. The clock reaches the registers up to 2.22 ns after the port at the slow corner in
-release 2.0 and up to 1.97 ns in release 2.1. Release 2.1 takes the place of the 135 MHz grade's release 1.3,
-the metal-only ECO of run135-1's layout, whose reset behaviour (design review rows S15 and S16) differed from
-release 2.0's.
+The grades share the outline, every pin and the power grid, so either can be placed where the other was
+planned. Release 3.0, a compact derivative of the 117.5 MHz grade in a smaller outline, has a section of its own
+below. This page is what the top level needs to place, connect, power, clock, time and test the block. Ports and
+registers are in the interface page.
+
+The 117.5 MHz grade is handed off as release 2.0, the layout of the present RTL (``rtl/``) with the column
+qualifier's segment walks, and the 135 MHz grade as release 2.1, the layout of the tag ``v2.1``, built from that
+tag's RTL. Release 2.1 was not carried forward to the column qualifier, so it keeps the full-load stall of
+candidate columns without a hit (release history, section Column qualifier). Both releases have the same
+outline, pins, power grid and macro places and the same reset behaviour, and they differ in their RTL, timing
+models, hand-off constraints and power. Release 2.0's figures below come from run lp117-5, the sign-off of a
+clean checkout of commit 6a4bcd9, and its own checks, and release 2.1's from run lp135-2 at the tag, unless a
+row says otherwise.
+
+Release 2.0 draws 34.70 mW at full load in sign-off's power check, against 39.21 mW for release 1.3 of the same
+grade, and release 2.1 draws 40.28 mW, against 45.05 mW for the 135 MHz grade's release 1.3. The clock reaches
+the registers up to 2.30 ns after the port at the slow corner in release 2.0 and up to 1.97 ns in release 2.1.
+Release 2.1 takes the place of the 135 MHz grade's release 1.3, the metal-only ECO of run135-1's layout, whose
+reset behaviour (design review rows S15 and S16) differed from release 2.0's.
 
 Views
 -----
 
-``make views`` rebuilds every view of release 2.0 into ``build/shr_lp/views/``, and ``make views GRADE=135``
-those of release 2.1 into ``build/shr_135_lp/views/``. The abstract, the
+``make views`` rebuilds every view of release 2.0 into ``build/shr_lp/views/``, and ``make views GRADE=135`` on a
+checkout of the tag ``v2.1`` those of release 2.1 into ``build/shr_135_lp/views/``. The abstract, the
 timing models and the hand-off constraints are also released, in ``views/`` for the 117.5 MHz grade and in
 ``views/shr_135/`` for the 135 MHz grade, and sign-off checks at every run that the released files equal a
 rebuild from the same layout. The earlier releases' views stand in ``views/release_1.3/``,
@@ -69,10 +74,12 @@ takes the port's slew as an ideal ramp and read ``clk_core`` up to 28 ps late at
 1.3's layouts the models lie within 10.5 ps (117.5 MHz) and 17.5 ps (135 MHz) of sign-off's flat timing at every
 port, in both modes and at both corners, against the 20 ps that ``make views-compare`` allows. The largest
 difference is on ``s_axis_tdata[9]``, and every other port of either grade is within 7.0 ps (``runs/views.rst``).
-On release 2.0 the models lie within 15.9 ps of sign-off's flat timing (``s_axis_tdata[7]``, slow corner) and
-the hand-off constraints within 5.6 ps of sign-off's reading (``make views-compare`` on the layout of
-``runs/power_lp.rst``). On release 2.1 they lie within 15.0 ps (``s_axis_tuser[2]``, slow corner) and 6.4 ps
-(``make views-compare GRADE=135`` on run lp135-R1's layout).
+On release 2.0 the models lie within 19.6 ps of sign-off's flat timing (``s_axis_tdata[2]``, slow corner,
+``func``), 18.8 ps in ``shift`` and 14.3 ps at the fast corner, and the hand-off constraints within 3.2 ps of
+sign-off's reading (``apb_pwdata[25]``, slow corner). These come from ``make views-compare`` on lp117-5's layout,
+the working build with the parasitics of lp117-5's sign-off. Note that the largest model difference is only
+0.4 ps under the 20 ps allowed. On release 2.1 they lie within 15.0 ps (``s_axis_tuser[2]``, slow corner) and
+6.4 ps (``make views-compare GRADE=135`` on run lp135-R1's layout, the same layout as lp135-2).
 The correction assumes the top level's clock driver at the pin, so a top level should keep 20 ps on the block's
 port paths or time the block flat.
 
@@ -134,10 +141,11 @@ TopMetal2 straps at least 10 um wide over each instance, one ``VDD`` and one ``V
 full TopVia2 array at every crossing with a TopMetal1 strap of the same net.
 
 Sign-off feeds the static drop analysis at exactly those crossings. At full load (typical corner, macros
-included) the block's own drop is 1.27 mV on ``VDD`` and 0.87 mV on ``VSS`` (0.11% and 0.07% of the supply) at 39.14 mW at 117.5 MHz and 1.72 mV and 1.19 mV (0.14% and 0.10%) at 44.93 mW at 135 MHz. Fed only at the north and south
-ends of its straps, as if no TopMetal2 crossed the block, it was 3.47 mV (0.29%) on run5. The block keeps its
-drop within 1.5% of the supply, so the chip's grid may take the other 1.5% of the 3% budget from the pads to the
-crossings (run record of the static drop).
+included) the block's own drop is 0.851 mV on ``VDD`` and 0.704 mV on ``VSS`` (0.07% and 0.06% of the supply) at
+34.70 mW in release 2.0 (lp117-5), and 0.91 mV (0.08%) on the worse rail at 40.28 mW in release 2.1 (lp135-2).
+Fed only at the north and south ends of its straps, as if no TopMetal2 crossed the block, it was 3.47 mV (0.29%)
+on run5, a layout before release 1.0. The block keeps its drop within 1.5% of the supply, so the chip's grid may
+take the other 1.5% of the 3% budget from the pads to the crossings (run record of the static drop).
 
 Clocks and timing
 -----------------
@@ -145,7 +153,8 @@ Clocks and timing
 The arrival of each clock at the registers, from its port, is given below for the register nearest each clock's
 mean arrival (the reference point of the port budgets) and for the latest register.
 
-.. list-table:: Clock arrival at the registers, ns, early / late with the 5% derate (views of releases 2.0 and 2.1, run8 and run135-1)
+.. list-table:: Clock arrival at the registers, ns, early / late with the 5% derate (views of release 2.0 from
+   lp117-5's layout and of release 2.1 from lp135-2's)
    :header-rows: 1
 
    * - Grade
@@ -155,43 +164,23 @@ mean arrival (the reference point of the port budgets) and for the latest regist
      - Largest insertion, slow corner
    * - 117.5 MHz, release 2.0
      - ``clk_core``
-     - 1.955 / 2.161
+     - 1.996 / 2.206
      - 0.812 / 0.898
-     - 2.216 to a flop (own insertion-delay script)
+     - 2.298 to a flop (own insertion-delay script, lp117-5)
    * - 117.5 MHz, release 2.0
      - ``pclk``
-     - 0.550 / 0.608
-     - 0.236 / 0.261
-     -
-   * - 117.5 MHz, run8
-     - ``clk_core``
-     - 1.715 / 1.896
-     - 0.743 / 0.822
-     - 1.936 to a flop (own insertion-delay script)
-   * - 117.5 MHz, run8
-     - ``pclk``
-     - 0.556 / 0.615
-     - 0.238 / 0.263
+     - 0.582 / 0.644
+     - 0.241 / 0.266
      -
    * - 135 MHz, release 2.1
      - ``clk_core``
      - 1.736 / 1.919
      - 0.729 / 0.806
-     - 1.965 to a flop (own insertion-delay script)
+     - 1.965 to a flop (own insertion-delay script, lp135-2)
    * - 135 MHz, release 2.1
      - ``pclk``
      - 0.578 / 0.639
      - 0.244 / 0.269
-     -
-   * - 135 MHz, run135-1
-     - ``clk_core``
-     - 1.544 / 1.706
-     - 0.673 / 0.744
-     - 1.714 to a flop (own insertion-delay script)
-   * - 135 MHz, run135-1
-     - ``pclk``
-     - 0.546 / 0.604
-     - 0.236 / 0.261
      -
 
 The deserializer and the framer expect ``clk_core`` to reach the block's registers up to 2.7 ns after their
@@ -206,8 +195,8 @@ port budgets are counted from the clock arrivals above, which differ between the
 file for each mode and corner, named after both (``shr_func_slow_1p08V_125C.sdc``). Each file holds the
 periods, uncertainties, derates, drivers, loads and port budgets of the specification, and a comment above the
 budgets gives the arrivals that they include. For example, the 3.4 ns budget of the west inputs is written as
-``set_input_delay -clock clk_core -max 5.561`` in release 2.0's functional file for the slow corner,
-which is 3.4 ns plus the late arrival of 2.161 ns. ``make views`` writes the files from the committed constraints
+``set_input_delay -clock clk_core -max 5.606`` in release 2.0's functional file for the slow corner,
+which is 3.4 ns plus the late arrival of 2.206 ns. ``make views`` writes the files from the committed constraints
 (``flow/views_sdc.tcl``), and they are never edited by hand.
 
 The top level reads the file of the mode and corner that it times, times the block flat from ``shr.v`` and the
@@ -243,8 +232,9 @@ core reset follows at once, and one that ended with ``apb_pslverr`` was either w
 Test
 ----
 
-Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``: seven on ``clk_core`` with 849 or 850 flops each
-and one on ``pclk`` with 99 (both grades), so no chain crosses a domain and none needs a lockup latch.
+Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``: seven on ``clk_core`` and one on ``pclk``, so no
+chain crosses a domain and none needs a lockup latch. The ``clk_core`` chains hold 907 or 908 flops each and the
+``pclk`` chain 97 in release 2.0 (6,449 flops in lp117-5's layout). Release 2.1's chains hold 6,046 flops.
 
 - Shift: ``scan_mode`` = 1, ``scan_en`` = 1, both clocks at up to 25 MHz. ``scan_in`` has 16 ns of input delay
   and ``scan_out`` 16 ns of output delay in the 40 ns period, counted from the clock arrivals above.
@@ -267,14 +257,12 @@ and the corner-turn banks through the datapath.
 Power
 -----
 
-Power of run8 and run135-1 at the three loads of the testbench (``make power``), each over its load window at
-the grade's clock, with standard cells and macros apart. Release 2.0 of the 117.5 MHz grade draws 15.71 mW in
-its standard cells at full load at the typical corner, 1.38 mW at idle (8.8%) and 4.44 mW at partial load
-(28.3%), with the macros as before (``runs/power_lp.rst``), and its own reports stand in
-``build/shr_lp/views/power/``. Release 2.1 of the 135 MHz grade draws 18.31 mW, 1.54 mW (8.4%) and 5.10 mW
-(27.8%), with 18.40 mW, 0.00 mW and 1.47 mW in the macros (``runs/power_135.rst``), and its reports stand in
-``build/shr_135_lp/views/power/``. The table gives run8 and run135-1. Macro figures are estimates, because the timer weights
-each access energy by the product of the enable duty cycles.
+The table gives power at the three loads of the testbench (``make power``), each over its load window at the
+grade's clock, with standard cells and macros apart. Release 2.0's rows come from lp117-5's layout, whose
+reports stand in ``build/shr_lp/views/power/``. Release 2.1's come from its power record (``runs/power_135.rst``),
+which gives the slow corner only as shares of full load, 8.3% at idle and 27.9% at partial load. A build of the
+tag ``v2.1`` writes its reports into ``build/shr_135_lp/views/power/``. Macro figures are
+estimates, because the timer weights each access energy by the product of the enable duty cycles.
 
 .. list-table:: Power in mW
    :header-rows: 1
@@ -289,88 +277,76 @@ each access energy by the product of the enable duty cycles.
    * - 117.5 MHz
      - typical (1.2 V, 25 C)
      - full (``workload``)
-     - 19.97
-     - 16.01
-     - 35.98
+     - 15.53
+     - 16.03
+     - 31.56
      -
    * - 117.5 MHz
      - typical
      - idle
-     - 2.21
+     - 1.39
      - 0.00
-     - 2.22
-     - 11.1% (target 15%)
+     - 1.39
+     - 9.0% (target 15%)
    * - 117.5 MHz
      - typical
      - partial
-     - 5.86
-     - 1.28
-     - 7.15
-     - 29.4% (target 40%)
+     - 4.50
+     - 1.29
+     - 5.80
+     - 29.0% (target 40%)
    * - 117.5 MHz
      - slow (1.08 V, 125 C)
      - full
-     - 15.98
-     - 13.40
-     - 29.38
+     - 12.53
+     - 13.42
+     - 25.95
      -
    * - 117.5 MHz
      - slow
      - idle / partial
-     - 1.76 / 4.70
-     - 0.01 / 1.02
-     - 1.77 / 5.72
-     - 11.0% / 29.4%
+     - 1.12 / 3.64
+     - 0.01 / 1.03
+     - 1.13 / 4.67
+     - 9.0% / 29.1%
    * - 135 MHz
      - typical
      - full
-     - 22.87
-     - 18.42
-     - 41.29
+     - 18.31
+     - 18.40
+     - 36.71
      -
    * - 135 MHz
      - typical
      - idle
-     - 2.42
+     - 1.54
      - 0.00
-     - 2.42
-     - 10.6% (target 15%)
+     - 1.54
+     - 8.4% (target 15%)
    * - 135 MHz
      - typical
      - partial
-     - 6.65
+     - 5.10
      - 1.47
-     - 8.12
-     - 29.1% (target 40%)
-   * - 135 MHz
-     - slow
-     - full
-     - 18.29
-     - 15.41
-     - 33.71
-     -
-   * - 135 MHz
-     - slow
-     - idle / partial
-     - 1.92 / 5.32
-     - 0.01 / 1.17
-     - 1.93 / 6.49
-     - 10.5% / 29.1%
+     - 6.57
+     - 27.8% (target 40%)
 
-Sign-off's own power at full load is 39.14 mW at 117.5 MHz and 44.93 mW at 135 MHz (typical corner, macros
-included), from the same windows. The difference to the standard-cell figures above lies in the flops and comes
-from the two timers' reading of the scan flop's internal power, as the power run record explains. For the
-grid, use sign-off's figure.
+Sign-off's own power at full load is 34.70 mW in release 2.0 (lp117-5) and 40.28 mW in release 2.1 (lp135-2),
+at the typical corner with the macros included, from the same windows. The difference to the figures above lies
+in the flops and comes from the two timers' reading of the scan flop's internal power, as the power run record
+explains. For the grid, use sign-off's figure.
 
 The compact derivative (release 3.0)
 ------------------------------------
 
 Release 3.0 is the 117.5 MHz grade in a smaller outline, for a concentrator that wants the area back: the same
-RTL, timing constraints, reset behaviour, clocks and test as release 2.0, laid out at 70% utilization. It is a
-block of its own, not a drop-in for release 2.0, because its outline is smaller and its pins move with the
-shorter edges. ``make views RELEASE=3.0`` builds its views into ``build/shr_compact/views/``, and the released
-abstract, models, hand-off constraints and power reports stand in ``views/shr_compact/``. The figures below come
-from run c3 and its sign-off checks unless a row says otherwise.
+timing constraints, reset behaviour, clocks and test as release 2.0, laid out at 70% utilization. It is the layout
+of the tag ``v3.0``, built from that tag's RTL, which is release 2.0's before the column qualifier, so it keeps
+the full-load stall of candidate columns without a hit. It is a block of its own, not a drop-in for release 2.0,
+because its outline is smaller and its pins move with the shorter edges. ``make views RELEASE=3.0`` on a checkout
+of the tag builds its views into ``build/shr_compact/views/``, and the released abstract, models, hand-off
+constraints and power reports stand in ``views/shr_compact/``. Release 3.0's figures below come from run c3 and
+its sign-off checks (compact-2, the same layout), and release 2.0's from lp117-5.
 
 .. list-table::
    :header-rows: 1
@@ -383,13 +359,13 @@ from run c3 and its sign-off checks unless a row says otherwise.
      - 2,012.64 x 1,341.90 um (2.701 mm2)
    * - Full-load power, sign-off's check
      - 34.74 mW
-     - 34.80 mW
+     - 34.70 mW
    * - Worst setup slack, slow corner
      - +1.282 ns ``func``, +1.192 ns ``shift``
-     - +1.474 ns ``func``, +0.938 ns ``shift``
+     - +1.076 ns ``func``, +0.878 ns ``shift``
    * - Largest ``clk_core`` insertion delay, slow corner
      - 2.034 ns
-     - 2.216 ns
+     - 2.298 ns
 
 Every pin keeps its name, layer, side and order, and only its position along the edge changes. The groups sit
 as follows, and the table at the end of this section gives every pin, in order along its edge.
