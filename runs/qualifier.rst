@@ -164,8 +164,8 @@ Releases 2.1 and 3.0 are not carried forward, so only release 2.0 and the deriva
      - 45.26, +0.467, +0.052, 53.8%
      - 2,706 cells, 399 flops
    * - t8, 577c66e (landed)
-     - power and slack to follow, 53.3%
-     - power and slack to follow, 53.8%
+     - 34.70, +0.878, +0.046, 53.3%
+     - 45.26, +0.467, +0.052, 53.8%
      - not counted
 
 The first form, t6, kept every column that a walk passed in a 64-bit mask for each walk. It added 124 flops to
@@ -187,8 +187,29 @@ On 577c66e's RTL ``make bench`` passed all twelve runs (2,304 cycles per event, 
 lines, 99.4% of branches, every control mutant caught and one survivor, ``u_fit_result.queue_pop`` in the entry
 age, as before.
 
-Not done: t8's power and slack, which come from its sign-off, the qualifier's synthesis figures on t8, layouts
-of releases 2.1 and 3.0, ``make paths`` on the new layouts, ``make candidates`` at GRADE=135, and coverage and
-mutants in the derivative's configuration outside CI.
+Release 2.0's figures of t8 are those of its sign-off lp117-5, which built the same layout. The derivative's
+come from sign-off's ``power`` and ``slack`` checks (``--only``) on t8's layout.
 
-Sign-off runs follow.
+Not done: the qualifier's synthesis figures on t8, layouts of releases 2.1 and 3.0, ``make paths`` on the new
+layouts, ``make candidates`` at GRADE=135, and coverage and mutants in the derivative's configuration outside CI.
+
+Run lp117-5, ``make signoff THREADS=8`` on a clean checkout of commit 6a4bcd9, took 28 min 18 s (19 of them in
+the DRC deck), built t8's ``final.def`` again (aa8bb580, as in the working build) and passed::
+
+    SIGNOFF PASS shr_lp: 31 passed; not applicable: lock, frozen, levels
+    LEF MATCH: 198 pins
+
+Every own check passed on it (utilization 53.3%, gated flops 98.5%, insertion delay 2.298 ns, idle 9.0% and
+partial 29.0% of full load at the typical corner). Sign-off's power check gave 34.70 mW, with the clock network
+at 5.80 mW and the macros at 16.03 mW, against 35.24, 6.33 and 16.02 mW in lp117-4. The worst setup path in
+``func`` runs inside the qualifier (``u_ct_qualify.down_below[6]`` to ``u_ct_qualify.step[3]``, +1.076 ns), and
+in ``shift`` from ``scan_en`` to ``u_apb.warm_stage[1]`` (+0.878 ns). The only surviving mutant is
+``u_fit_result.queue_pop`` in the entry age. ``make views-compare`` on the same layout puts the models within
+19.6 ps of sign-off's flat timing (``s_axis_tdata[2]``, slow corner), 0.4 ps under the 20 ps allowed.
+
+Run s150-7, ``make signoff-150 THREADS=8`` on a clean checkout of commit S150-7-TBD(commit), took
+S150-7-TBD(duration), built S150-7-TBD(final.def against t8's e6a78cd7) and gave::
+
+    S150-7-TBD(summary line and pin order line)
+
+S150-7-TBD(own checks: utilization, gated flops, insertion delay, idle and partial shares, spares).

@@ -606,3 +606,58 @@ without fill, and utilization adds the macros (663,324 um2) over the core.
      - 0 (router and kit deck)
      - 778,994 um2, 53.5% utilization, 45.40 mW, 2,918,410 um2 die
      - qualifier.rst
+   * - t6
+     - working tree
+     - segment walks with a 64-bit mask of passed columns for each walk, trial layouts of release 2.0 and
+       the derivative (``make build/RELEASE/final.gds``), sign-off's power and slack checks with ``--only``
+     - +0.891 (2.0), +0.522 (150 MHz) (sign-off, slow)
+     - 0
+     - +0.042, +0.030 (sign-off, fast)
+     - not read
+     - not run
+     - 53.5%, 54.2% (over); 34.91, 46.00 mW
+     - qualifier.rst
+   * - t7
+     - working tree, 577c66e before a rename
+     - trial layouts as t6 with an edge per segment for each walk and the hit queue's push-or-pop
+       gate
+     - +0.878 (2.0), +0.467 (150 MHz) (sign-off, slow)
+     - 0
+     - +0.046, +0.052 (sign-off, fast)
+     - not read
+     - not run
+     - 53.3%, 53.8%; 34.70, 45.26 mW
+     - qualifier.rst
+   * - t8
+     - 577c66e
+     - trial layouts as t6 of the landed RTL; release 2.0's layout is lp117-5's (aa8bb580)
+     - +0.878 (2.0), +0.467 (150 MHz) (sign-off, slow)
+     - 0
+     - +0.046, +0.052 (sign-off, fast)
+     - not read
+     - not run
+     - 53.3%, 53.8%; 34.70, 45.26 mW
+     - qualifier.rst
+   * - lp117-5
+     - 6a4bcd9
+     - ``make signoff THREADS=8`` on a clean checkout: t8's release 2.0 layout built again byte for byte
+       (aa8bb580), SIGNOFF PASS ``shr_lp`` (31 passed; lock, frozen and levels not applicable), own checks pass,
+       LEF MATCH (198 pins)
+     - +1.076 ``func``, +0.878 ``shift`` (sign-off, slow)
+     - 0
+     - +0.046 (sign-off, fast)
+     - not read
+     - 0 (router and kit deck)
+     - 748,090 um2, 53.3% utilization, 34.70 mW, 2,700,762 um2 die
+     - qualifier.rst
+   * - s150-7
+     - S150-7-TBD(commit)
+     - ``make signoff-150 THREADS=8`` on a clean checkout of the derivative with the segment walks:
+       S150-7-TBD(final.def against t8's e6a78cd7, sign-off summary, own checks, pin order)
+     - S150-7-TBD(setup func and shift) (sign-off, slow)
+     - S150-7-TBD(TNS)
+     - S150-7-TBD(hold) (sign-off, fast)
+     - not read
+     - S150-7-TBD(DRC)
+     - S150-7-TBD(cell area, utilization, power), 2,918,410 um2 die
+     - qualifier.rst
