@@ -8,8 +8,8 @@ walks in its RTL it draws 34.70 mW at full load, 11.5% under release 1.3's 39.21
 ``v2.0``, before the qualifier). Release 2.1 did the same for the 135 MHz grade from the RTL of the tag
 ``v2.0``: 40.28 mW, 10.6% under release 1.3's 45.05 mW. Release 3.0 laid the 117.5 MHz grade out from that
 RTL in an outline 26% smaller, at 70% utilization, for 34.74 mW. Releases 2.1 and 3.0 are not carried forward to
-the qualifier's RTL (section Column qualifier). Releases 1.0 to 1.3 came before them, and the section Continuous
-integration and make targets says how releases 1.1 to 1.3 are built again.
+the qualifier's RTL (section Column qualifier). Releases 1.0 to 1.3 came before them, and releases 1.1 to 1.3 still
+build from the present commit (section Continuous integration and make targets).
 
 Column qualifier
 ----------------
@@ -62,9 +62,9 @@ in ``signoff/shr_150.limits.toml``. Its RTL was frozen at commit fa89e9b (tag ``
 since taken the column qualifier with its segment walks and the hit queue's push-or-pop gate (section Column
 qualifier) and nothing else. Its outline, derived from the routed area of the frozen RTL at 52%, is 2,092.32 x
 1,394.82 um (2,918,410 um2; specification, section 150 MHz outline), and the present RTL brings it to 53.8% in
-trial t8 (S150-7-TBD(utilization) by the own check in s150-7). Run s150-7, ``make signoff-150 THREADS=8`` on a
-clean checkout of commit S150-7-TBD(commit), took S150-7-TBD(duration), built
-S150-7-TBD(final.def against working build e6a78cd7) and gave ``SIGNOFF PASS shr_150: S150-7-TBD(summary line)``
+trial t8 (53.8% by the own check in s150-7). Run s150-7, ``make signoff-150 THREADS=8`` on a
+clean checkout of commit bd36152, took 30 minutes, built
+the same ``final.def`` as the working build (e6a78cd7) and gave ``SIGNOFF PASS shr_150: 30 passed; not applicable: lock, frozen, rebuilt, levels``
 with every own check passing and PIN ORDER MATCH for all 196 signal pins. That pass is against the derivative's
 present limits, which hold no outline or power goal yet; adding them, and releasing the derivative as 4.0 with
 its views, are the next step. Run s150-6 (commit 5017206) had signed off the first walks' layout, and runs s150-4 and s150-5 below the
@@ -90,48 +90,49 @@ built the same layout again and passed.
      - Result
    * - Setup slack, slow corner
      - 0 ns at 6.66 ns
-     - S150-7-TBD(setup func) in ``func``, S150-7-TBD(setup shift) in ``shift``
+     - +0.467 ns in ``func``, +1.200 ns in ``shift``
    * - Hold slack, fast corner
      - 0 ns
-     - S150-7-TBD(hold)
+     - +0.052 ns
    * - Cycles per event at full load, fit latency
      - 2,304; at most 26 cycles
-     - S150-7-TBD(bench cycles and latency)
+     - 2,304; 26 cycles (bench, 16 of 16 with ``+test=candidates``)
    * - Die, utilization
      - 52% +- 2 (the outline joins the limits later)
-     - 2,092.32 x 1,394.82 um; S150-7-TBD(utilization) (own check)
+     - 2,092.32 x 1,394.82 um; 53.8% (own check)
    * - Routing, DRC, LVS
      - clean
-     - S150-7-TBD(router markers, DRC, LVS)
+     - 0 router markers; DRC and LVS clean (kit decks)
    * - Insertion delay of ``clk_core``, slow corner
      - 2.7 ns
-     - S150-7-TBD(insertion delay) (own check)
+     - 2.186 ns (own check)
    * - Flops behind clock gates
      - 90%
-     - S150-7-TBD(gated flops) (own check)
+     - 98.5%, 6,573 of 6,674 (own check)
    * - Static IR drop
      - 3% per rail
-     - S150-7-TBD(IR drop) on the worse rail
+     - 1.39 mV, 0.12%, on the worse rail (VDD)
    * - Power at full load, sign-off's power check (typical corner, workload window)
      - no goal yet
-     - S150-7-TBD(power)
+     - 45.26 mW (clock network 8.36 mW, macros 18.25 mW)
    * - Idle and partial load, share of full load (own check)
      - 15% and 40%
-     - S150-7-TBD(idle and partial shares)
+     - 9.1% and 29.2% (own check, typical corner)
    * - Macro clock leads, the flow's estimate on global routes
      - 0.5 ns aim, 0.1 ns tolerance
-     - S150-7-TBD(macro clock leads); on s150-6's layout three macros (``u_ct_bank0``'s low macro, the
+     - not read on s150-7's layout (the own insertion-delay check gives the macros 1.465 ns mean and 1.492 ns largest against 1.961 ns mean for the flops); on s150-6's layout three macros (``u_ct_bank0``'s low macro, the
        pedestal pair and ``u_template3``) led by less than the tolerance allows, and sign-off's parasitics were
        not read for the leads
    * - Abstract against release 1.0's pins
      - names, layers, sides and order
-     - S150-7-TBD(pin order) (``make lef-compare GRADE=150``)
+     - PIN ORDER MATCH, 196 signal pins (``make lef-compare GRADE=150``)
 
 Before the column qualifier, the derivative's work left releases 2.0, 2.1 and 3.0 unchanged: clean builds at
 commits 1bb3785 and f90cfc1 gave the same ``final.def`` bytes as a clean build of commit 8d571d0 for all three
 layouts (sha256 8a086a35 for 2.0, fcb9d801 for 2.1 and 6d31ef9d for 3.0). Release 1.1's sources, from which
 releases 1.1 to 1.3 build, are recovered with the qualifier's and the derivative's patches reversed first
-(``releases/column_qualifier.patch``, ``releases/derivative_150.patch``) and match release 1.1's sums.
+(``releases/column_qualifier.patch``, ``releases/derivative_150.patch``) and match release 1.1's sums. The
+qualifier's patch also holds the segment walks and the hit queue's gate enable (commit ceb9ce2).
 
 Release 3.0
 -----------
@@ -755,21 +756,18 @@ and carry the full-load stall of candidate columns without a hit (section Column
 with the segment walks, so whether the hit queue's gate would now bring them under their power goals is not
 known.
 
-The qualifier's patch in ``releases/`` was written before commit 577c66e, so the reversal that ``make
-release-1.1-source`` runs, in CI too, stops at ``rtl/shr_ct_qualify.sv``. Until the patch is written again,
-release 1.1's sources cannot be recovered from the present ``rtl/``, and releases 1.1 to 1.3 do not build from
-this commit.
 
 The 150 MHz derivative passes sign-off against its present limits (s150-7), and these points of it stay open:
 
 - Its limits hold no outline or power goal yet; the derived outline (2,092.32 x 1,394.82 um) and the
-  S150-7-TBD(power) of s150-7 wait for them. Closure and release 4.0 are the next step.
+  45.26 mW of s150-7 wait for them. Closure and release 4.0 are the next step.
 - Its hand-off views (Liberty, SDC, SPEF, netlist) were neither built nor tried. The views step now writes out
   the shift-enable budget that ``constraints/shr_scan_enable_150.sdc`` sets, but no derivative view was built
   with it. ``make signoff-150`` builds only the abstract.
-- Its worst hold is S150-7-TBD(hold) at the fast corner and its setup S150-7-TBD(setup func) in ``func``
-  (s150-7). The paths behind them were not read on this layout, because ``make paths`` needs the parasitics of a
-  sign-off run in the same results folder.
+- Its worst hold is +0.052 ns at the fast corner and its setup +0.467 ns in ``func`` (s150-7). ``make paths``
+  on the working build of the same layout, with the parasitics of its record run, puts the setup path inside
+  the qualifier (``u_ct_qualify.down_below[6]`` to ``u_ct_qualify.step[3]``, about 35 cells deep) and the hold
+  path from ``scan_in[3]`` into the hit queue.
 - Its macro clock leads are read only by the flow's estimate on global routes, never in sign-off's parasitics,
   and some have led by less than the floorplan page's tolerance of 0.1 ns around the 0.5 ns aim (section 150 MHz
   derivative).
@@ -787,10 +785,11 @@ These points stay open outside the sign-off command and the own checks for the r
   ``u_fit_result``'s entry age, which restarts the age of a slot that never holds a pending result, so nothing
   at the ports changes (verification page, section Surviving mutants). lp117-5 names it as its only survivor,
   with 99.7% of lines and 99.4% of branches covered.
-- ``make paths`` was not run on the layouts of the segment walks, so the worst paths of release 2.0
-  (+1.076 ns in ``func`` from ``u_ct_qualify.down_below[6]`` to ``u_ct_qualify.step[3]``, +0.878 ns in
-  ``shift`` from ``scan_en`` to ``u_apb.warm_stage[1]``, and +0.046 ns of hold at the fast corner into
-  ``u_template1``'s data input, lp117-5) and their macro clock leads were not read beyond sign-off's report.
+- ``make paths`` on the working build of lp117-5's layout, with the parasitics of its record run, lists the
+  worst paths of release 2.0 (+1.075 ns in ``func`` from ``u_ct_qualify.down_below[6]`` to
+  ``u_ct_qualify.step[3]``, +0.877 ns in ``shift`` from ``scan_en`` to ``u_apb.warm_stage[1]``, and +0.046 ns of
+  hold at the fast corner into ``u_template1``'s data input). Its macro clock leads were not read beyond the
+  own insertion-delay check (macros 1.494 ns mean against 2.105 ns for the flops).
 - With ``scan_mode`` high a runt can still set the APB slave's request mask alone, because its set pin takes
   the port in scan mode so that nothing toggles while the chains shift, and a runt that clears only the core
   synchronizer's second stage gives a pulse that ends at the next ``clk_core`` edge (design review row S15).

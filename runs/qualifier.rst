@@ -190,8 +190,7 @@ age, as before.
 Release 2.0's figures of t8 are those of its sign-off lp117-5, which built the same layout. The derivative's
 come from sign-off's ``power`` and ``slack`` checks (``--only``) on t8's layout.
 
-Not done: the qualifier's synthesis figures on t8, layouts of releases 2.1 and 3.0, ``make paths`` on the new
-layouts, ``make candidates`` at GRADE=135, and coverage and mutants in the derivative's configuration outside CI.
+Not done: the qualifier's synthesis figures on t8, layouts of releases 2.1 and 3.0, ``make candidates`` at GRADE=135, and coverage and mutants in the derivative's configuration outside CI.
 
 Run lp117-5, ``make signoff THREADS=8`` on a clean checkout of commit 6a4bcd9, took 28 min 18 s (19 of them in
 the DRC deck), built t8's ``final.def`` again (aa8bb580, as in the working build) and passed::
@@ -207,9 +206,19 @@ in ``shift`` from ``scan_en`` to ``u_apb.warm_stage[1]`` (+0.878 ns). The only s
 ``u_fit_result.queue_pop`` in the entry age. ``make views-compare`` on the same layout puts the models within
 19.6 ps of sign-off's flat timing (``s_axis_tdata[2]``, slow corner), 0.4 ps under the 20 ps allowed.
 
-Run s150-7, ``make signoff-150 THREADS=8`` on a clean checkout of commit S150-7-TBD(commit), took
-S150-7-TBD(duration), built S150-7-TBD(final.def against t8's e6a78cd7) and gave::
+Run s150-7, ``make signoff-150 THREADS=8`` on a clean checkout of commit bd36152, took 30 min 28 s
+(21 of them in the DRC deck), built t8's ``final.def`` again (e6a78cd7) and gave::
 
-    S150-7-TBD(summary line and pin order line)
+    SIGNOFF PASS shr_150: 30 passed; not applicable: lock, frozen, rebuilt, levels
+    PIN ORDER MATCH: 196 signal pins in the same names, layers, sides and order
 
-S150-7-TBD(own checks: utilization, gated flops, insertion delay, idle and partial shares, spares).
+Every own check passed on it: utilization 53.8%, gated flops 98.5% (6,573 of 6,674), insertion delay 2.186 ns,
+idle 9.1% and partial 29.2% of full load, 324 of 324 spares reachable. Setup +0.467 ns in ``func`` and +1.200 ns
+in ``shift``, hold +0.052 ns, 45.26 mW.
+
+``make paths`` ran on the working builds of both layouts (byte for byte those of lp117-5 and s150-7), with the
+parasitics of their record runs linked into each results folder. In both the worst ``func`` setup path is the
+downward walk's choice of its next column, from ``u_ct_qualify.down_below[6]`` through the segment's open
+columns and the find-first-set to ``u_ct_qualify.step[3]``, about 35 cells deep: +1.075 ns at 8.51 ns and
++0.467 ns at 6.66 ns. The worst hold paths are those of sign-off's report (+0.046 ns into ``u_template1`` and
++0.052 ns from ``scan_in[3]`` into the hit queue).

@@ -651,13 +651,15 @@ without fill, and utilization adds the macros (663,324 um2) over the core.
      - 748,090 um2, 53.3% utilization, 34.70 mW, 2,700,762 um2 die
      - qualifier.rst
    * - s150-7
-     - S150-7-TBD(commit)
+     - bd36152
      - ``make signoff-150 THREADS=8`` on a clean checkout of the derivative with the segment walks:
-       S150-7-TBD(final.def against t8's e6a78cd7, sign-off summary, own checks, pin order)
-     - S150-7-TBD(setup func and shift) (sign-off, slow)
-     - S150-7-TBD(TNS)
-     - S150-7-TBD(hold) (sign-off, fast)
+       t8's derivative layout built again byte for byte (e6a78cd7),
+       SIGNOFF PASS ``shr_150`` (30 passed; lock, frozen, rebuilt and levels not applicable), own checks pass, PIN
+       ORDER MATCH (196 signal pins)
+     - +0.467 ``func``, +1.200 ``shift`` (sign-off, slow)
+     - 0
+     - +0.052 (sign-off, fast)
      - not read
-     - S150-7-TBD(DRC)
-     - S150-7-TBD(cell area, utilization, power), 2,918,410 um2 die
+     - 0 (router and kit deck)
+     - 787,673 um2, 53.8% utilization, 45.26 mW, 2,918,410 um2 die
      - qualifier.rst
