@@ -183,10 +183,13 @@ reader's way, as do the walks of the segments above. Once both walks are through
 unmarked columns without a hit between two columns that hold one. At about seven cycles a column these cost
 the reader about 105 cycles, which the hit queue and the column registers cover.
 
-For example, take an event with hits in columns 0 to 11 and 52 to 63 and tails in columns 12 to 51. The
-upward walk finds a hit in column 0 and goes on at column 16. It passes columns 16 to 51 without a hit and
-stops at column 52, so segments 1 and 2 and columns 48 to 51 are marked. Only segment 3 gets a downward walk,
-which stops at once at column 63. The reader then reads columns 12 to 15 as the only columns without a hit.
+For example, in the ``middle_gap`` case of ``make candidates`` (hits in columns 0 to 11 and 52 to 63, tails in
+columns 12 to 51) the upward walk finds the hit in column 0, goes on at column 16 and has passed columns 16 to
+39 when the bank is handed over, because the common mode of the last groups arrives only at the end of the
+event. Its last hit lies in segment 0, so every segment gets a downward walk. The one of segment 0 marks columns
+15 to 12 and stops at column 11, segment 1 has no open column left, the walk of segment 2 marks columns 47 to 40,
+and that of segment 3 stops at once at column 63. The reader then reads columns 48 to 51 as the only columns
+without a hit.
 
 The walks never change a map register. The upward walk has the harder deadline, so a downward walk yields to
 the upward walk of the other bank. An interrupted downward walk starts again from the top of its segment,
