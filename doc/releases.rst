@@ -659,7 +659,9 @@ With the column qualifier CI scores coverage and mutants in the derivative's con
 configurations run the hand-over bench (``tests/cases/hand_over_pulse/``) as an extra bench of those checks
 (``runs/ci_checks.rst``). On a clean checkout of commit 553e8bf with an empty ``HOME``, ``.ci/run`` passed in 12
 minutes 18 seconds, with sign-off's lock check not applicable in that checkout. With the segment walks CI also
-runs ``make candidates`` at GRADE=117 and GRADE=150 (commit cb8992a), which adds about half a minute.
+runs ``make candidates`` at GRADE=117 and GRADE=150 (commit cb8992a). On a clean checkout of commit ceb9ce2 with
+an empty ``HOME``, ``.ci/run`` passed in 14 minutes 12 seconds, with every case of ``make candidates`` passing
+in both configurations and sign-off's lock check not applicable in that checkout.
 
 ``make signoff`` lays out release 2.0 of the 117.5 MHz grade from ``rtl/`` in ``build/shr_lp``, writes the
 views and power reports, runs the whole sign-off of ``signoff/shr_lp.toml``, including the planted faults of the

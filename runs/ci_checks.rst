@@ -169,3 +169,7 @@ f90cfc1 at ``THREADS=8`` before the column qualifier, took 11 minutes 50 seconds
 minutes, within its 20-minute aim, and both lines stay one after the other in the ``ci`` rule. That is an estimate:
 ``make ci`` was not run whole on this RTL, and the qualifier may also have changed the time of the placement
 runs. No gate-level simulation, and no other configuration's coverage or mutants, was run here.
+
+A whole CI was later run on the segment walks' RTL: ``.ci/run`` on a clean checkout of commit ceb9ce2 with an
+empty ``HOME`` passed in 14 minutes 12 seconds, with ``make candidates`` at both grades in it and sign-off's lock check not
+applicable in that checkout.
