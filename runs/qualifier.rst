@@ -192,6 +192,11 @@ come from sign-off's ``power`` and ``slack`` checks (``--only``) on t8's layout.
 
 Not done: the qualifier's synthesis figures on t8, layouts of releases 2.1 and 3.0, ``make candidates`` at GRADE=135, and coverage and mutants in the derivative's configuration outside CI.
 
+A first clean run of ``make signoff`` on commit cb8992a failed sign-off's ``rebuilt`` check (0 of 9), because
+the released views were still those of lp117-4, and its ``record`` check would have compared the figures with the
+old rows of ``runs/signoff.csv``. It was stopped in the DRC deck, after every other check that it had reached had
+passed. The views (96301a4) and both records (6a4bcd9, bd36152) were renewed from the working builds first.
+
 Run lp117-5, ``make signoff THREADS=8`` on a clean checkout of commit 6a4bcd9, took 28 min 18 s (19 of them in
 the DRC deck), built t8's ``final.def`` again (aa8bb580, as in the working build) and passed::
 
