@@ -788,7 +788,10 @@ CANDIDATES_RTL := $(patsubst rtl/%,$(CANDIDATES_RTL_DIR)/%,$(filter-out $(CANDID
 CANDIDATES_FILES := tb/shr_model.sv tb/shr_tb.sv tests/cases/candidates/candidates_tb.sv
 CANDIDATES_CASES := tail_falling tail_rising alternating above_full split_columns middle_gap early_hit \
   middle_rising above_full_gap sparse_gap sparse_first sparse_long sparse_last \
-  random_gaps_1 random_gaps_2 random_gaps_3 random_gaps_4 random_above_1 random_above_2
+  random_gaps_1 random_gaps_2 random_gaps_3 random_gaps_4 random_above_1 random_above_2 \
+  two_runs three_runs bounded_runs band_runs above_full_runs single_run spaced_runs \
+  random_runs_1 random_runs_2 random_runs_3 random_runs_4 random_runs_5 random_runs_6 \
+  random_runs_above_1 random_runs_above_2
 .PHONY: candidates
 
 candidates:

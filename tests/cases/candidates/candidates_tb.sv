@@ -302,6 +302,83 @@ module candidates_tb;
                      runs, tail_columns);
   endfunction
 
+  // The first hits of column g, from strip 6g up
+  function automatic void column_hits(int g, int hits);
+    hits_in(6 * g, 6 * g + hits - 1);
+  endfunction
+
+  // Falling tails in strips 0 and 3 of each column
+  function automatic void column_tails(int first_column, int last_column);
+    for (int g = first_column; g <= last_column; g++) begin
+      kind[6 * g] = TAIL;
+      kind[6 * g + 3] = TAIL;
+    end
+  endfunction
+
+  // Random layout of exactly the given hits, built from column 0 up out of blocks. A block is either a band of 1
+  // to 8 full columns or a column of one or two hits with a run of 1 to 15 tail columns above it. The last band
+  // is cut short, so the last hit column can be partial, and the columns above the last block are either all
+  // quiet or all tails. A run is drawn no longer than leaves room for the hits still to place in full columns.
+  function automatic string run_layout(int hits);
+    int placed;
+    int g;
+    int columns;
+    int block_hits;
+    int longest_run;
+    int most_run;
+    int runs;
+    string blocks;
+
+    placed = 0;
+    g = 0;
+    runs = 0;
+    longest_run = 0;
+    blocks = "";
+    while (placed < hits) begin
+      block_hits = detector.random.range(1, 2);
+      if (block_hits > hits - placed)
+        block_hits = hits - placed;
+      most_run = COLUMNS - g - 1 - (hits - placed - block_hits + 5) / 6;
+      if (most_run > 15)
+        most_run = 15;
+
+      // Band
+      if (most_run < 1 || detector.random.percent(50)) begin
+        columns = detector.random.range(1, 8);
+        if (6 * columns > hits - placed)
+          columns = (hits - placed + 5) / 6;
+        block_hits = (6 * columns > hits - placed) ? hits - placed : 6 * columns;
+        hits_in(6 * g, 6 * g + block_hits - 1);
+        placed += block_hits;
+        g += columns;
+        blocks = {blocks, (blocks == "") ? "" : ", ", $sformatf("%0d full", block_hits / 6),
+                  (block_hits % 6 != 0) ? $sformatf(" + %0d", block_hits % 6) : ""};
+        continue;
+      end
+
+      // Hit column and its run
+      columns = detector.random.range(1, most_run);
+      column_hits(g, block_hits);
+      column_tails(g + 1, g + columns);
+      placed += block_hits;
+      g += 1 + columns;
+      runs++;
+      if (columns > longest_run)
+        longest_run = columns;
+      blocks = {blocks, (blocks == "") ? "" : ", ", $sformatf("%0d+%0d", block_hits, columns)};
+    end
+
+    // Columns above the last block
+    // They carry tails where no run was drawn, because the event must hold a candidate column without a hit.
+    if (g < COLUMNS && (runs == 0 || detector.random.percent(50))) begin
+      column_tails(g, COLUMNS - 1);
+      blocks = {blocks, $sformatf(", %0d tail columns above", COLUMNS - g)};
+    end else if (g < COLUMNS) begin
+      blocks = {blocks, $sformatf(", %0d quiet columns above", COLUMNS - g)};
+    end
+    return $sformatf("longest run %0d: %0s", longest_run, blocks);
+  endfunction
+
   // Strips 1 and 4 of each column, in one of three forms: over in samples k and k+1, then k+2; over in k, then
   // k+1 and k+2; over in k and k+2, then k+1
   function automatic void splits_in(int first_column, int last_column);
@@ -453,6 +530,9 @@ module candidates_tb;
       "middle_rising", "sparse_gap", "sparse_first", "sparse_long", "sparse_last": events = 5;
       "above_full_gap": events = 7;
       "random_gaps", "random_above": events = 10;
+      "two_runs", "three_runs", "bounded_runs", "band_runs", "single_run", "spaced_runs": events = 5;
+      "above_full_runs": events = 7;
+      "random_runs", "random_runs_above": events = 10;
       default: fail("unknown case");
     endcase
     exact_map = !(layout_name inside {"tail_falling", "tail_rising", "alternating", "above_full", "split_columns",
@@ -498,6 +578,80 @@ module candidates_tb;
           single_hits_in(63, 63);
           band = "one hit in each of columns 0 to 16, columns 17 to 37, one hit in column 63";
         end
+        "two_runs": begin
+          column_hits(0, 1);
+          column_tails(1, 15);
+          column_hits(16, 1);
+          column_tails(17, 31);
+          hits_in(192, 333);
+          band = "one hit in columns 0 and 16, strips 192 to 333";
+        end
+        "three_runs": begin
+          column_hits(0, 2);
+          column_tails(1, 15);
+          column_hits(16, 1);
+          column_tails(17, 31);
+          column_hits(32, 1);
+          column_tails(33, 39);
+          hits_in(240, 377);
+          column_hits(63, 2);
+          band = "hits in columns 0, 16 and 32, columns 40 to 62, two hits in column 63";
+        end
+        "bounded_runs": begin
+          column_hits(0, 2);
+          column_tails(1, 14);
+          column_hits(15, 1);
+          column_hits(16, 1);
+          column_tails(17, 30);
+          column_hits(31, 1);
+          column_hits(32, 1);
+          column_tails(33, 39);
+          hits_in(240, 371);
+          column_hits(62, 5);
+          column_hits(63, 1);
+          band = "hits in columns 0, 15, 16, 31 and 32, columns 40 to 61, six hits in columns 62 and 63";
+        end
+        "band_runs": begin
+          hits_in(0, 95);
+          column_hits(16, 1);
+          column_tails(17, 31);
+          column_hits(32, 1);
+          column_tails(33, 47);
+          hits_in(288, 329);
+          column_hits(55, 4);
+          band = "columns 0 to 15, one hit in columns 16 and 32, columns 48 to 54, four hits in column 55";
+        end
+        "above_full_runs": begin
+          column_hits(0, 1);
+          column_tails(1, 15);
+          column_hits(16, 1);
+          column_tails(17, 31);
+          hits_in(192, 371);
+          column_hits(62, 1);
+          column_hits(63, 1);
+          band = "one hit in columns 0 and 16, columns 32 to 61, one hit in columns 62 and 63";
+        end
+        "single_run": begin
+          column_hits(0, 1);
+          column_tails(1, 15);
+          hits_in(96, 238);
+          band = "one hit in column 0, strips 96 to 238";
+        end
+        "spaced_runs": begin
+          for (int k = 0; k < 4; k++) begin
+            column_hits(16 * k, 1);
+            column_tails(16 * k + 1, 16 * k + 9);
+            if (k < 3)
+              hits_in(96 * k + 60, 96 * k + 95);
+          end
+          hits_in(348, 377);
+          column_hits(63, 2);
+          band = "one hit in columns 0, 16, 32 and 48, each with 9 tail columns and 6 full columns above";
+        end
+        "random_runs":
+          band = run_layout(144);
+        "random_runs_above":
+          band = run_layout(detector.random.range(145, 192));
         "random_gaps":
           band = random_layout(144);
         "random_above":
@@ -699,7 +853,7 @@ module candidates_tb;
     steady = (first_beat_cycle[events - 1] - first_beat_cycle[2]) / (events - 3);
     $display("first beats of events 2 to %0d: %0d cycles apart on average, %0d at most", events - 1, steady,
              largest_gap);
-    if (layout_name == "random_above") begin
+    if (layout_name == "random_above" || layout_name == "random_runs_above") begin
       ok = total <= allowed_cycles();
       verdict = $sformatf("%0d cycles for %0d events at %0d hits (limit %0d), STALLS %0d", total, events,
                           total_hits, allowed_cycles(), stalls);
@@ -722,20 +876,34 @@ module candidates_tb;
     finished = 1'b1;
   endtask
 
-  string random_cases [2] = '{"random_gaps", "random_above"};
+  string random_cases [4] = '{"random_gaps", "random_above", "random_runs", "random_runs_above"};
+
+  function automatic bit is_number(string text);
+    if (text.len() == 0)
+      return 1'b0;
+    for (int i = 0; i < text.len(); i++)
+      if (text.getc(i) < 8'h30 || text.getc(i) > 8'h39)
+        return 1'b0;
+    return 1'b1;
+  endfunction
 
   initial begin
+    int suffix;
+
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("seed=%d", seed));
 
-    // A random case named with a suffix (random_gaps_3) takes its seed from it
+    // A random case named with a number (random_gaps_3) takes its seed from it. The number must be all digits,
+    // so random_runs_above is not taken for random_runs with the seed "above".
     layout_name = case_name;
-    foreach (random_cases[k])
-      if (case_name.len() > random_cases[k].len() + 1
-          && case_name.substr(0, random_cases[k].len()) == {random_cases[k], "_"}) begin
+    foreach (random_cases[k]) begin
+      suffix = random_cases[k].len() + 1;
+      if (case_name.len() > suffix && case_name.substr(0, suffix - 1) == {random_cases[k], "_"}
+          && is_number(case_name.substr(suffix, case_name.len() - 1))) begin
         layout_name = random_cases[k];
-        seed = case_name.substr(random_cases[k].len() + 1, case_name.len() - 1).atoi();
+        seed = case_name.substr(suffix, case_name.len() - 1).atoi();
       end
+    end
 
     model = new();
     detector = new(model, 32'(seed));
