@@ -5,7 +5,7 @@ The interface page (section Throughput and latency) promises 2,304 cycles per ev
 high throughout, for back-to-back events of up to 144 hits with ``m_axis_tready`` held high, and 16 cycles per
 hit above that. Strips that make their column a candidate without holding a hit cost the corner-turn reader
 about seven cycles a column, and before the column qualifier (commit 613ac14) they stalled the input at full
-load. ``make candidates`` (``tests/cases/candidates/candidates_tb.sv``) measures that rate on thirteen fixed
+load. ``make candidates`` (``tests/cases/candidates/candidates_tb.sv``) measures that rate on twenty fixed
 layouts and on random ones. The locked testbench's ``+test=candidates`` covers one of them.
 
 Every run keeps the settings at their reset values (THRESHOLD 0x0C0C, WINDOW 0x3F00, TEMPLATE_SET 0, read back
@@ -102,12 +102,59 @@ its pedestal in every sample, peaking in sample 1 to 4. Columns are the six stri
      - the same, with about half of the events at 145 to 192 hits
      - 10
      - the schedule below
+   * - ``two_runs``
+     - one hit in column 0, tails in columns 1 to 15, one hit in column 16, tails in columns 17 to 31, hits in
+       strips 192 to 333 (columns 32 to 54 and the first four strips of 55), 144 hits
+     - 5
+     - 11,520 cycles, no stall
+   * - ``three_runs``
+     - two hits in column 0, tails in columns 1 to 15, one hit in column 16, tails in columns 17 to 31, one hit
+       in column 32, tails in columns 33 to 39, columns 40 to 62 full, two hits in column 63 (144)
+     - 5
+     - 11,520 cycles, no stall
+   * - ``bounded_runs``
+     - two hits in column 0, tails in columns 1 to 14, one hit in each of columns 15 and 16, tails in columns 17
+       to 30, one hit in each of columns 31 and 32, tails in columns 33 to 39, columns 40 to 61 full, five hits
+       in column 62 and one in column 63 (144)
+     - 5
+     - 11,520 cycles, no stall
+   * - ``band_runs``
+     - columns 0 to 15 full, one hit in column 16, tails in columns 17 to 31, one hit in column 32, tails in
+       columns 33 to 47, columns 48 to 54 full, four hits in column 55 (144)
+     - 5
+     - 11,520 cycles, no stall
+   * - ``above_full_runs``
+     - one hit in column 0, tails in columns 1 to 15, one hit in column 16, tails in columns 17 to 31, columns
+       32 to 61 full, one hit in each of columns 62 and 63 (184)
+     - 7
+     - as ``above_full``
+   * - ``single_run``
+     - one hit in column 0, tails in columns 1 to 15, hits in strips 96 to 238 (144)
+     - 5
+     - 11,520 cycles, no stall
+   * - ``spaced_runs``
+     - one hit in each of columns 0, 16, 32 and 48, tails in the nine columns above each of them (1 to 9, 17 to
+       25, 33 to 41 and 49 to 57), columns 10 to 15, 26 to 31, 42 to 47 and 58 to 62 full, two hits in column
+       63 (144)
+     - 5
+     - 11,520 cycles, no stall
+   * - ``random_runs``
+     - a new random layout of runs for every event at 144 hits (below)
+     - 10
+     - 23,040 cycles, no stall
+   * - ``random_runs_above``
+     - the same at 145 to 192 hits
+     - 10
+     - the schedule below
 
 In the sparse cases the single hit of column ``g`` is in strip ``6g + g mod 6``. In ``sparse_gap``,
 ``sparse_first`` and ``sparse_long`` the single hits leave little work queued for the fit lanes when the reader
 reaches the run of columns without a hit. In ``sparse_first`` the run follows the first hit column of the event,
 and the event ends with single hits, so that less is queued when the next bank is handed over. ``sparse_last``
 is the mirror case, whose run ends right below the last hit column.
+
+In the cases from ``two_runs`` on, a tail column carries the falling tail in its strips 0 and 3, and a column of
+``n`` hits holds them in its strips 0 to ``n - 1``. A full column has six hits.
 
 A random layout has 24 to 56 hit columns of 1 to 6 hits each, at random strips of the column, in one to six
 blocks. The other columns form runs of random length ahead of the blocks, between them and behind them. A run
@@ -117,12 +164,26 @@ more often, because long runs between hit columns are what costs cycles. The see
 case name (``random_gaps_3``), or ``+seed=N``, and ``make candidates`` runs ``random_gaps`` with seeds 1 to 4 and
 ``random_above`` with seeds 1 and 2.
 
+A ``random_runs`` layout is built from column 0 up out of blocks. A block is either a band of 1 to 8 full
+columns or a column of one or two hits with a run of 1 to 15 tail columns above it, and the two are drawn with
+equal chance. Blocks are drawn until the event holds its hits, 144 in ``random_runs`` and 145 to 192 in
+``random_runs_above``. The last band is cut short to the hits that are left, and so is a hit column drawn with
+two hits where one is left. A run is drawn no longer than leaves room above it for the remaining hits in full
+columns, and where no run fits, the block is a band. The columns above the last block are all quiet or all
+tails, drawn with equal chance, but always tails in an event without a run, because every event must hold a
+candidate column without a hit. Every column below the last hit is therefore a hit column or a tail column, and
+every one of them is a candidate. ``make candidates`` runs ``random_runs`` with seeds 1 to 6 and
+``random_runs_above`` with seeds 1 and 2. The log gives the blocks of every event in order, as ``2+15`` (a column
+of two hits and 15 tail columns), ``6 full`` (a band) and ``3 full + 4`` (a band cut to three full columns and
+four hits), with the longest run.
+
 The cycles run from the first beat of event 0 to the last beat of the last event, both counted. Above full load
 every event waits at the input, and the first two events start with both banks free, so that case is judged
 by the spacing of first beats from event 2 on. ``random_above`` mixes loads, so its limit is the last beat of a
 schedule in which event ``e`` is written in 2,304 cycles and read once it is written and event ``e - 1`` has
 been read. The read takes 2,304 cycles, or 16 a hit above 144 hits, and event ``e + 2`` may enter the bank once
-it ends. A run takes 0.1 to 0.4 s to simulate, and the build about 10 s.
+it ends. ``random_runs_above`` is judged by the same schedule. A run takes 0.1 to 0.4 s to simulate, and the
+build about 15 s.
 
 Results
 -------
@@ -302,3 +363,116 @@ outside the target that renders rising tails at the pedestal stopped at the firs
 Not run: other seeds of the fixed cases and of ``random_above``, any case at GRADE=135 on f3d03db or 577c66e,
 masked strips, noise on the quiet strips, netlist simulation, and periods other than each grade's own (the
 cycle counts depend on the period only through the APB set-up).
+
+Several runs in one event
+-------------------------
+
+The cases from ``two_runs`` on hold two or three runs of up to 15 tail columns in one event, each above a
+column of one or two hits, where the earlier fixed cases hold one long run. They were run on an export of the
+RTL of commit cdcf0da, whose ``rtl/`` is that of 577c66e (the segment walks), made with HEAD at cdcf0da::
+
+    git archive HEAD rtl | tar -x -C build/tests44/before
+    make candidates GRADE=117 THREADS=4 RESULTS_DIR=build/tests44/g117 CANDIDATES_RTL_DIR=build/tests44/before/rtl
+    make candidates GRADE=150 THREADS=4 RESULTS_DIR=build/tests44/g150 CANDIDATES_RTL_DIR=build/tests44/before/rtl
+
+Both grades gave the same figures, case for case. The 19 earlier cases passed with the figures of the column
+after the mend in the section above. Each run of all 35 cases took 21 to 23 s, and a build alone 15 s.
+Lines of the GRADE=150 run::
+
+    FAIL  candidates three_runs on build/tests44/before/rtl: 11835 cycles for 5 events (2367 per event, limit 2304), STALLS 315, s_axis_tready first low 4608 cycles after the first beat
+    FAIL  candidates above_full_runs on build/tests44/before/rtl: 3007 cycles per event at 184 hits (limit 2944), STALLS 3548
+    FAIL  candidates random_runs_1 on build/tests44/before/rtl: 23072 cycles for 10 events (2308 per event, limit 2304), STALLS 32, s_axis_tready first low 11520 cycles after the first beat
+    pass  candidates spaced_runs on build/tests44/before/rtl: 11520 cycles for 5 events (2304 per event, limit 2304), STALLS 0
+
+The column after the change is not yet run. It takes the same two commands on the commit that changes the
+column qualifier, without ``CANDIDATES_RTL_DIR``.
+
+.. list-table:: Cycles, and STALLS, at GRADE=117 and GRADE=150 alike
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Case
+     - cdcf0da
+     - After the change
+     - Expected
+   * - ``two_runs``
+     - 11,742, STALLS 222: FAIL
+     - not yet run
+     - 11,520
+   * - ``three_runs``
+     - 11,835, STALLS 315: FAIL
+     - not yet run
+     - 11,520
+   * - ``bounded_runs``
+     - 11,739, STALLS 219: FAIL
+     - not yet run
+     - 11,520
+   * - ``band_runs``
+     - 11,586, STALLS 66: FAIL
+     - not yet run
+     - 11,520
+   * - ``above_full_runs``
+     - 3,007 per event, STALLS 3,548: FAIL
+     - not yet run
+     - 2,944
+   * - ``single_run``
+     - 11,520, STALLS 0: pass
+     - not yet run
+     - 11,520
+   * - ``spaced_runs``
+     - 11,520, STALLS 0: pass
+     - not yet run
+     - 11,520
+   * - ``random_runs_1``
+     - 23,072, STALLS 32: FAIL
+     - not yet run
+     - 23,040
+   * - ``random_runs_2``, ``_3``, ``_5`` and ``_6``
+     - 23,040, STALLS 0 each: pass
+     - not yet run
+     - 23,040
+   * - ``random_runs_4``
+     - 23,045, STALLS 5: FAIL
+     - not yet run
+     - 23,040
+   * - ``random_runs_above_1``
+     - 24,144 at 1,562 hits, STALLS 1,104: pass
+     - not yet run
+     - 24,176
+   * - ``random_runs_above_2``
+     - 26,042 at 1,686 hits, STALLS 3,002: pass
+     - not yet run
+     - 26,144
+
+From event 2 on, the first beats of the fixed cases that fail are 2,367 (``two_runs``), 2,401 (``three_runs``),
+2,369 (``bounded_runs``) and 2,360 (``band_runs``, 2,337 on average) cycles apart at most, and 3,007 in
+``above_full_runs``, 63 more than 16 a hit. In ``two_runs``, ``three_runs``, ``bounded_runs`` and
+``above_full_runs``, ``s_axis_tready`` first falls in the cycle in which event 2 is offered, and in
+``band_runs`` when event 3 is. ``single_run``, with one run of 15 columns above a single hit, passes, as does
+``spaced_runs`` with four runs of nine. Every fixed case that fails holds two runs of 14 or 15 columns in one
+event, at full load or above it. The interface page promises 2,304 cycles per event wherever the hits lie, so the
+five cases stay in the target as failing.
+
+The random family found the miss in two of six seeds, at small cost. In ``random_runs_1`` the input first
+stalls before event 5, whose bank holds event 3 (runs of 15, 9 and 8 columns above its first three hit
+columns), and the
+first beats of events 2 to 9 are 2,336 cycles apart at most. In ``random_runs_4`` it stalls for 5 cycles before
+event 3, whose bank holds event 1 (runs of 12, 2, 9 and 10 columns), and they are 2,309 apart at most. Both
+``random_runs_above`` runs end within their schedules, by 32 and 102 cycles.
+
+The rate checks failed on cdcf0da as shown. A copy of the testbench outside the target that renders the tails
+of strips 120 to 383 at the pedestal stopped at the first event of each case tried::
+
+    FAIL  candidates two_runs on build/tests44/before/rtl: event 0: candidate map 00ffffff000fffff, but the layout gives 00ffffffffffffff
+    FAIL  candidates random_runs_2 on build/tests44/before/rtl: event 0: candidate map fffff0803c0fffff, but the layout gives ffffffffffffffff
+
+The random draw of ``random_runs`` cannot produce some layouts. Its runs are 15 columns long at most, column 0
+always holds hits, a run always sits above a column of one or two hits and never directly above a band, and two
+such hit columns always have a run between them (``bounded_runs`` has them side by side in columns 15 and 16).
+Hit columns hold one, two or six hits, other than the last one, and the hits sit in the lowest strips of their
+column. Tails are falling, in strips 0 and 3 only, and never in hit columns, and no column below the last hit is
+quiet. Because a run must leave room for the hits still to place, the upper columns of an event are bands more
+often than the lower ones. ``random_runs`` holds 144 hits in every event, so it mixes no loads.
+
+Not run: the column after the change, other seeds of ``random_runs`` and ``random_runs_above``, any of the new
+cases at GRADE=135, and netlist simulation.
