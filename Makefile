@@ -791,7 +791,9 @@ CANDIDATES_CASES := tail_falling tail_rising alternating above_full split_column
   random_gaps_1 random_gaps_2 random_gaps_3 random_gaps_4 random_above_1 random_above_2 \
   two_runs three_runs bounded_runs band_runs above_full_runs single_run spaced_runs \
   random_runs_1 random_runs_2 random_runs_3 random_runs_4 random_runs_5 random_runs_6 \
-  random_runs_above_1 random_runs_above_2
+  random_runs_above_1 random_runs_above_2 reach_low reach_mid reach_rising reach_high \
+  random_reach_1 random_reach_2 random_reach_3 random_reach_4 random_reach_5 random_reach_6 \
+  random_mixed_1 random_mixed_2 random_mixed_3 random_mixed_4
 .PHONY: candidates
 
 candidates:

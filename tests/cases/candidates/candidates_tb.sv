@@ -307,11 +307,11 @@ module candidates_tb;
     hits_in(6 * g, 6 * g + hits - 1);
   endfunction
 
-  // Falling tails in strips 0 and 3 of each column
-  function automatic void column_tails(int first_column, int last_column);
+  // Tails in strips 0 and 3 of each column, falling unless named
+  function automatic void column_tails(int first_column, int last_column, strip_kind_t tail_kind = TAIL);
     for (int g = first_column; g <= last_column; g++) begin
-      kind[6 * g] = TAIL;
-      kind[6 * g + 3] = TAIL;
+      kind[6 * g] = tail_kind;
+      kind[6 * g + 3] = tail_kind;
     end
   endfunction
 
@@ -377,6 +377,193 @@ module candidates_tb;
       blocks = {blocks, $sformatf(", %0d quiet columns above", COLUMNS - g)};
     end
     return $sformatf("longest run %0d: %0s", longest_run, blocks);
+  endfunction
+
+  // Random layout of exactly the given hits in which every column is a candidate. Below a column F of 30 to 42
+  // lie up to eight columns of one or two hits among tail columns, then a run of up to eight tail columns, then
+  // full columns up to the hits, the last one partial if need be, and tail columns above. A draw whose full
+  // columns do not fit is drawn again. One tail kind serves the whole event.
+  function automatic string reach_layout(int hits);
+    int first_band;
+    int low_columns;
+    int run;
+    int low_hits;
+    int count [COLUMNS];
+    int position;
+    int band_columns;
+    int left;
+    int g;
+    strip_kind_t tail_kind;
+    string low;
+
+    // Columns below F, and the run above them
+    do begin
+      first_band = detector.random.range(30, 42);
+      low_columns = detector.random.range(0, 8);
+      run = detector.random.range(0, 8);
+      for (int k = 0; k < COLUMNS; k++)
+        count[k] = 0;
+      low_hits = 0;
+      for (int k = 0; k < low_columns; ) begin
+        position = detector.random.range(0, first_band - 1);
+        if (count[position] == 0) begin
+          count[position] = detector.random.range(1, 2);
+          low_hits += count[position];
+          k++;
+        end
+      end
+      band_columns = (hits - low_hits + 5) / 6;
+    end while (first_band + run + band_columns > COLUMNS);
+
+    // Strips
+    tail_kind = detector.random.percent(50) ? TAIL : RISING_TAIL;
+    low = "";
+    for (int k = 0; k < first_band; k++)
+      if (count[k] != 0) begin
+        column_hits(k, count[k]);
+        low = {low, (low == "") ? "" : ", ", $sformatf("%0d in %0d", count[k], k)};
+      end else begin
+        column_tails(k, k, tail_kind);
+      end
+    column_tails(first_band, first_band + run - 1, tail_kind);
+    g = first_band + run;
+    for (left = hits - low_hits; left > 0; left -= 6) begin
+      column_hits(g, (left < 6) ? left : 6);
+      g++;
+    end
+    column_tails(g, COLUMNS - 1, tail_kind);
+    return {(tail_kind == TAIL) ? "falling" : "rising",
+            $sformatf(" tails, F %0d, hits below F %0s, run %0d, %0d hits in columns %0d to %0d, ", first_band,
+                      (low == "") ? "none" : low, run, hits - low_hits, first_band + run, g - 1),
+            (g == COLUMNS) ? "no tail column above" : $sformatf("tails above in columns %0d to 63", g)};
+  endfunction
+
+  // Tails of a mixed layout in one column, either in its strips 0 and 3 or in any of its quiet strips with the
+  // given chance each, at least one in a tail column. The form is 0 for falling tails, 1 for rising ones and 2
+  // for either, strip by strip.
+  function automatic strip_kind_t mixed_kind(int form);
+    if (form == 2)
+      return detector.random.percent(50) ? TAIL : RISING_TAIL;
+    return (form == 1) ? RISING_TAIL : TAIL;
+  endfunction
+
+  function automatic void mixed_tails(int g, bit any_strips, int form, int chance, bit tail_column);
+    int first;
+    if (!any_strips) begin
+      kind[6 * g] = mixed_kind(form);
+      kind[6 * g + 3] = mixed_kind(form);
+      return;
+    end
+    first = tail_column ? detector.random.range(0, 5) : -1;
+    for (int j = 0; j < 6; j++)
+      if (kind[6 * g + j] == QUIET && (j == first || detector.random.percent(chance)))
+        kind[6 * g + j] = mixed_kind(form);
+  endfunction
+
+  // Random layout of exactly the given hits from column 0 up, with the forms that run_layout leaves out: tails
+  // below the first hit, runs directly above a band, hit columns side by side, hit columns of three to five hits,
+  // rising tails and tails in other strips. After an optional run of tails at column 0, a block is a band of 1 to
+  // 8 full columns or a column of 1 to 5 hits, followed by a run of 0 to 20 tail columns. A run is drawn no
+  // longer than leaves room for the hits still to place in full columns.
+  function automatic string mixed_layout(int hits);
+    int placed;
+    int g;
+    int columns;
+    int block_hits;
+    int most_run;
+    int run;
+    int longest_run;
+    int runs;
+    int form;
+    int spare;
+    bit any_strips;
+    bit hit_column_tails;
+    string blocks;
+    string where;
+    string forms [3] = '{"falling", "rising", "mixed"};
+
+    form = detector.random.range(0, 2);
+    any_strips = detector.random.percent(50);
+    hit_column_tails = detector.random.percent(50);
+    do begin
+      clear_layout();
+      placed = 0;
+      g = 0;
+      runs = 0;
+      longest_run = 0;
+      blocks = "";
+
+      // Tails below the first hit
+      if (detector.random.percent(50)) begin
+        run = detector.random.range(1, 20);
+        for (int k = 0; k < run; k++)
+          mixed_tails(k, any_strips, form, 40, 1'b1);
+        g = run;
+        runs++;
+        longest_run = run;
+        blocks = {$sformatf("%0d tail column", run), (run == 1) ? "" : "s"};
+      end
+
+      while (placed < hits) begin
+        block_hits = (detector.random.percent(60)) ? detector.random.range(1, 2) : detector.random.range(3, 5);
+        if (block_hits > hits - placed)
+          block_hits = hits - placed;
+        spare = COLUMNS - g - 1 - (hits - placed - block_hits + 5) / 6;
+
+        // Band, cut to the hits left
+        if (spare < 0 || detector.random.percent(40)) begin
+          columns = detector.random.range(1, 8);
+          if (6 * columns > hits - placed)
+            columns = (hits - placed + 5) / 6;
+          block_hits = (6 * columns > hits - placed) ? hits - placed : 6 * columns;
+          hits_in(6 * g, 6 * g + block_hits - 1);
+          if (hit_column_tails && block_hits % 6 != 0)
+            mixed_tails(g + columns - 1, 1'b1, form, 25, 1'b0);
+          if (block_hits < 6)
+            blocks = {blocks, (blocks == "") ? "" : ", ", $sformatf("%0d", block_hits)};
+          else
+            blocks = {blocks, (blocks == "") ? "" : ", ", $sformatf("%0d full", block_hits / 6),
+                      (block_hits % 6 != 0) ? $sformatf(" and %0d", block_hits % 6) : ""};
+          g += columns;
+
+        // Column of 1 to 5 hits
+        end else begin
+          column_hits(g, block_hits);
+          if (hit_column_tails)
+            mixed_tails(g, 1'b1, form, 25, 1'b0);
+          blocks = {blocks, (blocks == "") ? "" : ", ", $sformatf("%0d", block_hits)};
+          g++;
+        end
+        placed += block_hits;
+
+        // Run above the block
+        most_run = COLUMNS - g - (hits - placed + 5) / 6;
+        if (most_run > 20)
+          most_run = 20;
+        run = (most_run < 1 || detector.random.percent(25)) ? 0 : detector.random.range(1, most_run);
+        for (int k = 0; k < run; k++)
+          mixed_tails(g + k, any_strips, form, 40, 1'b1);
+        g += run;
+        if (run > 0)
+          runs++;
+        if (run > longest_run)
+          longest_run = run;
+        blocks = {blocks, $sformatf("+%0d", run)};
+      end
+    end while (runs == 0 && g == COLUMNS);
+
+    // Columns above the last block
+    if (g < COLUMNS && (runs == 0 || detector.random.percent(50))) begin
+      for (int k = g; k < COLUMNS; k++)
+        mixed_tails(k, any_strips, form, 40, 1'b1);
+      blocks = {blocks, $sformatf(", %0d tail column", COLUMNS - g), (COLUMNS - g == 1) ? "" : "s", " above"};
+    end else if (g < COLUMNS) begin
+      blocks = {blocks, $sformatf(", %0d quiet column", COLUMNS - g), (COLUMNS - g == 1) ? "" : "s", " above"};
+    end
+    where = any_strips ? "any strips" : "strips 0 and 3";
+    if (hit_column_tails)
+      where = {where, " and in hit columns"};
+    return $sformatf("%0s tails in %0s, longest run %0d: %0s", forms[form], where, longest_run, blocks);
   endfunction
 
   // Strips 1 and 4 of each column, in one of three forms: over in samples k and k+1, then k+2; over in k, then
@@ -533,6 +720,8 @@ module candidates_tb;
       "two_runs", "three_runs", "bounded_runs", "band_runs", "single_run", "spaced_runs": events = 5;
       "above_full_runs": events = 7;
       "random_runs", "random_runs_above": events = 10;
+      "reach_low", "reach_mid", "reach_rising", "reach_high": events = 5;
+      "random_reach", "random_mixed": events = 10;
       default: fail("unknown case");
     endcase
     exact_map = !(layout_name inside {"tail_falling", "tail_rising", "alternating", "above_full", "split_columns",
@@ -648,6 +837,41 @@ module candidates_tb;
           column_hits(63, 2);
           band = "one hit in columns 0, 16, 32 and 48, each with 9 tail columns and 6 full columns above";
         end
+        "reach_low": begin
+          column_hits(0, 1);
+          column_tails(1, 39);
+          hits_in(240, 377);
+          column_hits(63, 5);
+          band = "one hit in column 0, tails in columns 1 to 39, columns 40 to 62, five hits in column 63";
+        end
+        "reach_mid": begin
+          column_hits(0, 1);
+          column_tails(1, 1);
+          column_hits(2, 1);
+          column_tails(3, 38);
+          hits_in(234, 371);
+          column_tails(62, 62);
+          column_hits(63, 4);
+          band = "one hit in columns 0 and 2, columns 39 to 61, tails in column 62, four hits in column 63";
+        end
+        "reach_rising": begin
+          column_hits(0, 1);
+          column_tails(1, 39, RISING_TAIL);
+          hits_in(240, 377);
+          column_hits(63, 5);
+          band = "one hit in column 0, rising tails in columns 1 to 39, columns 40 to 62, five hits in column 63";
+        end
+        "reach_high": begin
+          column_tails(0, 34);
+          for (int g = 35; g <= 40; g++)
+            column_hits(g, 1);
+          hits_in(246, 383);
+          band = "tails in columns 0 to 34, one hit in each of columns 35 to 40, columns 41 to 63";
+        end
+        "random_reach":
+          band = reach_layout(144);
+        "random_mixed":
+          band = mixed_layout(144);
         "random_runs":
           band = run_layout(144);
         "random_runs_above":
@@ -876,7 +1100,8 @@ module candidates_tb;
     finished = 1'b1;
   endtask
 
-  string random_cases [4] = '{"random_gaps", "random_above", "random_runs", "random_runs_above"};
+  string random_cases [6] = '{"random_gaps", "random_above", "random_runs", "random_runs_above", "random_reach",
+                              "random_mixed"};
 
   function automatic bit is_number(string text);
     if (text.len() == 0)
