@@ -5,7 +5,7 @@ The interface page (section Throughput and latency) promises 2,304 cycles per ev
 high throughout, for back-to-back events of up to 144 hits with ``m_axis_tready`` held high, and 16 cycles per
 hit above that. Strips that make their column a candidate without holding a hit cost the corner-turn reader
 about seven cycles a column, and before the column qualifier (commit 613ac14) they stalled the input at full
-load. ``make candidates`` (``tests/cases/candidates/candidates_tb.sv``) measures that rate on twenty fixed
+load. ``make candidates`` (``tests/cases/candidates/candidates_tb.sv``) measures that rate on 24 fixed
 layouts and on random ones. The locked testbench's ``+test=candidates`` covers one of them.
 
 Every run keeps the settings at their reset values (THRESHOLD 0x0C0C, WINDOW 0x3F00, TEMPLATE_SET 0, read back
@@ -146,6 +146,31 @@ its pedestal in every sample, peaking in sample 1 to 4. Columns are the six stri
      - the same at 145 to 192 hits
      - 10
      - the schedule below
+   * - ``reach_low``
+     - one hit in column 0, tails in columns 1 to 39, columns 40 to 62 full, five hits in column 63 (144)
+     - 5
+     - 11,520 cycles, no stall
+   * - ``reach_mid``
+     - one hit in each of columns 0 and 2, tails in columns 1 and 3 to 38, columns 39 to 61 full, tails in
+       column 62, four hits in column 63 (144)
+     - 5
+     - 11,520 cycles, no stall
+   * - ``reach_rising``
+     - ``reach_low`` with the rising tail
+     - 5
+     - 11,520 cycles, no stall
+   * - ``reach_high``
+     - tails in columns 0 to 34, one hit in each of columns 35 to 40, columns 41 to 63 full (144)
+     - 5
+     - 11,520 cycles, no stall
+   * - ``random_reach``
+     - a new random layout for every event at 144 hits, every column a candidate (below)
+     - 10
+     - 23,040 cycles, no stall
+   * - ``random_mixed``
+     - a new random layout of blocks and runs for every event at 144 hits (below)
+     - 10
+     - 23,040 cycles, no stall
 
 In the sparse cases the single hit of column ``g`` is in strip ``6g + g mod 6``. In ``sparse_gap``,
 ``sparse_first`` and ``sparse_long`` the single hits leave little work queued for the fit lanes when the reader
@@ -176,6 +201,33 @@ every one of them is a candidate. ``make candidates`` runs ``random_runs`` with 
 ``random_runs_above`` with seeds 1 and 2. The log gives the blocks of every event in order, as ``2+15`` (a column
 of two hits and 15 tail columns), ``6 full`` (a band) and ``3 full + 4`` (a band cut to three full columns and
 four hits), with the longest run.
+
+A qualifier that decides every candidate column in one ascending walk per bank, started while the bank fills,
+can reach only about column 38 by the time the last beat of an event is in, when every column is a candidate.
+The cases from ``reach_low`` on put few hits low, many candidate columns without a hit just below
+and above it, and the bulk of the hits higher up. Their tails and hit columns follow the rule of the cases from
+``two_runs`` on, with the rising tail where named. Every column of the fixed cases is a candidate.
+
+A ``random_reach`` layout has every column a candidate. A column F is drawn from 30 to 42, and 0 to 8 columns
+below it, at random, hold one or two hits each, with tails in the other columns below F. A run of 0 to 8 tail
+columns follows from F, then full columns until the event holds 144 hits, the last of them partial where the
+count needs it, and tail columns fill the rest. A draw whose full columns do not fit is drawn again. The tails
+of one event are all falling or all rising, with equal chance. The log gives F, the hit columns below it as
+``2 in 17`` (two hits in column 17), the run, and the columns of the upper hits. ``make candidates`` runs seeds
+1 to 6.
+
+A ``random_mixed`` layout is built from column 0 up, like ``random_runs``, and can also hold tails below the
+first hit, runs directly above a band, hit columns side by side, hit columns of three to five hits, rising
+tails and tails in any strip. Half of the events start with a run of 1 to 20 tail columns. A block is then a
+band of 1 to 8 full columns (two chances in five) or a column of 1 to 5 hits (one or two hits three times in
+five), followed by a run of 0 to 20 tail columns, none one time in four. A run is drawn no longer than leaves
+room for the hits still to place in full columns, and a hit column that would not leave that room becomes a
+band. The last band is cut short to the hits that are left. For each event the draw picks falling, rising or
+mixed tails (either kind strip by strip), tails in strips 0 and 3 or in any strips of a tail column (each with
+a chance of 40%, at least one), and in half of the events a tail in a quarter of the free strips of hit columns.
+The columns above the last block are all tails or all quiet, as in ``random_runs``. The log gives the blocks as
+``3+12`` (a column of three hits and 12 tail columns), ``6 full+4`` (a band and a run of four) and ``2 full and
+5+0`` (a band cut to two full columns and five hits). ``make candidates`` runs seeds 1 to 4.
 
 The cycles run from the first beat of event 0 to the last beat of the last event, both counted. Above full load
 every event waits at the input, and the first two events start with both banks free, so that case is judged
@@ -476,3 +528,98 @@ often than the lower ones. ``random_runs`` holds 144 hits in every event, so it 
 
 Not run: the column after the change, other seeds of ``random_runs`` and ``random_runs_above``, any of the new
 cases at GRADE=135, and netlist simulation.
+
+Runs past the fill-time walk
+----------------------------
+
+The cases from ``reach_low`` on were run on an export of the RTL of commit 53ffb0a, whose ``rtl/`` is that of
+577c66e (the segment walks), with the testbench of commit 0652b34::
+
+    git archive 53ffb0a rtl | tar -x -C build/tests44b/before
+    make candidates GRADE=117 THREADS=4 RESULTS_DIR=build/tests44b/g117 CANDIDATES_RTL_DIR=build/tests44b/before/rtl
+    make candidates GRADE=150 THREADS=4 RESULTS_DIR=build/tests44b/g150 CANDIDATES_RTL_DIR=build/tests44b/before/rtl
+
+Both grades gave the same figures, case for case, and the 35 earlier cases gave the figures of the sections
+above (the cdcf0da column for the several-run cases). A run of all 49 cases from an empty folder took 20 to
+22 s, of which the build was about 11 s. Every event of the new cases held exactly 144 hits in the log. Lines
+of the GRADE=150 run::
+
+    pass  candidates reach_low on build/tests44b/before/rtl: 11520 cycles for 5 events (2304 per event, limit 2304), STALLS 0
+    FAIL  candidates random_reach_2 on build/tests44b/before/rtl: 23089 cycles for 10 events (2309 per event, limit 2304), STALLS 49, s_axis_tready first low 6912 cycles after the first beat
+    FAIL  candidates random_reach_6 on build/tests44b/before/rtl: 23052 cycles for 10 events (2306 per event, limit 2304), STALLS 12, s_axis_tready first low 9216 cycles after the first beat
+    pass  candidates random_mixed_1 on build/tests44b/before/rtl: 23040 cycles for 10 events (2304 per event, limit 2304), STALLS 0
+
+The column after the change is not yet run. It takes the same two commands on the commit that changes the
+column qualifier, without ``CANDIDATES_RTL_DIR``.
+
+.. list-table:: Cycles, and STALLS, at GRADE=117 and GRADE=150 alike
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Case
+     - 53ffb0a
+     - After the change
+     - Expected
+   * - ``reach_low``
+     - 11,520, STALLS 0: pass
+     - not yet run
+     - 11,520
+   * - ``reach_mid``
+     - 11,520, STALLS 0: pass
+     - not yet run
+     - 11,520
+   * - ``reach_rising``
+     - 11,520, STALLS 0: pass
+     - not yet run
+     - 11,520
+   * - ``reach_high``
+     - 11,520, STALLS 0: pass
+     - not yet run
+     - 11,520
+   * - ``random_reach_1``, ``_3``, ``_4`` and ``_5``
+     - 23,040, STALLS 0 each: pass
+     - not yet run
+     - 23,040
+   * - ``random_reach_2``
+     - 23,089, STALLS 49: FAIL
+     - not yet run
+     - 23,040
+   * - ``random_reach_6``
+     - 23,052, STALLS 12: FAIL
+     - not yet run
+     - 23,040
+   * - ``random_mixed_1`` to ``_4``
+     - 23,040, STALLS 0 each: pass
+     - not yet run
+     - 23,040
+
+The four fixed cases pass on the segment walks, as ``single_run`` does. Each holds one long run of 35 to 39
+columns without a hit, and the other runs of ``reach_mid`` are of one column. ``random_reach`` found the miss of
+the several-run cases in two of six seeds. In ``random_reach_2`` the input first stalls before event 3, whose bank
+holds event 1 (hits in columns 1, 11, 17 and 27 below F = 37, so runs of 9, 5, 9 and 11 tail columns up to the
+band at column 39), and the first beats of events 2 to 9 are 2,335 cycles apart at most. In ``random_reach_6`` it
+stalls before event 4, whose bank holds event 2 (hits in columns 4, 12, 16 and 31, runs of 7, 3, 14 and 4 columns
+up to column 36), and they are 2,316 apart at most. The interface page promises 2,304 cycles per event wherever
+the hits lie, so both stay in the target as failing.
+
+Two copies of the testbench outside the target were run on ``reach_rising``, ``random_reach_1``,
+``random_mixed_1`` and ``_2``, and both were seen to fail. The first renders rising tails at the pedestal and
+stopped every case at its first event with rising tails. The second renders tails only in strips 0 and 3 of a
+column. It stopped both ``random_mixed`` cases at their first event with tails in any strips, and passed the other
+two, whose tails all lie in strips 0 and 3::
+
+    FAIL  candidates reach_rising on build/tests44b/before/rtl: event 0: no candidate column without a hit
+    FAIL  candidates random_mixed_1 on build/tests44b/before/rtl: event 5: candidate map fffefdff3d7febf7, but the layout gives ffffffffffffffff
+
+Both draws leave some layouts out. ``random_reach`` redraws until the full columns fit above F and the run,
+so the band never starts above column 42, and in the six seeds F lies between 30 and 40 and the band
+starts between columns 30 and 42. The hits below F sit at uniform positions, so with several of them the runs
+between are short, and only 7 of its 60 events hold no hit below F. Its columns below F hold one or two
+hits, its band is never broken by a tail column, and its tails are of one kind per event, in strips 0 and 3. In
+``random_mixed`` a long run early in the event uses up the room, so the upper blocks mostly follow each other
+without a run, and the runs are 20 columns long at most (in its 40 events the longest run of an event is 7 to
+20). Its hits always sit in the lowest strips of their column, and no column below the last hit is quiet. Both
+families hold 144 hits in every event, so they mix no loads.
+
+Not run: the column after the change, other seeds of both families, any of the new cases at GRADE=135, and
+netlist simulation.
