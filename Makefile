@@ -133,7 +133,7 @@ endef
 MAIN_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RELEASE_1_1_DIR := build/release_1.1
 # The column qualifier came after every release's frozen sources, so their copies have no such file
-LATER_RTL_FILES := rtl/shr_ct_qualify.sv
+LATER_RTL_FILES := rtl/shr_isolation.sv rtl/shr_ct_qualify.sv
 RELEASE_1_1_FILES := $(patsubst rtl/%,$(RELEASE_1_1_DIR)/rtl/%,$(filter-out $(LATER_RTL_FILES),$(MAIN_RTL_FILES)))
 RELEASE_PATCHES := releases/column_qualifier.patch releases/derivative_150.patch releases/release_2.0.patch \
   eco/apb_scan_reset.patch eco/macro_inputs.patch

@@ -4,6 +4,7 @@
     "rtl/shr_clock_gate.sv",
     "rtl/shr_sync.sv",
     "rtl/shr_reset_sync.sv",
+    "rtl/shr_isolation.sv",
     "rtl/shr_sram_512x32.sv",
     "rtl/shr_sram_512x64.sv",
     "rtl/shr_sram_256x48.sv",

@@ -106,14 +106,14 @@ module shr (
   logic [3:0]  final_count;
   logic        final_bank;
   logic [1:0]  write_next;
-  logic [63:0] filled_skip;
   logic        scan_active;
   logic        scan_which;
   logic [63:0] scan_remaining;
-  logic [63:0] scan_lowest;
   logic        scan_start;
   logic [1:0]  read_next;
-  logic [63:0] scan_skip;
+  logic        drop_valid;
+  logic [63:0] drop_columns;
+  logic        drop_bank;
   logic        qualify_wake;
 
   // Reader to zero suppression
@@ -455,6 +455,9 @@ module shr (
     .final_count         (final_count),
     .final_bank          (final_bank),
     .write_next          (write_next),
+    .drop_valid          (drop_valid),
+    .drop_columns        (drop_columns),
+    .drop_bank           (drop_bank),
     .idle                (unit_idle[3])
   );
 
@@ -487,11 +490,11 @@ module shr (
     .scan_active        (scan_active),
     .scan_which         (scan_which),
     .scan_remaining     (scan_remaining),
-    .scan_lowest        (scan_lowest),
     .scan_start         (scan_start),
     .read_next          (read_next),
-    .filled_skip        (filled_skip),
-    .scan_skip          (scan_skip),
+    .drop_valid         (drop_valid),
+    .drop_columns       (drop_columns),
+    .drop_bank          (drop_bank),
     .idle               (unit_idle[4])
   );
 
@@ -505,14 +508,14 @@ module shr (
     .write_map          (full_map),
     .write_next         (write_next),
     .bank_full          (bank_full),
-    .filled_skip        (filled_skip),
     .scan_valid         (scan_active),
     .scan_bank          (scan_which),
     .scan_map           (scan_remaining),
-    .scan_lowest        (scan_lowest),
     .scan_start         (scan_start),
     .read_next          (read_next),
-    .scan_skip          (scan_skip),
+    .drop_valid         (drop_valid),
+    .drop_columns       (drop_columns),
+    .drop_bank          (drop_bank),
     .bank0_read_select  (qualify0_read_select),
     .bank0_read_address (qualify0_read_address),
     .bank0_read_data    (bank0_read_data),

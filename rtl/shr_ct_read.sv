@@ -37,11 +37,11 @@ module shr_ct_read (
     output logic         scan_active,
     output logic         scan_which,
     output logic [63:0]  scan_remaining,
-    output logic [63:0]  scan_lowest,
     output logic         scan_start,
     output logic [1:0]   read_next,
-    input  logic [63:0]  filled_skip,
-    input  logic [63:0]  scan_skip,
+    input  logic         drop_valid,
+    input  logic [63:0]  drop_columns,
+    input  logic         drop_bank,
 
     output logic         idle
 );
@@ -74,6 +74,9 @@ module shr_ct_read (
     logic         pick;
     logic         pick_end;
     logic [63:0]  live_map;
+    logic [63:0]  incoming_map;
+    logic [63:0]  scan_drop;
+    logic         scan_drop_valid;
 
     logic         next_valid;
     logic         next_end;
@@ -135,6 +138,8 @@ module shr_ct_read (
     logic [59:0]  cm_row;
     logic [5:0]   mask;
 
+    logic [63:0]  bank0_data;
+    logic [63:0]  bank1_data;
     logic [63:0]  read_data;
     logic [10:0]  difference [6];
     logic [9:0]   corrected [6];
@@ -212,22 +217,25 @@ module shr_ct_read (
         end
     end
 
-    // The map being scanned loses its lowest bit at every pick. The qualifier has found no hit in the
-    // candidate columns below filled_skip's edge of a bank handed over, nor above scan_skip's edge of the bank
-    // being scanned, so the reader leaves them out.
+    // The map being scanned loses its lowest bit at every pick, and a map loses every column that the
+    // qualifier drops, also in the cycle that it arrives from the writer.
+    assign incoming_map = full_map & ~(drop_columns & {64{drop_valid & (drop_bank == full_bank)}});
+    assign scan_drop_valid = drop_valid & (drop_bank == scan_bank);
+    assign scan_drop = drop_columns & {64{scan_drop_valid}};
+
     always_ff @(posedge clk) begin
         if (full_to_scan)
-            scan_map <= full_map & ~filled_skip;
+            scan_map <= incoming_map;
         else if (promote)
             scan_map <= wait_map;
-        else if (pick)
-            scan_map <= scan_map & ~lowest;
+        else if (pick | scan_drop_valid)
+            scan_map <= scan_map & ~(lowest & {64{pick}}) & ~scan_drop;
 
         if (bank_full & ~full_to_scan)
-            wait_map <= full_map & ~filled_skip;
+            wait_map <= incoming_map;
     end
 
-    assign live_map = scan_map & ~scan_skip;
+    assign live_map = scan_map;
 
     // Find first set, in eight groups of eight columns
     assign pick_end = live_map == 64'd0;
@@ -437,7 +445,21 @@ module shr_ct_read (
     // Common-mode cache, one entry per group parity. Columns ascend, so a
     // group's word is read once per bank, and the next column's words arrive
     // only after the last row of this one has taken its common mode.
-    assign read_data = c_bank ? bank1_read_data : bank0_read_data;
+    // The qualifier's reads of a bank also reach its capture register, so the data is held off outside the
+    // reader's own reads to keep the transposing register's inputs still.
+    shr_isolation #(.WIDTH(64)) u_bank0_data (
+        .enable   (c_valid & ~c_bank),
+        .data     (bank0_read_data),
+        .isolated (bank0_data)
+    );
+
+    shr_isolation #(.WIDTH(64)) u_bank1_data (
+        .enable   (c_valid & c_bank),
+        .data     (bank1_read_data),
+        .isolated (bank1_data)
+    );
+
+    assign read_data = bank0_data | bank1_data;
 
     always_ff @(posedge clk) begin
         if (c_cm & ~c_entry)
@@ -586,7 +608,6 @@ module shr_ct_read (
     assign scan_active = scan_valid;
     assign scan_which = scan_bank;
     assign scan_remaining = scan_map;
-    assign scan_lowest = lowest;
     assign scan_start = full_to_scan | promote;
     assign read_next = {issue_read & current_bank, issue_read & ~current_bank};
 

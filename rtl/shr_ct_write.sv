@@ -2,8 +2,8 @@
 // written when the column's last strip arrives, with the thresholds and masks one cycle later in sample 0
 // and each common-mode value in its field of word 448 + group in a free cycle. We keep the largest x - T
 // of each column part until its group's common mode is known, and set a column's map bit once the
-// column is a candidate in three consecutive samples. The bank goes to the reader when the event's last
-// common-mode field is written.
+// column is a candidate in three consecutive samples, and clear it when the qualifier finds the column
+// without a hit. The bank goes to the reader when the event's last common-mode field is written.
 
 module shr_ct_write (
   input  logic        clk,
@@ -48,6 +48,9 @@ module shr_ct_write (
   output logic [3:0]  final_count,
   output logic        final_bank,
   output logic [1:0]  write_next,
+  input  logic        drop_valid,
+  input  logic [63:0] drop_columns,
+  input  logic        drop_bank,
 
   output logic        idle
 );
@@ -120,6 +123,7 @@ module shr_ct_write (
   logic [63:0] history1;
   logic [63:0] history2;
   logic [63:0] map;
+  logic        map_drop;
 
   // Strip position in its column and group part
   // Counting is enough because every event brings all of its strips in order.
@@ -392,6 +396,10 @@ module shr_ct_write (
   end
 
   // Three consecutive candidate samples set the map bit
+  // The qualifier drops only columns whose last common mode is written, which see no update before the
+  // next event's first sample.
+  assign map_drop = drop_valid & (drop_bank == cm_bank);
+
   always_ff @(posedge clk) begin
     for (int g = 0; g < 64; g++) begin
       if (column_update[g]) begin
@@ -403,6 +411,8 @@ module shr_ct_write (
           history2[g] <= history1[g];
         end
         history1[g] <= column_candidate[g];
+      end else if (map_drop) begin
+        map[g] <= map[g] & ~drop_columns[g];
       end
     end
   end
