@@ -32,7 +32,7 @@ cp -r rtl "$work/d/"
 } > releases/derivative_150.patch
 
 {
-  echo "The column qualifier with its segment walks, and the hit queue's push-or-pop gate enable, added to the 150 MHz derivative's frozen RTL, written by scripts/release_patch.sh"
+  echo "The column qualifier with its walk over every candidate column, the operand isolation of the banks' read data and the hit queue's push-or-pop gate enable, added to the 150 MHz derivative's frozen RTL, written by scripts/release_patch.sh"
   echo
   (cd "$work" && diff -ruN c/rtl d/rtl || [ $? -eq 1 ]) | sed -E 's/^(---|\+\+\+) ([^\t]*)\t.*/\1 \2/' \
     | sed -E 's/^(diff -ruN) c\/(\S+) d\/(\S+)$/\1 a\/\2 b\/\3/; s/^--- c\//--- a\//; s/^\+\+\+ d\//+++ b\//'
