@@ -31,12 +31,13 @@ against the specification and the interface page, before the layout work. Rows S
      - high
      - Candidate map built by the writer. The reader skips columns that cannot hold a hit. Columns that the
        map marks without a hit (pulse tails from earlier triggers) are found by the column qualifier ahead of
-       the reader. It walks each 16-column segment up while the bank fills and down while it is read, so at
-       most 15 unmarked columns without a hit are left between two hit columns (specification, section
+       the reader: one walk per bank decides every candidate column in order, from the time the bank fills
+       until the reader has it, and clears each column without a hit from the map (specification, section
        Column qualifier).
      - ``+test=workload`` (random, low and high bands, ``FIGURE cycles_per_event``, trailer bound),
-       ``+test=candidates`` (a tail in every third strip outside the band) and ``make candidates`` (19
-       cases, eight with runs of 25 to 40 such columns between hit columns, in CI at 117.5 and 150 MHz)
+       ``+test=candidates`` (a tail in every third strip outside the band) and ``make candidates`` (48
+       cases: long runs between hit columns, several short runs above columns of one or two hits, runs
+       just past the walk's reach at the hand-over, and random draws, in CI at 117.5 and 150 MHz)
    * - R2
      - The last cluster of an event waits for the next event's first hit, and an event without hits gets no
        trailer.

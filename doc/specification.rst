@@ -89,8 +89,8 @@ The pipeline runs west to east. Every unit is in the ``clk_core`` domain except 
      - reads the candidate columns of a full bank through a 6x6 transposing register, subtracts the common
        mode, releases the bank
    * - ``shr_ct_qualify``
-     - applies the hit rule to candidate columns ahead of the reader, in free bank cycles, and marks those
-       without a hit in each 16-column segment, which the reader leaves out
+     - applies the hit rule to every candidate column ahead of the reader, in free bank cycles, and clears
+       the map bit of each column without a hit, so that the reader leaves it out
    * - ``shr_zero_suppress``
      - applies the hit rule to the six strips of a column, pushes hits in strip order, counts them
    * - ``shr_hit_queue``
@@ -112,8 +112,9 @@ The pipeline runs west to east. Every unit is in the ``clk_core`` domain except 
      - macro wrappers with their own clock gate and read capture register
    * - ``shr_sram_pair_512x32``, ``shr_sram_pair_512x64``
      - the same memories in two 256-word macros each, for the 150 MHz derivative (section 150 MHz derivative)
-   * - ``shr_clock_gate``, ``shr_sync``, ``shr_reset_sync``
-     - kit clock gate, two-flop synchronizer, reset synchronizer
+   * - ``shr_clock_gate``, ``shr_sync``, ``shr_reset_sync``, ``shr_isolation``
+     - kit clock gate, two-flop synchronizer, reset synchronizer, operand isolation (an AND held apart from
+       synthesis, which would otherwise fold it into the load enables behind it)
 
 Corner-turn bank
 ~~~~~~~~~~~~~~~~
@@ -152,50 +153,53 @@ The map cannot tell a pulse from the tail of an earlier trigger's pulse, which f
 early pulse, which still rises in sample 5. Both are over threshold in three consecutive samples without a
 hit, and a strip detector sees them all the time. The reader spends a threshold read and six sample reads on
 each such column, and it can run ahead of the fit lanes only by the hit queue and its two column registers
-(128 to 320 lane cycles). At 144 hits the lanes need every cycle, so without help 40 such columns behind one
-event's hits and ahead of the next would idle the lanes and stall the input (2,430 cycles per event in the
-testbench's ``candidates`` run).
+(128 to 320 lane cycles). At 144 hits the lanes need every cycle, and a column with one hit gives them only 16,
+so such columns stall the input wherever the reader meets them with little work queued: 40 of them behind one
+event's hits (2,430 cycles per event in the testbench's ``candidates`` run), or several short runs between
+columns of one or two hits.
 
 ``shr_ct_qualify`` reads candidate columns as the reader does, in the bank cycles that neither the writer nor
 the reader uses, and applies the hit rule to them one sample word at a time. Each strip keeps the largest
 sample so far, whether sample 0 still is that largest, its last two over-threshold bits and whether it has had
-a run, so the rule needs one value per strip. A column that spans two groups is read in two passes, one per
-group's common-mode word.
+a run, so the rule needs one value per strip. The unit keeps two common-mode words, one for each group parity,
+so a column that spans two groups is read in one pass. A column costs its thresholds and six sample words, and
+a common-mode word wherever its group is not the last one read.
 
-The qualifier marks the candidate columns that it passes without a hit, and the reader leaves them out. The 64
-columns form four segments of 16 (segment ``k`` holds columns ``16k`` to ``16k+15``), and the qualifier makes
-two kinds of walk:
+Each bank gets one walk, which takes every candidate column of the bank in ascending order, decides it and
+clears the map bit of each column without a hit (``drop_columns``). The reader therefore reads only columns
+with a hit below the walk.
 
-- While a bank fills, the upward walk goes up from column 0 through the candidate columns whose groups have
-  their sample-5 common mode written. From each column with a hit it goes on at the bottom of the next
-  segment. Each segment keeps the edge of the run that the walk passed from the segment's bottom, and when
-  the bank is handed over the reader leaves out the columns of that run (``filled_skip``).
-- While the reader scans the bank, a downward walk runs in each segment from the segment of the upward walk's
-  last hit upwards, or in every segment if the upward walk found no hit, lowest segment first. Each goes down
-  from the top of its segment and stops at the first column with a hit, never going below the reader's next
-  column. Each segment keeps the edge of the run passed from its top, and the reader leaves out those
-  columns as well (``scan_skip``).
+- While the bank fills, a column becomes the walk's next once all its groups have their sample-5 common mode
+  written, and the walk clears bits in the writer's map. Such a column sees no map update before the next
+  event's first sample.
+- When the bank is handed over and the reader takes it at once, the same walk goes on in the reader's map from
+  its next column, and a column decided in the cycle of the hand-over is cleared in the map that the reader
+  loads. A bank that must wait for the reader loses its columns in flight, and its walk starts again from its
+  first undecided column when the reader takes it.
+- While the reader scans the bank, the walk reads in the cycles that the reader leaves free. The reader is
+  held back by the queue whenever it is ahead of the lanes, which leaves the walk most cycles.
 
-The upward walk enters every segment up to that of its last hit at the segment's bottom, so in the segments
-below that one it has already marked the columns below the first hit, and they get no downward walk. The
-segment with the event's last hit always gets one, and it takes the columns behind the last hit out of the
-reader's way, as do the walks of the segments above. Once both walks are through, the reader meets at most 15
-unmarked columns without a hit between two columns that hold one. At about seven cycles a column these cost
-the reader about 105 cycles, which the hit queue and the column registers cover.
+The scan bank's walk has the nearer deadline, so a walk of the filling bank gives way to it between columns.
+Each walk chooses its next column a cycle ahead, from a map that can be a cycle old, so a walk can start a
+column that the reader has just picked. It then decides that column as well, which costs reads and nothing
+else.
 
-For example, in the ``middle_gap`` case of ``make candidates`` (hits in columns 0 to 11 and 52 to 63, tails in
-columns 12 to 51) the upward walk finds the hit in column 0, goes on at column 16 and has passed columns 16 to
-39 when the bank is handed over, because the common mode of the last groups arrives only at the end of the
-event. Its last hit lies in segment 0, so every segment gets a downward walk. The one of segment 0 marks columns
-15 to 12 and stops at column 11, segment 1 has no open column left, the walk of segment 2 marks columns 47 to 40,
-and that of segment 3 stops at once at column 63. The reader then reads columns 48 to 51 as the only columns
-without a hit.
+The last groups' common mode arrives only with the event's last beats, so the walk cannot finish a bank before
+the hand-over. When every column of an event is a candidate it has decided columns 0 to 37 by then and has the
+next two in flight, and fewer candidates take it further. The 26 columns from column 38 up must then hold
+every hit that the lower columns do not. An event with few hits below column 38 therefore has few columns
+without a hit above it, and one with many hits below keeps the reader busy on them, and the walk ahead of it,
+for 16 lane cycles a hit. The columns above the last hit are decided while the reader is still on the hits.
 
-The walks never change a map register. The upward walk has the harder deadline, so a downward walk yields to
-the upward walk of the other bank. An interrupted downward walk starts again from the top of its segment,
-where the columns that it has passed are already marked, and a downward walk that has decided its last column
-ends. Each walk reads every column with a hit at which it stops once more than the reader does, so up to four
-columns a walk are read twice in each bank. The qualifier has its own unit clock gate, open only while it walks.
+For example, in the ``two_runs`` case of ``make candidates`` (one hit in each of columns 0 and 16, tails in
+columns 1 to 15 and 17 to 31, and the other 142 hits in columns 32 to 55) every column from 0 to 55 is a
+candidate. At the hand-over the walk has cleared columns 1 to 15 and 17 to 31 and decided columns 0, 16 and 32
+to 37 as hit columns, and columns 38 and 39 are in flight. The reader reads columns 0, 16 and then 32 upwards,
+and the walk decides the rest of the band long before the reader gets there.
+
+The qualifier's reads reach the banks' capture registers, which the reader reads too, so both units take the
+read data through operand isolation (``shr_isolation``) that holds it at zero outside their own reads. The
+qualifier has its own unit clock gate, open only while it walks.
 
 Internal interfaces
 -------------------
@@ -229,11 +233,10 @@ cycle ``t + 2``, and the data stays there until the next read.
      - ``final_count[3:0]`` (groups of the filling bank with their sample-5 common mode written),
        ``final_bank``, ``full_map`` (the live map), ``write_next[1:0]`` (banks written in the next cycle)
    * - ``shr_ct_read`` to ``shr_ct_qualify``
-     - ``scan_active``, ``scan_which``, ``scan_remaining[63:0]``, ``scan_lowest[63:0]`` (the reader's next
-       column), pulse ``scan_start``, ``read_next[1:0]`` (banks read in the next cycle)
-   * - ``shr_ct_qualify`` to ``shr_ct_read``
-     - ``filled_skip[63:0]`` (columns left out of the bank being handed over), ``scan_skip[63:0]`` (columns
-       left out of the bank being scanned)
+     - ``scan_active``, ``scan_which``, ``scan_remaining[63:0]`` (the map being scanned), pulse
+       ``scan_start``, ``read_next[1:0]`` (banks read in the next cycle)
+   * - ``shr_ct_qualify`` to ``shr_ct_write`` and ``shr_ct_read``
+     - pulse ``drop_valid``; ``drop_columns[63:0]`` (the column found without a hit, one bit), ``drop_bank``
    * - ``shr_ct_read`` to ``shr_zero_suppress``
      - ``column_valid``, ``column_ready``; ``column_end`` (an end token, no data), ``column_index[5:0]``,
        ``column_samples[359:0]`` (strip ``j``, sample ``s`` in bits [60j+10s+9:60j+10s]),
