@@ -43,38 +43,38 @@ set_max_transition 1.0 [current_design]
 # Clock arrival in this layout at slow_1p08V_125C, early and late in ns, at the register nearest each clock's
 # mean arrival. Every -max budget adds the late arrival to an input delay or takes it off an output
 # delay, and every -min budget does the same with the early one.
-#   clk_core 1.996 / 2.206
-#   pclk 0.582 / 0.644
+#   clk_core 1.873 / 2.070
+#   pclk 0.590 / 0.652
 
 # West: input stream
-set_input_delay -clock clk_core -max 5.606 [get_ports {s_axis_tdata* s_axis_tuser* s_axis_tlast s_axis_tvalid}]
-set_input_delay -clock clk_core -min 1.996 [get_ports {s_axis_tdata* s_axis_tuser* s_axis_tlast s_axis_tvalid}]
-set_output_delay -clock clk_core -max 2.094 [get_ports s_axis_tready]
-set_output_delay -clock clk_core -min -1.996 [get_ports s_axis_tready]
+set_input_delay -clock clk_core -max 5.470 [get_ports {s_axis_tdata* s_axis_tuser* s_axis_tlast s_axis_tvalid}]
+set_input_delay -clock clk_core -min 1.873 [get_ports {s_axis_tdata* s_axis_tuser* s_axis_tlast s_axis_tvalid}]
+set_output_delay -clock clk_core -max 2.230 [get_ports s_axis_tready]
+set_output_delay -clock clk_core -min -1.873 [get_ports s_axis_tready]
 
 # East: cluster stream
-set_input_delay -clock clk_core -max 6.506 [get_ports m_axis_tready]
-set_input_delay -clock clk_core -min 1.996 [get_ports m_axis_tready]
-set_output_delay -clock clk_core -max 2.094 [get_ports {m_axis_tdata* m_axis_tlast m_axis_tvalid}]
-set_output_delay -clock clk_core -min -1.996 [get_ports {m_axis_tdata* m_axis_tlast m_axis_tvalid}]
+set_input_delay -clock clk_core -max 6.370 [get_ports m_axis_tready]
+set_input_delay -clock clk_core -min 1.873 [get_ports m_axis_tready]
+set_output_delay -clock clk_core -max 2.230 [get_ports {m_axis_tdata* m_axis_tlast m_axis_tvalid}]
+set_output_delay -clock clk_core -min -1.873 [get_ports {m_axis_tdata* m_axis_tlast m_axis_tvalid}]
 
 # North: APB
-set_input_delay -clock pclk -max 18.644 [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
-set_input_delay -clock pclk -min 0.582 [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
-set_output_delay -clock pclk -max 17.356 [get_ports {apb_prdata* apb_pready apb_pslverr}]
-set_output_delay -clock pclk -min -0.582 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_input_delay -clock pclk -max 18.652 [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
+set_input_delay -clock pclk -min 0.590 [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
+set_output_delay -clock pclk -max 17.348 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_output_delay -clock pclk -min -0.590 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
 # South: scan, seven chains on clk_core and the last on pclk
 # The chains carry nothing in this mode. Their ports take the tighter stream figure, so that the flow,
 # which times the shift paths at the core period, keeps them short.
-set_input_delay -clock clk_core -max 6.506 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock clk_core -min 1.996 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay -clock clk_core -max 2.094 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock clk_core -min -1.996 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock pclk -max 4.944 [get_ports {scan_in[7]}]
-set_input_delay -clock pclk -min 0.582 [get_ports {scan_in[7]}]
-set_output_delay -clock pclk -max 3.656 [get_ports {scan_out[7]}]
-set_output_delay -clock pclk -min -0.582 [get_ports {scan_out[7]}]
+set_input_delay -clock clk_core -max 6.370 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock clk_core -min 1.873 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay -clock clk_core -max 2.230 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock clk_core -min -1.873 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock pclk -max 4.952 [get_ports {scan_in[7]}]
+set_input_delay -clock pclk -min 0.590 [get_ports {scan_in[7]}]
+set_output_delay -clock pclk -max 3.648 [get_ports {scan_out[7]}]
+set_output_delay -clock pclk -min -0.590 [get_ports {scan_out[7]}]
 
 # Resets
 # Both resets are asserted asynchronously and released through synchronizers, and in scan mode they reach

@@ -44,45 +44,45 @@ set_max_transition 1.0 [current_design]
 # Clock arrival in this layout at fast_1p32V_m40C, early and late in ns, at the register nearest each clock's
 # mean arrival. Every -max budget adds the late arrival to an input delay or takes it off an output
 # delay, and every -min budget does the same with the early one.
-#   clk_core 0.812 / 0.898
-#   pclk 0.241 / 0.266
+#   clk_core 0.774 / 0.856
+#   pclk 0.249 / 0.276
 
 # West: input stream
-set_input_delay -clock clk_core -max 4.298 [get_ports {s_axis_tdata* s_axis_tuser* s_axis_tlast s_axis_tvalid}]
-set_input_delay -clock clk_core -min 0.812 [get_ports {s_axis_tdata* s_axis_tuser* s_axis_tlast s_axis_tvalid}]
-set_output_delay -clock clk_core -max 3.402 [get_ports s_axis_tready]
-set_output_delay -clock clk_core -min -0.812 [get_ports s_axis_tready]
+set_input_delay -clock clk_core -max 4.256 [get_ports {s_axis_tdata* s_axis_tuser* s_axis_tlast s_axis_tvalid}]
+set_input_delay -clock clk_core -min 0.774 [get_ports {s_axis_tdata* s_axis_tuser* s_axis_tlast s_axis_tvalid}]
+set_output_delay -clock clk_core -max 3.444 [get_ports s_axis_tready]
+set_output_delay -clock clk_core -min -0.774 [get_ports s_axis_tready]
 
 # East: cluster stream
-set_input_delay -clock clk_core -max 5.198 [get_ports m_axis_tready]
-set_input_delay -clock clk_core -min 0.812 [get_ports m_axis_tready]
-set_output_delay -clock clk_core -max 3.402 [get_ports {m_axis_tdata* m_axis_tlast m_axis_tvalid}]
-set_output_delay -clock clk_core -min -0.812 [get_ports {m_axis_tdata* m_axis_tlast m_axis_tvalid}]
+set_input_delay -clock clk_core -max 5.156 [get_ports m_axis_tready]
+set_input_delay -clock clk_core -min 0.774 [get_ports m_axis_tready]
+set_output_delay -clock clk_core -max 3.444 [get_ports {m_axis_tdata* m_axis_tlast m_axis_tvalid}]
+set_output_delay -clock clk_core -min -0.774 [get_ports {m_axis_tdata* m_axis_tlast m_axis_tvalid}]
 
 # North: APB
-set_input_delay -clock pclk -max 18.266 [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
-set_input_delay -clock pclk -min 0.241 [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
-set_output_delay -clock pclk -max 17.734 [get_ports {apb_prdata* apb_pready apb_pslverr}]
-set_output_delay -clock pclk -min -0.241 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_input_delay -clock pclk -max 18.276 [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
+set_input_delay -clock pclk -min 0.249 [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
+set_output_delay -clock pclk -max 17.724 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_output_delay -clock pclk -min -0.249 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
 # South: scan, seven chains on clk_core and the last on pclk
 # The chip's test port leaves 16 ns of the 40 ns period on each side of the block, for the tester's skew,
 # the pads and the route to the south edge. Inside, a chain end is one or two buffers from its port.
-set_input_delay -clock clk_core -max 16.898 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock clk_core -min 0.812 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay -clock clk_core -max 15.102 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock clk_core -min -0.812 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock pclk -max 16.266 [get_ports {scan_in[7]}]
-set_input_delay -clock pclk -min 0.241 [get_ports {scan_in[7]}]
-set_output_delay -clock pclk -max 15.734 [get_ports {scan_out[7]}]
-set_output_delay -clock pclk -min -0.241 [get_ports {scan_out[7]}]
+set_input_delay -clock clk_core -max 16.856 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock clk_core -min 0.774 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay -clock clk_core -max 15.144 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock clk_core -min -0.774 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock pclk -max 16.276 [get_ports {scan_in[7]}]
+set_input_delay -clock pclk -min 0.249 [get_ports {scan_in[7]}]
+set_output_delay -clock pclk -max 15.724 [get_ports {scan_out[7]}]
+set_output_delay -clock pclk -min -0.249 [get_ports {scan_out[7]}]
 
 # The shift enable reaches both domains. Timed against one clock, it crosses into the other under the
 # crossing bound of one core period below, so it takes the stream figure instead of the scan ports' 16 ns.
-set_input_delay -clock clk_core -max 5.198 [get_ports scan_en]
-set_input_delay -clock clk_core -min 0.812 [get_ports scan_en]
-set_input_delay -clock pclk -max 4.566 -add_delay [get_ports scan_en]
-set_input_delay -clock pclk -min 0.241 -add_delay [get_ports scan_en]
+set_input_delay -clock clk_core -max 5.156 [get_ports scan_en]
+set_input_delay -clock clk_core -min 0.774 [get_ports scan_en]
+set_input_delay -clock pclk -max 4.576 -add_delay [get_ports scan_en]
+set_input_delay -clock pclk -min 0.249 -add_delay [get_ports scan_en]
 
 # Resets
 # In scan mode both resets reach every clear directly.
