@@ -139,19 +139,19 @@ shr_lp,bench_cycles_per_event,2304
 shr_lp,bench_fit_latency_cycles,25
 shr_lp,bench_load_end_ns,362921
 shr_lp,bench_load_start_ns,185803
-shr_lp,cell_area_um2,748090
+shr_lp,cell_area_um2,750592
 shr_lp,core_area_um2,2.64995e+06
 shr_lp,die_area_um2,2.70076e+06
-shr_lp,excepted_endpoints,16128
+shr_lp,excepted_endpoints,16162
 shr_lp,exceptions,15
-shr_lp,hold_slack_ns,0.046205
+shr_lp,hold_slack_ns,0.027123
 shr_lp,max_delays_ns,8.51
 shr_lp,period_ns,8.51
-shr_lp,power_mw,34.704
-shr_lp,setup_slack_ns,0.877624
-shr_lp,synth_cells,31639
-shr_lp,timed_endpoints,37770
-shr_lp,wire_length_um,2.20881e+06
+shr_lp,power_mw,35.0035
+shr_lp,setup_slack_ns,1.01131
+shr_lp,synth_cells,31990
+shr_lp,timed_endpoints,37935
+shr_lp,wire_length_um,2.22489e+06
 shr_metal_eco,bench_cycles_per_event,2304
 shr_metal_eco,bench_fit_latency_cycles,25
 shr_metal_eco,bench_load_end_ns,362921
