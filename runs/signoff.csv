@@ -88,19 +88,19 @@ shr_150,bench_cycles_per_event,2304
 shr_150,bench_fit_latency_cycles,26
 shr_150,bench_load_end_ns,324405
 shr_150,bench_load_start_ns,185784
-shr_150,cell_area_um2,787673
+shr_150,cell_area_um2,787626
 shr_150,core_area_um2,2.86558e+06
 shr_150,die_area_um2,2.91841e+06
-shr_150,excepted_endpoints,16658
+shr_150,excepted_endpoints,16692
 shr_150,exceptions,15
-shr_150,hold_slack_ns,0.052118
+shr_150,hold_slack_ns,0.058328
 shr_150,max_delays_ns,6.66
 shr_150,period_ns,6.66
-shr_150,power_mw,45.2616
-shr_150,setup_slack_ns,0.466954
-shr_150,synth_cells,32883
-shr_150,timed_endpoints,39685
-shr_150,wire_length_um,2.72398e+06
+shr_150,power_mw,46.247
+shr_150,setup_slack_ns,0.566178
+shr_150,synth_cells,33011
+shr_150,timed_endpoints,39850
+shr_150,wire_length_um,2.77017e+06
 shr_compact,bench_cycles_per_event,2304
 shr_compact,bench_fit_latency_cycles,25
 shr_compact,bench_load_end_ns,362921
