@@ -227,3 +227,87 @@ downward walk's choice of its next column, from ``u_ct_qualify.down_below[6]`` t
 columns and the find-first-set to ``u_ct_qualify.step[3]``, about 35 cells deep: +1.075 ns at 8.51 ns and
 +0.467 ns at 6.66 ns. The worst hold paths are those of sign-off's report (+0.046 ns into ``u_template1`` and
 +0.052 ns from ``scan_in[3]`` into the hit queue).
+
+Walk over every candidate column
+--------------------------------
+
+The segment walks left up to 15 candidate columns without a hit in a row to the reader in each segment. Two or
+more such runs above columns of one or two hits still idled the fit lanes, because a column with one hit gives
+them only 16 cycles and the next run then starts with the queue drained. ``make candidates`` measured 2,349 to
+2,401 cycles per event in the several-run cases on commit cdcf0da (``runs/candidates.rst``). Commit 0eca408
+gives each bank one walk over every candidate column in order, from the time that the bank fills until the
+reader has it, and clears each column without a hit from the map (specification, section Column qualifier).
+
+Each form was laid out as a trial of release 2.0 and of the derivative with ``make build/RELEASE/final.gds
+THREADS=6`` in a results folder of its own, timed and priced by sign-off's ``power`` and ``slack`` checks
+(``--only``, ``-D results=``) and measured by ``make check-utilization``.
+
+.. list-table:: Trial layouts of the walk over every candidate column: full-load power (mW), worst setup and
+   hold slack (ns), utilization
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - RTL
+     - Release 2.0 (goal 35.29 mW, 52% +- 2)
+     - 150 MHz derivative (no power goal, 52% +- 2)
+   * - cdcf0da, segment walks (lp117-5 and s150-7)
+     - 34.70, +1.076, +0.046, 53.3%
+     - 45.26, +0.467, +0.052, 53.8%
+   * - w1, one walk per bank, one common-mode word
+     - 35.99, +0.858, +0.059, 53.1%
+     - 46.96, +0.469, +0.015, 53.7%
+   * - w2, as w1 with single load enables for the map clears and two common-mode words
+     - 35.48, +0.762, +0.050, 53.4%
+     - 46.63, +0.544, +0.058, 53.8%
+   * - w3, as w2 with the banks' read data ANDed with each unit's read valid in the RTL
+     - the same ``final.def`` as w2
+     - the same as w2
+   * - w4, as w2 with operand isolation in a unit of its own
+     - 35.27, +0.735, +0.037, 53.5%
+     - 46.09, +0.325, +0.047, 54.1% (fails)
+   * - w5, as w4 with each walk's next column chosen a cycle ahead (0eca408)
+     - 35.00, +1.011, +0.027, 53.4%
+     - 46.25, +0.566, +0.058, 53.8%
+
+Sign-off's power by instance put w1's 1.29 mW over lp117-5 in the reader (+0.29 mW), the writer (+0.24 mW), the
+qualifier (+0.25 mW) and the clock tree. The reader's map had taken a clear in every cycle, which kept its 64
+bits off their clock gate, and each bit of the writer's map had taken a load enable of its own. w2 gives both
+maps one enable for the clears, and keeps the common-mode words of both groups that a column spans, so that a
+column is read in one pass. That took the walk's reach at the hand-over from column 35 to 38 when every column
+is a candidate, and the workload's qualifier reads from 2,698 to 2,434.
+
+The rest of w2's excess sat in registers that load once a column or less, such as the qualifier's common-mode
+words (0.063 mW) and thresholds (0.033 mW) and the reader's transposing register: their inputs follow the banks'
+capture registers, which every read of either unit changes, and a scan flop's input draws power whether its
+clock is gated or not. w3 ANDed the data with each unit's read valid in the RTL, and synthesis folded the gates
+into the load enables behind them and gave the same netlist. w4 puts the gates into ``shr_isolation``, a unit of
+its own that synthesis keeps: the qualifier's common-mode words fell to 0.004 mW and its thresholds to 0.008
+mW, and the reader lost 0.055 mW. The derivative's layout then went over its utilization bound. Its worst path
+had become the scan walk's choice of its next column, from the reader's map (``u_ct_read.scan_map[2]``)
+through the reader's find-first-set, which the qualifier used to skip the reader's next column, and its own, to
+``u_ct_qualify.step[3]``, about 45 cells at +0.325 ns, and the router had sized up that cone. w5 chooses each
+walk's next column a cycle ahead into a register, and no longer skips the reader's next column (the walk can
+then decide a column that the reader reads as well, which costs reads and nothing else). The derivative's
+slack came back to +0.566 ns and its utilization to 53.8%, and release 2.0 draws 35.00 mW, 0.29 mW under its
+goal.
+
+A form in which only the filling bank is walked, and the reader's map is never cleared, failed five cases of
+``make candidates`` (``alternating``, ``split_columns``, ``sparse_last``, ``random_gaps_1`` and
+``random_above_1``): the columns above the walk's reach that lie behind the last hit were then read by the
+reader at the end of the bank, with the lanes on the last hits. It was not laid out.
+
+The workload has no candidate column without a hit, so every qualifier read in it is spent on hit columns. On
+0eca408's RTL the qualifier makes 2,441 reads in ``+test=workload`` (1,658 while the bank fills, 783 while it
+is scanned) against the reader's 2,434, and decides 339 columns, all with a hit. These counts, and the figures
+below on idle lanes, come from a probe in a copy of the testbench outside the repository that counts the
+qualifier's reads and decisions and the cycles in which lane 0 is idle after the first fit.
+
+With that probe, on 0eca408's RTL, neither the cases of ``make candidates`` that it was run on (the 19 of
+commit cdcf0da and the five several-run layouts) nor a swept family left the lanes idle because of a candidate
+column without a hit. The family makes every column a candidate and puts up to six single hits below column F,
+a run of one to seven tails from column F up and full columns above, for every F from 30 to 41 at which 144
+hits fit. Ten of 100 seeds of a second draw (a tail, one or two hits, or more, drawn column by column) left the
+lanes idle for 6 or 7 cycles once, in the event after a hand-over that came 12 cycles late, with the reader on
+hit columns. The hand-over follows the event's last common-mode write, whose time varies with the data by that
+much, and the segment walks' RTL gives the same hand-over times on those layouts. None of it costs the input a
+cycle.
