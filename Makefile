@@ -776,8 +776,10 @@ memory-pairs-faults:
 
 # Full load with candidate columns that hold no hit, in Verilator (the interface page, Throughput and latency):
 # back-to-back events with m_axis_tready high, each case a layout of hits and of strips that make their columns
-# candidates without holding a hit, with every record checked against the reference model. A case passes when
+# candidates without holding a hit, with every record checked against the reference model. held_tails holds
+# m_axis_tready low for a while in every other event and is judged on its records alone. A case passes when
 # its last line, Verilator's own report aside, is CANDIDATES PASS, and prints its cycles per event either way.
+# With +bench the testbench ends in BENCH PASS or BENCH FAIL instead, for the sign-off bench runs.
 # CANDIDATES_RTL_DIR may name another copy of rtl/, and each copy builds in a folder of its own. A copy from
 # before the column qualifier has no such file, so the build leaves out every later file that the copy lacks.
 # A random case takes its seed from the number that ends its name (random_gaps_3 is random_gaps with seed 3).
@@ -793,7 +795,7 @@ CANDIDATES_CASES := tail_falling tail_rising alternating above_full split_column
   random_runs_1 random_runs_2 random_runs_3 random_runs_4 random_runs_5 random_runs_6 \
   random_runs_above_1 random_runs_above_2 reach_low reach_mid reach_rising reach_high \
   random_reach_1 random_reach_2 random_reach_3 random_reach_4 random_reach_5 random_reach_6 \
-  random_mixed_1 random_mixed_2 random_mixed_3 random_mixed_4
+  random_mixed_1 random_mixed_2 random_mixed_3 random_mixed_4 held_tails cm_steps
 .PHONY: candidates
 
 candidates:

@@ -39,6 +39,7 @@ module candidates_tb;
   wire [63:0] m_axis_tdata;
   wire m_axis_tlast;
   wire m_axis_tvalid;
+  logic m_axis_tready = 1'b1;
 
   logic [15:0] apb_paddr = '0;
   logic apb_psel = 1'b0;
@@ -64,7 +65,7 @@ module candidates_tb;
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tlast  (m_axis_tlast),
     .m_axis_tvalid (m_axis_tvalid),
-    .m_axis_tready (1'b1),
+    .m_axis_tready (m_axis_tready),
     .pclk          (pclk),
     .presetn       (presetn),
     .apb_paddr     (apb_paddr),
@@ -82,10 +83,16 @@ module candidates_tb;
   int seed = 1;
   bit finished = 1'b0;
 
+  // With +bench the verdict lines are those of the sign-off bench runs
+  bit bench = 1'b0;
+
   task automatic fail(string reason);
     if (!finished) begin
       finished = 1'b1;
-      $display("CANDIDATES FAIL %s: %s", case_name, reason);
+      if (bench)
+        $display("BENCH FAIL %s: %s", case_name, reason);
+      else
+        $display("CANDIDATES FAIL %s: %s", case_name, reason);
     end
     $finish;
   endtask
@@ -162,9 +169,9 @@ module candidates_tb;
   shr_detector detector;
   table_write_t writes [$];
 
-  task automatic load_tables();
+  task automatic load_tables(int noise_low);
     for (int i = 0; i < 512; i++)
-      model.pedestal_word[i] = {1'b0, 13'(detector.random.word()), 8'(detector.random.range(2, 14)),
+      model.pedestal_word[i] = {1'b0, 13'(detector.random.word()), 8'(detector.random.range(noise_low, 14)),
                                 10'(detector.random.range(100, 400))};
     detector.build_templates(0);
     detector.pedestal_writes(writes);
@@ -181,7 +188,7 @@ module candidates_tb;
   // A hit strip carries a clean pulse at least 60 counts over its pedestal in every sample. A tail is three
   // samples far over threshold with its peak in sample 0 or 5. A split column has two strips that are over
   // threshold in three consecutive samples between them, neither of them in three.
-  typedef enum int { QUIET, HIT, TAIL, SPLIT_FIRST, SPLIT_SECOND, RISING_TAIL } strip_kind_t;
+  typedef enum int { QUIET, HIT, TAIL, SPLIT_FIRST, SPLIT_SECOND, RISING_TAIL, NEAR_HIT } strip_kind_t;
 
   strip_kind_t kind [STRIPS];
   int falling_tail [SAMPLES] = '{120, 90, 80, 70, 0, 0};
@@ -190,9 +197,20 @@ module candidates_tb;
   int split_start [COLUMNS];
   int split_form [COLUMNS];
 
+  // Offset of every strip of a group in each sample, and the corrected samples of a hit just over threshold
+  int offset [GROUPS][SAMPLES];
+  int near [STRIPS][SAMPLES];
+
   function automatic void clear_layout();
     for (int i = 0; i < STRIPS; i++)
       kind[i] = QUIET;
+    for (int c = 0; c < GROUPS; c++)
+      for (int s = 0; s < SAMPLES; s++)
+        offset[c][s] = 0;
+  endfunction
+
+  function automatic bit is_hit_kind(strip_kind_t strip_kind);
+    return strip_kind == HIT || strip_kind == NEAR_HIT;
   endfunction
 
   function automatic void hits_in(int first, int last);
@@ -591,6 +609,103 @@ module candidates_tb;
     endcase
   endfunction
 
+  // Largest offset of group c that its mean keeps, the lowest common-mode threshold of its strips
+  function automatic int largest_offset(int c);
+    int lowest;
+    int threshold;
+    lowest = 511;
+    for (int i = 32 * c; i < 32 * c + 32; i++) begin
+      threshold = (int'(model.threshold[13:8]) * int'(model.pedestal_word[i][17:10])) >>> 2;
+      if (threshold < lowest)
+        lowest = threshold;
+    end
+    return lowest;
+  endfunction
+
+  // A hit whose corrected samples are 1 to 3 counts over its threshold in three samples from sample first, and
+  // 0 in the others. Its peak is never in sample 0 or 5.
+  function automatic void near_hit(int strip, int first);
+    int threshold;
+    int excess [3];
+    threshold = (int'(model.threshold[5:0]) * int'(model.pedestal_word[strip][17:10])) >>> 2;
+    if (threshold > 511)
+      threshold = 511;
+    for (int k = 0; k < 3; k++)
+      excess[k] = detector.random.range(1, 3);
+    if (first == 0) begin
+      excess[0] = 1;
+      excess[1] = detector.random.range(2, 3);
+    end
+    if (first == 3) begin
+      excess[2] = 1;
+      excess[1] = detector.random.range(2, 3);
+    end
+    kind[strip] = NEAR_HIT;
+    for (int s = 0; s < SAMPLES; s++)
+      near[strip][s] = (s >= first && s < first + 3) ? threshold + excess[s - first] : 0;
+  endfunction
+
+  // Layout of cm_steps for event e, in columns first_column to last_column. Every third group, moving by one each
+  // event, is raised by nearly the largest offset that its mean keeps, and the others by 0 to 2. Offsets are
+  // never negative, so that a hit's samples over threshold stay out of the mean and the common mode is exactly
+  // the offset. Each column that straddles two groups holds hits just over threshold in the strips of one of its
+  // groups (the upper one in a first column where first_high is set), each column next to it two such hits, and
+  // the other columns tails.
+  int straddling [8] = '{5, 10, 21, 26, 37, 42, 53, 58};
+
+  function automatic string step_layout(int e, int first_column, int last_column, bit first_high);
+    bit hit_column [COLUMNS];
+    bit high;
+    int g;
+    int split;
+    int strip;
+    int placed;
+    string parts;
+    string raised;
+
+    for (int c = 0; c < GROUPS; c++)
+      for (int s = 0; s < SAMPLES; s++)
+        offset[c][s] = ((c + e) % 3 == 0) ? largest_offset(c) - detector.random.range(0, 2)
+                                          : detector.random.range(0, 2);
+    raised = "";
+    for (int c = 0; c < GROUPS; c++)
+      if ((c + e) % 3 == 0)
+        raised = {raised, (raised == "") ? "" : ", ", $sformatf("%0d (%0d)", c, largest_offset(c))};
+
+    for (int k = 0; k < COLUMNS; k++)
+      hit_column[k] = 1'b0;
+    parts = "";
+    foreach (straddling[k]) begin
+      g = straddling[k];
+      if (g < first_column || g >= last_column)
+        continue;
+      split = 32 * ((6 * g + 5) / 32);
+      high = (g == first_column) ? first_high : detector.random.percent(50);
+      for (int i = high ? split : 6 * g; i < (high ? 6 * g + 6 : split); i++)
+        near_hit(i, detector.random.range(0, 3));
+      parts = {parts, (parts == "") ? "" : ", ", $sformatf("%0d %0s", g, high ? "high" : "low")};
+      hit_column[g] = 1'b1;
+      for (int side = -1; side <= 1; side += 2) begin
+        if (g + side < first_column)
+          continue;
+        placed = 0;
+        while (placed < 2) begin
+          strip = 6 * (g + side) + detector.random.range(0, 5);
+          if (kind[strip] != NEAR_HIT) begin
+            near_hit(strip, detector.random.range(0, 3));
+            placed++;
+          end
+        end
+        hit_column[g + side] = 1'b1;
+      end
+    end
+    for (int k = first_column; k <= last_column; k++)
+      if (!hit_column[k])
+        column_tails(k, k);
+    return $sformatf("columns %0d to %0d, hits in the parts %0s, groups raised %0s", first_column, last_column,
+                     parts, raised);
+  endfunction
+
   function automatic void render_layout();
     int pedestal;
     int height;
@@ -606,9 +721,11 @@ module candidates_tb;
                                                * detector.shape(real'(s) - start, detector.set_tau[0]));
           TAIL:    detector.forced_adc[i][s] = pedestal + tail[s];
           RISING_TAIL: detector.forced_adc[i][s] = pedestal + rising_tail[s];
+          NEAR_HIT: detector.forced_adc[i][s] = pedestal + near[i][s];
           QUIET:   detector.forced_adc[i][s] = pedestal;
           default: detector.forced_adc[i][s] = pedestal + (split_over(i, s) ? 100 : 0);
         endcase
+        detector.forced_adc[i][s] += offset[i / 32][s];
       end
     end
     detector.render();
@@ -668,10 +785,10 @@ module candidates_tb;
     hit_columns = '0;
     tail_columns = '0;
     for (int i = 0; i < STRIPS; i++) begin
-      if (model.is_hit[i] != (kind[i] == HIT))
+      if (model.is_hit[i] != is_hit_kind(kind[i]))
         fail($sformatf("event %0d: the model takes strip %0d for %0s", index, i,
                        model.is_hit[i] ? "a hit" : "no hit"));
-      if (kind[i] == HIT)
+      if (is_hit_kind(kind[i]))
         hit_columns[i / 6] = 1'b1;
       if (kind[i] == TAIL || kind[i] == RISING_TAIL)
         tail_columns[i / 6] = 1'b1;
@@ -701,6 +818,15 @@ module candidates_tb;
     end
   endtask
 
+  // Output holds of held_tails
+  // m_axis_tready falls once hold_after records of low-hit event 2p have arrived, and rises hold_margin cycles
+  // after the last beat of event 2p + 1, which fills meanwhile.
+  int holds = 0;
+  int hold_after [MAX_EVENTS / 2];
+  int hold_margin [MAX_EVENTS / 2];
+  int hold_start [MAX_EVENTS / 2];
+  int hold_end [MAX_EVENTS / 2];
+
   // Layout of event e, and the band it names
   // A band at the high end (strips 240 to 383) has tails or split columns below it, one at the low end (strips 0
   // to 143) above it, with the tails in every third strip.
@@ -722,6 +848,7 @@ module candidates_tb;
       "random_runs", "random_runs_above": events = 10;
       "reach_low", "reach_mid", "reach_rising", "reach_high": events = 5;
       "random_reach", "random_mixed": events = 10;
+      "held_tails", "cm_steps": events = 10;
       default: fail("unknown case");
     endcase
     exact_map = !(layout_name inside {"tail_falling", "tail_rising", "alternating", "above_full", "split_columns",
@@ -729,6 +856,27 @@ module candidates_tb;
     for (int e = 0; e < events; e++) begin
       clear_layout();
       case (layout_name)
+        "held_tails": begin
+          if (e % 2 == 0) begin
+            for (int g = 0; g < 36; g++)
+              column_hits(g, 4);
+            column_tails(36, 63);
+            band = "four hits in each of columns 0 to 35, tails in columns 36 to 63";
+          end else begin
+            column_tails(0, 39);
+            hits_in(240, 383);
+            band = "tails in columns 0 to 39, columns 40 to 63";
+          end
+        end
+        // A walk of cm_steps starts on a column of a group that the walk before kept, at column 0 after the
+        // short layouts of events 2, 5 and 8, at column 5 in event 6 and at column 10 in event 9.
+        "cm_steps":
+          case (e)
+            2, 5, 8: band = step_layout(e, 0, 11, 1'b0);
+            6:       band = step_layout(e, 5, 63, 1'b1);
+            9:       band = step_layout(e, 10, 63, 1'b0);
+            default: band = step_layout(e, 0, 63, 1'b0);
+          endcase
         "middle_rising": begin
           hits_in(0, 71);
           hits_in(252, 323);
@@ -920,6 +1068,15 @@ module candidates_tb;
       endcase
       add_event(e, band);
     end
+
+    // Output holds, one for each pair of events
+    if (layout_name == "held_tails") begin
+      holds = events / 2;
+      for (int p = 0; p < holds; p++) begin
+        hold_after[p] = detector.random.range(1, 8);
+        hold_margin[p] = detector.random.range(16, 400);
+      end
+    end
   endtask
 
   // Source and sink
@@ -938,6 +1095,12 @@ module candidates_tb;
   int first_stall_event = -1;
   int progress_cycle = 0;
   int records_received = 0;
+  int event_records [MAX_EVENTS];
+  int sample5_cycle [MAX_EVENTS];
+  int hold_index = 0;
+  bit holding = 1'b0;
+  bit waiting = 1'b0;
+  record_t waiting_record;
 
   function automatic void drive_beat();
     s_axis_tdata = beat_data[event_index][beat];
@@ -956,16 +1119,43 @@ module candidates_tb;
     want = expected.pop_front();
     index = expected_event.pop_front();
     records_received++;
+    event_records[index]++;
     if (got !== want)
       fail($sformatf("event %0d: expected %h last %b (%s), got %h last %b (%s)", index, want.data, want.last,
                      describe(want), got.data, got.last, describe(got)));
   endtask
 
   always @(negedge clk_core) begin
+    // Output holds
+    if (hold_index < holds) begin
+      if (!holding && event_records[2 * hold_index] >= hold_after[hold_index]) begin
+        holding = 1'b1;
+        hold_start[hold_index] = cycle + 1;
+      end else if (holding && last_beat_cycle[2 * hold_index + 1] >= 0
+                   && cycle + 1 >= last_beat_cycle[2 * hold_index + 1] + hold_margin[hold_index]) begin
+        holding = 1'b0;
+        hold_end[hold_index] = cycle + 1;
+        hold_index++;
+      end
+    end
+    m_axis_tready = !holding;
+
+    // A record offered while m_axis_tready is low must stay until it is taken
     if (m_axis_tvalid === 1'b1) begin
-      receive_record();
-      progress_cycle = cycle;
-    end else if (m_axis_tvalid !== 1'b0 && core_rst_n === 1'b1) begin
+      if (waiting && {m_axis_tlast, m_axis_tdata} !== waiting_record)
+        fail($sformatf("record %h last %b changed to %h last %b while m_axis_tready was low", waiting_record.data,
+                       waiting_record.last, m_axis_tdata, m_axis_tlast));
+      waiting = !m_axis_tready;
+      waiting_record = {m_axis_tlast, m_axis_tdata};
+      if (m_axis_tready) begin
+        receive_record();
+        progress_cycle = cycle;
+      end
+    end else if (m_axis_tvalid === 1'b0) begin
+      if (waiting && core_rst_n === 1'b1)
+        fail("m_axis_tvalid fell while m_axis_tready was low");
+      waiting = 1'b0;
+    end else if (core_rst_n === 1'b1) begin
       fail("m_axis_tvalid unknown");
     end
     if (sending && beat_taken) begin
@@ -996,6 +1186,8 @@ module candidates_tb;
           first_beat_cycle[event_index] = cycle + 1;
         if (beat == BEATS - 1)
           last_beat_cycle[event_index] = cycle + 1;
+        if (beat == 5 * STRIPS)
+          sample5_cycle[event_index] = cycle + 1;
       end else if (s_axis_tready === 1'b0) begin
         if (beat != 0)
           fail($sformatf("s_axis_tready fell before beat %0d of event %0d", beat, event_index));
@@ -1048,6 +1240,8 @@ module candidates_tb;
     int total;
     int steady;
     int largest_gap;
+    int shortest;
+    int longest;
     bit [31:0] stalls;
     bit ok;
     string verdict;
@@ -1077,7 +1271,27 @@ module candidates_tb;
     steady = (first_beat_cycle[events - 1] - first_beat_cycle[2]) / (events - 3);
     $display("first beats of events 2 to %0d: %0d cycles apart on average, %0d at most", events - 1, steady,
              largest_gap);
-    if (layout_name == "random_above" || layout_name == "random_runs_above") begin
+    if (layout_name == "held_tails") begin
+      if (hold_index != holds)
+        fail($sformatf("m_axis_tready was held low %0d times, planned %0d", hold_index, holds));
+      shortest = 0;
+      longest = 0;
+      for (int p = 0; p < holds; p++) begin
+        $display("hold %0d: cycles %0d to %0d (%0d), after %0d records of event %0d, event %0d at sample 5 from %0d",
+                 p, hold_start[p], hold_end[p], hold_end[p] - hold_start[p], hold_after[p], 2 * p, 2 * p + 1,
+                 sample5_cycle[2 * p + 1]);
+        if (hold_start[p] >= sample5_cycle[2 * p + 1])
+          fail($sformatf("hold %0d began at cycle %0d, after event %0d reached sample 5 at cycle %0d", p,
+                         hold_start[p], 2 * p + 1, sample5_cycle[2 * p + 1]));
+        if (p == 0 || hold_end[p] - hold_start[p] < shortest)
+          shortest = hold_end[p] - hold_start[p];
+        if (hold_end[p] - hold_start[p] > longest)
+          longest = hold_end[p] - hold_start[p];
+      end
+      ok = 1'b1;
+      verdict = $sformatf("%0d records for %0d events, m_axis_tready low %0d times for %0d to %0d cycles, STALLS %0d",
+                          records_received, events, holds, shortest, longest, stalls);
+    end else if (layout_name == "random_above" || layout_name == "random_runs_above") begin
       ok = total <= allowed_cycles();
       verdict = $sformatf("%0d cycles for %0d events at %0d hits (limit %0d), STALLS %0d", total, events,
                           total_hits, allowed_cycles(), stalls);
@@ -1095,8 +1309,12 @@ module candidates_tb;
     end
     if (!ok)
       fail(verdict);
-    else if (!finished)
+    if (!finished && bench) begin
+      $display("%s: %s", case_name, verdict);
+      $display("BENCH PASS");
+    end else if (!finished) begin
       $display("CANDIDATES PASS %s: %s", case_name, verdict);
+    end
     finished = 1'b1;
   endtask
 
@@ -1117,6 +1335,7 @@ module candidates_tb;
 
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("seed=%d", seed));
+    bench = $test$plusargs("bench");
 
     // A random case named with a number (random_gaps_3) takes its seed from it. The number must be all digits,
     // so random_runs_above is not taken for random_runs with the seed "above".
@@ -1133,8 +1352,15 @@ module candidates_tb;
     model = new();
     detector = new(model, 32'(seed));
     detector.noise_span = 0;
+    for (int e = 0; e < MAX_EVENTS; e++) begin
+      last_beat_cycle[e] = -1;
+      sample5_cycle[e] = -1;
+      event_records[e] = 0;
+    end
     power_on();
-    load_tables();
+
+    // cm_steps draws noise from 8 up, so that every group keeps an offset of 24 in its mean
+    load_tables((layout_name == "cm_steps") ? 8 : 2);
     build_events();
     apb_write(ADDRESS_CTRL, 32'h1);
     repeat (10) @(posedge clk_core);
