@@ -5,13 +5,14 @@ The interface page (section Throughput and latency) promises 2,304 cycles per ev
 high throughout, for back-to-back events of up to 144 hits with ``m_axis_tready`` held high, and 16 cycles per
 hit above that. Strips that make their column a candidate without holding a hit cost the corner-turn reader
 about seven cycles a column, and before the column qualifier (commit 613ac14) they stalled the input at full
-load. ``make candidates`` (``tests/cases/candidates/candidates_tb.sv``) measures that rate on 24 fixed
-layouts and on random ones. The locked testbench's ``+test=candidates`` covers one of them.
+load. ``make candidates`` (``tests/cases/candidates/candidates_tb.sv``) measures that rate on 25 fixed
+layouts and on random ones, and checks the records of one more with the output held (``held_tails``). The
+locked testbench's ``+test=candidates`` covers one of them.
 
 Every run keeps the settings at their reset values (THRESHOLD 0x0C0C, WINDOW 0x3F00, TEMPLATE_SET 0, read back
-before the run), loads pedestals of 100 to 400 counts with noise of 2 to 14, no masked strip and template set 0
-of unit norm, and sets ``CTRL.run``. The source then offers the events back to back with correct markers and
-``s_axis_tvalid`` high in every cycle. Strips with no part in the layout sit exactly at their pedestal. Every
+before the run), loads pedestals of 100 to 400 counts with noise of 2 to 14 (8 to 14 in ``cm_steps``), no
+masked strip and template set 0 of unit norm, and sets ``CTRL.run``. The source then offers the events back to
+back with correct markers and ``s_axis_tvalid`` high in every cycle. Strips with no part in the layout sit exactly at their pedestal. Every
 record is compared with the reference model, and the testbench also checks that the model finds exactly the
 placed hits and that the candidate map, computed by the specification's rule, holds at least one column
 without a hit. For the cases from ``middle_rising`` on, the map must also hold exactly the columns with a hit or
@@ -171,6 +172,16 @@ its pedestal in every sample, peaking in sample 1 to 4. Columns are the six stri
      - a new random layout of blocks and runs for every event at 144 hits (below)
      - 10
      - 23,040 cycles, no stall
+   * - ``held_tails``
+     - four hits in each of columns 0 to 35 with tails in columns 36 to 63, and tails in columns 0 to 39 with
+       columns 40 to 63 full, in turn, with ``m_axis_tready`` held low during every other event (below)
+     - 10
+     - every record, counter and trailer, no rate
+   * - ``cm_steps``
+     - groups raised by different offsets, hits just over threshold in the columns that straddle two groups
+       and beside them, tails in the other columns (below)
+     - 10
+     - 23,040 cycles, no stall
 
 In the sparse cases the single hit of column ``g`` is in strip ``6g + g mod 6``. In ``sparse_gap``,
 ``sparse_first`` and ``sparse_long`` the single hits leave little work queued for the fit lanes when the reader
@@ -228,6 +239,32 @@ a chance of 40%, at least one), and in half of the events a tail in a quarter of
 The columns above the last block are all tails or all quiet, as in ``random_runs``. The log gives the blocks as
 ``3+12`` (a column of three hits and 12 tail columns), ``6 full+4`` (a band and a run of four) and ``2 full and
 5+0`` (a band cut to two full columns and five hits). ``make candidates`` runs seeds 1 to 4.
+
+``held_tails`` aims at the bank that each map clear of the qualifier names (specification, section Column
+qualifier). Once a drawn number of records (1 to 8) of an even event has arrived, the sink holds
+``m_axis_tready`` low until a drawn 16 to 400 cycles after the last beat of the next event, which the interface
+page allows (section Throughput and latency). The record FIFO, the result buffer and the hit queue fill and the
+reader stops, while the odd event fills and its walk clears its tail columns 0 to 39. The reader still has the
+upper hit columns of the even event to read, so a clear that also reached the bank being read would lose hits.
+Without the hold such a clear does not show (section Held output and common-mode steps). The even events hold
+their hits in strips 0 to 3 of each column, because clusters of four fill the held pipeline with fewer hits
+than full columns do, and the reader stops lower in the event. The testbench checks that each hold begins
+before the odd event's first beat of sample 5, and that a record offered while ``m_axis_tready`` is low stays
+unchanged until it is taken.
+
+``cm_steps`` aims at the two common-mode words that the qualifier keeps, one for each group parity. Its noise of
+8 to 14 lets every group keep an offset of 24 in its mean (the lowest common-mode threshold of its strips). In
+event ``e`` every strip of group ``c`` is raised by 22 to 24 counts in each sample where ``(c + e) mod 3`` is
+0, and by 0 to 2 elsewhere, so neighbouring groups, groups two apart and one group in consecutive events each
+differ by about 22 counts in some events. Offsets are never negative, so the samples of a hit over threshold
+stay out of the mean and the common mode equals the offset. Each column that straddles two groups (5, 10, 21,
+26, 37, 42, 53 and 58) holds hits in the strips of one of its groups only, drawn for each column, each column
+beside it two hits at drawn strips, and every other column tails. These hits are 1 to 3 counts over threshold in
+three consecutive samples once the right common mode is removed, with the peak in sample 1 to 4 and zero in the
+other samples, so a word about 22 counts too high takes every hit out of the column. Events 2, 5 and 8 cover
+columns 0 to 11 only, event 6 starts at column 5 with hits in its upper part and event 9 at column 10 with hits in
+its lower part. The walk after a short event therefore starts on groups whose words the walk before read last.
+An event holds 14 to 60 hits, so the rate is judged as well.
 
 The cycles run from the first beat of event 0 to the last beat of the last event, both counted. Above full load
 every event waits at the input, and the first two events start with both banks free, so that case is judged
@@ -623,3 +660,141 @@ families hold 144 hits in every event, so they mix no loads.
 
 Not run: the column after the change, other seeds of both families, any of the new cases at GRADE=135, and
 netlist simulation.
+
+Held output and common-mode steps
+---------------------------------
+
+``held_tails`` and ``cm_steps`` were added to find mistakes in two parts of the column qualifier that the rate
+cases leave alone: the bank that each map clear names (``drop_bank``), and the bookkeeping of the two
+common-mode words. They were run with the testbench of commit ab976a1 on its ``rtl/``, which is that of 0eca408
+(the walk over every candidate column)::
+
+    make candidates GRADE=117 THREADS=4 RESULTS_DIR=build/tests44c/g117
+    make candidates GRADE=150 THREADS=4 RESULTS_DIR=build/tests44c/g150
+
+All 50 cases passed at both grades, and each run of all of them took 18 s. The 48 earlier cases ran at 11,520,
+18,432 or 23,040 cycles without a stall where full load is judged, and within their limits above it
+(``above_full_runs`` at 2,944 cycles per event with STALLS 3,098, ``random_runs_above_1`` at 24,074 cycles
+against 24,176). Lines of the GRADE=150 run::
+
+    pass  candidates held_tails on rtl: 235 records for 10 events, m_axis_tready low 5 times for 1745 to 2355 cycles, STALLS 6229
+    pass  candidates cm_steps on rtl: 23040 cycles for 10 events (2304 per event, limit 2304), STALLS 0
+
+.. list-table:: The new cases on the RTL of 0eca408
+   :header-rows: 1
+   :widths: 14 36 36 14
+
+   * - Case
+     - GRADE=117
+     - GRADE=150
+     - Expected
+   * - ``held_tails``
+     - 235 records, holds of 1,746 to 2,356 cycles, STALLS 6,229: pass
+     - 235 records, holds of 1,745 to 2,355 cycles, STALLS 6,229: pass
+     - every record
+   * - ``cm_steps``
+     - 23,040, STALLS 0: pass
+     - 23,040, STALLS 0: pass
+     - 23,040
+
+Each hold is one cycle shorter at GRADE=150, and every other figure is the same at both grades. ``held_tails``
+takes 2,927 cycles per event on average, because the even event's bank is held and the next even event waits
+for it. Each hold began after 2 to 8 records of its even event and 1,227 to 1,612 cycles before the odd event's
+first beat of sample 5. A copy of the testbench outside the target that reads the reader's map at each hand-over
+showed that when the odd event's last common mode was written, 14 to 20 hit columns of the even event (from
+column 16 to 22 up to column 35) were still unread, at both grades.
+
+Mistakes caught
+~~~~~~~~~~~~~~~
+
+Each change below was made in a copy of ``rtl/`` outside the target and run through all 50 cases at
+GRADE=117, with ``CANDIDATES_RTL_DIR`` naming the copy. The first nine concern the common-mode words of
+``shr_ct_qualify``, and the last three the bank of a clear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Change
+     - Cases that failed
+     - First miss
+   * - the low group's word is taken when one of its parity is kept, whatever its group
+     - ``cm_steps``
+     - event 1
+   * - the same for the high group's word
+     - ``cm_steps``
+     - event 0
+   * - the kept words stay valid when a walk starts
+     - ``cm_steps``
+     - event 3, after short event 2
+   * - a walk's first column reads no low word that is kept
+     - ``cm_steps``
+     - event 9, starting at column 10
+   * - a walk's first column reads no high word that is kept
+     - ``cm_steps``
+     - event 6, starting at column 5
+   * - a column that needs both words reads only the low one
+     - ``cm_steps``
+     - event 6
+   * - every strip takes the word of the even group
+     - ``cm_steps``
+     - event 0
+   * - a high word is stored in the low group's place
+     - ``cm_steps``
+     - event 0
+   * - a clear of the filling bank also clears the map being scanned
+     - ``held_tails``, ``random_above_2``
+     - event 0, 80 of 144 hits
+   * - a clear of the scanned bank also clears the writer's map
+     - none
+     -
+   * - a clear in the cycle of a hand-over reaches the incoming map of either bank
+     - none
+     -
+
+Every miss was a record that differed from the model, for example::
+
+    FAIL  candidates held_tails on build/tests44c/mutants/scan_drop_bank/rtl: event 0: expected 403cc1a0f6242f44 last 0 (cluster type 01 tag 0 position 1944 ...), got 8028050000000000 last 1 (trailer tag 0 hits 80 sent 20 ...)
+    FAIL  candidates cm_steps on build/tests44c/mutants/cache_clear/rtl: event 3: expected 4310b1401f2408ff last 0 (... position 534 time 10 charge 249 size 4 ...), got 432105600581004e last 0 (... position 1056 time 43 charge 44 size 1 ...)
+
+Three copies of the testbench or the model outside the target show what the checks rest on:
+
+- With no hold (``held_tails`` with its holds left out), ``held_tails`` passed on ``rtl/`` and also on the copy
+  whose clears reach the scanned map. The hold is what finds that mistake.
+- With every offset at zero, ``cm_steps`` passed on ``rtl/`` and on all nine copies of the common-mode changes.
+  The steps are what find them.
+- A copy of the model whose common mode of group 1 is 3 counts high failed both cases at the first event, at
+  its first cluster in ``held_tails`` and at the layout check in ``cm_steps``::
+
+      FAIL  candidates held_tails on rtl: event 0: expected 400fba40cc842298 last 0 (... charge 1636 size 4 chi2 8856), got 400fba40cde426db last 0 (... charge 1647 size 4 chi2 9947)
+      FAIL  candidates cm_steps on rtl: event 0: the model takes strip 32 for no hit
+
+A first try at that copy sent every strip of group 1 three counts above the beats given to the model, and both
+cases passed, since a shift of the whole group is exactly what the common mode removes.
+
+Sign-off bench runs
+~~~~~~~~~~~~~~~~~~~
+
+With ``+bench`` the testbench ends in ``BENCH PASS``, or ``BENCH FAIL`` with the case and the reason, instead of
+the ``CANDIDATES`` lines, and it reads ``+period_ns`` wherever it stands. An extra bench of top
+``candidates_tb`` with the files ``tb/shr_model.sv``, ``tb/shr_tb.sv`` and
+``tests/cases/candidates/candidates_tb.sv`` would take these runs:
+
+- ``+case=held_tails +bench``
+- ``+case=cm_steps +bench``
+
+On the binaries of the runs above, ``+case=held_tails +bench`` took 0.21 s and ``+case=cm_steps +bench`` 0.13
+to 0.14 s, with ``+period_ns=8.51`` and ``+period_ns=6.66``. Both ended in ``BENCH PASS``, and
+``held_tails`` ended in ``BENCH FAIL`` on the copy whose clears reach the scanned map.
+
+Not run and not caught
+~~~~~~~~~~~~~~~~~~~~~~
+
+No case found the last two changes of the table. Only a walk of the other bank can drop a column when either
+of them matters, late in a fill or in the cycle of a hand-over, and no stream timing tried reaches that. It is not
+shown that none can. The changes were written by hand, so they stand for the mistakes named above and are not
+the sign-off tool's own draw. ``held_tails`` has one pair of layouts, falling tails in strips 0 and 3, seed 1 and
+one long hold per pair. ``cm_steps`` has no negative offset, no event at full load and noise of 8 to 14 only,
+and the offset of group 2 does not change between events 8 and 9, so only event 6 finds a first column that
+reads no kept high word. Not run: GRADE=135, other seeds, netlist simulation, and a sign-off run with either
+bench, whose configuration is not part of this change.
