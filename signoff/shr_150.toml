@@ -47,6 +47,13 @@ top = "hand_over_pulse_tb"
 files = ["tb/shr_model.sv", "tests/cases/hand_over_pulse/hand_over_pulse_tb.sv"]
 plusargs = ["+sweep=hand_over"]
 
+# Candidate columns without a hit while the reader is held back mid-bank and the next event's walk clears its
+# map, and common modes that change from group to group and event to event under columns across two groups
+[[extra_bench]]
+top = "candidates_tb"
+files = ["tb/shr_model.sv", "tb/shr_tb.sv", "tests/cases/candidates/candidates_tb.sv"]
+plusargs = ["+case=held_tails +bench", "+case=cm_steps +bench"]
+
 # Power at full load, set as in release 2.0's configuration: the sustained workload between the bench's
 # load_start_ns and load_end_ns figures, taken by name, at the typical corner, with the macros from their own
 # Liberty
