@@ -473,8 +473,9 @@ Lines of the GRADE=150 run::
     FAIL  candidates random_runs_1 on build/tests44/before/rtl: 23072 cycles for 10 events (2308 per event, limit 2304), STALLS 32, s_axis_tready first low 11520 cycles after the first beat
     pass  candidates spaced_runs on build/tests44/before/rtl: 11520 cycles for 5 events (2304 per event, limit 2304), STALLS 0
 
-The column after the change is not yet run. It takes the same two commands on the commit that changes the
-column qualifier, without ``CANDIDATES_RTL_DIR``.
+The column 0eca408 comes from the same two commands on that commit's RTL, the walk over every candidate column,
+without ``CANDIDATES_RTL_DIR`` (``RESULTS_DIR=build/after117`` and ``build/after150``). Every case passes at
+both grades with the same figures, and no case is slower than on cdcf0da.
 
 .. list-table:: Cycles, and STALLS, at GRADE=117 and GRADE=150 alike
    :header-rows: 1
@@ -482,55 +483,55 @@ column qualifier, without ``CANDIDATES_RTL_DIR``.
 
    * - Case
      - cdcf0da
-     - After the change
+     - 0eca408
      - Expected
    * - ``two_runs``
      - 11,742, STALLS 222: FAIL
-     - not yet run
+     - 11,520, STALLS 0: pass
      - 11,520
    * - ``three_runs``
      - 11,835, STALLS 315: FAIL
-     - not yet run
+     - 11,520, STALLS 0: pass
      - 11,520
    * - ``bounded_runs``
      - 11,739, STALLS 219: FAIL
-     - not yet run
+     - 11,520, STALLS 0: pass
      - 11,520
    * - ``band_runs``
      - 11,586, STALLS 66: FAIL
-     - not yet run
+     - 11,520, STALLS 0: pass
      - 11,520
    * - ``above_full_runs``
      - 3,007 per event, STALLS 3,548: FAIL
-     - not yet run
+     - 2,944 per event, STALLS 3,098: pass
      - 2,944
    * - ``single_run``
      - 11,520, STALLS 0: pass
-     - not yet run
+     - 11,520, STALLS 0: pass
      - 11,520
    * - ``spaced_runs``
      - 11,520, STALLS 0: pass
-     - not yet run
+     - 11,520, STALLS 0: pass
      - 11,520
    * - ``random_runs_1``
      - 23,072, STALLS 32: FAIL
-     - not yet run
+     - 23,040, STALLS 0: pass
      - 23,040
    * - ``random_runs_2``, ``_3``, ``_5`` and ``_6``
      - 23,040, STALLS 0 each: pass
-     - not yet run
+     - 23,040, STALLS 0 each: pass
      - 23,040
    * - ``random_runs_4``
      - 23,045, STALLS 5: FAIL
-     - not yet run
+     - 23,040, STALLS 0: pass
      - 23,040
    * - ``random_runs_above_1``
      - 24,144 at 1,562 hits, STALLS 1,104: pass
-     - not yet run
+     - 24,074 at 1,562 hits, STALLS 1,034: pass
      - 24,176
    * - ``random_runs_above_2``
      - 26,042 at 1,686 hits, STALLS 3,002: pass
-     - not yet run
+     - 26,042 at 1,686 hits, STALLS 3,002: pass
      - 26,144
 
 From event 2 on, the first beats of the fixed cases that fail are 2,367 (``two_runs``), 2,401 (``three_runs``),
@@ -563,8 +564,8 @@ column. Tails are falling, in strips 0 and 3 only, and never in hit columns, and
 quiet. Because a run must leave room for the hits still to place, the upper columns of an event are bands more
 often than the lower ones. ``random_runs`` holds 144 hits in every event, so it mixes no loads.
 
-Not run: the column after the change, other seeds of ``random_runs`` and ``random_runs_above``, any of the new
-cases at GRADE=135, and netlist simulation.
+Not run: other seeds of ``random_runs`` and ``random_runs_above``, any of the new cases at GRADE=135, and
+netlist simulation.
 
 Runs past the fill-time walk
 ----------------------------
@@ -586,8 +587,9 @@ of the GRADE=150 run::
     FAIL  candidates random_reach_6 on build/tests44b/before/rtl: 23052 cycles for 10 events (2306 per event, limit 2304), STALLS 12, s_axis_tready first low 9216 cycles after the first beat
     pass  candidates random_mixed_1 on build/tests44b/before/rtl: 23040 cycles for 10 events (2304 per event, limit 2304), STALLS 0
 
-The column after the change is not yet run. It takes the same two commands on the commit that changes the
-column qualifier, without ``CANDIDATES_RTL_DIR``.
+The column 0eca408 comes from the same two commands on that commit's RTL, the walk over every candidate column,
+without ``CANDIDATES_RTL_DIR`` (``RESULTS_DIR=build/after117`` and ``build/after150``). Every case passes at
+both grades with the same figures, and no case is slower than on cdcf0da.
 
 .. list-table:: Cycles, and STALLS, at GRADE=117 and GRADE=150 alike
    :header-rows: 1
@@ -595,39 +597,39 @@ column qualifier, without ``CANDIDATES_RTL_DIR``.
 
    * - Case
      - 53ffb0a
-     - After the change
+     - 0eca408
      - Expected
    * - ``reach_low``
      - 11,520, STALLS 0: pass
-     - not yet run
+     - 11,520, STALLS 0: pass
      - 11,520
    * - ``reach_mid``
      - 11,520, STALLS 0: pass
-     - not yet run
+     - 11,520, STALLS 0: pass
      - 11,520
    * - ``reach_rising``
      - 11,520, STALLS 0: pass
-     - not yet run
+     - 11,520, STALLS 0: pass
      - 11,520
    * - ``reach_high``
      - 11,520, STALLS 0: pass
-     - not yet run
+     - 11,520, STALLS 0: pass
      - 11,520
    * - ``random_reach_1``, ``_3``, ``_4`` and ``_5``
      - 23,040, STALLS 0 each: pass
-     - not yet run
+     - 23,040, STALLS 0 each: pass
      - 23,040
    * - ``random_reach_2``
      - 23,089, STALLS 49: FAIL
-     - not yet run
+     - 23,040, STALLS 0: pass
      - 23,040
    * - ``random_reach_6``
      - 23,052, STALLS 12: FAIL
-     - not yet run
+     - 23,040, STALLS 0: pass
      - 23,040
    * - ``random_mixed_1`` to ``_4``
      - 23,040, STALLS 0 each: pass
-     - not yet run
+     - 23,040, STALLS 0 each: pass
      - 23,040
 
 The four fixed cases pass on the segment walks, as ``single_run`` does. Each holds one long run of 35 to 39
@@ -658,8 +660,7 @@ without a run, and the runs are 20 columns long at most (in its 40 events the lo
 20). Its hits always sit in the lowest strips of their column, and no column below the last hit is quiet. Both
 families hold 144 hits in every event, so they mix no loads.
 
-Not run: the column after the change, other seeds of both families, any of the new cases at GRADE=135, and
-netlist simulation.
+Not run: other seeds of both families, any of the new cases at GRADE=135, and netlist simulation.
 
 Held output and common-mode steps
 ---------------------------------
