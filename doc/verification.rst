@@ -199,19 +199,24 @@ run time on the RTL of commit 92b119b at 8.51 ns (one run after another, outside
 ``framing``, against a budget of 40 s.
 
 ``make candidates`` (``tests/cases/candidates/``) measures the rate in 48 cases of candidate columns without a
-hit, with every record checked against the model and ``STALLS`` against the bench's own count. The fixed
+hit, and checks the records of two more, with every record checked against the model and ``STALLS`` against the bench's own count. The fixed
 layouts place such columns ahead of a band of hits and behind it, in bands alternating between the ends of the
 event, at 184 hits above full load, as columns made candidates by two strips of which neither has a run, in
 runs of 25 to 40 columns between hit columns of one event, in two or three runs of up to 15 columns above
 columns of one or two hits (``two_runs``, ``three_runs``, ``bounded_runs``, ``band_runs`` and, at 184 hits,
 ``above_full_runs``), and in runs that reach past column 38, where the qualifier's walk stands at the
 hand-over when every column is a candidate (``reach_low``, ``reach_mid``, ``reach_rising``, ``reach_high``).
+``held_tails`` holds ``m_axis_tready`` low while the reader is in the middle of a bank with unread hit columns
+and the next event, with tails in the same columns, fills and is walked. ``cm_steps`` raises groups by common
+modes that change from group to group and from event to event, with hits just over the rule's threshold in the
+columns across two groups and beside them. Both judge every record, and both also run as an extra bench of
+sign-off's coverage and mutant checks in either configuration.
 Six random families draw gaps between blocks of hit columns, runs after columns of one or two hits, runs
 around the walk's reach and mixed layouts, at 144 hits and above, and are judged against the interface page's
 rate. From ``middle_rising`` on, the bench also checks the candidate map against the specification's rule.
 ``runs/candidates.rst`` gives every case's layout and figures.
 
-On the RTL of commit 0eca408 all 48 cases pass at 117.5 MHz and in the 150 MHz derivative's configuration, and
+On the RTL of commit 0eca408 all 50 cases pass at 117.5 MHz and in the 150 MHz derivative's configuration, and
 CI runs both. They were not run at 135 MHz on this RTL. The first seven layouts failed on the RTL before the
 column qualifier, seven more on its first walks (commit f3d03db), and nine on its segment walks (commit
 cdcf0da): the five several-run fixed cases, ``random_runs_1`` and ``_4`` and ``random_reach_2`` and ``_6``.
@@ -235,10 +240,24 @@ and that the next event is exact, and kills it. ``u_cluster.record_valid`` witho
 Coverage on the same runs: 99.73% of lines and 99.49% of branches (release 2.0's configuration), 99.73% and
 99.50% (the derivative's).
 
-The segment walks of commit 577c66e changed the draw again. The same check in release 2.0's configuration, on
-that RTL before a rename of one signal, scored 99.7% of lines and 99.4% of branches and caught every control
-mutant. The one survivor is again ``queue_pop`` in ``u_fit_result``'s entry age. The derivative's
-configuration's figures on this RTL are not recorded here.
+The walk over every candidate column of commit 0eca408 changed the draw again. Sign-off's check (``--only
+bench,coverage,mutants``) with both extra benches caught 27 of 30 mutants and 20 of 20 control mutants in
+release 2.0's configuration and in the derivative's, and covered 99.73% of lines and 99.62% of branches
+(99.73% and 99.63% in the derivative's). Before ``held_tails`` and ``cm_steps`` came in, two more survived: the
+reader's bank check on a map clear stuck at true, which lets a clear of the filling bank reach the bank being
+read, and the qualifier's kept-word test for the high common-mode word inverted. ``held_tails`` and
+``cm_steps`` kill them. Three survive:
+
+- ``queue_pop`` held at 1 in ``u_fit_result``'s entry age, as before (mutant 5 above).
+- ``scan_wanted`` stuck at 0 in the qualifier's end of a scan walk. A scan walk then also ends when it is
+  drained with a column still wanted, which only happens in the cycle in which it takes that column, and it
+  starts again at once with its common-mode words read anew. The map that a scan walk works on only loses
+  columns, so this costs the walk a read or two at most and changes nothing at the ports that a test could see.
+- Bit 4 of ``scan_from`` stuck at 0 where the reader takes a bank. The walk then starts 16 columns lower when
+  its reach has that bit set and decides those columns again: only hit columns are left there, so it reads
+  them twice, in cycles that the reader leaves free. An event that makes those reads late enough to show needs
+  few hits below the reach and many above it, which 144 hits in 64 columns do not allow. No test was written
+  for it.
 
 The 150 MHz derivative
 ----------------------
@@ -263,7 +282,7 @@ on five patched copies of the wrappers: the select taken from address bit 7 (bot
 inverted (both widths) and the high macro clocked by the whole select.
 
 CI scores the derivative's configuration for coverage and mutants as it does release 2.0's, with the same
-survivor (section Surviving mutants).
+three survivors (section Runs).
 
 With ``GRADE=150`` the four reset sweeps of design review rows S12, S13, S15 and S16 build the derivative's file
 list with its defines and the 256-word macro models, and run at 6.66 ns. Under ``SHR_MEMORY_PAIRS`` the
