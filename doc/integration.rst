@@ -9,17 +9,17 @@ below. This page is what the top level needs to place, connect, power, clock, ti
 registers are in the interface page.
 
 The 117.5 MHz grade is handed off as release 2.0, the layout of the present RTL (``rtl/``) with the column
-qualifier's segment walks, and the 135 MHz grade as release 2.1, the layout of the tag ``v2.1``, built from that
+qualifier's walk over every candidate column, and the 135 MHz grade as release 2.1, the layout of the tag ``v2.1``, built from that
 tag's RTL. Release 2.1 was not carried forward to the column qualifier, so it keeps the full-load stall of
 candidate columns without a hit (release history, section Column qualifier). Both releases have the same
 outline, pins, power grid and macro places and the same reset behaviour, and they differ in their RTL, timing
-models, hand-off constraints and power. Release 2.0's figures below come from run lp117-5, the sign-off of a
-clean checkout of commit 6a4bcd9, and its own checks, and release 2.1's from run lp135-2 at the tag, unless a
+models, hand-off constraints and power. Release 2.0's figures below come from run lp117-6, the sign-off of a
+clean checkout of commit a3fd3c7, and its own checks, and release 2.1's from run lp135-2 at the tag, unless a
 row says otherwise.
 
-Release 2.0 draws 34.70 mW at full load in sign-off's power check, against 39.21 mW for release 1.3 of the same
+Release 2.0 draws 35.00 mW at full load in sign-off's power check, against 39.21 mW for release 1.3 of the same
 grade, and release 2.1 draws 40.28 mW, against 45.05 mW for the 135 MHz grade's release 1.3. The clock reaches
-the registers up to 2.30 ns after the port at the slow corner in release 2.0 and up to 1.97 ns in release 2.1.
+the registers up to 2.14 ns after the port at the slow corner in release 2.0 and up to 1.97 ns in release 2.1.
 Release 2.1 takes the place of the 135 MHz grade's release 1.3, the metal-only ECO of run135-1's layout, whose
 reset behaviour (design review rows S15 and S16) differed from release 2.0's.
 
@@ -74,11 +74,12 @@ takes the port's slew as an ideal ramp and read ``clk_core`` up to 28 ps late at
 1.3's layouts the models lie within 10.5 ps (117.5 MHz) and 17.5 ps (135 MHz) of sign-off's flat timing at every
 port, in both modes and at both corners, against the 20 ps that ``make views-compare`` allows. The largest
 difference is on ``s_axis_tdata[9]``, and every other port of either grade is within 7.0 ps (``runs/views.rst``).
-On release 2.0 the models lie within 19.6 ps of sign-off's flat timing (``s_axis_tdata[2]``, slow corner,
-``func``), 18.8 ps in ``shift`` and 14.3 ps at the fast corner, and the hand-off constraints within 3.2 ps of
-sign-off's reading (``apb_pwdata[25]``, slow corner). These come from ``make views-compare`` on lp117-5's layout,
-the working build with the parasitics of lp117-5's sign-off. Note that the largest model difference is only
-0.4 ps under the 20 ps allowed. On release 2.1 they lie within 15.0 ps (``s_axis_tuser[2]``, slow corner) and
+On release 2.0 the models lie within 13.1 ps of sign-off's flat timing (``s_axis_tdata[2]``, slow corner,
+``func``), 12.5 ps in ``shift`` and 9.7 ps at the fast corner, and the hand-off constraints within 3.8 ps of
+sign-off's reading (``apb_pwdata[21]``, fast corner). These come from ``make views-compare`` on lp117-6's layout,
+the working build with the parasitics of its sign-off record, the same ``final.def``. The largest model
+difference moves by several picoseconds from one layout to the next (19.6 ps on the segment walks' layout).
+On release 2.1 they lie within 15.0 ps (``s_axis_tuser[2]``, slow corner) and
 6.4 ps (``make views-compare GRADE=135`` on run lp135-R1's layout, the same layout as lp135-2).
 The correction assumes the top level's clock driver at the pin, so a top level should keep 20 ps on the block's
 port paths or time the block flat.
@@ -141,8 +142,8 @@ TopMetal2 straps at least 10 um wide over each instance, one ``VDD`` and one ``V
 full TopVia2 array at every crossing with a TopMetal1 strap of the same net.
 
 Sign-off feeds the static drop analysis at exactly those crossings. At full load (typical corner, macros
-included) the block's own drop is 0.851 mV on ``VDD`` and 0.704 mV on ``VSS`` (0.07% and 0.06% of the supply) at
-34.70 mW in release 2.0 (lp117-5), and 0.91 mV (0.08%) on the worse rail at 40.28 mW in release 2.1 (lp135-2).
+included) the block's own drop is 0.875 mV on ``VDD`` and 0.650 mV on ``VSS`` (0.07% and 0.05% of the supply) at
+35.00 mW in release 2.0 (lp117-6), and 0.91 mV (0.08%) on the worse rail at 40.28 mW in release 2.1 (lp135-2).
 Fed only at the north and south ends of its straps, as if no TopMetal2 crossed the block, it was 3.47 mV (0.29%)
 on run5, a layout before release 1.0. The block keeps its drop within 1.5% of the supply, so the chip's grid may
 take the other 1.5% of the 3% budget from the pads to the crossings (run record of the static drop).
@@ -154,7 +155,7 @@ The arrival of each clock at the registers, from its port, is given below for th
 mean arrival (the reference point of the port budgets) and for the latest register.
 
 .. list-table:: Clock arrival at the registers, ns, early / late with the 5% derate (views of release 2.0 from
-   lp117-5's layout and of release 2.1 from lp135-2's)
+   lp117-6's layout and of release 2.1 from lp135-2's)
    :header-rows: 1
 
    * - Grade
@@ -164,13 +165,13 @@ mean arrival (the reference point of the port budgets) and for the latest regist
      - Largest insertion, slow corner
    * - 117.5 MHz, release 2.0
      - ``clk_core``
-     - 1.996 / 2.206
-     - 0.812 / 0.898
-     - 2.298 to a flop (own insertion-delay script, lp117-5)
+     - 1.873 / 2.070
+     - 0.774 / 0.856
+     - 2.140 to a flop (own insertion-delay script, lp117-6)
    * - 117.5 MHz, release 2.0
      - ``pclk``
-     - 0.582 / 0.644
-     - 0.241 / 0.266
+     - 0.590 / 0.652
+     - 0.249 / 0.276
      -
    * - 135 MHz, release 2.1
      - ``clk_core``
@@ -195,8 +196,8 @@ port budgets are counted from the clock arrivals above, which differ between the
 file for each mode and corner, named after both (``shr_func_slow_1p08V_125C.sdc``). Each file holds the
 periods, uncertainties, derates, drivers, loads and port budgets of the specification, and a comment above the
 budgets gives the arrivals that they include. For example, the 3.4 ns budget of the west inputs is written as
-``set_input_delay -clock clk_core -max 5.606`` in release 2.0's functional file for the slow corner,
-which is 3.4 ns plus the late arrival of 2.206 ns. ``make views`` writes the files from the committed constraints
+``set_input_delay -clock clk_core -max 5.470`` in release 2.0's functional file for the slow corner,
+which is 3.4 ns plus the late arrival of 2.070 ns. ``make views`` writes the files from the committed constraints
 (``flow/views_sdc.tcl``), and they are never edited by hand.
 
 The top level reads the file of the mode and corner that it times, times the block flat from ``shr.v`` and the
@@ -233,8 +234,8 @@ Test
 ----
 
 Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``: seven on ``clk_core`` and one on ``pclk``, so no
-chain crosses a domain and none needs a lockup latch. The ``clk_core`` chains hold 907 or 908 flops each and the
-``pclk`` chain 97 in release 2.0 (6,449 flops in lp117-5's layout). Release 2.1's chains hold 6,046 flops.
+chain crosses a domain and none needs a lockup latch. The ``clk_core`` chains hold 913 flops each and the
+``pclk`` chain 97 in release 2.0 (6,488 flops in lp117-6's layout). Release 2.1's chains hold 6,046 flops.
 
 - Shift: ``scan_mode`` = 1, ``scan_en`` = 1, both clocks at up to 25 MHz. ``scan_in`` has 16 ns of input delay
   and ``scan_out`` 16 ns of output delay in the 40 ns period, counted from the clock arrivals above.
@@ -258,7 +259,7 @@ Power
 -----
 
 The table gives power at the three loads of the testbench (``make power``), each over its load window at the
-grade's clock, with standard cells and macros apart. Release 2.0's rows come from lp117-5's layout, whose
+grade's clock, with standard cells and macros apart. Release 2.0's rows come from lp117-6's layout, whose
 reports stand in ``build/shr_lp/views/power/``. Release 2.1's come from its power record (``runs/power_135.rst``),
 which gives the slow corner only as shares of full load, 8.3% at idle and 27.9% at partial load. A build of the
 tag ``v2.1`` writes its reports into ``build/shr_135_lp/views/power/``. Macro figures are
@@ -277,38 +278,38 @@ estimates, because the timer weights each access energy by the product of the en
    * - 117.5 MHz
      - typical (1.2 V, 25 C)
      - full (``workload``)
-     - 15.53
-     - 16.03
-     - 31.56
+     - 15.70
+     - 16.11
+     - 31.81
      -
    * - 117.5 MHz
      - typical
      - idle
-     - 1.39
+     - 1.37
      - 0.00
-     - 1.39
-     - 9.0% (target 15%)
+     - 1.37
+     - 8.7% (target 15%)
    * - 117.5 MHz
      - typical
      - partial
-     - 4.50
+     - 4.54
      - 1.29
-     - 5.80
-     - 29.0% (target 40%)
+     - 5.82
+     - 28.9% (target 40%)
    * - 117.5 MHz
      - slow (1.08 V, 125 C)
      - full
-     - 12.53
-     - 13.42
-     - 25.95
+     - 12.67
+     - 13.48
+     - 26.15
      -
    * - 117.5 MHz
      - slow
      - idle / partial
-     - 1.12 / 3.64
-     - 0.01 / 1.03
-     - 1.13 / 4.67
-     - 9.0% / 29.1%
+     - 1.10 / 3.67
+     - 0.01 / 1.02
+     - 1.11 / 4.69
+     - 8.7% / 29.0%
    * - 135 MHz
      - typical
      - full
@@ -331,7 +332,7 @@ estimates, because the timer weights each access energy by the product of the en
      - 6.57
      - 27.8% (target 40%)
 
-Sign-off's own power at full load is 34.70 mW in release 2.0 (lp117-5) and 40.28 mW in release 2.1 (lp135-2),
+Sign-off's own power at full load is 35.00 mW in release 2.0 (lp117-6) and 40.28 mW in release 2.1 (lp135-2),
 at the typical corner with the macros included, from the same windows. The difference to the figures above lies
 in the flops and comes from the two timers' reading of the scan flop's internal power, as the power run record
 explains. For the grid, use sign-off's figure.
@@ -346,7 +347,7 @@ the full-load stall of candidate columns without a hit. It is a block of its own
 because its outline is smaller and its pins move with the shorter edges. ``make views RELEASE=3.0`` on a checkout
 of the tag builds its views into ``build/shr_compact/views/``, and the released abstract, models, hand-off
 constraints and power reports stand in ``views/shr_compact/``. Release 3.0's figures below come from run c3 and
-its sign-off checks (compact-2, the same layout), and release 2.0's from lp117-5.
+its sign-off checks (compact-2, the same layout), and release 2.0's from lp117-6.
 
 .. list-table::
    :header-rows: 1
@@ -359,13 +360,13 @@ its sign-off checks (compact-2, the same layout), and release 2.0's from lp117-5
      - 2,012.64 x 1,341.90 um (2.701 mm2)
    * - Full-load power, sign-off's check
      - 34.74 mW
-     - 34.70 mW
+     - 35.00 mW
    * - Worst setup slack, slow corner
      - +1.282 ns ``func``, +1.192 ns ``shift``
-     - +1.076 ns ``func``, +0.878 ns ``shift``
+     - +1.577 ns ``func``, +1.011 ns ``shift``
    * - Largest ``clk_core`` insertion delay, slow corner
      - 2.034 ns
-     - 2.298 ns
+     - 2.140 ns
 
 Every pin keeps its name, layer, side and order, and only its position along the edge changes. The groups sit
 as follows, and the table at the end of this section gives every pin, in order along its edge.

@@ -15,30 +15,29 @@ Column qualifier
 ----------------
 
 Strips that make their column a candidate without holding a hit, such as the tail of an earlier trigger's
-pulse, cost the corner-turn reader seven reads a column. At full load a run of such columns behind one event's
-hits and ahead of the next idled the fit lanes and stalled the input: the locked testbench's
-``+test=candidates`` measured 2,430 cycles per event against the interface page's 2,304 on the RTL of releases
-2.0 to 3.0 and of the derivative (commit 153dade). Commit 613ac14 adds ``shr_ct_qualify`` (specification,
-section Column qualifier), and commits 84d8ace and 92b119b shaped it for power, area and the clock tree
-(``runs/qualifier.rst``). On that RTL ``+test=candidates`` gives 2,304 cycles per event in every configuration.
+pulse, cost the corner-turn reader seven reads a column. At full load such columns idle the fit lanes and stall
+the input wherever the reader meets them with little work queued: the locked testbench's ``+test=candidates``
+measured 2,430 cycles per event against the interface page's 2,304 on the RTL of releases 2.0 to 3.0 and of the
+derivative (commit 153dade). Commit 613ac14 added ``shr_ct_qualify`` (specification, section Column
+qualifier). Its first walks stopped at their first column with a hit, and its segment walks (commit 577c66e)
+still left up to 15 such columns in a row in each segment, so two or more runs above columns of one or two hits
+stalled the input again (``make candidates``, nine of 48 cases on the RTL of commit cdcf0da, 2,349 to 2,401
+cycles per event in the fixed ones).
 
-On that RTL each of the qualifier's walks stopped at its first column with a hit, so a run of more than about 25
-candidate columns without a hit between two hit columns of one event still stalled the input (``make
-candidates``, seven of 19 cases on the RTL of commit f3d03db).
-Commit 577c66e makes the walks cover the four 16-column segments, so that the reader meets at most 15 unmarked
-columns between two hit columns, and opens the hit queue's unit clock gate only on a push or a pop, which pays
-for the walks' extra reads (``runs/qualifier.rst``, section Segment walks). All 19 cases of ``make candidates``
-pass at GRADE=117 and GRADE=150 on that RTL, and CI runs them.
+Commit 0eca408 gives each bank one walk that decides every candidate column in order, from the time that the
+bank fills until the reader has it, and clears each column without a hit from the map, so the reader reads only
+hit columns below the walk (``runs/qualifier.rst``, section Walk over every candidate column). All 48 cases of
+``make candidates`` pass at GRADE=117 and GRADE=150 on that RTL, and CI runs them.
 
-Release 2.0 and the 150 MHz derivative are carried forward: both are laid out again from the segment walks' RTL
-and signed off from a clean checkout (runs lp117-5 and s150-7, below and in section 150 MHz derivative).
+Release 2.0 and the 150 MHz derivative are carried forward: both are laid out again from that RTL and signed
+off from a clean checkout (runs lp117-6, below, and s150-8, section 150 MHz derivative).
 
 Releases 2.1 and 3.0 are not carried forward. They stay as signed off at the tags ``v2.1`` and ``v3.0`` and
-carry the defect above. Laid out from the first walks' RTL (commit 92b119b) with their own settings, release 2.1
-drew 40.73 mW against its goal of 40.54 mW, and release 3.0 35.12 mW against 34.80 mW at 72.0% utilization, over
-its 70% +- 2 by rounding (``runs/qualifier.rst``). The segment walks were not laid out in their setups, and
-``make signoff-135`` and ``make signoff-compact`` were not run on the present commit. The layouts of the tags
-are built from the tagged commits.
+carry the full-load stall of candidate columns without a hit. Laid out from the first walks' RTL (commit 92b119b)
+with their own settings, release 2.1 drew 40.73 mW against its goal of 40.54 mW, and release 3.0 35.12 mW
+against 34.80 mW at 72.0% utilization, over its 70% +- 2 by rounding (``runs/qualifier.rst``). Neither was laid
+out from the present RTL, and ``make signoff-135`` and ``make signoff-compact`` were not run on the present
+commit. The layouts of the tags are built from the tagged commits.
 
 The same work made the hand-off constraints build again. Commit b26b1bb had put the derivative's shift-enable
 budget into ``constraints/shr_shift.sdc`` as a Tcl expression that the views step did not accept, so ``make
@@ -46,11 +45,12 @@ views`` and the sign-off targets that need it stopped before sign-off. The views
 out as the number that it read (4.3 ns for the released grades), and the shift-mode hand-off files equal those
 written before b26b1bb for the same layouts (commit 22c55ac).
 
-Run lp117-5, ``make signoff THREADS=8`` on a clean checkout of commit 6a4bcd9, took 28 minutes and gave
-``SIGNOFF PASS shr_lp: 31 passed; not applicable: lock, frozen, levels`` with every own check passing and
-``LEF MATCH: 198 pins``. It built the same ``final.def`` as the working build and trial t8 (aa8bb580), and the
-figures of release 2.0 in the README's table come from it. Run lp117-4 had signed off the first walks' layout
-(commit 0df701c, 35.24 mW).
+Run lp117-6, ``make signoff THREADS=8`` on a clean checkout of commit a3fd3c7, took 26 minutes and gave
+``SIGNOFF PASS shr_lp: 32 passed; not applicable: frozen, levels`` with every own check passing and ``LEF
+MATCH: 198 pins``. Its lock check compared the checkout with the specification's locked limits and passed. It
+built the same ``final.def`` as the working build and trial w5 (3e01bfe9), and the figures of release 2.0 in
+the README's table come from it. Runs lp117-5 and lp117-4 had signed off the segment walks' layout (commit
+6a4bcd9, 34.70 mW) and the first walks' (commit 0df701c, 35.24 mW).
 
 150 MHz derivative
 ------------------
@@ -59,16 +59,17 @@ The 150 MHz derivative (level ``shr_150``, release 4.0 when it is signed off) ru
 its corner-turn banks and pedestal table built from pairs of 256-word macros, ten macros in all. It is a
 configuration of ``rtl/`` that its design description chooses (``designs/shr_150.json``), and its limits are
 in ``signoff/shr_150.limits.toml``. Its RTL was frozen at commit fa89e9b (tag ``shr_150-rtl-freeze``) and has
-since taken the column qualifier with its segment walks and the hit queue's push-or-pop gate (section Column
-qualifier) and nothing else. Its outline, derived from the routed area of the frozen RTL at 52%, is 2,092.32 x
-1,394.82 um (2,918,410 um2; specification, section 150 MHz outline), and the present RTL brings it to 53.8% in
-trial t8 (53.8% by the own check in s150-7). Run s150-7, ``make signoff-150 THREADS=8`` on a
-clean checkout of commit bd36152, took 30 minutes, built
-the same ``final.def`` as the working build (e6a78cd7) and gave ``SIGNOFF PASS shr_150: 30 passed; not applicable: lock, frozen, rebuilt, levels``
+since taken the column qualifier with its walk over every candidate column, its operand isolation and the hit
+queue's push-or-pop gate (section Column qualifier) and nothing else. Its outline, derived from the routed area
+of the frozen RTL at 52%, is 2,092.32 x 1,394.82 um (2,918,410 um2; specification, section 150 MHz outline), and
+the present RTL brings it to 53.8% in trial w5 and by the own check in s150-8. Run s150-8, ``make signoff-150
+THREADS=8`` on a clean checkout of commit da5fe71, took 25 minutes, built the same ``final.def`` as the working
+build and w5 (4f447136) and gave ``SIGNOFF PASS shr_150: 31 passed; not applicable: frozen, rebuilt, levels``
 with every own check passing and PIN ORDER MATCH for all 196 signal pins. That pass is against the derivative's
 present limits, which hold no outline or power goal yet; adding them, and releasing the derivative as 4.0 with
-its views, are the next step. Run s150-6 (commit 5017206) had signed off the first walks' layout, and runs s150-4 and s150-5 below the
-frozen RTL before the qualifier.
+its views, are the next step. Runs s150-7 (commit bd36152) and s150-6 (commit 5017206) had signed off the
+segment walks' layout and the first walks', and runs s150-4 and s150-5 below the frozen RTL before the
+qualifier.
 
 The plan came before the RTL (specification, section 150 MHz derivative; floorplan page, section 150 MHz
 plan) and was reviewed (design review rows S34 to S41). Five layouts and four sign-off runs led to the frozen
@@ -82,7 +83,7 @@ reset by the select; it now aims at ``u_template0`` (commit ac262e3), and ``sign
 the same layout then passed all 12 planted faults. Every own check passes on b150-5, and the clean run s150-5
 built the same layout again and passed.
 
-.. list-table:: Figures of the 150 MHz derivative in its derived outline (s150-7 and its own checks)
+.. list-table:: Figures of the 150 MHz derivative in its derived outline (s150-8 and its own checks)
    :header-rows: 1
 
    * - Target
@@ -90,10 +91,10 @@ built the same layout again and passed.
      - Result
    * - Setup slack, slow corner
      - 0 ns at 6.66 ns
-     - +0.467 ns in ``func``, +1.200 ns in ``shift``
+     - +0.566 ns in ``func``, +1.159 ns in ``shift``
    * - Hold slack, fast corner
      - 0 ns
-     - +0.052 ns
+     - +0.058 ns
    * - Cycles per event at full load, fit latency
      - 2,304; at most 26 cycles
      - 2,304; 26 cycles (bench, 16 of 16 with ``+test=candidates``)
@@ -105,22 +106,23 @@ built the same layout again and passed.
      - 0 router markers; DRC and LVS clean (kit decks)
    * - Insertion delay of ``clk_core``, slow corner
      - 2.7 ns
-     - 2.186 ns (own check)
+     - 2.360 ns (own check)
    * - Flops behind clock gates
      - 90%
-     - 98.5%, 6,573 of 6,674 (own check)
+     - 98.5%, 6,612 of 6,713 (own check)
    * - Static IR drop
      - 3% per rail
-     - 1.39 mV, 0.12%, on the worse rail (VDD)
+     - 1.02 mV, 0.09%, on the worse rail (VDD)
    * - Power at full load, sign-off's power check (typical corner, workload window)
      - no goal yet
-     - 45.26 mW (clock network 8.36 mW, macros 18.25 mW)
+     - 46.25 mW (clock network 8.96 mW, macros 18.30 mW)
    * - Idle and partial load, share of full load (own check)
      - 15% and 40%
-     - 9.1% and 29.2% (own check, typical corner)
+     - 9.8% and 29.8% (own check, typical corner)
    * - Macro clock leads, the flow's estimate on global routes
      - 0.5 ns aim, 0.1 ns tolerance
-     - not read on s150-7's layout (the own insertion-delay check gives the macros 1.465 ns mean and 1.492 ns largest against 1.961 ns mean for the flops); on s150-6's layout three macros (``u_ct_bank0``'s low macro, the
+     - not read on s150-8's layout (the own insertion-delay check gives the macros 1.528 ns mean and 1.646 ns
+       largest against 1.995 ns mean for the flops); on s150-6's layout three macros (``u_ct_bank0``'s low macro, the
        pedestal pair and ``u_template3``) led by less than the tolerance allows, and sign-off's parasitics were
        not read for the leads
    * - Abstract against release 1.0's pins
@@ -132,7 +134,8 @@ commits 1bb3785 and f90cfc1 gave the same ``final.def`` bytes as a clean build o
 layouts (sha256 8a086a35 for 2.0, fcb9d801 for 2.1 and 6d31ef9d for 3.0). Release 1.1's sources, from which
 releases 1.1 to 1.3 build, are recovered with the qualifier's and the derivative's patches reversed first
 (``releases/column_qualifier.patch``, ``releases/derivative_150.patch``) and match release 1.1's sums. The
-qualifier's patch also holds the segment walks and the hit queue's gate enable (commit ceb9ce2).
+qualifier's patch also holds the walk over every candidate column, the operand isolation and the hit queue's
+gate enable (commit c6cb58e).
 
 Release 3.0
 -----------
@@ -752,30 +755,29 @@ Layout of the repository
 Open items
 ----------
 
-No sign-off item is open, and ``signoff/pending`` is gone: release 2.0 is signed off by lp117-5 and the 150 MHz
-derivative by s150-7, and every case of ``make candidates`` passes. Releases 2.1 and 3.0 are not carried forward
+No sign-off item is open, and ``signoff/pending`` is gone: release 2.0 is signed off by lp117-6 and the 150 MHz
+derivative by s150-8, and all 50 cases of ``make candidates`` pass. Releases 2.1 and 3.0 are not carried forward
 and carry the full-load stall of candidate columns without a hit (section Column qualifier). Neither was laid out
-with the segment walks, so whether the hit queue's gate would now bring them under their power goals is not
-known.
+from the present RTL, so whether it would now meet their power goals is not known.
 
 
-The 150 MHz derivative passes sign-off against its present limits (s150-7), and these points of it stay open:
+The 150 MHz derivative passes sign-off against its present limits (s150-8), and these points of it stay open:
 
 - Its limits hold no outline or power goal yet; the derived outline (2,092.32 x 1,394.82 um) and the
-  45.26 mW of s150-7 wait for them. Closure and release 4.0 are the next step.
+  46.25 mW of s150-8 wait for them. Closure and release 4.0 are the next step.
 - Its hand-off views (Liberty, SDC, SPEF, netlist) were neither built nor tried. The views step now writes out
   the shift-enable budget that ``constraints/shr_scan_enable_150.sdc`` sets, but no derivative view was built
   with it. ``make signoff-150`` builds only the abstract.
-- Its worst hold is +0.052 ns at the fast corner and its setup +0.467 ns in ``func`` (s150-7). ``make paths``
-  on the working build of the same layout, with the parasitics of its record run, puts the setup path inside
-  the qualifier (``u_ct_qualify.down_below[6]`` to ``u_ct_qualify.step[3]``, about 35 cells deep) and the hold
-  path from ``scan_in[3]`` into the hit queue.
+- Its worst hold is +0.058 ns at the fast corner, from ``u_regs.table_data[17]`` into ``u_template0``'s data
+  input, and its setup +0.566 ns in ``func``, from ``u_fit_lane2.best_score[0]`` to
+  ``u_fit_result.best_score[3]`` (s150-8). The qualifier's choice of its next column, its worst path in trial
+  w4 (+0.325 ns), is now chosen a cycle ahead.
 - Its macro clock leads are read only by the flow's estimate on global routes, never in sign-off's parasitics,
   and some have led by less than the floorplan page's tolerance of 0.1 ns around the 0.5 ns aim (section 150 MHz
   derivative).
 - The locked bench's ``core_reset`` run cannot place its ``pclk`` phase at 6.66 ns and runs at 6.62 ns in the
   derivative's design description.
-- One mutant survives on the derivative, as on release 2.0 (verification page, section Surviving mutants).
+- Three mutants survive on the derivative, as on release 2.0 (verification page, section Runs).
 - The unknown-enable fault cannot aim at a pair macro, because the address flop nearest to its enable is
   masked by the select after reset; it aims at a template memory.
 - The bank pair channels used about 80% of their horizontal tracks on the frozen RTL's layout, against half in
@@ -783,15 +785,19 @@ The 150 MHz derivative passes sign-off against its present limits (s150-7), and 
 
 These points stay open outside the sign-off command and the own checks for the released grades:
 
-- One mutant survives the testbench on the present RTL in both CI configurations, ``queue_pop`` stuck at 1 in
-  ``u_fit_result``'s entry age, which restarts the age of a slot that never holds a pending result, so nothing
-  at the ports changes (verification page, section Surviving mutants). lp117-5 names it as its only survivor,
-  with 99.7% of lines and 99.4% of branches covered.
-- ``make paths`` on the working build of lp117-5's layout, with the parasitics of its record run, lists the
-  worst paths of release 2.0 (+1.075 ns in ``func`` from ``u_ct_qualify.down_below[6]`` to
-  ``u_ct_qualify.step[3]``, +0.877 ns in ``shift`` from ``scan_en`` to ``u_apb.warm_stage[1]``, and +0.046 ns of
-  hold at the fast corner into ``u_template1``'s data input). Its macro clock leads were not read beyond the
-  own insertion-delay check (macros 1.494 ns mean against 2.105 ns for the flops).
+- Three mutants survive the testbenches on the present RTL in both CI configurations (verification page,
+  section Runs). ``queue_pop`` stuck at 1 in ``u_fit_result``'s entry age restarts the age of a slot that never
+  holds a pending result, so nothing at the ports changes. The other two change only how often the column
+  qualifier reads a column: one ends a scan walk in the cycle in which it takes a column and starts it again,
+  and one starts a scan walk 16 columns lower when its reach has bit 4 set. No test was found that shows either
+  at the ports. lp117-6 names the three, with 27 of 30 mutants and 20 of 20 control mutants caught and 99.7% of
+  lines and 99.6% of branches covered.
+- ``make paths`` on the working build of lp117-6's layout, with the parasitics of its record run, lists the
+  worst paths of release 2.0: +1.576 ns in ``func`` from ``u_ct_qualify.scan_from[4]`` through the scan walk's
+  candidate mask and find-first-set to ``u_ct_qualify.scan_index[0]``, +1.011 ns in ``shift`` from ``scan_en``
+  to ``u_apb.apb_prdata[10]``, and +0.027 ns of hold at the fast corner into ``u_template1``'s data input. Its
+  macro clock leads were not read beyond the own insertion-delay check (macros 1.353 ns mean against 1.962 ns
+  for the flops).
 - With ``scan_mode`` high a runt can still set the APB slave's request mask alone, because its set pin takes
   the port in scan mode so that nothing toggles while the chains shift, and a runt that clears only the core
   synchronizer's second stage gives a pulse that ends at the next ``clk_core`` edge (design review row S15).
@@ -810,8 +816,8 @@ These points stay open outside the sign-off command and the own checks for the r
   extracted capacitance, which is an estimate. The flops' internal power (8.3 mW at 117.5 MHz, 9.6 mW at 135
   MHz) is now the largest group. The gate-activity count found about 1.3 mW at 7.40 ns behind enables that
   could open less often, 0.58 mW of it at low risk (``runs/gate_activity.rst``). Of those only the hit queue's
-  push-or-pop gate was taken, with the segment walks, and release 2.0 now meets its goal by 0.59 mW (34.70
-  against 35.29 mW, lp117-5). The other enables are the lever for carrying releases 2.1 and 3.0 forward, whose
+  push-or-pop gate was taken, with the segment walks, and with the walk over every candidate column release 2.0
+  meets its goal by 0.29 mW (35.00 against 35.29 mW, lp117-6). The other enables are the lever for carrying releases 2.1 and 3.0 forward, whose
   layouts of the first walks' RTL missed their goals by 0.19 and 0.32 mW (``runs/qualifier.rst``).
 - At 135 MHz (release 2.1, at its tag) the tightest path is ``scan_en`` under the crossing bound in ``shift`` (+0.125 ns),
   then in ``func`` ``m_axis_tready`` into the output unit's clock gates (+0.595 ns), whose unit gate the faster
@@ -836,10 +842,11 @@ These points stay open outside the sign-off command and the own checks for the r
   only at clock edges, and by the netlist check. No run models the macros' hold time or the clock gates'
   latches. A core reset that falls within a flop's setup window can still leave a macro select flop briefly
   metastable after the edge, as at any asynchronous input.
-- The timing models differ from flat timing by up to 19.6 ps on release 2.0 (``s_axis_tdata[2]``, lp117-5's
+- The timing models differ from flat timing by up to 13.1 ps on release 2.0 (``s_axis_tdata[2]``, lp117-6's
   layout), 15.0 ps on release 2.1 (``s_axis_tuser[2]``) and 8.5 ps on release 3.0 (``s_axis_tvalid``), at the
-  slow corner, within the 20 ps that ``make views-compare`` allows. Release 2.0's margin is only 0.4 ps, so a
-  change of its layout can fail the comparison. Release 1.3 of the 135 MHz grade had 17.5 ps on
+  slow corner, within the 20 ps that ``make views-compare`` allows. Release 2.0's layout of the segment walks
+  had 19.6 ps there, so the figure moves by several picoseconds from one layout to the next, and a change of the
+  layout can fail the comparison. Release 1.3 of the 135 MHz grade had 17.5 ps on
   ``s_axis_tdata[9]``. The largest difference always
   sits on a west data input, and its cause was not found. The models' clock
   correction assumes the top level's clock driver at the pin, so a top level should keep 20 ps on the block's

@@ -163,7 +163,7 @@ the reader uses, and applies the hit rule to them one sample word at a time. Eac
 sample so far, whether sample 0 still is that largest, its last two over-threshold bits and whether it has had
 a run, so the rule needs one value per strip. The unit keeps two common-mode words, one for each group parity,
 so a column that spans two groups is read in one pass. A column costs its thresholds and six sample words, and
-a common-mode word wherever its group is not the last one read.
+a common-mode word for each of its groups that the unit does not hold yet.
 
 Each bank gets one walk, which takes every candidate column of the bank in ascending order, decides it and
 clears the map bit of each column without a hit (``drop_columns``). The reader therefore reads only columns

@@ -311,3 +311,48 @@ lanes idle for 6 or 7 cycles once, in the event after a hand-over that came 12 c
 hit columns. The hand-over follows the event's last common-mode write, whose time varies with the data by that
 much, and the segment walks' RTL gives the same hand-over times on those layouts. None of it costs the input a
 cycle.
+
+Sign-off of the walk over every candidate column
+------------------------------------------------
+
+Sign-off's mutant check on 0eca408's RTL first left two more survivors than before in both configurations: the
+reader's bank check on a map clear stuck at true (a control mutant) and the qualifier's test of its kept high
+common-mode word inverted. ``make candidates`` gained ``held_tails`` and ``cm_steps`` (commit ab976a1), which
+kill both, and both configurations run them as an extra bench of the coverage and mutant checks (``signoff/``).
+The check then caught 27 of 30 mutants and 20 of 20 control mutants in either configuration, with 99.73% of
+lines and 99.62% of branches covered in release 2.0's (99.63% in the derivative's). Three survive, and the
+verification page gives the reasons.
+
+Release 2.0's views were renewed from the working build, which is w5's layout (``make views`` and ``make
+views-release``, commit 2e0f884), and its record from the same layout with ``--record`` (e81ec37). ``make
+views-compare`` on it, with the record run's parasitics, puts the models within 13.1 ps of sign-off's flat
+timing (``s_axis_tdata[2]``, slow corner, ``func``) and the hand-off constraints within 3.8 ps.
+
+Run lp117-6, ``make signoff THREADS=8`` on a clean checkout of commit a3fd3c7 placed beside the repository's
+working copy, took 26 min 13 s, built w5's ``final.def`` again (3e01bfe9) and passed::
+
+    SIGNOFF PASS shr_lp: 32 passed; not applicable: frozen, levels
+    LEF MATCH: 198 pins
+
+Its lock check found the specification's locked limits beside the checkout and passed, where lp117-5's had
+none to compare with. Every own check passed (utilization 53.4%, gated flops 98.5%, 6,390 of 6,488, insertion
+delay 2.140 ns, idle 8.7% and partial 28.9% of full load at the typical corner, 8 of 8 chains, 324 of 324
+spares). Sign-off's power check gave 35.00 mW, with the clock network at 5.82 mW and the macros at 16.11 mW,
+against 34.70, 5.80 and 16.03 mW in lp117-5. The static drop is 0.875 mV on ``VDD`` and 0.650 mV on ``VSS``.
+The worst setup path in ``func`` is the scan walk's choice of its next column, from
+``u_ct_qualify.scan_from[4]`` through the candidate mask and the find-first-set to
+``u_ct_qualify.scan_index[0]`` (+1.577 ns), and in ``shift`` from ``scan_en`` to ``u_apb.apb_prdata[10]``
+(+1.011 ns). The worst hold is +0.027 ns at the fast corner, from ``u_regs.table_data[21]`` into
+``u_template1``'s data input, against +0.046 ns on the same kind of path in lp117-5 (``make paths`` on the
+working build with the record run's parasitics).
+
+Run s150-8, ``make signoff-150 THREADS=8`` on a clean checkout of commit da5fe71 beside the working copy, took
+25 min 17 s, built w5's derivative ``final.def`` again (4f447136, as in the working build) and gave::
+
+    SIGNOFF PASS shr_150: 31 passed; not applicable: frozen, rebuilt, levels
+    PIN ORDER MATCH: 196 signal pins in the same names, layers, sides and order
+
+Every own check passed on it: utilization 53.8%, gated flops 98.5% (6,612 of 6,713), insertion delay 2.360 ns,
+idle 9.8% and partial 29.8% of full load, 324 of 324 spares reachable. Setup +0.566 ns in ``func``, from
+``u_fit_lane2.best_score[0]`` to ``u_fit_result.best_score[3]``, and +1.159 ns in ``shift``, hold +0.058 ns,
+46.25 mW (clock network 8.96 mW, macros 18.30 mW), static drop 1.02 mV on ``VDD``. The same three mutants survive.

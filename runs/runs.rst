@@ -663,3 +663,68 @@ without fill, and utilization adds the macros (663,324 um2) over the core.
      - 0 (router and kit deck)
      - 787,673 um2, 53.8% utilization, 45.26 mW, 2,918,410 um2 die
      - qualifier.rst
+   * - w1
+     - working tree
+     - walk over every candidate column with one common-mode word, trial layouts of release 2.0 and the
+       derivative (``make build/RELEASE/final.gds``), sign-off's power and slack checks with ``--only``
+     - +0.858 (2.0), +0.469 (150 MHz) (sign-off, slow)
+     - 0
+     - +0.059, +0.015 (sign-off, fast)
+     - not read
+     - not run
+     - 53.1%, 53.7%; 35.99 (over), 46.96 mW
+     - qualifier.rst
+   * - w2
+     - working tree
+     - as w1 with single load enables for the map clears and two common-mode words
+     - +0.762 (2.0), +0.544 (150 MHz) (sign-off, slow)
+     - 0
+     - +0.050, +0.058 (sign-off, fast)
+     - not read
+     - not run
+     - 53.4%, 53.8%; 35.48 (over), 46.63 mW
+     - qualifier.rst
+   * - w4
+     - working tree
+     - as w2 with operand isolation in a unit of its own (w3, the same gates in the RTL, gave w2's layout)
+     - +0.735 (2.0), +0.325 (150 MHz) (sign-off, slow)
+     - 0
+     - +0.037, +0.047 (sign-off, fast)
+     - not read
+     - not run
+     - 53.5%, 54.1% (over); 35.27, 46.09 mW
+     - qualifier.rst
+   * - w5
+     - 0eca408
+     - as w4 with each walk's next column chosen a cycle ahead (the landed RTL)
+     - +1.011 (2.0), +0.566 (150 MHz) (sign-off, slow)
+     - 0
+     - +0.027, +0.058 (sign-off, fast)
+     - not read
+     - not run
+     - 53.4%, 53.8%; 35.00, 46.25 mW
+     - qualifier.rst
+   * - lp117-6
+     - a3fd3c7
+     - ``make signoff THREADS=8`` on a clean checkout: w5's release 2.0 layout built again byte for byte
+       (3e01bfe9), SIGNOFF PASS ``shr_lp`` (32 passed; frozen and levels not applicable), own checks pass,
+       LEF MATCH (198 pins)
+     - +1.011 ``shift``, +1.577 ``func`` (sign-off, slow)
+     - 0
+     - +0.027 (sign-off, fast)
+     - not read
+     - 0 (router and kit deck)
+     - 750,592 um2, 53.4% utilization, 35.00 mW, 2,700,762 um2 die
+     - qualifier.rst
+   * - s150-8
+     - da5fe71
+     - ``make signoff-150 THREADS=8`` on a clean checkout of the derivative with the walk over every candidate
+       column: w5's derivative layout built again byte for byte (4f447136), SIGNOFF PASS ``shr_150`` (31 passed;
+       frozen, rebuilt and levels not applicable), own checks pass, PIN ORDER MATCH (196 signal pins)
+     - +0.566 ``func``, +1.159 ``shift`` (sign-off, slow)
+     - 0
+     - +0.058 (sign-off, fast)
+     - not read
+     - 0 (router and kit deck)
+     - 787,626 um2, 53.8% utilization, 46.25 mW, 2,918,410 um2 die
+     - qualifier.rst
