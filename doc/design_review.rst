@@ -35,9 +35,10 @@ against the specification and the interface page, before the layout work. Rows S
        until the reader has it, and clears each column without a hit from the map (specification, section
        Column qualifier).
      - ``+test=workload`` (random, low and high bands, ``FIGURE cycles_per_event``, trailer bound),
-       ``+test=candidates`` (a tail in every third strip outside the band) and ``make candidates`` (48
+       ``+test=candidates`` (a tail in every third strip outside the band) and ``make candidates`` (50
        cases: long runs between hit columns, several short runs above columns of one or two hits, runs
-       just past the walk's reach at the hand-over, and random draws, in CI at 117.5 and 150 MHz)
+       just past the walk's reach at the hand-over, random draws, the output held mid-bank and common modes
+       that change under columns across two groups, in CI at 117.5 and 150 MHz)
    * - R2
      - The last cluster of an event waits for the next event's first hit, and an event without hits gets no
        trailer.

@@ -3,9 +3,9 @@ Release history and open items
 
 The block is hardened in two grades that share the outline, the pins and the power grid, 117.5 MHz and
 135 MHz at the slow corner (1.08 V, 125 C). Release 2.0 lays the 117.5 MHz grade out again from its RTL, with
-the fixes of the earlier ECOs in it, and spends its setup slack on power. With the column qualifier's segment
-walks in its RTL it draws 34.70 mW at full load, 11.5% under release 1.3's 39.21 mW (34.80 mW at the tag
-``v2.0``, before the qualifier). Release 2.1 did the same for the 135 MHz grade from the RTL of the tag
+the fixes of the earlier ECOs in it, and spends its setup slack on power. With the column qualifier's walk over
+every candidate column in its RTL it draws 35.00 mW at full load, 10.7% under release 1.3's 39.21 mW (34.80 mW
+at the tag ``v2.0``, before the qualifier). Release 2.1 did the same for the 135 MHz grade from the RTL of the tag
 ``v2.0``: 40.28 mW, 10.6% under release 1.3's 45.05 mW. Release 3.0 laid the 117.5 MHz grade out from that
 RTL in an outline 26% smaller, at 70% utilization, for 34.74 mW. Releases 2.1 and 3.0 are not carried forward to
 the qualifier's RTL (section Column qualifier). Releases 1.0 to 1.3 came before them, and releases 1.1 to 1.3 still
