@@ -39,7 +39,7 @@ DERIVATIVES = {
 
 # Files and runs that came after the older releases' sources were frozen: those releases carry the fault that
 # the run finds, and their descriptions leave both out
-LATER_FILES = ["rtl/shr_ct_qualify.sv"]
+LATER_FILES = ["rtl/shr_isolation.sv", "rtl/shr_ct_qualify.sv"]
 LATER_RUNS = ["+test=candidates"]
 
 RELEASE_SOURCES = {"": "build/release_1.1/rtl/", "_eco": "build/eco/rtl/", "_metal_eco": "build/eco_1.3/rtl/", "_lp": "rtl/"}
