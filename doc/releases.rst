@@ -664,7 +664,13 @@ configurations run the hand-over bench (``tests/cases/hand_over_pulse/``) as an 
 minutes 18 seconds, with sign-off's lock check not applicable in that checkout. With the segment walks CI also
 runs ``make candidates`` at GRADE=117 and GRADE=150 (commit cb8992a). On a clean checkout of commit ceb9ce2 with
 an empty ``HOME``, ``.ci/run`` passed in 14 minutes 12 seconds, with every case of ``make candidates`` passing
-in both configurations and sign-off's lock check not applicable in that checkout.
+in both configurations and sign-off's lock check not applicable in that checkout. With the walk over every
+candidate column, both configurations' coverage and mutant checks also run ``held_tails`` and ``cm_steps`` as an
+extra bench. On a clean checkout of commit 3ec2911 beside the specification's locked limits, with an empty
+``HOME``, ``.ci/run`` passed in 16 minutes 7 seconds, with all 50 cases of ``make candidates`` passing in both
+configurations and sign-off's lock check passing. A first run on commit 79fd5ba had stopped at once on the
+check of the generated design descriptions, which did not yet leave ``shr_isolation.sv`` out of the older
+releases' sources.
 
 ``make signoff`` lays out release 2.0 of the 117.5 MHz grade from ``rtl/`` in ``build/shr_lp``, writes the
 views and power reports, runs the whole sign-off of ``signoff/shr_lp.toml``, including the planted faults of the
