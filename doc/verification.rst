@@ -357,3 +357,11 @@ Not covered
   the core synchronizer by forcing its flops, with ``scan_mode`` low only. No run models the analog behaviour
   of a partial reset or a runt with ``scan_mode`` high (row S15), or changes ``scan_mode`` during operation
   (row S17).
+- Two of the column qualifier's bank checks on a map clear: the writer's, which keeps a clear meant for the
+  bank being read out of the filling bank's map, and the one on the map that the reader loads at a hand-over.
+  Hand-made mistakes in either passed every case of ``make candidates``. A clear can only reach them from a walk
+  of the other bank late in a fill or in the exact cycle of a hand-over, which no case arranges, and no proof
+  shows that the stream cannot.
+- Lanes left idle by the reader, inside the block. The ports show only stalls and the rate, so the claim that
+  candidate columns without a hit never idle the lanes at full load rests on a probe in a copy of the testbench
+  outside the repository (``runs/qualifier.rst``), not on a committed check.
